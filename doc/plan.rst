@@ -1,0 +1,464 @@
+Aveiro-TSU specification
+========================
+
+Aveiro-TSU is the read-disturb-aware tier steering unit of a CXL memory-expansion controller. The controller carries
+two slices, and each steers half of the host address space onto 128 GB of flash, with a DRAM tier for hot pages. This
+block is one slice. Every host request becomes one or two commands, on the flash command port or through the DRAM
+command FIFO, and the data path outside the block moves the lines.
+
+We build the slice as one flat ASAP7 block, ``aveiro_tsu``, with ``core_clk`` at 800 MHz, about 50,000 placed cells and
+nine SRAM macros. At that size the flow takes the block in one piece, flat timing is the sign-off timing, and the
+350 ps insertion budget leaves no room for a second level of clock tree. The outstanding-read depth
+(``OUTSTANDING_DEPTH``, 48, accepted from 32 to 64) moves the size most, and it also sets the flash read concurrency.
+
+The ports, command formats, registers and the outcome of every collision between requests are given in the
+Aveiro-TSU interface document. This document covers the structure behind them, the clocks and resets, and the
+floorplan with its budgets.
+
+Units
+-----
+
+Each unit is one module in its own file. SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers, and
+the wrappers are the only place where macros or kit cells are instantiated.
+
+====================  =================================================================================================
+Module                Function
+====================  =================================================================================================
+``tsu_host_if``       Input skid buffer, P0 request register, field decode, reserved-opcode count.
+``tsu_remap``         Two remap macros, lane select, read-modify-write for commits and register access.
+``tsu_directory``     Two directory macros, 8-way tag compare, victim choice, invalidate and install.
+``tsu_read_count``    Four count banks, a write buffer of whole words per bank drained in free cycles, bypass from
+                      in-flight updates and from the buffer, threshold compares.
+``tsu_hazard``        Relocation-table and tracker compares, compares against requests in P1 to P3 and against the
+                      same-cycle commit and install, route or hold, the hold queue.
+``tsu_reloc``         16-entry relocation table, spare and retired superblock FIFOs, copy, commit and erase sequencing.
+``tsu_read_tracker``  ``OUTSTANDING_DEPTH`` entries of outstanding flash reads (page, physical superblock, host tag).
+``tsu_fill``          8-entry fill table, victim reservation, cancel on write, install.
+``tsu_flash_out``     Flash command encoder with parity, the single flash output register and its skid register.
+``tsu_completion``    Completion capture, parity and tag checks, decode by command ID, unknown and error counts.
+``tsu_dram_fifo``     Two-clock FIFO on the register-file macro, Gray pointers, sequence numbers, mem-side output
+                      register, count of entries lost to a mem reset.
+``tsu_regs``          Register port handshake in ``reg_clk``, register file with the run bit and statistics in
+                      ``core_clk``.
+``tsu_occ``           On-chip clock controller, one per fast clock.
+wrappers              ``tsu_sram_256x128``, ``tsu_sram_256x64``, ``tsu_regfile_32x46``, ``tsu_clock_gate``,
+                      ``tsu_clock_mux``, ``tsu_sync``, ``tsu_reset_sync``.
+====================  =================================================================================================
+
+Address fields
+--------------
+
+The host sends a 64-byte line address. A superblock is 32 MB (2,048 pages of 16 KB), and 4,096 superblocks make the
+128 GB of one slice.
+
+==================  ===========  =====  ===========================================
+Field               Bits         Width  Used by
+==================  ===========  =====  ===========================================
+superblock ``sb``   [30:19]      12     remap, read counts, relocation compare
+page in superblock  [18:8]       11     flash page, copy pointer compare
+line                [7:0]        8      flash and DRAM line
+page number         [30:8]       23     tracker, hold queue and fill compares
+directory set       [15:8]       8      directory word
+directory tag       [30:16]      15     way tag
+==================  ===========  =====  ===========================================
+
+Opcode 0 is a read and opcode 1 a write. Opcodes 2 to 7 are reserved. Physical superblock numbers are 13 bits wide.
+After init, 0 to 4095 form the identity mapping, and firmware holds numbers from 4096 up as spares.
+
+Memories
+--------
+
+===========  =================  =====  ===========================================================================
+Group        Macro              Count  Layout
+===========  =================  =====  ===========================================================================
+remap        fakeram_256x128    2      16-bit entries ``{3'b0, phys[12:0]}``, eight to a word. Macro ``sb[11]``,
+                                       word ``sb[10:3]``, lane ``sb[2:0]``.
+directory    fakeram_256x64     2      Word = set ``addr[15:8]``. Ways 0 to 3 in macro 0 and 4 to 7 in macro 1,
+                                       each way ``{valid, tag[14:0]}`` at lane ``way[1:0]``.
+read counts  fakeram_256x64     4      Bank ``sb[1:0]``, word ``sb[11:4]``, lane ``sb[3:2]``, 16-bit count.
+DRAM FIFO    fakeregfile_32x46  1      Written on ``core_clk``, read on ``mem_clk``, Gray-coded pointers.
+===========  =================  =====  ===========================================================================
+
+The macros are single-port and write whole words, so every partial update is a read-modify-write. On a clock edge with
+``ce_in`` high a RAM macro either writes ``wd_in`` to the word (read data is then undefined) or reads the word onto
+``rd_out``. The macros do not hold read data for us, so the data is registered in the cycle after the read. The
+register file writes the bits selected by ``wmask_in`` on ``wclk`` and reads on ``rclk``. The kit's behavioural models
+OR a write into the old word, and the register file's model does not compile, so we keep our own models beside the
+RTL. Synthesis, timing and sign-off use the kit's LEF and Liberty.
+
+After a core reset the init sequencer writes all macros in parallel, word 0 to 255, in 256 cycles: identity remap
+entries (entry i holds i), empty directory sets and zero counts.
+
+Request pipeline
+----------------
+
+A request accepted at edge n moves through five stages, one register each.
+
+==========  =====  ===================================================================================================
+Stage       Edge   Work
+==========  =====  ===================================================================================================
+P0 accept   n      Skid buffer and request register. The macro addresses are driven from this register. The
+                   relocation-table compare (16 x 12 bits), the tracker compare (``OUTSTANDING_DEPTH`` x page) and the
+                   compares against the requests in P1 to P3 start here, because those may still allocate a
+                   tracker, relocation or fill entry.
+P1 lookup   n+1    The remap, directory and count macros capture the address. Compare results are registered.
+P2 resolve  n+2    Macro data (about 240 ps after edge n+1) gives the remap entry, the directory hit and way, and
+                   the count through the counter bypass. Relocation hits are resolved against the copy pointer.
+                   Requests in P1 to P3 are compared with the same-cycle commit and fill install.
+P3 decide   n+3    Route or hold, threshold compares, tracker, fill and relocation allocation, each checked again
+                   against the live tables. Command registers load.
+P4 issue    n+4    The flash output register loads, or the DRAM FIFO is written.
+==========  =====  ===================================================================================================
+
+The P3 decision of a request accepted at edge n therefore sees the tables as they stand after edge n+2. An accepted
+request never waits for a resource. Work that needs a macro port or a flash slot outside the traffic is scheduled at
+the port instead, by dropping the registered ``host_req_ready`` one cycle ahead. ``host_req_ready`` is low:
+
+* while ``core_rst_n`` is asserted (forced low asynchronously), and until init is done and the run bit is set,
+* for one cycle per scheduled bubble: fill allocation and fill install (2 consecutive each), commit (4), register
+  access to a remap or count macro (2), a forced engine slot (1), a hold-queue release (1), and a count write buffer
+  at its high-water mark (1 per drained word),
+* while the free tracker entries, free hold-queue entries or free FIFO slots do not cover the requests in flight plus
+  one,
+* while the flash output register is full and ``flash_cmd_ready`` is low.
+
+Engine commands (COPY, ERASE, FILL_READ) take the flash slot in any P3 cycle whose request does not use the flash
+port: a DRAM hit, a reserved opcode, a held request, a bubble or an empty cycle. After 64 consecutive cycles with an
+engine command waiting and no free slot, one bubble is forced at the port. All flash commands leave through one output
+register in one order, and the order among waiting engine commands is free.
+
+Read counts and thresholds
+--------------------------
+
+A flash read that misses the directory increments its superblock's 16-bit count, saturating at 0xFFFF. Directory hits
+and writes do not count. A read-modify-write of a count word would cost a second macro access per read, so each bank
+has a small write buffer of whole words that drains into the macro in cycles when that bank is not read, and the
+lookup takes its word through a bypass from the in-flight updates and the buffer. A buffer at its high-water mark
+drains through a bubble.
+
+The new count of each flash read is compared with ``DISTURB_THRESHOLD`` and ``PROMOTE_THRESHOLD``. At or above the
+disturb threshold the superblock gets a relocation entry, if it has none and one is free. A full table only delays the
+relocation, because the next read at or above the threshold tries again. At or above the promotion threshold, a read
+that missed the directory queues a fill of its page, if the superblock has no relocation entry, the page has no fill
+entry and a fill entry is free. A threshold of 0 disables its action, so nothing is queued until firmware programs the
+thresholds.
+
+Relocation
+----------
+
+A relocation copies a disturbed superblock (``old``) to a spare (``new``) page by page and then commits the new remap
+entry. The 16-entry table holds ``sb``, ``old``, ``new``, the copy pointer ``ptr`` and the state.
+
+=========  ===========================================================================================================
+State      Behaviour
+=========  ===========================================================================================================
+QUEUED     Waits for a spare. Entries take spares from the 16-entry spare FIFO in the order they were queued.
+COPYING    One COPY in flight per entry, page ``ptr`` from ``old`` to ``new``, issued in engine slots, pages 0 to
+           2047 in order. A successful completion advances ``ptr``, an error completion copies the same page again.
+           A single COPY in flight keeps the pointer exact even though the flash controller may complete copies out
+           of order.
+COMMITTED  Entered after page 2047. The commit writes ``remap[sb] = new`` and zeroes the count of ``sb`` in four
+           bubbles. The old superblock is kept, and writes go to both locations, until firmware has read
+           RELOC_COMMIT, recorded the mapping and acknowledged it.
+RETIRING   Waits until no tracker entry and no fill entry reads ``old`` and the retired FIFO has room, then issues
+           ERASE(``old``) in an engine slot. On its completion ``old`` enters the 16-entry retired FIFO with the error
+           flag from the status, and the entry frees.
+=========  ===========================================================================================================
+
+The acknowledgement step exists for a core reset. Firmware reloads whatever mapping it has recorded, and until it
+records ``new`` it holds ``old``, which is complete because every write below the pointer and every write after the
+commit also went to ``old``. The routing of each request through these states is given in the Aveiro-TSU interface
+document, section Superblock under relocation.
+
+Fill
+----
+
+A fill copies a hot flash page into a DRAM way. The 8-entry fill table holds page, physical superblock, set, way and
+state. At allocation the victim is an invalid way of the set that no other fill has reserved, else the next unreserved
+way after a global round-robin pointer. The victim is invalidated at once (directory read-modify-write, two bubbles),
+and FILL_READ then issues in an engine slot. When it completes without error, and no write to the page has cancelled
+the fill, the install writes the way with the page's tag (two more bubbles), and the DRAM FILL command is written into
+the FIFO by the same slot. The entry stays until the install has passed P3, so a request in flight whose page matches
+it is treated as a hit on the installed way. No fill is queued for a superblock that has a relocation entry.
+
+Hold queue
+----------
+
+Ordering hazards divert a request at P3 into an 8-entry hold queue, so one held page never stalls other traffic. A
+request is held if:
+
+* it is a write, and a tracker entry holds an outstanding READ of the same page at a physical superblock that the
+  write programs (either of the two for PROGRAM_BOTH),
+* it is a write to the copy pointer's page while that COPY is in flight,
+* its page number matches a hold-queue entry, so it joins behind and one page keeps its order,
+* it matches a request ahead of it in P1 to P3 that is going to the hold queue.
+
+Reserved opcodes are never held. Each entry records what it waits for: a tracker entry, a relocation entry's COPY, or
+the older entry of its page. When that event occurs the entry becomes ready, and ready entries are released oldest
+first, one at a time, through a bubble in which the request re-enters P0. It then goes through every lookup again, so
+its directory and remap results are fresh. The entry stays valid, and visible to the page compares, until the request
+passes P3 without a hazard. If it meets a hazard again it stays held with the new cause recorded. An event in the cycle
+in which the entry is written still counts, so no release is missed. The next release is scheduled once the previous
+one has passed P3. Because ``host_req_ready`` drops while the free entries do not cover the requests in flight plus
+one, a request reaching P3 always finds room.
+
+Completions
+-----------
+
+Every READ, COPY, ERASE and FILL_READ carries an 8-bit command ID ``{class[1:0], index[5:0]}``: class 0 for a tracker
+entry, 1 for a relocation entry, 2 for a fill entry. The completion returns the ID and an echo of the command's tag
+field, and both are checked before the completion acts. Completions that arrive after a core reset and before the run
+bit is set are dropped, because their IDs may already belong to new entries. The formats and the rules per class are
+in the Aveiro-TSU interface document, sections Flash commands and Flash completions.
+
+Registers
+---------
+
+Firmware reaches the block through a 4-phase request and acknowledge port on ``reg_clk``. The port logic runs in
+``reg_clk``, and the register file and statistics in ``core_clk``. The map holds:
+
+* CONTROL with the run bit, and STATUS with init, blackout, sticky error bits and table occupancy,
+* the disturb and promotion thresholds,
+* SPARE_PUSH and RETIRED_POP for the superblock FIFOs,
+* RELOC_COMMIT, which shows the oldest committed relocation and takes its acknowledgement,
+* REMAP_INDEX with REMAP_DATA and COUNT_DATA for indirect access to the remap and count macros (two bubbles each),
+* thirteen 32-bit statistics that wrap.
+
+Addresses, bits, reset values and side effects are in the Aveiro-TSU interface document, section Registers.
+
+Resets
+------
+
+Each of ``core_rst_n``, ``mem_rst_n`` and ``reg_rst_n`` is active low, asserted asynchronously and released through a
+two-flop synchronizer in its domain. Functional flops use the synchronized reset synchronously, because ASAP7 has no
+scan flop with an asynchronous reset. The handshake outputs (``host_req_ready``, ``flash_cmd_valid``,
+``flash_cpl_ready``, ``dram_cmd_valid``, ``reg_ack``) are also forced low by the raw reset of their domain, so no port
+accepts a transfer from the moment a reset starts. Every root clock gate is forced open while its domain's reset is
+asserted, so the gated flops see the reset edges.
+
+===============  =======================  ==========================================================================
+Reset            Minimum                  Effect
+===============  =======================  ==========================================================================
+``core_rst_n``   16 ``core_clk`` cycles   Drops every table, the hold queue and the requests in flight. Empties both
+                                          sides of the DRAM FIFO (the read side through a ``mem_clk`` reset
+                                          synchronizer). Clears the run bit, thresholds, STATUS and statistics.
+                                          STATUS.init_done is set at most 272 ``core_clk`` cycles after
+                                          ``core_rst_n`` rises. The register port keeps working.
+``mem_rst_n``    16 ``mem_clk`` cycles    Empties both sides of the DRAM FIFO. DRAM commands in the FIFO and those of
+                                          hits decided in P2 to P4 are dropped and counted. The mem blackout ends at
+                                          most 272 ``core_clk`` cycles after ``mem_rst_n`` rises.
+``reg_rst_n``    4 ``reg_clk`` cycles     Clears only the register port handshake.
+===============  =======================  ==========================================================================
+
+The minimum lengths cover every clock, pipeline and handshake that a reset must clear, counted with the root gates
+closed at the start. For ``core_rst_n``:
+
+==========================================================================================  ===============
+Step                                                                                        ``core_clk``
+==========================================================================================  ===============
+gate enable registers see the reset and open every core root gate                           1
+synchronous reset edge on every core flop, pipeline included                                1
+FIFO read side through its reset synchronizer, gate and reset edge (4 ``mem_clk``)          4
+pointer synchronizers, which have no reset, flushed in both directions                      4
+total, against the minimum of 16                                                            10
+==========================================================================================  ===============
+
+For ``mem_rst_n`` the read side needs two ``mem_clk`` edges, and the core side must see the pulse through its
+two-flop synchronizer, which needs at least three ``core_clk`` cycles (4 ``mem_clk``). Sixteen ``mem_clk`` cycles
+(12.8 ``core_clk`` cycles) leave a factor of three. For ``reg_rst_n`` the handshake flops need one edge and the
+acknowledge synchronizer two more, against four.
+
+Resets may come in any order and overlap. While ``core_rst_n`` is asserted the block behaves as under a core reset
+alone, and nothing is counted, because the statistics are cleared. When ``mem_rst_n`` outlasts the core reset, init
+runs normally and the mem blackout lasts until the mem release has been handled. ``reg_rst_n`` is independent of the
+other two.
+
+The mem blackout is the core side's answer to a DRAM controller reset. It lasts from the moment the core side sees
+the mem reset until the release has been seen, the FIFO write side is ready, and the init sequencer has invalidated
+the directory. Meanwhile every lookup counts as a miss, no fill is allocated or installed, and fill reads that complete
+are cancelled. Reads go to flash, so ``host_req_ready`` stays high.
+
+Clocks
+------
+
+=============  ==============================  =======  ======================================================
+Clock          Source                          Period   Relation
+=============  ==============================  =======  ======================================================
+``core_clk``   controller PLL                  1.25 ns  main
+``mem_clk``    DRAM controller DFI clock       1.0 ns   asynchronous to ``core_clk``
+``reg_clk``    board management link           20 ns    asynchronous
+``scan_clk``   tester                          10 ns    shift clock, slow input of both clock controllers
+=============  ==============================  =======  ======================================================
+
+There are no generated clocks. Case analysis on ``scan_mode`` and ``scan_en`` sets the modes ``func``, ``shift`` and
+``capture``. The data crossings are the DRAM FIFO (Gray pointers through ``tsu_sync``) and the register handshake
+(request and acknowledge through ``tsu_sync``, with the data held stable across them).
+
+Clock controllers
+~~~~~~~~~~~~~~~~~
+
+Each fast clock enters a ``tsu_occ`` placed at its clock pin. With ``scan_mode`` low its output is the functional clock
+through a static mux. With ``scan_mode`` high the output is ``scan_clk`` gated by ``scan_en`` (the shift leg), ORed
+with the functional clock through an ICG (the capture leg). The ICG enable comes from a pulse counter in the
+functional domain. It synchronizes ``scan_en`` with two flops, waits 16 functional cycles after the synchronized fall,
+and then opens the ICG for exactly two functional cycles, provided ``scan_capture_mem`` selects this domain (0 for
+``core_clk``, 1 for ``mem_clk``). Sixteen cycles are 20 ns in ``core_clk`` and 16 ns in ``mem_clk``, both longer than
+the 10 ns allowed for ``scan_en`` to reach every scan flop. The tester holds ``scan_clk`` low around every change of
+``scan_en``, so neither leg switches while the other carries a pulse and the switch needs no handshake. The counter
+and its synchronizer stay off the scan chains. ``reg_clk`` passes a static test mux that selects ``scan_clk`` when
+``scan_mode`` is high.
+
+Clock gating
+~~~~~~~~~~~~
+
+The idle limit (15% of full-load cell power with traffic and relocation stopped) needs the gates high in both trees,
+so the root gates sit directly after each clock controller. Each is an ICG with ``scan_en`` as test enable, an enable
+registered one cycle ahead, and a force open during its domain's reset.
+
+============  ===========================  ===============================================================================
+Clock         Gate                         Closed when
+============  ===========================  ===============================================================================
+``core_clk``  pipeline and macros          the pipeline is empty, no request is valid, no engine command or bubble is
+                                           scheduled and no register access to a macro is pending
+``core_clk``  tracker                      no allocation or release is pending
+``core_clk``  relocation and fill engines  no relocation or fill entry is valid and nothing is queued
+``core_clk``  statistics                   no counter increments
+``mem_clk``   FIFO read side               the FIFO and the output register are empty
+============  ===========================  ===============================================================================
+
+The skid buffer, the register file, the completion capture and the synchronizers stay on the ungated branch of
+``core_clk``, as does the pointer synchronizer in ``mem_clk``. By our estimate that branch holds about 300 of some
+5,500 flops.
+
+Scan
+~~~~
+
+Scan flops replace plain flops by our own OpenDB script, because the kit's scan replacement fails on ASAP7, and the
+chains are stitched by location. There are twelve chains: ten in ``core_clk``, one in ``mem_clk`` and one in the
+register domain. No chain mixes core and mem flops. No chain ends on a synchronizer's first stage, so the chain output
+never samples a flop that may have gone metastable in capture. The clock controllers' state stays off the chains.
+``scan_out[i]`` is ANDed with ``scan_mode``, so it is 0 in ``func``. From the flop estimate the core chains hold about
+550 flops each and the other two about 100. The scan insertion run replaces these with counted figures.
+
+Sizes and margins
+-----------------
+
+Utilization and outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is standard-cell plus macro area over core area, 54% on the synthesized netlist, so the outline follows
+from the first synthesis. The macro area is fixed by the LEF.
+
+=================  =====  ============  ===========  ============
+Macro              Count  Size (um)     Each (um2)   Total (um2)
+=================  =====  ============  ===========  ============
+fakeram_256x128    2      16.72 x 84.0  1,404.5      2,809.0
+fakeram_256x64     6      16.72 x 42.0  702.2        4,213.4
+fakeregfile_32x46  1      6.08 x 16.8   102.1        102.1
+all macros                                           7,124.5
+=================  =====  ============  ===========  ============
+
+With the estimate of 5,500 um2 of cells, the core area is (5,500 + 7,125) / 0.54 = 23,380 um2. A 3:2 outline, wide
+along the west-to-east data flow, is 1.5 h x h with h = 124.8 um, or about 187 x 125 um. Both figures are estimates
+until the first synthesis. The utilization and outline are recomputed from every synthesis and recorded in the run
+table in ``runs/``.
+
+Floorplan
+~~~~~~~~~
+
+Coordinates are for the estimated 187 x 125 um outline and scale with it.
+
+* The macros have all their pins on one vertical edge on M4, so they sit in facing pairs, FN on the left and N on the
+  right, with a logic channel of at least 12 um between them. A pair is 45.4 um wide. Macros stay in N or FN.
+* A column 25 um wide along the west edge holds the host pins and P0.
+* The remap pair (84 um tall) is flush with the north edge at x = 25 to 70 um. It covers y = 41 to 125 um and
+  stays clear of the host pins.
+* The directory pair (42 um tall) is flush north at x = 75 to 120 um. Both pairs feed the P2 logic below them.
+* The four count banks form two facing pairs flush with the south edge from x = 95 um eastward.
+* The FIFO macro sits at the south edge west of the count banks, with the DRAM pins, ``mem_clk``, ``mem_rst_n``, the
+  mem clock controller and the ``mem_clk`` logic beside it.
+* The flash command and completion pins are on the east edge above the count banks, with the output and completion
+  registers at the pins.
+* ``core_clk`` and its clock controller are on the north edge just east of the directory pair, off the macros. The
+  register, scan, ``reg_clk``, ``scan_clk`` and remaining reset pins take the rest of the north edge.
+* Power uses M1 and M2 rails, with M5 and M6 straps over the core and across the macros' M4 power pins. Signals
+  route on M2 to M7.
+* Cells are LVT and RVT at synthesis. SLVT is used on the clock path and where timing repair needs it, at most 35% of
+  cells, and swapped back by slack once routed.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The other slice must balance with ours, so insertion from the clock pin to any flop is held to 350 ps at SS, including
+the 5% derate. Skew is at most 80 ps in each fast domain.
+
+===================================  ===========
+Part of the clock path               Budget (ps)
+===================================  ===========
+clock controller (mux, ICG, OR)      50
+root clock gate                      50
+tree, including derate               250
+total                                350
+===================================  ===========
+
+The controller is placed at its pin, the clock path cells may use SLVT, and a clock tree trial on the first floorplan
+checks the split before routing.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is registered at the edge. The table shows what remains of a cycle after the external delay and the setup
+uncertainty (38 ps on ``core_clk``, 30 ps on ``mem_clk``). Clock insertion delays the launch of an output, so for
+outputs it comes out of the remainder. For inputs it delays the capture and adds to the remainder.
+
+========================================  =============  ==============  =================================
+Path                                      External (ps)  Remainder (ps)  After 350 ps insertion (ps)
+========================================  =============  ==============  =================================
+``flash_cmd_*``, ``flash_cpl_ready`` out  680            532             182 for clock-to-Q and pin buffer
+``host_req_ready`` out                    560            652             302
+``dram_cmd_*`` out                        400            570             220
+host and flash inputs                     560            652             652 plus insertion, less setup
+``dram_cmd_ready`` in                     400            570             570 plus insertion, less setup
+========================================  =============  ==============  =================================
+
+The flash outputs are the tightest, so their flops sit at the east pins. The minimum input delay is 0, so each input
+needs a hold path about as long as the fast-corner insertion, which hold repair adds with delay cells. The inputs have
+the setup room for it. Register ports (10 ns) and scan ports (5 ns against the 10 ns ``scan_clk``) have ample room.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A request accepted at edge n loads the flash output register, or writes the DRAM FIFO, at edge n+4. That is 4 cycles
+against the specification's 6, for every request not diverted by an ordering hazard and with ``flash_cmd_ready``
+high. Bubbles never add latency to an accepted request, because they are taken at the port.
+
+The sustained workload must accept at least 980 requests per 1,000 cycles. We share out the 20 bubbles as below.
+
+================================  ============  =================================================  =======
+Cause                             Bubbles each  Events per 1,000 cycles                            Bubbles
+================================  ============  =================================================  =======
+fill allocation and install       4             2                                                  8
+commit                            4             0.25 (a relocation needs 2,048 COPY round trips)   1
+register access to a macro        2             1                                                  2
+hold-queue release                1             4                                                  4
+count write buffer drain          1             2                                                  2
+forced engine slot                1             0 with a free slot every 64 cycles (at most 16)    0
+total                                                                                              17
+================================  ============  =================================================  =======
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The specification's SRAM power estimates for IR analysis are 3 mW per 256x128 macro, 2 mW per 256x64 macro and 1 mW
+for the FIFO, 19 mW in all, or 30 mA at 0.63 V. The standard-cell power comes from the activity of the sustained
+workload. Static IR drop is held to 2.5% per rail, which is 15.8 mV at SS. The block is a single level, so the whole
+2.5% belongs to its own grid, measured from the block's power pins.
+
+Macro models
+~~~~~~~~~~~~
+
+The fakeram and fakeregfile Liberty files have a typical corner only (0.7 V, 25 C), with a 218 ps access time and a
+50 ps setup. Timing at SS and FF uses them unchanged. Every figure that rests on them, such as the P1 and P2 macro
+paths, the macro power and the IR drop near the macros, is an estimate.
+
+.. include:: protocol.rst
