@@ -29,7 +29,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth scan floorplan pdn gpl resize place cts_trial check_floorplan early image clean_flow
+.PHONY: synth scan floorplan pdn gpl resize place cts_trial check_floorplan early image clean_flow model reset_xcheck occ_sim bench signoff_function
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script var:depth=$(OUTSTANDING_DEPTH),yosys -c flow/synth.tcl)
@@ -59,10 +59,27 @@ check_floorplan: place
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/7_place.odb
 
 image: place
-	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FLOW_BUILD)/7_place.odb IMAGE_FILE=$(FLOW_BUILD)/7_place.png openroad -no_splash -exit flow/image.tcl
+	openroad -python -no_splash -exit flow/image_dump.py $(FLOW_BUILD)/7_place.odb $(FLOW_BUILD)/7_place_shapes.txt
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/image_render.py $(FLOW_BUILD)/7_place_shapes.txt $(FLOW_BUILD)/7_place.png 900
 
 early: place
 	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/7_place.odb
 
 clean_flow:
 	rm -rf $(FLOW_BUILD)
+
+# OWN CHECKS AND MODELS
+model:
+	$(MAKE) -C formal model
+
+reset_xcheck:
+	scripts/reset_xcheck
+
+occ_sim:
+	scripts/occ_sim
+
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_bench
+
+signoff_function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff_function

@@ -75,7 +75,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=relocation +seed=2",
+      "+test=hazard +seed=3",
+      "+test=fill_race +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=mem_reset +seed=6",
+      "+test=reg_reset +seed=7",
+      "+test=all_resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=completions +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -133,10 +133,25 @@ if {$mode eq "func"} {
 }
 
 # RESETS
-# The resets assert asynchronously into the reset synchronizers and the handshake force-low gates, so they are
-# bounded to one mem_clk period and carry no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n mem_rst_n reg_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n mem_rst_n reg_rst_n}]
+# The resets assert asynchronously into the reset synchronizers, so those paths are bounded to one mem_clk
+# period and carry no hold check.
+set resets [get_ports {core_rst_n mem_rst_n reg_rst_n}]
+set_max_delay 1000 -ignore_clock_latency -from $resets -to [all_registers]
+set_false_path -hold -from $resets
+
+# Reset assertion also forces the handshake outputs low through a gate. That path is bounded to 1 ns beyond
+# the output budget of its port, which the bound includes.
+set handshake_outputs {host_req_ready flash_cmd_valid flash_cpl_ready dram_cmd_valid reg_ack}
+if {$mode eq "shift"} {
+  set handshake_budgets {5000 5000 5000 5000 5000}
+} elseif {$mode eq "capture"} {
+  set handshake_budgets {560 680 680 400 5000}
+} else {
+  set handshake_budgets {560 680 680 400 10000}
+}
+foreach port $handshake_outputs budget $handshake_budgets {
+  set_max_delay [expr {$budget + 1000}] -ignore_clock_latency -from $resets -to [get_ports $port]
+}
 
 # CLOCK CROSSINGS
 # Every crossing goes through a two-flop synchronizer (Gray pointers, the register handshake) or carries data

@@ -212,7 +212,7 @@ Address    Name               Access  Reset      Bits and side effects
 0x014      RETIRED_POP        R       0          A read pops the oldest entry and returns bit 31 valid, bit 30 erase
                                                  error and bits 12:0 physical superblock. When empty it reads 0 and
                                                  pops nothing.
-0x018      RELOC_COMMIT       R/W     0          A read returns the oldest COMMITTED entry with bit 31 valid, bits
+0x018      RELOC_COMMIT       R/W     0          A read returns the first COMMITTED entry in commit order, with bit 31 valid, bits
                                                  27:16 logical superblock and bits 12:0 ``new``. A write (any data)
                                                  acknowledges that entry, which then retires. Ignored when none is
                                                  committed.
@@ -250,9 +250,10 @@ free slots between them. DRAM commands enter the FIFO in acceptance order and le
 
 Two timing rules settle most meetings.
 
-* The P3 decision of a request accepted at edge n uses the tracker, relocation and fill tables as they stand after
-  edge n+2. A completion transferred at edge k changes them at edge k+1, so requests accepted at edge k-1 or later see
-  it and requests accepted at edge k-2 or earlier do not.
+* The P3 decision of a request uses the tracker, relocation and fill tables as they stand in its P3 cycle. A
+  completion transferred at edge k is captured, decoded and applied to the tables at edge k+3, so a request whose P3
+  cycle starts after that edge sees it, and an earlier one does not. Whether a request near that boundary is held
+  or not is free, because both outcomes keep the order below.
 * Work done in bubbles (fill allocation, install, commit, register access to a macro) is seen by every request
   accepted after its bubbles and by none accepted before them.
 
@@ -269,10 +270,10 @@ read                    read                             Order free. Each gets i
 write                   read                             The read's command leaves after the write's. The read returns the
                                                          written data, from DRAM (FIFO order) or flash (controller order).
 read, miss              write at distance 1, 2, 3 or     Held until the READ completes (HOLDS). Its command leaves after the
-                        later, accepted at edge k-2 or   completion transfer at edge k, so the read returns the old data.
-                        earlier
-read, miss              write accepted at edge k-1 or    Not held.
-                        later
+                        later, decided before the        completion transfer at edge k, so the read returns the old data.
+                        completion is applied
+read, miss              write decided after the          Not held.
+                        completion is applied
 read, hit               write                            Not held. The DRAM READ is ahead of the DRAM WRITE in the FIFO.
 write                   write                            Not held. Commands leave in acceptance order.
 any held request        read or write                    Joins behind it (HOLDS) and leaves after it.
@@ -302,9 +303,9 @@ entry freed                              READ new      PROGRAM new
 
 * A write to page p is held if the COPY of p left the flash port before the write's command would have and has not
   completed. If the write's command leaves first, it is a PROGRAM to ``old`` and the COPY carries its data.
-  PROGRAM_BOTH starts with writes accepted at edge k-1 or later, where k is the edge of the COPY completion.
-* A COPY completion at edge k advances the pointer for requests accepted at edge k-1 or later. Reads of that page
-  accepted up to edge k-2 go to ``old`` and later ones to ``new``, and both hold the same data.
+  PROGRAM_BOTH starts with writes decided after the COPY completion is applied.
+* A COPY completion advances the pointer for requests decided after it is applied. Reads of that page decided
+  before go to ``old`` and later ones to ``new``, and both hold the same data.
 * After an error completion the same page is copied again. A write that waited for the failed COPY is released, and
   it is held again if the new COPY left first.
 * ERASE of ``old`` leaves only once no tracker entry and no fill entry reads ``old``. The flash controller executes it
@@ -318,7 +319,7 @@ zeroes the count of ``sb``, and counts in RELOCATIONS. Routing does not change a
 already below the pointer, and the very next request uses ``new``. Reads of ``sb`` accepted before the bubbles are
 counted into the old count and lost with it. Reads accepted after the bubbles count from 0.
 
-The acknowledgement (a write to RELOC_COMMIT) moves the oldest COMMITTED entry to RETIRING. A write to ``sb`` decided
+The acknowledgement (a write to RELOC_COMMIT) moves the first COMMITTED entry in commit order, which is the one that a read shows, to RETIRING. A write to ``sb`` decided
 before that is a PROGRAM_BOTH, and one decided after it is a PROGRAM to ``new``. Between the rise of ``reg_req`` and
 the rise of ``reg_ack`` the order is free, and both outcomes are correct.
 
@@ -355,10 +356,9 @@ every read accepted before its bubbles.
 Completions against requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A completion transferred at edge k releases its tracker entry at edge k+1. A write to that page accepted at edge k-1
-or later is not held by it. A write accepted at edge k-2 or earlier is held, and this completion releases it. That
-includes a write accepted at edge k-2, whose P3 decision falls in the cycle of the release and which enters the queue
-at the same edge. COPY completions release writes held at the pointer in the same way. An ID is reused only after its
+A completion transferred at edge k releases its tracker entry at edge k+3. A write to that page decided after the
+release is not held by it. A write decided before is held, and this completion releases it. That includes a write
+whose P3 decision falls in the cycle of the release and which enters the queue at the same edge. COPY completions release writes held at the pointer in the same way. An ID is reused only after its
 completion, so within a run no late completion can meet a new command.
 
 Register access against traffic

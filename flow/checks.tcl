@@ -79,7 +79,8 @@ proc check_macros {} {
 }
 
 # SUPPLY
-proc check_supply {} {
+# Before legalization the cells are off the rails, so only the grid and the fixed instances are checked then.
+proc check_supply {{stage placed}} {
   set unconnected 0
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
@@ -90,7 +91,12 @@ proc check_supply {} {
     }
   }
   foreach net {VDD VSS} {
-    with_output_to_variable messages { check_power_grid -net $net }
+    # with_output_to_variable runs its body at global level, so the net name is substituted here.
+    set command [list check_power_grid -net $net]
+    if {$stage eq "global"} {
+      lappend command -floorplanning
+    }
+    with_output_to_variable messages "catch {$command}"
     puts -nonewline $messages
     if {![string match "*All shapes on net $net are connected*" $messages]} {
       incr unconnected

@@ -48,6 +48,7 @@ foreach entry $macro_clocks {
 
 detailed_placement
 check_placement
+source flow/supply.tcl
 write_db $::env(FLOW_BUILD)/8_cts_trial.odb
 
 # INSERTION DELAY

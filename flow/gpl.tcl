@@ -12,11 +12,15 @@ repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
 # GLOBAL PLACEMENT
 set_placement_padding -global -left 1 -right 1
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+source flow/supply.tcl
+
+# Buffers from timing-driven placement need their supplies too
+global_connect
 write_db $::env(FLOW_BUILD)/5_gpl.odb
 
 # CHECKS
 estimate_parasitics -placement
 check_constraints
 check_macros
-check_supply
+check_supply global
 report_clock_slack $::env(FLOW_BUILD)/5_gpl_slack.txt

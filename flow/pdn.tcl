@@ -8,9 +8,7 @@ read_sdc constraints/aveiro_tsu.sdc
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 2 -halo_width_y 2
 
 # SUPPLY NETS
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+source flow/supply.tcl
 set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID

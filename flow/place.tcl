@@ -8,6 +8,7 @@ set_dont_use $dont_use_cells
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
+source flow/supply.tcl
 check_placement -verbose
 write_db $::env(FLOW_BUILD)/7_place.odb
 
@@ -21,4 +22,7 @@ report_clock_slack $out/7_place_slack.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $out/7_place_setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $out/7_place_hold.rpt
 report_design_area > $out/7_place_area.rpt
-report_cell_usage -verbose > $out/7_place_cells.rpt
+with_output_to_variable cells { report_cell_usage }
+set report [open $out/7_place_cells.rpt w]
+puts $report $cells
+close $report

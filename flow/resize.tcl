@@ -19,4 +19,5 @@ estimate_parasitics -placement
 # SETUP REPAIR
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000
 report_worst_slack -max
+source flow/supply.tcl
 write_db $::env(FLOW_BUILD)/6_resize.odb

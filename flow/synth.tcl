@@ -41,7 +41,8 @@ setattr -unset init
 hierarchy -check -top $::env(TOP)
 
 # GENERIC SYNTHESIS
-synth -flatten -top $::env(TOP) -noabc
+# Carry chains map to a Kogge-Stone tree in place of a ripple.
+synth -flatten -top $::env(TOP) -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
 # MAPPING

@@ -26,24 +26,26 @@ checks:
 	$(CHECK) $(PIPELINE) pipe_fill pass $(PIPE_FILL)
 	$(CHECK) $(PIPELINE) pipe_relocation pass $(PIPE_RELOCATION)
 
-# Each rule switched off must bring its counterexample back.
+# Each rule switched off must bring its counterexample back. The search runs
+# on several threads, so a data fault may show first at either check.
+DATA = "returns other data than the last write|directory never holds a page that DRAM lacks"
 counterexamples:
-	$(CHECK) $(MESSAGES) cex_program_both "flash READ returns other data" $(MSG_RELOCATION_RESET) PROGRAM_BOTH_RULE=false
+	$(CHECK) $(MESSAGES) cex_program_both $(DATA) $(MSG_RELOCATION_RESET) PROGRAM_BOTH_RULE=false
 	$(CHECK) $(MESSAGES) cex_commit_ack "erase of the superblock that firmware has recorded" $(MSG_RELOCATION_RESET) COMMIT_ACK_RULE=false
 	$(CHECK) $(MESSAGES) cex_drain "READ completion for an idle tracker entry" $(MSG_RELOCATION_RESET) DRAIN_BEFORE_RUN_RULE=false
-	$(CHECK) $(MESSAGES) cex_program_order "flash READ returns other data" $(MSG_RELOCATION_RESET) PROGRAM_ORDER_RULE=false
-	$(CHECK) $(MESSAGES) cex_hold_location "flash READ returns other data" $(MSG_RELOCATION_RESET) HOLD_ANY_LOCATION_RULE=false
-	$(CHECK) $(MESSAGES) cex_mem_blackout "directory never holds a page that DRAM lacks" $(MSG_FILL_MEM_RESET) MEM_BLACKOUT_RULE=false
-	$(CHECK) $(MESSAGES) cex_erase_fill "directory never holds a page that DRAM lacks" $(MSG_RELOCATION_FILL) ERASE_WAITS_FILL_RULE=false
-	$(CHECK) $(PIPELINE) cex_reenter "directory never holds a page that DRAM lacks" $(PIPE_FILL) REENTER_AT_P0_RULE=false
-	$(CHECK) $(PIPELINE) cex_release_bubble "deadlock" $(PIPE_FILL) RELEASE_BUBBLE_RULE=false
-	$(CHECK) $(PIPELINE) cex_hold_stall "deadlock" $(PIPE_FILL) READY_COVERS_HOLD_RULE=false
-	$(CHECK) $(PIPELINE) cex_same_cycle_release "deadlock" $(PIPE_FILL) SAME_CYCLE_RELEASE_RULE=false
-	$(CHECK) $(PIPELINE) cex_install_bypass "directory never holds a page that DRAM lacks" $(PIPE_FILL) INSTALL_BYPASS_RULE=false
-	$(CHECK) $(PIPELINE) cex_invalidate_bypass "directory never holds a page that DRAM lacks" $(PIPE_FILL) INVALIDATE_BYPASS_RULE=false
+	$(CHECK) $(MESSAGES) cex_program_order $(DATA) $(MSG_RELOCATION_RESET) PROGRAM_ORDER_RULE=false
+	$(CHECK) $(MESSAGES) cex_hold_location $(DATA) $(MSG_RELOCATION_RESET) HOLD_ANY_LOCATION_RULE=false
+	$(CHECK) $(MESSAGES) cex_mem_blackout $(DATA) $(MSG_FILL_MEM_RESET) MEM_BLACKOUT_RULE=false
+	$(CHECK) $(MESSAGES) cex_erase_fill $(DATA) $(MSG_RELOCATION_FILL) ERASE_WAITS_FILL_RULE=false
+	$(CHECK) $(PIPELINE) cex_reenter $(DATA) $(PIPE_FILL) REENTER_AT_P0_RULE=false
+	$(CHECK) $(PIPELINE) cex_release_bubble "deadlock|gets its slot" $(PIPE_FILL) RELEASE_BUBBLE_RULE=false
+	$(CHECK) $(PIPELINE) cex_hold_stall "deadlock|gets its slot|hold queue full" $(PIPE_FILL) READY_COVERS_HOLD_RULE=false
+	$(CHECK) $(PIPELINE) cex_same_cycle_release "deadlock|gets its slot" $(PIPE_FILL) SAME_CYCLE_RELEASE_RULE=false
+	$(CHECK) $(PIPELINE) cex_install_bypass $(DATA) $(PIPE_FILL) INSTALL_BYPASS_RULE=false
+	$(CHECK) $(PIPELINE) cex_invalidate_bypass $(DATA) $(PIPE_FILL) INVALIDATE_BYPASS_RULE=false
 	$(CHECK) $(PIPELINE) cex_release_cover "no free tracker entry at P3" $(PIPE_FILL) RELEASE_COVERED_RULE=false
-	$(CHECK) $(PIPELINE) cex_route_at_p3 "flash READ returns other data" $(PIPE_RELOCATION) ROUTE_AT_P3_RULE=false
-	$(CHECK) $(PIPELINE) cex_commit_bypass "flash READ returns other data" $(PIPE_RELOCATION) COMMIT_BYPASS_RULE=false
+	$(CHECK) $(PIPELINE) cex_route_at_p3 $(DATA) $(PIPE_RELOCATION) ROUTE_AT_P3_RULE=false
+	$(CHECK) $(PIPELINE) cex_commit_bypass $(DATA) $(PIPE_RELOCATION) COMMIT_BYPASS_RULE=false
 
 # The fill part of the pipeline with its liveness check, about four minutes.
 liveness:

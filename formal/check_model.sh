@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # usage: check_model.sh MODEL NAME EXPECT [NAME=VALUE ...]
-# EXPECT is "pass", or the text of the error that the run must report.
+# EXPECT is "pass", or a pattern (grep -E) of the error that the run must report.
 set -u
 model=$1
 name=$2
@@ -32,7 +32,7 @@ start=$(date +%s)
 timeout "$limit" "$build/$name" > "$build/$name.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
-states=$(grep -Eo '^[[:space:]]*[0-9]+ states' "$build/$name.log" | tail -1 | tr -d ' \t')
+states=$(grep -Eo '^[[:space:]]*[0-9]+ states' "$build/$name.log" | tail -1 | awk '{print $1" states"}')
 
 if [ "$status" -eq 124 ]; then
   echo "$name: FAIL (time-out after ${limit} s)"
@@ -49,7 +49,7 @@ if [ "$expect" = pass ]; then
 fi
 
 # A replayed counterexample must fail with its own error.
-if [ "$status" -ne 0 ] && grep -A2 'error trace for' "$build/$name.log" | grep -qF "$expect"; then
+if [ "$status" -ne 0 ] && grep -A2 'error trace for' "$build/$name.log" | grep -qE "$expect"; then
   echo "$name: counterexample found as expected ($states, $seconds s)"
   exit 0
 fi

@@ -116,6 +116,20 @@ def test_relocation_routing_by_pointer():
     assert write["opcode"] == m.PROGRAM and write["phys"] == 30
 
 
+def test_write_at_pointer_after_copy_error_goes_to_old():
+    model = m.TsuModel(disturb_threshold=1)
+    model.spares.append(5001)
+    model.request(address(32, 9, 0), 1, 0)
+    copy = m.decode_flash(model.engine())
+    failed = m.completion(copy["aux"] & 0xFF, 3, copy["tag"])
+    assert model.complete(failed, outstanding(model)) == []
+    assert model.relocations[0].ptr == 0 and model.statistics["ERROR_CPL"] == 1
+    (write,) = flash(model.request(address(32, 0, 4), 2, 1))
+    assert write["opcode"] == m.PROGRAM and write["phys"] == 32
+    again = m.decode_flash(model.engine())
+    assert again["opcode"] == m.COPY and again["page"] == 0
+
+
 def model_copy(copy):
     return m.flash_command(m.COPY, copy["aux"], copy["tag"], copy["phys"], copy["page"], 0)
 

@@ -1,10 +1,3 @@
-"""Transaction-level reference model of the Aveiro-TSU steering rules.
-
-The model decides which commands each request produces, in acceptance order, without cycle timing. Engine work
-(copies, erases, fill reads) runs only when the caller asks for it, and completions are applied when the caller
-delivers them, so any completion order can be replayed.
-"""
-
 from collections import deque
 from dataclasses import dataclass, field
 

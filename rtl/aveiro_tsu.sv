@@ -253,12 +253,15 @@ module aveiro_tsu #(
   logic [7:0]           fill_expect_valid;
   logic                 fill_command_valid;
   logic                 fill_command_waiting;
+  logic                 fill_command_loading;
+  logic                 reloc_command_loading;
   logic                 engine_waiting;
   logic [63:0]          fill_command;
   logic                 fill_granted;
   logic                 fill_erase_busy;
 
   logic                 capture_valid;
+  logic                 decode_valid;
   logic [DEPTH-1:0]     tracker_release;
   logic                 release_valid;
   logic [5:0]           release_index;
@@ -336,12 +339,14 @@ module aveiro_tsu #(
   logic stage_busy;
   logic event_busy;
   logic engine_busy;
+  logic engine_command_busy;
 
   assign stage_busy = (p1_kind != 4'd0) | (p2_kind != 4'd0) | (p3_kind != 4'd0);
-  assign event_busy = capture_valid | release_valid | reloc_event_valid | fill_event_valid;
+  assign event_busy = capture_valid | decode_valid | release_valid | reloc_event_valid | fill_event_valid;
   assign engine_busy = (reloc_used != 5'd0) | (fill_used != 4'd0);
+  assign engine_command_busy = reloc_command_valid | reloc_command_loading | fill_command_waiting | fill_command_loading;
 
-  assign pipe_enable_next = front_busy | stage_busy | event_busy | engine_busy | hold_any | remap_write_request | dir_write_request | (flash_used != 3'd0) | (count_free != 4'd12) | (fifo_free != 6'd32);
+  assign pipe_enable_next = front_busy | stage_busy | event_busy | engine_command_busy | commit_request | dir_op_request | hold_any | remap_write_request | dir_write_request | (flash_used != 3'd0) | (count_free != 4'd12) | (fifo_free != 6'd32);
   assign tracker_enable_next = (p2_kind != 4'd0) | (p3_kind != 4'd0) | event_busy;
   assign engine_enable_next = engine_busy | (p2_kind != 4'd0) | (p3_kind != 4'd0) | event_busy | unit_busy;
 
@@ -690,6 +695,7 @@ module aveiro_tsu #(
     .copy_event_valid     (copy_event_valid),
     .copy_event_index     (copy_event_index),
     .command_valid        (reloc_command_valid),
+    .command_loading      (reloc_command_loading),
     .command              (reloc_command),
     .command_granted      (reloc_granted),
     .commit_request       (commit_request),
@@ -756,6 +762,7 @@ module aveiro_tsu #(
     .expect_valid    (fill_expect_valid),
     .command_valid   (fill_command_valid),
     .command_waiting (fill_command_waiting),
+    .command_loading (fill_command_loading),
     .command         (fill_command),
     .command_granted (fill_granted),
     .erase_phys      (erase_phys),
@@ -780,6 +787,7 @@ module aveiro_tsu #(
     .reloc_expect_tag   (reloc_expect_tag),
     .fill_expect_valid  (fill_expect_valid),
     .capture_valid      (capture_valid),
+    .decode_valid       (decode_valid),
     .tracker_release    (tracker_release),
     .release_valid      (release_valid),
     .release_index      (release_index),

@@ -20,6 +20,7 @@ module tsu_completion #(
 
   // events
   output logic                 capture_valid,
+  output logic                 decode_valid,
   output logic [DEPTH-1:0]     tracker_release,
   output logic                 release_valid,
   output logic [5:0]           release_index,
@@ -61,56 +62,101 @@ module tsu_completion #(
   assign flash_cpl_ready = ready_q;
 
   // DECODE
+  // The expected tag is selected and registered a cycle ahead of the compare, so the index decode, the tag mux
+  // and the parity tree do not share one cycle with the compare and the event logic.
 
   logic [1:0]  id_class;
   logic [5:0]  id_index;
-  logic        status_error;
-  logic [13:0] tag_echo;
-  logic        parity_ok;
-  logic        tracker_known;
-  logic        reloc_known;
-  logic        fill_known;
-  logic        known;
-  logic [13:0] tracker_expect;
-  logic [13:0] reloc_expect;
+  logic [13:0] tracker_select;
+  logic        tracker_select_valid;
 
   assign id_class = capture_data[31:30];
   assign id_index = capture_data[29:24];
-  assign status_error = (capture_data[23:15] != 9'd0);
-  assign tag_echo = capture_data[14:1];
-  assign parity_ok = ~(^capture_data);
-
-  logic tracker_entry_valid;
 
   always_comb begin
-    tracker_expect = '0;
-    tracker_entry_valid = 1'b0;
+    tracker_select = '0;
+    tracker_select_valid = 1'b0;
     for (int e = 0; e < DEPTH; e++) begin
       if (id_index == 6'(e)) begin
-        tracker_expect = tracker_tag[e*14 +: 14];
-        tracker_entry_valid = tracker_valid[e];
+        tracker_select = tracker_tag[e*14 +: 14];
+        tracker_select_valid = tracker_valid[e];
       end
     end
-    reloc_expect = reloc_expect_tag[id_index[3:0]*14 +: 14];
   end
 
-  // A repeated ID is unknown while the release of its first completion is still being applied.
-  assign tracker_known = (id_class == 2'd0) & tracker_entry_valid & (tracker_expect == tag_echo) & ~(release_valid & (release_index == id_index));
-  assign reloc_known = (id_class == 2'd1) & (id_index[5:4] == 2'd0) & reloc_expect_valid[id_index[3:0]] & (reloc_expect == tag_echo) & ~(reloc_event_valid & (reloc_event_index == id_index[3:0]));
-  assign fill_known = (id_class == 2'd2) & (id_index[5:3] == 3'd0) & fill_expect_valid[id_index[2:0]] & (tag_echo == 14'd0) & ~(fill_event_valid & (fill_event_index == id_index[2:0]));
-  assign known = parity_ok & (tracker_known | reloc_known | fill_known);
+  logic [1:0]  decode_class;
+  logic [5:0]  decode_index;
+  logic        decode_error;
+  logic [13:0] decode_tag;
+  logic        decode_parity_ok;
+  logic [13:0] tracker_expect;
+  logic        tracker_entry_valid;
+  logic [13:0] reloc_expect;
+  logic        reloc_entry_valid;
+  logic        fill_entry_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decode_valid <= 1'b0;
+    end else begin
+      decode_valid <= capture_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decode_class <= id_class;
+    decode_index <= id_index;
+    decode_error <= (capture_data[23:15] != 9'd0);
+    decode_tag <= capture_data[14:1];
+    decode_parity_ok <= ~(^capture_data);
+    tracker_expect <= tracker_select;
+    tracker_entry_valid <= tracker_select_valid;
+    reloc_expect <= reloc_expect_tag[id_index[3:0]*14 +: 14];
+    reloc_entry_valid <= reloc_expect_valid[id_index[3:0]];
+    fill_entry_valid <= fill_expect_valid[id_index[2:0]];
+  end
+
+  // COMPARE
+  // An entry sampled in the decode stage may still be valid although an event for it is being applied, so a
+  // repeated ID is also checked against the events of the last two cycles.
+
+  logic release_valid_last;
+  logic [5:0] release_index_last;
+  logic reloc_event_valid_last;
+  logic [3:0] reloc_event_index_last;
+  logic fill_event_valid_last;
+  logic [2:0] fill_event_index_last;
+  logic tracker_repeat;
+  logic reloc_repeat;
+  logic fill_repeat;
+  logic tracker_known;
+  logic reloc_known;
+  logic fill_known;
+  logic known;
+
+  assign tracker_repeat = (release_valid & (release_index == decode_index)) | (release_valid_last & (release_index_last == decode_index));
+  assign reloc_repeat = (reloc_event_valid & (reloc_event_index == decode_index[3:0])) | (reloc_event_valid_last & (reloc_event_index_last == decode_index[3:0]));
+  assign fill_repeat = (fill_event_valid & (fill_event_index == decode_index[2:0])) | (fill_event_valid_last & (fill_event_index_last == decode_index[2:0]));
+
+  assign tracker_known = (decode_class == 2'd0) & tracker_entry_valid & (tracker_expect == decode_tag) & ~tracker_repeat;
+  assign reloc_known = (decode_class == 2'd1) & (decode_index[5:4] == 2'd0) & reloc_entry_valid & (reloc_expect == decode_tag) & ~reloc_repeat;
+  assign fill_known = (decode_class == 2'd2) & (decode_index[5:3] == 3'd0) & fill_entry_valid & (decode_tag == 14'd0) & ~fill_repeat;
+  assign known = decode_parity_ok & (tracker_known | reloc_known | fill_known);
 
   // EVENTS
 
   logic accepted;
 
-  assign accepted = capture_valid & run & known;
+  assign accepted = decode_valid & run & known;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_valid <= 1'b0;
       reloc_event_valid <= 1'b0;
       fill_event_valid <= 1'b0;
+      release_valid_last <= 1'b0;
+      reloc_event_valid_last <= 1'b0;
+      fill_event_valid_last <= 1'b0;
       stat_unknown <= 1'b0;
       stat_error <= 1'b0;
       stat_before_run <= 1'b0;
@@ -118,18 +164,24 @@ module tsu_completion #(
       release_valid <= accepted & tracker_known;
       reloc_event_valid <= accepted & reloc_known;
       fill_event_valid <= accepted & fill_known;
-      stat_unknown <= capture_valid & run & ~known;
-      stat_error <= accepted & status_error;
-      stat_before_run <= capture_valid & ~run;
+      release_valid_last <= release_valid;
+      reloc_event_valid_last <= reloc_event_valid;
+      fill_event_valid_last <= fill_event_valid;
+      stat_unknown <= decode_valid & run & ~known;
+      stat_error <= accepted & decode_error;
+      stat_before_run <= decode_valid & ~run;
     end
   end
 
   always_ff @(posedge clk) begin
-    release_index <= id_index;
-    reloc_event_index <= id_index[3:0];
-    reloc_event_error <= status_error;
-    fill_event_index <= id_index[2:0];
-    fill_event_error <= status_error;
+    release_index <= decode_index;
+    reloc_event_index <= decode_index[3:0];
+    reloc_event_error <= decode_error;
+    fill_event_index <= decode_index[2:0];
+    fill_event_error <= decode_error;
+    release_index_last <= release_index;
+    reloc_event_index_last <= reloc_event_index;
+    fill_event_index_last <= fill_event_index;
   end
 
   always_comb begin

@@ -76,10 +76,13 @@ module tsu_directory (
 
   always_comb begin
     modified_data = p2_data;
-    if (p2_install) begin
-      modified_data[p2_op_value[2:0]*16 +: 16] = {1'b1, p2_install_tag};
-    end else begin
-      modified_data[p2_victim_way*16 +: 16] = 16'd0;
+    for (int way = 0; way < 8; way++) begin
+      if (p2_install && p2_op_value[2:0] == 3'(way)) begin
+        modified_data[way*16 +: 16] = {1'b1, p2_install_tag};
+      end
+      if (!p2_install && p2_victim_way == 3'(way)) begin
+        modified_data[way*16 +: 16] = 16'd0;
+      end
     end
   end
 

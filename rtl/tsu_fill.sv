@@ -48,6 +48,7 @@ module tsu_fill (
   // engine command
   output logic             command_valid,
   output logic             command_waiting,
+  output logic             command_loading,
   output logic [63:0]      command,
   input  logic             command_granted,
 
@@ -211,6 +212,7 @@ module tsu_fill (
   assign read_command[0] = ^read_command[63:1];
   assign command_valid = command_valid_q & ~cancel_flag[command_index] & ~blackout;
   assign command_waiting = command_valid_q;
+  assign command_loading = ~command_valid_q & (|read_ready) & ~blackout;
 
   always_ff @(posedge clk) begin
     if (!rst_n || command_granted || blackout || cancel_flag[command_index]) begin

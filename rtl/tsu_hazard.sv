@@ -359,6 +359,9 @@ module tsu_hazard #(
   // P2 RESOLVE
 
   // relocation entry of the request
+  // A commit leaves the mapping of its entry unchanged, because the copy
+  // pointer has already passed the last page, so requests in flight need no
+  // commit compare. Writes are checked again against the live pointer in P3.
   logic        map_copying;
   logic        map_committed;
   logic [11:0] map_pointer;

@@ -309,7 +309,11 @@ module tsu_read_count (
       new_count = base_count;
     end
     new_word = base_word;
-    new_word[lane*16 +: 16] = new_count;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (lane == 2'(slot)) begin
+        new_word[slot*16 +: 16] = new_count;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

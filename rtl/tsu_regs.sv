@@ -67,6 +67,22 @@ module tsu_regs #(
     .q   ({busy_seen, done_seen})
   );
 
+  // A request held high from the start of a reset is stale: it is served only after reg_req drops and rises again.
+  logic reset_last;
+  logic stale_request;
+
+  always_ff @(posedge reg_clk) begin
+    reset_last <= ~reg_rst_n;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_req) begin
+      stale_request <= 1'b0;
+    end else if (!reg_rst_n && !reset_last) begin
+      stale_request <= 1'b1;
+    end
+  end
+
   // A reset leaves the port waiting until the core side is idle, so a late answer to an old request
   // is never taken for a new one.
   always_ff @(posedge reg_clk) begin
@@ -96,7 +112,7 @@ module tsu_regs #(
           end
         end
         default: begin
-          if (!busy_seen && !done_seen) begin
+          if (!busy_seen && !done_seen && !stale_request) begin
             port_state <= PORT_IDLE;
           end
         end

@@ -33,6 +33,7 @@ module tsu_reloc (
 
   // engine command
   output logic              command_valid,
+  output logic              command_loading,
   output logic [63:0]       command,
   input  logic              command_granted,
 
@@ -277,8 +278,8 @@ module tsu_reloc (
 
   // ERASE CHECK
 
-  // The old superblock of one retiring entry is checked against the tracker
-  // and the fill table each cycle, and the result is used one cycle later.
+  // The old superblock of one retiring entry is registered and checked
+  // against the tracker and the fill table in the following cycle.
   logic       check_valid;
   logic [3:0] check_index;
   logic       erase_ready;
@@ -315,6 +316,7 @@ module tsu_reloc (
 
   assign load_erase = ~command_valid & ~command_granted & erase_ready & (prefer_erase | ~(|copy_ready));
   assign load_copy = ~command_valid & ~command_granted & ~load_erase & (|copy_ready);
+  assign command_loading = load_erase | load_copy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -51,7 +51,11 @@ module tsu_remap (
 
   always_comb begin
     modified_data = p2_data;
-    modified_data[p2_addr[21:19]*16 +: 16] = {3'd0, p2_op_value};
+    for (int lane = 0; lane < 8; lane++) begin
+      if (p2_addr[21:19] == 3'(lane)) begin
+        modified_data[lane*16 +: 16] = {3'd0, p2_op_value};
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

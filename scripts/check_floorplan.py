@@ -74,6 +74,8 @@ low, high = plan["signal_layers"]
 allowed_layers = {f"M{number}" for number in range(int(low[1:]), int(high[1:]) + 1)}
 for bterm in placed.getBTerms():
     name = bterm.getName()
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
     side = next((edge for prefix, edge in plan["sides"].items() if name.startswith(prefix)), None)
     for bpin in bterm.getBPins():
         for box in bpin.getBoxes():

@@ -10,17 +10,14 @@ gds = "build/flow/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/aveiro_tsu.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/aveiro_tsu.sdc"]
-vars = { MODE = "shift" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/aveiro_tsu.sdc"]
-vars = { MODE = "capture" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,5 +1,3 @@
-// Test programs of aveiro_tsu_tb, included into the bench module.
-
   // COMMON STEPS
   task automatic release_power_on_resets();
     fork
@@ -727,9 +725,13 @@
       mem_reset(16);
       wait_quiet(20000);
       read_statistic(STAT_DRAM_DROPPED, stat_after);
-      if (stat_after - stat_before != (request_dram[tag] != 0 ? 0 : 1))
+      // the read is delivered from DRAM, sent to flash as a blackout miss, or lost and counted
+      if (stat_after - stat_before != (request_dram[tag] != 0 || request_flash[tag] != 0 ? 0 : 1))
         fail($sformatf("mem reset %0d mem cycles after acceptance: DRAM_DROPPED rose by %0d, read %s", j,
-                       stat_after - stat_before, request_dram[tag] != 0 ? "delivered" : "lost"));
+                       stat_after - stat_before, request_dram[tag] != 0 ? "delivered" :
+                       request_flash[tag] != 0 ? "sent to flash" : "lost"));
+      $display("note: mem reset %0d mem cycles after acceptance, read %s", j, request_dram[tag] != 0 ? "delivered" :
+               request_flash[tag] != 0 ? "sent to flash" : "lost and counted");
       if (request_live[tag])
         request_live[tag] = 1'b0;
       wait_cycles(300);
