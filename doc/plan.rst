@@ -327,8 +327,7 @@ Clock         Gate                         Closed when
 ============  ===========================  ===============================================================================
 
 The skid buffer, the register file, the completion capture and the synchronizers stay on the ungated branch of
-``core_clk``, as does the pointer synchronizer in ``mem_clk``. By our estimate that branch holds about 300 of some
-5,500 flops.
+``core_clk``, as does the pointer synchronizer in ``mem_clk``. The first synthesis has 8,668 flops in all.
 
 Scan
 ~~~~
@@ -337,8 +336,9 @@ Scan flops replace plain flops by our own OpenDB script, because the kit's scan 
 chains are stitched by location. There are twelve chains: ten in ``core_clk``, one in ``mem_clk`` and one in the
 register domain. No chain mixes core and mem flops. No chain ends on a synchronizer's first stage, so the chain output
 never samples a flop that may have gone metastable in capture. The clock controllers' state stays off the chains.
-``scan_out[i]`` is ANDed with ``scan_mode``, so it is 0 in ``func``. From the flop estimate the core chains hold about
-550 flops each and the other two about 100. The scan insertion run replaces these with counted figures.
+``scan_out[i]`` is ANDed with ``scan_mode``, so it is 0 in ``func``. The scan swap of the first placement run turned 8,623 flops
+into scan flops and kept 37 off the chains, so the ten core chains hold somewhat over 800 flops each. The stitching
+run gives the counted figures.
 
 Sizes and margins
 -----------------
@@ -358,15 +358,18 @@ fakeregfile_32x46  1      6.08 x 16.8   102.1        102.1
 all macros                                           7,124.5
 =================  =====  ============  ===========  ============
 
-With the estimate of 5,500 um2 of cells, the core area is (5,500 + 7,125) / 0.54 = 23,380 um2. A 3:2 outline, wide
-along the west-to-east data flow, is 1.5 h x h with h = 124.8 um, or about 187 x 125 um. Both figures are estimates
-until the first synthesis. The utilization and outline are recomputed from every synthesis and recorded in the run
-table in ``runs/``.
+The architecture's first estimate of 5,500 um2 of cells gave a core of (5,500 + 7,125) / 0.54 = 23,380 um2, about
+187 x 125 um. The first synthesis at ``OUTSTANDING_DEPTH`` 48 has 7,561 um2 of standard cells,
+so the core is (7,561 + 7,125) / 0.54 = 27,197 um2. A 3:2 outline, wide along the west-to-east data flow, is
+1.5 h x h with h = 134.6 um. On the placement grid the core is 202.176 x 133.920 um (54.2%) and the die
+206.496 x 138.240 um. The utilization and outline are recomputed from every synthesis and recorded in the run table
+in ``runs/``.
 
 Floorplan
 ~~~~~~~~~
 
-Coordinates are for the estimated 187 x 125 um outline and scale with it.
+Coordinates were first worked out for the estimated 187 x 125 um outline. The floorplan script places the macros by
+query from the same rules on the real outline (``flow/floorplan.py``).
 
 * The macros have all their pins on one vertical edge on M4, so they sit in facing pairs, FN on the left and N on the
   right, with a logic channel of at least 12 um between them. A pair is 45.4 um wide. Macros stay in N or FN.
