@@ -12,6 +12,7 @@ export FLOW_DIR := flow
 STAMP := python3 scripts/flow_stamp.py
 OPENROAD := openroad -no_splash -exit -threads 8
 OPENROAD_PYTHON := openroad -python -no_splash -exit
+OPENROAD_TWO_CORNERS := FLOW_CORNERS="SS FF" $(OPENROAD)
 
 # A stage reruns when the content of its inputs changes: $(1) stage, $(2) output, $(3) inputs, $(4) command.
 define stage
@@ -29,13 +30,13 @@ define stage
 	fi
 endef
 
-.PHONY: synth scan floorplan pdn gpl resize place cts_trial check_floorplan early image clean_flow model reset_xcheck occ_sim bench signoff_function
+.PHONY: synth scan floorplan pdn gpl stitch resize place cts cts_repair groute droute eco final gds views signoff check_floorplan early image clean_flow model reset_xcheck occ_sim bench signoff_function
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script var:depth=$(OUTSTANDING_DEPTH),yosys -c flow/synth.tcl)
 
 scan: synth
-	$(call stage,2_scan,2_scan.odb,$(FLOW_BUILD)/1_synth.stamp flow/settings.tcl flow/scan_replace.py,$(OPENROAD_PYTHON) flow/scan_replace.py)
+	$(call stage,2_scan,2_scan.odb,$(FLOW_BUILD)/1_synth.stamp flow/settings.tcl flow/scan_replace.py flow/scan_common.py,$(OPENROAD_PYTHON) flow/scan_replace.py)
 
 floorplan: scan
 	$(call stage,3_floorplan,3_floorplan.odb,$(FLOW_BUILD)/2_scan.stamp flow/floorplan.py flow/floorplan.toml $(SDC),$(OPENROAD_PYTHON) flow/floorplan.py)
@@ -44,16 +45,37 @@ pdn: floorplan
 	$(call stage,4_pdn,4_pdn.odb,$(FLOW_BUILD)/3_floorplan.stamp flow/pdn.tcl,$(OPENROAD) flow/pdn.tcl)
 
 gpl: pdn
-	$(call stage,5_gpl,5_gpl.odb,$(FLOW_BUILD)/4_pdn.stamp flow/gpl.tcl flow/checks.tcl $(SDC),$(OPENROAD) flow/gpl.tcl)
+	$(call stage,5_gpl,5_gpl.odb,$(FLOW_BUILD)/4_pdn.stamp flow/gpl.tcl flow/clock_roots.tcl flow/checks.tcl $(SDC),$(OPENROAD) flow/gpl.tcl)
 
-resize: gpl
-	$(call stage,6_resize,6_resize.odb,$(FLOW_BUILD)/5_gpl.stamp flow/resize.tcl,$(OPENROAD) flow/resize.tcl)
+stitch: gpl
+	$(call stage,5_stitch,5_stitch.odb,$(FLOW_BUILD)/5_gpl.stamp flow/scan_stitch.py flow/scan_common.py,$(OPENROAD_PYTHON) flow/scan_stitch.py)
+
+resize: stitch
+	$(call stage,6_resize,6_resize.odb,$(FLOW_BUILD)/5_stitch.stamp flow/resize.tcl,$(OPENROAD) flow/resize.tcl)
 
 place: resize
 	$(call stage,7_place,7_place.odb,$(FLOW_BUILD)/6_resize.stamp flow/place.tcl flow/checks.tcl $(SDC),$(OPENROAD) flow/place.tcl)
 
-cts_trial: place
-	$(call stage,8_cts_trial,8_cts_trial.odb,$(FLOW_BUILD)/7_place.stamp flow/cts_trial.tcl,$(OPENROAD) flow/cts_trial.tcl)
+cts: place
+	$(call stage,8_cts,8_cts.odb,$(FLOW_BUILD)/7_place.stamp flow/cts.tcl,$(OPENROAD) flow/cts.tcl)
+
+cts_repair: cts
+	$(call stage,9_cts_repair,9_cts_repair.odb,$(FLOW_BUILD)/8_cts.stamp flow/cts_repair.tcl flow/checks.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/cts_repair.tcl)
+
+groute: cts_repair
+	$(call stage,10_groute,10_groute.odb,$(FLOW_BUILD)/9_cts_repair.stamp flow/groute.tcl flow/checks.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/groute.tcl)
+
+droute: groute
+	$(call stage,11_droute,11_droute.odb,$(FLOW_BUILD)/10_groute.stamp flow/droute.tcl,$(OPENROAD) flow/droute.tcl)
+
+eco: droute
+	$(call stage,12_eco,12_eco.odb,$(FLOW_BUILD)/11_droute.stamp flow/eco.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/eco.tcl)
+
+final: eco
+	$(call stage,13_final,final.odb,$(FLOW_BUILD)/12_eco.stamp flow/final.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/final.tcl)
+
+gds: final
+	$(call stage,14_gds,final.gds,$(FLOW_BUILD)/13_final.stamp flow/gds.py,python3 flow/gds.py)
 
 check_floorplan: place
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/7_place.odb
@@ -77,6 +99,42 @@ reset_xcheck:
 
 occ_sim:
 	scripts/occ_sim
+
+# HAND-OFF VIEWS
+views: gds
+	@mkdir -p $(FLOW_BUILD)/views
+	for corner in SS TT FF; do \
+	  FLOW_CORNERS=$$corner $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/views/$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(SDC) $(FLOW_BUILD)/views/
+	ls -l $(FLOW_BUILD)/views
+
+# SIGN-OFF
+# Every step runs, and the target fails at the end if any step failed.
+SIGNOFF_OUT := build/signoff/$(TOP)
+OWN_CHECKS := \
+  "scan_shift scripts/scan_shift $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/scan_chains.txt" \
+  "reset_xcheck scripts/reset_xcheck" \
+  "occ_sim scripts/occ_sim" \
+  "clock_tree scripts/clock_tree_check $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef" \
+  "slvt_share scripts/slvt_share $(FLOW_BUILD)/final.odb" \
+  "power_ratio scripts/power_ratio $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef" \
+  "floorplan $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/final.odb"
+
+signoff: gds
+	@mkdir -p build/own_checks
+	@failed=""; \
+	echo "signoff: log in build/signoff.log"; \
+	signoff run signoff/$(TOP).toml -j 8 --out $(SIGNOFF_OUT) > build/signoff.log 2>&1; \
+	tail -3 build/signoff.log; \
+	grep -q "^SIGNOFF PASS" build/signoff.log || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  name=$${check%% *}; command=$${check#* }; \
+	  if $$command > build/own_checks/$$name.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed $$name"; fi; \
+	  echo "$$name: $$result ($$(tail -1 build/own_checks/$$name.log))"; \
+	done; \
+	echo "failed:$${failed:- none}"; \
+	[ -z "$$failed" ]
 
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_bench

@@ -64,7 +64,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_32x46}]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without the drivers, which would otherwise count into every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -130,6 +133,10 @@ if {$mode eq "func"} {
 # holds scan_en by case analysis.
 if {$mode eq "func"} {
   set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*] scan_en scan_capture_mem}]
+} else {
+  # In the test modes scan_capture_mem still reaches the clock controllers' synchronizers in core_clk and
+  # mem_clk, so it keeps the same bound there in place of the scan_clk crossing bound.
+  set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_capture_mem]
 }
 
 # RESETS

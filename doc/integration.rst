@@ -136,3 +136,43 @@ register domain     either             1 ``scan_clk`` pulse, given by the tester
 The end times add the 10 ns ``scan_en`` distribution to 21 functional cycles, and the 50 ns window leaves margin over
 both. The tester holds ``scan_clk`` low around every change of ``scan_en``, which the clock controllers rely on for a
 glitch-free switch. Scan ports are timed at 5 ns against ``scan_clk``.
+
+Scan chains
+~~~~~~~~~~~
+
+Every scan flop (SDFH) is on exactly one chain, and no chain mixes clock domains. The clock-controller state, the
+reset synchronizers and the first stage of every synchronizer are plain flops and stay off the chains, so no chain
+output samples a flop that may have gone metastable in capture. A chain runs from ``scan_in[i]`` to the scan input
+of its first flop, from each flop's QN to the scan input of the next, and from the last QN to ``scan_out[i]``
+through the AND with ``scan_mode``.
+
+The SDFH cell has only an inverting output, so every stage inverts. After a chain of L flops has taken L shift
+edges, ``scan_out[i]`` shows the bit that was at ``scan_in[i]`` L edges earlier, inverted when L is odd, and the
+flop at position k holds that position's input bit inverted when k is even. The flow writes the order of every
+chain, from ``scan_in`` to ``scan_out``, to ``scan_chains.txt`` next to the placed database, and that list goes
+with the netlist to pattern generation.
+
+Chains are stitched by location after global placement. The core flops are split into ten regions of equal
+count by repeated cuts across the longer side, and each region is ordered along bands that fold back, so both
+ends of a chain face the scan pins at the north-east corner. The mem and register chains each take all flops of
+their domain. The figures below come from stitching the global placement of the place_second run.
+
+=====  ===============  =====  ======================  ===============
+Chain  Domain           Flops  Output after L edges    Scan wire (um)
+=====  ===============  =====  ======================  ===============
+0-5    ``core_clk``     857    inverted                1,966 to 2,199
+6-9    ``core_clk``     856    true                    1,591 to 1,861
+10     ``mem_clk``      169    inverted                783
+11     register domain  75     inverted                146
+=====  ===============  =====  ======================  ===============
+
+Scan wire is the Manhattan distance between the connected pins, summed over a chain, and comes to 20.3 mm for the
+block. About 2.9 mm of it is the links to and from the scan pins, since every chain starts and ends at the
+north-east corner. Loading or unloading a pattern takes 857 shift edges, set by the longest chain.
+
+``scripts/scan_shift`` checks the chains on a gate-level netlist in Icarus with the kit's cell models and the
+project's macro models. It holds ``scan_mode`` and ``scan_en`` at 1, runs ``core_clk`` and ``mem_clk`` at their
+functional frequencies, and shifts a pseudo-random pattern through all twelve chains at 100 MHz for twice the
+longest chain plus 64 edges. It fails unless every chain's output matches its input after exactly the listed
+length with the listed inversion, no output bit is unknown once the chain is full, and every flop holds the bit
+its position in the list predicts after each of the last 16 edges.

@@ -118,5 +118,9 @@ proc report_clock_slack {file} {
   }
   puts $handle "tns_ps [format %.1f [total_negative_slack -max]]"
   puts $handle "worst_hold_ps [format %.1f [worst_slack -min]]"
+  foreach corner $::corners {
+    puts $handle "${corner}_setup_ps [format %.1f [worst_slack -max -corner $corner]]"
+    puts $handle "${corner}_hold_ps [format %.1f [worst_slack -min -corner $corner]]"
+  }
   close $handle
 }

@@ -1,6 +1,10 @@
 source flow/settings.tcl
 source flow/checks.tcl
 read_db $::env(FLOW_BUILD)/4_pdn.odb
+
+# Cell swaps come before the constraints, which name the clock mux cells.
+source flow/clock_roots.tcl
+
 source $platform/setRC.tcl
 read_constraints
 set_dont_use $dont_use_cells

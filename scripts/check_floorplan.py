@@ -5,6 +5,9 @@ import tomllib
 
 import odb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+from scan_common import domain, first_stage, loads, through_buffers
+
 placed_path = sys.argv[1]
 floorplan_path = sys.argv[2] if len(sys.argv) > 2 else os.path.join(os.path.dirname(placed_path), "3_floorplan.odb")
 with open("flow/floorplan.toml", "rb") as handle:
@@ -119,6 +122,87 @@ for inst in cells:
 print(f"scan flops {scan_flops}, plain flops outside clock controllers and synchronizer first stages {len(plain)}")
 if plain:
     fail(f"{len(plain)} replaceable flops are not scan flops, e.g. {plain[0]}")
+
+# SCAN CHAINS
+# Links are traced through the buffers and inverters that timing repair may add to them.
+CHAIN_DOMAINS = ["core_clk"] * 10 + ["mem_clk", "reg_clk"]
+BALANCE_FLOPS = 4  # largest spread of the core chain lengths
+
+
+def scan_inputs(net):
+    if net is None:
+        return []
+    return [load for load in loads(net) if isinstance(load, odb.dbITerm) and load.getMTerm().getName() == "SI"
+            and load.getInst().getMaster().getName().startswith("SDFH")]
+
+
+def pin_key(iterm):
+    return (iterm.getInst().getName(), iterm.getMTerm().getName())
+
+
+def chain_leg(index):
+    scan_out = placed.findBTerm(f"scan_out[{index}]")
+    if scan_out is None or scan_out.getNet() is None:
+        return None
+    output = through_buffers(scan_out.getNet())
+    if not isinstance(output, odb.dbITerm) or not output.getInst().getMaster().getName().startswith("AND2"):
+        return None
+    legs = [iterm for iterm in output.getInst().getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
+    mode = [iterm for iterm in legs if isinstance(through_buffers(iterm.getNet()), odb.dbBTerm)
+            and through_buffers(iterm.getNet()).getName() == "scan_mode"]
+    others = [iterm for iterm in legs if pin_key(iterm) not in {pin_key(found) for found in mode}]
+    return others[0] if len(mode) == 1 and len(others) == 1 else None
+
+
+scan_cells = {inst.getName(): inst for inst in cells if inst.getMaster().getName().startswith("SDFH")}
+scan_ports = sorted(bterm.getName() for bterm in placed.getBTerms() if re.match(r"scan_(in|out)\[", bterm.getName()))
+expected_ports = sorted([f"scan_in[{i}]" for i in range(len(CHAIN_DOMAINS))]
+                        + [f"scan_out[{i}]" for i in range(len(CHAIN_DOMAINS))])
+if scan_ports != expected_ports:
+    fail(f"scan ports {len(scan_ports)}, expected scan_in and scan_out [0:{len(CHAIN_DOMAINS) - 1}]")
+owner = {}
+chain_lengths = []
+for index, expected in enumerate(CHAIN_DOMAINS):
+    scan_in = placed.findBTerm(f"scan_in[{index}]")
+    leg = chain_leg(index)
+    if leg is None:
+        fail(f"scan_out[{index}] is not an AND of scan_mode and one chain output")
+    members = []
+    targets = scan_inputs(scan_in.getNet()) if scan_in is not None else []
+    if len(targets) != 1:
+        fail(f"scan_in[{index}] reaches {len(targets)} scan inputs, expected 1")
+    while len(targets) == 1:
+        inst = targets[0].getInst()
+        if inst.getName() in owner:
+            fail(f"chain {index} reaches {inst.getName()}, already on chain {owner[inst.getName()]}")
+            break
+        owner[inst.getName()] = index
+        members.append(inst)
+        targets = scan_inputs(inst.findITerm("QN").getNet())
+        if len(targets) > 1:
+            fail(f"chain {index} forks after {inst.getName()} into {len(targets)} scan inputs")
+    chain_lengths.append(len(members))
+    if not members:
+        continue
+    last = members[-1]
+    reached = {pin_key(load) for load in loads(last.findITerm("QN").getNet()) if isinstance(load, odb.dbITerm)}
+    if leg is not None and pin_key(leg) not in reached:
+        fail(f"chain {index} ends at {last.getName()}, whose output does not reach the gate of scan_out[{index}]")
+    domains = {}
+    for inst in members:
+        for name in domain(inst):
+            domains[name] = domains.get(name, 0) + 1
+    if set(domains) != {expected} or any(len(domain(inst)) != 1 for inst in members):
+        fail(f"chain {index} should be {expected} alone but holds {domains}")
+    if first_stage(last) or ".meta" in last.getName():
+        fail(f"chain {index} ends on synchronizer first stage {last.getName()}")
+print("scan chain lengths " + " ".join(str(length) for length in chain_lengths))
+unchained = [name for name in scan_cells if name not in owner]
+if unchained:
+    fail(f"{len(unchained)} scan flops are on no chain, e.g. {unchained[0]}")
+core_lengths = chain_lengths[:CHAIN_DOMAINS.count("core_clk")]
+if max(core_lengths) - min(core_lengths) > BALANCE_FLOPS:
+    fail(f"core chains range from {min(core_lengths)} to {max(core_lengths)} flops")
 
 print("check_floorplan: FAIL" if failures else "check_floorplan: PASS")
 sys.exit(1 if failures else 0)

@@ -1,0 +1,278 @@
+source flow/settings.tcl
+source flow/checks.tcl
+set build $::env(FLOW_BUILD)
+set input_db $build/7_place.odb
+if {[info exists ::env(CTS_INPUT)]} {
+  set input_db $::env(CTS_INPUT)
+}
+read_db $input_db
+source $platform/setRC.tcl
+read_constraints
+set_dont_use $dont_use_cells
+
+# MACRO CLOCK PINS
+# The tree builder puts macros on a tree of their own, clocked well before the flops, so their clock pins
+# leave the net now and join the leaf net of their nearest flop once the tree is built.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {clk rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    if {[$iterm getNet] eq "NULL"} {
+      error "macro [$inst getName] has no net on $pin"
+    }
+    set neighbours {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[string match SDFH* [[[$other getInst] getMaster] getName]]} {
+        lappend neighbours [$other getInst]
+      }
+    }
+    if {[llength $neighbours] == 0} {
+      error "macro [$inst getName] shares its $pin net with no flop"
+    }
+    lappend macro_clocks [list $iterm $neighbours]
+    $iterm disconnect
+  }
+}
+if {[llength $macro_clocks] != 10} {
+  error "expected 10 macro clock pins, found [llength $macro_clocks]"
+}
+
+# CLOCK BRANCHES
+# Below each clock controller the root gates and one buffer for the ungated registers share a short net at the
+# clock pin. Each branch then gets a tree of its own, so no root gate hangs at a leaf of another tree.
+set root_gates {
+  core_clk {u_pipe_gate.u_icg u_tracker_gate.u_icg u_engine_gate.u_icg u_regs.u_stat_gate.u_icg}
+  mem_clk {u_dram_fifo.u_read_gate.u_icg}
+}
+set branch_nets {}
+foreach {clock gates} $root_gates {
+  set controller [$block findInst [string map {_clk _occ} "u_$clock"].u_mode_mux.u_mux]
+  set root_net [[$controller findITerm Y] getNet]
+  set ungated_pins {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[$iterm getInst] getName] ni $gates} {
+      lappend ungated_pins $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] clkroot_${clock}_ungated]
+  set ungated_net [odb::dbNet_create $block ${clock}_ungated]
+  $ungated_net setSigType CLOCK
+  foreach iterm $ungated_pins {
+    $iterm disconnect
+    $iterm connect $ungated_net
+  }
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $ungated_net
+  lassign [$controller getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend branch_nets [[[$block findInst clkroot_${clock}_ungated] findITerm Y] getNet]
+  foreach gate $gates {
+    lappend branch_nets [[[$block findInst $gate] findITerm GCLK] getNet]
+  }
+}
+# The tree builder moves the driver of each tree to the tree's centre, so the clock roots are legalized and
+# fixed where they are.
+detailed_placement
+foreach {pin patterns} $clock_roots {
+  foreach inst [$block getInsts] {
+    foreach pattern [concat $patterns clkroot_*] {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        break
+      }
+    }
+  }
+}
+
+set tree_nets {}
+foreach net $branch_nets {
+  lappend tree_nets [$net getName]
+}
+lappend tree_nets [[[[$block findInst u_reg_clock_mux.u_mux] findITerm Y] getNet] getName]
+lappend tree_nets [[$block findNet scan_clk] getName]
+puts "clock tree nets: $tree_nets"
+
+# CLOCK TREE
+set_wire_rc -clock -layer M5
+set cts_options {}
+if {[info exists ::env(CTS_OPTIONS)]} {
+  set cts_options $::env(CTS_OPTIONS)
+}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers -sink_clustering_enable \
+  -clk_nets $tree_nets {*}$cts_options
+
+foreach entry $macro_clocks {
+  lassign $entry iterm neighbours
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach flop $neighbours {
+    lassign [$flop getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  $iterm connect [[$best findITerm CLK] getNet]
+}
+
+# LEAF REPAIR
+# The tree builder leaves some registers on a buffer one level above the leaves, and a few on a leaf buffer far
+# away. Each of those moves to the nearest leaf buffer of its own branch.
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {![string match BUF* $master] && ![string match INV* $master]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc distance {inst_a inst_b} {
+  lassign [$inst_a getLocation] xa ya
+  lassign [$inst_b getLocation] xb yb
+  return [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+proc drives_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]
+        && ![string match clkload* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set moved_sinks 0
+foreach net $branch_nets {
+  set sinks [clock_sinks $net]
+  set leaves {}
+  foreach iterm $sinks {
+    set sink_net [$iterm getNet]
+    if {![drives_buffers $sink_net]} {
+      dict set leaves [$sink_net getName] [list [net_driver $sink_net] $sink_net]
+    }
+  }
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    set current [net_driver [$iterm getNet]]
+    set current_distance [distance $inst $current]
+    if {$current_distance < 30 * $dbu && ![drives_buffers [$iterm getNet]]} continue
+    set best_distance 1e18
+    set best_net ""
+    dict for {name leaf} $leaves {
+      lassign $leaf leaf_inst leaf_net
+      set leaf_distance [distance $inst $leaf_inst]
+      if {$leaf_distance < $best_distance} {
+        set best_net $leaf_net
+        set best_distance $leaf_distance
+      }
+    }
+    if {$best_net ne "" && $best_net ne [$iterm getNet]} {
+      $iterm disconnect
+      $iterm connect $best_net
+      incr moved_sinks
+    }
+  }
+}
+puts "leaf repair: $moved_sinks registers moved to a nearer leaf"
+
+# BRANCH BALANCE
+# The branches of one domain differ in size, so the earlier ones get delay buffers at their root until the
+# middle of every branch's arrival range lines up with the latest one.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+proc branch_arrivals {net} {
+  set arrivals {}
+  foreach iterm [clock_sinks $net] {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [list [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+# The delay buffers go ahead of the root gate or the ungated buffer, where they drive one pin, not the trunk.
+set delay_cell BUFx2_ASAP7_75t_SL
+set delay_step 16.0
+set delay_count 0
+foreach {clock gates} $root_gates {
+  set roots [list [$block findInst clkroot_${clock}_ungated]]
+  foreach gate $gates {
+    lappend roots [$block findInst $gate]
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set middles {}
+    foreach root $roots {
+      set output [expr {[$root findITerm GCLK] ne "NULL" ? [$root findITerm GCLK] : [$root findITerm Y]}]
+      lassign [branch_arrivals [$output getNet]] early late
+      dict set middles [$root getName] [expr {($early + $late) / 2}]
+      puts [format "balance %s round %d: %-28s %6.1f to %6.1f ps" $clock $round [$root getName] $early $late]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $middles]]
+    set inserted 0
+    foreach root $roots {
+      set count [expr {int(floor(($target - [dict get $middles [$root getName]]) / $delay_step))}]
+      set clock_pin [expr {[$root findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+      lassign [$root getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set input_net [[$root findITerm $clock_pin] getNet]
+        insert_buffer -net [$input_net getName] -load_pins [get_pins [$root getName]/$clock_pin] \
+          -buffer_cell $delay_cell -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name clkdelay_${delay_count} -net_name clkdelay_net_${delay_count}
+        incr delay_count
+        incr inserted
+      }
+    }
+    if {$inserted == 0} break
+  }
+}
+puts "branch balance: $delay_count delay buffers"
+
+detailed_placement
+check_placement
+source flow/supply.tcl
+write_db $build/8_cts.odb
+
+# INSERTION DELAY
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_constraints
+estimate_parasitics -placement
+report_clock_latency -clock {core_clk mem_clk} -digits 1 > $build/8_cts_latency.rpt
+report_clock_skew -setup -digits 1 >> $build/8_cts_latency.rpt
+report_clock_slack $build/8_cts_slack.txt

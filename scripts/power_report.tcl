@@ -1,0 +1,48 @@
+source flow/settings.tcl
+set_thread_count $::env(CHECK_THREADS)
+read_db $::env(CHECK_DB)
+source $platform/setRC.tcl
+
+# CONSTRAINTS
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc constraints/aveiro_tsu.sdc
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+if {$::env(CHECK_SPEF) ne ""} {
+  read_spef $::env(CHECK_SPEF)
+  puts "PARASITICS spef $::env(CHECK_SPEF)"
+} else {
+  # Clock wires are estimated on M5, as in the clock tree trial.
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "PARASITICS estimate_parasitics -placement, clock wires on M5"
+}
+with_output_to_variable annotation { report_parasitic_annotation }
+foreach line [split [string trim $annotation] "\n"] {
+  puts "PARASITIC ANNOTATION [string trim $line]"
+}
+
+# ACTIVITY
+read_saif -scope $::env(CHECK_SCOPE) $::env(CHECK_SAIF)
+puts "ANNOTATION BEGIN"
+report_activity_annotation -report_unannotated
+puts "ANNOTATION END"
+
+# CLOCK ACTIVITY
+# Density and duty as the power analysis uses them, at every clock gate output and at the clock ports.
+set clock_pins [get_ports {core_clk mem_clk reg_clk scan_clk}]
+foreach inst [get_cells -hierarchical *] {
+  if {[string match ICG* [get_property $inst ref_name]]} {
+    lappend clock_pins [get_pins -of_objects $inst -filter "direction == output"]
+  }
+}
+foreach pin $clock_pins {
+  puts "ACTIVITY [get_full_name $pin] [get_property $pin activity]"
+}
+
+# POWER
+puts "POWER BEGIN"
+report_power -digits 6
+puts "POWER END"
