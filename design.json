@@ -85,7 +85,8 @@
       "+test=all_resets +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=completions +seed=9",
       "+test=random +seed=10",
-      "+test=random +seed=11 +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=random +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=scan +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -111,13 +111,20 @@ module aveiro_tsu_tb;
     end
   end
 
+  bit scan_clock_free = 1'b1;           // the test-mode run stops scan_clk low and drives it itself
+  int scan_rises = 0;
+
   initial begin
     #1.7;
     forever begin
-      scan_clk = 1'b1;
-      #5.0;
-      scan_clk = 1'b0;
-      #5.0;
+      if (scan_clock_free) begin
+        scan_clk = 1'b1;
+        #5.0;
+        scan_clk = 1'b0;
+        #5.0;
+      end else begin
+        #5.0;
+      end
     end
   end
 
@@ -138,6 +145,8 @@ module aveiro_tsu_tb;
   int completion_rate = 100;
   int flash_ready_pct = 100;
   int dram_ready_pct = 100;
+  int flash_ready_force = -1;           // 0 or 1 holds flash_cmd_ready, -1 draws it from flash_ready_pct
+  int dram_ready_force = -1;
   int slow_latency [logic [23:0]];      // READ of a physical page, fixed latency
   int slow_fill_latency [logic [23:0]]; // FILL_READ of a physical page
   int slow_copy_latency = 0;
@@ -270,13 +279,16 @@ module aveiro_tsu_tb;
 
   // FIRMWARE
   int          firmware_map [int];
-  int          next_spare = 6000;
+  int          spare_serial = 0;
   int          run_state = 0;           // 0 clear, 1 write in flight, 2 set
   longint      run_write_cycle = 0;
   bit          service_enable = 1'b0;
   bit          service_busy = 1'b0;
   bit          reg_busy = 1'b0;
   int          expected_queued_relocations = 0;
+  bit          disturb_armed = 1'b0;    // a non-zero threshold was written since the last core reset
+  bit          promote_armed = 1'b0;
+  longint      commit_cycle [16];
 
   // STATISTICS AND FIGURES
   longint stat_expect [STAT_COUNT];
@@ -286,6 +298,9 @@ module aveiro_tsu_tb;
   longint latency_max = 0;
   longint latency_count = 0;
   longint dram_reads_seen = 0;
+  longint ready_low_cycles = 0;         // cycles with host_req_ready low while running
+  bit     test_session = 1'b0;          // scan_mode session: the port monitors and drivers stand still
+  int     accept_ring [16];             // tag accepted in each of the last 16 core cycles, -1 for none
 
   // RESET STATE
   longint mem_assert_cycle = -1000000;
@@ -618,6 +633,8 @@ module aveiro_tsu_tb;
   function automatic void issue_copy(int entry, int destination, int source, int page);
     int sb;
     if (reloc_state[entry] == RELOC_FREE) begin
+      if (!disturb_armed)
+        fail($sformatf("COPY entry %0d starts a relocation with the disturb threshold 0 since the core reset", entry));
       sb = phys_owner[source];
       if (sb < 0 || map_phys[sb] != source)
         fail($sformatf("COPY entry %0d from superblock %0d, which no logical superblock maps to", entry, source));
@@ -673,6 +690,8 @@ module aveiro_tsu_tb;
     logic [22:0] logical_page;
     if (owner < 0)
       fail($sformatf("FILL_READ entry %0d of superblock %0d, which no logical superblock maps to", entry, phys));
+    if (!promote_armed)
+      fail($sformatf("FILL_READ entry %0d with the promotion threshold 0 since the core reset", entry));
     logical_page = {12'(owner), 11'(page)};
     // a write after the read completed may have cancelled the old fill, which then never installs
     if (fill_active.exists(logical_page) && fill_state[fill_active[logical_page]] == 2 &&
@@ -941,6 +960,7 @@ module aveiro_tsu_tb;
           if (reloc_ptr[index] == PAGES) begin
             reloc_state[index] = RELOC_COMMITTED;
             commit_queue.push_back(index);
+            commit_cycle[index] = cycle;
             map_phys[reloc_sb[index]] = reloc_new[index];
             phys_owner[reloc_new[index]] = reloc_sb[index];
             read_count[reloc_sb[index]] = 0;
@@ -1057,6 +1077,12 @@ module aveiro_tsu_tb;
   // CORE DOMAIN MONITOR AND DRIVERS
   always @(posedge core_clk) begin
     cycle++;
+    accept_ring[cycle % 16] = -1;
+    if (!test_session)
+      core_edge();
+  end
+
+  task automatic core_edge();
     if (!core_rst_n) begin
       if (host_req_ready !== 1'b0 || flash_cmd_valid !== 1'b0 || flash_cpl_ready !== 1'b0)
         fail("a core handshake output is not low during core reset");
@@ -1068,6 +1094,8 @@ module aveiro_tsu_tb;
     end
     if (core_rst_n && run_state == 0 && host_req_ready === 1'b1)
       fail("host_req_ready is high while the run bit is clear");
+    if (core_rst_n && run_state == 2 && host_req_ready !== 1'b1)
+      ready_low_cycles++;
     if (scan_out !== 12'h000)
       fail("scan_out is not 0 in functional mode");
     if (core_rst_n && flash_waiting && previous_core_rst_n &&
@@ -1088,6 +1116,7 @@ module aveiro_tsu_tb;
     end
     if (host_req_valid && host_req_ready === 1'b1) begin
       host_accept(host_current);
+      accept_ring[cycle % 16] = host_current.tag;
       host_have = 1'b0;
     end
     flash_execute();
@@ -1108,7 +1137,7 @@ module aveiro_tsu_tb;
     host_req_addr = host_current.addr;
     host_req_tag = host_current.tag;
     host_req_opcode = host_current.opcode;
-    flash_cmd_ready = chance(flash_ready_pct);
+    flash_cmd_ready = flash_ready_force >= 0 ? flash_ready_force[0] : chance(flash_ready_pct);
     if (!completion_have) begin
       if (inject_queue.size() > 0) begin
         completion_current = inject_queue[0].data;
@@ -1140,12 +1169,17 @@ module aveiro_tsu_tb;
     end
     flash_cpl_valid = completion_have;
     flash_cpl_data = completion_current;
-  end
+  endtask
 
   // MEM DOMAIN MONITOR AND DRIVER
   always @(posedge mem_clk) begin
-    bit mem_ok;
     mem_cycle++;
+    if (!test_session)
+      mem_edge();
+  end
+
+  task automatic mem_edge();
+    bit mem_ok;
     mem_ok = mem_rst_n && core_rst_n;
     if (!mem_ok && dram_cmd_valid !== 1'b0)
       fail("dram_cmd_valid is not low during a core or mem reset");
@@ -1164,17 +1198,19 @@ module aveiro_tsu_tb;
     dram_held = dram_cmd_data;
     previous_mem_ok = mem_ok;
     #(DRIVE);
-    dram_cmd_ready = chance(dram_ready_pct);
-  end
+    dram_cmd_ready = dram_ready_force >= 0 ? dram_ready_force[0] : chance(dram_ready_pct);
+  endtask
 
   // REGISTER DOMAIN MONITOR
   always @(posedge reg_clk) begin
-    if (!reg_rst_n && reg_ack !== 1'b0)
-      fail("reg_ack is not low during register reset");
-    if (reg_release_pending && reg_rst_n) begin
-      reg_release_pending = 1'b0;
-      if (reg_ack !== 1'b0)
-        fail("reg_ack is high in the first cycle after register reset");
+    if (!test_session) begin
+      if (!reg_rst_n && reg_ack !== 1'b0)
+        fail("reg_ack is not low during register reset");
+      if (reg_release_pending && reg_rst_n) begin
+        reg_release_pending = 1'b0;
+        if (reg_ack !== 1'b0)
+          fail("reg_ack is high in the first cycle after register reset");
+      end
     end
   end
 
@@ -1215,6 +1251,8 @@ module aveiro_tsu_tb;
     mem_reset_since_core = 1'b0;
     run_state = 0;
     flash_waiting = 1'b0;
+    disturb_armed = 1'b0;
+    promote_armed = 1'b0;
   endfunction
 
   function automatic void mem_reset_effects();
@@ -1311,6 +1349,10 @@ module aveiro_tsu_tb;
         run_state = 1;
         run_write_cycle = cycle;
       end
+      if (port_write && port_address == REG_DISTURB && port_data[15:0] != 0)
+        disturb_armed = 1'b1;
+      if (port_write && port_address == REG_PROMOTE && port_data[15:0] != 0)
+        promote_armed = 1'b1;
       port_done = 1'b0;
       port_read_data = '0;
       waited = 0;
@@ -1328,7 +1370,16 @@ module aveiro_tsu_tb;
         if (waited > 350)
           fail($sformatf("no reg_ack for address %03h", port_address));
       end
+      // The address, data and direction are free once reg_ack has risen, so they are scrambled for a cycle before
+      // reg_req falls.
       #(REG_DRIVE);
+      if (port_done) begin
+        reg_addr = 16'($urandom);
+        reg_write = 1'($urandom);
+        reg_wdata = $urandom;
+        @(posedge reg_clk);
+        #(REG_DRIVE);
+      end
       reg_req = 1'b0;
       if (port_done) begin
         waited = 0;
@@ -1336,6 +1387,9 @@ module aveiro_tsu_tb;
           @(posedge reg_clk);
           if (reg_ack !== 1'b1 || !reg_rst_n)
             break;
+          if (!port_write && reg_rdata !== port_read_data)
+            fail($sformatf("reg_rdata of address %03h changed from %08h to %08h while reg_ack was high",
+                           port_address, port_read_data, reg_rdata));
           waited++;
           if (waited > 100)
             fail("reg_ack stays high after reg_req fell");
@@ -1434,16 +1488,36 @@ module aveiro_tsu_tb;
       fail($sformatf("SPARE_PUSH shows %0d entries, bench pushed %0d", value[4:0], spare_queue.size()));
     // the block may pop the spare before reg_ack returns, so it is queued here first
     for (int i = 0; i < count && spare_queue.size() < 16; i++) begin
-      spare_queue.push_back(next_spare);
-      next_spare++;
-      reg_write_word(REG_SPARE_PUSH, 32'(next_spare - 1));
+      int spare = next_spare();
+      spare_queue.push_back(spare);
+      reg_write_word(REG_SPARE_PUSH, 32'(spare));
     end
   endtask
+
+  // Spares are spread over 4096 to 8191, so each of their low twelve bits takes both values in a run.
+  function automatic int next_spare();
+    int spare;
+    bit mapped;
+    do begin
+      spare = 4096 + (spare_serial * 1237 + 77) % 4096;
+      spare_serial++;
+      mapped = 1'b0;
+      foreach (firmware_map[sb])
+        if (firmware_map[sb] == spare)
+          mapped = 1'b1;
+    end while (mapped);
+    return spare;
+  endfunction
 
   task automatic firmware_acknowledge();
     logic [31:0] value;
     int entry;
+    longint read_start = cycle;
     reg_read_word(REG_RELOC_COMMIT, value);
+    // the commit takes its bubbles a few cycles after the last COPY completion, so only an old commit must show
+    if (!value[31] && commit_queue.size() > 0 && commit_cycle[commit_queue[0]] + 24 < read_start)
+      fail($sformatf("RELOC_COMMIT reads %08h while superblock %0d has been committed since core cycle %0d", value,
+                     reloc_sb[commit_queue[0]], commit_cycle[commit_queue[0]]));
     if (!value[31])
       return;
     if (commit_queue.size() == 0)

@@ -153,6 +153,7 @@
 
     // warm-up with fills of the hot set
     window_start = cycle;
+    $display("FIGURE load_start_ns %0d", longint'($realtime));
     accepted_start = stat_expect[STAT_ACCEPTED];
     generator = GEN_WORKLOAD;
     workload_phase = 0;
@@ -178,6 +179,7 @@
         fail("workload: relocation did not finish");
     end
     window_end = cycle;
+    $display("FIGURE load_end_ns %0d", longint'($realtime));
     accepted = stat_expect[STAT_ACCEPTED] - accepted_start;
     generator = GEN_NONE;
     $display("note: workload window %0d cycles, %0d accepted, %0d fills installed, %0d relocations",
@@ -414,7 +416,181 @@
     for (int i = 0; i < 8; i++)
       send(line_address(640 + i, 1, 1), 0);
     wait_sent();
+    wait_quiet(20000);
+    hazard_tracker_pages();
+    hazard_join_behind();
+    hazard_count_words();
+    hazard_ready_and_fifo();
     final_checks();
+  endtask
+
+  task automatic expect_holds(longint holds_before, int added, string where);
+    logic [31:0] value;
+    read_statistic(STAT_HOLDS, value);
+    if (longint'(value) != holds_before + added)
+      fail($sformatf("%s: HOLDS rose by %0d, expected %0d", where, longint'(value) - holds_before, added));
+  endtask
+
+  // writes held behind reads that later tracker allocations surround
+  task automatic hazard_tracker_pages();
+    logic [31:0] holds;
+    longint low_before;
+    read_statistic(STAT_HOLDS, holds);
+    for (int i = 0; i < 6; i++) begin
+      slow_latency[page_key(map_phys[660 + i], 9)] = 900;
+      send(line_address(660 + i, 9, i), 0);
+    end
+    for (int i = 0; i < 16; i++)
+      send(line_address(670 + i, 20 + i, 0), 0);
+    wait_sent();
+    wait_cycles(20);
+    for (int i = 0; i < 6; i++)
+      send(line_address(660 + 5 - i, 9, 100 + i), 1);
+    for (int i = 0; i < 8; i++)
+      send(line_address(690 + i, 30 + i, 0), 0);
+    wait_sent();
+    wait_cycles(20);
+    expect_status_field("hold-queue entries", 24, 4, 6);
+    expect_holds(longint'(holds), 6, "hazard tracker pages");
+
+    // nothing that the held writes wait for happens, so no release bubble may come
+    wait_cycles(100);
+    low_before = ready_low_cycles;
+    wait_cycles(300);
+    if (ready_low_cycles != low_before)
+      fail($sformatf("hazard: host_req_ready low in %0d idle cycles with six writes held", ready_low_cycles - low_before));
+    for (int i = 0; i < 6; i++)
+      release_slow(map_phys[660 + i], 9);
+    wait_quiet(20000);
+    for (int i = 0; i < 6; i++)
+      send(line_address(660 + i, 9, 100 + i), 0);
+    wait_sent();
+    wait_quiet(20000);
+
+    // every tracker entry outstanding, then writes behind the last reads allocated
+    read_statistic(STAT_HOLDS, holds);
+    for (int i = 0; i < TRACKER_ENTRIES; i++) begin
+      slow_latency[page_key(map_phys[1200 + i], 9)] = 600;
+      send(line_address(1200 + i, 9, 1), 0);
+    end
+    wait_sent();
+    wait_cycles(20);
+    if (outstanding_reads() != TRACKER_ENTRIES)
+      fail($sformatf("hazard: %0d reads outstanding, expected %0d", outstanding_reads(), TRACKER_ENTRIES));
+    for (int i = 0; i < 8; i++)
+      send(line_address(1200 + TRACKER_ENTRIES - 1 - i, 9, 2), 1);
+    wait_sent();
+    wait_cycles(20);
+    expect_holds(longint'(holds), 8, "hazard full tracker");
+    for (int i = 0; i < TRACKER_ENTRIES; i++)
+      release_slow(map_phys[1200 + i], 9);
+    wait_quiet(20000);
+    for (int i = 0; i < 8; i++)
+      send(line_address(1200 + TRACKER_ENTRIES - 1 - i, 9, 2), 0);
+    wait_sent();
+    wait_quiet(20000);
+  endtask
+
+  // a read or a write right behind a write that goes to the hold queue
+  task automatic hazard_join_behind();
+    logic [31:0] holds;
+    logic [30:0] addr;
+    int tag;
+    for (int d = 1; d <= 3; d++)
+      for (int second = 0; second < 2; second++) begin
+        addr = line_address(700 + 2 * d + second, 12, 12);
+        read_statistic(STAT_HOLDS, holds);
+        slow_latency[page_key(map_phys[addr[30:19]], 12)] = 200;
+        access(addr, 0, tag);
+        wait_cycles(10);
+        send(addr, 1);
+        for (int k = 1; k < d; k++)
+          send(line_address(720 + k, 5, 5), 1);
+        send({addr[30:8], 8'd13}, second);
+        wait_sent();
+        wait_cycles(10);
+        expect_holds(longint'(holds), 2, $sformatf("hazard %s at distance %0d behind a held write",
+                                                   second ? "write" : "read", d));
+        release_slow(map_phys[addr[30:19]], 12);
+        wait_quiet(20000);
+        send(addr, 0);
+        send({addr[30:8], 8'd13}, 0);
+        wait_sent();
+        wait_quiet(20000);
+      end
+  endtask
+
+  // Reads of count words in one bank back to back fill the write buffer, and reads spread over all banks then drain
+  // it while it is read through.
+  task automatic hazard_count_words();
+    int members [$];
+    int sb, lowest, highest;
+    logic [31:0] value;
+    reg_write_word(REG_PROMOTE, 32'h0);
+    flash_latency_min[FLASH_READ] = 4;
+    flash_latency_max[FLASH_READ] = 12;
+    for (int word = 70; word < 86; word++)
+      for (int lane = 0; lane < 4; lane += 3)
+        members.push_back((word << 4) | (lane << 2));
+    for (int bank = 1; bank < 4; bank++)
+      for (int word = 70; word < 74; word++)
+        for (int lane = 0; lane < 4; lane += 3)
+          members.push_back((word << 4) | (lane << 2) | bank);
+    fork
+      begin
+        for (int i = 0; i < 1100; i++) begin
+          sb = i < 500 || chance(25) ? members[random_range(0, 31)] : members[random_range(32, 55)];
+          send(line_address(sb, random_range(0, 2047), random_range(0, 255)), 0);
+        end
+        wait_sent();
+      end
+      begin
+        for (int i = 0; i < 3; i++) begin
+          sb = members[random_range(0, 31)];
+          reg_write_word(REG_REMAP_INDEX, 32'(sb));
+          lowest = read_count[sb];
+          reg_read_word(REG_COUNT_DATA, value);
+          highest = read_count[sb];
+          if (value[15:0] < lowest || value[15:0] > highest)
+            fail($sformatf("COUNT_DATA of superblock %0d reads %0d under traffic, bench counted %0d to %0d", sb,
+                           value[15:0], lowest, highest));
+        end
+      end
+    join
+    wait_quiet(20000);
+    foreach (members[i]) begin
+      reg_write_word(REG_REMAP_INDEX, 32'(members[i]));
+      reg_read_word(REG_COUNT_DATA, value);
+      if (value != 32'(read_count[members[i]]))
+        fail($sformatf("COUNT_DATA of superblock %0d reads %0d, bench counted %0d", members[i], value,
+                       read_count[members[i]]));
+    end
+    flash_latency_min[FLASH_READ] = 10;
+    flash_latency_max[FLASH_READ] = 60;
+  endtask
+
+  // host_req_ready under writes every cycle, and a DRAM FIFO that fills up
+  task automatic hazard_ready_and_fifo();
+    longint low_before, accepted_before;
+    low_before = ready_low_cycles;
+    generator = GEN_WRITES;
+    wait_cycles(600);
+    stop_traffic();
+    if (ready_low_cycles != low_before)
+      fail($sformatf("hazard: host_req_ready low in %0d cycles of writes with no bubble due",
+                     ready_low_cycles - low_before));
+    wait_quiet(20000);
+
+    dram_ready_force = 0;
+    accepted_before = stat_expect[STAT_ACCEPTED];
+    generator = GEN_HOT;
+    wait_cycles(300);
+    if (stat_expect[STAT_ACCEPTED] - accepted_before > 60)
+      fail($sformatf("hazard: %0d DRAM hits accepted with dram_cmd_ready low", stat_expect[STAT_ACCEPTED] - accepted_before));
+    dram_ready_force = -1;
+    wait_cycles(200);
+    stop_traffic();
+    wait_quiet(20000);
   endtask
 
   // FILLS RACING REQUESTS
@@ -546,6 +722,32 @@
       send(line_address(800 + i, 5, 5), 0);
     end
     wait_sent();
+    final_checks();
+
+    // core reset while a FILL_READ waits behind a stalled flash port, with fills off after the reset
+    reg_write_word(REG_PROMOTE, 32'd2);
+    access(line_address(850, 77, 0), 0, tag);
+    wait_read_done(tag, 20000);
+    flash_ready_force = 0;
+    send(line_address(850, 77, 1), 0);
+    wait_sent();
+    wait_cycles(30);
+    expect_status_field("fill entries", 16, 4, 1);
+    core_reset(16);
+    flash_ready_force = -1;
+    boot_after_reset(4, 0, 0);
+    send(line_address(850, 77, 2), 0);
+    wait_sent();
+    wait_quiet(20000);
+    begin
+      longint low_before = ready_low_cycles;
+      generator = GEN_WRITES;
+      wait_cycles(400);
+      stop_traffic();
+      if (ready_low_cycles != low_before)
+        fail($sformatf("core reset: host_req_ready low in %0d cycles of writes after the reset, with no bubble due",
+                       ready_low_cycles - low_before));
+    end
     final_checks();
 
     // core reset while copying, firmware reloads the old mapping
@@ -737,6 +939,33 @@
       wait_cycles(300);
       expect_status_field("mem_blackout", 3, 1, 0);
     end
+
+    // mem reset that meets dram_cmd_ready high with DRAM commands waiting in the FIFO
+    install_page(line_address(hot_sb, 7, 0));
+    wait_quiet(20000);
+    read_statistic(STAT_DRAM_DROPPED, stat_before);
+    dram_ready_force = 0;
+    for (int i = 0; i < 8; i++)
+      send(line_address(hot_sb, 7, 10 + i), 0);
+    wait_sent();
+    wait_cycles(30);
+    @(posedge mem_clk);
+    #(0.2);
+    dram_ready_force = 1;
+    dram_cmd_ready = 1'b1;
+    assert_mem_reset();
+    repeat (16) @(posedge mem_clk);
+    #(DRIVE);
+    release_mem_reset();
+    dram_ready_force = -1;
+    wait_quiet(20000);
+    read_statistic(STAT_DRAM_DROPPED, stat_after);
+    if (stat_after - stat_before != 8)
+      fail($sformatf("mem reset with eight DRAM reads waiting: DRAM_DROPPED rose by %0d", stat_after - stat_before));
+    for (int t = 0; t < 16384; t++)
+      if (request_live[t] && request_may_drop[t])
+        request_live[t] = 1'b0;
+    wait_cycles(300);
     final_checks();
   endtask
 
@@ -913,6 +1142,51 @@
       boot_after_reset(2, 0, 2);
     end
     final_checks();
+    all_entries_copying();
+  endtask
+
+  // Every relocation entry copies at once under traffic to its superblock, and a core reset ends the copies.
+  task automatic all_entries_copying();
+    int tag;
+    int members [$];
+    int started = relocations_started;
+    reg_write_word(REG_PROMOTE, 32'h0);
+    reg_write_word(REG_DISTURB, 32'd2);
+    for (int i = 0; i < RELOC_ENTRIES; i++) begin
+      members.push_back(1600 + 37 * i);
+      for (int k = 0; k < 2; k++) begin
+        access(line_address(members[i], 10 + k, 0), 0, tag);
+        wait_read_done(tag, 20000);
+      end
+    end
+    reg_write_word(REG_DISTURB, 32'h0);
+    wait_cycles(20);
+    expected_queued_relocations = RELOC_ENTRIES;
+    expect_status_field("relocation entries", 8, 5, RELOC_ENTRIES);
+    slow_copy_latency = 40;
+    push_spares(RELOC_ENTRIES);
+    while (relocations_started - started < RELOC_ENTRIES) begin
+      wait_cycles(10);
+      if (cycle > 10000000)
+        fail("all entries: relocations did not start");
+    end
+    for (int round = 0; round < 6; round++) begin
+      foreach (members[i]) begin
+        int entry = reloc_entry_of(members[i]);
+        int page = reloc_ptr[entry] + random_range(-1, 3);
+        send(line_address(members[i], page < 0 ? 0 : page, random_range(0, 255)), random_range(0, 1));
+        send(line_address(members[i], random_range(0, 2047), random_range(0, 255)), random_range(0, 1));
+      end
+      wait_sent();
+      wait_cycles(60);
+    end
+    wait_cycles(40);
+    core_reset(16);
+    slow_copy_latency = 0;
+    boot_after_reset(2, 0, 0);
+    foreach (members[i])
+      read_back_superblock(members[i]);
+    final_checks();
   endtask
 
   // COMPLETIONS
@@ -1063,6 +1337,243 @@
     $display("note: %0d relocations, %0d fills installed", relocations_retired, stat_expect[STAT_FILLS_INSTALLED]);
   endtask
 
+  // TEST MODE
+  function automatic logic [66:0] core_outputs();
+    return {host_req_ready, flash_cmd_valid, flash_cmd_data, flash_cpl_ready};
+  endfunction
+
+  function automatic logic [46:0] mem_outputs();
+    return {dram_cmd_valid, dram_cmd_data};
+  endfunction
+
+  // Every clock is low just after a core_clk fall that meets mem_clk, reg_clk and scan_clk low, so scan_mode can
+  // change there without an edge on any clock of the block.
+  task automatic wait_clocks_low();
+    forever begin
+      @(negedge core_clk);
+      #0.05;
+      if (mem_clk === 1'b0 && reg_clk === 1'b0 && scan_clk === 1'b0)
+        break;
+    end
+  endtask
+
+  task automatic scan_pulse();
+    scan_clk = 1'b1;
+    #5.0;
+    scan_clk = 1'b0;
+    #5.0;
+  endtask
+
+  // Drops scan_en and records the core and mem edges, counted from the fall, after which the outputs changed.
+  task automatic capture_window(bit select, output int core_at [$], output int mem_at [$],
+                                output logic [66:0] core_after, output logic [46:0] mem_after);
+    logic [66:0] core_last;
+    logic [46:0] mem_last;
+    core_at.delete();
+    mem_at.delete();
+    scan_capture_mem = select;
+    #20.0;
+    core_last = core_outputs();
+    mem_last = mem_outputs();
+    scan_en = 1'b0;
+    fork
+      for (int k = 1; k <= 48; k++) begin
+        @(posedge core_clk);
+        @(negedge core_clk);
+        if (core_outputs() !== core_last)
+          core_at.push_back(k);
+        core_last = core_outputs();
+      end
+      for (int k = 1; k <= 60; k++) begin
+        @(posedge mem_clk);
+        @(negedge mem_clk);
+        if (mem_outputs() !== mem_last)
+          mem_at.push_back(k);
+        mem_last = mem_outputs();
+      end
+    join
+    core_after = core_last;
+    mem_after = mem_last;
+  endtask
+
+  function automatic string edge_list(int edges [$]);
+    string text = "";
+    foreach (edges[i])
+      text = {text, $sformatf(" %0d", edges[i])};
+    return edges.size() == 0 ? " none" : text;
+  endfunction
+
+  // Pulses of one capture come on consecutive edges 18 to 21 after the scan_en fall.
+  function automatic void check_pulse_edges(string domain, int edges [$], int expected);
+    bit ok = edges.size() <= 2 && (expected < 0 || edges.size() == expected);
+    foreach (edges[i])
+      ok = ok && edges[i] >= 18 && edges[i] <= 21 && (i == 0 || edges[i] == edges[0] + i);
+    if (!ok)
+      fail($sformatf("test mode: %s outputs changed after edges%s of a capture", domain, edge_list(edges)));
+  endfunction
+
+  task automatic test_scan();
+    logic [46:0] start, first, second, mem_after;
+    logic [66:0] core_after, core_last;
+    logic [46:0] mem_last;
+    int core_at [$], mem_at [$];
+    int reference_changes, reference_advance, flash_tag, expected_tags [2];
+    bit reference_valid, found;
+    watchdog_ns = 60000.0;
+    scan_clock_free = 1'b0;
+    power_on(0, 0, 2);
+
+    // DRAM reads waiting in the FIFO
+    install_page(line_address(hot_sb, 0, 0));
+    wait_quiet(20000);
+    reg_write_word(REG_PROMOTE, 32'h0);
+    dram_ready_force = 0;
+    for (int i = 0; i < 10; i++)
+      send(line_address(hot_sb, 0, 20 + i), 0);
+    wait_sent();
+    wait_cycles(40);
+    if (dram_cmd_valid !== 1'b1)
+      fail("test mode: no DRAM command waits in the FIFO");
+
+    // two functional mem edges with dram_cmd_ready high, as a reference for the mem capture
+    @(negedge mem_clk);
+    start = mem_outputs();
+    dram_ready_force = 1;
+    dram_cmd_ready = 1'b1;
+    @(negedge mem_clk);
+    first = mem_outputs();
+    dram_ready_force = 0;
+    @(negedge mem_clk);
+    second = mem_outputs();
+    reference_changes = int'(first !== start) + int'(second !== first);
+    reference_advance = (int'(second[10:1]) - int'(start[10:1]) + 1024) % 1024;
+    reference_valid = second[46];
+    $display("note: two functional mem edges change the DRAM port %0d times and advance the sequence by %0d",
+             reference_changes, reference_advance);
+    wait_cycles(40);
+
+    // enter test mode with a write in every pipeline stage
+    generator = GEN_WRITES;
+    wait_cycles(60);
+    found = 1'b0;
+    for (int attempt = 0; attempt < 200 && !found; attempt++) begin
+      wait_clocks_low();
+      flash_tag = int'(flash_cmd_data[47:34]);
+      found = flash_cmd_valid === 1'b1 && flash_cmd_data[63:61] == 3'(FLASH_PROGRAM) &&
+              accept_ring[(cycle - 4) % 16] == flash_tag && accept_ring[(cycle - 3) % 16] >= 0 &&
+              accept_ring[(cycle - 2) % 16] >= 0;
+    end
+    if (!found)
+      fail("test mode: no cycle with writes accepted back to back at the flash port");
+    expected_tags[0] = accept_ring[(cycle - 3) % 16];
+    expected_tags[1] = accept_ring[(cycle - 2) % 16];
+    test_session = 1'b1;
+    scan_mode = 1'b1;
+    host_req_valid = 1'b0;
+    flash_cpl_valid = 1'b0;
+    flash_cmd_ready = 1'b1;
+    dram_cmd_ready = 1'b1;
+    generator = GEN_NONE;
+
+    // capture in core_clk without a shift, so RTL and netlist hold the same state
+    #20.0;
+    scan_en = 1'b1;
+    capture_window(1'b0, core_at, mem_at, core_after, mem_after);
+    check_pulse_edges("core", core_at, 2);
+    if (mem_at.size() != 0)
+      fail($sformatf("test mode: DRAM port changed after mem edges%s of a core_clk capture", edge_list(mem_at)));
+    if (core_after[65] !== 1'b1 || int'(core_after[48:35]) != expected_tags[1])
+      fail($sformatf("test mode: after the core capture the flash port shows valid %b tag %0d, expected the write tag %0d",
+                     core_after[65], core_after[48:35], expected_tags[1]));
+
+    // capture in mem_clk, which must move the DRAM port as two functional edges did
+    #10.0;
+    scan_en = 1'b1;
+    start = mem_outputs();
+    capture_window(1'b1, core_at, mem_at, core_after, mem_after);
+    check_pulse_edges("mem", mem_at, reference_changes);
+    if (core_at.size() != 0)
+      fail($sformatf("test mode: core outputs changed after core edges%s of a mem_clk capture", edge_list(core_at)));
+    if (mem_after[46] !== reference_valid ||
+        (reference_valid && (int'(mem_after[10:1]) - int'(start[10:1]) + 1024) % 1024 != reference_advance))
+      fail($sformatf("test mode: mem capture leaves valid %b sequence %0d from %0d, two functional edges advanced %0d",
+                     mem_after[46], mem_after[10:1], start[10:1], reference_advance));
+
+    // register-domain capture pulse, which the fast domains must not see
+    core_last = core_outputs();
+    mem_last = mem_outputs();
+    scan_pulse();
+    if (core_outputs() !== core_last || mem_outputs() !== mem_last)
+      fail("test mode: a scan_clk pulse with scan_en low reached a fast domain");
+
+    // Shift, where outputs may change only after a scan_clk rise. The scan_clk edges keep 0.3 ns from every core_clk
+    // fall, at which the outputs are sampled.
+    scan_en = 1'b1;
+    #5.0;
+    @(negedge core_clk);
+    #0.3;
+    scan_rises = 0;
+    fork
+      repeat (24) begin
+        scan_in = 12'($urandom);
+        scan_clk = 1'b1;
+        scan_rises++;
+        #5.0;
+        scan_clk = 1'b0;
+        #5.0;
+      end
+      begin
+        int seen_rises = 0;
+        core_last = core_outputs();
+        mem_last = mem_outputs();
+        repeat (190) begin
+          @(negedge core_clk);
+          if ((core_outputs() !== core_last || mem_outputs() !== mem_last) && scan_rises == seen_rises)
+            fail($sformatf("test mode: a fast-domain output changed in shift without a scan_clk edge (core %h to %h, mem %h to %h)",
+                           core_last, core_outputs(), mem_last, mem_outputs()));
+          seen_rises = scan_rises;
+          core_last = core_outputs();
+          mem_last = mem_outputs();
+        end
+      end
+    join
+
+    // captures after the shift, whose state the bench does not know
+    capture_window(1'b0, core_at, mem_at, core_after, mem_after);
+    check_pulse_edges("core", core_at, -1);
+    if (mem_at.size() != 0)
+      fail($sformatf("test mode: DRAM port changed after mem edges%s of a core_clk capture", edge_list(mem_at)));
+    #10.0;
+    scan_en = 1'b1;
+    capture_window(1'b1, core_at, mem_at, core_after, mem_after);
+    check_pulse_edges("mem", mem_at, -1);
+    if (core_at.size() != 0)
+      fail($sformatf("test mode: core outputs changed after core edges%s of a mem_clk capture", edge_list(core_at)));
+
+    // back to functional mode, with every reset at its minimum length
+    wait_clocks_low();
+    scan_mode = 1'b0;
+    #0.001;
+    if (scan_out !== 12'h000)
+      fail("test mode: scan_out is not 0 once scan_mode is low");
+    core_rst_n = 1'b0;
+    mem_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_reset_effects();
+    mem_reset_effects();
+    check_forced_low();
+    flash_ready_force = -1;
+    dram_ready_force = -1;
+    test_session = 1'b0;
+    scan_clock_free = 1'b1;
+    release_power_on_resets();
+    boot_after_reset(2, 0, 2);
+    service_enable = 1'b1;
+    generator = GEN_RANDOM;
+    wait_cycles(3000);
+    final_checks();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1075,6 +1586,7 @@
       "all_resets": test_all_resets();
       "completions": test_completions();
       "random": test_random();
+      "scan": test_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
