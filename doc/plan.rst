@@ -336,9 +336,9 @@ Scan flops replace plain flops by our own OpenDB script, because the kit's scan 
 chains are stitched by location. There are twelve chains: ten in ``core_clk``, one in ``mem_clk`` and one in the
 register domain. No chain mixes core and mem flops. No chain ends on a synchronizer's first stage, so the chain output
 never samples a flop that may have gone metastable in capture. The clock controllers' state stays off the chains.
-``scan_out[i]`` is ANDed with ``scan_mode``, so it is 0 in ``func``. The scan swap of the first placement run turned 8,623 flops
-into scan flops and kept 37 off the chains, so the ten core chains hold somewhat over 800 flops each. The stitching
-run gives the counted figures.
+``scan_out[i]`` is ANDed with ``scan_mode``, so it is 0 in ``func``. The scan swap turns 8,810 flops into scan flops
+and keeps 37 off the chains. The ten core chains hold 856 or 857 flops each, the ``mem_clk`` chain 169 and the
+register chain 75 (doc/integration.rst gives the order and inversion rules).
 
 Sizes and margins
 -----------------
@@ -406,6 +406,27 @@ total                                350
 
 The controller is placed at its pin, the clock path cells may use SLVT, and a clock tree trial on the first floorplan
 checks the split before routing.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built in branches, one below each root gate and one for the ungated registers, so that no root gate
+waits at a leaf of another tree.
+
+* Each clock controller and its root gates are fixed in the rows next to the clock pin before global placement, on
+  SLVT cells (AO22x2 for the muxes, ICGx5 for the gates). The ungated registers get their own root buffer beside
+  them. The pin net and the controller output net are short and are not buffered.
+* Each branch gets its own tree of SLVT buffers (BUFx4 to BUFx16f), with clock wires estimated on M5. The roots stay
+  fixed, because the tree builder otherwise moves them to the centre of their sinks.
+* A tree net whose buffer loads lie more than 60 um from its driver gets a BUFx16f at the centre of the far loads.
+  Registers that the builder left on a non-leaf buffer, or more than 30 um from their leaf, move to the nearest leaf
+  of their branch. The macros' clock pins leave the net during tree building and join the leaf of their nearest flop.
+* The branches of one domain are balanced by BUFx2 delay cells ahead of each early root gate, until the middle of
+  every branch's arrival range lines up with the latest branch. Ahead of the gate a delay cell drives one pin.
+
+``runs/cts_second.rst`` records how each step was found. ``scripts/clock_tree_check`` measures insertion from the
+pin and global skew over every register and macro clock pin below the controller. The controller's own flops run
+on the pin clock, exchange data only with the controller and are judged on insertion alone.
 
 Port budgets
 ~~~~~~~~~~~~

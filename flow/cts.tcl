@@ -105,6 +105,9 @@ if {[info exists ::env(CTS_OPTIONS)]} {
 }
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers -sink_clustering_enable \
   -clk_nets $tree_nets {*}$cts_options
+if {[info exists ::env(CTS_POST)]} {
+  eval $::env(CTS_POST)
+}
 
 foreach entry $macro_clocks {
   lassign $entry iterm neighbours
@@ -121,6 +124,64 @@ foreach entry $macro_clocks {
   }
   $iterm connect [[$best findITerm CLK] getNet]
 }
+
+# LONG TREE NETS
+# A tree net that reaches leaf buffers far apart is slow at its far end. Its far loads get a buffer of their own at
+# their centre, which trades the long wire for one stage.
+proc net_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+set split_limit 60
+if {[info exists ::env(CTS_SPLIT_UM)]} {
+  set split_limit $::env(CTS_SPLIT_UM)
+}
+set split_count 0
+set splits {}
+set block_dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 4 || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $split_limit * $block_dbu} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] < 2} continue
+  lassign [net_span $far] x_min y_min x_max y_max
+  set pins {}
+  foreach iterm $far {
+    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  lappend splits [list [$net getName] $pins [expr {($x_min + $x_max) / 2.0 / $block_dbu}] [expr {($y_min + $y_max) / 2.0 / $block_dbu}]]
+}
+estimate_parasitics -placement
+foreach split $splits {
+  lassign $split net_name pins x y
+  insert_buffer -net $net_name -load_pins $pins -buffer_cell BUFx16f_ASAP7_75t_SL -location [list $x $y] \
+    -buffer_name clksplit_${split_count} -net_name clksplit_net_${split_count}
+  incr split_count
+}
+puts "long tree nets: $split_count split"
 
 # LEAF REPAIR
 # The tree builder leaves some registers on a buffer one level above the leaves, and a few on a leaf buffer far

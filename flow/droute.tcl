@@ -6,9 +6,8 @@ source $platform/setRC.tcl
 
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
-lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $build/11_droute_drc.rpt -output_maze $build/11_droute_maze.log \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed 1 -verbose 1 -drc_report_iter_step 10
+  -or_seed 1 -verbose 1 -drc_report_iter_step 10
 check_antennas -report_file $build/11_droute_antenna.rpt
 
 # FILL

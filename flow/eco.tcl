@@ -45,8 +45,7 @@ if {$setup_before < 0 || $hold_before < 0} {
   }
   detailed_placement
   global_route -end_incremental
-  lassign [split $signal_layers -] bottom_layer top_layer
-  detailed_route -output_drc $build/12_eco_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    detailed_route -output_drc $build/12_eco_drc.rpt \
     -or_seed 1 -verbose 1
   filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
     DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -36,3 +36,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after global placement, so the synthesized netlist has plain flops and scan_out as scan_mode AND scan_in"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field is wider than 16 bits, and bits not listed ignore writes (doc/interface.rst, Registers)"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "mem_rst_n"]
+to = ["dram_cmd_data", "u_dram_fifo.deliver_ptr", "u_dram_fifo.dram_valid_q", "u_dram_fifo.queue", "u_dram_fifo.queue_count", "u_dram_fifo.rd_gray"]
+reason = "the raw reset forces dram_cmd_valid low at once, as no port may accept a transfer in reset, so the DRAM handshake stops; the read-side flops behind it take their reset values on the following mem_clk edges, which the reset's minimum length covers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mem_rst_n", "reg_rst_n"]
+reason = "each reset asserts asynchronously into its domain's reset synchronizers and is released by them"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_dram_fifo.rd_in_reset", "u_dram_fifo.u_wr_reset_sync.d"]
+reason = "each side of the DRAM FIFO passes its reset state to the other side through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["scan_capture_mem"]
+to = ["u_core_occ.u_scan_sync.meta", "u_mem_occ.u_scan_sync.meta"]
+reason = "a tester input that is static during a capture window, synchronized by two flops in each clock controller"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dram_fifo.rd_gray", "u_dram_fifo.u_wr_ptr_sync.d", "u_dram_fifo.deliver_ptr[5]", "u_regs.core_busy", "u_regs.core_done", "u_regs.request_level"]
+reason = "Gray-coded FIFO pointers and the register port's request and acknowledge levels, each through a two-flop tsu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_write_data", "u_regs.held_write", "u_regs.held_address", "u_regs.core_read_data"]
+reason = "register address, data and direction are held stable from the request level's change until the acknowledge returns, and are taken only on the synchronized level"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out is strobed only in shift, when every chain runs on scan_clk; in capture the last flop of a chain runs on its functional clock and scan_out is not observed"
