@@ -47,10 +47,18 @@ if {$setup_before < 0 || $hold_before < 0} {
   global_route -end_incremental
     detailed_route -output_drc $build/12_eco_drc.rpt \
     -or_seed 1 -verbose 1
-  filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
   puts "eco: [expr {[llength [$block getInsts]] - $before_insts}] instances added"
 }
+
+# FILL
+# Rows hold all three threshold flavours, so each gets fillers and decaps of its own implant.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
 check_placement -verbose
 source flow/supply.tcl
 write_db $build/12_eco.odb
