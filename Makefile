@@ -30,7 +30,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth scan floorplan pdn gpl stitch resize place cts cts_repair groute droute eco final gds views signoff check_floorplan early image clean_flow model reset_xcheck occ_sim bench signoff_function
+.PHONY: synth scan floorplan pdn gpl stitch resize place cts cts_repair groute droute eco final gds views signoff check_floorplan early image layout_image clean_flow model reset_xcheck occ_sim bench signoff_function
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script var:depth=$(OUTSTANDING_DEPTH),yosys -c flow/synth.tcl)
@@ -83,6 +83,9 @@ check_floorplan: place
 image: place
 	openroad -python -no_splash -exit flow/image_dump.py $(FLOW_BUILD)/7_place.odb $(FLOW_BUILD)/7_place_shapes.txt
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/image_render.py $(FLOW_BUILD)/7_place_shapes.txt $(FLOW_BUILD)/7_place.png 900
+
+layout_image: gds
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/gds_image.py $(FLOW_BUILD)/final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(FLOW_BUILD)/final.png 900
 
 early: place
 	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/7_place.odb

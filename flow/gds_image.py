@@ -1,17 +1,25 @@
 import sys
 
-import klayout.db as db
 import klayout.lay as lay
 
-gds, layers, picture, size = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4])
+gds, layers, picture, width = sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4])
 
-# RENDER
+# Metal drawing layers M3 to M7 only, so the routing shows over the cells and rails
+shown = {"30/0", "40/0", "50/0", "60/0", "70/0"}
+
 view = lay.LayoutView()
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.load_layout(gds, False)
 view.load_layer_props(layers)
+node = view.begin_layers()
+while not node.at_end():
+    source = node.current().source.split("@")[0]
+    node.current().visible = source in shown
+    node.current().dither_pattern = 0
+    node.next()
 view.max_hier()
-view.zoom_fit()
-box = view.box()
-view.save_image(picture, size, int(size * box.height() / box.width()))
+layout = view.cellview(0).layout()
+box = layout.top_cell().dbbox()
+view.zoom_box(box)
+view.save_image(picture, width, int(width * box.height() / box.width()))

@@ -1334,6 +1334,7 @@ module aveiro_tsu_tb;
   logic [31:0] port_data = '0;
   logic [31:0] port_read_data = '0;
   bit          port_done = 1'b0;
+  int          port_hold_cycles = 1;    // reg_clk cycles that reg_req stays high after reg_ack
 
   initial begin
     int waited;
@@ -1370,15 +1371,17 @@ module aveiro_tsu_tb;
         if (waited > 350)
           fail($sformatf("no reg_ack for address %03h", port_address));
       end
-      // The address, data and direction are free once reg_ack has risen, so they are scrambled for a cycle before
-      // reg_req falls.
+      // The address, data and direction are free once reg_ack has risen, so they are scrambled in every cycle
+      // before reg_req falls.
       #(REG_DRIVE);
       if (port_done) begin
-        reg_addr = 16'($urandom);
-        reg_write = 1'($urandom);
-        reg_wdata = $urandom;
-        @(posedge reg_clk);
-        #(REG_DRIVE);
+        repeat (port_hold_cycles) begin
+          reg_addr = 16'($urandom);
+          reg_write = 1'($urandom);
+          reg_wdata = $urandom;
+          @(posedge reg_clk);
+          #(REG_DRIVE);
+        end
       end
       reg_req = 1'b0;
       if (port_done) begin

@@ -605,6 +605,7 @@
     completion_min = 1;
     completion_max = 1;
     power_on(0, 0, 2);
+    fill_first_installs();
     for (int i = 0; i < 2; i++) begin
       access(line_address(700, 1000 + i, 0), 0, tag);
       wait_read_done(tag, 20000);
@@ -673,6 +674,66 @@
       send(line_address(711 + j / 8, 33 + 256 * (j % 8), 3), 0);
     wait_sent();
     final_checks();
+  endtask
+
+  // The first install of every fill entry since power-on, with a write and then a read of the page presented once the
+  // install bubbles have started, so that both are accepted right after them and must hit the installed way.
+  task automatic fill_first_installs();
+    int tag, write_tag, read_tag, sb, page_number, waited;
+    longint start, bubble_cycle;
+    logic [22:0] page;
+
+    // eight fills outstanding at once
+    for (int i = 0; i < FILL_ENTRIES; i++) begin
+      sb = 730 + i;
+      access(line_address(sb, 10, 0), 0, tag);
+      wait_read_done(tag, 20000);
+      slow_fill_latency[page_key(map_phys[sb], 40 + i)] = 1000000;
+      send(line_address(sb, 40 + i, 0), 0);
+    end
+    wait_sent();
+    wait_cycles(100);
+    expect_status_field("fill entries", 16, 4, FILL_ENTRIES);
+
+    // complete them one at a time
+    for (int i = 0; i < FILL_ENTRIES; i++) begin
+      sb = 730 + i;
+      page_number = 40 + i;
+      page = {12'(sb), 11'(page_number)};
+      start = cycle;
+      release_slow(map_phys[sb], page_number);
+      waited = 0;
+      while (!(last_fill_completion_page == page && last_fill_completion_cycle > start)) begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 2000)
+          fail($sformatf("fill race: FILL_READ of sb %0d page %0d did not complete", sb, page_number));
+      end
+      waited = 0;
+      do begin
+        @(posedge core_clk);
+        waited++;
+        if (waited > 200)
+          fail($sformatf("fill race: no install bubble after the FILL_READ of sb %0d page %0d", sb, page_number));
+      end while (host_req_ready !== 1'b0);
+      bubble_cycle = cycle;
+      send(line_address(sb, page_number, 7), 1);
+      send(line_address(sb, page_number, 7), 0);
+      wait_sent();
+      write_tag = last_accept_tag - 1;
+      read_tag = last_accept_tag;
+      wait_read_done(read_tag, 2000);
+      wait_cycles(20);
+      if (request_accept[write_tag] != bubble_cycle + 2)
+        fail($sformatf("fill race: write to sb %0d page %0d accepted %0d cycles after the first install bubble, expected 2",
+                       sb, page_number, request_accept[write_tag] - bubble_cycle));
+      if (request_dram[write_tag] == 0 || request_dram[read_tag] == 0)
+        fail($sformatf("fill race: write and read of sb %0d page %0d accepted right after its install bubbles got %s and %s",
+                       sb, page_number, request_dram[write_tag] != 0 ? "a DRAM WRITE" : "no DRAM WRITE",
+                       request_dram[read_tag] != 0 ? "a DRAM READ" : "no DRAM READ"));
+    end
+    $display("note: first install of each of the %0d fill entries served a write and a read right behind its bubbles",
+             FILL_ENTRIES);
   endtask
 
   // CORE RESET
@@ -815,7 +876,8 @@
 
   // MEM RESET
   task automatic test_mem_reset();
-    int tag, lost, installs_before, dropped_before, hits_before;
+    int tag, lost, waiting, installs_before, dropped_before, hits_before;
+    longint accepted_before;
     logic [31:0] value, stat_before, stat_after;
     longint reads_before;
     watchdog_ns = 150000.0;
@@ -966,6 +1028,36 @@
       if (request_live[t] && request_may_drop[t])
         request_live[t] = 1'b0;
     wait_cycles(300);
+
+    // mem reset with the FIFO full up to the backpressure limit and the host held back
+    install_page(line_address(hot_sb, 8, 0));
+    wait_quiet(20000);
+    read_statistic(STAT_DRAM_DROPPED, stat_before);
+    dram_ready_force = 0;
+    accepted_before = stat_expect[STAT_ACCEPTED];
+    for (int i = 0; i < 48; i++)
+      send(line_address(hot_sb, 8, 20 + i), 0);
+    wait_cycles(200);
+    waiting = int'(stat_expect[STAT_ACCEPTED] - accepted_before);
+    if (host_queue.size() == 0)
+      fail($sformatf("mem reset: all 48 DRAM hits accepted with dram_cmd_ready low (%0d)", waiting));
+    mem_reset(16);
+    dram_ready_force = -1;
+    wait_sent();
+    wait_quiet(20000);
+    lost = 0;
+    for (int t = 0; t < 16384; t++)
+      if (request_live[t] && request_may_drop[t])
+        lost++;
+    read_statistic(STAT_DRAM_DROPPED, stat_after);
+    $display("note: %0d DRAM hits waited behind dram_cmd_ready low, %0d lost to the mem reset", waiting, lost);
+    if (lost != waiting || stat_after - stat_before != lost)
+      fail($sformatf("mem reset with a full FIFO: %0d hits waiting, %0d lost, DRAM_DROPPED rose by %0d", waiting, lost,
+                     stat_after - stat_before));
+    for (int t = 0; t < 16384; t++)
+      if (request_live[t] && request_may_drop[t])
+        request_live[t] = 1'b0;
+    wait_cycles(300);
     final_checks();
   endtask
 
@@ -980,7 +1072,8 @@
     generator = GEN_RANDOM;
     reserved_pct = 2;
 
-    // register access during traffic
+    // register access during traffic, with reg_req held and the fields changing for a while after each reg_ack
+    port_hold_cycles = 4;
     for (int i = 0; i < 30; i++) begin
       sb = random_range(0, 4095);
       reg_write_word(REG_REMAP_INDEX, 32'(sb));
@@ -1004,6 +1097,7 @@
         fail($sformatf("DISTURB_THRESHOLD reads %0d after writing %0d", value, 1000 + i));
     end
     reg_write_word(REG_DISTURB, 32'h0);
+    port_hold_cycles = 1;
 
     // register reset in each reg_clk cycle of a write access
     stop_service();
@@ -1064,6 +1158,50 @@
     service_enable = 1'b1;
     wait_cycles(2000);
     final_checks();
+  endtask
+
+  // A threshold write whose reg_ack has not risen when a core reset is asserted must be performed after the release,
+  // and one acknowledged before the reset is cleared by it. The reset is swept across the whole access.
+  bit reg_ack_risen = 1'b0;
+
+  always @(posedge reg_ack)
+    reg_ack_risen = 1'b1;
+
+  task automatic test_reg_write_core_reset();
+    logic [31:0] value, written;
+    bit done, acknowledged;
+    int misses = 0;
+    watchdog_ns = 190000.0;
+    power_on(0, 0, 0);
+    for (int delay = 0; delay < 90; delay += 3) begin
+      written = 32'(100 + delay);
+      reg_ack_risen = 1'b0;
+      fork
+        reg_access(1'b1, REG_DISTURB, written, value, done);
+        begin
+          wait (reg_req === 1'b1);
+          wait_cycles(delay);
+          @(posedge core_clk);
+          #(0.3);
+          acknowledged = reg_ack_risen;
+          assert_core_reset();
+          repeat (16) @(posedge core_clk);
+          #(DRIVE);
+          release_core_reset();
+        end
+      join
+      if (!done)
+        fail($sformatf("register write across a core reset %0d cycles into it was not acknowledged", delay));
+      reg_read_word(REG_DISTURB, value);
+      if (value != (acknowledged ? 32'd0 : written)) begin
+        $display("note: core reset %0d core cycles after reg_req, reg_ack %s before it: DISTURB_THRESHOLD reads %0d",
+                 delay, acknowledged ? "risen" : "not risen", value);
+        misses++;
+      end
+      firmware_boot(0, 0, 0);
+    end
+    if (misses > 0)
+      fail($sformatf("%0d register writes across a core reset were acknowledged but not performed", misses));
   endtask
 
   // ALL RESETS, FROM A RANDOM START
@@ -1583,6 +1721,7 @@
       "core_reset": test_core_reset();
       "mem_reset": test_mem_reset();
       "reg_reset": test_reg_reset();
+      "reg_write_core_reset": test_reg_write_core_reset();
       "all_resets": test_all_resets();
       "completions": test_completions();
       "random": test_random();
