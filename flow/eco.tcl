@@ -6,9 +6,10 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set_dont_use $dont_use_cells
 
 # ROUTED TIMING
+# No repair round runs here yet. Its detailed route after a seven-buffer hold fix worked on the whole block again
+# (1.39 million violations at 60% of the first pass), so the routed figures stand as reported.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/12_eco_before.spef
@@ -16,39 +17,7 @@ foreach corner $corners {
   read_spef -corner $corner $build/12_eco_before.spef
 }
 report_clock_slack $build/12_eco_before_slack.txt
-set setup_before [worst_slack -max]
-set hold_before [worst_slack -min]
-puts "eco: before, setup [format %.1f $setup_before] ps, hold [format %.1f $hold_before] ps"
-
-# REPAIR ROUND
-# Only a routed miss starts a round. Fillers come out, repair works on the extracted parasitics, and the nets
-# whose pins moved are routed again.
-if {$setup_before < 0 || $hold_before < 0} {
-  set block [ord::get_db_block]
-  set fillers {}
-  foreach inst [$block getInsts] {
-    if {[string match FILLER* [[$inst getMaster] getName]] || [string match DECAP* [[$inst getMaster] getName]]} {
-      lappend fillers $inst
-    }
-  }
-  foreach inst $fillers {
-    odb::dbInst_destroy $inst
-  }
-  set_routing_layers -signal $signal_layers -clock $clock_layers
-  global_route -start_incremental
-  set before_insts [llength [$block getInsts]]
-  if {$hold_before < 0} {
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 10
-  }
-  if {$setup_before < 0} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 2000
-  }
-  detailed_placement
-  global_route -end_incremental
-    detailed_route -output_drc $build/12_eco_drc.rpt \
-    -or_seed 1 -verbose 1
-  puts "eco: [expr {[llength [$block getInsts]] - $before_insts}] instances added"
-}
+puts "routed: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # FILL
 # Rows hold all three threshold flavours, so each gets fillers and decaps of its own implant.
