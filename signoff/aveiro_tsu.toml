@@ -13,11 +13,11 @@ sdc = ["constraints/aveiro_tsu.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/aveiro_tsu.sdc"]
+sdc = ["constraints/aveiro_tsu.sdc", "constraints/aveiro_tsu_test.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/aveiro_tsu.sdc"]
+sdc = ["constraints/aveiro_tsu.sdc", "constraints/aveiro_tsu_test.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
