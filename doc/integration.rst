@@ -26,6 +26,16 @@ is synchronized, so the clocks need no phase relation.
 Resets are counted in clock cycles, and a synchronous reset needs edges, so every clock must run while its reset is
 asserted.
 
+Hand-off views
+--------------
+
+``make views`` writes the GDS, the LEF abstract, Liberty timing models at SS, TT and FF (each written in a session
+with that corner alone), the netlist, the extracted SPEF and the constraints to ``build/flow/views/``. The
+constraints are ``constraints/aveiro_tsu.sdc`` for every mode, with ``SIGNOFF_MODE`` set to ``func``, ``shift`` or
+``capture``, and ``constraints/aveiro_tsu_test.sdc`` added in ``shift`` and ``capture``. The timing models are
+written without input drivers. Insertion measured on the routed block at SS with extracted parasitics is 258 to
+340 ps in ``core_clk`` and 175 to 222 ps in ``mem_clk`` (``scripts/clock_tree_check``, run ``signoff_first``).
+
 Reset and start-up
 ------------------
 

@@ -5,3 +5,7 @@ kogge_stone,2026-12-23,uncommitted,global placement,-408.7,67.2,-59141.0,5.2,,,,
 cts_trial_first,2026-12-23,uncommitted,clock tree trial,-315.7,-13.2,-58691.0,-463.8,,,,,insertion at SS core_clk 334 to 553 ps (budget 350) and mem_clk 341 to 541 ps; skew 219 and 200 ps (budget 80); no timing repair after the tree
 place_second,2026-12-23,9068f67,detailed placement,9.7,33.7,0.0,25.4,,,15463,65643,completion decode pipelined; all flow checks and the early sign-off pass; 4272 taps and 8870 scan-input tie cells included in the instance count
 mutants_first,2026-12-23,9068f67,function checks,,,,,,,,,bench 11 of 11 pass; mutants 16 of 30 caught over all modules and 14 of 20 in control
+cts_second,2026-12-23,2b44b95,clock tree and post-tree repair,3.5,12.8,0.0,9.9,0,,,,designed tree at global route estimate; core_clk 280 to 352 ps below the controller (72 ps skew) and mem_clk 180 to 210 ps; 3581 hold buffers; global route with no overflow
+route_first,2026-12-23,2b44b95,detailed route (fill failed),,,,,0,0,,,detailed route clean in 34 min at 8 threads; the stage then failed in fill (DPL-0050 no fillers for LVTN) and lost the routed database
+signoff_first,2026-12-24,371e5ab,GDS and full sign-off (stopped after 1205 s),-6.5,34.1,-6.5,-0.5,0,23293,,57178,clean clone; routed SS setup -6.5 ps and hold -0.5 ps (FF hold +2.6 ps) by OpenRCX; router patches lost before the database was written; DRC count is signoff's routing faults; IR 2.76% and 2.80%; runs/signoff_first.rst
+signoff_second,2026-12-24,4ed7f19,GDS and full sign-off,-6.5,34.1,-6.5,-0.5,0,0,8373.3,57178,clean clone rebuilt from the ECO stage; SIGNOFF FAIL with 21 groups passing; routing DRC LVS clean; IR 2.76% and 2.80%; own checks pass but clock skew 81.4 ps; runs/signoff_second.rst

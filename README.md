@@ -7,41 +7,53 @@ relocates disturbed superblocks, and fills hot 16 KB pages into DRAM. It is one 
 `core_clk` at 800 MHz, `mem_clk` at 1 GHz, a 50 MHz register clock and a 100 MHz scan clock, nine SRAM macros, and the
 modes `func`, `shift` and `capture`.
 
-![Placed design](runs/place_second.png)
+![Routed layout](runs/signoff_second.png)
 
-The placed design of run `place_second` (logic blue, flops orange, buffers green, macros grey, pins red).
+The routed layout of run `signoff_second`, metal M3 to M7 (M3 red, M4 green, M5 blue, M6 yellow, M7 magenta), drawn
+from the GDS by `make layout_image`.
 
 ## Status
 
-The design is **not signed off**. It has been taken through detailed placement, with a clock-tree trial on an earlier
-placement. Routing, GDS and the full `signoff` run are the next work. Figures below come from commit `9068f67` unless a
-row says otherwise. The run names point at runs/.
+The design is **not signed off**. A clean clone of commit `4ed7f19` was built to GDS and `make signoff` ran
+`signoff run signoff/aveiro_tsu.toml` on it in all three modes at SS, TT and FF with extracted parasitics (run
+`signoff_second`, runs/signoff_second.rst). Its verdict is SIGNOFF FAIL, and every miss stands in signoff/pending
+with its figure. Run `signoff_record` repeated the whole command with `--record` on the same database, with the
+test-mode exceptions of commit `7788524`, and wrote runs/signoff.csv. Figures below come from those two runs, as each
+row says.
+
+RTL freeze: the RTL is frozen at commit `4ed7f19`, with `OUTSTANDING_DEPTH` 48, 52,580 cells at synthesis and a
+floorplan of 206.928 x 140.400 um die (202.608 x 136.080 um core) at 54% target utilization (53.5% on that
+synthesis). Later RTL changes need a reason from a report, a review or a failing test. The one known so far is the
+failing test `reg_write_core_reset` in signoff/pending.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| accepted requests per 1,000 cycles (workload) | at least 980 | 992 | mutants_first (its bench step), test=workload |
-| request-to-command latency | at most 6 core cycles | 4 | same run |
-| bench runs | all pass | 11 of 11 | same run |
-| mutants caught | 26 of 30 and 14 of 20 | 16 of 30 (open, in tb/pending) and 14 of 20 | mutants_first |
-| setup slack core_clk, placed, SS, ideal clocks | trial goal -62 ps, sign-off 0 | +9.7 ps | place_second |
-| setup slack mem_clk, placed | trial goal -50 ps, sign-off 0 | +33.7 ps | place_second |
-| hold slack, placed, SS | no negative slack | +25.4 ps | place_second |
-| utilization at floorplan | 54% | 53.5% | place_second |
-| outline | 3:2 | 202.608 x 136.080 um core, 206.928 x 140.400 um die | place_second |
-| cells | about 50,000 placed | 52,580 synthesized; 61,371 placed besides taps, of which 8,870 are scan-input ties that stitching removes (OUTSTANDING_DEPTH 48) | place_second |
-| clock insertion | at most 350 ps | 334 to 553 ps (core_clk), 341 to 541 ps (mem_clk), not met | cts_trial_first (placement of place_first) |
-| clock skew per fast domain | at most 80 ps | 219 ps (core_clk), 200 ps (mem_clk), not met | cts_trial_first |
+| accepted requests per 1,000 cycles (workload) | at least 980 | 992 | signoff_second, bench |
+| request-to-command latency | at most 6 core cycles | 4 | signoff_second, bench |
+| bench runs, RTL and gate level | all pass | 12 of 12 on RTL, 24 of 24 gate-level items | signoff_second |
+| line and branch coverage | 90% | 100% lines, 98.9% branches | signoff_second |
+| mutants caught | 26 of 30 and 14 of 20 | 23 of 30 (open) and 18 of 20 | signoff_second |
+| equivalence, RTL comparison, crossings, structure, constraints | pass | pass | signoff_record |
+| setup slack, func and capture, SS | not negative | -6.5 ps on 1 endpoint (open) | signoff_record |
+| hold slack, func and capture, SS and FF | not negative | -0.5 ps on 1 endpoint at SS (open), FF passes | signoff_record |
+| hold slack, shift | not negative | -75 ps output hold on 34 register and scan outputs, -6.6 ps input hold at FF (open) | signoff_record |
+| clock insertion, pin to every register and macro pin | at most 350 ps | 258 to 340 ps core_clk, 175 to 222 ps mem_clk | `scripts/clock_tree_check` in make signoff, signoff_second |
+| clock skew per fast domain | at most 80 ps | 81.4 ps core_clk (open), 46.3 ps mem_clk | same |
 | clock controllers | two pulses per capture, no glitch | pass | `make occ_sim` |
 | no unknown control output after reset | none | pass | `make reset_xcheck` |
+| scan shift through every chain | all twelve | pass, 8,810 flops | `scripts/scan_shift` on the routed netlist |
+| SLVT share | at most 35% of cells | 2.56% of 57,178 logic cells | `scripts/slvt_share` |
+| idle over full-load cell power, SS | at most 15% | 11.1% (2.26 mW over 20.32 mW) | `scripts/power_ratio` |
+| static IR drop | at most 2.5% per rail | 2.76% VDD, 2.80% VSS at the FIFO macro (open) | signoff_second |
+| DRC, LVS, routing | clean | pass (DRC on 63 of 315 windows, as the command samples) | signoff_second |
+| global route overflow | none | 0 | signoff_second build |
+| outline | 3:2, 54% | 202.608 x 136.080 um core, 53.5% | signoff_second build |
+| cells | about 50,000 placed | 52,580 synthesized, 57,178 placed logic cells with 3,581 hold buffers | signoff_second build |
 | protocol models | pass | pass, 9.5 minutes in five parts | `make model` |
-| SLVT share | at most 35% of cells | not measured yet | |
-| idle over full-load power | at most 15% | not measured yet | |
-| static IR drop | at most 2.5% per rail | not measured yet | |
-| line and branch coverage | 90% | not run yet | |
-| timing in every mode at SS and FF | no negative slack | not run yet (FF Liberty not read by the flow) | |
 
-What is open is listed in doc/design_review.rst and runs/. The early sign-off check (`make early`) passes its checks in
-every mode (SIGNOFF PARTIAL, as it must be before routing).
+The port buffers on `core_clk`, `mem_clk`, `scan_mode` and `scan_out` that the electrical and clocks checks ask
+for were added in commit `c689f4e`, placed and checked early, and taken out again so that the signed-off build
+is one commit. runs/signoff_first.rst and runs/signoff_second.rst say what failed, why and what is next.
 
 ## Tools
 
@@ -51,10 +63,20 @@ Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3, GNU ma
 
 ## Test
 
-The test command is `bash .ci/run`. It runs `signoff run signoff/aveiro_tsu.toml --only lock,design,bench,mutants`, the
-flow through detailed placement (`make place`, which fails on an unconstrained endpoint, a constraint that matches
+The test command is `bash .ci/run`. It runs `signoff run signoff/aveiro_tsu.toml --only lock,design,bench,coverage,mutants`,
+the flow through detailed placement (`make place`, which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), `make check_floorplan`, `make early`, `make reset_xcheck`,
 `make occ_sim` and the reference model's self-test, and ends with a line of passed and failed steps.
+
+## Build and sign-off
+
+`make gds` builds the block from the RTL to `build/flow/final.gds` (synthesis, scan swap, floorplan, power grid,
+placement with the clock roots fixed at their pins, scan stitching, repair, clock tree, global and detailed route,
+fill, final views). A stage reruns only when the content of its inputs changes. `make views` also writes the
+hand-off views (LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC) to `build/flow/views/`. `make signoff`
+runs `signoff run signoff/aveiro_tsu.toml` and then the project's own checks (scan shift, reset four-state
+simulation, clock-controller simulation, clock insertion and skew, SLVT share, idle power ratio, floorplan and scan
+targets), and fails if any of them fails. From a clean checkout it takes about three hours at 8 threads.
 
 ## Layout of the repository
 
@@ -64,9 +86,9 @@ nothing, an illegal macro or an unconnected supply), `make check_floorplan`, `ma
 | tb/ | the self-checking top-level testbench and its run list |
 | model/ | the reference model of the steering rules, in Python |
 | formal/ | the Murphi models of the ordering protocol (`make model`) |
-| constraints/ | one SDC for the modes `func`, `shift` and `capture` |
+| constraints/ | one SDC for the modes `func`, `shift` and `capture`, and the test-mode exceptions that sign-off reads in `shift` and `capture` |
 | flow/ | the OpenROAD, Yosys and OpenDB stages behind the Makefile |
-| scripts/ | own checks: clock-controller simulation, four-state reset simulation, floorplan and scan targets |
+| scripts/ | own checks: scan shift, clock insertion and skew, SLVT share, idle power, clock-controller and four-state reset simulations, floorplan and scan targets |
 | doc/ | specification (plan.rst with protocol.rst), interface, integration notes, design review |
 | runs/ | the run table, run records and layout pictures |
 | signoff/ | the locked limits and the sign-off configuration |
