@@ -9,3 +9,4 @@ cts_second,2026-12-23,2b44b95,clock tree and post-tree repair,3.5,12.8,0.0,9.9,0
 route_first,2026-12-23,2b44b95,detailed route (fill failed),,,,,0,0,,,detailed route clean in 34 min at 8 threads; the stage then failed in fill (DPL-0050 no fillers for LVTN) and lost the routed database
 signoff_first,2026-12-24,371e5ab,GDS and full sign-off (stopped after 1205 s),-6.5,34.1,-6.5,-0.5,0,23293,,57178,clean clone; routed SS setup -6.5 ps and hold -0.5 ps (FF hold +2.6 ps) by OpenRCX; router patches lost before the database was written; DRC count is signoff's routing faults; IR 2.76% and 2.80%; runs/signoff_first.rst
 signoff_second,2026-12-24,4ed7f19,GDS and full sign-off,-6.5,34.1,-6.5,-0.5,0,0,8373.3,57178,clean clone rebuilt from the ECO stage; SIGNOFF FAIL with 21 groups passing; routing DRC LVS clean; IR 2.76% and 2.80%; own checks pass but clock skew 81.4 ps; runs/signoff_second.rst
+signoff_record,2026-12-24,7788524,full sign-off with --record on the signoff_second database,-6.5,34.1,-6.5,-77.8,0,0,8373.3,57178,SIGNOFF FAIL with 22 groups passing (constrained now passes); failed: ir slack clocks electrical; open: mutants; worst hold is the shift-mode register output hold at FF; wrote runs/signoff.csv
