@@ -76,7 +76,8 @@ fill, final views). A stage reruns only when the content of its inputs changes. 
 hand-off views (LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC) to `build/flow/views/`. `make signoff`
 runs `signoff run signoff/aveiro_tsu.toml` and then the project's own checks (scan shift, reset four-state
 simulation, clock-controller simulation, clock insertion and skew, SLVT share, idle power ratio, floorplan and scan
-targets), and fails if any of them fails. From a clean checkout it takes about three hours at 8 threads.
+targets), and fails if any of them fails. From a clean checkout it took about two hours at 8 threads
+(runs/signoff_first.rst).
 
 ## Layout of the repository
 
