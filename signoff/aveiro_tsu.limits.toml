@@ -91,3 +91,8 @@ min = 980
 [[goal]]
 figure = "bench_command_latency_cycles"
 max = 6
+
+# Outline: the 3:2 die that 54% starting utilization gives on the frozen RTL (206.928 x 140.400 um).
+[[goal]]
+figure = "die_area_um2"
+max = 29053
