@@ -10,7 +10,9 @@ export TOP FLOW_BUILD OUTSTANDING_DEPTH RTL_FILES
 export FLOW_DIR := flow
 
 STAMP := python3 scripts/flow_stamp.py
-OPENROAD := openroad -no_splash -exit -threads 8
+FLOW_THREADS ?= 8
+export FLOW_THREADS
+OPENROAD := openroad -no_splash -exit -threads $(FLOW_THREADS)
 OPENROAD_PYTHON := openroad -python -no_splash -exit
 OPENROAD_TWO_CORNERS := FLOW_CORNERS="SS FF" $(OPENROAD)
 
@@ -30,7 +32,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth scan floorplan pdn gpl stitch resize place cts cts_repair groute droute eco final gds views signoff check_floorplan early image layout_image clean_flow model reset_xcheck occ_sim bench signoff_function
+.PHONY: synth scan floorplan pdn gpl stitch resize place cts scan_order cts_repair hold groute droute eco final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim bench signoff_function
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script var:depth=$(OUTSTANDING_DEPTH),yosys -c flow/synth.tcl)
@@ -59,11 +61,21 @@ place: resize
 cts: place
 	$(call stage,8_cts,8_cts.odb,$(FLOW_BUILD)/7_place.stamp flow/cts.tcl,$(OPENROAD) flow/cts.tcl)
 
-cts_repair: cts
-	$(call stage,9_cts_repair,9_cts_repair.odb,$(FLOW_BUILD)/8_cts.stamp flow/cts_repair.tcl flow/checks.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/cts_repair.tcl)
+scan_order: cts
+	$(call stage,8_scan_order,8_scan_order.odb,$(FLOW_BUILD)/8_cts.stamp flow/scan_order.py flow/scan_common.py,$(OPENROAD_PYTHON) flow/scan_order.py)
 
-groute: cts_repair
-	$(call stage,10_groute,10_groute.odb,$(FLOW_BUILD)/9_cts_repair.stamp flow/groute.tcl flow/checks.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/groute.tcl)
+cts_repair: scan_order
+	$(call stage,9_cts_repair,9_cts_repair.odb,$(FLOW_BUILD)/8_scan_order.stamp flow/cts_repair.tcl flow/checks.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/cts_repair.tcl)
+
+# Hold in the test modes, one session a mode, since a session cannot drop a mode's constraints.
+HOLD_MODES := ( HOLD_INPUT=9_cts_repair.odb HOLD_OUTPUT=9_hold_shift.odb SIGNOFF_MODE=shift $(OPENROAD_TWO_CORNERS) flow/hold_modes.tcl \
+  && HOLD_INPUT=9_hold_shift.odb HOLD_OUTPUT=9_hold.odb SIGNOFF_MODE=capture $(OPENROAD_TWO_CORNERS) flow/hold_modes.tcl )
+
+hold: cts_repair
+	$(call stage,9_hold,9_hold.odb,$(FLOW_BUILD)/9_cts_repair.stamp flow/hold_modes.tcl flow/checks.tcl $(SDC) constraints/aveiro_tsu_test.sdc,$(HOLD_MODES))
+
+groute: hold
+	$(call stage,10_groute,10_groute.odb,$(FLOW_BUILD)/9_hold.stamp flow/groute.tcl flow/checks.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/groute.tcl)
 
 droute: groute
 	$(call stage,11_droute,11_droute.odb,$(FLOW_BUILD)/10_groute.stamp flow/droute.tcl,$(OPENROAD) flow/droute.tcl)
@@ -84,8 +96,9 @@ image: place
 	openroad -python -no_splash -exit flow/image_dump.py $(FLOW_BUILD)/7_place.odb $(FLOW_BUILD)/7_place_shapes.txt
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/image_render.py $(FLOW_BUILD)/7_place_shapes.txt $(FLOW_BUILD)/7_place.png 900
 
-layout_image: gds
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/gds_image.py $(FLOW_BUILD)/final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $(FLOW_BUILD)/final.png 900
+layout_image: final
+	openroad -python -no_splash -exit flow/layout_dump.py $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_shapes.txt
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/layout_render.py $(FLOW_BUILD)/final_shapes.txt $(FLOW_BUILD)/final.png 1200
 
 early: place
 	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/7_place.odb
@@ -138,6 +151,9 @@ signoff: gds
 	done; \
 	echo "failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
+
+ir_map:
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/ir_map.py $(SIGNOFF_OUT)/ir build/ir_map.png
 
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out build/signoff_bench

@@ -384,8 +384,9 @@ query from the same rules on the real outline (``flow/floorplan.py``).
   registers at the pins.
 * ``core_clk`` and its clock controller are on the north edge just east of the directory pair, off the macros. The
   register, scan, ``reg_clk``, ``scan_clk`` and remaining reset pins take the rest of the north edge.
-* Power uses M1 and M2 rails, with M5 and M6 straps over the core and across the macros' M4 power pins. Signals
-  route on M2 to M7.
+* Power uses M1 and M2 rails, with M5 and M6 straps over the core and across the macros' M4 power pins, and M7
+  straps as the block's supply pins. The FIFO macro draws about 5 mW on 6 x 17 um, so its own grid has M5 straps at
+  a 1.08 um pitch and M6 straps at 2.7 um, where the core has 5.4 um. Signals route on M2 to M7.
 * Cells are LVT and RVT at synthesis. SLVT is used on the clock path and where timing repair needs it, at most 35% of
   cells, and swapped back by slack once routed.
 

@@ -109,6 +109,9 @@ if {[info exists ::env(CTS_POST)]} {
   eval $::env(CTS_POST)
 }
 
+# Each macro clock pin gets a buffer of its own, driven from the input of the leaf buffer nearest to it, so it
+# sits at leaf depth without stretching a leaf net to the macro edge.
+set macro_count 0
 foreach entry $macro_clocks {
   lassign $entry iterm neighbours
   lassign [$iterm getAvgXY] found x y
@@ -122,7 +125,23 @@ foreach entry $macro_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect [[$best findITerm CLK] getNet]
+  set leaf_net [[$best findITerm CLK] getNet]
+  set leaf_driver ""
+  foreach other [$leaf_net getITerms] {
+    if {[$other isOutputSignal]} {
+      set leaf_driver [$other getInst]
+    }
+  }
+  set parent_net [[$leaf_driver findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] clkmacro_$macro_count]
+  set macro_net [odb::dbNet_create $block clkmacro_net_$macro_count]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $macro_net
+  $iterm connect $macro_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr macro_count
 }
 
 # LONG TREE NETS
@@ -139,6 +158,27 @@ proc net_span {iterms} {
   return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
+# One buffer for all far loads drove up to 79 fF and added 53 ps, so the far loads are cut by location into
+# groups of a few, each with its own buffer.
+proc split_groups {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  lassign [net_span $iterms] x_min y_min x_max y_max
+  set axis [expr {$x_max - $x_min >= $y_max - $y_min ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 $half-1] $size] [split_groups [lrange $sorted $half end] $size]]
+}
+
+set split_size 6
 set split_limit 60
 if {[info exists ::env(CTS_SPLIT_UM)]} {
   set split_limit $::env(CTS_SPLIT_UM)
@@ -167,12 +207,14 @@ foreach net [$block getNets] {
     }
   }
   if {[llength $far] < 2} continue
-  lassign [net_span $far] x_min y_min x_max y_max
-  set pins {}
-  foreach iterm $far {
-    lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  foreach group [split_groups $far $split_size] {
+    lassign [net_span $group] x_min y_min x_max y_max
+    set pins {}
+    foreach iterm $group {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    lappend splits [list [$net getName] $pins [expr {($x_min + $x_max) / 2.0 / $block_dbu}] [expr {($y_min + $y_max) / 2.0 / $block_dbu}]]
   }
-  lappend splits [list [$net getName] $pins [expr {($x_min + $x_max) / 2.0 / $block_dbu}] [expr {($y_min + $y_max) / 2.0 / $block_dbu}]]
 }
 estimate_parasitics -placement
 foreach split $splits {
@@ -238,7 +280,7 @@ foreach net $branch_nets {
   set leaves {}
   foreach iterm $sinks {
     set sink_net [$iterm getNet]
-    if {![drives_buffers $sink_net]} {
+    if {![drives_buffers $sink_net] && ![string match clkmacro_* [[net_driver $sink_net] getName]]} {
       dict set leaves [$sink_net getName] [list [net_driver $sink_net] $sink_net]
     }
   }
@@ -323,6 +365,127 @@ foreach {clock gates} $root_gates {
   }
 }
 puts "branch balance: $delay_count delay buffers"
+
+# REGISTER DOMAIN
+# In shift the register domain runs on scan_clk beside the core registers, and its tree is about 200 ps shorter,
+# which fails output hold at the register port. Delay buffers at the output of its clock mux bring the middle of
+# its arrivals to the core clock's latest branch middle.
+proc net_late {net} {
+  set late ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]} continue
+    set arrival [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    if {$arrival ne "" && ($late eq "" || $arrival > $late)} {
+      set late $arrival
+    }
+  }
+  return $late
+}
+
+set core_roots [list [[[$block findInst clkroot_core_clk_ungated] findITerm Y] getNet]]
+foreach gate [dict get $root_gates core_clk] {
+  lappend core_roots [[[$block findInst $gate] findITerm GCLK] getNet]
+}
+set register_mux [$block findInst u_reg_clock_mux.u_mux]
+lassign [$register_mux getLocation] mux_x mux_y
+set register_count 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set target 0
+  foreach net $core_roots {
+    lassign [branch_arrivals $net] early late
+    set target [expr {max($target, ($early + $late) / 2)}]
+  }
+  set register_net [[$register_mux findITerm Y] getNet]
+  lassign [branch_arrivals $register_net] early late
+  puts [format "register domain round %d: %6.1f to %6.1f ps, core target %6.1f ps" $round $early $late $target]
+  set count [expr {int(floor(($target - ($early + $late) / 2) / $delay_step))}]
+  if {$count <= 0} break
+  for {set index 0} {$index < $count} {incr index} {
+    set register_net [[$register_mux findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$register_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    insert_buffer -net [$register_net getName] -load_pins $loads -buffer_cell $delay_cell \
+      -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+      -buffer_name clkdelay_reg_${register_count} -net_name clkdelay_reg_net_${register_count}
+    incr register_count
+  }
+}
+puts "register domain: $register_count delay buffers"
+
+# LEAF BALANCE
+# Leaves of one branch still differ by up to 70 ps with wire length, so every leaf whose latest register is more
+# than one delay step ahead of its domain's latest gets delay buffers ahead of its leaf buffer.
+proc domain_leaves {roots} {
+  set leaves {}
+  set nets $roots
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    set has_sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {![string match INV* $master]} {
+        set has_sinks 1
+      }
+    }
+    set driver [net_driver $net]
+    if {$has_sinks && ![drives_buffers $net] && [string match BUF* [[$driver getMaster] getName]]} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set leaf_roots [dict create core_clk $core_roots]
+set mem_roots [list [[[$block findInst clkroot_mem_clk_ungated] findITerm Y] getNet]]
+foreach gate [dict get $root_gates mem_clk] {
+  lappend mem_roots [[[$block findInst $gate] findITerm GCLK] getNet]
+}
+dict set leaf_roots mem_clk $mem_roots
+set leaf_delay_count 0
+dict for {clock roots} $leaf_roots {
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set lates {}
+    foreach net [domain_leaves $roots] {
+      set late [net_late $net]
+      if {$late ne ""} {
+        lappend lates [list $net $late]
+      }
+    }
+    set latest [tcl::mathfunc::max {*}[lmap pair $lates {lindex $pair 1}]]
+    set earliest [tcl::mathfunc::min {*}[lmap pair $lates {lindex $pair 1}]]
+    puts [format "leaf balance %s round %d: %d leaves, latest register %6.1f to %6.1f ps" $clock $round [llength $lates] $earliest $latest]
+    set inserted 0
+    foreach pair $lates {
+      lassign $pair net late
+      set count [expr {int(floor(($latest - $delay_step / 2 - $late) / $delay_step))}]
+      set driver [net_driver $net]
+      lassign [$driver getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set input_net [[$driver findITerm A] getNet]
+        insert_buffer -net [$input_net getName] -load_pins [get_pins [$driver getName]/A] \
+          -buffer_cell $delay_cell -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name clkleaf_${leaf_delay_count} -net_name clkleaf_net_${leaf_delay_count}
+        incr leaf_delay_count
+        incr inserted
+      }
+    }
+    if {$inserted == 0} break
+  }
+}
+puts "leaf balance: $leaf_delay_count delay buffers"
 
 detailed_placement
 check_placement

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 set build $::env(FLOW_BUILD)
-read_db $build/8_cts.odb
+read_db $build/8_scan_order.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1

@@ -25,10 +25,18 @@ add_pdn_connect -grid core -layers {M5 M6}
 # pdngen spaces V6 cuts 34 nm apart by default, and the deck wants 45.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# MACRO GRID
-define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram_256x64 fakeregfile_32x46} \
-  -orient {R0 MY} -halo {2 2 2 2}
-add_pdn_connect -grid macros -layers {M4 M5}
+# MACRO GRIDS
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64} -orient {R0 MY} -halo {2 2 2 2}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+# The FIFO register file draws about 5 mW on 6 x 17 um, and at the core pitch only one M5 pair and three M6 pairs
+# crossed it (2.8% drop). Its own straps, at a fifth and half that pitch, replace the core's within the halo.
+define_pdn_grid -name fifo -macro -cells {fakeregfile_32x46} -orient {R0 MY} -halo {2 2 2 2}
+add_pdn_stripe -grid fifo -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.7
+add_pdn_stripe -grid fifo -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid fifo -layers {M4 M5}
+add_pdn_connect -grid fifo -layers {M5 M6}
+add_pdn_connect -grid fifo -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 

@@ -9,6 +9,23 @@ estimate_parasitics -placement
 # PORT BUFFERS
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
+# buffer_ports leaves out the clock inputs and the ports that case analysis holds, so each of those gets a
+# buffer at its pin by name: SLVT on the clock pins, whose buffer counts into the insertion budget.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers {core_clk BUFx16f_ASAP7_75t_SL mem_clk BUFx16f_ASAP7_75t_SL scan_mode BUFx8_ASAP7_75t_R}
+for {set index 0} {$index < 12} {incr index} {
+  lappend port_buffers "scan_out\[$index\]" BUFx4_ASAP7_75t_R
+}
+foreach {port cell} $port_buffers {
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  set name [string map {[ _ ] {}} $port]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $cell -location $location \
+    -buffer_name portbuf_$name -net_name ${name}_port
+}
+
 # ELECTRICAL REPAIR
 repair_design -slew_margin 10 -cap_margin 10
 repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]

@@ -251,7 +251,7 @@ with open(f"{build}/5_stitch_report.txt", "w") as report:
     report.write(f"tie-low cells: {ties_before} before, {ties_after} after\n")
     report.write("wire lengths are Manhattan distances between pin centres\n")
 
-with open(f"{build}/scan_chains.txt", "w") as listing:
+with open(f"{build}/scan_chains_stitched.txt", "w") as listing:
     for index, members in enumerate(chains):
         scan_in, gate_input = ends[index]
         listing.write(f"chain {index} {CHAIN_DOMAINS[index]} {len(members)} {scan_in.getName()} "

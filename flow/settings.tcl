@@ -3,7 +3,11 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set macro_names {fakeram_256x128 fakeram_256x64 fakeregfile_32x46}
 
-set_thread_count 8
+set threads 8
+if {[info exists ::env(FLOW_THREADS)]} {
+  set threads $::env(FLOW_THREADS)
+}
+set_thread_count $threads
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {

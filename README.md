@@ -9,8 +9,9 @@ modes `func`, `shift` and `capture`.
 
 ![Routed layout](runs/signoff_second.png)
 
-The routed layout of run `signoff_second`, metal M3 to M7 (M3 red, M4 green, M5 blue, M6 yellow, M7 magenta), drawn
-from the GDS by `make layout_image`.
+The routed layout of run `signoff_second`, drawn from the final database by `make layout_image`. Standard cells are
+coloured by the unit whose registers they feed, and the signal wiring (M2 to M7) is dimmed under them. Top-level
+registers are grouped by the first word of their names.
 
 ## Status
 
