@@ -32,7 +32,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth scan floorplan pdn gpl stitch resize place cts scan_order cts_repair hold groute droute eco final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim bench signoff_function
+.PHONY: synth scan floorplan pdn gpl stitch resize place cts scan_order cts_repair hold groute droute eco final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report bench signoff_function
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script var:depth=$(OUTSTANDING_DEPTH),yosys -c flow/synth.tcl)
@@ -116,6 +116,12 @@ reset_xcheck:
 occ_sim:
 	scripts/occ_sim
 
+capture_sim:
+	scripts/capture_sim $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/scan_chains.txt --reference $(FLOW_BUILD)/1_synth.v
+
+scan_report:
+	$(OPENROAD_PYTHON) scripts/scan_report.py $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_chains.txt
+
 # HAND-OFF VIEWS
 views: gds
 	@mkdir -p $(FLOW_BUILD)/views
@@ -130,6 +136,8 @@ views: gds
 SIGNOFF_OUT := build/signoff/$(TOP)
 OWN_CHECKS := \
   "scan_shift scripts/scan_shift $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/scan_chains.txt" \
+  "capture_sim scripts/capture_sim $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/scan_chains.txt --reference $(FLOW_BUILD)/1_synth.v" \
+  "scan_report $(OPENROAD_PYTHON) scripts/scan_report.py $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_chains.txt" \
   "reset_xcheck scripts/reset_xcheck" \
   "occ_sim scripts/occ_sim" \
   "clock_tree scripts/clock_tree_check $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef" \

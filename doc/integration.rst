@@ -186,3 +186,58 @@ functional frequencies, and shifts a pseudo-random pattern through all twelve ch
 longest chain plus 64 edges. It fails unless every chain's output matches its input after exactly the listed
 length with the listed inversion, no output bit is unknown once the chain is full, and every flop holds the bit
 its position in the list predicts after each of the last 16 edges.
+
+Flops off the chains
+~~~~~~~~~~~~~~~~~~~~
+
+``make scan_report`` counts the flops of the routed database against ``scan_chains.txt`` and gives every flop off
+the chains a class, read from its connections and not from its name. A flop in no class fails the report.
+
+* Clock controller: clocked straight from ``core_clk`` or ``mem_clk``, ahead of the controller, so ``scan_clk``
+  never reaches it.
+* Reset synchronizer: its asynchronous clear comes from the reset ports alone, and ASAP7 has no scan flop with one.
+* Synchronizer first stage: captures from another domain and feeds a single flop of its own.
+
+=============================  =====
+Flops of the routed build      Count
+=============================  =====
+on the chains                  8,810
+clock controllers              20
+reset synchronizers            8
+synchronizer first stages      17
+all                            8,855
+=============================  =====
+
+One load at 100 MHz takes 857 shift cycles (8.57 us), and the unload of the previous pattern shares them.
+
+Capture simulation
+~~~~~~~~~~~~~~~~~~
+
+``scripts/capture_sim`` (``make capture_sim``) runs the test sequence above on the routed netlist in Icarus, with
+cell models written from the kit's Liberty functions by ``scripts/liberty_models.py``. Each pattern is a random
+load through all twelve chains, the ``core_clk`` window, the ``mem_clk`` window with the register-domain pulse at
+its end, and an unload that shares its cycles with the next load. Between the two windows ``scan_en`` rises with
+``scan_clk`` held low, which is a shift of no edges. The primary inputs hold random values through each pattern,
+and the macros start with random contents. The default is three patterns, which take about four minutes.
+
+The expected state comes from the synthesized netlist before scan insertion, simulated beside the routed one.
+After each load every flop, clock-gate latch, macro word and macro output register of the routed netlist is copied
+into it, and it then takes the same capture sequence. We compare against the synthesized netlist and not the RTL,
+because it holds every register under the routed netlist's name, while the RTL has no one-to-one image of the
+flops. Synthesis recodes the register port's state machine one-hot, packs small memories into wider words, merges
+or drops the registers listed under ``[[retimed]]`` in ``signoff/aveiro_tsu.toml`` and leaves 15 flops without a
+register name. Sign-off proves the routed netlist equal to the synthesized one and matches it to the RTL.
+
+The simulation fails on any of these:
+
+* a clock controller gives other than two pulses one functional period apart in its own window, or any clock
+  pulses outside its window,
+* a flop of another domain changes in a window,
+* a chain flop, a flop off the chains, an output or a macro word differs from the reference after a window,
+* a flop does not take its loaded bit, or an unloaded bit differs from the reference's captured state,
+* a compared bit is unknown.
+
+``scripts/scan_mutants`` writes broken inputs to ``build/scan_mutants`` from the recipe in
+``tests/cases/scan_mutants.toml``. The capture simulation rejects its two netlists, a chain that skips one flop and
+a core clock controller that passes three pulses, and ``make scan_report`` rejects its chain list, which leaves one
+scan flop on no chain.

@@ -337,8 +337,9 @@ chains are stitched by location. There are twelve chains: ten in ``core_clk``, o
 register domain. No chain mixes core and mem flops. No chain ends on a synchronizer's first stage, so the chain output
 never samples a flop that may have gone metastable in capture. The clock controllers' state stays off the chains.
 ``scan_out[i]`` is ANDed with ``scan_mode``, so it is 0 in ``func``. The scan swap turns 8,810 flops into scan flops
-and keeps 37 off the chains. The ten core chains hold 856 or 857 flops each, the ``mem_clk`` chain 169 and the
-register chain 75 (doc/integration.rst gives the order and inversion rules).
+and keeps 37 off the chains. The eight reset synchronizer flops have an asynchronous clear and no scan twin, so 45
+flops stay off in all. The ten core chains hold 856 or 857 flops each, the ``mem_clk`` chain 169 and the register
+chain 75 (doc/integration.rst gives the order and inversion rules).
 
 Sizes and margins
 -----------------

@@ -17,7 +17,7 @@ estimate_parasitics -placement
 
 # SETUP AND HOLD REPAIR
 # Both corners are loaded, so hold is repaired at FF while setup is held at SS.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 10000
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose

@@ -43,6 +43,8 @@ failing test `reg_write_core_reset` in signoff/pending.
 | clock controllers | two pulses per capture, no glitch | pass | `make occ_sim` |
 | no unknown control output after reset | none | pass | `make reset_xcheck` |
 | scan shift through every chain | all twelve | pass, 8,810 flops | `scripts/scan_shift` on the routed netlist |
+| at-speed capture, one window per fast domain | two pulses at the functional period, domains apart | pass, 3 patterns, every chain flop as synthesized | `make capture_sim` on the routed netlist |
+| flops off the chains | each for a known reason | 45 of 8,855 (20 clock controller, 8 reset synchronizer, 17 synchronizer first stage) | `make scan_report` |
 | SLVT share | at most 35% of cells | 2.56% of 57,178 logic cells | `scripts/slvt_share` |
 | idle over full-load cell power, SS | at most 15% | 11.1% (2.26 mW over 20.32 mW) | `scripts/power_ratio` |
 | static IR drop | at most 2.5% per rail | 2.76% VDD, 2.80% VSS at the FIFO macro (open) | signoff_second |
@@ -75,10 +77,10 @@ nothing, an illegal macro or an unconnected supply), `make check_floorplan`, `ma
 placement with the clock roots fixed at their pins, scan stitching, repair, clock tree, global and detailed route,
 fill, final views). A stage reruns only when the content of its inputs changes. `make views` also writes the
 hand-off views (LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC) to `build/flow/views/`. `make signoff`
-runs `signoff run signoff/aveiro_tsu.toml` and then the project's own checks (scan shift, reset four-state
-simulation, clock-controller simulation, clock insertion and skew, SLVT share, idle power ratio, floorplan and scan
-targets), and fails if any of them fails. From a clean checkout it took about two hours at 8 threads
-(runs/signoff_first.rst).
+runs `signoff run signoff/aveiro_tsu.toml` and then the project's own checks (scan shift, at-speed capture
+simulation, flops off the chains, reset four-state simulation, clock-controller simulation, clock insertion and
+skew, SLVT share, idle power ratio, floorplan and scan targets), and fails if any of them fails. From a clean
+checkout it took about two hours at 8 threads (runs/signoff_first.rst).
 
 ## Layout of the repository
 
@@ -90,7 +92,7 @@ targets), and fails if any of them fails. From a clean checkout it took about tw
 | formal/ | the Murphi models of the ordering protocol (`make model`) |
 | constraints/ | one SDC for the modes `func`, `shift` and `capture`, and the test-mode exceptions that sign-off reads in `shift` and `capture` |
 | flow/ | the OpenROAD, Yosys and OpenDB stages behind the Makefile |
-| scripts/ | own checks: scan shift, clock insertion and skew, SLVT share, idle power, clock-controller and four-state reset simulations, floorplan and scan targets |
+| scripts/ | own checks: scan shift, at-speed capture, flops off the chains (with the broken inputs they must reject), clock insertion and skew, SLVT share, idle power, clock-controller and four-state reset simulations, floorplan and scan targets |
 | doc/ | specification (plan.rst with protocol.rst), interface, integration notes, design review |
 | runs/ | the run table, run records and layout pictures |
 | signoff/ | the locked limits and the sign-off configuration |
