@@ -32,7 +32,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth scan floorplan pdn gpl stitch resize place cts scan_order cts_repair hold groute droute eco final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report bench signoff_function
+.PHONY: synth scan floorplan pdn gpl stitch resize place cts scan_order cts_repair hold groute droute eco final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script var:depth=$(OUTSTANDING_DEPTH),yosys -c flow/synth.tcl)
@@ -119,6 +119,9 @@ occ_sim:
 capture_sim:
 	scripts/capture_sim $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/scan_chains.txt --reference $(FLOW_BUILD)/1_synth.v
 
+shift_exceptions:
+	$(OPENROAD_PYTHON) scripts/shift_exceptions.py $(FLOW_BUILD)/final.odb
+
 scan_report:
 	$(OPENROAD_PYTHON) scripts/scan_report.py $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_chains.txt
 
@@ -128,7 +131,10 @@ views: gds
 	for corner in SS TT FF; do \
 	  FLOW_CORNERS=$$corner $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/views/$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(SDC) $(FLOW_BUILD)/views/
+	for mode in func shift capture; do \
+	  SIGNOFF_MODE=$$mode FLOW_CORNERS=SS $(OPENROAD) flow/views_sdc.tcl > $(FLOW_BUILD)/views/sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/views/
 	ls -l $(FLOW_BUILD)/views
 
 # SIGN-OFF
@@ -138,6 +144,7 @@ OWN_CHECKS := \
   "scan_shift scripts/scan_shift $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/scan_chains.txt" \
   "capture_sim scripts/capture_sim $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/scan_chains.txt --reference $(FLOW_BUILD)/1_synth.v" \
   "scan_report $(OPENROAD_PYTHON) scripts/scan_report.py $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_chains.txt" \
+  "shift_exceptions $(OPENROAD_PYTHON) scripts/shift_exceptions.py $(FLOW_BUILD)/final.odb" \
   "reset_xcheck scripts/reset_xcheck" \
   "occ_sim scripts/occ_sim" \
   "clock_tree scripts/clock_tree_check $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef" \

@@ -17,7 +17,8 @@ if {$test_mode eq "capture"} {
 # CROSSINGS IN SHIFT
 # In shift every domain runs on scan_clk and every scan flop takes its scan input. The register port's held fields
 # and request level then reach core scan flops that ignore them, and the synchronizers' first stages, which are
-# plain flops, feed only second stages that shift. Those paths carry no hold check.
+# plain flops, feed only second stages that shift. Those paths carry no hold check; scripts/shift_exceptions.py
+# checks on the layout that every such endpoint is a scan flop on scan_en or a flop seen only by one.
 if {$test_mode eq "shift"} {
   set register_crossing [get_cells {u_regs.held_address* u_regs.held_write* u_regs.request_level*}]
   set_false_path -hold -from $register_crossing -to [get_cells {u_host_if.unit_*}]
