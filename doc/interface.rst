@@ -49,7 +49,7 @@ Port                  Dir  Width  Clock         Budget (ns)  Edge
 ``scan_out``          out  12     ``scan_clk``  5            north
 ====================  ===  =====  ============  ===========  =====
 
-The parameter ``OUTSTANDING_DEPTH`` (default 48, 32 to 64) sets the number of tracker entries. ``scan_out`` is
+The parameter ``OUTSTANDING_DEPTH`` (default 39, 32 to 64) sets the number of tracker entries. ``scan_out`` is
 ``scan_mode`` ANDed with the chain output, so it is 0 in ``func``. Functional behaviour is defined with ``scan_mode``
 low only.
 

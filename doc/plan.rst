@@ -9,7 +9,9 @@ command FIFO, and the data path outside the block moves the lines.
 We build the slice as one flat ASAP7 block, ``aveiro_tsu``, with ``core_clk`` at 800 MHz, about 50,000 placed cells and
 nine SRAM macros. At that size the flow takes the block in one piece, flat timing is the sign-off timing, and the
 350 ps insertion budget leaves no room for a second level of clock tree. The outstanding-read depth
-(``OUTSTANDING_DEPTH``, 48, accepted from 32 to 64) moves the size most, and it also sets the flash read concurrency.
+(``OUTSTANDING_DEPTH``, accepted from 32 to 64) moves the size most, and it also sets the flash read concurrency. We
+set it to 39, the depth whose synthesis comes nearest to 50,000 cells (49,855), and the sustained workload still
+accepts 991 requests per 1,000 cycles at that depth.
 
 The ports, command formats, registers and the outcome of every collision between requests are given in the
 Aveiro-TSU interface document. This document covers the structure behind them, the clocks and resets, and the
@@ -267,6 +269,11 @@ For ``mem_rst_n`` the read side needs two ``mem_clk`` edges, and the core side m
 two-flop synchronizer, which needs at least three ``core_clk`` cycles (4 ``mem_clk``). Sixteen ``mem_clk`` cycles
 (12.8 ``core_clk`` cycles) leave a factor of three. For ``reg_rst_n`` the handshake flops need one edge and the
 acknowledge synchronizer two more, against four.
+
+The register port sees a core reset through its own reset synchronizer in ``reg_clk``. An access whose ``reg_ack``
+has not risen when the core reset starts is withdrawn from the core side and raised again once the core side is out
+of reset and idle, so it is performed against the reset state. A done that was still in the acknowledge synchronizer
+is ignored, because the reset has undone its access. An access acknowledged before the reset is not performed again.
 
 Resets may come in any order and overlap. While ``core_rst_n`` is asserted the block behaves as under a core reset
 alone, and nothing is counted, because the statistics are cleared. When ``mem_rst_n`` outlasts the core reset, init

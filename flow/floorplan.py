@@ -103,8 +103,14 @@ place_pair(count[0:2], count_x, bottom)
 place_pair(count[2:4], count_x + pair_width(count[0]) + plan["back_gap_um"], bottom)
 count_top = bottom + um(count[0].getMaster().getHeight())
 
+# The FIFO's own grid reaches the block's supply only through the M7 pair above it, so the macro is moved west
+# until an M7 pair of the core grid runs over its middle.
 fifo_width = um(fifo[0].getMaster().getWidth())
 fifo_x = count_x - plan["fifo_gap_um"] - fifo_width
+m7 = plan["m7_straps"]
+pair_centre = left + m7["offset_um"] + (m7["width_um"] + m7["spacing_um"]) / 2
+fifo_centre = pair_centre + math.floor((fifo_x + fifo_width / 2 - pair_centre) / m7["pitch_um"]) * m7["pitch_um"]
+fifo_x = fifo_centre - fifo_width / 2
 place(fifo[0], fifo_x, bottom, "R0")
 
 # PINS

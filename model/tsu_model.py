@@ -83,7 +83,7 @@ class Held:
 
 @dataclass
 class TsuModel:
-    tracker_entries: int = 48
+    tracker_entries: int = 39
     disturb_threshold: int = 0
     promote_threshold: int = 0
     remap: list = field(default_factory=lambda: list(range(4096)))

@@ -1,6 +1,6 @@
 // Read-disturb-aware tier steering unit, one slice of the host address space.
 module aveiro_tsu #(
-  parameter int OUTSTANDING_DEPTH = 48
+  parameter int OUTSTANDING_DEPTH = 39
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -88,6 +88,7 @@ module aveiro_tsu #(
   logic mem_rst_sync_n;
   logic reg_rst_sync_n;
   logic mem_reset_seen_n;
+  logic core_reset_seen_n;
   logic fifo_write_rst_n;
   logic mem_raw_rst_n;
 
@@ -115,6 +116,12 @@ module aveiro_tsu #(
     .clk       (reg_clock),
     .raw_rst_n (reg_rst_n),
     .rst_n     (reg_rst_sync_n)
+  );
+
+  tsu_reset_sync u_core_reset_seen (
+    .clk       (reg_clock),
+    .raw_rst_n (core_rst_n),
+    .rst_n     (core_reset_seen_n)
   );
 
   assign fifo_write_rst_n = core_rst_sync_n & mem_reset_seen_n;
@@ -203,6 +210,7 @@ module aveiro_tsu #(
   logic [DEPTH*23-1:0]  tracker_page;
   logic [DEPTH*14-1:0]  tracker_tag;
   logic                 tracker_free_any;
+  logic [DEPTH-1:0]     tracker_free_onehot;
   logic [5:0]           tracker_free_index;
   logic [6:0]           tracker_free_count;
   logic                 tracker_erase_busy;
@@ -575,6 +583,7 @@ module aveiro_tsu #(
     .tracker_valid         (tracker_valid),
     .tracker_release       (tracker_release),
     .tracker_free_any      (tracker_free_any),
+    .tracker_free_onehot   (tracker_free_onehot),
     .tracker_free_index    (tracker_free_index),
     .release_event_valid   (release_valid),
     .release_event_index   (release_index),
@@ -663,6 +672,7 @@ module aveiro_tsu #(
     .entry_page    (tracker_page),
     .entry_tag     (tracker_tag),
     .free_any      (tracker_free_any),
+    .free_onehot   (tracker_free_onehot),
     .free_index    (tracker_free_index),
     .free_count    (tracker_free_count),
     .erase_phys    (erase_phys),
@@ -864,6 +874,7 @@ module aveiro_tsu #(
     .reg_clk           (reg_clock),
     .reg_raw_rst_n     (reg_rst_n),
     .reg_rst_n         (reg_rst_sync_n),
+    .core_reset_seen_n (core_reset_seen_n),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),

@@ -65,24 +65,34 @@ module tsu_completion #(
   // The expected tag is selected and registered a cycle ahead of the compare, so the index decode, the tag mux
   // and the parity tree do not share one cycle with the compare and the event logic.
 
-  logic [1:0]  id_class;
-  logic [5:0]  id_index;
-  logic [13:0] tracker_select;
-  logic        tracker_select_valid;
+  logic [1:0]       id_class;
+  logic [5:0]       id_index;
+  logic [DEPTH-1:0] id_onehot;
+  logic [DEPTH-1:0] tag_column [14];
+  logic [13:0]      tracker_select;
+  logic             tracker_select_valid;
 
   assign id_class = capture_data[31:30];
   assign id_index = capture_data[29:24];
 
+  // The tracker entry is picked by an AND-OR select over the decoded index, which synthesizes to a balanced
+  // tree where a priority loop gives a chain of OR gates.
   always_comb begin
-    tracker_select = '0;
-    tracker_select_valid = 1'b0;
     for (int e = 0; e < DEPTH; e++) begin
-      if (id_index == 6'(e)) begin
-        tracker_select = tracker_tag[e*14 +: 14];
-        tracker_select_valid = tracker_valid[e];
-      end
+      id_onehot[e] = (id_index == 6'(e));
     end
   end
+
+  always_comb begin
+    for (int b = 0; b < 14; b++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        tag_column[b][e] = id_onehot[e] & tracker_tag[e*14 + b];
+      end
+      tracker_select[b] = |tag_column[b];
+    end
+  end
+
+  assign tracker_select_valid = |(id_onehot & tracker_valid);
 
   logic [1:0]  decode_class;
   logic [5:0]  decode_index;
@@ -184,9 +194,14 @@ module tsu_completion #(
     fill_event_index_last <= fill_event_index;
   end
 
-  always_comb begin
+  // The release is decoded ahead of its register, because it feeds the hazard check at P3.
+  always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      tracker_release[e] = release_valid & (release_index == 6'(e));
+      if (!rst_n) begin
+        tracker_release[e] <= 1'b0;
+      end else begin
+        tracker_release[e] <= accepted & tracker_known & (decode_index == 6'(e));
+      end
     end
   end
 

@@ -23,6 +23,10 @@ module tsu_dram_fifo (
     return value ^ (value >> 1);
   endfunction
 
+  function automatic logic [5:0] free_slots(input logic [5:0] used);
+    return ({1'b0, used} > DEPTH) ? 6'd0 : 6'(DEPTH - {1'b0, used});
+  endfunction
+
   function automatic logic [5:0] from_gray(input logic [5:0] gray);
     logic [5:0] value;
     value[5] = gray[5];
@@ -46,7 +50,7 @@ module tsu_dram_fifo (
   logic [5:0] rd_ptr_seen;
   logic       wr_fire;
   logic [5:0] wr_ptr_next;
-  logic [5:0] wr_used_next;
+  logic [5:0] wr_used;           // before this cycle's write
 
   tsu_sync #(.WIDTH(1)) u_rd_reset_sync (
     .clk (wr_clk),
@@ -64,7 +68,7 @@ module tsu_dram_fifo (
   assign rd_ptr_seen = from_gray(rd_gray_sync);
   assign wr_fire = wr_valid && wr_side_ready && (wr_free != 6'd0);
   assign wr_ptr_next = wr_ptr + {5'd0, wr_fire};
-  assign wr_used_next = wr_ptr_next - rd_ptr_seen;
+  assign wr_used = wr_ptr - rd_ptr_seen;
 
   // The pointer is cleared three cycles into the hold, after the dropped count has been taken.
   always_ff @(posedge wr_clk) begin
@@ -84,11 +88,15 @@ module tsu_dram_fifo (
   end
 
   // A used count above the depth only appears while the read pointer returns to zero after a reset.
+  // The free count is worked out for both outcomes of the write and picked by wr_fire, which comes late
+  // from the P3 decision.
   always_ff @(posedge wr_clk) begin
-    if (wr_hold || wr_hold_d3 || ({1'b0, wr_used_next} > DEPTH)) begin
+    if (wr_hold || wr_hold_d3) begin
       wr_free <= '0;
+    end else if (wr_fire) begin
+      wr_free <= free_slots(wr_used + 6'd1);
     end else begin
-      wr_free <= 6'(DEPTH - {1'b0, wr_used_next});
+      wr_free <= free_slots(wr_used);
     end
   end
 
@@ -151,9 +159,12 @@ module tsu_dram_fifo (
   logic             await_write_reset; // words older than a read-side reset stay unread
   logic [1:0]       queue_count;
   logic [2:0][45:0] queue;
+  logic [2:0][45:0] queue_kept;       // next queue without a delivery
+  logic [2:0][45:0] queue_shifted;    // next queue with one
   logic [2:0][45:0] queue_next;
+  logic [1:0]       count_kept;
+  logic [1:0]       count_shifted;
   logic [1:0]       queue_count_next;
-  logic [1:0]       fill_index;
   logic [45:0]      read_data;
   logic             rd_empty;
   logic             rd_fire;
@@ -171,19 +182,25 @@ module tsu_dram_fifo (
   assign dram_cmd_data = queue[0];
   assign deliver = dram_cmd_valid && dram_cmd_ready;
   assign deliver_ptr_next = deliver_ptr + {5'd0, deliver};
-  assign fill_index = queue_count - {1'b0, deliver};
-  assign queue_count_next = fill_index + {1'b0, read_pending};
+
+  // Both outcomes of a delivery are prepared, and dram_cmd_ready, which arrives late from the port, only
+  // picks one.
+  assign count_kept = queue_count + {1'b0, read_pending};
+  assign count_shifted = queue_count - 2'd1 + {1'b0, read_pending};
+  assign queue_count_next = deliver ? count_shifted : count_kept;
 
   always_comb begin
-    queue_next = queue;
-    if (deliver) begin
-      queue_next[0] = queue[1];
-      queue_next[1] = queue[2];
-    end
+    queue_kept = queue;
+    queue_shifted = queue;
+    queue_shifted[0] = queue[1];
+    queue_shifted[1] = queue[2];
     if (read_pending) begin
-      queue_next[fill_index] = read_data;
+      queue_kept[queue_count] = read_data;
+      queue_shifted[queue_count - 2'd1] = read_data;
     end
   end
+
+  assign queue_next = deliver ? queue_shifted : queue_kept;
 
   always_ff @(posedge rd_gated_clk) begin
     queue <= queue_next;

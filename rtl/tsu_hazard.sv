@@ -35,6 +35,7 @@ module tsu_hazard #(
   input  logic [DEPTH-1:0]      tracker_valid,
   input  logic [DEPTH-1:0]      tracker_release,
   input  logic                  tracker_free_any,
+  input  logic [DEPTH-1:0]      tracker_free_onehot,
   input  logic [5:0]            tracker_free_index,
   input  logic                  release_event_valid,
   input  logic [5:0]            release_event_index,
@@ -540,10 +541,9 @@ module tsu_hazard #(
 
   assign fill_cancel = {8{write_issue}} & p3_fill_match & fill_cancellable;
 
+  assign tracker_allocate_onehot = {DEPTH{tracker_allocate}} & tracker_free_onehot;
+
   always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      tracker_allocate_onehot[e] = tracker_allocate & (tracker_free_index == 6'(e));
-    end
     for (int e = 0; e < 16; e++) begin
       reloc_allocate_onehot[e] = reloc_allocate & (reloc_free_index == 4'(e));
     end

@@ -15,6 +15,7 @@ module tsu_read_tracker #(
   output logic [DEPTH*23-1:0]  entry_page,
   output logic [DEPTH*14-1:0]  entry_tag,
   output logic                 free_any,
+  output logic [DEPTH-1:0]     free_onehot,
   output logic [5:0]           free_index,
   output logic [6:0]           free_count,
 
@@ -24,46 +25,59 @@ module tsu_read_tracker #(
 
   logic [12:0] entry_phys [DEPTH];
 
-  // Lowest set bit of a vector, found per group of eight to keep the encoder shallow.
-  function automatic logic [5:0] lowest_set(input logic [63:0] bits);
-    logic [7:0] group_any;
-    logic [2:0] group_low [8];
-    logic [2:0] group;
-    for (int g = 0; g < 8; g++) begin
-      group_any[g] = |bits[g*8 +: 8];
-      group_low[g] = '0;
-      for (int b = 7; b >= 0; b--) begin
-        if (bits[g*8 + b]) begin
-          group_low[g] = 3'(b);
-        end
-      end
-    end
-    group = '0;
-    for (int g = 7; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group = 3'(g);
-      end
-    end
-    return {group, group_low[group]};
-  endfunction
-
   // FREE ENTRY
+  // The lowest free entry is found as a one-hot vector from group and in-group prefixes, so that the
+  // write enables do not wait for an encoded index.
 
-  logic [63:0] free_vector;
+  logic [63:0]      free_vector;
+  logic [7:0]       group_any;
+  logic [7:0]       group_below;
+  logic [63:0]      first_free;
+  logic [DEPTH-1:0] index_column [6];
 
   always_comb begin
     free_vector = '0;
     free_vector[DEPTH-1:0] = ~entry_valid;
   end
 
-  assign free_index = lowest_set(free_vector);
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |free_vector[g*8 +: 8];
+    end
+    for (int g = 0; g < 8; g++) begin
+      group_below[g] = |(group_any & ((8'd1 << g) - 8'd1));
+    end
+    for (int g = 0; g < 8; g++) begin
+      for (int b = 0; b < 8; b++) begin
+        first_free[g*8 + b] = free_vector[g*8 + b] & ~group_below[g] & ~(|(free_vector[g*8 +: 8] & ((8'd1 << b) - 8'd1)));
+      end
+    end
+  end
 
-  // At most one entry is allocated and one released per cycle.
+  assign free_onehot = first_free[DEPTH-1:0];
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        index_column[k][e] = free_onehot[e] & e[k];
+      end
+      free_index[k] = |index_column[k];
+    end
+  end
+
+  // At most one entry is allocated and one released per cycle. The two events only pick the next count,
+  // so no adder follows them.
+  logic released;
+
+  assign released = |(release_entry & entry_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_count <= 7'(DEPTH);
-    end else begin
-      free_count <= free_count - 7'(allocate) + 7'(|(release_entry & entry_valid));
+    end else if (allocate && !released) begin
+      free_count <= free_count - 7'd1;
+    end else if (!allocate && released) begin
+      free_count <= free_count + 7'd1;
     end
   end
 
@@ -75,7 +89,7 @@ module tsu_read_tracker #(
     for (int e = 0; e < DEPTH; e++) begin
       if (!rst_n) begin
         entry_valid[e] <= 1'b0;
-      end else if (allocate && free_index == 6'(e)) begin
+      end else if (allocate && free_onehot[e]) begin
         entry_valid[e] <= 1'b1;
       end else if (release_entry[e]) begin
         entry_valid[e] <= 1'b0;
@@ -85,7 +99,7 @@ module tsu_read_tracker #(
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (allocate && free_index == 6'(e)) begin
+      if (allocate && free_onehot[e]) begin
         entry_page[e*23 +: 23] <= allocate_page;
         entry_phys[e] <= allocate_phys;
         entry_tag[e*14 +: 14] <= allocate_tag;

@@ -5,6 +5,7 @@ module tsu_regs #(
   input  logic                  reg_clk,
   input  logic                  reg_raw_rst_n,
   input  logic                  reg_rst_n,
+  input  logic                  core_reset_seen_n,      // core reset, asserted asynchronously into reg_clk
   input  logic                  reg_req,
   input  logic                  reg_write,
   input  logic [15:0]           reg_addr,
@@ -42,11 +43,12 @@ module tsu_regs #(
   localparam int          DROPPED_STAT = 11;      // DRAM_DROPPED adds dram_dropped_add
 
   // PORT HANDSHAKE (reg_clk)
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PORT_IDLE,
     PORT_WAIT,
     PORT_ACK,
-    PORT_RELEASE
+    PORT_RELEASE,
+    PORT_RETRY
   } port_state_t;
 
   port_state_t port_state;
@@ -84,7 +86,9 @@ module tsu_regs #(
   end
 
   // A reset leaves the port waiting until the core side is idle, so a late answer to an old request
-  // is never taken for a new one.
+  // is never taken for a new one. A core reset before the acknowledge withdraws the request and raises it
+  // again once the core side is out of reset and idle, because a done still on its way through the
+  // synchronizer belongs to an access that the reset has undone.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       port_state <= PORT_RELEASE;
@@ -99,9 +103,18 @@ module tsu_regs #(
           end
         end
         PORT_WAIT: begin
-          if (done_seen) begin
+          if (!core_reset_seen_n) begin
+            request_level <= 1'b0;
+            port_state <= PORT_RETRY;
+          end else if (done_seen) begin
             ack_q <= 1'b1;
             port_state <= PORT_ACK;
+          end
+        end
+        PORT_RETRY: begin
+          if (core_reset_seen_n && !busy_seen && !done_seen) begin
+            request_level <= 1'b1;
+            port_state <= PORT_WAIT;
           end
         end
         PORT_ACK: begin
@@ -168,7 +181,8 @@ module tsu_regs #(
     endcase
   end
 
-  // A core reset drops the access in progress. It is acknowledged with read data 0 if the port still waits.
+  // A core reset drops the access in progress. The core side then waits in CORE_DONE for the request to
+  // fall, so that an access acknowledged before the reset is not performed again.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_state <= CORE_DONE;

@@ -83,27 +83,29 @@ module tsu_reloc (
   logic [15:0] commit_scheduled;
   logic [1:0]  quarantine [16];
 
-  // Lowest set bit of a vector, found per group of eight to keep the encoder shallow.
-  function automatic logic [5:0] lowest_set(input logic [63:0] bits);
-    logic [7:0] group_any;
-    logic [2:0] group_low [8];
-    logic [2:0] group;
-    for (int g = 0; g < 8; g++) begin
-      group_any[g] = |bits[g*8 +: 8];
-      group_low[g] = '0;
-      for (int b = 7; b >= 0; b--) begin
-        if (bits[g*8 + b]) begin
-          group_low[g] = 3'(b);
-        end
+  // Lowest set bit of an entry vector as a one-hot vector, from prefixes over groups of four. The entry
+  // fields are then picked by AND-OR selects, which stay shallow where an encoded index and a mux do not.
+  function automatic logic [15:0] lowest_onehot(input logic [15:0] bits);
+    logic [3:0]  group_any;
+    logic [15:0] pick;
+    for (int g = 0; g < 4; g++) begin
+      group_any[g] = |bits[g*4 +: 4];
+    end
+    for (int g = 0; g < 4; g++) begin
+      for (int b = 0; b < 4; b++) begin
+        pick[g*4 + b] = bits[g*4 + b] & ~(|(bits[g*4 +: 4] & ((4'd1 << b) - 4'd1))) & ~(|(group_any & ((4'd1 << g) - 4'd1)));
       end
     end
-    group = '0;
-    for (int g = 7; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group = 3'(g);
-      end
+    return pick;
+  endfunction
+
+  function automatic logic [3:0] onehot_index(input logic [15:0] onehot);
+    logic [3:0] index;
+    index = '0;
+    for (int e = 0; e < 16; e++) begin
+      index = index | ({4{onehot[e]}} & 4'(e));
     end
-    return {group, group_low[group]};
+    return index;
   endfunction
 
   // SPARE FIFO
@@ -217,7 +219,6 @@ module tsu_reloc (
   logic [15:0] commit_ready;
   logic [15:0] retiring_idle;
   logic [4:0]  erases_in_flight;
-  logic [3:0]  queued_index;
   logic [3:0]  copy_index;
   logic [3:0]  retiring_index;
   logic        queued_any;
@@ -246,11 +247,13 @@ module tsu_reloc (
   end
 
   logic [15:0] free_entries;
-  logic [5:0]  free_lowest;
-  logic [5:0]  queued_lowest;
-  logic [5:0]  copy_lowest;
-  logic [5:0]  commit_lowest;
-  logic [5:0]  retiring_lowest;
+  logic [15:0] free_pick;
+  logic [15:0] queued_pick;
+  logic [15:0] copy_pick;
+  logic [15:0] commit_pick;
+  logic [12:0] copy_new;
+  logic [12:0] copy_old;
+  logic [10:0] copy_page;
 
   always_comb begin
     for (int e = 0; e < 16; e++) begin
@@ -258,23 +261,34 @@ module tsu_reloc (
     end
   end
 
-  assign free_lowest = lowest_set({48'd0, free_entries});
-  assign queued_lowest = lowest_set({48'd0, queued});
-  assign copy_lowest = lowest_set({48'd0, copy_ready});
-  assign commit_lowest = lowest_set({48'd0, commit_ready});
-  assign retiring_lowest = lowest_set({48'd0, retiring_idle});
-  assign free_index = free_lowest[3:0];
-  assign queued_index = queued_lowest[3:0];
-  assign copy_index = copy_lowest[3:0];
-  assign commit_index = commit_lowest[3:0];
-  assign retiring_index = retiring_lowest[3:0];
+  assign free_pick = lowest_onehot(free_entries);
+  assign queued_pick = lowest_onehot(queued);
+  assign copy_pick = lowest_onehot(copy_ready);
+  assign commit_pick = lowest_onehot(commit_ready);
+  assign free_index = onehot_index(free_pick);
+  assign copy_index = onehot_index(copy_pick);
+  assign commit_index = onehot_index(commit_pick);
+  assign retiring_index = onehot_index(lowest_onehot(retiring_idle));
 
   assign free_any = (used_count != 5'd16);
   assign queued_any = |queued;
   assign spare_pop = queued_any & (spare_count != 5'd0);
   assign commit_request = |commit_ready;
-  assign commit_sb = sb[commit_index];
-  assign commit_new = new_phys[commit_index];
+
+  always_comb begin
+    commit_sb = '0;
+    commit_new = '0;
+    copy_new = '0;
+    copy_old = '0;
+    copy_page = '0;
+    for (int e = 0; e < 16; e++) begin
+      commit_sb = commit_sb | ({12{commit_pick[e]}} & sb[e]);
+      commit_new = commit_new | ({13{commit_pick[e]}} & new_phys[e]);
+      copy_new = copy_new | ({13{copy_pick[e]}} & new_phys[e]);
+      copy_old = copy_old | ({13{copy_pick[e]}} & old_phys[e]);
+      copy_page = copy_page | ({11{copy_pick[e]}} & pointer[e][10:0]);
+    end
+  end
 
   // ERASE CHECK
 
@@ -309,7 +323,7 @@ module tsu_reloc (
   logic        load_copy;
   logic        load_erase;
 
-  assign copy_command[63:1] = {3'd3, 5'd0, 4'b0100, copy_index, 1'b0, new_phys[copy_index], old_phys[copy_index], pointer[copy_index][10:0], 8'd0, 1'b1};
+  assign copy_command[63:1] = {3'd3, 5'd0, 4'b0100, copy_index, 1'b0, copy_new, copy_old, copy_page, 8'd0, 1'b1};
   assign copy_command[0] = ^copy_command[63:1];
   assign erase_command[63:1] = {3'd4, 5'd0, 4'b0100, check_index, 14'd0, erase_phys, 11'd0, 8'd0, 1'b1};
   assign erase_command[0] = ^erase_command[63:1];
@@ -361,7 +375,7 @@ module tsu_reloc (
         state[e] <= STATE_FREE;
         in_flight[e] <= 1'b0;
         commit_scheduled[e] <= 1'b0;
-      end else if (allocate && free_index == 4'(e)) begin
+      end else if (allocate && free_pick[e]) begin
         state[e] <= STATE_QUEUED;
         sb[e] <= allocate_sb;
         old_phys[e] <= allocate_old;
@@ -369,7 +383,7 @@ module tsu_reloc (
         in_flight[e] <= 1'b0;
         commit_scheduled[e] <= 1'b0;
       end else begin
-        if (spare_pop && queued_index == 4'(e)) begin
+        if (spare_pop && queued_pick[e]) begin
           state[e] <= STATE_COPYING;
           new_phys[e] <= spare_phys;
         end
@@ -383,7 +397,7 @@ module tsu_reloc (
             advanced[e] <= 1'b1;
           end
         end
-        if (commit_taken && commit_index == 4'(e)) begin
+        if (commit_taken && commit_pick[e]) begin
           commit_scheduled[e] <= 1'b1;
         end
         if (commit_written && commit_written_index == 4'(e)) begin

@@ -91,13 +91,15 @@ module aveiro_tsu_tb;
     end
   end
 
+  localparam real MEM_PERIOD = 1.0;
+
   initial begin
     #0.137;
     forever begin
       mem_clk = 1'b1;
-      #0.5;
+      #(MEM_PERIOD / 2.0);
       mem_clk = 1'b0;
-      #0.5;
+      #(MEM_PERIOD / 2.0);
     end
   end
 
@@ -178,6 +180,7 @@ module aveiro_tsu_tb;
   byte         request_dram [16384];
   bit          request_unknown [16384];
   bit          request_hazard [16384];
+  bit          request_may_hold [16384];  // a write, or a request that may have been held
   bit          request_may_drop [16384];
   bit          request_no_dram [16384];
   bit          request_expect_dram_write [16384];
@@ -189,6 +192,10 @@ module aveiro_tsu_tb;
   logic [63:0] line_value [logic [30:0]];
   bit          line_unknown [logic [30:0]];
   int          page_busy [logic [22:0]];
+  longint      page_release_cycle [logic [22:0]];
+  int          page_may_hold [logic [22:0]];        // live requests that a read to the page can be held behind
+  longint      page_may_hold_release [logic [22:0]];
+  longint      page_read_cycle [logic [22:0]];
 
   // FLASH MODEL
   typedef struct packed {
@@ -227,6 +234,9 @@ module aveiro_tsu_tb;
 
   logic [63:0] flash_data [logic [31:0]];
   int          flash_data_epoch [logic [31:0]];
+  logic [255:0] page_written [logic [23:0]];  // lines of a physical page held in flash_data
+  int          page_base [logic [23:0]];       // what a COPY left in the other lines, as phys_initial
+  int          page_base_epoch [logic [23:0]];
   int          flash_epoch [8192];
   int          phys_initial [8192];     // logical superblock whose initial data the physical one holds, -1 when erased
   bit          erase_outstanding [8192];
@@ -237,8 +247,9 @@ module aveiro_tsu_tb;
   bit          dram_waiting = 1'b0;
   logic [45:0] dram_held = '0;
   real         dram_visible_time = 0.0;
+  int          dram_idle_edges = 0;     // mem_clk edges in a row with dram_cmd_valid low
+  int          dram_visible_idle = 0;   // the same count when the current command appeared
   int          dram_sequence = 0;
-  real         dram_latency_max = 0.0;
 
   // FILLS
   int          fill_state [8];          // 0 free, 1 FILL_READ out, 2 read done, waiting for FILL
@@ -288,6 +299,8 @@ module aveiro_tsu_tb;
   int          expected_queued_relocations = 0;
   bit          disturb_armed = 1'b0;    // a non-zero threshold was written since the last core reset
   bit          promote_armed = 1'b0;
+  int          promote_value = 0;       // last PROMOTE_THRESHOLD written
+  longint      promote_write_cycle = 0;
   longint      commit_cycle [16];
 
   // STATISTICS AND FIGURES
@@ -297,6 +310,10 @@ module aveiro_tsu_tb;
   bit     mem_reset_since_core = 1'b0;
   longint latency_max = 0;
   longint latency_count = 0;
+  longint dram_latency_cycles = 0;
+  longint dram_latency_count = 0;
+  longint possible_holds = 0;           // requests accepted with a hazard that may hold them
+  longint fills_unseen = 0;             // writes that may cancel a fill before its FILL_READ leaves
   longint dram_reads_seen = 0;
   longint ready_low_cycles = 0;         // cycles with host_req_ready low while running
   bit     test_session = 1'b0;          // scan_mode session: the port monitors and drivers stand still
@@ -317,19 +334,58 @@ module aveiro_tsu_tb;
     return {13'(phys), 11'(page), 8'(line)};
   endfunction
 
+  // initial data of a logical superblock, or ERASED (-1) or GARBAGE (-2), in the lines of a page not written since
+  function automatic int base_of(int phys, int page);
+    logic [23:0] key = page_key(phys, page);
+    if (page_base.exists(key) && page_base_epoch[key] == flash_epoch[phys])
+      return page_base[key];
+    if (flash_epoch[phys] != 0 || phys_initial[phys] < 0)
+      return -1;
+    return phys_initial[phys];
+  endfunction
+
   function automatic logic [63:0] flash_read_line(int phys, int page, int line);
     logic [31:0] key = line_key(phys, page, line);
+    int base;
     if (flash_data.exists(key) && flash_data_epoch[key] == flash_epoch[phys])
       return flash_data[key];
-    if (flash_epoch[phys] != 0 || phys_initial[phys] < 0)
+    base = base_of(phys, page);
+    if (base == -2)
+      return GARBAGE;
+    if (base < 0)
       return ERASED;
-    return initial_value(phys_initial[phys], page, line);
+    return initial_value(base, page, line);
   endfunction
 
   function automatic void flash_write_line(int phys, int page, int line, logic [63:0] value);
     logic [31:0] key = line_key(phys, page, line);
+    logic [23:0] page_index = page_key(phys, page);
     flash_data[key] = value;
     flash_data_epoch[key] = flash_epoch[phys];
+    if (!page_written.exists(page_index))
+      page_written[page_index] = '0;
+    page_written[page_index][line] = 1'b1;
+  endfunction
+
+  // A COPY replaces the whole destination page. Only the written lines are moved, and the rest follow the source's
+  // base, so a relocation does not store 2,048 pages of initial data.
+  function automatic void flash_copy_page(int source, int destination, int page, bit failed_copy);
+    logic [23:0] from = page_key(source, page);
+    logic [23:0] to = page_key(destination, page);
+    if (page_written.exists(to)) begin
+      for (int l = 0; l < 256; l++)
+        if (page_written[to][l])
+          flash_data.delete(line_key(destination, page, l));
+      page_written.delete(to);
+    end
+    page_base[to] = failed_copy ? -2 : base_of(source, page);
+    page_base_epoch[to] = flash_epoch[destination];
+    if (!failed_copy && page_written.exists(from))
+      for (int l = 0; l < 256; l++) begin
+        logic [31:0] key = line_key(source, page, l);
+        if (page_written[from][l] && flash_data.exists(key) && flash_data_epoch[key] == flash_epoch[source])
+          flash_write_line(destination, page, l, flash_data[key]);
+      end
   endfunction
 
   function automatic logic [63:0] expected_line(logic [30:0] addr);
@@ -354,6 +410,7 @@ module aveiro_tsu_tb;
       request_dram[i] = 0;
       request_unknown[i] = 1'b0;
       request_hazard[i] = 1'b0;
+      request_may_hold[i] = 1'b0;
       request_may_drop[i] = 1'b0;
       request_no_dram[i] = 1'b0;
       request_expect_dram_write[i] = 1'b0;
@@ -423,6 +480,10 @@ module aveiro_tsu_tb;
     slot_page.delete();
     fill_active.delete();
     page_busy.delete();
+    page_release_cycle.delete();
+    page_may_hold.delete();
+    page_may_hold_release.delete();
+    page_read_cycle.delete();
     expected_queued_relocations = 0;
   endfunction
 
@@ -445,6 +506,14 @@ module aveiro_tsu_tb;
 
   function automatic void page_release(int tag);
     logic [22:0] page = request_addr[tag][30:8];
+    page_release_cycle[page] = cycle;
+    if (request_may_hold[tag] && page_may_hold.exists(page)) begin
+      request_may_hold[tag] = 1'b0;
+      page_may_hold_release[page] = cycle;
+      page_may_hold[page]--;
+      if (page_may_hold[page] <= 0)
+        page_may_hold.delete(page);
+    end
     if (page_busy.exists(page)) begin
       page_busy[page]--;
       if (page_busy[page] <= 0)
@@ -473,7 +542,10 @@ module aveiro_tsu_tb;
     int tag = request.tag;
     logic [22:0] page = request.addr[30:8];
     int sb = request.addr[30:19];
+    int page_number = int'(request.addr[18:8]);
     int entry;
+    bit page_was_busy = page_busy.exists(page);
+    bit may_be_held;
     if (trace)
       $display("trace %0d accept tag %0d op %0d %s", cycle, tag, request.opcode, address_text(request.addr));
     if (request_live[tag])
@@ -492,16 +564,34 @@ module aveiro_tsu_tb;
     request_block_id[tag] = -1;
     request_may_drop[tag] = cycle <= mem_drop_until;
     request_no_dram[tag] = in_blackout_for_sure(cycle);
+    // The bench applies a completion at its transfer and the block three edges later, so a page released in the
+    // last two cycles and the page behind the copy pointer may still hold a request.
     entry = reloc_entry_of(sb);
-    request_hazard[tag] = page_busy.exists(page) ||
+    request_hazard[tag] = page_was_busy ||
+                          (page_release_cycle.exists(page) && page_release_cycle[page] >= cycle - 2) ||
                           (entry >= 0 && reloc_state[entry] == RELOC_COPYING &&
-                           request.addr[18:8] >= reloc_ptr[entry] && request.addr[18:8] <= reloc_ptr[entry] + 1);
+                           page_number >= reloc_ptr[entry] - 1 && page_number <= reloc_ptr[entry] + 1);
     if (request.opcode > 1) begin
       stat_expect[STAT_RESERVED]++;
       request_live[tag] = 1'b0;
       request_flash[tag] = 8'd100;
       return;
     end
+    // A read is held only behind a held request, so only live writes and requests that may be held count for it.
+    may_be_held = request.opcode == 1 ? request_hazard[tag] :
+                  page_may_hold.exists(page) ||
+                  (page_may_hold_release.exists(page) && page_may_hold_release[page] >= cycle - 2);
+    if (may_be_held)
+      possible_holds++;
+    request_may_hold[tag] = request.opcode == 1 || may_be_held;
+    if (request_may_hold[tag])
+      page_may_hold[page] = page_may_hold.exists(page) ? page_may_hold[page] + 1 : 1;
+    // a fill allocated by a recent read of the page may not have sent its FILL_READ yet
+    if (request.opcode == 1 && (promote_value != 0 || promote_write_cycle >= cycle - 2000) &&
+        !fill_active.exists(page) && page_read_cycle.exists(page) && page_read_cycle[page] >= cycle - 2000)
+      fills_unseen++;
+    if (request.opcode == 0)
+      page_read_cycle[page] = cycle;
     request_live[tag] = 1'b1;
     if (page_busy.exists(page))
       page_busy[page]++;
@@ -537,6 +627,29 @@ module aveiro_tsu_tb;
       latency_max = latency;
     if (latency > 6)
       fail($sformatf("request tag %0d (%s) took %0d cycles to its flash command without a hazard",
+                     tag, address_text(request_addr[tag]), latency));
+  endfunction
+
+  // The FIFO write is not visible at the ports, so it is bounded from the DRAM port. The write pointer passes a
+  // two-flop synchronizer, the register file reads on the next mem_clk edge, and the output register loads on the
+  // edge after that. Once the port has been empty for six edges the read side's clock gate has closed, and its
+  // enable, registered one cycle ahead, adds an edge. A command that appears at an empty port was therefore written
+  // before the mem_clk edge three periods ahead of its load, or four after six empty edges. Commands that queued
+  // behind another one are not timed, nor are those after three to five empty edges, when the gate may or may not
+  // have closed.
+  function automatic void note_dram_latency(int tag);
+    real    bound;
+    longint latency;
+    if (request_hazard[tag] || request_may_drop[tag] || request_no_dram[tag] || dram_visible_idle == 0 ||
+        (dram_visible_idle >= 3 && dram_visible_idle < 6) || last_flash_stall >= request_accept[tag] - 16)
+      return;
+    bound = dram_visible_time - (dram_visible_idle >= 6 ? 5.0 : 4.0) * MEM_PERIOD;
+    latency = longint'($floor((bound - request_accept_time[tag]) / core_period));
+    dram_latency_count++;
+    if (latency > dram_latency_cycles)
+      dram_latency_cycles = latency;
+    if (latency > 6)
+      fail($sformatf("request tag %0d (%s) took up to %0d cycles to its DRAM FIFO write without a hazard",
                      tag, address_text(request_addr[tag]), latency));
   endfunction
 
@@ -890,9 +1003,7 @@ module aveiro_tsu_tb;
         flash_write_line(phys, page, line, entry.value);
         flash_write_line(int'(command[60:48]), page, line, entry.value);
       end
-      FLASH_COPY:
-        for (int l = 0; l < 256; l++)
-          flash_write_line(tag & 8191, page, l, status == 0 ? flash_read_line(phys, page, l) : GARBAGE);
+      FLASH_COPY: flash_copy_page(phys, tag & 8191, page, status != 0);
       FLASH_ERASE: flash_epoch[phys]++;
       FLASH_FILL_READ:
         if (!entry.stale)
@@ -1067,11 +1178,10 @@ module aveiro_tsu_tb;
       request_live[tag] = 1'b0;
       page_release(tag);
       dram_reads_seen++;
-      if (dram_visible_time - request_accept_time[tag] > dram_latency_max && !request_hazard[tag])
-        dram_latency_max = dram_visible_time - request_accept_time[tag];
     end else begin
       dram_data[key] = request_value[tag];
     end
+    note_dram_latency(tag);
   endfunction
 
   // CORE DOMAIN MONITOR AND DRIVERS
@@ -1190,11 +1300,14 @@ module aveiro_tsu_tb;
     end
     if (dram_waiting && mem_ok && previous_mem_ok && (dram_cmd_valid !== 1'b1 || dram_cmd_data !== dram_held))
       fail("DRAM command withdrawn or changed before its transfer");
-    if (dram_cmd_valid === 1'b1 && !dram_waiting)
+    if (dram_cmd_valid === 1'b1 && !dram_waiting) begin
       dram_visible_time = $realtime;
+      dram_visible_idle = dram_idle_edges;
+    end
     if (dram_cmd_valid === 1'b1 && dram_cmd_ready)
       dram_execute(dram_cmd_data);
     dram_waiting = dram_cmd_valid === 1'b1 && !dram_cmd_ready;
+    dram_idle_edges = dram_cmd_valid === 1'b1 ? 0 : dram_idle_edges + 1;
     dram_held = dram_cmd_data;
     previous_mem_ok = mem_ok;
     #(DRIVE);
@@ -1248,11 +1361,14 @@ module aveiro_tsu_tb;
       stat_expect[i] = 0;
     fill_reads_issued = 0;
     definite_holds = 0;
+    possible_holds = 0;
+    fills_unseen = 0;
     mem_reset_since_core = 1'b0;
     run_state = 0;
     flash_waiting = 1'b0;
     disturb_armed = 1'b0;
     promote_armed = 1'b0;
+    promote_value = 0;
   endfunction
 
   function automatic void mem_reset_effects();
@@ -1260,6 +1376,7 @@ module aveiro_tsu_tb;
     slot_page.delete();
     dram_sequence = 0;
     dram_waiting = 1'b0;
+    dram_idle_edges = 0;
     mem_assert_cycle = cycle;
     mem_drop_until = cycle + 8;
     mem_reset_since_core = 1'b1;
@@ -1354,6 +1471,10 @@ module aveiro_tsu_tb;
         disturb_armed = 1'b1;
       if (port_write && port_address == REG_PROMOTE && port_data[15:0] != 0)
         promote_armed = 1'b1;
+      if (port_write && port_address == REG_PROMOTE) begin
+        promote_value = int'(port_data[15:0]);
+        promote_write_cycle = cycle;
+      end
       port_done = 1'b0;
       port_read_data = '0;
       waited = 0;
@@ -1606,26 +1727,29 @@ module aveiro_tsu_tb;
         lost_reads++;
     for (int i = 0; i < STAT_COUNT; i++)
       read_statistic(i, value[i]);
+    // a bound of -1 is open
     for (int i = 0; i < STAT_COUNT; i++) begin
-      bit exact = 1'b1;
-      longint expected = stat_expect[i];
-      if (i == STAT_DRAM_HITS || i == STAT_FILLS_INSTALLED)
-        exact = !mem_reset_since_core;
+      longint lowest = stat_expect[i];
+      longint highest = stat_expect[i];
+      if ((i == STAT_DRAM_HITS || i == STAT_FILLS_INSTALLED) && mem_reset_since_core)
+        highest = -1;
       if (i == STAT_DRAM_DROPPED) begin
-        expected = lost_reads;
-        exact = !mem_reset_since_core;
+        lowest = lost_reads;
+        highest = mem_reset_since_core ? -1 : lost_reads;
       end
       if (i == STAT_FILLS_CANCELLED) begin
-        expected = fill_reads_issued - stat_expect[STAT_FILLS_INSTALLED];
-        exact = 1'b0;
+        lowest = fill_reads_issued - stat_expect[STAT_FILLS_INSTALLED];
+        highest = mem_reset_since_core ? -1 : lowest + fills_unseen;
       end
       if (i == STAT_HOLDS) begin
-        expected = definite_holds;
-        exact = 1'b0;
+        lowest = definite_holds;
+        highest = possible_holds;
       end
-      if (exact ? value[i] != 32'(expected) : longint'(value[i]) < expected)
-        fail($sformatf("statistic %s is %0d, bench counted %s%0d", stat_name(i), value[i], exact ? "" : "at least ",
-                       expected));
+      if (longint'(value[i]) < lowest || (highest >= 0 && longint'(value[i]) > highest))
+        fail($sformatf("statistic %s is %0d, bench counted %s", stat_name(i), value[i],
+                       lowest == highest ? $sformatf("%0d", lowest) :
+                       highest < 0 ? $sformatf("at least %0d", lowest) :
+                       $sformatf("%0d to %0d", lowest, highest)));
     end
     if (longint'(value[STAT_FILLS_INSTALLED]) + longint'(value[STAT_FILLS_CANCELLED]) < fill_reads_issued)
       fail($sformatf("FILLS_INSTALLED + FILLS_CANCELLED = %0d, below the %0d FILL_READs issued",
@@ -1643,6 +1767,10 @@ module aveiro_tsu_tb;
     $display("note: statistics %0d accepted, %0d flash reads, %0d programs, %0d DRAM hits, %0d reserved, %0d unknown, %0d errors, %0d before run, %0d relocations, %0d fills, %0d cancelled, %0d dropped, %0d holds",
              value[0], value[1], value[2], value[3], value[4], value[5], value[6], value[7], value[8], value[9],
              value[10], value[11], value[12]);
+    $display("note: HOLDS %0d against %0d to %0d, FILLS_CANCELLED %0d against %0d to %0d", value[STAT_HOLDS],
+             definite_holds, possible_holds, value[STAT_FILLS_CANCELLED],
+             fill_reads_issued - stat_expect[STAT_FILLS_INSTALLED],
+             fill_reads_issued - stat_expect[STAT_FILLS_INSTALLED] + fills_unseen);
   endtask
 
   function automatic int count_relocation_entries();
@@ -1700,8 +1828,11 @@ module aveiro_tsu_tb;
 
   task automatic finish_run();
     if (latency_count > 0)
-      $display("note: %0d requests timed, largest acceptance-to-command latency %0d cycles", latency_count,
+      $display("note: %0d flash commands timed, largest acceptance-to-command latency %0d cycles", latency_count,
                latency_max);
+    if (dram_latency_count > 0)
+      $display("note: %0d DRAM commands timed, largest acceptance-to-FIFO-write latency %0d cycles",
+               dram_latency_count, dram_latency_cycles);
     if (!failed) begin
       $display("BENCH PASS");
       $finish;
@@ -1815,6 +1946,21 @@ module aveiro_tsu_tb;
     send(addr, opcode);
     wait_sent();
     tag = last_accept_tag;
+  endtask
+
+  // returns in the cycle after the edge that accepted a request with this address and opcode
+  task automatic wait_accepted(logic [30:0] addr, int opcode);
+    int waited = 0;
+    forever begin
+      @(posedge core_clk);
+      #(DRIVE);
+      if (last_accept_cycle == cycle && request_addr[last_accept_tag] == addr &&
+          request_opcode[last_accept_tag] == 3'(opcode))
+        break;
+      waited++;
+      if (waited > 100000)
+        fail($sformatf("%s not accepted", address_text(addr)));
+    end
   endtask
 
   task automatic wait_read_done(int tag, int limit);

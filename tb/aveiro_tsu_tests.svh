@@ -207,15 +207,20 @@
       fail("commands issued during the idle window");
 
     final_checks();
-    $display("FIGURE command_latency_cycles %0d", latency_max);
-    $display("note: largest DRAM command appearance after acceptance %0.2f ns", dram_latency_max);
+    if (latency_count == 0 || dram_latency_count == 0)
+      fail($sformatf("workload: %0d flash and %0d DRAM commands timed, latency not measured", latency_count,
+                     dram_latency_count));
+    $display("FIGURE flash_latency_cycles %0d", latency_max);
+    $display("FIGURE dram_latency_cycles %0d", dram_latency_cycles);
+    $display("FIGURE command_latency_cycles %0d",
+             latency_max > dram_latency_cycles ? latency_max : dram_latency_cycles);
   endtask
 
   // RELOCATION UNDER TRAFFIC
   task automatic test_relocation();
     int tag, sb_first, sb_second, fill_page_number;
     int old_first;
-    watchdog_ns = 120000.0;
+    watchdog_ns = 300000.0;
     flash_ready_pct = 85;
     dram_ready_pct = 80;
     flash_latency_max[FLASH_COPY] = 12;
@@ -278,7 +283,96 @@
     firmware_pop_retired();
     read_back_superblock(sb_first);
     read_back_superblock(sb_second);
+    relocation_retired_full();
     final_checks();
+  endtask
+
+  // Sixteen relocations fill the retired FIFO, which firmware leaves unread, and a seventeenth then waits in RETIRING
+  // without its ERASE until one entry is popped. The spare FIFO takes sixteen pushes and ignores a seventeenth, so
+  // the seventeenth relocation also waits for a spare.
+  task automatic relocation_retired_full();
+    int members [$];
+    int tag, last_sb, entry, ignored_spare;
+    int started = relocations_started;
+    int retired = relocations_retired;
+    logic [31:0] value;
+    flash_latency_min[FLASH_COPY] = 1;
+    flash_latency_max[FLASH_COPY] = 2;
+    completion_min = 0;
+    completion_max = 1;
+    reg_write_word(REG_PROMOTE, 32'h0);
+    if (retired_expect.size() != 0)
+      fail("relocation: retired FIFO not empty before it is filled");
+
+    // spare FIFO full, and one push beyond
+    push_spares(RELOC_ENTRIES);
+    ignored_spare = next_spare();
+    reg_write_word(REG_SPARE_PUSH, 32'(ignored_spare));
+    reg_read_word(REG_SPARE_PUSH, value);
+    if (value != 32'h8000_0010)
+      fail($sformatf("SPARE_PUSH reads %08h after seventeen pushes, expected 80000010", value));
+
+    // sixteen relocations, acknowledged as they commit
+    reg_write_word(REG_DISTURB, 32'd2);
+    for (int i = 0; i < RELOC_ENTRIES; i++) begin
+      members.push_back(2100 + 41 * i);
+      for (int k = 0; k < 2; k++) begin
+        access(line_address(members[i], 10 + k, 0), 0, tag);
+        wait_read_done(tag, 20000);
+      end
+    end
+    reg_write_word(REG_DISTURB, 32'h0);
+    while (relocations_retired - retired < RELOC_ENTRIES) begin
+      wait_cycles(200);
+      firmware_acknowledge();
+      if (cycle > 10000000)
+        fail("relocation: sixteen relocations did not retire");
+    end
+    if (relocations_started - started != RELOC_ENTRIES || retired_expect.size() != RELOC_ENTRIES)
+      fail($sformatf("relocation: %0d started and %0d retired entries waiting, expected %0d each",
+                     relocations_started - started, retired_expect.size(), RELOC_ENTRIES));
+
+    // the seventeenth finds no spare
+    last_sb = 2100 + 41 * RELOC_ENTRIES;
+    reg_write_word(REG_DISTURB, 32'd2);
+    for (int k = 0; k < 2; k++) begin
+      access(line_address(last_sb, 10 + k, 0), 0, tag);
+      wait_read_done(tag, 20000);
+    end
+    reg_write_word(REG_DISTURB, 32'h0);
+    expected_queued_relocations++;
+    wait_cycles(500);
+    expect_status_field("relocation entries", 8, 5, count_relocation_entries());
+    reg_read_word(REG_SPARE_PUSH, value);
+    if (value != 32'h0)
+      fail($sformatf("SPARE_PUSH reads %08h with every pushed spare taken, expected 0", value));
+    push_spares(1);
+
+    // committed and acknowledged, it waits for room in the retired FIFO
+    wait_relocation_state(last_sb, RELOC_COMMITTED, 100000);
+    wait_cycles(40);
+    firmware_acknowledge();
+    entry = reloc_entry_of(last_sb);
+    wait_cycles(1000);
+    if (reloc_state[entry] != RELOC_RETIRING)
+      fail($sformatf("relocation: superblock %0d in state %0d with the retired FIFO full", last_sb,
+                     reloc_state[entry]));
+    expect_status_field("relocation entries", 8, 5, 1);
+
+    // one pop lets its ERASE go
+    reg_read_word(REG_RETIRED_POP, value);
+    if (value != (32'h8000_0000 | 32'(retired_expect[0])))
+      fail($sformatf("RETIRED_POP reads %08h, expected %08h", value, 32'h8000_0000 | 32'(retired_expect[0])));
+    void'(retired_expect.pop_front());
+    while (relocations_retired - retired < RELOC_ENTRIES + 1) begin
+      wait_cycles(10);
+      if (cycle > 10000000)
+        fail("relocation: ERASE did not leave after a retired entry was popped");
+    end
+    firmware_pop_retired();
+    expect_status_field("relocation entries", 8, 5, 0);
+    flash_latency_min[FLASH_COPY] = 2;
+    flash_latency_max[FLASH_COPY] = 6;
   endtask
 
   // ORDERING HAZARDS AND THE HOLD QUEUE
@@ -286,7 +380,7 @@
     int tag, read_tag, write_tag, phys, distance, accepted;
     logic [30:0] addr;
     longint start;
-    watchdog_ns = 80000.0;
+    watchdog_ns = 200000.0;
     power_on(0, 0, 0);
 
     // write after read at distance 1, 2 and 3
@@ -421,6 +515,7 @@
     hazard_join_behind();
     hazard_count_words();
     hazard_ready_and_fifo();
+    hazard_count_saturation();
     final_checks();
   endtask
 
@@ -569,6 +664,57 @@
     flash_latency_max[FLASH_READ] = 60;
   endtask
 
+  // One superblock is read past 0xFFFF while the other lanes of its count word are read now and then, so the
+  // saturated lane must neither wrap nor carry into its neighbours. A read at the saturated count still meets a
+  // disturb threshold of 0xFFFF.
+  task automatic hazard_count_saturation();
+    int sb = 2004;
+    int neighbours [$];
+    int reads, tag;
+    logic [31:0] value;
+    reg_write_word(REG_PROMOTE, 32'h0);
+    flash_latency_min[FLASH_READ] = 1;
+    flash_latency_max[FLASH_READ] = 4;
+    for (int lane = 0; lane < 4; lane++)
+      if (lane != ((sb >> 2) & 3))
+        neighbours.push_back((sb & ~32'hC) | (lane << 2));
+    reads = 65535 + 40 - read_count[sb];
+    for (int i = 0; i < reads; i++) begin
+      send(line_address(sb, i % PAGES, (i / PAGES) % 256), 0);
+      if (i % 1024 == 0 || i >= reads - 64)
+        send(line_address(neighbours[i % 3], i % PAGES, 1), 0);
+    end
+    wait_sent();
+    wait_quiet(20000);
+    if (read_count[sb] != 65535)
+      fail($sformatf("hazard: bench count of superblock %0d is %0d after %0d reads", sb, read_count[sb], reads));
+    reg_write_word(REG_REMAP_INDEX, 32'(sb));
+    reg_read_word(REG_COUNT_DATA, value);
+    if (value != 32'hFFFF)
+      fail($sformatf("COUNT_DATA of superblock %0d reads %08h after %0d reads, expected 0000ffff", sb, value, reads));
+    foreach (neighbours[i]) begin
+      reg_write_word(REG_REMAP_INDEX, 32'(neighbours[i]));
+      reg_read_word(REG_COUNT_DATA, value);
+      if (value != 32'(read_count[neighbours[i]]))
+        fail($sformatf("COUNT_DATA of superblock %0d, in the word of saturated superblock %0d, reads %0d, bench counted %0d",
+                       neighbours[i], sb, value, read_count[neighbours[i]]));
+    end
+
+    reg_write_word(REG_DISTURB, 32'hFFFF);
+    access(line_address(sb, 5, 5), 0, tag);
+    wait_read_done(tag, 20000);
+    for (int i = 0; i < 3; i++) begin
+      access(line_address(neighbours[i], 5, 5), 0, tag);
+      wait_read_done(tag, 20000);
+    end
+    wait_cycles(20);
+    expected_queued_relocations++;
+    expect_status_field("relocation entries", 8, 5, count_relocation_entries());
+    reg_write_word(REG_DISTURB, 32'h0);
+    flash_latency_min[FLASH_READ] = 10;
+    flash_latency_max[FLASH_READ] = 60;
+  endtask
+
   // host_req_ready under writes every cycle, and a DRAM FIFO that fills up
   task automatic hazard_ready_and_fifo();
     longint low_before, accepted_before;
@@ -596,6 +742,8 @@
   // FILLS RACING REQUESTS
   task automatic test_fill_race();
     int tag, write_tag, page_number, distance, slot_a, sb_way;
+    logic [31:0] cancelled_before;
+    longint fills_before, installs_before;
     logic [22:0] page;
     logic [30:0] addr;
     string distances;
@@ -618,6 +766,9 @@
       for (int k = 0; k <= 12; k++) begin
         page_number = 16 + 20 * k + kind * 300;
         page = {12'd700, 11'(page_number)};
+        read_statistic(STAT_FILLS_CANCELLED, cancelled_before);
+        fills_before = fill_reads_issued;
+        installs_before = stat_expect[STAT_FILLS_INSTALLED];
         access(line_address(700, page_number, 0), 0, tag);
         while (!(last_fill_completion_page == page && last_fill_completion_cycle <= cycle &&
                  last_fill_completion_cycle > request_accept[tag]))
@@ -635,6 +786,10 @@
         send(line_address(700, page_number, 0), 0);
         wait_sent();
         wait_quiet(20000);
+
+        // every FILL_READ of the round ended once, and those without a FILL were cancelled
+        expect_statistic(STAT_FILLS_CANCELLED, longint'(cancelled_before) + (fill_reads_issued - fills_before) -
+                                               (stat_expect[STAT_FILLS_INSTALLED] - installs_before));
       end
       $display("note: %s accepted at these cycles after the fill completion:%s", kind == 0 ? "writes" : "reads",
                distances);
@@ -741,7 +896,7 @@
     int tag, entry, sb;
     logic [31:0] value;
     bit done;
-    watchdog_ns = 150000.0;
+    watchdog_ns = 300000.0;
     power_on(4, 0, 6);
     service_enable = 1'b1;
     reserved_pct = 5;
@@ -800,6 +955,30 @@
     send(line_address(850, 77, 2), 0);
     wait_sent();
     wait_quiet(20000);
+
+    // Core reset in each cycle after a read that queues a fill, with writes taking all the other flash slots, so that
+    // some reset meets the FILL_READ loaded and waiting for its slot. Fills stay off after each reset.
+    for (int k = 0; k < 20; k++) begin
+      sb = 860 + k;
+      reg_write_word(REG_PROMOTE, 32'd2);
+      access(line_address(sb, 77, 0), 0, tag);
+      wait_read_done(tag, 20000);
+      send(line_address(sb, 77, 1), 0);
+      generator = GEN_WRITES;
+      wait_accepted(line_address(sb, 77, 1), 0);
+      wait_cycles(k);
+      fork
+        core_reset(16);
+        begin
+          @(negedge core_rst_n);
+          generator = GEN_NONE;
+        end
+      join
+      boot_after_reset(4, 0, 0);
+      send(line_address(sb, 77, 2), 0);
+      wait_sent();
+      wait_quiet(20000);
+    end
     begin
       longint low_before = ready_low_cycles;
       generator = GEN_WRITES;
@@ -1168,11 +1347,17 @@
     reg_ack_risen = 1'b1;
 
   task automatic test_reg_write_core_reset();
+    watchdog_ns = 190000.0;
+    power_on(0, 0, 0);
+    reg_write_across_core_reset();
+  endtask
+
+  // A write is performed once whether the core reset comes before or after its reg_ack.
+  task automatic reg_write_across_core_reset();
     logic [31:0] value, written;
     bit done, acknowledged;
     int misses = 0;
-    watchdog_ns = 190000.0;
-    power_on(0, 0, 0);
+    watchdog_ns = $realtime + 190000.0;
     for (int delay = 0; delay < 90; delay += 3) begin
       written = 32'(100 + delay);
       reg_ack_risen = 1'b0;
@@ -1330,7 +1515,7 @@
   // COMPLETIONS
   task automatic test_completions();
     int tag, read_tag, write_tag, id, phys, sb;
-    logic [31:0] value;
+    logic [31:0] value, cancelled_before, installed_before;
     logic [63:0] command;
     watchdog_ns = 100000.0;
 
@@ -1405,15 +1590,21 @@
     reg_write_word(REG_STATUS, 32'h4);
     expect_status_field("flash_error", 2, 1, 0);
 
-    // error on a FILL_READ cancels the fill
+    // error on a FILL_READ cancels the fill, and the next read of the page fills it
+    read_statistic(STAT_FILLS_CANCELLED, cancelled_before);
+    read_statistic(STAT_FILLS_INSTALLED, installed_before);
     reg_write_word(REG_PROMOTE, 32'd2);
     access(line_address(1510, 1, 0), 0, tag);
     wait_quiet(20000);
     force_error[FLASH_FILL_READ] = 1'b1;
     access(line_address(1510, 2, 0), 0, tag);
     wait_quiet(20000);
+    expect_statistic(STAT_FILLS_CANCELLED, longint'(cancelled_before) + 1);
+    expect_statistic(STAT_FILLS_INSTALLED, longint'(installed_before));
     access(line_address(1510, 2, 1), 0, tag);
     wait_quiet(20000);
+    expect_statistic(STAT_FILLS_CANCELLED, longint'(cancelled_before) + 1);
+    expect_statistic(STAT_FILLS_INSTALLED, longint'(installed_before) + 1);
     reg_write_word(REG_PROMOTE, 32'h0);
 
     // COPY errors during a relocation, then a failed ERASE
@@ -1550,6 +1741,94 @@
       fail($sformatf("test mode: %s outputs changed after edges%s of a capture", domain, edge_list(edges)));
   endfunction
 
+  // In test mode the register domain runs on scan_clk alone, so its outputs may change only at a scan_clk rise.
+  bit  register_watch = 1'b0;
+  real scan_rise_time = -1.0;
+
+  always @(posedge scan_clk)
+    scan_rise_time = $realtime;
+
+  always @(reg_ack or reg_rdata)
+    if (register_watch && $realtime - scan_rise_time > 0.01)
+      fail($sformatf("test mode: reg_ack or reg_rdata changed %0.3f ns after the last scan_clk rise",
+                     $realtime - scan_rise_time));
+
+  // A register read carried out by capture windows alone: two core_clk pulses per window and then one scan_clk
+  // pulse for the register domain, with no shift, so the RTL and every netlist hold the same state. Functional
+  // traffic then resumes without a reset.
+  task automatic test_mode_register_read();
+    logic [31:0] expected = 32'h0000_2A5C;
+    logic [31:0] value;
+    logic [66:0] core_after;
+    logic [46:0] mem_after;
+    int core_at [$], mem_at [$];
+    int windows = 0;
+    reg_write_word(REG_DISTURB, expected);
+    generator = GEN_RANDOM;
+    wait_cycles(1000);
+    stop_traffic();
+    wait_quiet(20000);
+    while (reg_busy)
+      @(posedge reg_clk);
+    reg_busy = 1'b1;
+
+    wait_clocks_low();
+    test_session = 1'b1;
+    scan_mode = 1'b1;
+    register_watch = 1'b1;
+    #20.0;
+    scan_en = 1'b1;
+    reg_addr = REG_DISTURB;
+    reg_write = 1'b0;
+    reg_wdata = '0;
+    reg_req = 1'b1;
+    while (reg_ack !== 1'b1) begin
+      if (windows > 0) begin
+        #10.0;
+        scan_en = 1'b1;
+      end
+      capture_window(1'b0, core_at, mem_at, core_after, mem_after);
+      if (core_at.size() != 0 || mem_at.size() != 0)
+        fail($sformatf("test mode: idle block changed its outputs after core edges%s and mem edges%s of a capture",
+                       edge_list(core_at), edge_list(mem_at)));
+      scan_pulse();
+      windows++;
+      if (windows > 16)
+        fail("test mode: no reg_ack after 16 capture windows with a register read waiting");
+    end
+    if (reg_rdata !== expected)
+      fail($sformatf("test mode: register read by capture pulses returned %08h, expected %08h", reg_rdata, expected));
+    $display("note: register read in test mode acknowledged after %0d capture windows", windows);
+
+    // the port returns to idle under the same pulses
+    reg_req = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      #10.0;
+      scan_en = 1'b1;
+      capture_window(1'b0, core_at, mem_at, core_after, mem_after);
+      scan_pulse();
+    end
+    if (reg_ack !== 1'b0)
+      fail("test mode: reg_ack stays high after reg_req fell");
+
+    // back to functional mode as the last capture left it
+    wait_clocks_low();
+    register_watch = 1'b0;
+    scan_mode = 1'b0;
+    #0.001;
+    if (scan_out !== 12'h000)
+      fail("test mode: scan_out is not 0 once scan_mode is low");
+    test_session = 1'b0;
+    reg_busy = 1'b0;
+    reg_read_word(REG_DISTURB, value);
+    if (value != expected)
+      fail($sformatf("DISTURB_THRESHOLD reads %08h after test mode, expected %08h", value, expected));
+    reg_write_word(REG_DISTURB, 32'h0);
+    generator = GEN_RANDOM;
+    wait_cycles(2000);
+    final_checks();
+  endtask
+
   task automatic test_scan();
     logic [46:0] start, first, second, mem_after;
     logic [66:0] core_after, core_last;
@@ -1560,6 +1839,7 @@
     watchdog_ns = 60000.0;
     scan_clock_free = 1'b0;
     power_on(0, 0, 2);
+    test_mode_register_read();
 
     // DRAM reads waiting in the FIFO
     install_page(line_address(hot_sb, 0, 0));
@@ -1607,6 +1887,7 @@
     expected_tags[1] = accept_ring[(cycle - 2) % 16];
     test_session = 1'b1;
     scan_mode = 1'b1;
+    register_watch = 1'b1;
     host_req_valid = 1'b0;
     flash_cpl_valid = 1'b0;
     flash_cmd_ready = 1'b1;
@@ -1690,6 +1971,7 @@
 
     // back to functional mode, with every reset at its minimum length
     wait_clocks_low();
+    register_watch = 1'b0;
     scan_mode = 1'b0;
     #0.001;
     if (scan_out !== 12'h000)
@@ -1718,7 +2000,10 @@
       "relocation": test_relocation();
       "hazard": test_hazard();
       "fill_race": test_fill_race();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        reg_write_across_core_reset();
+      end
       "mem_reset": test_mem_reset();
       "reg_reset": test_reg_reset();
       "reg_write_core_reset": test_reg_write_core_reset();

@@ -19,7 +19,7 @@ package tsu_tb_pkg;
   localparam int CLASS_FILL = 2;
 
   // SIZES
-  localparam int TRACKER_ENTRIES = 48;    // OUTSTANDING_DEPTH default, the bench never overrides it
+  localparam int TRACKER_ENTRIES = 39;    // OUTSTANDING_DEPTH default, the bench never overrides it
   localparam int RELOC_ENTRIES = 16;
   localparam int FILL_ENTRIES = 8;
   localparam int PAGES = 2048;
