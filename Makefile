@@ -80,8 +80,22 @@ groute: hold
 droute: groute
 	$(call stage,11_droute,11_droute.odb,$(FLOW_BUILD)/10_groute.stamp flow/droute.tcl,$(OPENROAD) flow/droute.tcl)
 
+# Each mode is repaired in a session of its own, since a session cannot drop an SDC, after a session that
+# extracts its parasitics. Shift is repaired at FF alone: a port budget takes the register nearest the mean
+# clock arrival at every loaded corner, so only a session of one corner times the ports as sign-off does.
+# The reports on the result are written for each mode and corner alike.
+TEST_SDC := constraints/aveiro_tsu_test.sdc
+eco_pass = SIGNOFF_MODE=$(1) ECO_INPUT=$(2) FLOW_CORNERS="$(3)" $(OPENROAD) flow/eco_parasitics.tcl && \
+  SIGNOFF_MODE=$(1) ECO_INPUT=$(2) FLOW_CORNERS="$(3)" $(OPENROAD) flow/eco.tcl
+eco_report = SIGNOFF_MODE=$(1) ECO_INPUT=12_eco FLOW_CORNERS=$(2) $(OPENROAD) flow/eco_parasitics.tcl
+ECO_STEPS = $(call eco_pass,func,11_droute,SS FF) && \
+  $(call eco_pass,shift,12_eco_func,FF) && \
+  $(call eco_pass,capture,12_eco_shift,SS FF) && \
+  cp $(FLOW_BUILD)/12_eco_capture.odb $(FLOW_BUILD)/12_eco.odb && \
+  $(foreach mode,func shift capture,$(foreach corner,SS FF,$(call eco_report,$(mode),$(corner)) &&)) true
+
 eco: droute
-	$(call stage,12_eco,12_eco.odb,$(FLOW_BUILD)/11_droute.stamp flow/eco.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/eco.tcl)
+	$(call stage,12_eco,12_eco.odb,$(FLOW_BUILD)/11_droute.stamp flow/eco.tcl flow/eco_parasitics.tcl flow/checks.tcl $(SDC) $(TEST_SDC),( $(ECO_STEPS) ))
 
 final: eco
 	$(call stage,13_final,final.odb,$(FLOW_BUILD)/12_eco.stamp flow/final.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/final.tcl)
@@ -140,6 +154,7 @@ views: gds
 # SIGN-OFF
 # Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := \
   "scan_shift scripts/scan_shift $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/scan_chains.txt" \
   "capture_sim scripts/capture_sim $(FLOW_BUILD)/final.v --chains $(FLOW_BUILD)/scan_chains.txt --reference $(FLOW_BUILD)/1_synth.v" \
@@ -156,7 +171,7 @@ signoff: gds
 	@mkdir -p build/own_checks
 	@failed=""; \
 	echo "signoff: log in build/signoff.log"; \
-	signoff run signoff/$(TOP).toml -j 8 --out $(SIGNOFF_OUT) > build/signoff.log 2>&1; \
+	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff.log 2>&1; \
 	tail -3 build/signoff.log; \
 	grep -q "^SIGNOFF PASS" build/signoff.log || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \

@@ -1,11 +1,143 @@
 source flow/settings.tcl
 source flow/checks.tcl
 set build $::env(FLOW_BUILD)
-read_db $build/11_droute.odb
+set input $::env(ECO_INPUT)
+set mode $::env(SIGNOFF_MODE)
+read_db $build/$input.odb
 source $platform/setRC.tcl
+remove_fillers
+
+# PARASITICS
+# Nets that the repair changes are estimated from placement, and every other net keeps its extracted
+# parasitics. Global routes rebuilt from the guides in the database miss some pins, so the resizer cannot
+# estimate from them (RSZ-0074).
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build/$input.spef
+}
+
+# CONSTRAINTS
+# The port budgets take their reference register from the clock arrivals when the SDC is read, so the
+# parasitics come first, as in sign-off.
 set ::clock_tree_built 1
 read_constraints
+if {$mode ne "func"} {
+  with_output_to_variable messages { read_sdc constraints/aveiro_tsu_test.sdc }
+  puts -nonewline $messages
+  if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\][^\n]*} $messages found]} {
+    error "test constraints: $found"
+  }
+}
 set_propagated_clock [all_clocks]
+# Sign-off times on-chip variation, which puts the early derate on the launching clock path too.
+sta::set_analysis_type_cmd on_chip_variation
+# An ICG whose SE is held at 1 passes no clock edge in OpenSTA, so with scan_en held the registers behind every
+# clock gate go untimed in shift. The repair session leaves scan_en free, which times the scan and the
+# functional paths of those registers alike.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+set_dont_use $dont_use_cells
+puts "eco $mode before: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+# Every pin of a net with the master and place of its cell, to find the nets that the repair changed.
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# REPAIR
+set block [ord::get_db_block]
+set pins_before [net_pins $block]
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# SCAN_MODE REPEATER
+# scan_mode enters at the north edge and runs about 200 um to the mem clock controller at the south edge,
+# which its port buffer drives with 377 ps of slew. The repair skips it, since case analysis holds it, so its
+# loads in the controller get a buffer half way.
+if {$mode eq "func"} {
+  set mode_net [[[$block findInst u_mem_occ.u_mode_mux.u_mux] findITerm A2] getNet]
+  set far_pins {}
+  foreach iterm [$mode_net getITerms] {
+    if {[$iterm isInputSignal] && [string match u_mem_occ.* [[$iterm getInst] getName]]} {
+      lappend far_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lassign [[$iterm getInst] getLocation] load_x load_y
+    }
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -net [$mode_net getName] -load_pins $far_pins -buffer_cell BUFx4_ASAP7_75t_R \
+    -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]] \
+    -buffer_name scan_mode_repeater -net_name scan_mode_mem
+}
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+
+# LEGALIZATION
+# Only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED NETS
+# A net is changed when it gained or lost a pin, or a cell on it was resized or moved. Only these nets lose
+# their wires, and the router keeps every other wire as it is.
+set changed_nets {}
+dict for {name terms} [net_pins $block] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
+    continue
+  }
+  lappend changed_nets $name
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set handle [open $build/12_eco_${mode}_nets.txt w]
+puts $handle [join $changed_nets "\n"]
+close $handle
+set touched [llength $changed_nets]
+puts "eco $mode: $touched nets changed"
+global_route -end_incremental -congestion_report_file $build/12_eco_${mode}_congestion.rpt
+
+# DETAILED ROUTE
+if {$touched > 0} {
+  set start [clock seconds]
+  detailed_route -output_drc $build/12_eco_${mode}_drc.rpt -or_seed 1 -verbose 1 -drc_report_iter_step 10
+  puts "eco $mode: detailed route took [format %.1f [expr {([clock seconds] - $start) / 60.0}]] min"
+  check_antennas -report_file $build/12_eco_${mode}_antenna.rpt
+}
 
 # FILL
 # Rows hold all three threshold flavours, so each gets fillers and decaps of its own implant.
@@ -18,18 +150,4 @@ foreach vt {L R SL} {
 filler_placement $fill_cells
 check_placement -verbose
 source flow/supply.tcl
-write_db $build/12_eco.odb
-
-# ROUTED TIMING
-# The database is written before extraction, which drops the router's patches. No repair round runs here
-# yet: its detailed route after a seven-buffer hold fix worked on the whole block again (1.39 million
-# violations at 60% of the first pass), so the routed figures stand as reported.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/12_eco_before.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/12_eco_before.spef
-}
-report_clock_slack $build/12_eco_before_slack.txt
-puts "routed: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
-
+write_db $build/12_eco_$mode.odb

@@ -10,5 +10,7 @@ route_first,2026-12-23,2b44b95,detailed route (fill failed),,,,,0,0,,,detailed r
 signoff_first,2026-12-24,371e5ab,GDS and full sign-off (stopped after 1205 s),-6.5,34.1,-6.5,-0.5,0,23293,,57178,clean clone; routed SS setup -6.5 ps and hold -0.5 ps (FF hold +2.6 ps) by OpenRCX; router patches lost before the database was written; DRC count is signoff's routing faults; IR 2.76% and 2.80%; runs/signoff_first.rst
 signoff_second,2026-12-24,4ed7f19,GDS and full sign-off,-6.5,34.1,-6.5,-0.5,0,0,8373.3,57178,clean clone rebuilt from the ECO stage; SIGNOFF FAIL with 21 groups passing; routing DRC LVS clean; IR 2.76% and 2.80%; own checks pass but clock skew 81.4 ps; runs/signoff_second.rst
 signoff_record,2026-12-24,7788524,full sign-off with --record on the signoff_second database,-6.5,34.1,-6.5,-77.8,0,0,8373.3,57178,SIGNOFF FAIL with 22 groups passing (constrained now passes); failed: ir slack clocks electrical; open: mutants; worst hold is the shift-mode register output hold at FF; wrote runs/signoff.csv
-ir_fifo_grid,2026-12-24,uncommitted,detailed placement (grid change),8.7,13.6,0.0,33.5,,,15080,56824,own grid for the FIFO macro; static drop by sign-off's ir script with the powers of signoff_second: VDD 0.94% and VSS 0.79% against 2.75% and 2.79% for the old grid at the same stage; runs/ir_fifo_grid.rst
-cts_third,2026-12-24,pending,global route (tree and chain order),5.1,6.7,0.0,10.0,0,,15519,55759,leaf balance and register tree delay; chains ordered by clock leaf; hold repaired in shift and capture; placement arrivals core 307 to 346 ps; 1284 hold buffers against 3577; runs/cts_third.rst
+ir_fifo_grid,2026-12-24,056bc74,detailed placement (grid change),8.7,13.6,0.0,33.5,,,15080,56824,own grid for the FIFO macro; static drop by sign-off's ir script with the powers of signoff_second: VDD 0.94% and VSS 0.79% against 2.75% and 2.79% for the old grid at the same stage; runs/ir_fifo_grid.rst
+cts_third,2026-12-24,056bc74,global route (tree and chain order),5.1,6.7,0.0,10.0,0,,15519,55759,leaf balance and register tree delay; chains ordered by clock leaf; hold repaired in shift and capture; placement arrivals core 307 to 346 ps; 1284 hold buffers against 3577; runs/cts_third.rst
+signoff_third,2026-12-24,8b47c25,GDS and full sign-off with --record,17.3,90.1,0.0,-10.3,0,0,7718.3,52224,built from an empty build folder; SIGNOFF FAIL with 23 groups passing; failed: hold -1.4 ps at FF on one scan link and shift output hold -10.3 ps on 24 dram_cmd_data outputs; scan_mode slew 377 ps; IR and clocks pass; own checks all pass (core skew 51.5 ps; insertion 284.5 to 336.0 ps); runs/signoff_third.rst
+eco_first,2026-12-24,8b47c25 database with the ECO scripts of the next commit,routed ECO func pass; shift pass killed,17.3,,0.0,5.4,0,0,,,func pass 32 nets in 19.2 min with 0 violations; shift pass 34 hold buffers and 68 nets; its route killed out of memory; runs/eco_first.rst

@@ -184,6 +184,7 @@ module aveiro_tsu_tb;
   bit          request_may_drop [16384];
   bit          request_no_dram [16384];
   bit          request_expect_dram_write [16384];
+  bit          request_way_taken [16384];        // a later fill of the set may have taken the installed way
   int          request_block_id [16384];
   longint      request_block_issue [16384];
   real         request_accept_time [16384];
@@ -414,6 +415,7 @@ module aveiro_tsu_tb;
       request_may_drop[i] = 1'b0;
       request_no_dram[i] = 1'b0;
       request_expect_dram_write[i] = 1'b0;
+      request_way_taken[i] = 1'b0;
       request_block_id[i] = -1;
       request_block_issue[i] = 0;
       request_accept_time[i] = 0.0;
@@ -561,6 +563,7 @@ module aveiro_tsu_tb;
     request_dram[tag] = 0;
     request_unknown[tag] = 1'b0;
     request_expect_dram_write[tag] = 1'b0;
+    request_way_taken[tag] = 1'b0;
     request_block_id[tag] = -1;
     request_may_drop[tag] = cycle <= mem_drop_until;
     request_no_dram[tag] = in_blackout_for_sure(cycle);
@@ -833,6 +836,13 @@ module aveiro_tsu_tb;
       if (request_opcode[t] == 1 && request_addr[t][30:8] == logical_page &&
           (request_live[t] || request_accept[t] >= visible - 40))
         fill_write_tag[entry] = -2;
+
+    // A held write is decided at its re-entry. This allocation came before it and may have taken the way that an
+    // earlier fill of the write's page installed, and the write then misses.
+    for (int t = 0; t < 16384; t++)
+      if (request_live[t] && request_opcode[t] == 1 && request_flash[t] == 0 && request_addr[t][15:8] == page[7:0] &&
+          (request_block_id[t] >= 0 || request_hazard[t]))
+        request_way_taken[t] = 1'b1;
   endfunction
 
   function automatic void flash_issue(logic [63:0] command, longint visible);
@@ -1738,7 +1748,9 @@ module aveiro_tsu_tb;
         highest = mem_reset_since_core ? -1 : lost_reads;
       end
       if (i == STAT_FILLS_CANCELLED) begin
-        lowest = fill_reads_issued - stat_expect[STAT_FILLS_INSTALLED];
+        // an install whose FILL a mem reset dropped is counted by the block but never seen at the DRAM port
+        lowest = fill_reads_issued - (mem_reset_since_core ? longint'(value[STAT_FILLS_INSTALLED]) :
+                                      stat_expect[STAT_FILLS_INSTALLED]);
         highest = mem_reset_since_core ? -1 : lowest + fills_unseen;
       end
       if (i == STAT_HOLDS) begin
@@ -1814,7 +1826,7 @@ module aveiro_tsu_tb;
       if (request_live[t] && !(request_may_drop[t] && request_opcode[t] == 0))
         fail($sformatf("request tag %0d (%s %s) produced no command", t, request_opcode[t] == 0 ? "read" : "write",
                        address_text(request_addr[t])));
-      if (request_expect_dram_write[t] && request_dram[t] == 0)
+      if (request_expect_dram_write[t] && request_dram[t] == 0 && !request_way_taken[t])
         fail($sformatf("fill installed after write tag %0d to its page, which got no DRAM WRITE", t));
     end
   endtask

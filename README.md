@@ -7,56 +7,65 @@ relocates disturbed superblocks, and fills hot 16 KB pages into DRAM. It is one 
 `core_clk` at 800 MHz, `mem_clk` at 1 GHz, a 50 MHz register clock and a 100 MHz scan clock, nine SRAM macros, and the
 modes `func`, `shift` and `capture`.
 
-![Routed layout](runs/signoff_second.png)
+![Routed layout](runs/signoff_third.png)
 
-The routed layout of run `signoff_second`, drawn from the final database by `make layout_image`. Standard cells are
-coloured by the unit whose registers they feed, and the signal wiring (M2 to M7) is dimmed under them. Top-level
-registers are grouped by the first word of their names.
+The routed layout of run `signoff_third`, drawn from the final database by `make layout_image`. Standard cells are
+coloured by the unit whose registers they feed, the nine macros carry their names, and the signal wiring (M2 to M7)
+is dimmed under them. Top-level registers are grouped by the first word of their names.
 
 ## Status
 
-The design is **not signed off**. A clean clone of commit `4ed7f19` was built to GDS and `make signoff` ran
-`signoff run signoff/aveiro_tsu.toml` on it in all three modes at SS, TT and FF with extracted parasitics (run
-`signoff_second`, runs/signoff_second.rst). Its verdict is SIGNOFF FAIL, and every miss stands in signoff/pending
-with its figure. Run `signoff_record` repeated the whole command with `--record` on the same database, with the
-test-mode exceptions of commit `7788524`, and wrote runs/signoff.csv. Figures below come from those two runs, as each
-row says.
+The design is **not signed off**. Commit `8b47c25` was built from an empty build folder to GDS and `make signoff
+SIGNOFF_FLAGS=--record` ran `signoff run signoff/aveiro_tsu.toml` in all three modes at SS, TT and FF with
+extracted parasitics, and the own checks (run `signoff_third`, runs/signoff_third.rst, which wrote
+runs/signoff.csv). Its verdict is SIGNOFF FAIL with 23 groups passing. The misses are a -1.4 ps hold on one scan
+link at FF, a -10.3 ps output hold in shift at FF on 24 `dram_cmd_data` outputs, 377 ps of slew on `scan_mode` at
+the mem clock controller, and the mutants (open). Every own check passes. Each miss stands in signoff/pending with
+its figure. The stale pending rows of that run (setup, hold at SS, port buffers, IR, clock tree and slew) have
+been removed, since those checks now pass.
 
-RTL freeze: the RTL is frozen at commit `4ed7f19`, with `OUTSTANDING_DEPTH` 48, 52,580 cells at synthesis and a
-floorplan of 206.928 x 140.400 um die (202.608 x 136.080 um core) at 54% target utilization (53.5% on that
-synthesis). Later RTL changes need a reason from a report, a review or a failing test. The one known so far is the
-failing test `reg_write_core_reset` in signoff/pending.
+The ECO stage (`flow/eco.tcl`, `flow/eco_parasitics.tcl`) repairs the routed database mode by mode and reroutes
+only the nets it touched. Its func pass ran on the `signoff_third` database: 32 nets, 19.2 minutes of detailed
+route, 0 violations, hold from -1.4 ps to +5.4 ps at FF in the flow's own timing. Its shift pass inserted 34 hold
+buffers (68 nets), but its detailed route was killed for memory when a second routing session ran beside it, so
+the shift and capture passes, the final views after the ECO and a sign-off run on them have not been run yet
+(runs/eco_first.rst). The figures below are those of `signoff_third`, before the ECO.
+
+RTL freeze: the RTL is frozen again at commit `8b47c25`, with `OUTSTANDING_DEPTH` 39 (runs/sizing.rst), 49,855
+cells at synthesis (49,846 by the sign-off's count) against the specification's about 50,000, and a floorplan of
+203.904 x 138.240 um die (199.584 x 133.920 um core, 28,188 um2 against the outline goal of 29,053 um2) at 54% target
+utilization (53.6% on that synthesis). The reason for the change after the first freeze was the sizing rule, which
+the first freeze did not apply, together with the failing test `reg_write_core_reset` and the routed setup miss.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| accepted requests per 1,000 cycles (workload) | at least 980 | 992 | signoff_second, bench |
-| request-to-command latency | at most 6 core cycles | 4 | signoff_second, bench |
-| bench runs, RTL and gate level | all pass | 12 of 12 on RTL, 24 of 24 gate-level items | signoff_second |
-| line and branch coverage | 90% | 100% lines, 98.9% branches | signoff_second |
-| mutants caught | 26 of 30 and 14 of 20 | 23 of 30 (open) and 18 of 20 | signoff_second |
-| equivalence, RTL comparison, crossings, structure, constraints | pass | pass | signoff_record |
-| setup slack, func and capture, SS | not negative | -6.5 ps on 1 endpoint (open) | signoff_record |
-| hold slack, func and capture, SS and FF | not negative | -0.5 ps on 1 endpoint at SS (open), FF passes | signoff_record |
-| hold slack, shift | not negative | -75 ps output hold on 34 register and scan outputs, -6.6 ps input hold at FF (open) | signoff_record |
-| clock insertion, pin to every register and macro pin | at most 350 ps | 258 to 340 ps core_clk, 175 to 222 ps mem_clk | `scripts/clock_tree_check` in make signoff, signoff_second |
-| clock skew per fast domain | at most 80 ps | 81.4 ps core_clk (open), 46.3 ps mem_clk | same |
-| clock controllers | two pulses per capture, no glitch | pass | `make occ_sim` |
-| no unknown control output after reset | none | pass | `make reset_xcheck` |
-| scan shift through every chain | all twelve | pass, 8,810 flops | `scripts/scan_shift` on the routed netlist |
-| at-speed capture, one window per fast domain | two pulses at the functional period, domains apart | pass, 3 patterns, every chain flop as synthesized | `make capture_sim` on the routed netlist |
-| flops off the chains | each for a known reason | 45 of 8,855 (20 clock controller, 8 reset synchronizer, 17 synchronizer first stage) | `make scan_report` |
-| SLVT share | at most 35% of cells | 2.56% of 57,178 logic cells | `scripts/slvt_share` |
-| idle over full-load cell power, SS | at most 15% | 11.1% (2.26 mW over 20.32 mW) | `scripts/power_ratio` |
-| static IR drop | at most 2.5% per rail | 2.76% VDD, 2.80% VSS at the FIFO macro (open) | signoff_second |
-| DRC, LVS, routing | clean | pass (DRC on 63 of 315 windows, as the command samples) | signoff_second |
-| global route overflow | none | 0 | signoff_second build |
-| outline | 3:2, 54% | 202.608 x 136.080 um core, 53.5% | signoff_second build |
-| cells | about 50,000 placed | 52,580 synthesized, 57,178 placed logic cells with 3,581 hold buffers | signoff_second build |
-| protocol models | pass | pass, 9.5 minutes in five parts | `make model` |
+| accepted requests per 1,000 cycles (workload) | at least 980 | 991 | signoff_third, bench |
+| request-to-command latency, flash and DRAM FIFO write | at most 6 core cycles | 4 and 4 | signoff_third, bench |
+| bench runs, RTL and gate level | all pass | 12 of 12 on RTL (with reg_write_core_reset inside the core_reset run), 24 of 24 gate-level items | signoff_third |
+| line and branch coverage | 90% | pass | signoff_third |
+| mutants caught | 26 of 30 and 14 of 20 | 24 of 30 (open, three rounds in runs/mutants_second.rst) and 18 of 20 | signoff_third |
+| equivalence, RTL comparison, crossings, structure, constraints, DRC, LVS, routing | pass | pass (DRC on 59 of 294 windows, as the command samples) | signoff_third |
+| setup slack, every mode, SS | not negative | +17.3 ps | signoff_third |
+| hold slack, every mode, SS and FF | not negative | -1.4 ps at FF on 2 endpoints (open), SS passes | signoff_third |
+| output hold, shift | not negative | -10.3 ps at FF on 24 outputs (open), register outputs pass | signoff_third |
+| clock insertion, pin to every register and macro pin | at most 350 ps | 284.5 to 336.0 ps core_clk, 180.7 to 202.6 ps mem_clk | `scripts/clock_tree_check`, signoff_third |
+| clock skew per fast domain | at most 80 ps | 51.5 ps core_clk, 21.9 ps mem_clk | same |
+| static IR drop | at most 2.5% per rail | pass (drop map runs/signoff_third_ir.png) | signoff_third |
+| slew and port buffers | Liberty and SDC limits, a buffer at each port | port buffers pass; 377 ps on scan_mode at SS (open) | signoff_third |
+| clock controllers | two pulses per capture, no glitch | pass | `make occ_sim`, signoff_third |
+| no unknown control output after reset | none | pass | `make reset_xcheck`, signoff_third |
+| scan shift through every chain | all twelve | pass, 8,364 flops | `scripts/scan_shift`, signoff_third |
+| at-speed capture, one window per fast domain | two pulses at the functional period, domains apart | pass, 3 patterns | `make capture_sim`, signoff_third |
+| flops off the chains | each for a known reason | 47 of 8,411 (20 clock controller, 10 reset synchronizer, 17 synchronizer first stage) | `make scan_report`, signoff_third |
+| shift-mode hold exceptions | proved | pass | `make shift_exceptions`, signoff_third |
+| SLVT share | at most 35% of cells | 3.91% of 52,224 logic cells | `scripts/slvt_share`, signoff_third |
+| idle over full-load cell power, SS | at most 15% | 11.0% (2.19 mW over 19.85 mW) | `scripts/power_ratio`, signoff_third |
+| global route overflow | none | 0 | signoff_third build |
+| outline | 3:2, 54%, at most 29,053 um2 | 203.904 x 138.240 um die, 53.6% | signoff_third build |
+| cells | about 50,000 placed | 49,846 synthesized, 52,224 placed logic cells with 1,194 hold buffers | signoff_third build |
 
-The port buffers on `core_clk`, `mem_clk`, `scan_mode` and `scan_out` that the electrical and clocks checks ask
-for were added in commit `c689f4e`, placed and checked early, and taken out again so that the signed-off build
-is one commit. runs/signoff_first.rst and runs/signoff_second.rst say what failed, why and what is next.
+runs/cts_third.rst gives the clock tree, chain order and hold-buffer changes, runs/ir_fifo_grid.rst the FIFO
+grid, and runs/signoff_third.rst what failed and why.
 
 ## Tools
 
