@@ -140,16 +140,13 @@ scan_report:
 	$(OPENROAD_PYTHON) scripts/scan_report.py $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_chains.txt
 
 # HAND-OFF VIEWS
+VIEW_STEPS = mkdir -p $(FLOW_BUILD)/views && \
+  $(foreach corner,SS TT FF,FLOW_CORNERS=$(corner) $(OPENROAD) flow/views.tcl &&) \
+  $(foreach mode,func shift capture,SIGNOFF_MODE=$(mode) FLOW_CORNERS=SS $(OPENROAD) flow/views_sdc.tcl &&) \
+  cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/views/
+
 views: gds
-	@mkdir -p $(FLOW_BUILD)/views
-	for corner in SS TT FF; do \
-	  FLOW_CORNERS=$$corner $(OPENROAD) flow/views.tcl > $(FLOW_BUILD)/views/$$corner.log 2>&1 || exit 1; \
-	done
-	for mode in func shift capture; do \
-	  SIGNOFF_MODE=$$mode FLOW_CORNERS=SS $(OPENROAD) flow/views_sdc.tcl > $(FLOW_BUILD)/views/sdc_$$mode.log 2>&1 || exit 1; \
-	done
-	cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/views/
-	ls -l $(FLOW_BUILD)/views
+	$(call stage,15_views,views/aveiro_tsu_FF.lib,$(FLOW_BUILD)/14_gds.stamp flow/views.tcl flow/views_sdc.tcl $(SDC) $(TEST_SDC),( $(VIEW_STEPS) ))
 
 # SIGN-OFF
 # Every step runs, and the target fails at the end if any step failed.
@@ -167,7 +164,7 @@ OWN_CHECKS := \
   "power_ratio scripts/power_ratio $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef" \
   "floorplan $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/final.odb"
 
-signoff: gds
+signoff: views
 	@mkdir -p build/own_checks
 	@failed=""; \
 	echo "signoff: log in build/signoff.log"; \

@@ -487,6 +487,40 @@ dict for {clock roots} $leaf_roots {
 }
 puts "leaf balance: $leaf_delay_count delay buffers"
 
+# MEM DOMAIN
+# In shift the mem registers run on scan_clk beside the core registers, and their tree is about 120 ps shorter
+# than the core tree, so the DRAM outputs, whose budget counts from the mean scan_clk arrival, fail output hold.
+# Delay buffers at the output of the mem clock controller bring the latest mem register to the latest core
+# register. In func the mem port budgets count from mem_clk's own mean arrival, which moves with the tree, and
+# the mem-core crossings are bounded without clock latency, so only the insertion figure changes there.
+set mem_mux [$block findInst u_mem_occ.u_mode_mux.u_mux]
+lassign [$mem_mux getLocation] mux_x mux_y
+set mem_count 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set core_late [tcl::mathfunc::max {*}[lmap net [domain_leaves $core_roots] {
+    set late [net_late $net]; expr {$late eq "" ? 0 : $late}}]]
+  set mem_late [tcl::mathfunc::max {*}[lmap net [domain_leaves $mem_roots] {
+    set late [net_late $net]; expr {$late eq "" ? 0 : $late}}]]
+  puts [format "mem domain round %d: latest mem register %6.1f ps, latest core register %6.1f ps" $round $mem_late $core_late]
+  set count [expr {int(floor(($core_late - $mem_late) / $delay_step))}]
+  if {$count <= 0} break
+  for {set index 0} {$index < $count} {incr index} {
+    set mem_net [[$mem_mux findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$mem_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    insert_buffer -net [$mem_net getName] -load_pins $loads -buffer_cell $delay_cell \
+      -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+      -buffer_name clkdelay_mem_${mem_count} -net_name clkdelay_mem_net_${mem_count}
+    incr mem_count
+  }
+}
+puts "mem domain: $mem_count delay buffers"
+
 detailed_placement
 check_placement
 source flow/supply.tcl

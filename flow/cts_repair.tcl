@@ -11,7 +11,8 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-repair_design -slew_margin 10 -cap_margin 10
+# Sign-off's extraction read up to 6% more slew than the flow's estimate on a few signal pins, hence the margin.
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 estimate_parasitics -placement
 

@@ -68,28 +68,8 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# SCAN_MODE REPEATER
-# scan_mode enters at the north edge and runs about 200 um to the mem clock controller at the south edge,
-# which its port buffer drives with 377 ps of slew. The repair skips it, since case analysis holds it, so its
-# loads in the controller get a buffer half way.
-if {$mode eq "func"} {
-  set mode_net [[[$block findInst u_mem_occ.u_mode_mux.u_mux] findITerm A2] getNet]
-  set far_pins {}
-  foreach iterm [$mode_net getITerms] {
-    if {[$iterm isInputSignal] && [string match u_mem_occ.* [[$iterm getInst] getName]]} {
-      lappend far_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      lassign [[$iterm getInst] getLocation] load_x load_y
-    }
-    if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] driver_x driver_y
-    }
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -net [$mode_net getName] -load_pins $far_pins -buffer_cell BUFx4_ASAP7_75t_R \
-    -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]] \
-    -buffer_name scan_mode_repeater -net_name scan_mode_mem
-}
-repair_design -slew_margin 10 -cap_margin 10
+# Sign-off's extraction read up to 6% more slew than the routed estimate on a few signal pins, hence the margin.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 

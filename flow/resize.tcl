@@ -26,6 +26,27 @@ foreach {port cell} $port_buffers {
     -buffer_name portbuf_$name -net_name ${name}_port
 }
 
+# scan_mode enters at the north edge and runs about 200 um to the mem clock controller at the south edge, where
+# its port buffer alone gave 377 ps of slew at SS. The repair skips the net, since case analysis holds it, so its
+# loads in the controller get a repeater half way.
+set mode_net [[[$block findInst u_mem_occ.u_mode_mux.u_mux] findITerm A2] getNet]
+set far_pins {}
+foreach iterm [$mode_net getITerms] {
+  if {[$iterm isInputSignal] && [string match u_mem_occ.* [[$iterm getInst] getName]]} {
+    lappend far_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lassign [[$iterm getInst] getLocation] load_x load_y
+  }
+  if {[$iterm isOutputSignal]} {
+    lassign [[$iterm getInst] getLocation] driver_x driver_y
+  }
+}
+if {[llength $far_pins] == 0} {
+  error "scan_mode reaches no pin of the mem clock controller"
+}
+insert_buffer -net [$mode_net getName] -load_pins $far_pins -buffer_cell BUFx4_ASAP7_75t_R \
+  -location [list [expr {($driver_x + $load_x) / 2.0 / $dbu}] [expr {($driver_y + $load_y) / 2.0 / $dbu}]] \
+  -buffer_name scan_mode_repeater -net_name scan_mode_mem
+
 # ELECTRICAL REPAIR
 repair_design -slew_margin 10 -cap_margin 10
 repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
