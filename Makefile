@@ -32,7 +32,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth scan floorplan pdn gpl stitch resize place cts scan_order cts_repair hold groute droute eco final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function
+.PHONY: clock_report pin_map synth scan floorplan pdn gpl stitch resize place cts scan_order cts_repair hold groute droute eco final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script var:depth=$(OUTSTANDING_DEPTH),yosys -c flow/synth.tcl)
@@ -178,6 +178,12 @@ signoff: views
 	done; \
 	echo "failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
+
+clock_report:
+	scripts/clock_report $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef --work build/clock_report
+
+pin_map:
+	$(OPENROAD_PYTHON) scripts/pin_map.py $(FLOW_BUILD)/final.odb
 
 ir_map:
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/ir_map.py $(SIGNOFF_OUT)/ir build/ir_map.png

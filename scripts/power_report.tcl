@@ -46,3 +46,26 @@ foreach pin $clock_pins {
 puts "POWER BEGIN"
 report_power -digits 6
 puts "POWER END"
+
+# CLOCK GATES
+# Each clock gate is reported with the buffers and inverters below it, down to the register and macro clock
+# pins. The clock pin power of those sinks is part of the sinks and stays out of these figures.
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set cells [list $gate]
+  set outputs [get_pins -of_objects $gate -filter "direction == output"]
+  while {[llength $outputs]} {
+    set pin [lindex $outputs 0]
+    set outputs [lrange $outputs 1 end]
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set inst [get_cells -of_objects $load]
+      set cell [get_lib_cells -of_objects $inst]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        lappend cells $inst
+        lappend outputs {*}[get_pins -of_objects $inst -filter "direction == output"]
+      }
+    }
+  }
+  puts "GATE BEGIN [get_full_name $gate] [llength $cells]"
+  report_power -instances $cells -digits 6
+  puts "GATE END"
+}
