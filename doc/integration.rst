@@ -19,22 +19,145 @@ scan_clk     north  tester                          10 ns     may be held low in
 
 Insertion from the ``core_clk`` and ``mem_clk`` pins to any flop is at most 350 ps at SS, with skew of at most 80 ps
 inside the block. The budget splits into 50 ps for the clock controller, 50 ps for the root gate and 250 ps of tree.
-Both slices have the same budget, and the top level balances them against the measured insertion of each. The run
-records give it for each fast clock at SS and FF. There are no generated clocks, and every crossing inside the block
-is synchronized, so the clocks need no phase relation.
+Both slices have the same budget, and the top level balances them against the measured insertion below. There
+are no generated clocks, and every crossing inside the block is synchronized, so the clocks need no phase
+relation.
+
+The mem tree is delayed at the output of its clock controller until its latest register meets the latest core
+register, and the register domain's tree likewise to the middle of the core tree. In shift all three domains then
+run on ``scan_clk`` with close arrivals, which keeps hold at the scan and register ports without padding.
+
+Insertion is the late rising arrival from the block pin to every register and macro clock pin, on the routed
+block with extracted parasitics and the constraints' derates (``make clock_report``, run ``signoff_fourth``).
+The clock controller's own flops sit ahead of the tree at about 27 ps (SS) and are left out of the minimum and
+the skew, since they exchange data only with the controller.
+
+========  ======  =====  ===============  ===============  ========
+Clock     Corner  Sinks  Insertion min    Insertion max    Skew
+========  ======  =====  ===============  ===============  ========
+core_clk  SS      8150   280.6 ps         336.5 ps         55.9 ps
+core_clk  TT      8150   219.5 ps         256.4 ps         36.9 ps
+core_clk  FF      8150   187.8 ps         214.2 ps         26.4 ps
+mem_clk   SS      189    309.9 ps         330.9 ps         21.1 ps
+mem_clk   TT      189    231.2 ps         246.9 ps         15.8 ps
+mem_clk   FF      189    187.6 ps         201.0 ps         13.4 ps
+reg_clk   SS      82     305.5 ps         307.4 ps         1.8 ps
+reg_clk   TT      82     227.9 ps         229.8 ps         1.8 ps
+reg_clk   FF      82     184.6 ps         186.5 ps         1.9 ps
+========  ======  =====  ===============  ===============  ========
+
+``scan_clk`` insertion in shift is not in the table. With ``scan_en`` held at 1 the clock gates' SE input is
+constant, and OpenSTA then passes no rising edge through them, so only the 625 ungated and register-domain sinks
+get a figure (417.7 to 456.6 ps at SS, 259.7 to 295.8 ps at FF). Sign-off times the gated registers in shift
+and reports a mean ``scan_clk`` arrival at the port registers of 412 ps at SS and 273 ps at FF.
 
 Resets are counted in clock cycles, and a synchronous reset needs edges, so every clock must run while its reset is
 asserted.
 
+Pin map
+-------
+
+The die is 203.904 x 138.240 um. Signal pins sit on M5 on the north and south edges and on M4 on the east and
+west edges, on a 0.432 um pitch. The supplies are 19 M7 straps each of VDD and VSS across the die, to be joined
+from the level above. Spans are along the edge, from the west or the south corner (``make pin_map``).
+
+=====  ====================  =====  =========  =====  ==================
+Edge   Pins                  Bits   Direction  Layer  Span (um)
+=====  ====================  =====  =========  =====  ==================
+north  core_clk              1      in         M5     150.624 to 150.648
+north  core_rst_n            1      in         M5     151.056 to 151.080
+north  reg_clk               1      in         M5     151.488 to 151.512
+north  reg_rst_n             1      in         M5     151.920 to 151.944
+north  scan_clk              1      in         M5     152.352 to 152.376
+north  reg_ack               1      out        M5     152.784 to 152.808
+north  reg_addr[15:0]        16     in         M5     153.216 to 159.720
+north  reg_rdata[31:0]       32     out        M5     160.128 to 173.544
+north  reg_req               1      in         M5     173.952 to 173.976
+north  reg_wdata[31:0]       32     in         M5     174.384 to 187.800
+north  reg_write             1      in         M5     188.208 to 188.232
+north  scan_capture_mem      1      in         M5     188.640 to 188.664
+north  scan_en               1      in         M5     189.072 to 189.096
+north  scan_in[11:0]         12     in         M5     189.504 to 194.280
+north  scan_mode             1      in         M5     194.688 to 194.712
+north  scan_out[11:0]        12     out        M5     195.120 to 199.896
+east   flash_cmd_data[63:0]  64     out        M4     48.240 to 75.480
+east   flash_cmd_ready       1      in         M4     75.888 to 75.912
+east   flash_cmd_valid       1      out        M4     76.320 to 76.344
+east   flash_cpl_data[31:0]  32     in         M4     76.752 to 90.168
+east   flash_cpl_ready       1      out        M4     90.576 to 90.600
+east   flash_cpl_valid       1      in         M4     91.008 to 91.032
+south  mem_clk               1      in         M5     33.984 to 34.008
+south  mem_rst_n             1      in         M5     34.416 to 34.440
+south  dram_cmd_data[45:0]   46     out        M5     34.848 to 54.312
+south  dram_cmd_ready        1      in         M5     54.720 to 54.744
+south  dram_cmd_valid        1      out        M5     55.152 to 55.176
+west   host_req_addr[30:0]   31     in         M4     51.264 to 64.248
+west   host_req_opcode[2:0]  3      in         M4     64.656 to 65.544
+west   host_req_ready        1      out        M4     65.952 to 65.976
+west   host_req_tag[13:0]    14     in         M4     66.384 to 72.024
+west   host_req_valid        1      in         M4     72.432 to 72.456
+=====  ====================  =====  =========  =====  ==================
+
+Every switching port has a buffer of its own next to the pin, and the clock pins have SLVT buffers that count into
+the insertion above.
+
 Hand-off views
 --------------
 
-``make views`` writes the GDS, the LEF abstract, Liberty timing models at SS, TT and FF (each written in a session
-with that corner alone), the netlist, the extracted SPEF and the constraints to ``build/flow/views/``. The
-constraints are ``constraints/aveiro_tsu.sdc`` for every mode, with ``SIGNOFF_MODE`` set to ``func``, ``shift`` or
-``capture``, and ``constraints/aveiro_tsu_test.sdc`` added in ``shift`` and ``capture``. The timing models are
-written without input drivers. Insertion measured on the routed block at SS with extracted parasitics is 258 to
-340 ps in ``core_clk`` and 175 to 222 ps in ``mem_clk`` (``scripts/clock_tree_check``, run ``signoff_first``).
+``make views`` writes, from the final database, the GDS, the LEF abstract, Liberty timing models at SS, TT and FF
+(each written in a session with that corner alone), the netlist, the extracted SPEF and the constraints of each
+mode to ``build/flow/views/``. The LEF, the three Liberty models and the three SDC files are committed in
+``views/``, and sign-off checks them against the rebuilt ones. The larger views are rebuilt, and their checksums
+for a release are in doc/release_notes.rst.
+
+The timing models are written from constraints without input drivers, since ``write_timing_model`` would
+otherwise count the driving cell into every arc. The SDC files are the block's own constraints as read in each
+mode (``constraints/aveiro_tsu.sdc``, with ``constraints/aveiro_tsu_test.sdc`` in ``shift`` and ``capture``),
+written by OpenSTA with their port budgets resolved against the routed clock tree.
+
+The views leave out:
+
+* the macros' own timing variation, since the SRAM and register file models have only a typical view, which
+  every corner derates by 10%,
+* the test modes in the Liberty models, which are written in ``func`` alone, so the top level times shift and
+  capture from the netlist, the SPEF and the mode's SDC,
+* any power data in the Liberty models, and the macros' power, which is an estimate (see below),
+* a second extraction corner, since the kit has one set of RC rules, so one SPEF serves SS, TT and FF.
+
+Power and IR drop
+-----------------
+
+Standard-cell power at SS comes from the gate-level workload on the routed netlist with extracted parasitics
+(``scripts/power_ratio``, run ``signoff_fourth``). The full-load window is the workload's sustained traffic, and
+the idle window follows it with traffic and relocation stopped and the clocks running.
+
+=====================  ===========  ===========  =============  =============
+Window                 Cells        Leakage      Internal       Switching
+=====================  ===========  ===========  =============  =============
+full load              19.87 mW     0.63 mW      14.28 mW       4.96 mW
+idle                   2.20 mW      0.98 mW      0.96 mW        0.26 mW
+=====================  ===========  ===========  =============  =============
+
+Idle power is 11.07% of full load (limit 15%). The clock gates and the trees below them (1,895 cells, with the
+nets they drive) take 0.56 mW of the idle figure, 25.5%, nearly all of it leakage, since the stopped trees no
+longer switch. The clock paths above the gates and the clock pins inside the registers are counted with the rest.
+Sign-off's own power figure, with the macro estimates below and the whole workload, is 55.3 mW.
+
+Static IR drop with ideal supplies on the 19 M7 straps of each rail is 0.76% on VDD (4.8 mV, at the DRAM FIFO
+register file) and 0.95% on VSS (5.96 mV, at a leaf clock buffer of the engine tree), against 2.5% (run
+``signoff_fourth``, drop map runs/signoff_fourth_ir.png). The top level adds its own drop from the bumps to the
+straps.
+
+The macros have no power data in their views, so sign-off charges each a fixed estimate at SS, which also sets
+their share of the IR drop:
+
+==================  =====  ==============
+Macro               Count  Power, each
+==================  =====  ==============
+fakeram_256x128     2      3.0 mW
+fakeram_256x64      6      2.0 mW
+fakeregfile_32x46   1      1.0 mW
+==================  =====  ==============
 
 Reset and start-up
 ------------------
@@ -162,23 +285,21 @@ flop at position k holds that position's input bit inverted when k is even. The 
 chain, from ``scan_in`` to ``scan_out``, to ``scan_chains.txt`` next to the placed database, and that list goes
 with the netlist to pattern generation.
 
-Chains are stitched by location after global placement. The core flops are split into ten regions of equal
-count by repeated cuts across the longer side, and each region is ordered along bands that fold back, so both
-ends of a chain face the scan pins at the north-east corner. The mem and register chains each take all flops of
-their domain. The figures below come from stitching the global placement of the place_second run.
+Chains are stitched by location after global placement and ordered again by clock leaf once the tree is
+built, so that consecutive flops mostly share a leaf buffer and a scan link needs little hold padding. The core
+flops are split into ten chains of equal length, and the mem and register chains each take all flops of their
+domain. The figures come from ``make scan_report`` on the final database of run ``signoff_fourth``.
 
-=====  ===============  =====  ======================  ===============
-Chain  Domain           Flops  Output after L edges    Scan wire (um)
-=====  ===============  =====  ======================  ===============
-0-5    ``core_clk``     857    inverted                1,966 to 2,199
-6-9    ``core_clk``     856    true                    1,591 to 1,861
-10     ``mem_clk``      169    inverted                783
-11     register domain  75     inverted                146
-=====  ===============  =====  ======================  ===============
+=====  ===============  =====  ======================
+Chain  Domain           Flops  Output after L edges
+=====  ===============  =====  ======================
+0-8    ``core_clk``     812    true
+9      ``core_clk``     811    inverted
+10     ``mem_clk``      169    inverted
+11     register domain  76     true
+=====  ===============  =====  ======================
 
-Scan wire is the Manhattan distance between the connected pins, summed over a chain, and comes to 20.3 mm for the
-block. About 2.9 mm of it is the links to and from the scan pins, since every chain starts and ends at the
-north-east corner. Loading or unloading a pattern takes 857 shift edges, set by the longest chain.
+Loading or unloading a pattern takes 812 shift edges, set by the longest chain.
 
 ``scripts/scan_shift`` checks the chains on a gate-level netlist in Icarus with the kit's cell models and the
 project's macro models. It holds ``scan_mode`` and ``scan_en`` at 1, runs ``core_clk`` and ``mem_clk`` at their
@@ -201,14 +322,14 @@ the chains a class, read from its connections and not from its name. A flop in n
 =============================  =====
 Flops of the routed build      Count
 =============================  =====
-on the chains                  8,810
+on the chains                  8,364
 clock controllers              20
-reset synchronizers            8
+reset synchronizers            10
 synchronizer first stages      17
-all                            8,855
+all                            8,411
 =============================  =====
 
-One load at 100 MHz takes 857 shift cycles (8.57 us), and the unload of the previous pattern shares them.
+One load at 100 MHz takes 812 shift cycles (8.12 us), and the unload of the previous pattern shares them.
 
 Capture simulation
 ~~~~~~~~~~~~~~~~~~

@@ -343,10 +343,11 @@ Scan flops replace plain flops by our own OpenDB script, because the kit's scan 
 chains are stitched by location. There are twelve chains: ten in ``core_clk``, one in ``mem_clk`` and one in the
 register domain. No chain mixes core and mem flops. No chain ends on a synchronizer's first stage, so the chain output
 never samples a flop that may have gone metastable in capture. The clock controllers' state stays off the chains.
-``scan_out[i]`` is ANDed with ``scan_mode``, so it is 0 in ``func``. The scan swap turns 8,810 flops into scan flops
-and keeps 37 off the chains. The eight reset synchronizer flops have an asynchronous clear and no scan twin, so 45
-flops stay off in all. The ten core chains hold 856 or 857 flops each, the ``mem_clk`` chain 169 and the register
-chain 75 (doc/integration.rst gives the order and inversion rules).
+``scan_out[i]`` is ANDed with ``scan_mode``, so it is 0 in ``func``. At ``OUTSTANDING_DEPTH`` 39 the scan swap
+turns 8,364 of the 8,411 flops into scan flops. The 37 clock-controller and synchronizer first-stage flops stay off
+the chains, and so do the ten reset synchronizer flops, which have an asynchronous clear and no scan twin. The ten
+core chains hold 811 or 812 flops each, the ``mem_clk`` chain 169 and the register chain 76 (doc/integration.rst
+gives the order and inversion rules).
 
 Sizes and margins
 -----------------
@@ -367,10 +368,10 @@ all macros                                           7,124.5
 =================  =====  ============  ===========  ============
 
 The architecture's first estimate of 5,500 um2 of cells gave a core of (5,500 + 7,125) / 0.54 = 23,380 um2, about
-187 x 125 um. The first synthesis at ``OUTSTANDING_DEPTH`` 48 has 7,561 um2 of standard cells,
-so the core is (7,561 + 7,125) / 0.54 = 27,197 um2. A 3:2 outline, wide along the west-to-east data flow, is
-1.5 h x h with h = 134.6 um. On the placement grid the core is 202.176 x 133.920 um (54.2%) and the die
-206.496 x 138.240 um. The utilization and outline are recomputed from every synthesis and recorded in the run table
+187 x 125 um. The synthesis at ``OUTSTANDING_DEPTH`` 39 has 7,191 um2 of standard cells
+after the scan swap, so the core is (7,191 + 7,125) / 0.54 = 26,511 um2. A 3:2 outline, wide along the
+west-to-east data flow, is 1.5 h x h with h = 132.9 um. On the placement grid the core is 199.584 x 133.920 um
+(53.6%) and the die 203.904 x 138.240 um (28,188 um2). The utilization and outline are recomputed from every synthesis and recorded in the run table
 in ``runs/``.
 
 Floorplan

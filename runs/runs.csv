@@ -14,3 +14,4 @@ ir_fifo_grid,2026-12-24,056bc74,detailed placement (grid change),8.7,13.6,0.0,33
 cts_third,2026-12-24,056bc74,global route (tree and chain order),5.1,6.7,0.0,10.0,0,,15519,55759,leaf balance and register tree delay; chains ordered by clock leaf; hold repaired in shift and capture; placement arrivals core 307 to 346 ps; 1284 hold buffers against 3577; runs/cts_third.rst
 signoff_third,2026-12-24,8b47c25,GDS and full sign-off with --record,17.3,90.1,0.0,-10.3,0,0,7718.3,52224,built from an empty build folder; SIGNOFF FAIL with 23 groups passing; failed: hold -1.4 ps at FF on one scan link and shift output hold -10.3 ps on 24 dram_cmd_data outputs; scan_mode slew 377 ps; IR and clocks pass; own checks all pass (core skew 51.5 ps; insertion 284.5 to 336.0 ps); runs/signoff_third.rst
 eco_first,2026-12-24,8b47c25 database with the ECO scripts of the next commit,routed ECO func pass; shift pass killed,17.3,,0.0,5.4,0,0,,,func pass 32 nets in 19.2 min with 0 violations; shift pass 34 hold buffers and 68 nets; its route killed out of memory; runs/eco_first.rst
+signoff_fourth,2026-12-24,6eded8d,GDS with the routed ECO and full sign-off with --record,19.8,86.4,0.0,5.1,0,0,7731.2,52388,stages up to scan stitching reused from signoff_third by content stamp; ECO func 34 nets 17.1 min / shift 2 nets 14.4 min / capture 22 nets 14.6 min all with 0 violations; every check passes but the open mutants (24 of 30) and three stale pending rows (removed); mem tree balanced to core (mem insertion 309.9 to 330.9 ps); IR 0.76/0.95%; DRC also on seeds 2 and 3; runs/signoff_fourth.rst

@@ -84,3 +84,31 @@ reason = "scan_out is strobed only in shift, when every chain runs on scan_clk; 
 [[retimed]]
 registers = ["fill_event_index*", "p0_op_index*", "p1_op_index*", "release_index*", "reloc_advanced*", "reloc_command*", "reloc_event_error", "request_dram_command*", "u_completion.release_index_last*", "u_completion.reloc_event_index_last*", "u_dram_fifo.rd_gray*", "u_dram_fifo.wr_ptr*", "u_fill.command_index*", "u_fill.drain_count*", "u_hazard.p1_hold_index*", "u_hazard.p2_hold_index*", "u_hazard.p3_hold_index*", "u_hazard.queue_blockers*", "u_hazard.queue_older*", "u_hazard.queue_wait*", "u_hazard.queue_wait_index*", "u_host_if.engine_wait*", "u_read_count.entry_bank*", "u_read_count.entry_state*", "u_read_tracker.entry_phys*", "u_reloc.quarantine*"]
 reason = "synthesis merges registers that always hold equal values and drops constant ones, so these RTL registers have no flop of their own in every bit"
+
+[[rebuilt]]
+committed = "views/aveiro_tsu.lef"
+built = "build/flow/views/aveiro_tsu.lef"
+
+[[rebuilt]]
+committed = "views/aveiro_tsu_SS.lib"
+built = "build/flow/views/aveiro_tsu_SS.lib"
+
+[[rebuilt]]
+committed = "views/aveiro_tsu_TT.lib"
+built = "build/flow/views/aveiro_tsu_TT.lib"
+
+[[rebuilt]]
+committed = "views/aveiro_tsu_FF.lib"
+built = "build/flow/views/aveiro_tsu_FF.lib"
+
+[[rebuilt]]
+committed = "views/aveiro_tsu_func.sdc"
+built = "build/flow/views/aveiro_tsu_func.sdc"
+
+[[rebuilt]]
+committed = "views/aveiro_tsu_shift.sdc"
+built = "build/flow/views/aveiro_tsu_shift.sdc"
+
+[[rebuilt]]
+committed = "views/aveiro_tsu_capture.sdc"
+built = "build/flow/views/aveiro_tsu_capture.sdc"

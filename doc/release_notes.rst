@@ -1,0 +1,68 @@
+Aveiro-TSU release notes
+========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the routed ``aveiro_tsu`` block of commit ``6eded8d``, built to GDS with the routed ECO stage and
+judged in run ``signoff_fourth`` (runs/signoff_fourth.rst). The release commit adds to it only records,
+documents, the committed hand-off views and the sign-off configuration that checks them.
+
+The block is not signed off. ``make signoff SIGNOFF_FLAGS=--record`` passed every check of the sign-off command
+except the mutants and three pending rows that no longer applied, and every own check. After the rows were
+removed, ``signoff run signoff/aveiro_tsu.toml --release`` ran once on the same database, with this verdict::
+
+    SIGNOFF FAIL aveiro_tsu (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+
+Under the release bars an open item fails, so the mutants row, which is pending, fails the release run. Every
+other check passed, the hand-off views (``rebuilt``) and the comparison with runs/signoff.csv (``record``)
+included.
+
+The build reused the build folder of run ``signoff_third`` for the stages up to scan stitching, whose inputs are
+the same in both commits, as their content stamps show. It was not built from an empty folder.
+
+Closed in this release
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup in every mode at SS (+19.8 ps), hold in every mode at SS and FF (+5.1 ps), output hold in shift
+  (+29.5 ps), slew (worst 254 ps at SS) and clock slew (40.4 ps at TT).
+* Clock insertion 280.6 to 336.5 ps in core_clk and 309.9 to 330.9 ps in mem_clk at SS, with 55.9 and 21.1 ps of
+  skew; static IR drop 0.76% on VDD and 0.95% on VSS.
+* DRC on three draws of 59 of the die's 294 windows (default, ``--seed 2``, ``--seed 3``), LVS, routing,
+  equivalence, crossings and constraints.
+* Scan shift through all twelve chains, at-speed capture, scan accounting, the four-state reset and clock
+  controller simulations, SLVT share (3.9%) and idle power (11.07% of full load).
+
+Open
+~~~~
+
+* Mutants: 24 of 30 caught over all modules (26 needed), 18 of 20 in control logic. The row in signoff/pending
+  gives the argument for each survivor, and runs/mutants_second.rst the three rounds of tests.
+* The DRC check saw 177 window runs in all; the remaining windows and the overlap between draws were not checked.
+* Weaknesses listed in the README: reads over more than six count words of one bank, the register port's
+  PORT_RETRY waiting branch, and the capture simulation's reference netlist.
+
+Views
+~~~~~
+
+The LEF abstract, the Liberty models at SS, TT and FF and the SDC of each mode are committed in ``views/`` and
+pass sign-off's ``rebuilt`` check. The larger views are rebuilt by ``make views``; the release database gave:
+
+==============================  ================================================================
+File                            SHA-256
+==============================  ================================================================
+final.gds                       72896be02749d912967377fae3ba575ecb91cc2235fe93269fbe4037b89600f9
+final.v                         b24406ea69bf75979653e6fb1377ccbc57ecedd485d755d5183275126fd02a73
+final.spef                      d3c62507c585ec6fffbabdfca503a0b0605e56f4f801a0443c95f5b88aa843eb
+views/aveiro_tsu.lef            40a310a1792ff5d1503cb31363161b64b939e4361d71d0790ad2ab49280ce4ec
+views/aveiro_tsu_SS.lib         225396fb63c8f7698607d421707a159265c78863a3c1dd5a8476975a85144447
+views/aveiro_tsu_TT.lib         c38dc8c79acc020342e9c1b2f9dcddc031f418e442e75440bcbd5d6ae9fe9a5d
+views/aveiro_tsu_FF.lib         daa385ca828337dd95f8df85f254040568da2a1d8bf49e54143402e8eef66697
+views/aveiro_tsu_func.sdc       23ba7fec5e4efda24e4d17437d8c0bd1f352873195acf35a13ee9d458c78ed29
+views/aveiro_tsu_shift.sdc      772405577ccbf2bcbd57ee464efaa1c04524b3a4b894dcecb5730ca4824059d1
+views/aveiro_tsu_capture.sdc    a9f6bd294606cce47ce9de68b538917cc56d089cd4eaeb897a16465e3bfe4a58
+==============================  ================================================================
+
+Whether a rebuild on another machine gives the same GDS, netlist and SPEF byte for byte was not tried.
+doc/integration.rst gives the pin map, clock insertion, resets, test mode, power and what the
+views leave out.
