@@ -13,6 +13,9 @@ Verdict: SIGNOFF FAIL with 25 groups passing. The only failures were the three p
 removed. With them gone, the mutants are the only open item. A full run without the release bars was not repeated
 after the removal; the release run below shows every other group passing.
 
+The routed layout is runs/signoff_fourth.png (``make layout_image``), and the static IR drop map
+runs/signoff_fourth_ir.png (``make ir_map``).
+
 Causes and fixes
 ----------------
 
