@@ -40,7 +40,8 @@ Open
   gives the argument for each survivor, and runs/mutants_second.rst the three rounds of tests.
 * The DRC check saw 177 window runs in all; the remaining windows and the overlap between draws were not checked.
 * Weaknesses listed in the README: reads over more than six count words of one bank, the register port's
-  PORT_RETRY waiting branch, and the capture simulation's reference netlist.
+  PORT_RETRY waiting branch, the capture simulation's reference netlist, and an unconfirmed race at the end
+  of the mem blackout.
 
 Views
 ~~~~~

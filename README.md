@@ -34,7 +34,9 @@ Open:
   the rest of the die was not checked.
 * Known weaknesses: sustained reads over more than six count words of one bank are accepted at 875 down to 714 per
   1,000 cycles; the register port's PORT_RETRY waiting branch is not covered by a directed test; the capture
-  simulation compares against the synthesized netlist and not the RTL (doc/integration.rst, Capture simulation).
+  simulation compares against the synthesized netlist and not the RTL (doc/integration.rst, Capture simulation);
+  and a possible race at the end of the mem blackout, seen once in an exploratory run together with a rejected
+  handshake, which was neither reproduced nor analysed further.
 
 RTL freeze: the RTL is frozen at commit `8b47c25`, with `OUTSTANDING_DEPTH` 39 (runs/sizing.rst), 49,855 cells at
 synthesis (49,846 by the sign-off's count) against the specification's about 50,000, and a floorplan of
