@@ -32,7 +32,7 @@ define stage
 	fi
 endef
 
-.PHONY: clock_report pin_map synth scan floorplan pdn gpl stitch resize place cts scan_order cts_repair hold groute droute eco final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function
+.PHONY: clock_report clock_branch pin_map synth scan floorplan pdn gpl stitch spares resize place cts scan_order cts_repair hold groute droute eco final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script var:depth=$(OUTSTANDING_DEPTH),yosys -c flow/synth.tcl)
@@ -52,8 +52,11 @@ gpl: pdn
 stitch: gpl
 	$(call stage,5_stitch,5_stitch.odb,$(FLOW_BUILD)/5_gpl.stamp flow/scan_stitch.py flow/scan_common.py,$(OPENROAD_PYTHON) flow/scan_stitch.py)
 
-resize: stitch
-	$(call stage,6_resize,6_resize.odb,$(FLOW_BUILD)/5_stitch.stamp flow/resize.tcl,$(OPENROAD) flow/resize.tcl)
+spares: stitch
+	$(call stage,5_spares,5_spares.odb,$(FLOW_BUILD)/5_stitch.stamp flow/spares.py,$(OPENROAD_PYTHON) flow/spares.py)
+
+resize: spares
+	$(call stage,6_resize,6_resize.odb,$(FLOW_BUILD)/5_spares.stamp flow/resize.tcl,$(OPENROAD) flow/resize.tcl)
 
 place: resize
 	$(call stage,7_place,7_place.odb,$(FLOW_BUILD)/6_resize.stamp flow/place.tcl flow/checks.tcl $(SDC),$(OPENROAD) flow/place.tcl)
@@ -181,6 +184,9 @@ signoff: views
 
 clock_report:
 	scripts/clock_report $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef --work build/clock_report
+
+clock_branch:
+	CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_SPEF=$(FLOW_BUILD)/final.spef $(OPENROAD) scripts/clock_branch.tcl
 
 pin_map:
 	$(OPENROAD_PYTHON) scripts/pin_map.py $(FLOW_BUILD)/final.odb

@@ -490,11 +490,24 @@ puts "leaf balance: $leaf_delay_count delay buffers"
 # MEM DOMAIN
 # In shift the mem registers run on scan_clk beside the core registers, and their tree is about 120 ps shorter
 # than the core tree, so the DRAM outputs, whose budget counts from the mean scan_clk arrival, fail output hold.
-# Delay buffers at the output of the mem clock controller bring the latest mem register to the latest core
-# register. In func the mem port budgets count from mem_clk's own mean arrival, which moves with the tree, and
-# the mem-core crossings are bounded without clock latency, so only the insertion figure changes there.
-set mem_mux [$block findInst u_mem_occ.u_mode_mux.u_mux]
-lassign [$mem_mux getLocation] mux_x mux_y
+# Delay buffers on the scan_clk leg of the mem clock controller, ahead of its test mux, bring the latest mem
+# register in shift to the latest core register and leave the func and capture tree as it is. The shift arrival
+# of a register is its func arrival less the func clock's arrival at the mode mux plus scan_clk's arrival at the
+# test mux, since both legs then share the same tree.
+proc pin_arrival {name} {
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  if {$arrival eq ""} {
+    error "no clock arrival at $name"
+  }
+  return $arrival
+}
+
+proc shift_offset {controller} {
+  return [expr {[pin_arrival $controller.u_test_mux.u_mux/A1] - [pin_arrival $controller.u_mode_mux.u_mux/B1]}]
+}
+
+set mem_test_mux [$block findInst u_mem_occ.u_test_mux.u_mux]
+lassign [$mem_test_mux getLocation] mux_x mux_y
 set mem_count 0
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
@@ -502,19 +515,15 @@ for {set round 0} {$round < 4} {incr round} {
     set late [net_late $net]; expr {$late eq "" ? 0 : $late}}]]
   set mem_late [tcl::mathfunc::max {*}[lmap net [domain_leaves $mem_roots] {
     set late [net_late $net]; expr {$late eq "" ? 0 : $late}}]]
-  puts [format "mem domain round %d: latest mem register %6.1f ps, latest core register %6.1f ps" $round $mem_late $core_late]
-  set count [expr {int(floor(($core_late - $mem_late) / $delay_step))}]
+  set core_shift [expr {$core_late + [shift_offset u_core_occ]}]
+  set mem_shift [expr {$mem_late + [shift_offset u_mem_occ]}]
+  puts [format "mem domain round %d: latest register in shift, mem %6.1f ps, core %6.1f ps" $round $mem_shift $core_shift]
+  set count [expr {int(floor(($core_shift - $mem_shift) / $delay_step))}]
   if {$count <= 0} break
   for {set index 0} {$index < $count} {incr index} {
-    set mem_net [[$mem_mux findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$mem_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-    insert_buffer -net [$mem_net getName] -load_pins $loads -buffer_cell $delay_cell \
-      -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+    set scan_net [[$mem_test_mux findITerm A1] getNet]
+    insert_buffer -net [$scan_net getName] -load_pins [get_pins u_mem_occ.u_test_mux.u_mux/A1] \
+      -buffer_cell $delay_cell -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
       -buffer_name clkdelay_mem_${mem_count} -net_name clkdelay_mem_net_${mem_count}
     incr mem_count
   }

@@ -109,13 +109,41 @@ puts $handle [join $changed_nets "\n"]
 close $handle
 set touched [llength $changed_nets]
 puts "eco $mode: $touched nets changed"
+
+# REPAIR SUMMARY
+# New cells are counted by the prefix that the resizer gives them, resized cells by their new master.
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    regsub {[0-9_]+$} $name {} prefix
+    dict incr added "$prefix [[$inst getMaster] getName]"
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    dict incr resized "[dict get $masters_before $name] to [[$inst getMaster] getName]"
+  }
+}
+set handle [open $build/12_eco_${mode}_repairs.txt w]
+puts $handle "mode $mode"
+puts $handle "nets_changed $touched"
+dict for {kind count} $added {
+  puts $handle "added $count $kind"
+}
+dict for {kind count} $resized {
+  puts $handle "resized $count $kind"
+}
+close $handle
 global_route -end_incremental -congestion_report_file $build/12_eco_${mode}_congestion.rpt
 
 # DETAILED ROUTE
 if {$touched > 0} {
   set start [clock seconds]
   detailed_route -output_drc $build/12_eco_${mode}_drc.rpt -or_seed 1 -verbose 1 -drc_report_iter_step 10
-  puts "eco $mode: detailed route took [format %.1f [expr {([clock seconds] - $start) / 60.0}]] min"
+  set minutes [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
+  puts "eco $mode: detailed route took $minutes min"
+  set handle [open $build/12_eco_${mode}_repairs.txt a]
+  puts $handle "route_minutes $minutes"
+  close $handle
   check_antennas -report_file $build/12_eco_${mode}_antenna.rpt
 }
 

@@ -34,16 +34,14 @@ def um(value):
 
 
 # CORE SIZE
+# The outline is fixed at the size that 54% gives on the frozen RTL (doc/plan.rst, Floorplan), so that spare
+# cells and later changes fit inside it.
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
 cell_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in cells)
 macro_area = sum(um(inst.getMaster().getWidth()) * um(inst.getMaster().getHeight()) for inst in macros)
-core_area = (cell_area + macro_area) / plan["utilization"]
-row = 0.27
-grid_x = 0.432
 grid_y = 2.16
-width = round(math.sqrt(core_area * plan["aspect"]) / grid_x) * grid_x
-height = round(width / plan["aspect"] / grid_y) * grid_y
+width, height = plan["core_um"]
 margin = plan["die_margin_um"]
 tcl(f"initialize_floorplan -site asap7sc7p5t -die_area {{0 0 {width + 2 * margin:.3f} {height + 2 * margin:.3f}}}"
     f" -core_area {{{margin:.3f} {margin:.3f} {width + margin:.3f} {height + margin:.3f}}}")

@@ -17,11 +17,13 @@ global_route -guide_file $build/10_groute.guide -congestion_iterations 30 \
 
 # REPAIR ON ROUTED PARASITICS
 estimate_parasitics -global_routing
-# Sign-off's extraction read up to 6% more slew than the flow's estimate on a few signal pins, hence the margin.
-repair_design -slew_margin 20 -cap_margin 10
+# Extraction read up to 6% more slew than this estimate, and with a 20% margin here the routed ECO still mended
+# five nets, hence 30%.
+repair_design -slew_margin 30 -cap_margin 10
 # Routed and extracted setup came out 10 ps below this stage's figure, so the margin covers that.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10000
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+# Extracted FF hold with on-chip variation came out up to 15 ps below this stage's figure, hence the margin.
+repair_timing -hold -hold_margin 20 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 check_placement -verbose

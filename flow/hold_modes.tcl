@@ -22,7 +22,8 @@ estimate_parasitics -placement
 foreach corner $corners {
   puts [format "%s before: hold %s %.1f ps" $mode $corner [worst_slack -min -corner $corner]]
 }
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+# Routed and extracted capture hold came out about 10 ps below this stage's figure, hence the margin.
+repair_timing -hold -hold_margin 20 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 source flow/supply.tcl

@@ -21,6 +21,8 @@ with open(sys.argv[2], "w") as out:
             kind = "tap"
         elif inst.getPlacementStatus() == "NONE":
             continue
+        elif inst.getName().startswith("spare_cell_"):
+            kind = "spare"
         elif master.getName().startswith(("SDF", "DFF")):
             kind = "flop"
         elif master.getName().startswith(("BUF", "INV", "HB")):

@@ -4,7 +4,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 # LAYERS BY KIND
-colours = {"logic": 0x4a90d9, "flop": 0xe0a030, "buffer": 0x60c060, "tap": 0x606060, "macro": 0xc8c8c8, "pin": 0xff3060, "die": 0xffffff}
+colours = {"logic": 0x4a90d9, "flop": 0xe0a030, "buffer": 0x60c060, "tap": 0x606060, "macro": 0xc8c8c8, "pin": 0xff3060, "die": 0xffffff, "spare": 0xff40ff}
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("aveiro_tsu")

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/checks.tcl
-read_db $::env(FLOW_BUILD)/5_stitch.odb
+read_db $::env(FLOW_BUILD)/5_spares.odb
 source $platform/setRC.tcl
 read_constraints
 set_dont_use $dont_use_cells

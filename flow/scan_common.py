@@ -87,3 +87,17 @@ def first_stage(inst):
     sinks = loads(inst.findITerm("QN").getNet())
     return (len(sinks) == 1 and isinstance(sinks[0], odb.dbITerm) and sinks[0].getMTerm().getName() == "D"
             and domain(sinks[0].getInst()) == domain(inst))
+
+
+# A spare flop has D, SI and SE on tie cells and drives nothing.
+TIE_CELL = re.compile(r"^TIE(HI|LO)")
+
+
+def spare_flop(inst):
+    for pin in ("D", "SI", "SE"):
+        iterm = inst.findITerm(pin)
+        source = driver(iterm.getNet()) if iterm is not None and iterm.getNet() is not None else None
+        if not isinstance(source, odb.dbITerm) or not TIE_CELL.match(source.getInst().getMaster().getName()):
+            return False
+    output = inst.findITerm("QN")
+    return output.getNet() is None or not loads(output.getNet())

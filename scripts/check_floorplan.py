@@ -6,7 +6,7 @@ import tomllib
 import odb
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-from scan_common import domain, first_stage, loads, through_buffers
+from scan_common import domain, first_stage, loads, spare_flop, through_buffers
 
 placed_path = sys.argv[1]
 floorplan_path = sys.argv[2] if len(sys.argv) > 2 else os.path.join(os.path.dirname(placed_path), "3_floorplan.odb")
@@ -50,6 +50,18 @@ if abs(utilization - 0.54) > 0.01:
 aspect = core.dx() / core.dy()
 if abs(aspect - 1.5) > 0.015:
     fail(f"core aspect {aspect:.3f} is not 3:2")
+
+# OUTLINE
+# The die and core are fixed numbers from the RTL freeze (doc/plan.rst, Floorplan).
+margin = plan["die_margin_um"]
+core_width, core_height = plan["core_um"]
+expected_die = (0.0, 0.0, core_width + 2 * margin, core_height + 2 * margin)
+expected_core = (margin, margin, core_width + margin, core_height + margin)
+for name, box, expected in (("die", placed.getDieArea(), expected_die), ("core", placed.getCoreArea(), expected_core)):
+    found = (box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu)
+    print(f"{name} {found[0]:.3f} {found[1]:.3f} {found[2]:.3f} {found[3]:.3f}")
+    if any(abs(a - b) > 0.0005 for a, b in zip(found, expected)):
+        fail(f"{name} is {found}, the plan fixes {expected}")
 
 # MACROS AND KEEP-OUTS
 core = placed.getCoreArea()
@@ -110,15 +122,19 @@ def source_port(net):
 
 plain = []
 scan_flops = 0
+spares = set()
 for inst in cells:
     master = inst.getMaster().getName()
-    if master.startswith("SDFH"):
+    if master.startswith("SDFH") and spare_flop(inst):
+        spares.add(inst.getName())
+    elif master.startswith("SDFH"):
         scan_flops += 1
         if source_port(inst.findITerm("SE").getNet()) != "scan_en":
             fail(f"{inst.getName()} SE is not on scan_en")
     elif re.match(r"DFF(H|L)Q", master):
         if not re.search(r"u_(core|mem)_occ\.|\.meta\b", inst.getName()):
             plain.append(inst.getName())
+print(f"spare scan flops {len(spares)}")
 print(f"scan flops {scan_flops}, plain flops outside clock controllers and synchronizer first stages {len(plain)}")
 if plain:
     fail(f"{len(plain)} replaceable flops are not scan flops, e.g. {plain[0]}")
@@ -154,7 +170,8 @@ def chain_leg(index):
     return others[0] if len(mode) == 1 and len(others) == 1 else None
 
 
-scan_cells = {inst.getName(): inst for inst in cells if inst.getMaster().getName().startswith("SDFH")}
+scan_cells = {inst.getName(): inst for inst in cells if inst.getMaster().getName().startswith("SDFH")
+              and inst.getName() not in spares}
 scan_ports = sorted(bterm.getName() for bterm in placed.getBTerms() if re.match(r"scan_(in|out)\[", bterm.getName()))
 expected_ports = sorted([f"scan_in[{i}]" for i in range(len(CHAIN_DOMAINS))]
                         + [f"scan_out[{i}]" for i in range(len(CHAIN_DOMAINS))])

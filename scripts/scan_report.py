@@ -6,7 +6,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-from scan_common import SEQUENTIAL, clocked_by_port, domain, driver, first_stage
+from scan_common import SEQUENTIAL, clocked_by_port, domain, driver, first_stage, spare_flop
 
 SHIFT_MHZ = 100
 CHAIN_COUNT = 12
@@ -79,7 +79,7 @@ def reset_synchronizer(inst):
 def reason(inst):
     master = inst.getMaster().getName()
     if SCAN_FLOP.match(master):
-        return None
+        return "spare" if spare_flop(inst) else None
     if clocked_by_port(inst):
         ports = domain(inst)
         if ports and ports <= {"core_clk", "mem_clk"}:

@@ -92,7 +92,8 @@ min = 980
 figure = "bench_command_latency_cycles"
 max = 6
 
-# Outline: the 3:2 die that 54% starting utilization gives on the frozen RTL (206.928 x 140.400 um).
+# Outline: the 3:2 die that 54% starting utilization gives on the frozen RTL at OUTSTANDING_DEPTH 39
+# (203.904 x 138.240 um). The outline stays fixed from here on, and later changes fit inside it.
 [[goal]]
 figure = "die_area_um2"
-max = 29053
+max = 28188
