@@ -231,3 +231,31 @@ found by working the register sequence by hand and is not in the models.
        firmware read. Two relocations that commit in the reverse of their allocation order are not yet a directed
        test.
      - ``test=relocation`` (two relocations at once)
+
+Changes after the RTL freeze
+----------------------------
+
+The RTL was frozen at commit ``8b47c25``. A later change needs a failing test as its reason, and each is listed
+here with the crossing it touches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Test
+   * - RF-1
+     - A register write is raised just before a core reset of 16 cycles. The core side leaves reset while
+       ``core_reset_seen_n``, which releases two ``reg_clk`` edges later, still holds the port. The port takes the
+       request in idle, the core side performs it, the port then sees the reset, withdraws the request and raises
+       it again, so the access is performed twice. Only SPARE_PUSH shows it (two spare entries for one write),
+       since the other writes leave the same state when repeated.
+     - serious
+     - The port takes a new request in idle only while ``core_reset_seen_n`` is high. A request that meets the
+       reset after it was taken still follows the retry path. The crossing is unchanged otherwise: the request
+       level, the busy and done levels and the held fields cross as before.
+     - ``test=core_reset`` (register accesses swept across, into and just after core resets of 16 and 400
+       cycles), which fails on the frozen RTL

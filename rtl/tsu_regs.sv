@@ -88,7 +88,9 @@ module tsu_regs #(
   // A reset leaves the port waiting until the core side is idle, so a late answer to an old request
   // is never taken for a new one. A core reset before the acknowledge withdraws the request and raises it
   // again once the core side is out of reset and idle, because a done still on its way through the
-  // synchronizer belongs to an access that the reset has undone.
+  // synchronizer belongs to an access that the reset has undone. A new request waits in idle until the
+  // release has reached this side, since the core side may already take it while the port still sees the
+  // reset, and the retry would then perform it twice.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       port_state <= PORT_RELEASE;
@@ -97,7 +99,7 @@ module tsu_regs #(
     end else begin
       case (port_state)
         PORT_IDLE: begin
-          if (reg_req) begin
+          if (reg_req && core_reset_seen_n) begin
             request_level <= 1'b1;
             port_state <= PORT_WAIT;
           end

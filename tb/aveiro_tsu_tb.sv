@@ -1986,6 +1986,8 @@ module aveiro_tsu_tb;
   endtask
 
   // INCLUDED TESTS
+  `include "aveiro_tsu_blackout.svh"
+  `include "aveiro_tsu_port_retry.svh"
   `include "aveiro_tsu_tests.svh"
 
   // MAIN

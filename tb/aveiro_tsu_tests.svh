@@ -516,6 +516,7 @@
     hazard_count_words();
     hazard_ready_and_fifo();
     hazard_count_saturation();
+    hazard_count_rates();
     final_checks();
   endtask
 
@@ -713,6 +714,39 @@
     reg_write_word(REG_DISTURB, 32'h0);
     flash_latency_min[FLASH_READ] = 10;
     flash_latency_max[FLASH_READ] = 60;
+  endtask
+
+  // Reads every cycle in turn over one to ten count words of one bank. That bank never drains while it is read, so
+  // past six buffered words every bubble drains one word, which the next round of reads takes again.
+  task automatic hazard_count_rates();
+    localparam int WINDOW = 1680;       // whole periods of every pattern
+    int expected [10] = '{1000, 1000, 1000, 1000, 1000, 1000, 875, 800, 750, 714};
+    int sb, rate;
+    longint accepted_before;
+    flash_latency_min[FLASH_READ] = 4;
+    flash_latency_max[FLASH_READ] = 4;
+    completion_min = 0;
+    completion_max = 0;
+    for (int words = 1; words <= 10; words++) begin
+      for (int i = 0; i < 2100; i++) begin
+        sb = ((200 + i % words) << 4) | 2;
+        send(line_address(sb, random_range(0, 2047), random_range(0, 255)), 0);
+      end
+      wait_cycles(200);
+      accepted_before = stat_expect[STAT_ACCEPTED];
+      wait_cycles(WINDOW);
+      rate = int'((stat_expect[STAT_ACCEPTED] - accepted_before) * 1000 / WINDOW);
+      $display("note: reads over %0d count words of one bank accepted at %0d per 1000 cycles", words, rate);
+      if (rate != expected[words - 1])
+        fail($sformatf("hazard: reads over %0d count words of one bank accepted at %0d per 1000 cycles, expected %0d",
+                       words, rate, expected[words - 1]));
+      wait_sent();
+      wait_quiet(20000);
+    end
+    flash_latency_min[FLASH_READ] = 10;
+    flash_latency_max[FLASH_READ] = 60;
+    completion_min = 0;
+    completion_max = 4;
   endtask
 
   // host_req_ready under writes every cycle, and a DRAM FIFO that fills up
@@ -2003,14 +2037,22 @@
       "core_reset": begin
         test_core_reset();
         reg_write_across_core_reset();
+        port_retry_sweep();
+        final_checks();
       end
-      "mem_reset": test_mem_reset();
+      "mem_reset": begin
+        test_mem_reset();
+        blackout_sweep();
+        final_checks();
+      end
       "reg_reset": test_reg_reset();
       "reg_write_core_reset": test_reg_write_core_reset();
       "all_resets": test_all_resets();
       "completions": test_completions();
       "random": test_random();
       "scan": test_scan();
+      "blackout_race": test_blackout_race();
+      "port_retry": test_port_retry();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
