@@ -32,7 +32,7 @@ define stage
 	fi
 endef
 
-.PHONY: clock_report clock_branch pin_map synth scan floorplan pdn gpl stitch spares resize place cts scan_order cts_repair hold groute droute eco final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function
+.PHONY: clock_report clock_branch spare_list spare_image pin_map synth scan floorplan pdn gpl stitch spares resize place cts scan_order cts_repair hold groute droute eco final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script var:depth=$(OUTSTANDING_DEPTH),yosys -c flow/synth.tcl)
@@ -187,6 +187,13 @@ clock_report:
 
 clock_branch:
 	CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_SPEF=$(FLOW_BUILD)/final.spef $(OPENROAD) scripts/clock_branch.tcl
+
+spare_list:
+	$(OPENROAD_PYTHON) scripts/spare_list.py $(FLOW_BUILD)/final.odb
+
+spare_image: place
+	openroad -python -no_splash -exit flow/image_dump.py $(FLOW_BUILD)/7_place.odb $(FLOW_BUILD)/7_place_shapes.txt
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/image_render.py $(FLOW_BUILD)/7_place_shapes.txt $(FLOW_BUILD)/spares.png 900 spare
 
 pin_map:
 	$(OPENROAD_PYTHON) scripts/pin_map.py $(FLOW_BUILD)/final.odb

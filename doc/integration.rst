@@ -331,6 +331,10 @@ all                            8,411
 
 One load at 100 MHz takes 812 shift cycles (8.12 us), and the unload of the previous pattern shares them.
 
+Spare flops are a class of their own: D, SI and SE are on a tie cell and QN drives nothing (doc/plan.rst, Spare
+cells). The scan report lists them apart, the floorplan check leaves them out of the chain count, and the capture
+simulation leaves them out of the comparison, since the synthesized netlist has no image of them.
+
 Capture simulation
 ~~~~~~~~~~~~~~~~~~
 
@@ -361,4 +365,33 @@ The simulation fails on any of these:
 ``scripts/scan_mutants`` writes broken inputs to ``build/scan_mutants`` from the recipe in
 ``tests/cases/scan_mutants.toml``. The capture simulation rejects its two netlists, a chain that skips one flop and
 a core clock controller that passes three pulses, and ``make scan_report`` rejects its chain list, which leaves one
-scan flop on no chain.
+scan flop on no chain. The capture simulation also rejects a netlist in which one spare flop takes a functional net
+on D, so that only a flop with its inputs tied is left out.
+
+Spare cells
+-----------
+
+The block holds 480 spare cells in 48 groups for metal-only changes, each group with its own tie cell (528 cells in
+all, about 1% of the placed logic cells). doc/plan.rst gives the group contents, the naming and the rules. The
+groups stand on a 12 x 8 grid over the core, away from the macros, and ``make spare_list`` prints each group with
+its place from the final database. ``make spare_image`` draws them over the placement (runs/spares.png).
+
+=====================  =====
+Cell                   Count
+=====================  =====
+INVx2_ASAP7_75t_R      96
+BUFx2_ASAP7_75t_R      48
+NAND2x1_ASAP7_75t_R    48
+NOR2x1_ASAP7_75t_R     48
+AO21x1_ASAP7_75t_R     48
+OA21x2_ASAP7_75t_R     48
+XOR2x1_ASAP7_75t_R     48
+AO22x1_ASAP7_75t_R     48
+SDFHx1_ASAP7_75t_L     48
+TIELOx1_ASAP7_75t_R    48
+=====================  =====
+
+A change that uses a spare gate disconnects the inputs it needs from the group's tie net and reconnects them, and
+connects the output. The gates and tie nets are ``dont_touch``, so an ECO script must clear the flag on the cells
+it uses. Spare flops are already on the ``core_clk`` tree (ungated branch), so only their D, SI, SE and QN change.
+

@@ -84,7 +84,9 @@ DRAM FIFO    fakeregfile_32x46  1      Written on ``core_clk``, read on ``mem_cl
 The macros are single-port and write whole words, so every partial update is a read-modify-write. On a clock edge with
 ``ce_in`` high a RAM macro either writes ``wd_in`` to the word (read data is then undefined) or reads the word onto
 ``rd_out``. The macros do not hold read data for us, so the data is registered in the cycle after the read. The
-register file writes the bits selected by ``wmask_in`` on ``wclk`` and reads on ``rclk``. The kit's behavioural models
+register file writes the bits selected by ``wmask_in`` on ``wclk`` and reads on ``rclk``. The DRAM FIFO asserts
+``wen_in`` only at the edge at which a command enters the FIFO, one write for each command, and never in an idle
+cycle, because a write costs macro power whether or not its slot is read later. The kit's behavioural models
 OR a write into the old word, and the register file's model does not compile, so we keep our own models beside the
 RTL. Synthesis, timing and sign-off use the kit's LEF and Liberty.
 
@@ -320,18 +322,26 @@ Clock gating
 
 The idle limit (15% of full-load cell power with traffic and relocation stopped) needs the gates high in both trees,
 so the root gates sit directly after each clock controller. Each is an ICG with ``scan_en`` as test enable, an enable
-registered one cycle ahead, and a force open during its domain's reset.
+registered one cycle ahead, and a force open during its domain's reset. The enable falls at the first edge of its
+clock after the gate's condition holds, and the gate passes no edge after that one until the condition ends. The
+enable registers leave reset high, so in the first cycle after a reset the enable falls one edge later.
 
-============  ===========================  ===============================================================================
-Clock         Gate                         Closed when
-============  ===========================  ===============================================================================
-``core_clk``  pipeline and macros          the pipeline is empty, no request is valid, no engine command or bubble is
-                                           scheduled and no register access to a macro is pending
-``core_clk``  tracker                      no allocation or release is pending
-``core_clk``  relocation and fill engines  no relocation or fill entry is valid and nothing is queued
-``core_clk``  statistics                   no counter increments
-``mem_clk``   FIFO read side               the FIFO and the output register are empty
-============  ===========================  ===============================================================================
+============  ============  ========================================================================  ============
+Clock         Gate          Closed when                                                               Enable falls
+============  ============  ========================================================================  ============
+``core_clk``  pipeline and  the skid buffer and P0 to P3 are empty, no completion or table event is   1 cycle
+              macros        being applied, no engine command, bubble or register access is pending,
+                            no init or mem blackout runs, and the hold queue, the flash output
+                            register, the count write buffer and the DRAM FIFO (as its write side
+                            sees it) are empty
+``core_clk``  tracker       P2 and P3 are empty and no completion or table event is being applied     1 cycle
+``core_clk``  relocation    no relocation or fill entry is valid, P2 and P3 are empty, no completion  1 cycle
+              and fill      or table event is being applied and no register access is in progress
+              engines
+``core_clk``  statistics    no counter increments                                                     1 cycle
+``mem_clk``   FIFO read     the read side sees an empty FIFO, and no macro read or output register    1 cycle
+              side          word is pending
+============  ============  ========================================================================  ============
 
 The skid buffer, the register file, the completion capture and the synchronizers stay on the ungated branch of
 ``core_clk``, as does the pointer synchronizer in ``mem_clk``. The first synthesis has 8,668 flops in all.
@@ -371,8 +381,12 @@ The architecture's first estimate of 5,500 um2 of cells gave a core of (5,500 + 
 187 x 125 um. The synthesis at ``OUTSTANDING_DEPTH`` 39 has 7,191 um2 of standard cells
 after the scan swap, so the core is (7,191 + 7,125) / 0.54 = 26,511 um2. A 3:2 outline, wide along the
 west-to-east data flow, is 1.5 h x h with h = 132.9 um. On the placement grid the core is 199.584 x 133.920 um
-(53.6%) and the die 203.904 x 138.240 um (28,188 um2). The utilization and outline are recomputed from every synthesis and recorded in the run table
-in ``runs/``.
+(53.6%) and the die 203.904 x 138.240 um (28,188 um2).
+
+From the RTL freeze on, this outline is fixed. The core size and the 2.16 um die margin are numbers in
+``flow/floorplan.toml``, and the floorplan script no longer derives them from the cell count, so spare cells and later
+changes must fit inside the same die. ``scripts/check_floorplan.py`` fails a placed or routed database whose die or
+core differs from those numbers.
 
 Floorplan
 ~~~~~~~~~
@@ -398,6 +412,42 @@ query from the same rules on the real outline (``flow/floorplan.py``).
   a 1.08 um pitch and M6 straps at 2.7 um, where the core has 5.4 um. Signals route on M2 to M7.
 * Cells are LVT and RVT at synthesis. SLVT is used on the clock path and where timing repair needs it, at most 35% of
   cells, and swapped back by slack once routed.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed after global placement and scan stitching (``flow/spares.py``) for later metal-only changes.
+A 12 x 8 grid of group sites covers the core, and every site whose centre lies at least 6 um outside each macro gets
+one group. A group has ten cells and a tie cell of its own:
+
+=============  ===================  =====
+Name suffix    Cell                 Count
+=============  ===================  =====
+``inv0/1``     INVx2 (RVT)          2
+``buf``        BUFx2 (RVT)          1
+``nand2``      NAND2x1 (RVT)        1
+``nor2``       NOR2x1 (RVT)         1
+``ao21``       AO21x1 (RVT)         1
+``oa21``       OA21x2 (RVT)         1
+``xor2``       XOR2x1 (RVT)         1
+``mux``        AO22x1 (RVT)         1
+``flop``       SDFHx1 (LVT)         1
+``tie``        TIELOx1 (RVT)        1
+=============  ===================  =====
+
+Cells are named ``spare_cell_<column>_<row>_<suffix>``, with the column counted from the west and the row from the south,
+and the tie net is ``spare_cell_<column>_<row>_low``. Every input of a group is on its tie net, so the gates stay at a
+known level and draw only leakage, and outputs are left open. The gates, the tie cells and the tie nets are
+``dont_touch``, so that repair neither resizes nor removes them. The tie cell is the RVT flavour because the tie
+fanout repair splits only the LVT tie cells. The ASAP7 library has no two-input mux cell, so the AO22 stands in for
+one, with a spare inverter for the select.
+
+The spare flops are clocked from the ``core_clk`` root net, so the tree stage puts them on the ungated branch and a
+later change finds a clock already routed to them. They are not ``dont_touch``, because the tree builder must be free
+to connect them, and they join no scan chain. Their D, SI and SE are tied low and their output is open, so they hold
+no state that a test could observe, and the scan accounting lists them as spares. A change that uses a spare flop
+either keeps it off the chains or links it into the nearest chain with that change. The spares are not counted in
+the synthesized cell count.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -433,6 +483,10 @@ waits at a leaf of another tree.
   of their branch. The macros' clock pins leave the net during tree building and join the leaf of their nearest flop.
 * The branches of one domain are balanced by BUFx2 delay cells ahead of each early root gate, until the middle of
   every branch's arrival range lines up with the latest branch. Ahead of the gate a delay cell drives one pin.
+* In shift the mem registers run on ``scan_clk`` beside the core registers, and the mem tree is shorter. BUFx2 delay
+  cells on the ``scan_clk`` leg of the mem clock controller, ahead of its test mux, bring the latest mem register in
+  shift to the latest core register, so that the DRAM outputs meet their hold budget. The ``func`` and ``capture``
+  mem tree does not pass them.
 
 ``runs/cts_second.rst`` records how each step was found. ``scripts/clock_tree_check`` measures insertion from the
 pin and global skew over every register and macro clock pin below the controller. The controller's own flops run

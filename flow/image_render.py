@@ -5,6 +5,9 @@ import klayout.lay as lay
 
 # LAYERS BY KIND
 colours = {"logic": 0x4a90d9, "flop": 0xe0a030, "buffer": 0x60c060, "tap": 0x606060, "macro": 0xc8c8c8, "pin": 0xff3060, "die": 0xffffff, "spare": 0xff40ff}
+# A fourth argument names one kind to show bright over the others, which are dimmed.
+if len(sys.argv) > 4:
+    colours = {kind: (colour if kind in (sys.argv[4], "die", "macro") else 0x303848) for kind, colour in colours.items()}
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("aveiro_tsu")
