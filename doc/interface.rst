@@ -128,6 +128,9 @@ Bits   Field          READ        PROGRAM     PROGRAM_BOTH  COPY         ERASE  
 For COPY the destination ``new`` sits in tag bits 12:0 with bit 13 at 0, and the source is ``old``. PROGRAM_BOTH
 programs ``new`` and ``old`` atomically. Bit 1 tells the flash controller whether a completion is expected.
 
+``flash_cmd_data`` changes only at a ``core_clk`` edge after which ``flash_cmd_valid`` is high, so it holds its last
+value while valid is low. A core reset is the one exception (section Resets against transfers).
+
 Flash completions
 -----------------
 
@@ -187,6 +190,10 @@ Bits   Field            READ        WRITE       FILL
 
 The sequence number counts every command written into the FIFO, modulo 1024, starting from 0 after a core or a mem
 reset. FILL writes the whole page that the flash controller returned for the FILL_READ with the same fill entry index.
+
+``dram_cmd_data`` changes only at a ``mem_clk`` edge that transfers a command or after which ``dram_cmd_valid`` is
+high. The transfer of the last waiting command can leave a stale word on it, which then holds while valid is low and
+carries no command. Core and mem resets are the exception (section Resets against transfers).
 
 Registers
 ---------
@@ -381,6 +388,25 @@ entries or FIFO slots do not cover the requests in flight plus one, and while th
 ``flash_cmd_ready`` low. While ``dram_cmd_ready`` is low the FIFO fills and the same rule holds back the host. While
 ``flash_cmd_ready`` is low, the 4-cycle latency does not apply.
 
+Read counts pass through a write buffer of 12 count words, which the four count banks share. A flash read whose word
+is not yet buffered takes a free entry, and a bank writes one buffered word back to its macro in every cycle in which
+no request in P0 reads that bank. ``host_req_ready`` also drops while the free entries do not cover the reads and
+commits in P0 to P3 and the request being accepted, plus one. At full rate that is six entries, so a bank that is read
+in every cycle holds at most six words without a bubble, and each bubble beyond them writes back one word. Reads that
+miss the directory, at full rate and in turn over N count words of one bank (superblocks with the same ``sb[1:0]`` and
+different ``sb[11:4]``), are accepted in steady state at the rates below, which is N reads in 2N - 6 cycles from seven
+words on.
+
+===========  =========================
+Count words  Accepted per 1,000 cycles
+===========  =========================
+1 to 6       1,000
+7            875
+8            800
+9            750
+10           714
+===========  =========================
+
 Resets against transfers
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -406,6 +432,9 @@ Core reset:
 * In the first cycle after the release every handshake output is low. ``flash_cpl_ready`` rises when init is done,
   and completions then count in CPL_BEFORE_RUN until the run bit is set. ``host_req_ready`` rises once init is done
   and run is set. The first DRAM command carries sequence number 0.
+* ``flash_cmd_data`` may take a new value at the first ``core_clk`` edge after the assertion, because the command
+  next in line can still be loaded there and is then lost. It does not change at the assertion itself, and from the
+  second edge it holds through the reset and after the release until ``flash_cmd_valid`` rises.
 
 Mem reset:
 
@@ -414,6 +443,10 @@ Mem reset:
   from the block, which STATUS.dram_lost reports.
 * In the first cycle after the release ``dram_cmd_valid`` is low. It stays low until the mem blackout has ended and a
   command is written, and that command carries sequence number 0.
+* ``dram_cmd_data`` may take a new value at the first ``mem_clk`` edge after ``mem_rst_n`` or ``core_rst_n`` is
+  asserted (with overlapping resets, after the first of them), because a word already read from the FIFO can still be
+  loaded there. It does not change at the assertion itself, and from the second edge it holds through the reset and
+  after the release until ``dram_cmd_valid`` rises.
 
 Register reset:
 

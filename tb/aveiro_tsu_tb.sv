@@ -1203,6 +1203,7 @@ module aveiro_tsu_tb;
   end
 
   task automatic core_edge();
+    flash_data_sample(1'b1, 1'b0);
     if (!core_rst_n) begin
       if (host_req_ready !== 1'b0 || flash_cmd_valid !== 1'b0 || flash_cpl_ready !== 1'b0)
         fail("a core handshake output is not low during core reset");
@@ -1300,6 +1301,7 @@ module aveiro_tsu_tb;
 
   task automatic mem_edge();
     bit mem_ok;
+    dram_data_sample(1'b1, 1'b0);
     mem_ok = mem_rst_n && core_rst_n;
     if (!mem_ok && dram_cmd_valid !== 1'b0)
       fail("dram_cmd_valid is not low during a core or mem reset");
@@ -1336,6 +1338,59 @@ module aveiro_tsu_tb;
       end
     end
   end
+
+  // DATA OUTPUTS WHILE VALID IS LOW
+  // Each edge and each reset assertion is a sample point. A change since the last sample is allowed when valid is now
+  // high, after a DRAM transfer, and after the first edge of a reset. Sampling at the assertion keeps a command
+  // loaded just before it from being taken for a change under the reset.
+  logic [63:0] flash_cmd_seen = '0;
+  logic [45:0] dram_cmd_seen = '0;
+  bit          flash_cmd_armed = 1'b0;  // off until the first edge out of power-on reset or test mode
+  bit          dram_cmd_armed = 1'b0;
+  bit          flash_cmd_free = 1'b0;   // the edge before this sample may change the data with valid low
+  bit          dram_cmd_free = 1'b0;
+  bit          core_reset_fresh = 1'b0; // asserted since the last core_clk edge
+  bit          mem_reset_fresh = 1'b0;  // core or mem reset asserted since the last mem_clk edge
+  longint      flash_cmd_cycle = -1;
+  longint      dram_cmd_cycle = -1;
+
+  function automatic void flash_data_sample(bit at_edge, bit reset_starts);
+    if (at_edge && flash_cmd_cycle != cycle - 1)
+      flash_cmd_armed = 1'b0;
+    if (flash_cmd_armed && !flash_cmd_free && flash_cmd_valid !== 1'b1 && flash_cmd_data !== flash_cmd_seen)
+      fail($sformatf("flash_cmd_data changed from %016h to %016h while flash_cmd_valid is low%s", flash_cmd_seen,
+                     flash_cmd_data, core_rst_n ? "" : " in a core reset"));
+    flash_cmd_seen = flash_cmd_data;
+    flash_cmd_free = 1'b0;
+    if (reset_starts)
+      core_reset_fresh = 1'b1;
+    if (at_edge) begin
+      flash_cmd_free = core_reset_fresh;
+      core_reset_fresh = 1'b0;
+      flash_cmd_cycle = cycle;
+      if (core_rst_n)
+        flash_cmd_armed = 1'b1;
+    end
+  endfunction
+
+  function automatic void dram_data_sample(bit at_edge, bit reset_starts);
+    if (at_edge && dram_cmd_cycle != mem_cycle - 1)
+      dram_cmd_armed = 1'b0;
+    if (dram_cmd_armed && !dram_cmd_free && dram_cmd_valid !== 1'b1 && dram_cmd_data !== dram_cmd_seen)
+      fail($sformatf("dram_cmd_data changed from %012h to %012h while dram_cmd_valid is low%s", dram_cmd_seen,
+                     dram_cmd_data, mem_rst_n && core_rst_n ? "" : " in a core or mem reset"));
+    dram_cmd_seen = dram_cmd_data;
+    dram_cmd_free = 1'b0;
+    if (reset_starts)
+      mem_reset_fresh = 1'b1;
+    if (at_edge) begin
+      dram_cmd_free = mem_reset_fresh || (dram_cmd_valid === 1'b1 && dram_cmd_ready);
+      mem_reset_fresh = 1'b0;
+      dram_cmd_cycle = mem_cycle;
+      if (mem_rst_n && core_rst_n)
+        dram_cmd_armed = 1'b1;
+    end
+  endfunction
 
   // RESETS
   task automatic check_forced_low();
@@ -1402,12 +1457,15 @@ module aveiro_tsu_tb;
   endfunction
 
   task automatic assert_core_reset();
+    flash_data_sample(1'b0, core_rst_n);
+    dram_data_sample(1'b0, core_rst_n && mem_rst_n);
     core_rst_n = 1'b0;
     core_reset_effects();
     check_forced_low();
   endtask
 
   task automatic assert_mem_reset();
+    dram_data_sample(1'b0, core_rst_n && mem_rst_n);
     mem_rst_n = 1'b0;
     mem_reset_effects();
     check_forced_low();
