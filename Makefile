@@ -32,7 +32,7 @@ define stage
 	fi
 endef
 
-.PHONY: clock_report clock_branch spare_list spare_image pin_map synth scan floorplan pdn gpl stitch spares resize place cts scan_order cts_repair hold groute droute eco final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function
+.PHONY: clock_report clock_branch spare_list spare_image pin_map synth scan floorplan pdn gpl stitch spares resize place cts scan_order cts_repair hold groute droute eco final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function idle_probe
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script var:depth=$(OUTSTANDING_DEPTH),yosys -c flow/synth.tcl)
@@ -130,6 +130,9 @@ model:
 reset_xcheck:
 	scripts/reset_xcheck
 
+idle_probe:
+	scripts/idle_probe --netlist $(FLOW_BUILD)/1_synth.v
+
 occ_sim:
 	scripts/occ_sim
 
@@ -162,6 +165,7 @@ OWN_CHECKS := \
   "shift_exceptions $(OPENROAD_PYTHON) scripts/shift_exceptions.py $(FLOW_BUILD)/final.odb" \
   "reset_xcheck scripts/reset_xcheck" \
   "occ_sim scripts/occ_sim" \
+  "idle_probe scripts/idle_probe --netlist $(FLOW_BUILD)/1_synth.v --work build/own_checks/idle_probe" \
   "clock_tree scripts/clock_tree_check $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef" \
   "slvt_share scripts/slvt_share $(FLOW_BUILD)/final.odb" \
   "power_ratio scripts/power_ratio $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef" \

@@ -343,8 +343,11 @@ Clock         Gate          Closed when                                         
               side          word is pending
 ============  ============  ========================================================================  ============
 
-The skid buffer, the register file, the completion capture and the synchronizers stay on the ungated branch of
-``core_clk``, as does the pointer synchronizer in ``mem_clk``. The first synthesis has 8,668 flops in all.
+The skid buffer, the control and status registers, the completion capture and the synchronizers stay on the ungated
+branch of ``core_clk``, as does the pointer synchronizer in ``mem_clk``. The first synthesis has 8,668 flops in all.
+The DRAM FIFO's write side, with the register file's write clock and its pointer synchronizers, is clocked from the
+pipeline gate. ``make idle_probe`` checks the FIFO write rule and that every root gate stays closed through the
+workload's idle window, at RTL and on the synthesized netlist, since the bench observes ports only.
 
 Scan
 ~~~~
