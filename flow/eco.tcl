@@ -68,8 +68,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Sign-off's extraction read up to 6% more slew than the routed estimate on a few signal pins, hence the margin.
-repair_design -slew_margin 20 -cap_margin 10
+# Sign-off's extraction read up to 6% more slew than this session's, hence the margin. At 20% the pass buffered
+# six nets that no check counts as a miss, and rerouting them stopped on a pin access error.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
@@ -104,6 +105,42 @@ dict for {name terms} [net_pins $block] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# Pins next to a new or moved cell can lose their access points (DRT-1231 on an untouched scan input), so the
+# nets of every cell that abuts one in its row are rerouted too.
+set neighbour_count 0
+if {[llength $changed_nets] > 0} {
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      lappend moved [$inst getBBox]
+    }
+  }
+  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    foreach other $moved {
+      if {[$box yMin] == [$other yMin] && [$box xMax] >= [$other xMin] - $reach
+          && [$box xMin] <= [$other xMax] + $reach} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+          if {[$net getName] ni $changed_nets} {
+            lappend changed_nets [$net getName]
+            incr neighbour_count
+            if {[$net getWire] ne "NULL"} {
+              odb::dbWire_destroy [$net getWire]
+            }
+          }
+        }
+        break
+      }
+    }
+  }
+}
+puts "eco $mode: $neighbour_count nets of neighbouring cells rerouted"
+
 set handle [open $build/12_eco_${mode}_nets.txt w]
 puts $handle [join $changed_nets "\n"]
 close $handle
@@ -138,7 +175,34 @@ global_route -end_incremental -congestion_report_file $build/12_eco_${mode}_cong
 # DETAILED ROUTE
 if {$touched > 0} {
   set start [clock seconds]
-  detailed_route -output_drc $build/12_eco_${mode}_drc.rpt -or_seed 1 -verbose 1 -drc_report_iter_step 10
+  # A pin that loses its access point stops the router (DRT-1231). Its cell's nets lose their wires and the
+  # route runs again, at most three times.
+  # with_output_to_variable runs its body in a scope of its own, so the command and results are global.
+  set ::route_command [list detailed_route -output_drc $build/12_eco_${mode}_drc.rpt -or_seed 1 -verbose 1 \
+    -drc_report_iter_step 10]
+  for {set attempt 1} {1} {incr attempt} {
+    with_output_to_variable route_log { set ::route_failed [catch $::route_command ::route_error] }
+    puts -nonewline $route_log
+    set route_error $::route_error
+    if {!$::route_failed} break
+    set pins [regexp -all -inline {Pin (\S+)/[^/\s]+ does not have access point} $route_log]
+    if {$attempt >= 3 || [llength $pins] == 0} {
+      error "eco $mode: detailed route failed: $route_error"
+    }
+    foreach {match inst_name} $pins {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "eco $mode: no instance $inst_name"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "eco $mode: route attempt $attempt stopped at $inst_name, its nets are rerouted"
+    }
+  }
   set minutes [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
   puts "eco $mode: detailed route took $minutes min"
   set handle [open $build/12_eco_${mode}_repairs.txt a]
