@@ -32,7 +32,7 @@ define stage
 	fi
 endef
 
-.PHONY: clock_report clock_branch spare_list spare_image pin_map synth scan floorplan pdn gpl stitch spares resize place cts scan_order cts_repair hold groute droute eco final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function idle_probe
+.PHONY: clock_report clock_branch spare_list spare_image pin_map synth scan floorplan pdn gpl stitch spares resize place cts scan_order cts_repair hold groute droute eco final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function idle_probe eco_sources
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script var:depth=$(OUTSTANDING_DEPTH),yosys -c flow/synth.tcl)
@@ -210,3 +210,17 @@ bench:
 
 signoff_function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff_function
+
+# ECO SOURCES
+# The frozen sources are copied and the ECO's patches are applied to the copy. A hunk that needs fuzz or an offset
+# fails, so a patch is never applied to sources that have moved under it.
+eco_sources:
+	rm -rf build/eco/src
+	mkdir -p build/eco/src
+	cp -r rtl tb design.json signoff constraints doc model flow build/eco/src/
+	for patch in eco/cpl_dropped_rtl.patch eco/cpl_dropped_tb.patch; do \
+	  output=$$(patch -d build/eco/src -p1 --batch --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch < $$patch) \
+	    || { echo "$$output"; echo "$$patch: does not apply"; exit 1; }; \
+	  echo "$$output"; \
+	  if grep -q offset <<< "$$output"; then echo "$$patch: does not apply cleanly"; exit 1; fi; \
+	done
