@@ -85,6 +85,12 @@
 
   // From a point 1 ns after a reg_clk edge, the reset starts after assert_ns and reg_req rises 2 ns after the edge
   // that follows request_cycles reg_clk cycles.
+  // A separate task keeps the delay out of the fork, where Verilator's SAIF tracing stops with an internal error.
+  task automatic delayed_core_reset(input real delay_ns, input int length);
+    #(delay_ns);
+    retry_core_reset(length);
+  endtask
+
   task automatic access_in_reset(input bit write, input logic [15:0] address, input logic [31:0] data,
                                  input int request_cycles, input real assert_ns, input int length,
                                  output logic [31:0] read_data);
@@ -104,10 +110,7 @@
         request_time = $realtime;
         in_reset = !core_rst_n;
       end
-      begin
-        #(assert_ns);
-        retry_core_reset(length);
-      end
+      delayed_core_reset(assert_ns, length);
     join
     if (!in_reset)
       fail($sformatf("stimulus: reg_req for %03h rose at %0.1f ns outside the core reset", address, request_time));

@@ -228,8 +228,13 @@ module capture_sim_tb;
     reg_rst_n = 1'b1;
     #20;
 
+    // The first shift starts from unknown flops, so the macros' reads and writes in it can leave unknown words and
+    // outputs, which a powered-up macro never holds. The macros are filled again once the first load is in.
     for (int unsigned session = 0; session <= patterns; session++) begin
       shift(session);
+      if (session == 0) begin
+        fill_macros();
+      end
       if (session < patterns) begin
         capture(session);
       end
