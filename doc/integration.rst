@@ -23,33 +23,35 @@ Both slices have the same budget, and the top level balances them against the me
 are no generated clocks, and every crossing inside the block is synchronized, so the clocks need no phase
 relation.
 
-The mem tree is delayed at the output of its clock controller until its latest register meets the latest core
-register, and the register domain's tree likewise to the middle of the core tree. In shift all three domains then
-run on ``scan_clk`` with close arrivals, which keeps hold at the scan and register ports without padding.
+In shift the mem registers take ``scan_clk`` through delay cells ahead of the mem clock controller's test mux, until
+the latest mem register meets the latest core register, and the register domain's tree is delayed likewise to the
+middle of the core tree. In shift all three domains then run on ``scan_clk`` with close arrivals, which keeps hold at
+the scan and register ports without padding. The func and capture mem tree does not pass the delay cells.
 
 Insertion is the late rising arrival from the block pin to every register and macro clock pin, on the routed
-block with extracted parasitics and the constraints' derates (``make clock_report``, run ``signoff_fourth``).
+block with extracted parasitics and the constraints' derates (``make clock_report``, run ``signoff_fifth``).
 The clock controller's own flops sit ahead of the tree at about 27 ps (SS) and are left out of the minimum and
 the skew, since they exchange data only with the controller.
 
 ========  ======  =====  ===============  ===============  ========
 Clock     Corner  Sinks  Insertion min    Insertion max    Skew
 ========  ======  =====  ===============  ===============  ========
-core_clk  SS      8150   280.6 ps         336.5 ps         55.9 ps
-core_clk  TT      8150   219.5 ps         256.4 ps         36.9 ps
-core_clk  FF      8150   187.8 ps         214.2 ps         26.4 ps
-mem_clk   SS      189    309.9 ps         330.9 ps         21.1 ps
-mem_clk   TT      189    231.2 ps         246.9 ps         15.8 ps
-mem_clk   FF      189    187.6 ps         201.0 ps         13.4 ps
-reg_clk   SS      82     305.5 ps         307.4 ps         1.8 ps
-reg_clk   TT      82     227.9 ps         229.8 ps         1.8 ps
-reg_clk   FF      82     184.6 ps         186.5 ps         1.9 ps
+core_clk  SS      8198   280.7 ps         334.1 ps         53.4 ps
+core_clk  TT      8198   218.4 ps         254.5 ps         36.1 ps
+core_clk  FF      8198   186.2 ps         215.0 ps         28.8 ps
+mem_clk   SS      189    182.4 ps         203.2 ps         20.8 ps
+mem_clk   TT      189    136.6 ps         152.0 ps         15.4 ps
+mem_clk   FF      189    111.5 ps         124.7 ps         13.1 ps
+reg_clk   SS      82     305.7 ps         308.5 ps         2.9 ps
+reg_clk   TT      82     228.0 ps         230.9 ps         2.8 ps
+reg_clk   FF      82     184.6 ps         187.6 ps         2.9 ps
 ========  ======  =====  ===============  ===============  ========
 
-``scan_clk`` insertion in shift is not in the table. With ``scan_en`` held at 1 the clock gates' SE input is
-constant, and OpenSTA then passes no rising edge through them, so only the 625 ungated and register-domain sinks
-get a figure (417.7 to 456.6 ps at SS, 259.7 to 295.8 ps at FF). Sign-off times the gated registers in shift
-and reports a mean ``scan_clk`` arrival at the port registers of 412 ps at SS and 273 ps at FF.
+The core_clk sinks include the 48 spare flops on the ungated branch. ``scan_clk`` insertion in shift is not in the
+table. With ``scan_en`` held at 1 the clock gates' SE input is constant, and OpenSTA then passes no rising edge
+through them, so only the 673 ungated and register-domain sinks get a figure (412.4 to 457.1 ps at SS, 255.2 to
+291.8 ps at FF). Sign-off times the gated registers in shift and reports a mean ``scan_clk`` arrival at the port
+registers of 404 ps at SS and 265 ps at FF.
 
 Resets are counted in clock cycles, and a synchronous reset needs edges, so every clock must run while its reset is
 asserted.
@@ -128,24 +130,24 @@ Power and IR drop
 -----------------
 
 Standard-cell power at SS comes from the gate-level workload on the routed netlist with extracted parasitics
-(``scripts/power_ratio``, run ``signoff_fourth``). The full-load window is the workload's sustained traffic, and
+(``scripts/power_ratio``, run ``signoff_fifth``). The full-load window is the workload's sustained traffic, and
 the idle window follows it with traffic and relocation stopped and the clocks running.
 
 =====================  ===========  ===========  =============  =============
 Window                 Cells        Leakage      Internal       Switching
 =====================  ===========  ===========  =============  =============
-full load              19.87 mW     0.63 mW      14.28 mW       4.96 mW
-idle                   2.20 mW      0.98 mW      0.96 mW        0.26 mW
+full load              20.25 mW     0.63 mW      14.43 mW       5.19 mW
+idle                   2.49 mW      0.98 mW      1.16 mW        0.35 mW
 =====================  ===========  ===========  =============  =============
 
-Idle power is 11.07% of full load (limit 15%). The clock gates and the trees below them (1,895 cells, with the
-nets they drive) take 0.56 mW of the idle figure, 25.5%, nearly all of it leakage, since the stopped trees no
+Idle power is 12.32% of full load (limit 15%). The clock gates and the trees below them (1,838 cells, with the
+nets they drive) take 0.55 mW of the idle figure, 22.2%, nearly all of it leakage, since the stopped trees no
 longer switch. The clock paths above the gates and the clock pins inside the registers are counted with the rest.
-Sign-off's own power figure, with the macro estimates below and the whole workload, is 55.3 mW.
+Sign-off's own power figure, with the macro estimates below and the whole workload, is 55.7 mW.
 
-Static IR drop with ideal supplies on the 19 M7 straps of each rail is 0.76% on VDD (4.8 mV, at the DRAM FIFO
-register file) and 0.95% on VSS (5.96 mV, at a leaf clock buffer of the engine tree), against 2.5% (run
-``signoff_fourth``, drop map runs/signoff_fourth_ir.png). The top level adds its own drop from the bumps to the
+Static IR drop with ideal supplies on the 19 M7 straps of each rail is 0.80% on VDD (5.02 mV, at a clock load cell
+of the core tree) and 0.91% on VSS (5.73 mV, at a buffer of the ungated core tree), against 2.5% (run
+``signoff_fifth``, drop map runs/signoff_fifth_ir.png). The top level adds its own drop from the bumps to the
 straps.
 
 The macros have no power data in their views, so sign-off charges each a fixed estimate at SS, which also sets
@@ -288,7 +290,7 @@ with the netlist to pattern generation.
 Chains are stitched by location after global placement and ordered again by clock leaf once the tree is
 built, so that consecutive flops mostly share a leaf buffer and a scan link needs little hold padding. The core
 flops are split into ten chains of equal length, and the mem and register chains each take all flops of their
-domain. The figures come from ``make scan_report`` on the final database of run ``signoff_fourth``.
+domain. The figures come from ``make scan_report`` on the final database of run ``signoff_fifth``.
 
 =====  ===============  =====  ======================
 Chain  Domain           Flops  Output after L edges
@@ -311,7 +313,7 @@ its position in the list predicts after each of the last 16 edges.
 Flops off the chains
 ~~~~~~~~~~~~~~~~~~~~
 
-``make scan_report`` counts the flops of the routed database against ``scan_chains.txt`` and gives every flop off
+``make scan_report`` (run ``signoff_fifth``) counts the flops of the routed database against ``scan_chains.txt`` and gives every flop off
 the chains a class, read from its connections and not from its name. A flop in no class fails the report.
 
 * Clock controller: clocked straight from ``core_clk`` or ``mem_clk``, ahead of the controller, so ``scan_clk``
@@ -326,7 +328,8 @@ on the chains                  8,364
 clock controllers              20
 reset synchronizers            10
 synchronizer first stages      17
-all                            8,411
+spare flops                    48
+all                            8,459
 =============================  =====
 
 One load at 100 MHz takes 812 shift cycles (8.12 us), and the unload of the previous pattern shares them.
@@ -343,7 +346,9 @@ cell models written from the kit's Liberty functions by ``scripts/liberty_models
 load through all twelve chains, the ``core_clk`` window, the ``mem_clk`` window with the register-domain pulse at
 its end, and an unload that shares its cycles with the next load. Between the two windows ``scan_en`` rises with
 ``scan_clk`` held low, which is a shift of no edges. The primary inputs hold random values through each pattern,
-and the macros start with random contents. The default is three patterns, which take about four minutes.
+and the macros start with random contents and outputs. The first load starts from unknown flops, so macro reads
+and writes during it can leave unknown words, and the macros are filled again once it is in. The default is three
+patterns, which take about four minutes.
 
 The expected state comes from the synthesized netlist before scan insertion, simulated beside the routed one.
 After each load every flop, clock-gate latch, macro word and macro output register of the routed netlist is copied
@@ -390,6 +395,62 @@ AO22x1_ASAP7_75t_R     48
 SDFHx1_ASAP7_75t_L     48
 TIELOx1_ASAP7_75t_R    48
 =====================  =====
+
+The groups of the final database of run ``signoff_fifth``, as ``make spare_list`` prints them (centre of the group
+and the larger side of its bounding box after legalization):
+
+===============  ======  ======  ===========  =====
+Group            x (um)  y (um)  Spread (um)  Cells
+===============  ======  ======  ===========  =====
+spare_cell_0_0   10.5    10.7    4.7          11
+spare_cell_0_1   10.5    27.3    4.7          11
+spare_cell_0_2   10.5    44.1    4.7          11
+spare_cell_0_3   10.5    60.8    4.7          11
+spare_cell_0_4   10.4    77.6    4.8          11
+spare_cell_0_5   10.5    94.4    4.8          11
+spare_cell_0_6   10.4    111.2   4.9          11
+spare_cell_0_7   10.5    127.8   4.7          11
+spare_cell_1_0   27.1    10.5    4.6          11
+spare_cell_1_1   27.1    27.3    4.8          11
+spare_cell_1_2   27.0    44.1    4.9          11
+spare_cell_2_0   43.8    10.7    4.7          11
+spare_cell_2_1   43.7    27.4    4.8          11
+spare_cell_2_2   43.7    44.1    4.8          11
+spare_cell_3_0   60.2    10.7    5.1          11
+spare_cell_3_1   60.4    27.3    4.7          11
+spare_cell_3_2   60.2    44.0    5.1          11
+spare_cell_4_1   77.0    27.4    4.7          11
+spare_cell_4_2   77.0    44.1    4.9          11
+spare_cell_5_3   93.7    60.8    4.7          11
+spare_cell_5_4   93.7    77.6    4.7          11
+spare_cell_6_3   110.3   60.8    4.8          11
+spare_cell_6_4   110.3   77.6    4.7          11
+spare_cell_7_3   126.7   60.8    5.2          11
+spare_cell_7_4   126.9   77.6    4.7          11
+spare_cell_8_3   143.6   60.8    4.7          11
+spare_cell_8_4   143.5   77.5    4.9          11
+spare_cell_8_5   143.6   94.2    4.7          11
+spare_cell_8_6   143.6   111.1   4.7          11
+spare_cell_8_7   143.6   127.8   4.7          11
+spare_cell_9_3   160.2   60.6    4.7          11
+spare_cell_9_4   160.2   77.8    4.8          11
+spare_cell_9_5   160.1   94.5    5.0          11
+spare_cell_9_6   160.2   110.8   4.6          11
+spare_cell_9_7   160.2   127.7   4.7          11
+spare_cell_10_0  176.8   10.7    4.8          11
+spare_cell_10_1  176.8   27.4    4.7          11
+spare_cell_10_2  176.8   44.0    4.8          11
+spare_cell_10_3  176.7   60.6    4.9          11
+spare_cell_10_4  176.8   77.6    4.7          11
+spare_cell_10_5  176.8   94.4    4.7          11
+spare_cell_10_6  176.9   111.0   4.9          11
+spare_cell_10_7  176.8   127.8   4.7          11
+spare_cell_11_3  193.5   60.8    4.7          11
+spare_cell_11_4  193.5   77.8    4.7          11
+spare_cell_11_5  193.5   94.4    4.7          11
+spare_cell_11_6  193.5   111.0   4.7          11
+spare_cell_11_7  193.5   127.7   4.7          11
+===============  ======  ======  ===========  =====
 
 A change that uses a spare gate disconnects the inputs it needs from the group's tie net and reconnects them, and
 connects the output. The gates and tie nets are ``dont_touch``, so an ECO script must clear the flag on the cells

@@ -1,6 +1,73 @@
 Aveiro-TSU release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 is the routed ``aveiro_tsu`` block built from an empty build folder at commit ``81dda35``, with the
+routed ECO stage of commit ``b8f0af3``, and judged in run ``signoff_fifth`` (runs/signoff_fifth.rst). The ECO stage
+stopped in the first build on a router error and was rerun in the same folder after its fix; every earlier stage
+was up to date by its content stamp. ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS with every own check
+passing, and ``signoff run signoff/aveiro_tsu.toml --release`` then ran once on the same database::
+
+    SIGNOFF PASS aveiro_tsu: 30 passed; not applicable: frozen, antenna, levels, faults
+
+signoff/pending is empty.
+
+Changes
+~~~~~~~
+
+* RTL: the register port takes a new request only once the core release has reached it, so a write raised just
+  before a core reset of minimum length is performed once (RF-1, doc/design_review.rst). Found by the new register
+  port sweep, which failed on the frozen RTL with a SPARE_PUSH write performed twice.
+* Specification: the count buffer's size and rates, data outputs while valid is low and in resets, the root gates'
+  closing conditions with the cycle in which their enables fall, and the FIFO's write rule. The mutants reach 27 of
+  30 and 18 of 20.
+* Bench: the register port retry sweep (core_reset run), the mem blackout release sweep (mem_reset run), the count
+  buffer rates (hazard run) and port monitors for data outputs. ``make idle_probe`` checks the FIFO writes and the
+  root gates inside the design at RTL and gate level.
+* Outline fixed at 203.904 x 138.240 um. 480 spare cells in 48 groups, each with a tie cell, for metal-only changes
+  (doc/integration.rst, Spare cells).
+* Mem tree: the shift delay moved onto the ``scan_clk`` leg of the mem clock controller. Mem insertion at SS is now
+  182.4 to 203.2 ps, where release 1.0 had 309.9 to 330.9 ps.
+* Flow: larger hold and slew margins before routing, and a routed ECO that reroutes neighbours of moved cells and
+  retries a route that stops on a pin without access. The ECO stage mended nothing in this build and took 15 minutes.
+* Correction: the README of release 1.0 gave 16.9 ps, the mem_clk figure in func at SS, as the worst port register
+  skew, which was not the worst of that run over every mode. This release gives the worst in a fast domain over func
+  and capture, 16.5 ps (core_clk, func, SS), and on ``scan_clk`` in shift, 25.4 ps (FF).
+
+Known limits
+~~~~~~~~~~~~
+
+* 5,414 hold buffers (1,246 in release 1.0) from the 20 ps hold margin, so 57,269 logic cells are placed.
+* DRC ran on three draws on this database, 43.7% of the die; the rest was not checked.
+* Mutants 20 and 30 survive at the ports; ``make idle_probe`` checks their rules inside the design, and for the
+  gates only through the idle window.
+* The capture simulation compares against the synthesized netlist and not the RTL.
+
+Views
+~~~~~
+
+``views/`` holds the LEF abstract, the Liberty models at SS, TT and FF and the SDC of each mode, which pass
+``rebuilt``. The release database gave:
+
+==============================  ================================================================
+File                            SHA-256
+==============================  ================================================================
+final.gds                       07bf9dbbfade2f084127af58077d2bcbf28776b872ff9f2de3b24f4586b28c0c
+final.v                         7580712886d6943bfcc2e615ae3d446de831a515ce6cbfeae2886b350c1d0850
+final.spef                      3e7dd30e6c45422deead49120dfdf7b36da65ca218d00afb07762497abbb1460
+views/aveiro_tsu.lef            40a310a1792ff5d1503cb31363161b64b939e4361d71d0790ad2ab49280ce4ec
+views/aveiro_tsu_SS.lib         80cb45d6aac6cf7ad66d4c042994bcee61d11630bc809dbddcf5dc4088d1d36c
+views/aveiro_tsu_TT.lib         cbddfa823eaa4d4974fac9997b9a39785052b899c765303fb09808cf7e9a0d13
+views/aveiro_tsu_FF.lib         b64f5e81af9f952486630f06b39afaf8ff1c29df8333ad9326a9d48b754d5651
+views/aveiro_tsu_func.sdc       ba84dcc0c2411686a29fc458c694c0cfe17eaaa00ffbfecfb0989e685481100e
+views/aveiro_tsu_shift.sdc      3adcd985a2339a5ecc0aeca029b539c8b9f292398e2ede1a46ad7f6645be944a
+views/aveiro_tsu_capture.sdc    74e20fb7b04cd7df4b855e72835fa1bf4c4fa24536cab70d2d0d6115edb6ef04
+==============================  ================================================================
+
+Whether a rebuild on another machine gives the same GDS, netlist and SPEF byte for byte was not tried.
+
 Release 1.0
 -----------
 

@@ -15,3 +15,4 @@ cts_third,2026-12-24,056bc74,global route (tree and chain order),5.1,6.7,0.0,10.
 signoff_third,2026-12-24,8b47c25,GDS and full sign-off with --record,17.3,90.1,0.0,-10.3,0,0,7718.3,52224,built from an empty build folder; SIGNOFF FAIL with 23 groups passing; failed: hold -1.4 ps at FF on one scan link and shift output hold -10.3 ps on 24 dram_cmd_data outputs; scan_mode slew 377 ps; IR and clocks pass; own checks all pass (core skew 51.5 ps; insertion 284.5 to 336.0 ps); runs/signoff_third.rst
 eco_first,2026-12-24,8b47c25 database with the ECO scripts of the next commit,routed ECO func pass; shift pass killed,17.3,,0.0,5.4,0,0,,,func pass 32 nets in 19.2 min with 0 violations; shift pass 34 hold buffers and 68 nets; its route killed out of memory; runs/eco_first.rst
 signoff_fourth,2026-12-24,6eded8d,GDS with the routed ECO and full sign-off with --record,19.8,86.4,0.0,5.1,0,0,7731.2,52388,stages up to scan stitching reused from signoff_third by content stamp; ECO func 34 nets 17.1 min / shift 2 nets 14.4 min / capture 22 nets 14.6 min all with 0 violations; every check passes but the open mutants (24 of 30) and three stale pending rows (removed); mem tree balanced to core (mem insertion 309.9 to 330.9 ps); IR 0.76/0.95%; DRC also on seeds 2 and 3; runs/signoff_fourth.rst
+signoff_fifth,2026-12-25,81dda35 (ECO stage b8f0af3),GDS with the routed ECO and full sign-off with --record,9.3,95.2,0.0,7.8,0,0,8106.8,57269,built from an empty folder through detailed route; ECO stage rerun after a DRT-1231 stop and then mended 0 nets in 15 min; SIGNOFF PASS (29 groups) and release run PASS (30); own checks pass after two bench fixes (a105f7c); 5414 hold buffers; 480 spare cells; mem insertion 182.4 to 203.2 ps; mutants 27/30 and 18/20; runs/signoff_fifth.rst

@@ -1,0 +1,65 @@
+import glob
+import os
+import sys
+
+import klayout.db as db
+
+# DRC WINDOWS
+# Reads the window GDS files that sign-off's drc check leaves in each given folder, takes each window as a square
+# of 10 um around its centre, and prints how much of the die the draws covered together.
+WINDOW_UM = 10.0
+if len(sys.argv) < 4:
+    sys.exit("usage: drc_windows.py DIE_WIDTH_UM DIE_HEIGHT_UM DRC_FOLDER...")
+width, height = float(sys.argv[1]), float(sys.argv[2])
+
+
+def window_centre(path):
+    # Shapes that cross the window are kept whole, so a strap reaches far beyond it. The median of the layers'
+    # bounding-box centres lies inside the window.
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    centres = [top.dbbox_per_layer(index).center() for index in layout.layer_indexes()
+               if not top.dbbox_per_layer(index).empty()]
+    if not centres:
+        sys.exit(f"{path} is empty")
+    xs = sorted(point.x for point in centres)
+    ys = sorted(point.y for point in centres)
+    return db.DPoint(xs[len(xs) // 2], ys[len(ys) // 2])
+
+
+def square(centre):
+    half = WINDOW_UM / 2
+    return db.Region(db.Box(db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half).to_itype(0.001)))
+
+
+die = db.Region(db.Box(db.DBox(0, 0, width, height).to_itype(0.001)))
+union = db.Region()
+overlap = db.Region()
+for folder in sys.argv[3:]:
+    files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+    if not files:
+        sys.exit(f"no window GDS in {folder}")
+    draw = db.Region()
+    for path in files:
+        draw += square(window_centre(path))
+    draw.merge()
+    overlap += draw & union
+    union = (union + draw).merged()
+    print(f"{folder}: {len(files)} windows, {draw.area() * 1e-6:.0f} um2")
+covered = (union & die).area() * 1e-6
+print(f"die {width * height:.0f} um2, covered by at least one draw {covered:.0f} um2 ({100.0 * covered / (width * height):.1f}%), "
+      f"by more than one {overlap.merged().area() * 1e-6:.0f} um2")
+
+# MAP
+# One character for each 10 um cell of the die: # mostly covered, + partly, . not at all.
+columns = int(-(-width // WINDOW_UM))
+rows = int(-(-height // WINDOW_UM))
+for row in reversed(range(rows)):
+    line = ""
+    for column in range(columns):
+        cell = db.Region(db.Box(db.DBox(column * WINDOW_UM, row * WINDOW_UM, min((column + 1) * WINDOW_UM, width),
+                                        min((row + 1) * WINDOW_UM, height)).to_itype(0.001)))
+        share = (cell & union).area() / cell.area()
+        line += "#" if share > 0.5 else "+" if share > 0 else "."
+    print(line)

@@ -7,73 +7,90 @@ relocates disturbed superblocks, and fills hot 16 KB pages into DRAM. It is one 
 `core_clk` at 800 MHz, `mem_clk` at 1 GHz, a 50 MHz register clock and a 100 MHz scan clock, nine SRAM macros, and the
 modes `func`, `shift` and `capture`.
 
-![Routed layout](runs/signoff_fourth.png)
+![Routed layout](runs/signoff_fifth.png)
 
-The routed layout of run `signoff_fourth`, drawn from the final database by `make layout_image`. Standard cells are
+The routed layout of run `signoff_fifth`, drawn from the final database by `make layout_image`. Standard cells are
 coloured by the unit whose registers they feed, the nine macros carry their names, and the signal wiring (M2 to M7)
 is dimmed under them. Top-level registers are grouped by the first word of their names.
 
 ## Status
 
-Release 1.0 (doc/release_notes.rst). The design is **not signed off**: the mutants are open. Commit `6eded8d` was
-built to GDS, with the routed ECO stage, and `make signoff SIGNOFF_FLAGS=--record` ran `signoff run
-signoff/aveiro_tsu.toml` in all three modes at SS, TT and FF with extracted parasitics, and the own checks (run
-`signoff_fourth`, runs/signoff_fourth.rst, which wrote runs/signoff.csv). Every check of the command passed except
-the mutants and three pending rows under which nothing failed any more, which were then removed. Every own check
-passes. `signoff run --release` then ran once on the same database and ended in SIGNOFF FAIL with 29 groups
-passing and only the mutants failing, since the release bars fail an open item. The build reused the build folder
-of the previous run for the stages up to scan stitching, whose inputs are unchanged; it was not built from an
-empty folder.
+Release 1.1 (doc/release_notes.rst). **SIGNOFF PASS** on `aveiro_tsu`, and every own check passes. A clean clone of
+commit `81dda35` was built in an empty build folder at 8 threads through detailed routing. The routed ECO stage
+stopped there on a router error (DRT-1231), and after the fix in commit `b8f0af3` the build went on in the same
+folder from that stage, with every earlier stage up to date by its content stamp. `make signoff
+SIGNOFF_FLAGS=--record` at commit `2acda15` ran `signoff run signoff/aveiro_tsu.toml` in all three modes at SS, TT
+and FF with extracted parasitics, and the own checks (run `signoff_fifth`, runs/signoff_fifth.rst, which wrote
+runs/signoff.csv). Two own checks failed in that run on bench faults (an unknown macro output after the capture simulation's first load, and a Verilator internal error in the power build), fixed in commit `a105f7c`; `make signoff` then ran again on the same database. `signoff run --release` then ran once on the same database: SIGNOFF PASS with 30 groups passing. The figures below come from that run.
 
-Open:
+signoff/pending is empty. The mutants reach 27 of 30 and 18 of 20 (runs/mutants_fourth.rst). The RTL changed
+once after the freeze at `8b47c25`, for a failing test: the register port performed a write twice when a core
+reset of minimum length came just after the request (RF-1, doc/design_review.rst).
 
-* Mutants: 24 of 30 drawn mutants caught over all modules (85%, that is 26, needed) and 18 of 20 in control logic.
-  Three rounds of better tests are in runs/mutants_second.rst, and the row in signoff/pending gives for each
-  survivor why no stimulus at the documented ports tells it from the design.
-* The DRC check samples 59 of the die's 294 windows a draw. Three draws passed (default, `--seed 2`, `--seed 3`);
-  the rest of the die was not checked.
-* Known weaknesses: sustained reads over more than six count words of one bank are accepted at 875 down to 714 per
-  1,000 cycles; the register port's PORT_RETRY waiting branch is not covered by a directed test; the capture
-  simulation compares against the synthesized netlist and not the RTL (doc/integration.rst, Capture simulation);
-  and a possible race at the end of the mem blackout, seen once in an exploratory run together with a rejected
-  handshake, which was neither reproduced nor analysed further.
+Known weaknesses:
 
-RTL freeze: the RTL is frozen at commit `8b47c25`, with `OUTSTANDING_DEPTH` 39 (runs/sizing.rst), 49,855 cells at
-synthesis (49,846 by the sign-off's count) against the specification's about 50,000, and a floorplan of
-203.904 x 138.240 um die (199.584 x 133.920 um core, 28,188 um2 against the outline goal of 29,053 um2) at 54% target
-utilization (53.6% on that synthesis).
+* The capture simulation compares against the synthesized netlist and not the RTL (doc/integration.rst, Capture
+  simulation).
+* Mutants 20 and 30 survive because only internal pins show them. `make idle_probe` checks their rules at RTL and
+  on the synthesized netlist, but only that the root gates are closed through the idle window, not that each closes
+  within one cycle of its condition.
+* The hold margin of 20 ps before routing left the routed ECO nothing to mend but placed 5,414 hold buffers
+  (1,246 in release 1.0), so 57,269 logic cells are placed against the specification's about 50,000 synthesized.
+  A smaller margin was not tried.
+* DRC ran on three draws of 59 windows on this database, which together cover 43.7% of the die
+  (`scripts/drc_windows.py`); the rest was not checked.
+* The register port sweep found one fault, now fixed; threshold and CONTROL writes cannot show a doubled write at the
+  ports, so only SPARE_PUSH checks it.
+
+What was run on the former weaknesses:
+
+* Reads over one bank: the interface document gives the count buffer's size and the accepted rates (1,000 per
+  1,000 cycles up to six count words, then 875, 800, 750 and 714), and the hazard run measures all ten.
+* Register port retry: the core_reset run drives register accesses across, into and just after core resets of 16
+  and 400 cycles and checks them at the ports; coverage shows both PORT_RETRY branches taken. It found the fault
+  fixed as RF-1.
+* Mem blackout race: the mem_reset run ends with 108 mem resets of minimum length, released at 54 points over four
+  core_clk cycles (125 ps steps, and on and 1 ps before each clock edge), with `dram_cmd_ready` low and high, a hit
+  offered in every cycle and a fill read in flight across the blackout end. It passes at RTL and gate level. The
+  race seen once in an exploratory run was not reproduced.
+
+RTL: frozen at commit `8b47c25` with `OUTSTANDING_DEPTH` 39 (runs/sizing.rst), changed since only by RF-1. The
+outline is fixed at 203.904 x 138.240 um die (199.584 x 133.920 um core, 28,188 um2), the numbers in
+flow/floorplan.toml, derived in doc/plan.rst at 54% on the frozen RTL (53.5% on this synthesis).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| accepted requests per 1,000 cycles (workload) | at least 980 | 991 (RTL and gate level) | signoff_fourth, bench |
-| request-to-command latency, flash and DRAM FIFO write | at most 6 core cycles | 4 and 4 | signoff_fourth, bench |
-| bench runs, RTL and gate level | all pass | 18 of 18 bench items, 24 of 24 gate-level items | signoff_fourth |
-| line and branch coverage | 90% | 99.8% lines, 99.1% branches | signoff_fourth |
-| mutants caught | 26 of 30 and 14 of 20 | 24 of 30 (open) and 18 of 20 | signoff_fourth |
-| equivalence, RTL comparison, crossings, structure, constraints, LVS, routing | pass | pass | signoff_fourth |
-| DRC | no violation beyond a stock block's | 0 on 3 draws of 59 of 294 windows | signoff_fourth, seeds 2 and 3 |
-| setup slack, every mode, SS | not negative | +19.8 ps (func and capture), +331 ps shift | signoff_fourth |
-| hold slack, every mode, SS and FF | not negative | +5.1 ps at FF (func), +5.2 ps (shift and capture) | signoff_fourth |
-| output hold, every mode | not negative | +29.5 ps shift, +52.3 ps func at FF | signoff_fourth |
-| clock insertion, pin to every register and macro pin, SS | at most 350 ps | 280.6 to 336.5 ps core_clk, 309.9 to 330.9 ps mem_clk | `make clock_report`, signoff_fourth |
-| clock skew per fast domain, SS | at most 80 ps | 55.9 ps core_clk, 21.1 ps mem_clk | same |
-| clock slew at TT, port register skew | 60 ps, 5% or 30 ps | 40.4 ps, 16.9 ps worst (mem_clk) | signoff_fourth |
-| static IR drop | at most 2.5% per rail | 0.76% VDD, 0.95% VSS (runs/signoff_fourth_ir.png) | signoff_fourth |
-| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | pass, worst slew 254 ps at SS | signoff_fourth |
-| clock controllers | two pulses per capture, no glitch | pass | `make occ_sim`, signoff_fourth |
-| no unknown control output after reset | none | pass | `make reset_xcheck`, signoff_fourth |
-| scan shift through every chain | all twelve | pass, 8,364 flops | `scripts/scan_shift`, signoff_fourth |
-| at-speed capture, one window per fast domain | two pulses at the functional period, domains apart | pass, 3 patterns | `make capture_sim`, signoff_fourth |
-| flops off the chains | each for a known reason | 47 of 8,411 (20 clock controller, 10 reset synchronizer, 17 synchronizer first stage); longest load 8.12 us | `make scan_report`, signoff_fourth |
-| shift-mode hold exceptions | proved | pass | `make shift_exceptions`, signoff_fourth |
-| SLVT share | at most 35% of cells | 3.9% of 52,325 logic cells (4.3% of their area) | `scripts/slvt_share`, signoff_fourth |
-| idle over full-load cell power, SS | at most 15% | 11.07% (2.20 mW over 19.87 mW; leakage 0.98 mW of the idle figure) | `scripts/power_ratio`, signoff_fourth |
-| hand-off views | equal to the rebuilt ones | 7 of 7 (LEF, Liberty SS/TT/FF, SDC func/shift/capture) | signoff_fourth, rebuilt |
-| global route overflow | none | 0 | signoff_fourth build |
-| outline | 3:2, 54%, at most 29,053 um2 | 203.904 x 138.240 um die, 28,188 um2 | signoff_fourth |
-| cells | about 50,000 | 49,846 synthesized, 52,388 placed with 1,246 hold buffers | signoff_fourth |
+| accepted requests per 1,000 cycles (workload) | at least 980 | 991 (RTL and gate level) | signoff_fifth, bench |
+| request-to-command latency, flash and DRAM FIFO write | at most 6 core cycles | 4 and 4 | signoff_fifth, bench |
+| bench runs, RTL and gate level | all pass | 12 runs (18 of 18 bench items), 24 of 24 gate-level items | signoff_fifth |
+| line and branch coverage | 90% | 99.8% lines, 99.1% branches | signoff_fifth |
+| mutants caught | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | signoff_fifth |
+| equivalence, RTL comparison, crossings, structure, constraints, LVS, routing | pass | pass | signoff_fifth |
+| DRC | no violation beyond a stock block's | 0 on 3 draws of 59 of 294 windows (43.7% of the die) | signoff_fifth, seeds 4 and 5 |
+| setup slack, every mode, SS | not negative | +9.3 ps (func and capture), +300 ps shift | signoff_fifth |
+| hold slack, every mode, SS and FF | not negative | +7.8 ps at FF (func, shift and capture) | signoff_fifth |
+| output hold, every mode | not negative | +31.7 ps shift, +49.6 ps func at FF | signoff_fifth |
+| clock insertion, pin to every register and macro pin, SS | at most 350 ps | 280.7 to 334.1 ps core_clk, 182.4 to 203.2 ps mem_clk | `make clock_report`, signoff_fifth |
+| clock skew per fast domain, SS | at most 80 ps | 53.4 ps core_clk, 20.8 ps mem_clk | same |
+| clock slew at TT, port register skew | 60 ps, 5% or 30 ps | 44.3 ps; 16.5 ps worst in a fast domain (core_clk, func, SS), 25.4 ps on scan_clk in shift (FF) | signoff_fifth |
+| static IR drop | at most 2.5% per rail | 0.80% VDD, 0.91% VSS | signoff_fifth |
+| slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | pass, worst slew 274 ps at SS | signoff_fifth |
+| clock controllers | two pulses per capture, no glitch | pass | `make occ_sim`, signoff_fifth |
+| no unknown control output after reset | none | pass | `make reset_xcheck`, signoff_fifth |
+| scan shift through every chain | all twelve | pass, 8,364 flops | `scripts/scan_shift`, signoff_fifth |
+| at-speed capture, one window per fast domain | two pulses at the functional period, domains apart | pass, 3 patterns | `make capture_sim`, signoff_fifth |
+| flops off the chains | each for a known reason | 95 of 8,459 (20 clock controller, 10 reset synchronizer, 17 synchronizer first stage, 48 spare); longest load 8.12 us | `make scan_report`, signoff_fifth |
+| shift-mode hold exceptions | proved | pass | `make shift_exceptions`, signoff_fifth |
+| FIFO writes and root gates in the idle window | one write per entering command; gates closed | pass, RTL and synthesized netlist | `make idle_probe`, signoff_fifth |
+| SLVT share | at most 35% of cells | 3.6% of 57,158 logic cells | `scripts/slvt_share`, signoff_fifth |
+| idle over full-load cell power, SS | at most 15% | 12.32% (2.49 mW over 20.25 mW; leakage 0.98 mW of the idle figure) | `scripts/power_ratio`, signoff_fifth |
+| hand-off views | equal to the rebuilt ones | 7 of 7 (LEF, Liberty SS/TT/FF, SDC func/shift/capture) | signoff_fifth, rebuilt |
+| global route overflow | none | 0 | signoff_fifth build |
+| outline | 3:2, 54%, at most 28,188 um2 | 203.904 x 138.240 um die, 28,188 um2 | signoff_fifth |
+| cells | about 50,000 | 49,913 synthesized; 57,269 placed with 5,414 hold buffers and 528 spare cells | signoff_fifth |
+| spare cells | about 1% of the logic cells, spread over the core | 480 in 48 groups, each with a tie cell (runs/spares.png) | signoff_fifth |
 
-runs/signoff_fourth.rst gives the causes and fixes of the last misses and the ECO passes, runs/cts_third.rst the
+runs/signoff_fifth.rst gives the ECO passes, the longest clock branch and the DRC windows, runs/cts_third.rst the
 clock tree and chain order, runs/ir_fifo_grid.rst the FIFO grid.
 
 ## Tools
@@ -98,9 +115,12 @@ hand-off views (LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC) to `
 Liberty and SDC files are committed in `views/`, and sign-off's `rebuilt` check compares them with the rebuilt ones. `make signoff`
 runs `signoff run signoff/aveiro_tsu.toml` and then the project's own checks (scan shift, at-speed capture
 simulation, flops off the chains, reset four-state simulation, clock-controller simulation, clock insertion and
-skew, SLVT share, idle power ratio, floorplan and scan targets), and fails if any of them fails. From a clean
-checkout it took about two hours at 8 threads (runs/signoff_first.rst). `make clock_report` gives the clock
-insertion at SS, TT and FF, and `make pin_map` the pin map.
+skew, SLVT share, idle power ratio, floorplan and scan targets, and the clock-gate and FIFO-write probe), and
+fails if any of them fails. From an empty build folder the flow took about 90 minutes at 8 threads to the views
+and the sign-off and own checks about 50 more (runs/signoff_fifth.rst). `make clock_report` gives the clock
+insertion at SS, TT and FF, `make clock_branch` the latest register path of each fast clock, `make pin_map` the pin
+map, and `make spare_list` and `make spare_image` the spare cells. `make eco_sources` writes a copy of the sources
+with the patches in eco/ applied (eco/README.md).
 
 ## Layout of the repository
 
@@ -112,8 +132,9 @@ insertion at SS, TT and FF, and `make pin_map` the pin map.
 | formal/ | the Murphi models of the ordering protocol (`make model`) |
 | constraints/ | one SDC for the modes `func`, `shift` and `capture`, and the test-mode exceptions that sign-off reads in `shift` and `capture` |
 | flow/ | the OpenROAD, Yosys and OpenDB stages behind the Makefile |
-| scripts/ | own checks: scan shift, at-speed capture, flops off the chains (with the broken inputs they must reject), clock insertion and skew, SLVT share, idle power, clock-controller and four-state reset simulations, floorplan and scan targets |
+| scripts/ | own checks: scan shift, at-speed capture, flops off the chains (with the broken inputs they must reject), clock insertion and skew, SLVT share, idle power, clock-controller and four-state reset simulations, the clock-gate and FIFO-write probe, floorplan and scan targets; reports of the longest clock branch, the spare cells and the DRC windows |
 | doc/ | specification (plan.rst with protocol.rst), interface, integration notes, design review |
 | runs/ | the run table, run records and layout pictures |
 | signoff/ | the locked limits and the sign-off configuration |
+| eco/ | RTL and bench patches of a planned change, applied to a copy of the sources by `make eco_sources` |
 | views/ | hand-off views written by `make views` from the final database: LEF abstract, Liberty at SS, TT and FF, SDC of each mode |
