@@ -129,7 +129,8 @@ In the first ``make signoff`` every own check passed but two, both on the bench 
   idle 2.4946 mW over full load 20.2534 mW, 12.32% (limit 15%).
 
 ``make signoff SIGNOFF_FLAGS=--record`` then ran again at commit ``a105f7c`` on the same database, with every stage
-up to date: RERUN_PLACEHOLDER
+up to date. It ended in SIGNOFF PASS with the same 29 groups and
+figures (runs/signoff.csv unchanged), and every own check passed (``failed: none``), as the table gives.
 
 ==================  ============================================================================================
 Check               Result
@@ -152,7 +153,8 @@ Release run
 -----------
 
 ``signoff run signoff/aveiro_tsu.toml --release -j 6`` ran once on this database, in the same checkout as the
-first ``make signoff`` and with the committed views and runs/signoff.csv::
+first ``make signoff``, with the committed views and the runs/signoff.csv that its record had just written (the
+file committed since)::
 
     PASS  rebuilt      7 of 7 items passed, 0 s
     PASS  record       23 of 23 items passed, 0 s
