@@ -21,7 +21,11 @@ stopped there on a router error (DRT-1231), and after the fix in commit `b8f0af3
 folder from that stage, with every earlier stage up to date by its content stamp. `make signoff
 SIGNOFF_FLAGS=--record` at commit `2acda15` ran `signoff run signoff/aveiro_tsu.toml` in all three modes at SS, TT
 and FF with extracted parasitics, and the own checks (run `signoff_fifth`, runs/signoff_fifth.rst, which wrote
-runs/signoff.csv). Two own checks failed in that run on bench faults (an unknown macro output after the capture simulation's first load, and a Verilator internal error in the power build), fixed in commit `a105f7c`; `make signoff` then ran again on the same database: SIGNOFF PASS and every own check passing. `signoff run --release` then ran once on the same database: SIGNOFF PASS with 30 groups passing. The figures below come from that run.
+runs/signoff.csv). Two own checks failed in that run on bench faults (an unknown macro output after the capture
+simulation's first load, and a Verilator internal error in the power build), fixed in commit `a105f7c`. `signoff run
+--release` ran once on the same database after the first `make signoff`: SIGNOFF PASS with 30 groups passing. `make
+signoff` then ran again at `a105f7c` on the same database: SIGNOFF PASS and every own check passing. The figures below
+come from these runs.
 
 signoff/pending is empty. The mutants reach 27 of 30 and 18 of 20 (runs/mutants_fourth.rst). The RTL changed
 once after the freeze at `8b47c25`, for a failing test: the register port performed a write twice when a core
