@@ -7,8 +7,9 @@ Release 1.1
 Release 1.1 is the routed ``aveiro_tsu`` block built from an empty build folder at commit ``81dda35``, with the
 routed ECO stage of commit ``b8f0af3``, and judged in run ``signoff_fifth`` (runs/signoff_fifth.rst). The ECO stage
 stopped in the first build on a router error and was rerun in the same folder after its fix; every earlier stage
-was up to date by its content stamp. ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS with every own check
-passing, and ``signoff run signoff/aveiro_tsu.toml --release`` then ran once on the same database::
+was up to date by its content stamp. ``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS, with two own checks
+failing on bench faults that commit ``a105f7c`` fixed, and its second run on the same database passed every own
+check. ``signoff run signoff/aveiro_tsu.toml --release`` ran once on the same database, between the two::
 
     SIGNOFF PASS aveiro_tsu: 30 passed; not applicable: frozen, antenna, levels, faults
 
