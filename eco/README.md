@@ -1,7 +1,7 @@
 # STATUS.cpl_dropped ECO
 
-This ECO adds bit 4 of STATUS (0x004), `cpl_dropped`, to the frozen design. It tells firmware that a completion has
-been dropped since the bit was last cleared.
+Release 1.2 adds bit 4 of STATUS (0x004), `cpl_dropped`, to the frozen design of release 1.1 as a metal-only change.
+It tells firmware that a completion has been dropped since the bit was last cleared, without polling UNKNOWN_CPL.
 
 | Bit | Name | Access | Reset | Set by |
 | --- | --- | --- | --- | --- |
@@ -9,8 +9,19 @@ been dropped since the bit was last cleared.
 
 The bit behaves as flash_error (bit 2). A set and a W1C in the same `core_clk` cycle leave it set, and a register
 reset leaves it alone. Completions dropped before the run bit is set count in CPL_BEFORE_RUN and do not set it.
-The STATUS row of the Aveiro-TSU interface (section Registers) does not list the bit yet, and the document is to gain
-it with the ECO.
+
+The frozen RTL, flow scripts and constraints stay as they were at release 1.1, so `make` still rebuilds the 1.1
+database, and `eco/frozen.sha256` holds their checksums. `make eco_design` stops if any of them has changed.
+
+| File | Purpose |
+| --- | --- |
+| `cpl_dropped_rtl.patch`, `cpl_dropped_tb.patch` | the RTL change and its tests, applied to a copy |
+| `cpl_dropped_spares.tsv` | every pin that the change connects, as read by `metal_eco.tcl` |
+| `cpl_dropped_taps.tsv` | the nets of the 1.1 database that the change reads, with the driver each must have |
+| `cpl_dropped_chain.tsv` | the place of the new flop in the scan chain list |
+| `cpl_dropped_access.tsv` | cells whose nets are routed again ahead of the detailed route |
+| `metal_eco.tcl`, `chain_insert.py` | the ECO stage and the chain list update |
+| `eco_image_dump.py`, `eco_image_render.py` | the pictures of the changed nets (`make eco_image`) |
 
 ## RTL patch
 
@@ -22,8 +33,48 @@ it with the ECO.
 - Its clear is the STATUS write decode that dram_lost and flash_error already use, ANDed with write data bit 4.
 - `status_word` takes the flop in bit 4, which adds one term to bit 4 of the read mux.
 
-No port, module boundary or other register changes. For the physical ECO this is one spare flop in `core_clk`, an
-AND-OR for the set and clear, and the read-mux term. The new flop is not on a scan chain unless the ECO stitches it.
+No port, module boundary or other register changes.
+
+## Physical change
+
+`make eco` rebuilds the 1.1 database from the frozen sources (`build/flow/final.odb`), synthesizes the patched copy
+into `build/eco/flow/1_synth.v` (the netlist that sign-off's equivalence check compares against), and runs
+`metal_eco.tcl` on the 1.1 database. The stage reads the two tables, checks that each tapped net has the driver
+that the table gives, and stops on any difference. It then opens an incremental global route, lifts `dont_touch`
+from the spare cells and tie nets it reconnects (odb refuses to edit them otherwise), makes the connections, and
+destroys the wires of every net that gained or lost a pin. After the incremental global route closes, a detailed
+route rebuilds those wires, the fill is placed again (it must add nothing), and the stage stops if any cell was
+added, removed, resized or moved. The base flow's `final.tcl`, `gds.py` and view scripts then write the final
+database, netlist, parasitics, GDS and hand-off views into `build/eco/flow`.
+
+The flop stores the bit and drives its complement, so the logic is written on `cpl_dropped_n`. The reset is the
+synchronized core reset, high in reset.
+
+| Net | Spare cell | Function |
+| --- | --- | --- |
+| eco_cpl_dropped_live | spare_cell_9_7_nor2 | cpl_dropped and not reset |
+| eco_write_data_4 | spare_cell_9_7_inv0 | write data bit 4 |
+| eco_status_write | spare_cell_9_6_nor2 | a register write to STATUS in DECODE |
+| eco_cpl_dropped_keep | spare_cell_9_7_nand2 | no W1C of bit 4 |
+| eco_cpl_dropped_next | spare_cell_9_7_ao21 | (live and keep) or (stat_unknown and not reset) |
+| eco_cpl_dropped_n | spare_cell_9_7_flop | the bit, inverted (QN) |
+| eco_not_decode | spare_cell_9_7_inv1 | core_state is not DECODE |
+| eco_status_read | spare_cell_10_7_nor2 | DECODE with the STATUS address |
+| eco_read_data_4 | spare_cell_10_7_ao21 | D of `u_regs.core_read_data[4]`: the old term, or live during a STATUS read |
+
+The set reuses the D input of the UNKNOWN_CPL increment register, which is already `stat_unknown` gated by the
+reset, so the bit and the counter take the same edge. In DECODE with the STATUS address the frozen read mux gives
+0 in bit 4, so ORing the new term into the D input of the read data register leaves every other address unchanged.
+
+The new flop is a spare SDFHx1, already on the ungated `core_clk` branch. Its D, SI and SE leave the group's tie
+net. It is stitched into scan chain 9 between `u_host_if.unit_write_data[10]` and `unit_write_data[13]`, which share
+its clock leaf, and takes their scan enable. `chain_insert.py` writes the ECO's chain list,
+`build/eco/flow/scan_chains.txt`, from the base list. Chain 9 grows from 811 to 812 flops, the length of the longest
+chain.
+
+The first route of the change stopped on DRT-1231 at the scan input of `tracker_page[382]`, far from the change, and
+went through after that cell's nets were routed again. `cpl_dropped_access.tsv` lists the cell, so that its nets
+are routed again from the start, and the retry stays for any other pin.
 
 ## Bench patch
 
@@ -58,18 +109,22 @@ cycle later at each step.
 In the patched RTL the meeting step has the drop transferred 32 `core_clk` edges after `reg_req` rises. The sweep
 starts three steps earlier and runs five steps.
 
+The sign-off configuration `signoff/aveiro_tsu_eco1.toml` runs the patched bench at RTL, on the patched copy's
+synthesized netlist and on the ECO's routed netlist (gate-level simulation), and draws its mutants from the
+patched RTL.
+
 ## Applying the patches
 
 `make eco_sources` copies `rtl/` (with `rtl/macros/`), `tb/`, `design.json`, `signoff/`, `constraints/`, `doc/`,
 `model/` and `flow/` into `build/eco/src` and applies both patches there with `patch -p1` and no fuzz. A hunk that
 fails or applies at an offset stops make. We checked both cases on a scratch copy with a line added to
-`tsu_regs.sv` (offset 1, stopped) and with a context line changed (hunk rejected, stopped).
+`tsu_regs.sv` (offset 1, stopped) and with a context line changed (hunk rejected, stopped). `make eco_design` then
+writes `build/eco/design.json`, the copy's description with every path pointing into the copy.
 
-## Runs
+## Bench runs before the physical change
 
 The sign-off command ran from the root of the patched copy, as
-`signoff run signoff/aveiro_tsu.toml --only design,bench,coverage -j 2 --out ../../eco_bench`. The lock check does not
-apply to the copy.
+`signoff run signoff/aveiro_tsu.toml --only design,bench,coverage -j 2 --out ../../eco_bench`.
 
 | Sources | Checks | Result |
 | --- | --- | --- |
@@ -100,7 +155,10 @@ seconds with machine load (a patched run with a longer sweep took 35.3 s on a bu
 
 ## Not covered
 
-- Gate-level simulation and mutants were not run on the patched sources. Both need the ECO's netlist.
-- The sweep rests on two properties of the RTL that the Aveiro-TSU interface does not state: error and dropped
-  completions reach STATUS with the same latency, and a STATUS read samples at the edge where a write clears.
+- The sweep rests on two properties of the RTL that the Aveiro-TSU interface did not state before this change:
+  error and dropped completions reach STATUS with the same latency, and a STATUS read samples at the edge where a
+  write clears. The interface document now states the second.
 - The register reset is applied with no access in flight. A register reset during a W1C of bit 4 is not tested.
+- The capture simulation (`scripts/capture_sim`) is not run on the ECO, because it maps the routed netlist's flops
+  to the synthesized netlist by name, and the new flop keeps its spare cell's name. Scan shift through every chain,
+  the new flop included, is run.
