@@ -182,7 +182,7 @@ ECO_OWN_CHECKS := \
   "clock_tree scripts/clock_tree_check $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef" \
   "slvt_share scripts/slvt_share $(ECO_BUILD)/final.odb" \
   "power_ratio scripts/power_ratio $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef" \
-  "floorplan $(OPENROAD_PYTHON) scripts/check_floorplan.py $(ECO_BUILD)/final.odb"
+  "floorplan $(OPENROAD_PYTHON) scripts/check_floorplan.py $(ECO_BUILD)/final.odb $(BASE_BUILD)/3_floorplan.odb"
 
 # Both designs are signed off: the base (release 1.1) and its metal-only ECO (release 1.2).
 signoff: views eco

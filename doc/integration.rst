@@ -456,3 +456,30 @@ A change that uses a spare gate disconnects the inputs it needs from the group's
 connects the output. The gates and tie nets are ``dont_touch``, so an ECO script must clear the flag on the cells
 it uses. Spare flops are already on the ``core_clk`` tree (ungated branch), so only their D, SI, SE and QN change.
 
+
+Release 1.2
+-----------
+
+Release 1.2 adds STATUS bit 4, cpl_dropped, as a metal-only ECO on the routed database of release 1.1 (eco/README.md).
+The bit is sticky and cleared by writing 1, as flash_error is, and every completion that UNKNOWN_CPL counts sets it
+at the edge at which the counter counts. A set and a W1C at the same edge leave it set. A core reset clears it and
+a register reset leaves it alone. Firmware that polled UNKNOWN_CPL to find dropped completions can read STATUS
+instead. Release 1.1 reads 0 in the bit, so firmware can tell the two releases apart only by a dropped completion.
+
+Ports, pins, the outline, the cells and their places are those of release 1.1, so the LEF abstract is unchanged and
+the top level needs no new floorplan. The Liberty models and the netlist are new. The change uses nine spare cells
+in three groups, and 471 spare cells stay free for later changes.
+
+==================  =====================  =========================================================
+Group               Cells used             Function
+==================  =====================  =========================================================
+spare_cell_9_7      SDFHx1, NOR2, AO21,    the cpl_dropped flop with its set, clear and core reset,
+                    NAND2, two INV         and the inverted DECODE state
+spare_cell_9_6      NOR2                   a register write to STATUS
+spare_cell_10_7     NOR2, AO21             bit 4 of the register read data for a STATUS read
+==================  =====================  =========================================================
+
+The new flop is stitched into scan chain 9 between ``u_host_if.unit_write_data[10]`` and
+``u_host_if.unit_write_data[13]``, which now holds 812 flops. No chain became longer than 812, so a load still
+takes 812 shift cycles. Test patterns of release 1.1 do not fit release 1.2 and must be generated again from its
+netlist and chain list (``build/eco/flow/scan_chains.txt``).

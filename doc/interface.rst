@@ -157,6 +157,8 @@ success                         status 0, see below
 error           ERROR_CPL       status not 0, see below
 ==============  ==============  ===================================================================================
 
+A completion dropped by the parity, ID or tag check also sets STATUS.cpl_dropped (release 1.2 on), at the edge at
+which UNKNOWN_CPL counts it, so firmware need not poll the counter; one dropped before the run bit is set does not.
 A dropped completion changes nothing else. An error also sets STATUS.flash_error. Clearing the run bit later does not
 drop completions again.
 
@@ -209,8 +211,10 @@ Address    Name               Access  Reset      Bits and side effects
                                                  acceptance only. Requests already accepted or held, and engine work,
                                                  carry on.
 0x004      STATUS             R/W1C   0          Bit 0 init_done (R). Bit 1 dram_lost (sticky, W1C). Bit 2 flash_error
-                                                 (sticky, W1C). Bit 3 mem_blackout (R). Bits 12:8 relocation entries in
-                                                 use, 19:16 fill entries in use, 27:24 hold-queue entries in use (R).
+                                                 (sticky, W1C). Bit 3 mem_blackout (R). Bit 4 cpl_dropped (sticky,
+                                                 W1C; release 1.2 on, reads 0 in 1.1): set by every completion that
+                                                 UNKNOWN_CPL counts. Bits 12:8 relocation entries in use, 19:16 fill
+                                                 entries in use, 27:24 hold-queue entries in use (R).
 0x008      DISTURB_THRESHOLD  RW      0          Bits 15:0. 0 disables relocation.
 0x00C      PROMOTE_THRESHOLD  RW      0          Bits 15:0. 0 disables fills.
 0x010      SPARE_PUSH         W/R     0          Write pushes ``wdata[12:0]`` into the 16-entry spare FIFO, ignored
@@ -379,6 +383,9 @@ Register access against traffic
 * CONTROL, the thresholds, SPARE_PUSH, RETIRED_POP, RELOC_COMMIT and the STATUS W1C bits take effect at one
   ``core_clk`` edge between the rise of ``reg_req`` and the rise of ``reg_ack``. The order against requests in that
   window is free.
+* A W1C of STATUS.flash_error or STATUS.cpl_dropped at the edge at which the bit is set leaves the bit set: a set
+  wins over the clear, so no event is lost. A STATUS read returns the bits as they stand before the edge of the
+  access.
 
 Resources and backpressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

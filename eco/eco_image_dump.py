@@ -8,9 +8,12 @@ block = database.getChip().getBlock()
 scale = block.getDbUnitsPerMicron()
 changed = [line.strip() for line in open(sys.argv[2]) if line.strip()]
 used = set()
+touched = set()
 for line in open(sys.argv[3]):
     if line.startswith("spare "):
         used.add(line.split()[1])
+    elif line.startswith("net "):
+        touched.add(line.split()[1])
 
 
 def um(box):
@@ -43,4 +46,5 @@ with open(sys.argv[4], "w") as out:
         while paths.getNextPath(path):
             while paths.getNextShape(shape):
                 if not shape.shape.isVia():
-                    out.write(f"wire {net_name} {shape.shape.getTechLayer().getName()} {um(shape.shape)}\n")
+                    label = net_name if net_name in touched else "access"
+                    out.write(f"wire {label} {shape.shape.getTechLayer().getName()} {um(shape.shape)}\n")

@@ -70,8 +70,11 @@ for box in cells["cell"]:
     insert("cell", 0x303030, box)
 for box in cells["spare"]:
     insert("spare", 0x707070, box)
-names = sorted(wires, key=lambda name: (not name.startswith("eco_"), name))
-colours = dict(zip(names, net_colours))
+# Nets routed again only for pin access share one colour and come last.
+names = sorted(wires, key=lambda name: (name == "access", not name.startswith("eco_"), name))
+colours = {name: net_colours[index % len(net_colours)] for index, name in enumerate(names)}
+if "access" in colours:
+    colours["access"] = 0xa0a0a0
 for name in names:
     for box in wires[name]:
         # Wires are widened so that they show at the scale of the whole die.
@@ -97,7 +100,7 @@ for position, name in enumerate(names):
     y = frame.top - row * (position + 0.5)
     swatch = db.DBox(legend_left, y - row * 0.3, legend_left + row * 0.6, y + row * 0.3)
     top.shapes(layer(name, colours[name])).insert(swatch)
-    text(name, legend_left + row, y, row * 0.5, 0xe0e0e0)
+    text("routed again for pin access" if name == "access" else name, legend_left + row, y, row * 0.5, 0xe0e0e0)
 y = frame.top - row * (len(names) + 1)
 top.shapes(layer("used", 0xffffff)).insert(db.DBox(legend_left, y - row * 0.3, legend_left + row * 0.6, y + row * 0.3))
 text(f"spare cells used ({len(used_names)})", legend_left + row, y, row * 0.5, 0xe0e0e0)
@@ -120,7 +123,7 @@ for name, (number, fill, frame_colour) in styles.items():
     properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-legend_right = legend_left + row * (1.5 + 0.42 * max(len(name) + 4 for name in names + ["spare cells used (99)"]))
+legend_right = legend_left + row * (1.5 + 0.42 * max(len(name) + 4 for name in names + ["spare cells used (99)", "routed again for pin access"]))
 box = db.DBox(frame.left - frame.width() * 0.01, frame.bottom - frame.height() * 0.02, legend_right,
               frame.top + frame.height() * 0.02)
 view.zoom_box(box)
