@@ -1,6 +1,46 @@
 Aveiro-TSU release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with one functional change made as a metal-only ECO: STATUS bit 4, cpl_dropped, is set
+by every completion that UNKNOWN_CPL counts, so firmware sees a dropped completion without polling the counter
+(doc/interface.rst, Registers). The change is built from nine spare cells of the 1.1 routed database, so the cells,
+their places, the fill, the ports, the pin shapes and the outline are those of release 1.1, and only metal and vias
+changed. Its sign-off configuration is signoff/aveiro_tsu_eco1.toml, with the same locked limits, a frozen table
+that starts from the 1.1 routed database and goals of no cell added, removed or moved. The run record is
+runs/eco1_first.rst.
+
+Changes
+~~~~~~~
+
+* STATUS bit 4, cpl_dropped: sticky, cleared by writing 1, 0 after a core reset and left alone by a register reset,
+  as flash_error is. A set and a W1C at the same edge leave it set. Release 1.1 reads 0 in the bit.
+* The RTL change is eco/cpl_dropped_rtl.patch, applied by ``make eco_sources`` to a copy. The frozen RTL, flow
+  scripts and constraints of 1.1 are unchanged and checked against eco/frozen.sha256, so ``make`` still rebuilds
+  the 1.1 database.
+* ``make eco`` runs eco/metal_eco.tcl on that database: nine spare cells in groups ``spare_cell_9_7``,
+  ``spare_cell_9_6`` and ``spare_cell_10_7``, 21 nets reconnected, incremental global route, detailed route of the
+  changed nets (18.4 minutes at 8 threads), fill, then the base flow's final, GDS and view scripts. The new flop
+  joins scan chain 9, which grows from 811 to 812 flops, the length of the longest chain, so test patterns must be
+  generated again from the 1.2 netlist and chain list.
+* Bench: eco/cpl_dropped_tb.patch adds the bit's checks to the completions run (a set by each kind of drop, no set
+  on good or error completions, W1C, the set-and-clear sweep, core and register resets) and a model of the bit to
+  every run's end check. The bench still has twelve runs.
+* ``make signoff`` builds and signs off both release 1.1 and release 1.2. The base flow's routed timing repair is
+  now the target ``timing_eco``, and ``make eco`` is the metal-only ECO.
+
+Known limits
+~~~~~~~~~~~~
+
+* Those of release 1.1, below.
+* The capture simulation does not run on release 1.2, since it maps flops by name and the new flop keeps its spare
+  cell's name. Scan shift through all twelve chains, the new flop included, passes.
+* The router reports 123 spacing items between clock root nets with the tree's double-spacing rule and the supply
+  on M1 and M2, away from the change. Sign-off's routing check (LEF spacing) and the DRC deck find no violation.
+* DRC ran on the default draw of 59 windows, 20.4% of the die, which covers part of the change.
+
 Release 1.1
 -----------
 

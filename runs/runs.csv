@@ -16,3 +16,4 @@ signoff_third,2026-12-24,8b47c25,GDS and full sign-off with --record,17.3,90.1,0
 eco_first,2026-12-24,8b47c25 database with the ECO scripts of the next commit,routed ECO func pass; shift pass killed,17.3,,0.0,5.4,0,0,,,func pass 32 nets in 19.2 min with 0 violations; shift pass 34 hold buffers and 68 nets; its route killed out of memory; runs/eco_first.rst
 signoff_fourth,2026-12-24,6eded8d,GDS with the routed ECO and full sign-off with --record,19.8,86.4,0.0,5.1,0,0,7731.2,52388,stages up to scan stitching reused from signoff_third by content stamp; ECO func 34 nets 17.1 min / shift 2 nets 14.4 min / capture 22 nets 14.6 min all with 0 violations; every check passes but the open mutants (24 of 30) and three stale pending rows (removed); mem tree balanced to core (mem insertion 309.9 to 330.9 ps); IR 0.76/0.95%; DRC also on seeds 2 and 3; runs/signoff_fourth.rst
 signoff_fifth,2026-12-25,81dda35 (ECO stage b8f0af3),GDS with the routed ECO and full sign-off with --record,9.3,95.2,0.0,7.8,0,0,8106.8,57269,built from an empty folder through detailed route; ECO stage rerun after a DRT-1231 stop and then mended 0 nets in 15 min; SIGNOFF PASS (29 groups) and release run PASS (30); own checks pass after two bench fixes (a105f7c); 5414 hold buffers; 480 spare cells; mem insertion 182.4 to 203.2 ps; mutants 27/30 and 18/20; runs/signoff_fifth.rst
+eco1_first,2026-12-25,3aa29ca,metal-only ECO of release 1.1 to GDS and full sign-off of aveiro_tsu_eco1 with --record,9.4,89.1,0.0,7.8,0,0,8106.8,57269,9 spare cells in 3 groups; 21 nets reconnected plus 5 for pin access; detailed route 18.4 min (first unstitched try 36.1 min with one DRT-1231 retry); 0 cells added/removed/moved; 83 nets rerouted (frozen); SIGNOFF PASS (30 groups); WNS mem from the flow final report (88.6 in 1.1 there); runs/eco1_first.rst

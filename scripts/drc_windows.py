@@ -8,9 +8,16 @@ import klayout.db as db
 # Reads the window GDS files that sign-off's drc check leaves in each given folder, takes each window as a square
 # of 10 um around its centre, and prints how much of the die the draws covered together.
 WINDOW_UM = 10.0
-if len(sys.argv) < 4:
-    sys.exit("usage: drc_windows.py DIE_WIDTH_UM DIE_HEIGHT_UM DRC_FOLDER...")
-width, height = float(sys.argv[1]), float(sys.argv[2])
+arguments = sys.argv[1:]
+wires_path = None
+if "--wires" in arguments:
+    # The wires of an ECO's changed nets, as eco/eco_image_dump.py writes them.
+    position = arguments.index("--wires")
+    wires_path = arguments[position + 1]
+    del arguments[position:position + 2]
+if len(arguments) < 3:
+    sys.exit("usage: drc_windows.py DIE_WIDTH_UM DIE_HEIGHT_UM DRC_FOLDER... [--wires SHAPES]")
+width, height = float(arguments[0]), float(arguments[1])
 
 
 def window_centre(path):
@@ -36,7 +43,7 @@ def square(centre):
 die = db.Region(db.Box(db.DBox(0, 0, width, height).to_itype(0.001)))
 union = db.Region()
 overlap = db.Region()
-for folder in sys.argv[3:]:
+for folder in arguments[2:]:
     files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
     if not files:
         sys.exit(f"no window GDS in {folder}")
@@ -50,6 +57,20 @@ for folder in sys.argv[3:]:
 covered = (union & die).area() * 1e-6
 print(f"die {width * height:.0f} um2, covered by at least one draw {covered:.0f} um2 ({100.0 * covered / (width * height):.1f}%), "
       f"by more than one {overlap.merged().area() * 1e-6:.0f} um2")
+
+# CHANGED WIRES
+if wires_path:
+    wires = db.Region()
+    for line in open(wires_path):
+        fields = line.split()
+        if fields[0] == "wire" and fields[1] != "access":
+            wires.insert(db.Box(db.DBox(*(float(value) for value in fields[3:7])).to_itype(0.001)))
+    if wires.is_empty():
+        sys.exit(f"no changed wires in {wires_path}")
+    wires.merge()
+    inside = (wires & union).area() * 1e-6
+    print(f"changed wires {wires.area() * 1e-6:.1f} um2, inside the windows {inside:.1f} um2 "
+          f"({100.0 * inside / (wires.area() * 1e-6):.1f}%)")
 
 # MAP
 # One character for each 10 um cell of the die: # mostly covered, + partly, . not at all.
