@@ -34,7 +34,7 @@ define stage
 	fi
 endef
 
-.PHONY: clock_report clock_branch timing_eco eco eco_design eco_synth eco_metal eco_final eco_gds eco_views eco_reports eco_image eco_function spare_list spare_image pin_map synth scan floorplan pdn gpl stitch spares resize place cts scan_order cts_repair hold groute droute eco final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function idle_probe eco_sources
+.PHONY: clock_report clock_branch timing_eco eco eco_design eco_synth eco_metal eco_final eco_gds eco_views eco_image eco_function spare_list spare_image pin_map synth scan floorplan pdn gpl stitch spares resize place cts scan_order cts_repair hold groute droute eco final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function idle_probe eco_sources
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script var:depth=$(OUTSTANDING_DEPTH),yosys -c flow/synth.tcl)
@@ -280,10 +280,6 @@ eco_gds:
 
 eco_views:
 	$(call stage,15_views,views/aveiro_tsu_FF.lib,$(FLOW_BUILD)/14_gds.stamp flow/views.tcl flow/views_sdc.tcl $(SDC) $(TEST_SDC),( $(VIEW_STEPS) ))
-
-# Timing of the ECO's database in each mode and corner, one session each, as the base flow reports its ECO.
-eco_reports: eco
-	$(foreach mode,func shift capture,$(foreach corner,SS FF,SIGNOFF_MODE=$(mode) ECO_INPUT=final FLOW_CORNERS=$(corner) FLOW_BUILD=$(ECO_BUILD) $(OPENROAD) flow/eco_parasitics.tcl > $(ECO_BUILD)/final_$(mode)_$(corner).log 2>&1 &&)) true
 
 eco_function: eco_design
 	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff_eco_function

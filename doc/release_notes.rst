@@ -12,6 +12,15 @@ changed. Its sign-off configuration is signoff/aveiro_tsu_eco1.toml, with the sa
 that starts from the 1.1 routed database and goals of no cell added, removed or moved. The run record is
 runs/eco1_first.rst.
 
+``make eco`` at commit ``3aa29ca`` built the ECO on the 1.1 database, which ``make`` had rebuilt from the frozen
+sources (every base stage up to date by its content stamp against run signoff_fifth), and ``signoff run
+signoff/aveiro_tsu_eco1.toml --record`` gave SIGNOFF PASS with 30 groups passing. ``make signoff
+SIGNOFF_FLAGS=--record`` at commit ``9b0faec`` built the ECO again from the committed tables (the same spare cells,
+nets and views) and gave SIGNOFF PASS on ``aveiro_tsu``. ``signoff run signoff/aveiro_tsu_eco1.toml --release`` ran
+once on that ECO database::
+
+    SIGNOFF PASS aveiro_tsu_eco1: 31 passed; not applicable: antenna, levels, faults
+
 Changes
 ~~~~~~~
 
@@ -35,11 +44,30 @@ Known limits
 ~~~~~~~~~~~~
 
 * Those of release 1.1, below.
-* The capture simulation does not run on release 1.2, since it maps flops by name and the new flop keeps its spare
-  cell's name. Scan shift through all twelve chains, the new flop included, passes.
+* The capture simulation does not run on release 1.2, since it maps flops to the synthesized netlist by name, and
+  the patched copy's synthesis numbers the 15 flops without a register name differently from the 1.1 synthesis.
+  Scan shift through all twelve chains, the new flop included, passes.
 * The router reports 123 spacing items between clock root nets with the tree's double-spacing rule and the supply
   on M1 and M2, away from the change. Sign-off's routing check (LEF spacing) and the DRC deck find no violation.
 * DRC ran on the default draw of 59 windows, 20.4% of the die, which covers part of the change.
+
+Views
+~~~~~
+
+``views/eco1/`` holds the LEF abstract, the Liberty models at SS, TT and FF and the SDC of each mode, which pass
+``rebuilt``. The LEF and the SDC files equal those of release 1.1. The release database gave:
+
+==============================  ================================================================
+File                            SHA-256
+==============================  ================================================================
+final.gds                       c6874ac297047f698b32336becd2801e98ff5be889485f23c5f6bbfeca205848
+final.v                         40d98d41e73f79b9097fd6a3c08d5f6782960d7bb1ba1e71723b9c4b5fcbd1b0
+final.spef                      996b7eae4e34e023507bbd22da6411d2011d009cca45b1fbd4eef370fa82777a
+views/eco1/aveiro_tsu.lef       40a310a1792ff5d1503cb31363161b64b939e4361d71d0790ad2ab49280ce4ec
+views/eco1/aveiro_tsu_SS.lib    7d8088b00a41a616ee675b101285632f1c2ce0f04e73b8c659a22910fb2210db
+views/eco1/aveiro_tsu_TT.lib    8458f5dad3db06bf93cbfbae1a8a63b6e3fb964324bd153c252e778c05403019
+views/eco1/aveiro_tsu_FF.lib    bb564231cfb5a21914b20428898357a041c05cc3b3e9244248652533377fa0f2
+==============================  ================================================================
 
 Release 1.1
 -----------

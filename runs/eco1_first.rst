@@ -144,8 +144,10 @@ floorplan          FAIL    3_floorplan.odb missing in build/eco/flow; PASS once 
 Not checked
 -----------
 
-* The capture simulation did not run on the ECO, since it maps flops to the synthesized netlist by name and the
-  new flop keeps its spare cell's name.
+* The capture simulation did not run on the ECO, since it maps flops to the synthesized netlist by name. A trial
+  against the patched copy's synthesis, with the new flop mapped to ``u_regs.cpl_dropped`` by hand, stopped on
+  ``15 flops of the netlist are not in the reference, e.g. _89983_``: the 15 flops without a register name are
+  numbered differently there than in the 1.1 synthesis, whose names the routed netlist keeps.
 * DRC ran on the default draw only, which covers part of the change's area.
 * Mutant 11 (held register fields taken again in PORT_RETRY) needs the register fields to change while
   ``reg_req`` is high, which the register port protocol forbids, so no legal test shows it.

@@ -159,6 +159,8 @@ seconds with machine load (a patched run with a longer sweep took 35.3 s on a bu
   error and dropped completions reach STATUS with the same latency, and a STATUS read samples at the edge where a
   write clears. The interface document now states the second.
 - The register reset is applied with no access in flight. A register reset during a W1C of bit 4 is not tested.
-- The capture simulation (`scripts/capture_sim`) is not run on the ECO, because it maps the routed netlist's flops
-  to the synthesized netlist by name, and the new flop keeps its spare cell's name. Scan shift through every chain,
-  the new flop included, is run.
+- The capture simulation (`scripts/capture_sim`) is not run on the ECO. It maps the routed netlist's flops to the
+  synthesized netlist by name, and the patched copy's synthesis numbers the 15 flops that have no register name
+  differently from the 1.1 synthesis, whose names the routed netlist keeps. A trial with the new flop mapped to
+  `u_regs.cpl_dropped` by hand still stopped on those 15. Scan shift through every chain, the new flop included,
+  is run.
