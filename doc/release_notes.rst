@@ -16,8 +16,8 @@ runs/eco1_first.rst.
 sources (every base stage up to date by its content stamp against run signoff_fifth), and ``signoff run
 signoff/aveiro_tsu_eco1.toml --record`` gave SIGNOFF PASS with 30 groups passing. ``make signoff
 SIGNOFF_FLAGS=--record`` at commit ``9b0faec`` built the ECO again from the committed tables (the same spare cells,
-nets and views) and gave SIGNOFF PASS on ``aveiro_tsu``. ``signoff run signoff/aveiro_tsu_eco1.toml --release`` ran
-once on that ECO database::
+nets, views and recorded figures) and gave SIGNOFF PASS on both ``aveiro_tsu`` and ``aveiro_tsu_eco1``, with every
+own check of both passing. ``signoff run signoff/aveiro_tsu_eco1.toml --release`` ran once on that ECO database::
 
     SIGNOFF PASS aveiro_tsu_eco1: 31 passed; not applicable: antenna, levels, faults
 
@@ -49,7 +49,8 @@ Known limits
   Scan shift through all twelve chains, the new flop included, passes.
 * The router reports 123 spacing items between clock root nets with the tree's double-spacing rule and the supply
   on M1 and M2, away from the change. Sign-off's routing check (LEF spacing) and the DRC deck find no violation.
-* DRC ran on the default draw of 59 windows, 20.4% of the die, which covers part of the change.
+* DRC ran on the default draw and on ``--seed 4`` and ``--seed 5`` of the ECO database, all passing: 43.7% of the
+  die and 72.3% of the changed wiring (``scripts/drc_windows.py --wires``). The rest was not checked.
 
 Views
 ~~~~~

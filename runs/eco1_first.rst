@@ -63,7 +63,13 @@ Route                  Nets routed  Minutes     Result
 =====================  ===========  ==========  ==============================================================
 first, no stitch       19 + 5       36.1        DRT-1231 once, then complete
 stitched (this run)    21 + 5       18.4        complete, no retry
+make signoff rebuild   21 + 5       18.8        complete, no retry; same views and recorded figures
 =====================  ===========  ==========  ==============================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit ``9b0faec`` rebuilt the ECO stage (a comment in a table had
+changed) and signed off both designs: SIGNOFF PASS on ``aveiro_tsu`` (29 groups) and ``aveiro_tsu_eco1`` (30),
+every own check of both passing (``failed: none``), and runs/signoff.csv unchanged. ``signoff run
+signoff/aveiro_tsu_eco1.toml --release`` on that database: ``SIGNOFF PASS aveiro_tsu_eco1: 31 passed``.
 
 Both routes ended with 123 router violations of the type Metal Spacing, all between clock root nets with the
 tree's double-spacing rule (``engine_clock``, ``clknet_0_pipe_clock`` and others) and VDD or VSS on M1 and M2, none
@@ -148,6 +154,8 @@ Not checked
   against the patched copy's synthesis, with the new flop mapped to ``u_regs.cpl_dropped`` by hand, stopped on
   ``15 flops of the netlist are not in the reference, e.g. _89983_``: the 15 flops without a register name are
   numbered differently there than in the 1.1 synthesis, whose names the routed netlist keeps.
-* DRC ran on the default draw only, which covers part of the change's area.
+* DRC ran on the default draw in this run, and then alone with ``--seed 4`` and ``--seed 5`` on the database of the
+  ``make signoff`` rebuild: all three pass. Together they cover 43.7% of the die and 72.3% of the changed wiring
+  (``scripts/drc_windows.py --wires``, the default draw alone 20.4% and 37.6%). The rest was not checked.
 * Mutant 11 (held register fields taken again in PORT_RETRY) needs the register fields to change while
   ``reg_req`` is high, which the register port protocol forbids, so no legal test shows it.

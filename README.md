@@ -15,7 +15,38 @@ is dimmed under them. Top-level registers are grouped by the first word of their
 
 ## Status
 
-Release 1.1 (doc/release_notes.rst). **SIGNOFF PASS** on `aveiro_tsu`, and every own check passes. A clean clone of
+Release 1.2 (doc/release_notes.rst) is release 1.1 with STATUS bit 4, cpl_dropped, added as a metal-only ECO from
+nine spare cells (eco/README.md). Both designs are signed off. `make signoff SIGNOFF_FLAGS=--record` at commit
+`9b0faec` rebuilt the ECO from the committed tables on the 1.1 database (which every base stage reported up to date),
+signed off both designs and ran every own check of both, with none failing. The figures of release 1.2 come from
+that run and from run eco1_first, which gave the same.
+
+| design | release | configuration | verdict | run and commit |
+|---|---|---|---|---|
+| `aveiro_tsu` | 1.1 | signoff/aveiro_tsu.toml | **SIGNOFF PASS**, every own check passing | signoff_fifth (`81dda35`, ECO stage `b8f0af3`); again by `make signoff` at `9b0faec` |
+| `aveiro_tsu_eco1` | 1.2 | signoff/aveiro_tsu_eco1.toml | **SIGNOFF PASS**, 30 groups; own checks on the ECO passing | eco1_first (`3aa29ca`); again by `make signoff` at `9b0faec`; `signoff run --release`: SIGNOFF PASS, 31 groups |
+
+The ECO starts from the routed database of release 1.1, which `make` rebuilds from the frozen sources, and keeps its
+cells, places, fill, ports, pins and outline: sign-off's frozen check counts no cell added, removed or moved and 83
+nets rerouted. Slack moved by at most 2.4 ps in any mode and corner (setup +9.4 ps at SS, hold +7.8 ps at FF). The
+release 1.2 figures that differ from those below:
+
+| target | specification | release 1.2 | run |
+|---|---|---|---|
+| cells added, removed, moved | 0 (the ECO's goals) | 0, 0, 0 | eco1_first |
+| bench runs, RTL and gate level, patched copy | all pass | 12 runs (18 of 18), 24 of 24 gate-level items on the patched synthesis and the ECO netlist | eco1_first |
+| mutants on the patched copy | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | eco1_first |
+| setup and hold slack | not negative | +9.4 ps SS (func), +7.8 ps FF | eco1_first |
+| scan shift through every chain | all twelve | pass, 8,365 flops (the new flop in chain 9) | `scripts/scan_shift`, eco1_first |
+| spare cells | free for later changes | 9 used in 3 groups, 471 free | eco1_first |
+| hand-off views | equal to the rebuilt ones | 7 of 7 in views/eco1 (LEF unchanged) | eco1_first, rebuilt |
+
+![ECO nets](runs/eco1_first.png)
+
+The changed nets of release 1.2 over the die (`make eco_image`), each in its own colour, with the used spare cells
+in white and the nets routed again only for pin access in grey.
+
+The rest of this section is release 1.1 (doc/release_notes.rst). **SIGNOFF PASS** on `aveiro_tsu`, and every own check passes. A clean clone of
 commit `81dda35` was built in an empty build folder at 8 threads through detailed routing. The routed ECO stage
 stopped there on a router error (DRT-1231), and after the fix in commit `b8f0af3` the build went on in the same
 folder from that stage, with every earlier stage up to date by its content stamp. `make signoff
@@ -33,6 +64,12 @@ reset of minimum length came just after the request (RF-1, doc/design_review.rst
 
 Known weaknesses:
 
+* Release 1.2: the capture simulation does not run on the ECO, because it maps flops by name and the patched
+  copy's synthesis numbers the 15 flops without a register name differently from the 1.1 synthesis; DRC ran on three draws of 59 windows (default, seeds 4 and 5, all passing), which cover 43.7% of
+  the die and 72.3% of the changed wiring; the router leaves 123 spacing items of the clock roots' double-spacing rule against the supply away from
+  the change, which sign-off's LEF rules and the DRC deck pass.
+* Mutant 11 (register fields taken again in PORT_RETRY) shows only if the fields change while `reg_req` is high,
+  which the register port protocol forbids.
 * The capture simulation compares against the synthesized netlist and not the RTL (doc/integration.rst, Capture
   simulation).
 * Mutants 20 and 30 survive because only internal pins show them. `make idle_probe` checks their rules at RTL and
@@ -100,12 +137,13 @@ clock tree and chain order, runs/ir_fifo_grid.rst the FIFO grid.
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3, GNU make, and the ASAP7 platform under
+Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3, GNU make, GNU patch, and the ASAP7 platform under
 `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's `rumur` and a C compiler.
 
 ## Test
 
 The test command is `bash .ci/run`. It runs `signoff run signoff/aveiro_tsu.toml --only lock,design,bench,coverage,mutants`,
+the same checks on the release 1.2 ECO's patched copy (`make eco_design`, then `signoff/aveiro_tsu_eco1.toml`),
 the flow through detailed placement (`make place`, which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), `make check_floorplan`, `make early`, `make reset_xcheck`,
 `make occ_sim` and the reference model's self-test, and ends with a line of passed and failed steps.
@@ -123,8 +161,14 @@ skew, SLVT share, idle power ratio, floorplan and scan targets, and the clock-ga
 fails if any of them fails. From an empty build folder the flow took about 90 minutes at 8 threads to the views
 and the sign-off and own checks about 50 more (runs/signoff_fifth.rst). `make clock_report` gives the clock
 insertion at SS, TT and FF, `make clock_branch` the latest register path of each fast clock, `make pin_map` the pin
-map, and `make spare_list` and `make spare_image` the spare cells. `make eco_sources` writes a copy of the sources
-with the patches in eco/ applied (eco/README.md).
+map, and `make spare_list` and `make spare_image` the spare cells.
+
+`make eco` builds release 1.2 (eco/README.md): it rebuilds the 1.1 database as above, applies the patches in eco/
+to a copy of the sources (`make eco_sources`, `make eco_design`), synthesizes the copy, and runs the metal-only ECO
+on `build/flow/final.odb`, writing its final database, GDS and views to `build/eco/flow/`. `make signoff` also
+builds it and runs `signoff run signoff/aveiro_tsu_eco1.toml` and the own checks that read the ECO's layout, and
+fails if either design fails. The ECO stage took 18.4 minutes at 8 threads, its views and sign-off about 35 more.
+`make eco_image` draws the changed nets. The base flow's routed timing repair is the target `timing_eco`.
 
 ## Layout of the repository
 
@@ -139,6 +183,6 @@ with the patches in eco/ applied (eco/README.md).
 | scripts/ | own checks: scan shift, at-speed capture, flops off the chains (with the broken inputs they must reject), clock insertion and skew, SLVT share, idle power, clock-controller and four-state reset simulations, the clock-gate and FIFO-write probe, floorplan and scan targets; reports of the longest clock branch, the spare cells and the DRC windows |
 | doc/ | specification (plan.rst with protocol.rst), interface, integration notes, design review |
 | runs/ | the run table, run records and layout pictures |
-| signoff/ | the locked limits and the sign-off configuration |
-| eco/ | RTL and bench patches of a planned change, applied to a copy of the sources by `make eco_sources` |
-| views/ | hand-off views written by `make views` from the final database: LEF abstract, Liberty at SS, TT and FF, SDC of each mode |
+| signoff/ | the locked limits and the sign-off configurations of release 1.1 (`aveiro_tsu.toml`) and of its ECO, release 1.2 (`aveiro_tsu_eco1.toml`) |
+| eco/ | the release 1.2 ECO: RTL and bench patches applied to a copy of the sources, the spare-cell connection tables, the ECO stage and its pictures |
+| views/ | hand-off views written by `make views` from the final database: LEF abstract, Liberty at SS, TT and FF, SDC of each mode; views/eco1/ those of release 1.2 |
