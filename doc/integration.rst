@@ -481,5 +481,5 @@ spare_cell_10_7     NOR2, AO21             bit 4 of the register read data for a
 
 The new flop is stitched into scan chain 9 between ``u_host_if.unit_write_data[10]`` and
 ``u_host_if.unit_write_data[13]``, which now holds 812 flops. No chain became longer than 812, so a load still
-takes 812 shift cycles. Test patterns of release 1.1 do not fit release 1.2 and must be generated again from its
+takes 812 shift cycles. The chains hold 8,365 flops, and 47 spare flops are left. Test patterns of release 1.1 do not fit release 1.2 and must be generated again from its
 netlist and chain list (``build/eco/flow/scan_chains.txt``).
