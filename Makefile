@@ -3,8 +3,6 @@ SHELL := /bin/bash
 
 TOP := aveiro_tsu
 FLOW_BUILD ?= build/flow
-BASE_BUILD := build/flow
-ECO_BUILD := build/eco/flow
 OUTSTANDING_DEPTH ?=
 RTL_FILES := $(shell python3 flow/rtl_files.py)
 SDC := constraints/aveiro_tsu.sdc
@@ -34,7 +32,7 @@ define stage
 	fi
 endef
 
-.PHONY: clock_report clock_branch timing_eco eco eco_design eco_synth eco_metal eco_final eco_gds eco_views eco_image eco_function spare_list spare_image pin_map synth scan floorplan pdn gpl stitch spares resize place cts scan_order cts_repair hold groute droute eco final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function idle_probe eco_sources
+.PHONY: clock_report clock_branch timing_eco spare_list spare_image pin_map synth scan floorplan pdn gpl stitch spares resize place cts scan_order cts_repair hold groute droute final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function idle_probe
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script var:depth=$(OUTSTANDING_DEPTH),yosys -c flow/synth.tcl)
@@ -173,20 +171,8 @@ OWN_CHECKS := \
   "power_ratio scripts/power_ratio $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef" \
   "floorplan $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/final.odb"
 
-# The ECO's own checks are those that read its layout or netlist; the others read only sources that the ECO
-# leaves as they are, and run once above. The ECO's chain list is the base's with the new flop in chain 9.
-ECO_OWN_CHECKS := \
-  "scan_shift scripts/scan_shift $(ECO_BUILD)/final.v --chains $(ECO_BUILD)/scan_chains.txt" \
-  "scan_report $(OPENROAD_PYTHON) scripts/scan_report.py $(ECO_BUILD)/final.odb $(ECO_BUILD)/scan_chains.txt" \
-  "shift_exceptions $(OPENROAD_PYTHON) scripts/shift_exceptions.py $(ECO_BUILD)/final.odb" \
-  "clock_tree scripts/clock_tree_check $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef" \
-  "slvt_share scripts/slvt_share $(ECO_BUILD)/final.odb" \
-  "power_ratio scripts/power_ratio $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef" \
-  "floorplan $(OPENROAD_PYTHON) scripts/check_floorplan.py $(ECO_BUILD)/final.odb $(BASE_BUILD)/3_floorplan.odb"
-
-# Both designs are signed off: the base (release 1.1) and its metal-only ECO (release 1.2).
-signoff: views eco
-	@mkdir -p build/own_checks build/own_checks/eco1
+signoff: views
+	@mkdir -p build/own_checks
 	@failed=""; \
 	echo "signoff: log in build/signoff.log"; \
 	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) > build/signoff.log 2>&1; \
@@ -196,15 +182,6 @@ signoff: views eco
 	  name=$${check%% *}; command=$${check#* }; \
 	  if $$command > build/own_checks/$$name.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed $$name"; fi; \
 	  echo "$$name: $$result ($$(tail -1 build/own_checks/$$name.log))"; \
-	done; \
-	echo "signoff eco1: log in build/signoff_eco1.log"; \
-	signoff run signoff/$(TOP)_eco1.toml -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_eco1 > build/signoff_eco1.log 2>&1; \
-	tail -3 build/signoff_eco1.log; \
-	grep -q "^SIGNOFF PASS" build/signoff_eco1.log || failed="$$failed signoff_eco1"; \
-	for check in $(ECO_OWN_CHECKS); do \
-	  name=$${check%% *}; command=$${check#* }; \
-	  if $$command > build/own_checks/eco1/$$name.log 2>&1; then result=PASS; else result=FAIL; failed="$$failed eco1_$$name"; fi; \
-	  echo "eco1 $$name: $$result ($$(tail -1 build/own_checks/eco1/$$name.log))"; \
 	done; \
 	echo "failed:$${failed:- none}"; \
 	[ -z "$$failed" ]
@@ -233,60 +210,3 @@ bench:
 
 signoff_function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff_function
-
-# ECO SOURCES
-# The frozen sources are copied and the ECO's patches are applied to the copy. A hunk that needs fuzz or an offset
-# fails, so a patch is never applied to sources that have moved under it.
-eco_sources:
-	rm -rf build/eco/src
-	mkdir -p build/eco/src
-	cp -r rtl tb design.json signoff constraints doc model flow build/eco/src/
-	for patch in eco/cpl_dropped_rtl.patch eco/cpl_dropped_tb.patch; do \
-	  output=$$(patch -d build/eco/src -p1 --batch --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch < $$patch) \
-	    || { echo "$$output"; echo "$$patch: does not apply"; exit 1; }; \
-	  echo "$$output"; \
-	  if grep -q offset <<< "$$output"; then echo "$$patch: does not apply cleanly"; exit 1; fi; \
-	done
-
-# METAL-ONLY ECO (release 1.2)
-# The patched copy of the sources is synthesized into build/eco/flow, and eco/metal_eco.tcl makes the change on
-# the routed database of release 1.1 (build/flow/final.odb, which the stages above rebuild from the frozen
-# sources) with its spare cells alone. The ECO's final views, GDS and hand-off views are written into
-# build/eco/flow by the base flow's own scripts. eco/frozen.sha256 holds the frozen sources' checksums, so a
-# change to them stops the ECO instead of moving its start.
-ECO_TABLES := eco/cpl_dropped_spares.tsv eco/cpl_dropped_taps.tsv eco/cpl_dropped_chain.tsv eco/cpl_dropped_access.tsv
-ECO_RTL_FILES = $(shell python3 scripts/eco_design.py --files build/eco/design.json)
-ECO_MAKE := $(MAKE) --no-print-directory FLOW_BUILD=$(ECO_BUILD)
-
-eco_design: eco_sources
-	sha256sum --quiet -c eco/frozen.sha256
-	python3 scripts/eco_design.py build/eco/src build/eco/design.json
-
-eco_synth: eco_design
-	$(ECO_MAKE) RTL_FILES="$(ECO_RTL_FILES)" synth
-
-eco: gds eco_synth
-	$(ECO_MAKE) eco_metal eco_final eco_gds eco_views
-
-# The stages below run only through 'make eco', with FLOW_BUILD at the ECO's folder.
-eco_metal:
-	$(call stage,12_eco,12_eco.odb,$(BASE_BUILD)/13_final.stamp $(BASE_BUILD)/scan_chains.txt eco/metal_eco.tcl eco/chain_insert.py $(ECO_TABLES) flow/settings.tcl flow/checks.tcl flow/supply.tcl,( python3 eco/chain_insert.py $(BASE_BUILD)/scan_chains.txt eco/cpl_dropped_chain.tsv $(FLOW_BUILD)/scan_chains.txt && ECO_START=$(BASE_BUILD)/final.odb ECO_TABLE=eco/cpl_dropped_spares.tsv ECO_TAPS=eco/cpl_dropped_taps.tsv ECO_ACCESS=eco/cpl_dropped_access.tsv $(OPENROAD) eco/metal_eco.tcl ))
-
-eco_final:
-	$(call stage,13_final,final.odb,$(FLOW_BUILD)/12_eco.stamp flow/final.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/final.tcl)
-
-eco_gds:
-	$(call stage,14_gds,final.gds,$(FLOW_BUILD)/13_final.stamp flow/gds.py,python3 flow/gds.py)
-
-eco_views:
-	$(call stage,15_views,views/aveiro_tsu_FF.lib,$(FLOW_BUILD)/14_gds.stamp flow/views.tcl flow/views_sdc.tcl $(SDC) $(TEST_SDC),( $(VIEW_STEPS) ))
-
-eco_function: eco_design
-	signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff_eco_function
-
-# The ECO's changed nets and used spare cells over the whole die and around the change.
-ECO_ZOOM := 138 100 184 136
-eco_image:
-	openroad -python -no_splash -exit eco/eco_image_dump.py $(ECO_BUILD)/final.odb $(ECO_BUILD)/12_eco_nets.txt $(ECO_BUILD)/12_eco_summary.txt $(ECO_BUILD)/eco_shapes.txt
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) eco/eco_image_render.py $(ECO_BUILD)/eco_shapes.txt $(ECO_BUILD)/eco1.png 1200 --mark $(ECO_ZOOM)
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) eco/eco_image_render.py $(ECO_BUILD)/eco_shapes.txt $(ECO_BUILD)/eco1_zoom.png 1200 --zoom $(ECO_ZOOM)

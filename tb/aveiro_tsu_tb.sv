@@ -309,6 +309,10 @@ module aveiro_tsu_tb;
   longint fill_reads_issued = 0;
   longint definite_holds = 0;
   bit     mem_reset_since_core = 1'b0;
+  bit     cpl_dropped_expect = 1'b0;     // STATUS.cpl_dropped
+  bit     cpl_dropped_free = 1'b0;       // a drop met a W1C of the bit, so either value is right
+  longint last_drop_cycle = -1000000;
+  longint cpl_clear_cycle = 0;
   longint latency_max = 0;
   longint latency_count = 0;
   longint dram_latency_cycles = 0;
@@ -1057,6 +1061,9 @@ module aveiro_tsu_tb;
     end
     if (bad) begin
       stat_expect[STAT_UNKNOWN_CPL]++;
+      cpl_dropped_expect = 1'b1;
+      cpl_dropped_free = 1'b0;
+      last_drop_cycle = cycle;
       return;
     end
     if (!id_outstanding[id])
@@ -1429,6 +1436,8 @@ module aveiro_tsu_tb;
     possible_holds = 0;
     fills_unseen = 0;
     mem_reset_since_core = 1'b0;
+    cpl_dropped_expect = 1'b0;
+    cpl_dropped_free = 1'b0;
     run_state = 0;
     flash_waiting = 1'b0;
     disturb_armed = 1'b0;
@@ -1535,6 +1544,8 @@ module aveiro_tsu_tb;
         run_state = 1;
         run_write_cycle = cycle;
       end
+      if (port_write && port_address == REG_STATUS && port_data[4])
+        cpl_clear_cycle = cycle;
       if (port_write && port_address == REG_DISTURB && port_data[15:0] != 0)
         disturb_armed = 1'b1;
       if (port_write && port_address == REG_PROMOTE && port_data[15:0] != 0)
@@ -1589,6 +1600,15 @@ module aveiro_tsu_tb;
       end
       if (port_write && port_address == REG_CONTROL)
         run_state = port_done && port_data[0] ? 2 : (port_data[0] ? 1 : 0);
+      // A drop transferred from a few cycles before reg_req until now may land on either side of the clear.
+      if (port_write && port_address == REG_STATUS && port_data[4]) begin
+        if (!port_done || last_drop_cycle >= cpl_clear_cycle - 4) begin
+          cpl_dropped_free = cpl_dropped_free || cpl_dropped_expect;
+        end else begin
+          cpl_dropped_expect = 1'b0;
+          cpl_dropped_free = 1'b0;
+        end
+      end
       port_request = 1'b0;
     end
   end
@@ -1829,6 +1849,8 @@ module aveiro_tsu_tb;
       fail($sformatf("STATUS %08h: init_done clear or mem blackout set at the end", status));
     if (status[1] != (value[STAT_DRAM_DROPPED] != 0) && !mem_reset_since_core)
       fail($sformatf("STATUS.dram_lost is %0d with DRAM_DROPPED %0d", status[1], value[STAT_DRAM_DROPPED]));
+    if (status[4] != cpl_dropped_expect && !cpl_dropped_free)
+      fail($sformatf("STATUS %08h: cpl_dropped is %0d, bench expects %0d", status, status[4], cpl_dropped_expect));
     if (status[19:16] != 0 || status[27:24] != 0)
       fail($sformatf("STATUS %08h: fill or hold-queue entries in use when idle", status));
     if (status[12:8] != 5'(count_relocation_entries()))
