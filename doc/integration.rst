@@ -460,7 +460,9 @@ it uses. Spare flops are already on the ``core_clk`` tree (ungated branch), so o
 Release 1.2
 -----------
 
-Release 1.2 adds STATUS bit 4, cpl_dropped, as a metal-only ECO on the routed database of release 1.1 (eco/README.md).
+Release 1.2 adds STATUS bit 4, cpl_dropped, as a metal-only ECO on the routed database of release 1.1. The ECO is
+rebuilt by ``make signoff`` at commit ``9088bb4``. From release 1.3 on the bit is part of the RTL, and its cells are
+placed and routed with the rest of the block.
 The bit is sticky and cleared by writing 1, as flash_error is, and every completion that UNKNOWN_CPL counts sets it
 at the edge at which the counter counts. A set and a W1C at the same edge leave it set. A core reset clears it and
 a register reset leaves it alone. Firmware that polled UNKNOWN_CPL to find dropped completions can read STATUS

@@ -1,6 +1,10 @@
 Aveiro-TSU release notes
 ========================
 
+Releases 1.1 and 1.2 are rebuilt and signed off by ``make signoff`` at commit ``9088bb4``, the last commit that
+carries the release 1.2 ECO (``eco/``, ``signoff/aveiro_tsu_eco1.toml``, ``views/eco1/``). Commit ``97bc7cc`` folds
+the ECO's RTL change into ``rtl/tsu_regs.sv`` and retires the ECO for the all-layer build of release 1.3.
+
 Release 1.2
 -----------
 

@@ -11,7 +11,7 @@ WINDOW_UM = 10.0
 arguments = sys.argv[1:]
 wires_path = None
 if "--wires" in arguments:
-    # The wires of an ECO's changed nets, as eco/eco_image_dump.py writes them.
+    # The wires of an ECO's changed nets, one shape a line.
     position = arguments.index("--wires")
     wires_path = arguments[position + 1]
     del arguments[position:position + 2]

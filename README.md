@@ -15,11 +15,11 @@ is dimmed under them. Top-level registers are grouped by the first word of their
 
 ## Status
 
-Release 1.2 (doc/release_notes.rst) is release 1.1 with STATUS bit 4, cpl_dropped, added as a metal-only ECO from
-nine spare cells (eco/README.md). Both designs are signed off. `make signoff SIGNOFF_FLAGS=--record` at commit
-`9b0faec` rebuilt the ECO from the committed tables on the 1.1 database (which every base stage reported up to date),
-signed off both designs and ran every own check of both, with none failing. The figures of release 1.2 come from
-that run and from run eco1_first, which gave the same.
+Main carries the work towards release 1.3, an all-layer build with the function of release 1.2 that gives back
+power and area (doc/release_notes.rst). STATUS bit 4, cpl_dropped, which release 1.2 added as a metal-only ECO, is
+now part of `rtl/tsu_regs.sv`, and the ECO's scripts and configuration are retired. Releases 1.1 and 1.2 are rebuilt
+and signed off by `make signoff` at commit `9088bb4`, the last commit that carries the ECO. The figures below are
+those of releases 1.1 and 1.2, from the runs named in each row.
 
 | design | release | configuration | verdict | run and commit |
 |---|---|---|---|---|
@@ -137,13 +137,12 @@ clock tree and chain order, runs/ir_fifo_grid.rst the FIFO grid.
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off), OpenROAD, OpenSTA, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3, GNU make, GNU patch, and the ASAP7 platform under
+Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`), Python 3, GNU make, and the ASAP7 platform under
 `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's `rumur` and a C compiler.
 
 ## Test
 
 The test command is `bash .ci/run`. It runs `signoff run signoff/aveiro_tsu.toml --only lock,design,bench,coverage,mutants`,
-the same checks on the release 1.2 ECO's patched copy (`make eco_design`, then `signoff/aveiro_tsu_eco1.toml`),
 the flow through detailed placement (`make place`, which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), `make check_floorplan`, `make early`, `make reset_xcheck`,
 `make occ_sim` and the reference model's self-test, and ends with a line of passed and failed steps.
@@ -163,12 +162,7 @@ and the sign-off and own checks about 50 more (runs/signoff_fifth.rst). `make cl
 insertion at SS, TT and FF, `make clock_branch` the latest register path of each fast clock, `make pin_map` the pin
 map, and `make spare_list` and `make spare_image` the spare cells.
 
-`make eco` builds release 1.2 (eco/README.md): it rebuilds the 1.1 database as above, applies the patches in eco/
-to a copy of the sources (`make eco_sources`, `make eco_design`), synthesizes the copy, and runs the metal-only ECO
-on `build/flow/final.odb`, writing its final database, GDS and views to `build/eco/flow/`. `make signoff` also
-builds it and runs `signoff run signoff/aveiro_tsu_eco1.toml` and the own checks that read the ECO's layout, and
-fails if either design fails. The ECO stage took 18.4 minutes at 8 threads, its views and sign-off about 35 more.
-`make eco_image` draws the changed nets. The base flow's routed timing repair is the target `timing_eco`.
+The routed timing repair is the target `timing_eco`.
 
 ## Layout of the repository
 
@@ -183,6 +177,5 @@ fails if either design fails. The ECO stage took 18.4 minutes at 8 threads, its 
 | scripts/ | own checks: scan shift, at-speed capture, flops off the chains (with the broken inputs they must reject), clock insertion and skew, SLVT share, idle power, clock-controller and four-state reset simulations, the clock-gate and FIFO-write probe, floorplan and scan targets; reports of the longest clock branch, the spare cells and the DRC windows |
 | doc/ | specification (plan.rst with protocol.rst), interface, integration notes, design review |
 | runs/ | the run table, run records and layout pictures |
-| signoff/ | the locked limits and the sign-off configurations of release 1.1 (`aveiro_tsu.toml`) and of its ECO, release 1.2 (`aveiro_tsu_eco1.toml`) |
-| eco/ | the release 1.2 ECO: RTL and bench patches applied to a copy of the sources, the spare-cell connection tables, the ECO stage and its pictures |
-| views/ | hand-off views written by `make views` from the final database: LEF abstract, Liberty at SS, TT and FF, SDC of each mode; views/eco1/ those of release 1.2 |
+| signoff/ | the locked limits, the coverage settings and the sign-off configuration (`aveiro_tsu.toml`) |
+| views/ | hand-off views written by `make views` from the final database: LEF abstract, Liberty at SS, TT and FF, SDC of each mode |
