@@ -353,10 +353,25 @@ patterns, which take about four minutes.
 The expected state comes from the synthesized netlist before scan insertion, simulated beside the routed one.
 After each load every flop, clock-gate latch, macro word and macro output register of the routed netlist is copied
 into it, and it then takes the same capture sequence. We compare against the synthesized netlist and not the RTL,
-because it holds every register under the routed netlist's name, while the RTL has no one-to-one image of the
-flops. Synthesis recodes the register port's state machine one-hot, packs small memories into wider words, merges
-or drops the registers listed under ``[[retimed]]`` in ``signoff/aveiro_tsu.toml`` and leaves 15 flops without a
-register name. Sign-off proves the routed netlist equal to the synthesized one and matches it to the RTL.
+because its flops pair one to one with the routed netlist's, while the RTL has no one-to-one image of the flops.
+Synthesis recodes the register port's state machine one-hot, packs small memories into wider words, merges or drops
+the registers listed under ``[[retimed]]`` in ``signoff/aveiro_tsu.toml`` and leaves some flops without a register
+name. Sign-off proves the routed netlist equal to the synthesized one and matches it to the RTL.
+
+The flops and clock gates of the two netlists are paired before the simulation starts (``scripts/capture_map.py``).
+A cell is paired first by its register name, which is the instance name without the cell type that synthesis
+appends (``$_DFFE_PP_``). A name made only of a synthesis counter (``_89983_``) is no register name. Every other
+cell, such as a flop without a register name or a spare flop that a metal-only change has put to use, is paired by
+its connections. Its inputs are traced back and its output forward through combinational cells to ports, macro
+pins, tie cells and cells already paired, with SI, SE and ``scan_out`` left out because the reference has no
+chains. A cell is paired when exactly one cell of the other netlist reaches the same ends, and the search repeats
+while it finds new pairs. Cells that are still alike, such as two bits of one pointer, are told apart by the
+function of their input cones over 256 random patterns. The simulation fails before it starts when a flop or clock
+gate has no counterpart or more than one. Clock gates end a cone as flops do, so a gate at any depth of the clock
+tree is paired, and its latch copied, in the same way as a root gate. On release 1.1 the pairing found 8,403 cells
+by name and 15 by connections, and on the release 1.2 ECO 16 by connections, among them ``spare_cell_9_7_flop``
+with ``u_regs.cpl_dropped``. The pairing was seen to fail on a netlist with two unnamed flops' inputs swapped, on
+two indistinguishable copies of one flop and on a clock gate that only the routed netlist has.
 
 The simulation fails on any of these:
 
