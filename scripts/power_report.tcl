@@ -47,6 +47,27 @@ puts "POWER BEGIN"
 report_power -digits 6
 puts "POWER END"
 
+# INSTANCES
+# Every leaf instance with its power and the duty of each signal pin, so that its leakage can be weighed again
+# by the states of its cell. The flag after the cell marks an instance whose outputs are all in the clock
+# network, which report_power counts as Clock. Macros get no duties, since the tool cuts a line of about 4 kB.
+puts "INSTANCES BEGIN"
+set scene [sta::cmd_scene]
+foreach inst [sta::network_leaf_instances] {
+  set duties {}
+  set clock 1
+  set macro [expr {[get_property $inst is_memory] || [get_property $inst is_macro]}]
+  foreach pin [get_pins -quiet -of_objects $inst] {
+    if {[$pin is_pwr_gnd] || $macro} continue
+    lappend duties "[get_property $pin lib_pin_name]=[lindex [get_property $pin activity] 1]"
+    if {[get_property $pin direction] ne "input" && ![sta::is_clock $pin]} {
+      set clock 0
+    }
+  }
+  puts "INSTANCE [get_full_name $inst] [get_property $inst ref_name] $clock [sta::instance_power $inst $scene] [join $duties]"
+}
+puts "INSTANCES END"
+
 # CLOCK GATES
 # Each clock gate is reported with the buffers and inverters below it, down to the register and macro clock
 # pins. The clock pin power of those sinks is part of the sinks and stays out of these figures.
