@@ -72,6 +72,7 @@ global_route -start_incremental
 # six nets that no check counts as a miss, and rerouting them stopped on a pin access error.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000
+source flow/hold_cells.tcl
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
 # LEGALIZATION
@@ -171,6 +172,7 @@ dict for {kind count} $resized {
 }
 close $handle
 global_route -end_incremental -congestion_report_file $build/12_eco_${mode}_congestion.rpt
+source flow/route_grid.tcl
 
 # DETAILED ROUTE
 if {$touched > 0} {

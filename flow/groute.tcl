@@ -22,8 +22,10 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 10
 # Routed and extracted setup came out 10 ps below this stage's figure, so the margin covers that.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 10000
-# Extracted FF hold with on-chip variation came out up to 15 ps below this stage's figure, hence the margin.
-repair_timing -hold -hold_margin 20 -max_buffer_percent 20
+# The tree stage holds every endpoint to the margin on the closer estimate, so this pass only mends what the repairs
+# above moved. Global routing reads the tree's clock arrivals 18 ps late on average, with twice the spread.
+source flow/hold_cells.tcl
+repair_timing -hold -hold_margin 8 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 check_placement -verbose

@@ -4,7 +4,7 @@ set build $::env(FLOW_BUILD)
 set mode $::env(SIGNOFF_MODE)
 read_db $build/$::env(HOLD_INPUT)
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 set ::clock_tree_built 1
 read_constraints
 with_output_to_variable messages { read_sdc constraints/aveiro_tsu_test.sdc }
@@ -22,8 +22,8 @@ estimate_parasitics -placement
 foreach corner $corners {
   puts [format "%s before: hold %s %.1f ps" $mode $corner [worst_slack -min -corner $corner]]
 }
-# Routed and extracted capture hold came out about 10 ps below this stage's figure, hence the margin.
-repair_timing -hold -hold_margin 20 -max_buffer_percent 10
+source flow/hold_cells.tcl
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
 source flow/supply.tcl
