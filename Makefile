@@ -4,9 +4,10 @@ SHELL := /bin/bash
 TOP := aveiro_tsu
 FLOW_BUILD ?= build/flow
 OUTSTANDING_DEPTH ?=
+REGISTER_GATES ?= 1
 RTL_FILES := $(shell python3 flow/rtl_files.py)
 SDC := constraints/aveiro_tsu.sdc
-export TOP FLOW_BUILD OUTSTANDING_DEPTH RTL_FILES
+export TOP FLOW_BUILD OUTSTANDING_DEPTH REGISTER_GATES RTL_FILES
 export FLOW_DIR := flow
 
 STAMP := python3 scripts/flow_stamp.py
@@ -32,10 +33,10 @@ define stage
 	fi
 endef
 
-.PHONY: clock_report clock_branch timing_eco spare_list spare_image pin_map synth scan floorplan pdn gpl stitch spares resize place cts scan_order cts_repair hold groute droute final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function idle_probe
+.PHONY: clock_report clock_branch timing_eco spare_list spare_image pin_map synth scan floorplan pdn gpl stitch spares resize place cts scan_order cts_repair hold groute droute recover final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function idle_probe
 
 synth:
-	$(call stage,1_synth,1_synth.v,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script var:depth=$(OUTSTANDING_DEPTH),yosys -c flow/synth.tcl)
+	$(call stage,1_synth,1_synth.v,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script var:depth=$(OUTSTANDING_DEPTH) var:gates=$(REGISTER_GATES),yosys -c flow/synth.tcl)
 
 scan: synth
 	$(call stage,2_scan,2_scan.odb,$(FLOW_BUILD)/1_synth.stamp flow/settings.tcl flow/scan_replace.py flow/scan_common.py,$(OPENROAD_PYTHON) flow/scan_replace.py)
@@ -65,23 +66,30 @@ cts: place
 	$(call stage,8_cts,8_cts.odb,$(FLOW_BUILD)/7_place.stamp flow/cts.tcl,$(OPENROAD) flow/cts.tcl)
 
 scan_order: cts
-	$(call stage,8_scan_order,8_scan_order.odb,$(FLOW_BUILD)/8_cts.stamp flow/scan_order.py flow/scan_common.py,$(OPENROAD_PYTHON) flow/scan_order.py)
+	$(call stage,8_scan_order,8_scan_order.odb,$(FLOW_BUILD)/8_cts.stamp flow/scan_order.py flow/scan_common.py flow/settings.tcl flow/checks.tcl $(SDC),$(OPENROAD_PYTHON) flow/scan_order.py)
 
 cts_repair: scan_order
-	$(call stage,9_cts_repair,9_cts_repair.odb,$(FLOW_BUILD)/8_scan_order.stamp flow/cts_repair.tcl flow/checks.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/cts_repair.tcl)
+	$(call stage,9_cts_repair,9_cts_repair.odb,$(FLOW_BUILD)/8_scan_order.stamp flow/cts_repair.tcl flow/hold_cells.tcl flow/checks.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/cts_repair.tcl)
 
 # Hold in the test modes, one session a mode, since a session cannot drop a mode's constraints.
 HOLD_MODES := ( HOLD_INPUT=9_cts_repair.odb HOLD_OUTPUT=9_hold_shift.odb SIGNOFF_MODE=shift $(OPENROAD_TWO_CORNERS) flow/hold_modes.tcl \
   && HOLD_INPUT=9_hold_shift.odb HOLD_OUTPUT=9_hold.odb SIGNOFF_MODE=capture $(OPENROAD_TWO_CORNERS) flow/hold_modes.tcl )
 
 hold: cts_repair
-	$(call stage,9_hold,9_hold.odb,$(FLOW_BUILD)/9_cts_repair.stamp flow/hold_modes.tcl flow/checks.tcl $(SDC) constraints/aveiro_tsu_test.sdc,$(HOLD_MODES))
+	$(call stage,9_hold,9_hold.odb,$(FLOW_BUILD)/9_cts_repair.stamp flow/hold_modes.tcl flow/hold_cells.tcl flow/checks.tcl $(SDC) constraints/aveiro_tsu_test.sdc,$(HOLD_MODES))
 
 groute: hold
-	$(call stage,10_groute,10_groute.odb,$(FLOW_BUILD)/9_hold.stamp flow/groute.tcl flow/checks.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/groute.tcl)
+	$(call stage,10_groute,10_groute.odb,$(FLOW_BUILD)/9_hold.stamp flow/groute.tcl flow/hold_cells.tcl flow/checks.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/groute.tcl)
 
 droute: groute
-	$(call stage,11_droute,11_droute.odb,$(FLOW_BUILD)/10_groute.stamp flow/droute.tcl,$(OPENROAD) flow/droute.tcl)
+	$(call stage,11_droute,11_droute.odb,$(FLOW_BUILD)/10_groute.stamp flow/droute.tcl flow/route_grid.tcl,$(OPENROAD) flow/droute.tcl)
+
+# Threshold recovery on the routed block: the extraction session writes 11_droute.spef, which the recovery reads.
+RECOVER_STEPS = SIGNOFF_MODE=func ECO_INPUT=11_droute FLOW_CORNERS="SS FF" $(OPENROAD) flow/eco_parasitics.tcl && \
+  $(OPENROAD_TWO_CORNERS) flow/recover.tcl
+
+recover: droute
+	$(call stage,11_recover,11_recover.odb,$(FLOW_BUILD)/11_droute.stamp flow/recover.tcl flow/eco_parasitics.tcl flow/checks.tcl $(SDC),( $(RECOVER_STEPS) ))
 
 # Each mode is repaired in a session of its own, since a session cannot drop an SDC, after a session that
 # extracts its parasitics. Shift is repaired at FF alone: a port budget takes the register nearest the mean
@@ -91,14 +99,14 @@ TEST_SDC := constraints/aveiro_tsu_test.sdc
 eco_pass = SIGNOFF_MODE=$(1) ECO_INPUT=$(2) FLOW_CORNERS="$(3)" $(OPENROAD) flow/eco_parasitics.tcl && \
   SIGNOFF_MODE=$(1) ECO_INPUT=$(2) FLOW_CORNERS="$(3)" $(OPENROAD) flow/eco.tcl
 eco_report = SIGNOFF_MODE=$(1) ECO_INPUT=12_eco FLOW_CORNERS=$(2) $(OPENROAD) flow/eco_parasitics.tcl
-ECO_STEPS = $(call eco_pass,func,11_droute,SS FF) && \
+ECO_STEPS = $(call eco_pass,func,11_recover,SS FF) && \
   $(call eco_pass,shift,12_eco_func,FF) && \
   $(call eco_pass,capture,12_eco_shift,SS FF) && \
   cp $(FLOW_BUILD)/12_eco_capture.odb $(FLOW_BUILD)/12_eco.odb && \
   $(foreach mode,func shift capture,$(foreach corner,SS FF,$(call eco_report,$(mode),$(corner)) &&)) true
 
-timing_eco: droute
-	$(call stage,12_eco,12_eco.odb,$(FLOW_BUILD)/11_droute.stamp flow/eco.tcl flow/eco_parasitics.tcl flow/checks.tcl $(SDC) $(TEST_SDC),( $(ECO_STEPS) ))
+timing_eco: recover
+	$(call stage,12_eco,12_eco.odb,$(FLOW_BUILD)/11_recover.stamp flow/eco.tcl flow/hold_cells.tcl flow/route_grid.tcl flow/eco_parasitics.tcl flow/checks.tcl $(SDC) $(TEST_SDC),( $(ECO_STEPS) ))
 
 final: timing_eco
 	$(call stage,13_final,final.odb,$(FLOW_BUILD)/12_eco.stamp flow/final.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/final.tcl)
@@ -169,7 +177,8 @@ OWN_CHECKS := \
   "clock_tree scripts/clock_tree_check $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef" \
   "slvt_share scripts/slvt_share $(FLOW_BUILD)/final.odb" \
   "power_ratio scripts/power_ratio $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef" \
-  "floorplan $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/final.odb"
+  "floorplan $(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_BUILD)/final.odb" \
+  "hold_buffers python3 scripts/hold_buffers.py $(FLOW_BUILD)/final.odb --max 1500"
 
 signoff: views
 	@mkdir -p build/own_checks

@@ -259,3 +259,129 @@ here with the crossing it touches.
        level, the busy and done levels and the held fields cross as before.
      - ``test=core_reset`` (register accesses swept across, into and just after core resets of 16 and 400
        cycles), which fails on the frozen RTL
+   * - RF-2
+     - Release 1.2 added STATUS bit 4, cpl_dropped, as a metal-only change on the routed block of release 1.1.
+     - feature
+     - The released 1.2 function goes into the RTL of the next all-layer build: ``tsu_regs`` sets the bit with
+       every completion that UNKNOWN_CPL counts, and a W1C clears it, as the release 1.2 change did.
+     - ``test=completions`` of the locked testbench (every kind of drop, W1C, set and clear at one edge, resets)
+
+Review of the register clock gates
+----------------------------------
+
+Release 1.3 adds clock gates below the root gates (Clock gating, Register gates). A first version put them into the
+RTL by hand, and its plan was reviewed (CG-1 to CG-10). That version missed the mutant bar with the locked
+testbench, 24 of 30 caught against 26, because every edited expression moves the draw and the new clock pins gave
+survivors that only internal pins show. The gates were then moved into synthesis, which leaves the RTL as released,
+and the changed plan was reviewed again (CG2-1 to CG2-8). The findings of both rounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CG-1
+     - The remap and directory pending-word gates drive 142 and 136 flops, 94 fF at SS with their wire, above the
+       92 fF limit of every ICG, and ICGx5 then takes 105 ps.
+     - high
+     - A group of more than 40 flops is cut by location into groups of at most 25 on BUFx16f buffers below its gate.
+     - sign-off slew and capacitance checks; ``scripts/clock_tree_check``
+   * - CG-2
+     - Gate delays alone use up the skew budget when a gate sits one stage below the registers beside it.
+     - medium
+     - The gate stands where a leaf buffer would (CG2-1), and the leaf balance pads early gated leaves.
+     - ``scripts/clock_tree_check`` (insertion and skew per domain)
+   * - CG-3
+     - The load model used RVT pin capacitance and no wire, so a spread 74-flop group reads 60 fF, not 46 fF.
+     - low
+     - The tree stage sizes each gate from its group, ICGx3 up to 16 flops and ICGx5 above, with the 40-flop cut.
+     - sign-off clock slew at TT
+   * - CG-4
+     - Pending-word enables named only commits and register writes, so init writes could be missed.
+     - high
+     - No longer applies: synthesis takes each enable from the RTL's own load condition. In the RTL version the init
+       writes went straight to the macros and the finding did not hold there either.
+     - sign-off equivalence; gate-level testbench
+   * - CG-5
+     - The count buffer enable named only count updates, not commit zeroing or COUNT_DATA writes.
+     - medium
+     - As CG-4. Commit zeroing uses the same buffer write, and COUNT_DATA is read-only.
+     - sign-off equivalence; gate-level testbench
+   * - CG-6
+     - Cutting full-load power raises the idle ratio, so an idle figure above about 11.6% of full load fails.
+     - medium
+     - Idle and full load are measured on the same 1.3 run, with the leakage figure corrected first
+       (runs/power_baseline.rst).
+     - ``scripts/power_ratio``
+   * - CG-7
+     - The synchronized reset in an enable asserts asynchronously and can cut the enable inside the ICG's setup
+       window.
+     - low
+     - Stays, as CG2-5.
+     - none needed
+   * - CG-8
+     - The enable-path text named the wrong branch and left out the removed hold mux.
+     - low
+     - The plan now says which enables cross branches and how far ahead of its registers a gate sees the edge.
+     - sign-off timing (clock gating checks)
+   * - CG-9
+     - The Units table and the gate table disagreed on the flash output queue.
+     - low
+     - The Units table names the six-entry queue.
+     - none needed
+   * - CG-10
+     - Sizes were not restated for the gated netlist.
+     - low
+     - The plan gives the 1.3 cell count, cell area and utilization in the same outline.
+     - ``make check_floorplan``
+   * - CG2-1
+     - Moving a gate up one level for itself and one for its tree puts all 39 tracker gates on the tracker root net,
+       86 fF at SS before wire against the 92 fF limit, 143 ps through the root gate.
+     - high
+     - The tree is built over the registers alone, each gate then takes the place of the leaf buffer that held most
+       of its registers, and no tree net takes more than twelve gates.
+     - ``scripts/clock_tree_check``; sign-off slew and capacitance
+   * - CG2-2
+     - One tie-low cell drives the test enable of the 181 register gates and of both clock controllers' capture
+       gates, so moving the net would open the capture gates in shift.
+     - medium
+     - The scan swap moves only the SE pins of cells named ``register_gate_<n>``, pin by pin.
+     - ``scripts/scan_shift``, ``make capture_sim``, ``make occ_sim``
+   * - CG2-3
+     - Nothing yet showed that equivalence covers the enables, since Yosys has no function for the kit's ICG.
+     - medium
+     - Sign-off proves the gated netlist against the RTL with its own model of the ICG, and the gate-level testbench
+       runs the gated netlist.
+     - sign-off ``equiv`` and ``gatesim``
+   * - CG2-4
+     - As CG-6.
+     - medium
+     - As CG-6.
+     - ``scripts/power_ratio``
+   * - CG2-5
+     - On 56 engine gates the asynchronously asserted core reset closes the enable, so the edge at which a reset
+       starts can reach 1,088 flops as a short pulse.
+     - low
+     - Their entries are invalid from that edge on and are loaded again before use. A RELOC_COMMIT read shows such
+       fields only with bit 31 clear, which has no meaning at the interface.
+     - none needed
+   * - CG2-6
+     - Gates with a buffer level below them see the edge a gate and a buffer ahead of their registers, not one gate.
+     - low
+     - The plan says so, and the enables are timed as clock gating checks.
+     - sign-off timing
+   * - CG2-7
+     - Cell count, area, utilization and scan counts are not restated.
+     - low
+     - The plan gives 36,084 cells, 5,975 um2, 49.0% and 8,365 scan flops.
+     - ``make check_floorplan``, ``make scan_report``
+   * - CG2-8
+     - The gate table left out the engine branch's single registers, the Units table disagreed with the netlist,
+       the clock slew limit was not stated and the Resets section still said that every gated flop sees the reset.
+     - low
+     - All four are corrected in the plan.
+     - none needed

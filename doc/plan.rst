@@ -36,7 +36,7 @@ Module                Function
 ``tsu_reloc``         16-entry relocation table, spare and retired superblock FIFOs, copy, commit and erase sequencing.
 ``tsu_read_tracker``  ``OUTSTANDING_DEPTH`` entries of outstanding flash reads (page, physical superblock, host tag).
 ``tsu_fill``          8-entry fill table, victim reservation, cancel on write, install.
-``tsu_flash_out``     Flash command encoder with parity, the single flash output register and its skid register.
+``tsu_flash_out``     Flash command slot arbitration, a six-entry command queue behind the flash output register.
 ``tsu_completion``    Completion capture, parity and tag checks, decode by command ID, unknown and error counts.
 ``tsu_dram_fifo``     Two-clock FIFO on the register-file macro, Gray pointers, sequence numbers, mem-side output
                       register, count of entries lost to a mem reset.
@@ -238,7 +238,8 @@ two-flop synchronizer in its domain. Functional flops use the synchronized reset
 scan flop with an asynchronous reset. The handshake outputs (``host_req_ready``, ``flash_cmd_valid``,
 ``flash_cpl_ready``, ``dram_cmd_valid``, ``reg_ack``) are also forced low by the raw reset of their domain, so no port
 accepts a transfer from the moment a reset starts. Every root clock gate is forced open while its domain's reset is
-asserted, so the gated flops see the reset edges.
+asserted, so the gated flops see the reset edges. A flop behind a register gate (Clock gating) sees a reset edge
+only where the RTL loads it in reset, which is all that its value needs.
 
 ===============  =======================  ==========================================================================
 Reset            Minimum                  Effect
@@ -344,10 +345,57 @@ Clock         Gate          Closed when                                         
 ============  ============  ========================================================================  ============
 
 The skid buffer, the control and status registers, the completion capture and the synchronizers stay on the ungated
-branch of ``core_clk``, as does the pointer synchronizer in ``mem_clk``. The first synthesis has 8,668 flops in all.
+branch of ``core_clk``, as does the pointer synchronizer in ``mem_clk``.
 The DRAM FIFO's write side, with the register file's write clock and its pointer synchronizers, is clocked from the
 pipeline gate. ``make idle_probe`` checks the FIFO write rule and that every root gate stays closed through the
 workload's idle window, at RTL and on the synthesized netlist, since the bench observes ports only.
+
+Register gates
+^^^^^^^^^^^^^^
+
+At full load the root gates are open in most cycles, and in release 1.1 the clock network below them took about
+10 mW of the 20.6 mW of standard-cell power (runs/power_baseline.rst). Most of it clocked registers that kept their
+value through a hold mux in that cycle. From release 1.3 synthesis gives every group of registers that loads on one
+enable a register gate below its root gate, so that the group sees no clock edge in a cycle in which it does not
+load, and its hold muxes go.
+
+* Yosys's ``clockgate`` pass finds the groups after generic synthesis. Each set of at least eight flops that share a
+  clock and an enable gets one ICG with that enable on ENA. Flops whose synchronous reset overrides their enable
+  keep their mux and the clock of their unit.
+* The RTL is unchanged, so each enable is exactly the load condition that the RTL writes, whatever unit, register
+  write or init sequence drives it. Sign-off's equivalence check proves the gated netlist against the RTL.
+* Synthesis names the gates ``register_gate_<n>`` and ties their test enable low. The scan swap puts it on
+  ``scan_en``, as on the root gates, so every gate is open in shift and the functional enables decide in capture.
+  The clock controllers' capture gates keep their test enable tied low.
+* The enable is computed in the cycle before the edge and held by the ICG's latch while the clock is high. Timing
+  checks it as a clock gating check at the gate's clock pin, which sees the edge one gate delay ahead of its
+  registers, or a gate and a buffer ahead where the group has a buffer level of its own. The enables of the tracker,
+  relocation and fill entries come from P3 registers on the pipeline branch, so those checks cross branches.
+* In reset every root gate is open, and a register behind a register gate has either no reset or a reset that acts
+  only with its enable, so the gate passes the reset edge exactly when the RTL loads the register. On 56 engine
+  gates the synchronized core reset, which asserts asynchronously, closes the enable, so the edge at which a reset
+  starts can reach those registers as a short pulse. Their entries are invalid from that edge on and are loaded
+  again before they are used. A RELOC_COMMIT read can show such an entry's fields only with bit 31 clear, where the
+  interface gives them no meaning.
+
+The release 1.3 synthesis has 181 register gates in front of 6,248 of the 8,412 flops. Most of them serve one
+table entry or one buffered word, which loads a few times in a thousand cycles.
+
+====================================================  =====  =============  =================
+Registers                                             Gates  Flops each     Root gate
+====================================================  =====  =============  =================
+tracker entries (page, physical superblock, tag)      39     50             tracker
+relocation entries (old, new, pointer), spare and     80     12 to 25       engine
+retired FIFO slots
+count write buffer entries                            12     74             pipeline
+hold queue entries (address and tag, wait index)      16     8 to 46        pipeline
+flash skid queue slots                                6      64             pipeline
+fill table entries                                    8      36             engine
+remap and directory read data and pending words       4      128 to 142     pipeline
+single registers (command, port and P2/P3 words)      16     16 to 64       pipeline, engine,
+                                                                            ungated, register,
+                                                                            FIFO read
+====================================================  =====  =============  =================
 
 Scan
 ~~~~
@@ -357,9 +405,9 @@ chains are stitched by location. There are twelve chains: ten in ``core_clk``, o
 register domain. No chain mixes core and mem flops. No chain ends on a synchronizer's first stage, so the chain output
 never samples a flop that may have gone metastable in capture. The clock controllers' state stays off the chains.
 ``scan_out[i]`` is ANDed with ``scan_mode``, so it is 0 in ``func``. At ``OUTSTANDING_DEPTH`` 39 the scan swap
-turns 8,364 of the 8,411 flops into scan flops. The 37 clock-controller and synchronizer first-stage flops stay off
+of release 1.3 turns 8,365 of the 8,412 flops into scan flops. The 37 clock-controller and synchronizer first-stage flops stay off
 the chains, and so do the ten reset synchronizer flops, which have an asynchronous clear and no scan twin. The ten
-core chains hold 811 or 812 flops each, the ``mem_clk`` chain 169 and the register chain 76 (doc/integration.rst
+core chains hold 812 flops each, the ``mem_clk`` chain 169 and the register chain 76 (doc/integration.rst
 gives the order and inversion rules).
 
 Sizes and margins
@@ -385,6 +433,10 @@ The architecture's first estimate of 5,500 um2 of cells gave a core of (5,500 + 
 after the scan swap, so the core is (7,191 + 7,125) / 0.54 = 26,511 um2. A 3:2 outline, wide along the
 west-to-east data flow, is 1.5 h x h with h = 132.9 um. On the placement grid the core is 199.584 x 133.920 um
 (53.6%) and the die 203.904 x 138.240 um (28,188 um2).
+
+Release 1.3 keeps this outline. Its synthesis has 36,084 cells, against 49,913 in release 1.1, because every
+register gate takes the place of the hold muxes of its group, and 5,975 um2 of standard cells after the scan swap,
+which fills the same core to 49.0%.
 
 From the RTL freeze on, this outline is fixed. The core size and the 2.16 um die margin are numbers in
 ``flow/floorplan.toml``, and the floorplan script no longer derives them from the cell count, so spare cells and later
@@ -470,6 +522,12 @@ total                                350
 The controller is placed at its pin, the clock path cells may use SLVT, and a clock tree trial on the first floorplan
 checks the split before routing.
 
+A register gate stands in the tree where a leaf buffer would, so it takes no share of the budget of its own. Its
+clock pin sits on the net of the tree level above the leaves, and its delay takes the place of a leaf buffer's. The
+tree stage gives it an SLVT cell, ICGx3 up to 16 flops and ICGx5 above. Sign-off holds the clock slew at the
+registers to 60 ps at TT, which ICGx5 meets up to about 35 fF, so a group of more than 40 flops is cut by location
+into groups of at most 25 flops on BUFx16f buffers below its gate, and that gate moves one level higher.
+
 Clock tree
 ~~~~~~~~~~
 
@@ -479,8 +537,14 @@ waits at a leaf of another tree.
 * Each clock controller and its root gates are fixed in the rows next to the clock pin before global placement, on
   SLVT cells (AO22x2 for the muxes, ICGx5 for the gates). The ungated registers get their own root buffer beside
   them. The pin net and the controller output net are short and are not buffered.
-* Each branch gets its own tree of SLVT buffers (BUFx4 to BUFx16f), with clock wires estimated on M5. The roots stay
-  fixed, because the tree builder otherwise moves them to the centre of their sinks.
+* Each branch gets its own tree of SLVT buffers (BUFx4 to BUFx16f), with clock wires estimated on M6, whose values
+  came closest to the extracted arrivals of release 1.1. The roots stay fixed, because the tree builder otherwise
+  moves them to the centre of their sinks.
+* The tree builder hangs a clock gate on the root of its branch and builds a tree below it, so the registers behind
+  the register gates move to their gate's clock net while the tree is built. Each gate then takes its registers
+  back, at the centre of its group, and its clock pin goes on the input net of the leaf buffer that holds most of
+  them, or the nearest net of that level with fewer than twelve gates. A leaf buffer left without loads is removed.
+  The leaf balance treats the net below a register gate as a leaf and puts its delay cells ahead of the gate.
 * A tree net whose buffer loads lie more than 60 um from its driver gets a BUFx16f at the centre of the far loads.
   Registers that the builder left on a non-leaf buffer, or more than 30 um from their leaf, move to the nearest leaf
   of their branch. The macros' clock pins leave the net during tree building and join the leaf of their nearest flop.

@@ -75,6 +75,86 @@ foreach {clock gates} $root_gates {
     lappend branch_nets [[[$block findInst $gate] findITerm GCLK] getNet]
   }
 }
+# GROUPS BY LOCATION
+proc net_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# One buffer for all far loads drove up to 79 fF and added 53 ps, so the far loads are cut by location into
+# groups of a few, each with its own buffer.
+proc split_groups {iterms size} {
+  if {[llength $iterms] <= $size} {
+    return [list $iterms]
+  }
+  lassign [net_span $iterms] x_min y_min x_max y_max
+  set axis [expr {$x_max - $x_min >= $y_max - $y_min ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $pair 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 $half-1] $size] [split_groups [lrange $sorted $half end] $size]]
+}
+
+# REGISTER GATES
+# The tree builder hangs clock gates on the root of their branch and builds a tree below each, which adds levels
+# that no other register has. So the tree is built over the registers alone: each register gate's loads move to
+# the gate's own clock net for the tree stage, and the gate is put back after it, in the place of a leaf buffer.
+# The gate moves to the centre of its group and takes an SLVT cell sized for the group's load.
+set register_gates {}
+set register_clock [[[$block findInst u_reg_clock_mux.u_mux] findITerm Y] getNet]
+set gate_roots [concat $branch_nets [list $register_clock]]
+foreach net $gate_roots {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend register_gates [$iterm getInst]
+    }
+  }
+}
+set gate_loads {}
+set gate_sizes {}
+foreach gate $register_gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set clock_net [[$gate findITerm CLK] getNet]
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $clock_net
+  }
+  [$gate findITerm CLK] disconnect
+  dict set gate_loads [$gate getName] $loads
+  # ICGx5 holds the clock slew limit up to about 40 flop pins with their wire, so a larger group gets a level of
+  # buffers below its gate.
+  set master [expr {[llength $loads] <= 16 ? "ICGx3_ASAP7_75t_SL" : "ICGx5_ASAP7_75t_SL"}]
+  $gate swapMaster [[ord::get_db] findMaster $master]
+  dict incr gate_sizes $master
+  $gated_net setSigType CLOCK
+  $gate setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+}
+puts "register gates: [llength $register_gates] ($gate_sizes) off the tree while it is built"
+
 # The tree builder moves the driver of each tree to the tree's centre, so the clock roots are legalized and
 # fixed where they are.
 detailed_placement
@@ -98,7 +178,11 @@ lappend tree_nets [[$block findNet scan_clk] getName]
 puts "clock tree nets: $tree_nets"
 
 # CLOCK TREE
-set_wire_rc -clock -layer M5
+# Clock wires are estimated with the M6 values. Against OpenRCX on the routed tree the M5 values read the clock
+# arrival of the registers at FF 1 to 19 ps late, most behind the long trunk nets, which carry the tree's
+# double-spacing rule, and least behind delay cells, so hold between branches came out up to 16 ps worse after
+# extraction. With M6 the error lies within 5 ps either way for 98% of the registers.
+set_wire_rc -clock -layer M6
 set cts_options {}
 if {[info exists ::env(CTS_OPTIONS)]} {
   set cts_options $::env(CTS_OPTIONS)
@@ -107,6 +191,23 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers -sin
   -clk_nets $tree_nets {*}$cts_options
 if {[info exists ::env(CTS_POST)]} {
   eval $::env(CTS_POST)
+}
+
+# CLOCK RULE
+# The tree builder gives its root nets double spacing on every layer. Below the clock layers these nets only drop
+# to M1 pins, whose vias sit closer than that to the followpin rails and to abutting cells. A fresh route passes
+# them, but a route that starts from the stored wires reports each one as a spacing violation that it cannot
+# clear (123 in the release 1.2 ECO route). The rule keeps double spacing on the clock layers only.
+set tech [[ord::get_db] getTech]
+set clock_bottom [[$tech findLayer [lindex [split $clock_layers -] 0]] getRoutingLevel]
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $clock_bottom} continue
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      $layer_rule setSpacing [$layer getSpacing]
+    }
+  }
 }
 
 # Each macro clock pin gets a buffer of its own, driven from the input of the leaf buffer nearest to it, so it
@@ -147,37 +248,6 @@ foreach entry $macro_clocks {
 # LONG TREE NETS
 # A tree net that reaches leaf buffers far apart is slow at its far end. Its far loads get a buffer of their own at
 # their centre, which trades the long wire for one stage.
-proc net_span {iterms} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-}
-
-# One buffer for all far loads drove up to 79 fF and added 53 ps, so the far loads are cut by location into
-# groups of a few, each with its own buffer.
-proc split_groups {iterms size} {
-  if {[llength $iterms] <= $size} {
-    return [list $iterms]
-  }
-  lassign [net_span $iterms] x_min y_min x_max y_max
-  set axis [expr {$x_max - $x_min >= $y_max - $y_min ? 0 : 1}]
-  set keyed {}
-  foreach iterm $iterms {
-    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
-  }
-  set sorted {}
-  foreach pair [lsort -integer -index 0 $keyed] {
-    lappend sorted [lindex $pair 1]
-  }
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 $half-1] $size] [split_groups [lrange $sorted $half end] $size]]
-}
-
 set split_size 6
 set split_limit 60
 if {[info exists ::env(CTS_SPLIT_UM)]} {
@@ -315,9 +385,32 @@ puts "leaf repair: $moved_sinks registers moved to a nearer leaf"
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
+# Register and macro clock pins below a net, through buffers and register gates.
+proc clock_endpoints {net} {
+  set endpoints {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {![string match INV* $master]} {
+        lappend endpoints $iterm
+      }
+    }
+  }
+  return $endpoints
+}
+
 proc branch_arrivals {net} {
   set arrivals {}
-  foreach iterm [clock_sinks $net] {
+  foreach iterm [clock_endpoints $net] {
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne ""} {
@@ -327,6 +420,128 @@ proc branch_arrivals {net} {
   set arrivals [lsort -real $arrivals]
   return [list [lindex $arrivals 0] [lindex $arrivals end]]
 }
+
+# REGISTER GATES BACK
+# Each gate takes back its registers and stands where a leaf buffer would: its clock pin goes on the input net of
+# the leaf buffer that holds most of its registers. A group of more than 40 registers is cut by location into
+# groups of at most 25, each on a BUFx16f below the gate, and that gate goes one level higher. A net takes at most
+# twelve gates, so a gate that finds its net full takes the nearest net of the same level in its branch, or of the
+# next lower level. Leaf buffers left without loads are removed.
+proc tree_levels {net levels_name} {
+  upvar $levels_name levels
+  set driver [net_driver $net]
+  set height 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      set height [expr {max($height, 1 + [tree_levels [[$inst findITerm Y] getNet] levels])}]
+    }
+  }
+  if {$driver ne "" && [string match clkbuf_* [$driver getName]]} {
+    dict lappend levels $height $net
+  }
+  return $height
+}
+
+proc parent_net {net} {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+    return ""
+  }
+  return [[$driver findITerm A] getNet]
+}
+
+set root_levels {}
+foreach net $gate_roots {
+  set levels {}
+  tree_levels $net levels
+  dict set root_levels [$net getName] $levels
+}
+set dbu [$block getDbUnitsPerMicron]
+set gate_count {}
+set gate_buffer_count 0
+set fallback 0
+set on_leaf 0
+set emptied {}
+foreach gate $register_gates {
+  set loads [dict get $gate_loads [$gate getName]]
+  set votes {}
+  foreach iterm $loads {
+    dict incr votes [[$iterm getNet] getName]
+  }
+  set leaf_net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  foreach iterm $loads {
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $gated_net
+    dict set emptied [$old_net getName] $old_net
+  }
+  set height 1
+  if {[llength $loads] > 40} {
+    foreach group [split_groups $loads 25] {
+      lassign [net_span $group] x_min y_min x_max y_max
+      set pins {}
+      foreach iterm $group {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      insert_buffer -net [$gated_net getName] -load_pins $pins -buffer_cell BUFx16f_ASAP7_75t_SL \
+        -location [list [expr {($x_min + $x_max) / 2.0 / $dbu}] [expr {($y_min + $y_max) / 2.0 / $dbu}]] \
+        -buffer_name clkgate_$gate_buffer_count -net_name clkgate_net_$gate_buffer_count
+      [[lindex $group 0] getNet] setSigType CLOCK
+      incr gate_buffer_count
+    }
+    set height 2
+  }
+  set target [parent_net $leaf_net]
+  if {$height == 2 && $target ne "" && [parent_net $target] ne ""} {
+    set target [parent_net $target]
+  }
+  if {$target eq "" || ([dict exists $gate_count [$target getName]] && [dict get $gate_count [$target getName]] >= 12)} {
+    set root $leaf_net
+    while {[parent_net $root] ne ""} {
+      set root [parent_net $root]
+    }
+    set levels {}
+    if {[dict exists $root_levels [$root getName]]} {
+      set levels [dict get $root_levels [$root getName]]
+    }
+    set target ""
+    for {set level $height} {$level >= 1 && $target eq ""} {incr level -1} {
+      if {![dict exists $levels $level]} continue
+      set best_distance 1e18
+      foreach candidate [dict get $levels $level] {
+        if {[dict exists $gate_count [$candidate getName]] && [dict get $gate_count [$candidate getName]] >= 12} continue
+        set candidate_distance [distance $gate [net_driver $candidate]]
+        if {$candidate_distance < $best_distance} {
+          set target $candidate
+          set best_distance $candidate_distance
+        }
+      }
+    }
+    incr fallback
+  }
+  if {$target eq ""} {
+    set target $leaf_net
+    incr on_leaf
+    puts "register gate [$gate getName] stays on leaf net [$leaf_net getName] of [$root getName], levels [dict keys $levels]"
+  }
+  [$gate findITerm CLK] connect $target
+  dict incr gate_count [$target getName]
+}
+set removed_leaves 0
+dict for {name net} $emptied {
+  if {[llength [$net getITerms]] == 1} {
+    set driver [net_driver $net]
+    if {$driver ne "" && [string match clkbuf_* [$driver getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed_leaves
+    }
+  }
+}
+puts "register gates back: [llength $register_gates] gates, $gate_buffer_count buffers below gates, $fallback on a nearest net, $on_leaf on a leaf net, $removed_leaves empty leaf buffers removed"
 
 # The delay buffers go ahead of the root gate or the ungated buffer, where they drive one pin, not the trunk.
 set delay_cell BUFx2_ASAP7_75t_SL
@@ -375,7 +590,8 @@ proc net_late {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]} continue
+    if {[string match BUF* [[$inst getMaster] getName]] || [string match INV* [[$inst getMaster] getName]]
+        || [string match ICG* [[$inst getMaster] getName]]} continue
     set arrival [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
     if {$arrival ne "" && ($late eq "" || $arrival > $late)} {
       set late $arrival
@@ -435,18 +651,24 @@ proc domain_leaves {roots} {
       set master [[$inst getMaster] getName]
       if {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
         lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
       } elseif {![string match INV* $master]} {
         set has_sinks 1
       }
     }
+    if {!$has_sinks || [drives_buffers $net]} continue
     set driver [net_driver $net]
-    if {$has_sinks && ![drives_buffers $net] && [string match BUF* [[$driver getMaster] getName]]} {
+    set driver_master [[$driver getMaster] getName]
+    if {[string match BUF* $driver_master] || ([string match ICG* $driver_master]
+        && [$driver getName] ni $::root_gate_names)} {
       lappend leaves $net
     }
   }
   return $leaves
 }
 
+set ::root_gate_names [concat {*}[dict values $root_gates]]
 set leaf_roots [dict create core_clk $core_roots]
 set mem_roots [list [[[$block findInst clkroot_mem_clk_ungated] findITerm Y] getNet]]
 foreach gate [dict get $root_gates mem_clk] {
@@ -472,10 +694,11 @@ dict for {clock roots} $leaf_roots {
       lassign $pair net late
       set count [expr {int(floor(($latest - $delay_step / 2 - $late) / $delay_step))}]
       set driver [net_driver $net]
+      set driver_pin [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
       lassign [$driver getLocation] x y
       for {set index 0} {$index < $count} {incr index} {
-        set input_net [[$driver findITerm A] getNet]
-        insert_buffer -net [$input_net getName] -load_pins [get_pins [$driver getName]/A] \
+        set input_net [[$driver findITerm $driver_pin] getNet]
+        insert_buffer -net [$input_net getName] -load_pins [get_pins [$driver getName]/$driver_pin] \
           -buffer_cell $delay_cell -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
           -buffer_name clkleaf_${leaf_delay_count} -net_name clkleaf_net_${leaf_delay_count}
         incr leaf_delay_count

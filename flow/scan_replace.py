@@ -63,13 +63,34 @@ for inst in flops:
     scan.findITerm("SI").connect(tie_net)
     swapped += 1
 
+# REGISTER GATES
+# Synthesis ties the test enable of the gates that it infers to a tie-low cell. The clock controllers' capture
+# gates keep theirs tied low.
+test_enabled = 0
+for inst in block.getInsts():
+    if not inst.getMaster().getName().startswith("ICG") or not inst.getName().startswith("register_gate_"):
+        continue
+    term = inst.findITerm("SE")
+    net = term.getNet()
+    if net is None:
+        sys.exit(f"{inst.getName()} has no net on SE")
+    if net.getName() == scan_enable.getName():
+        continue
+    sources = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(sources) != 1 or not sources[0].getInst().getMaster().getName().startswith("TIELO"):
+        sys.exit(f"{inst.getName()} has SE on {net.getName()}, which is neither scan_en nor tied low")
+    term.disconnect()
+    term.connect(scan_enable)
+    test_enabled += 1
+
 # REPORT
 with open(f"{build}/2_scan_report.txt", "w") as report:
     report.write(f"flops swapped to scan: {swapped}\n")
+    report.write(f"register gates put on scan_en: {test_enabled}\n")
     report.write(f"flops kept off the chains: {len(kept)}\n")
     for name, reason in sorted(kept):
         report.write(f"  {name}  {reason}\n")
-print(f"scan swap: {swapped} swapped, {len(kept)} kept")
+print(f"scan swap: {swapped} swapped, {len(kept)} kept, {test_enabled} register gates on scan_en")
 
 tcl(f"write_db {build}/2_scan.odb")
 tcl(f"write_verilog {build}/2_scan.v")

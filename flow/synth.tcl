@@ -45,6 +45,15 @@ hierarchy -check -top $::env(TOP)
 synth -flatten -top $::env(TOP) -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
+# CLOCK GATES
+# Every group of at least eight flops that loads on one enable gets a register gate in place of its hold muxes.
+# The gate's test enable is tied low here and moves to scan_en in the scan swap, as the root gates' is.
+if {![info exists ::env(REGISTER_GATES)] || $::env(REGISTER_GATES) ne "0"} {
+  clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
+  opt_clean
+  yosys rename -enumerate -pattern register_gate_% t:ICGx1_ASAP7_75t_R n:u_* %d
+}
+
 # MAPPING
 # Flops take the names of the registers that they hold, so that constraints and the scan swap can find them.
 yosys rename -wire {t:$_*DFF*}

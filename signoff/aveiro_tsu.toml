@@ -112,3 +112,12 @@ built = "build/flow/views/aveiro_tsu_shift.sdc"
 [[rebuilt]]
 committed = "views/aveiro_tsu_capture.sdc"
 built = "build/flow/views/aveiro_tsu_capture.sdc"
+
+# Release 1.3 gives back the power and area that release 1.1 spent on its hold margin and on ungated registers.
+[[goal]]
+figure = "power_mw"
+max = 52.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7800
