@@ -45,8 +45,9 @@ utilization = sum(area(inst) for inst in floorplan.getInsts()) / core_area
 print(f"utilization at floorplan {utilization:.4f}, setting {plan['utilization']}")
 if abs(plan["utilization"] - 0.54) > 1e-9:
     fail(f"utilization setting {plan['utilization']} is not 0.54")
-if abs(utilization - 0.54) > 0.01:
-    fail(f"utilization {utilization:.4f} is more than 0.01 from 0.54")
+# The outline was sized at 54% and is frozen, so a later netlist may fill it less but must not fill it more.
+if utilization > 0.54 + 0.01:
+    fail(f"utilization {utilization:.4f} is more than 0.01 above 0.54")
 aspect = core.dx() / core.dy()
 if abs(aspect - 1.5) > 0.015:
     fail(f"core aspect {aspect:.3f} is not 3:2")
