@@ -5,6 +5,38 @@ Releases 1.1 and 1.2 are rebuilt and signed off by ``make signoff`` at commit ``
 carries the release 1.2 ECO (``eco/``, ``signoff/aveiro_tsu_eco1.toml``, ``views/eco1/``). Commit ``97bc7cc`` folds
 the ECO's RTL change into ``rtl/tsu_regs.sv`` and retires the ECO for the all-layer build of release 1.3.
 
+Release 1.3 (in progress)
+-------------------------
+
+Release 1.3 is a new all-layer build of ``aveiro_tsu`` with the function of release 1.2, which gives back the power
+and area that release 1.1 spent on its hold margin and on ungated registers. The outline, pins, macros, clocks and
+every target of the specification stay as they are. It is not released: the first build from a clean clone of
+commit ``d0b5a39`` (runs/signoff_sixth.rst) meets setup and hold in every mode and corner and the power, area and
+hold-buffer targets, but misses the clock insertion, skew and slew targets, the idle ratio, a reset crossing into
+three register gates and the capture simulation (signoff/pending). The hand-off views are still those of release
+1.1.
+
+Changes
+~~~~~~~
+
+* RTL: STATUS.cpl_dropped of release 1.2 is part of ``rtl/tsu_regs.sv`` (RF-2, doc/design_review.rst). Nothing
+  else in the RTL changed, and the mutants reach 27 of 30 and 18 of 20 as before.
+* Register clock gates in synthesis: 181 gates in front of 6,248 flops take the place of their hold muxes, so the
+  synthesis has 36,084 cells against 49,913 (doc/plan.rst, Register gates). The clock tree is built over the
+  registers alone and each gate stands where a leaf buffer would (runs/gates_first.rst).
+* Hold: clock wires are estimated with the M6 values, which track extraction, the hold margin before routing is
+  8 ps where it was 10 and 20, scan chains run from their latest clock group to their earliest, and hold repair may
+  use the kit's hold cells. 844 hold buffers are placed through routing, against 5,414.
+* Threshold recovery after routing (``flow/recover.tcl``): LVT and SLVT cells swap to the next slower flavour where
+  setup keeps 10 ps and hold 5 ps. Sizes are not recovered.
+* Router faults: the clock roots' double-spacing rule covers the clock layers only, and the detailed router's gcell
+  grid sits on M3 tracks and row edges, so that no wire end is left beside a pin's last access point.
+* Capture simulation: flops and clock gates are paired by register name, then by their connections and function,
+  so the mapping no longer depends on synthesis numbering.
+* ``scripts/power_ratio`` weighs state-dependent leakage with outputs that follow their inputs, and
+  ``scripts/hold_buffers.py`` counts hold buffers against the limit of 1,500.
+* The floorplan check accepts a netlist that fills the frozen outline less than the 54% it was sized at.
+
 Release 1.2
 -----------
 

@@ -7,19 +7,51 @@ relocates disturbed superblocks, and fills hot 16 KB pages into DRAM. It is one 
 `core_clk` at 800 MHz, `mem_clk` at 1 GHz, a 50 MHz register clock and a 100 MHz scan clock, nine SRAM macros, and the
 modes `func`, `shift` and `capture`.
 
-![Routed layout](runs/signoff_fifth.png)
+![Routed layout](runs/signoff_sixth.png)
 
-The routed layout of run `signoff_fifth`, drawn from the final database by `make layout_image`. Standard cells are
-coloured by the unit whose registers they feed, the nine macros carry their names, and the signal wiring (M2 to M7)
-is dimmed under them. Top-level registers are grouped by the first word of their names.
+The routed layout of run `signoff_sixth`, the first build of release 1.3, drawn from the final database by `make
+layout_image`. Standard cells are coloured by the unit whose registers they feed, the nine macros carry their names,
+and the signal wiring (M2 to M7) is dimmed under them. Top-level registers are grouped by the first word of their
+names.
 
 ## Status
 
-Main carries the work towards release 1.3, an all-layer build with the function of release 1.2 that gives back
-power and area (doc/release_notes.rst). STATUS bit 4, cpl_dropped, which release 1.2 added as a metal-only ECO, is
-now part of `rtl/tsu_regs.sv`, and the ECO's scripts and configuration are retired. Releases 1.1 and 1.2 are rebuilt
-and signed off by `make signoff` at commit `9088bb4`, the last commit that carries the ECO. The figures below are
-those of releases 1.1 and 1.2, from the runs named in each row.
+Main carries release 1.3, an all-layer build with the function of release 1.2 that gives back power and area
+(doc/release_notes.rst). It is **not signed off**. Its first build, run `signoff_sixth` (runs/signoff_sixth.rst), is
+one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit `d0b5a39` in an empty build
+folder. Setup and hold pass in every mode and corner, and the power, area and hold-buffer targets are met, but
+sign-off fails on reset crossings into three register gates, on the clock slew at the gated registers and on the
+hand-off views, which are still those of release 1.1, and three own checks miss (clock insertion and skew, the idle
+ratio, the capture simulation). signoff/pending lists each miss. Releases 1.1 and 1.2 are rebuilt and signed off by
+`make signoff` at commit `9088bb4`, the last commit that carries the release 1.2 ECO.
+
+| target | specification | release 1.1 | release 1.3, run signoff_sixth (`d0b5a39`) |
+|---|---|---|---|
+| sign-off `power_mw` (19 mW of it macro estimates) | at most 52.0 (goal) | 55.67 | 50.46 (standard cells 17.31 to 12.10 mW) |
+| standard-cell area (sign-off's `cell_area_um2`) | at most 7,800 (goal) | 8,106.8 | 6,644.0 (logic and tie cells of the final database, counted as sign-off counted 8,106.8 for release 1.1) |
+| hold buffers (`scripts/hold_buffers.py`) | at most 1,500 | 5,414 | 876 |
+| idle over full-load cell power, SS | at most 15% | 12.29% (12.32% before the leakage fix) | **16.11%** (2.30 mW over 14.25 mW) |
+| setup and hold, every mode, SS, TT, FF | not negative | pass (+9.3 ps, +7.8 ps) | pass (sign-off `slack`, 63 of 63) |
+| core_clk insertion and skew, SS | at most 350 ps, 80 ps | 334.1 ps, 53.4 ps | **394.1 ps, 85.0 ps** |
+| mem_clk insertion and skew, SS | at most 350 ps, 80 ps | 203.2 ps, 20.8 ps | 210.0 ps, 28.0 ps |
+| clock slew at the registers, TT | at most 60 ps | 44.3 ps | **136.1 ps** (951 pins over) |
+| reset crossings | pass | pass | **fail** (raw mem reset into three gate enables) |
+| SLVT share | at most 35% | 3.6% | 5.98% |
+| cells | about 50,000 | 49,913 synthesized, 57,269 placed | 36,084 synthesized, 40,182 placed |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 (CI at `14e9283`) |
+| scan shift, scan report, idle probe, reset and clock-controller simulations | pass | pass | pass |
+| at-speed capture simulation | pass | pass | **fail**, 410 errors in gated registers from pattern 1 on |
+| router | no violation, no retry | 123 clock-rule items, DRT-1231 retry | 0 violations, no retry |
+
+The cell count falls far below the specification's about 50,000 because each register gate takes the place of the
+hold muxes of its group. The outline stays at 203.904 x 138.240 um, so the synthesized cells fill the core to 49.0%
+where the outline was sized at 54%.
+
+### Releases 1.1 and 1.2
+
+STATUS bit 4, cpl_dropped, which release 1.2 added as a metal-only ECO, is now part of `rtl/tsu_regs.sv`, and the
+ECO's scripts and configuration are retired. The figures below are those of releases 1.1 and 1.2, from the runs
+named in each row.
 
 | design | release | configuration | verdict | run and commit |
 |---|---|---|---|---|
