@@ -43,8 +43,11 @@ Sign-off
             fail slew/func/TT: 136.07 ps (at most 60), tracker_page[639]$_DFF_P_/CLK; 951 of 8460 pins over
     FAIL  rebuilt      1 of 7 items passed
 
-Setup and hold pass in every mode and corner (``slack``, 63 of 63), as do equivalence, the testbench, coverage,
-routing, LVS, the default DRC draw and the power check. The three failures:
+The verdict was ``SIGNOFF FAIL aveiro_tsu (not signed off): 25 passed; failed: crossings, clocks, rebuilt``, and
+``--record`` wrote 21 figures to runs/signoff.csv. Setup and hold pass in every mode and corner (``slack``, 63 of
+63; setup +9.9 ps, hold +6.0 ps), as do equivalence, the testbench and the gate-level testbench (24 of 24),
+coverage, the mutants (27 of 30 and 18 of 20), routing, LVS, the default DRC draw, IR drop, the power check and
+the goals (``power_mw`` 50.456, ``cell_area_um2`` 6,643.96). The three failures:
 
 * ``crossings``: the raw mem reset, which forces the DRAM handshake low at once, reaches the enables of the three
   register gates of the FIFO read side (``dram_cmd_data`` and the two queue words). Release 1.1 listed those
@@ -101,7 +104,7 @@ full-load standard cells (power_ratio)     20.55 mW         14.25 mW
 idle standard cells (power_ratio)          2.52 mW          2.30 mW
 idle over full load                        12.29%           16.11%
 standard-cell area, logic and tie cells   8,106.8 um2      6,644.0 um2
-synthesized cells                          49,913           36,084
+synthesized cells (sign-off's count)      49,913           36,075
 placed logic cells                         57,269           40,182
 hold buffers                               5,414            876
 SLVT share                                 3.6%             5.98%
@@ -112,8 +115,8 @@ core_clk skew                              53.4 ps          85.0 ps
 mem_clk insertion                          182.4 to 203.2   182.0 to 210.0
 =========================================  ===============  ===============
 
-The sign-off power figures are the sum of sign-off's ``power/instances.tsv`` with the specification's 19 mW of
-macro estimates added, as sign-off adds them. The standard cells lost 30%, most of it in the clock network below the
+The sign-off power with macros is sign-off's ``power_mw``. The standard-cell figures are the sum of its
+``power/instances.tsv`` without the macros. The standard cells lost 30%, most of it in the clock network below the
 root gates. Idle power fell by 9% only, so the ratio rose over its limit, as the design review expected (CG-6).
 
 Not run

@@ -19,8 +19,8 @@ names.
 Main carries release 1.3, an all-layer build with the function of release 1.2 that gives back power and area
 (doc/release_notes.rst). It is **not signed off**. Its first build, run `signoff_sixth` (runs/signoff_sixth.rst), is
 one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit `d0b5a39` in an empty build
-folder. Setup and hold pass in every mode and corner, and the power, area and hold-buffer targets are met, but
-sign-off fails on reset crossings into three register gates, on the clock slew at the gated registers and on the
+folder. Sign-off gave SIGNOFF FAIL with 25 groups passing. Setup and hold pass in every mode and corner, and the
+power, area and hold-buffer targets are met, but sign-off fails on reset crossings into three register gates, on the clock slew at the gated registers and on the
 hand-off views, which are still those of release 1.1, and three own checks miss (clock insertion and skew, the idle
 ratio, the capture simulation). signoff/pending lists each miss. Releases 1.1 and 1.2 are rebuilt and signed off by
 `make signoff` at commit `9088bb4`, the last commit that carries the release 1.2 ECO.
@@ -28,7 +28,7 @@ ratio, the capture simulation). signoff/pending lists each miss. Releases 1.1 an
 | target | specification | release 1.1 | release 1.3, run signoff_sixth (`d0b5a39`) |
 |---|---|---|---|
 | sign-off `power_mw` (19 mW of it macro estimates) | at most 52.0 (goal) | 55.67 | 50.46 (standard cells 17.31 to 12.10 mW) |
-| standard-cell area (sign-off's `cell_area_um2`) | at most 7,800 (goal) | 8,106.8 | 6,644.0 (logic and tie cells of the final database, counted as sign-off counted 8,106.8 for release 1.1) |
+| sign-off `cell_area_um2` | at most 7,800 (goal) | 8,106.8 | 6,644.0 |
 | hold buffers (`scripts/hold_buffers.py`) | at most 1,500 | 5,414 | 876 |
 | idle over full-load cell power, SS | at most 15% | 12.29% (12.32% before the leakage fix) | **16.11%** (2.30 mW over 14.25 mW) |
 | setup and hold, every mode, SS, TT, FF | not negative | pass (+9.3 ps, +7.8 ps) | pass (sign-off `slack`, 63 of 63) |
@@ -37,7 +37,7 @@ ratio, the capture simulation). signoff/pending lists each miss. Releases 1.1 an
 | clock slew at the registers, TT | at most 60 ps | 44.3 ps | **136.1 ps** (951 pins over) |
 | reset crossings | pass | pass | **fail** (raw mem reset into three gate enables) |
 | SLVT share | at most 35% | 3.6% | 5.98% |
-| cells | about 50,000 | 49,913 synthesized, 57,269 placed | 36,084 synthesized, 40,182 placed |
+| cells | about 50,000 | 49,913 synthesized, 57,269 placed | 36,075 synthesized, 40,182 placed |
 | mutants | 26 of 30 and 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 (CI at `14e9283`) |
 | scan shift, scan report, idle probe, reset and clock-controller simulations | pass | pass | pass |
 | at-speed capture simulation | pass | pass | **fail**, 410 errors in gated registers from pattern 1 on |
@@ -181,9 +181,9 @@ nothing, an illegal macro or an unconnected supply), `make check_floorplan`, `ma
 
 ## Build and sign-off
 
-`make gds` builds the block from the RTL to `build/flow/final.gds` (synthesis, scan swap, floorplan, power grid,
-placement with the clock roots fixed at their pins, scan stitching, repair, clock tree, global and detailed route,
-fill, final views). A stage reruns only when the content of its inputs changes. `make views` also writes the
+`make gds` builds the block from the RTL to `build/flow/final.gds` (synthesis with register clock gates, scan swap,
+floorplan, power grid, placement with the clock roots fixed at their pins, scan stitching, repair, clock tree, global
+and detailed route, threshold recovery, the routed timing ECO, fill, final views). A stage reruns only when the content of its inputs changes. `make views` also writes the
 hand-off views (LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC) to `build/flow/views/`; the LEF,
 Liberty and SDC files are committed in `views/`, and sign-off's `rebuilt` check compares them with the rebuilt ones. `make signoff`
 runs `signoff run signoff/aveiro_tsu.toml` and then the project's own checks (scan shift, at-speed capture
