@@ -377,7 +377,7 @@ and the changed plan was reviewed again (CG2-1 to CG2-8). The findings of both r
    * - CG2-7
      - Cell count, area, utilization and scan counts are not restated.
      - low
-     - The plan gives 36,084 cells, 5,975 um2, 49.0% and 8,365 scan flops.
+     - The plan gives 36,075 cells, 5,975 um2, 49.0% and 8,365 scan flops.
      - ``make check_floorplan``, ``make scan_report``
    * - CG2-8
      - The gate table left out the engine branch's single registers, the Units table disagreed with the netlist,

@@ -434,7 +434,7 @@ after the scan swap, so the core is (7,191 + 7,125) / 0.54 = 26,511 um2. A 3:2 o
 west-to-east data flow, is 1.5 h x h with h = 132.9 um. On the placement grid the core is 199.584 x 133.920 um
 (53.6%) and the die 203.904 x 138.240 um (28,188 um2).
 
-Release 1.3 keeps this outline. Its synthesis has 36,084 cells, against 49,913 in release 1.1, because every
+Release 1.3 keeps this outline. Its synthesis has 36,075 cells by sign-off's count, against 49,913 in release 1.1, because every
 register gate takes the place of the hold muxes of its group, and 5,975 um2 of standard cells after the scan swap,
 which fills the same core to 49.0%.
 

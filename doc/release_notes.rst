@@ -22,7 +22,7 @@ Changes
 * RTL: STATUS.cpl_dropped of release 1.2 is part of ``rtl/tsu_regs.sv`` (RF-2, doc/design_review.rst). Nothing
   else in the RTL changed, and the mutants reach 27 of 30 and 18 of 20 as before.
 * Register clock gates in synthesis: 181 gates in front of 6,248 flops take the place of their hold muxes, so the
-  synthesis has 36,084 cells against 49,913 (doc/plan.rst, Register gates). The clock tree is built over the
+  synthesis has 36,075 cells against 49,913 (doc/plan.rst, Register gates). The clock tree is built over the
   registers alone and each gate stands where a leaf buffer would (runs/gates_first.rst).
 * Hold: clock wires are estimated with the M6 values, which track extraction, the hold margin before routing is
   8 ps where it was 10 and 20, scan chains run from their latest clock group to their earliest, and hold repair may
