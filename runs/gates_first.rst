@@ -3,7 +3,7 @@ Register gates, first clock tree trials
 
 Release 1.3 gates every group of eight or more flops that loads on one enable (Clock gating, Register gates, in
 doc/plan.rst). Synthesis with Yosys's ``clockgate`` gave 181 register gates in front of 6,248 of the 8,412 flops,
-and 36,084 cells against 49,913 in release 1.1. These trials took the gated netlist through the tree stage in a
+and 36,084 cells by Yosys's count (36,075 by sign-off's) against 49,913 in release 1.1. These trials took the gated netlist through the tree stage in a
 scratch build of the working tree (``make cts`` and ``make groute`` at 4 or 8 threads) and read the branch and leaf
 balance lines of ``8_cts.log``, which are placement estimates at SS with the 5% late derate and the M6 clock wire
 values. Release 1.1's tree stage read 340.4 ps for its latest register by the same measure (with M5 values, which
