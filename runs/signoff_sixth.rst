@@ -54,7 +54,10 @@ the goals (``power_mw`` 50.456, ``cell_area_um2`` 6,643.96). The three failures:
   registers as the reset's endpoints, and the gates now stand between. An asynchronous reset in a gate's enable can
   also shorten the gate's pulse at the edge at which the reset starts, which the interface forbids for
   ``dram_cmd_data``, whose value must hold in reset.
-* ``clocks``: 951 register clock pins are over the 60 ps slew limit at TT, the worst a tracker entry.
+* ``clocks``: 951 register clock pins are over the 60 ps slew limit at TT, the worst a tracker entry. Its buffer
+  below the gate (``clkgate_15114044``, BUFx16f) drives 25 flops spread over 79 by 22 um, because the tracker's
+  entry flops sit across the compare logic, and a BUFx2 leaf delay cell drives that buffer. The groups are cut by
+  count, not by span.
 * ``rebuilt``: the committed views are release 1.1's.
 
 Own checks
