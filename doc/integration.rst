@@ -351,8 +351,12 @@ and writes during it can leave unknown words, and the macros are filled again on
 patterns, which take about four minutes.
 
 The expected state comes from the synthesized netlist before scan insertion, simulated beside the routed one.
-After each load every flop, clock-gate latch, macro word and macro output register of the routed netlist is copied
-into it, and it then takes the same capture sequence. We compare against the synthesized netlist and not the RTL,
+After each load every flop, macro word and macro output register of the routed netlist is copied into it, and it
+then takes the same capture sequence. A clock gate's latch is copied only where the gate's clock is high in both
+netlists. With the clock low the latch is transparent and follows ENA or SE of its own netlist, and the reference
+ties SE low on the register gates, so a latch copied from the routed netlist while ``scan_en`` is still high would
+hold 1 in the zero-delay model until its inputs next change, and pass a launch pulse that the routed gate blocks.
+Release 1.3's first build (run signoff_sixth) failed this way with 410 errors. We compare against the synthesized netlist and not the RTL,
 because its flops pair one to one with the routed netlist's, while the RTL has no one-to-one image of the flops.
 Synthesis recodes the register port's state machine one-hot, packs small memories into wider words, merges or drops
 the registers listed under ``[[retimed]]`` in ``signoff/aveiro_tsu.toml`` and leaves some flops without a register
@@ -368,7 +372,7 @@ chains. A cell is paired when exactly one cell of the other netlist reaches the 
 while it finds new pairs. Cells that are still alike, such as two bits of one pointer, are told apart by the
 function of their input cones over 256 random patterns. The simulation fails before it starts when a flop or clock
 gate has no counterpart or more than one. Clock gates end a cone as flops do, so a gate at any depth of the clock
-tree is paired, and its latch copied, in the same way as a root gate. On release 1.1 the pairing found 8,403 cells
+tree is paired in the same way as a root gate. On release 1.1 the pairing found 8,403 cells
 by name and 15 by connections, and on the release 1.2 ECO 16 by connections, among them ``spare_cell_9_7_flop``
 with ``u_regs.cpl_dropped``. The pairing was seen to fail on a netlist with two unnamed flops' inputs swapped, on
 two indistinguishable copies of one flop and on a clock gate that only the routed netlist has.
@@ -380,13 +384,18 @@ The simulation fails on any of these:
 * a flop of another domain changes in a window,
 * a chain flop, a flop off the chains, an output or a macro word differs from the reference after a window,
 * a flop does not take its loaded bit, or an unloaded bit differs from the reference's captured state,
-* a compared bit is unknown.
+* a compared bit is unknown,
+* a paired clock gate passes a different number of pulses from its counterpart in a window, or a gate's clock is
+  not low or high in both netlists at the copy.
 
 ``scripts/scan_mutants`` writes broken inputs to ``build/scan_mutants`` from the recipe in
 ``tests/cases/scan_mutants.toml``. The capture simulation rejects its two netlists, a chain that skips one flop and
 a core clock controller that passes three pulses, and ``make scan_report`` rejects its chain list, which leaves one
 scan flop on no chain. The capture simulation also rejects a netlist in which one spare flop takes a functional net
-on D, so that only a flop with its inputs tied is left out.
+on D, so that only a flop with its inputs tied is left out. On release 1.3's first build it failed on copies of the
+routed netlist with one register gate's ENA tied high (181 errors), one gate's SE tied high (76), one gate's CLK
+tied high (635) and one flop's D inverted (10). With the default seed no register gate of the register domain
+opened in any of the three patterns, so their enabled path was only exercised by seeds 2 and 3.
 
 Spare cells
 -----------

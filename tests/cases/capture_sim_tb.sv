@@ -118,7 +118,7 @@ module capture_sim_tb;
     .scan_out          (reference_scan_out)
   );
 
-  // copy_state, dump_state, fill_macros, compare_macros and the clock probes
+  // copy_state, dump_state, dump_gates, fill_macros, compare_macros, the gate pulse counts and the clock probes
   `include "capture_state.svh"
 
   // PULSE LOG
@@ -170,9 +170,10 @@ module capture_sim_tb;
       inputs[i +: 32] = $urandom;
     end
     #5;
-    copy_state();
+    copy_state(pattern);
     #1;
     dump_state("load", pattern);
+    dump_gates("load", pattern);
     dump_outputs("load", pattern);
 
     window = $sformatf("core %0d", pattern);
@@ -182,6 +183,7 @@ module capture_sim_tb;
     scan_en = 1'b1;
     #20;
     dump_state("core", pattern);
+    dump_gates("core", pattern);
 
     window = $sformatf("mem %0d", pattern);
     scan_capture_mem = 1'b1;
@@ -189,6 +191,7 @@ module capture_sim_tb;
     scan_en = 1'b0;
     #50;
     dump_state("mem", pattern);
+    dump_gates("mem", pattern);
 
     window = $sformatf("reg %0d", pattern);
     #5;
@@ -199,6 +202,7 @@ module capture_sim_tb;
     reference_scan_clk = 1'b0;
     #5;
     dump_state("reg", pattern);
+    dump_gates("reg", pattern);
     dump_outputs("reg", pattern);
     compare_macros(pattern);
 
