@@ -49,6 +49,12 @@ opt -purge
 # Every group of at least eight flops that loads on one enable gets a register gate in place of its hold muxes.
 # The gate's test enable is tied low here and moves to scan_en in the scan swap, as the root gates' is.
 if {![info exists ::env(REGISTER_GATES)] || $::env(REGISTER_GATES) ne "0"} {
+  # The DRAM FIFO's read-side words load on a delivery, which the raw reset stops at once, so a gate there
+  # would put an unsynchronized reset on its enable. They keep their hold muxes.
+  set fifo_words {w:dram_cmd_data w:u_dram_fifo.queue %u w:u_dram_fifo.deliver_ptr %u w:u_dram_fifo.rd_gray %u w:u_dram_fifo.queue_count %u w:u_dram_fifo.dram_valid_q %u}
+  yosys select -set fifo_flops {*}$fifo_words %ci1 {t:$_*DFFE_*} %i
+  yosys select -assert-min 100 @fifo_flops
+  dffunmap -ce-only @fifo_flops
   clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
   opt_clean
   yosys rename -enumerate -pattern register_gate_% t:ICGx1_ASAP7_75t_R n:u_* %d
