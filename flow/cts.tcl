@@ -88,12 +88,15 @@ proc net_span {iterms} {
 }
 
 # One buffer for all far loads drove up to 79 fF and added 53 ps, so the far loads are cut by location into
-# groups of a few, each with its own buffer.
-proc split_groups {iterms size} {
-  if {[llength $iterms] <= $size} {
+# groups of a few, each with its own buffer. A group of more than six is also cut while its span (width plus
+# height) is over the limit, since the leaf wire, not the pin count, sets the clock slew of a spread group.
+proc split_groups {iterms size {span 0}} {
+  lassign [net_span $iterms] x_min y_min x_max y_max
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set wide [expr {$span > 0 && ($x_max - $x_min + $y_max - $y_min) > $span * $dbu}]
+  if {[llength $iterms] <= 1 || ([llength $iterms] <= $size && (!$wide || [llength $iterms] <= 6))} {
     return [list $iterms]
   }
-  lassign [net_span $iterms] x_min y_min x_max y_max
   set axis [expr {$x_max - $x_min >= $y_max - $y_min ? 0 : 1}]
   set keyed {}
   foreach iterm $iterms {
@@ -104,7 +107,7 @@ proc split_groups {iterms size} {
     lappend sorted [lindex $pair 1]
   }
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 $half-1] $size] [split_groups [lrange $sorted $half end] $size]]
+  return [concat [split_groups [lrange $sorted 0 $half-1] $size $span] [split_groups [lrange $sorted $half end] $size $span]]
 }
 
 # REGISTER GATES
@@ -124,6 +127,12 @@ foreach net $gate_roots {
 }
 set gate_loads {}
 set gate_sizes {}
+set gate_direct {}
+set ::gate_direct_pins 20
+set ::gate_direct_span 60
+set ::gate_group_pins 25
+set ::gate_group_span 60
+set dbu [$block getDbUnitsPerMicron]
 foreach gate $register_gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set clock_net [[$gate findITerm CLK] getNet]
@@ -144,9 +153,13 @@ foreach gate $register_gates {
   }
   [$gate findITerm CLK] disconnect
   dict set gate_loads [$gate getName] $loads
-  # ICGx5 holds the clock slew limit up to about 40 flop pins with their wire, so a larger group gets a level of
-  # buffers below its gate.
-  set master [expr {[llength $loads] <= 16 ? "ICGx3_ASAP7_75t_SL" : "ICGx5_ASAP7_75t_SL"}]
+  # A gate drives its registers itself up to 20 pins over 60 um of span (width plus height). In release 1.3's
+  # first build ICGx5 gates on 25 to 36 registers over 60 to 80 um read 74 to 96 ps of clock slew at TT after
+  # routing, and every gate on at most 20 read 60 ps or less.
+  set direct [expr {[llength $loads] <= $::gate_direct_pins && ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= $::gate_direct_span * $dbu}]
+  dict set gate_direct [$gate getName] $direct
+  set master [expr {$direct && [llength $loads] <= 8 ? "ICGx3_ASAP7_75t_SL" : "ICGx5_ASAP7_75t_SL"}]
   $gate swapMaster [[ord::get_db] findMaster $master]
   dict incr gate_sizes $master
   $gated_net setSigType CLOCK
@@ -423,10 +436,12 @@ proc branch_arrivals {net} {
 
 # REGISTER GATES BACK
 # Each gate takes back its registers and stands where a leaf buffer would: its clock pin goes on the input net of
-# the leaf buffer that holds most of its registers. A group of more than 40 registers is cut by location into
-# groups of at most 25, each on a BUFx16f below the gate, and that gate goes one level higher. A net takes at most
-# twelve gates, so a gate that finds its net full takes the nearest net of the same level in its branch, or of the
-# next lower level. Leaf buffers left without loads are removed.
+# the leaf buffer that holds most of its registers. A group that its gate cannot drive alone is cut by location
+# into groups of at most 25 registers and 60 um of span, each on an LVT BUFx16f below the gate, and that gate goes
+# one level higher. In the first build such groups over less than 60 um read at most 40 ps of slew at TT after
+# routing, and those over 80 to 125 um up to 136 ps. A net takes at most eight gates, so a gate that finds its net
+# full takes the nearest net of the same level in its branch, or of the next lower level. Leaf buffers left without
+# loads are removed.
 proc tree_levels {net levels_name} {
   upvar $levels_name levels
   set driver [net_driver $net]
@@ -460,6 +475,8 @@ foreach net $gate_roots {
 }
 set dbu [$block getDbUnitsPerMicron]
 set gate_count {}
+# Twelve gates on one upper tree net of the tracker branch, 80 um long, read 197 ps of slew at TT after routing.
+set gates_per_net 8
 set gate_buffer_count 0
 set fallback 0
 set on_leaf 0
@@ -479,14 +496,14 @@ foreach gate $register_gates {
     dict set emptied [$old_net getName] $old_net
   }
   set height 1
-  if {[llength $loads] > 40} {
-    foreach group [split_groups $loads 25] {
+  if {![dict get $gate_direct [$gate getName]]} {
+    foreach group [split_groups $loads $::gate_group_pins $::gate_group_span] {
       lassign [net_span $group] x_min y_min x_max y_max
       set pins {}
       foreach iterm $group {
         lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       }
-      insert_buffer -net [$gated_net getName] -load_pins $pins -buffer_cell BUFx16f_ASAP7_75t_SL \
+      insert_buffer -net [$gated_net getName] -load_pins $pins -buffer_cell BUFx16f_ASAP7_75t_L \
         -location [list [expr {($x_min + $x_max) / 2.0 / $dbu}] [expr {($y_min + $y_max) / 2.0 / $dbu}]] \
         -buffer_name clkgate_$gate_buffer_count -net_name clkgate_net_$gate_buffer_count
       [[lindex $group 0] getNet] setSigType CLOCK
@@ -495,10 +512,10 @@ foreach gate $register_gates {
     set height 2
   }
   set target [parent_net $leaf_net]
-  if {$height == 2 && $target ne "" && [parent_net $target] ne ""} {
+  for {set level 1} {$level < $height && $target ne "" && [parent_net $target] ne ""} {incr level} {
     set target [parent_net $target]
   }
-  if {$target eq "" || ([dict exists $gate_count [$target getName]] && [dict get $gate_count [$target getName]] >= 12)} {
+  if {$target eq "" || ([dict exists $gate_count [$target getName]] && [dict get $gate_count [$target getName]] >= $gates_per_net)} {
     set root $leaf_net
     while {[parent_net $root] ne ""} {
       set root [parent_net $root]
@@ -512,7 +529,7 @@ foreach gate $register_gates {
       if {![dict exists $levels $level]} continue
       set best_distance 1e18
       foreach candidate [dict get $levels $level] {
-        if {[dict exists $gate_count [$candidate getName]] && [dict get $gate_count [$candidate getName]] >= 12} continue
+        if {[dict exists $gate_count [$candidate getName]] && [dict get $gate_count [$candidate getName]] >= $gates_per_net} continue
         set candidate_distance [distance $gate [net_driver $candidate]]
         if {$candidate_distance < $best_distance} {
           set target $candidate
@@ -543,9 +560,75 @@ dict for {name net} $emptied {
 }
 puts "register gates back: [llength $register_gates] gates, $gate_buffer_count buffers below gates, $fallback on a nearest net, $on_leaf on a leaf net, $removed_leaves empty leaf buffers removed"
 
+# CLOCK SLEW
+# The M6 estimate reads the slew of a spread net low: in release 1.3's first build, nets that it put at 30 to
+# 60 ps at TT reached 70 to 136 ps after routing, and one of 108 ps 197. Estimated with M4 values, nets up to
+# 30 ps at TT stayed under 50 ps. So each leaf or gate net whose slew reads over 40 ps at SS with M4 values,
+# about 30 ps at TT, is cut by location into two halves, each on a buffer at its centre. A net that drives
+# buffers or gates is cut only from twice that, since its cut adds a level to a whole subtree: from one and a
+# half times, the latest register rose from 403 to 430 ps and the leaf balance took 3,104 delay cells. The balance
+# below evens out the levels that this adds.
+proc tree_net {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  set name [$driver getName]
+  return [expr {[string match clkbuf_* $name] || [string match clkgate_* $name] || [string match clksplit_* $name]
+    || [string match clkslew_* $name] || [string match register_gate_* $name]}]
+}
+
+set slew_limit 40.0
+set slew_count 0
+set_wire_rc -clock -layer M4
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set cuts {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![tree_net $net]} continue
+    set loads {}
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lappend loads $iterm
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    set upper [expr {[drives_buffers $net] || [llength [lsearch -all -glob [lmap iterm $loads {[$iterm getInst] getName}] register_gate_*]]}]
+    if {$worst <= ($upper ? 2 : 1) * $slew_limit || [llength $loads] < 2} continue
+    set cell [expr {$upper ? "BUFx16f_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_L"}]
+    foreach group [split_groups $loads [expr {([llength $loads] + 1) / 2}]] {
+      lassign [net_span $group] x_min y_min x_max y_max
+      set pins {}
+      foreach iterm $group {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      lappend cuts [list [$net getName] $pins [lindex $group 0] $cell [expr {($x_min + $x_max) / 2.0 / $dbu}] \
+        [expr {($y_min + $y_max) / 2.0 / $dbu}]]
+    }
+  }
+  puts "clock slew round $round: [llength $cuts] buffers for nets over $slew_limit ps"
+  if {![llength $cuts]} break
+  foreach cut $cuts {
+    lassign $cut net_name pins first cell x y
+    insert_buffer -net $net_name -load_pins $pins -buffer_cell $cell -location [list $x $y] \
+      -buffer_name clkslew_$slew_count -net_name clkslew_net_$slew_count
+    [$first getNet] setSigType CLOCK
+    incr slew_count
+  }
+}
+set_wire_rc -clock -layer M6
+puts "clock slew: $slew_count buffers"
+
 # The delay buffers go ahead of the root gate or the ungated buffer, where they drive one pin, not the trunk.
-set delay_cell BUFx2_ASAP7_75t_SL
-set delay_step 16.0
+# Delay cells and the buffers below gates are LVT, which leaks a sixth of SLVT. The 1,404 SLVT delay cells and
+# 212 gate buffers of release 1.3's first build held half of the clock network's leakage. An LVT BUFx2 adds
+# about 19 ps at SS on the input of a buffer or gate. RVT (25 ps) gave 73 ps behind a slow gate output and
+# overshot the leaf balance.
+set delay_cell BUFx2_ASAP7_75t_L
+set delay_step 19.0
 set delay_count 0
 foreach {clock gates} $root_gates {
   set roots [list [$block findInst clkroot_${clock}_ungated]]
@@ -645,6 +728,7 @@ proc domain_leaves {roots} {
     set net [lindex $nets end]
     set nets [lrange $nets 0 end-1]
     set has_sinks 0
+    set has_gates 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
@@ -653,11 +737,14 @@ proc domain_leaves {roots} {
         lappend nets [[$inst findITerm Y] getNet]
       } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend nets [[$inst findITerm GCLK] getNet]
+        set has_gates 1
       } elseif {![string match INV* $master]} {
         set has_sinks 1
       }
     }
-    if {!$has_sinks || [drives_buffers $net]} continue
+    # A leaf net that also clocks a register gate is no leaf: delay ahead of it would delay the gate's registers
+    # too, and the balance would chase its own latest register.
+    if {!$has_sinks || $has_gates || [drives_buffers $net]} continue
     set driver [net_driver $net]
     set driver_master [[$driver getMaster] getName]
     if {[string match BUF* $driver_master] || ([string match ICG* $driver_master]
