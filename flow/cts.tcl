@@ -566,8 +566,8 @@ puts "register gates back: [llength $register_gates] gates, $gate_buffer_count b
 # 30 ps at TT stayed under 50 ps. So each leaf or gate net whose slew reads over 40 ps at SS with M4 values,
 # about 30 ps at TT, is cut by location into two halves, each on a buffer at its centre. A net that drives
 # buffers or gates is cut only from twice that, since its cut adds a level to a whole subtree: from one and a
-# half times, the latest register rose from 403 to 430 ps and the leaf balance took 3,104 delay cells. The balance
-# below evens out the levels that this adds.
+# half times, the latest register came out at 402 ps, against 370, and the leaf balance took 2,115 delay cells,
+# against 1,211. The balance below evens out the levels that this adds.
 proc tree_net {net} {
   set driver [net_driver $net]
   if {$driver eq ""} {
@@ -578,49 +578,55 @@ proc tree_net {net} {
     || [string match clkslew_* $name] || [string match register_gate_* $name]}]
 }
 
-set slew_limit 40.0
-set slew_count 0
-set_wire_rc -clock -layer M4
-for {set round 0} {$round < 2} {incr round} {
-  estimate_parasitics -placement
-  set cuts {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![tree_net $net]} continue
-    set loads {}
-    set worst 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lappend loads $iterm
-      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-      if {$slew ne "" && $slew > $worst} {
-        set worst $slew
+set ::slew_limit 40.0
+set ::slew_count 0
+proc cut_slow_nets {rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set_wire_rc -clock -layer M4
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set cuts {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || ![tree_net $net]} continue
+      set loads {}
+      set worst 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend loads $iterm
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+      set upper [expr {[drives_buffers $net] || [llength [lsearch -all -glob [lmap iterm $loads {[$iterm getInst] getName}] register_gate_*]]}]
+      if {$worst <= ($upper ? 2 : 1) * $::slew_limit || [llength $loads] < 2} continue
+      set cell [expr {$upper ? "BUFx16f_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_L"}]
+      foreach group [split_groups $loads [expr {([llength $loads] + 1) / 2}]] {
+        lassign [net_span $group] x_min y_min x_max y_max
+        set pins {}
+        foreach iterm $group {
+          lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        lappend cuts [list [$net getName] $pins [lindex $group 0] $cell [expr {($x_min + $x_max) / 2.0 / $dbu}] \
+          [expr {($y_min + $y_max) / 2.0 / $dbu}]]
       }
     }
-    set upper [expr {[drives_buffers $net] || [llength [lsearch -all -glob [lmap iterm $loads {[$iterm getInst] getName}] register_gate_*]]}]
-    if {$worst <= ($upper ? 2 : 1) * $slew_limit || [llength $loads] < 2} continue
-    set cell [expr {$upper ? "BUFx16f_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_L"}]
-    foreach group [split_groups $loads [expr {([llength $loads] + 1) / 2}]] {
-      lassign [net_span $group] x_min y_min x_max y_max
-      set pins {}
-      foreach iterm $group {
-        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      }
-      lappend cuts [list [$net getName] $pins [lindex $group 0] $cell [expr {($x_min + $x_max) / 2.0 / $dbu}] \
-        [expr {($y_min + $y_max) / 2.0 / $dbu}]]
+    puts "clock slew round $round: [llength $cuts] buffers for nets over $::slew_limit ps"
+    if {![llength $cuts]} break
+    foreach cut $cuts {
+      lassign $cut net_name pins first cell x y
+      insert_buffer -net $net_name -load_pins $pins -buffer_cell $cell -location [list $x $y] \
+        -buffer_name clkslew_$::slew_count -net_name clkslew_net_$::slew_count
+      [$first getNet] setSigType CLOCK
+      incr ::slew_count
     }
   }
-  puts "clock slew round $round: [llength $cuts] buffers for nets over $slew_limit ps"
-  if {![llength $cuts]} break
-  foreach cut $cuts {
-    lassign $cut net_name pins first cell x y
-    insert_buffer -net $net_name -load_pins $pins -buffer_cell $cell -location [list $x $y] \
-      -buffer_name clkslew_$slew_count -net_name clkslew_net_$slew_count
-    [$first getNet] setSigType CLOCK
-    incr slew_count
-  }
+  set_wire_rc -clock -layer M6
 }
-set_wire_rc -clock -layer M6
-puts "clock slew: $slew_count buffers"
+
+cut_slow_nets 2
+
 
 # The delay buffers go ahead of the root gate or the ungated buffer, where they drive one pin, not the trunk.
 # Delay cells and the buffers below gates are LVT, which leaks a sixth of SLVT. The 1,404 SLVT delay cells and
@@ -762,6 +768,62 @@ foreach gate [dict get $root_gates mem_clk] {
   lappend mem_roots [[[$block findInst $gate] findITerm GCLK] getNet]
 }
 dict set leaf_roots mem_clk $mem_roots
+# LATE GATES
+# The registers of a few large gates, with two buffer levels below the gate, come out up to 30 ps after all others,
+# and the leaf balance would delay every other leaf to them. So the gate above each leaf among the latest 3% goes
+# one level up the tree, and the nets that it joins are cut again where their slew needs it. In a trial this took
+# the latest register from 403 to 370 ps and the leaf balance from 2,321 delay cells to 1,211.
+proc leaf_gate {net} {
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match register_gate_* [$driver getName]]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set lifted 0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set lates {}
+  foreach net [domain_leaves $core_roots] {
+    set late [net_late $net]
+    if {$late ne ""} {
+      lappend lates [list $net $late]
+    }
+  }
+  set sorted [lsort -real -index 1 -decreasing $lates]
+  set limit [lindex $sorted [expr {int([llength $sorted] * 0.03)}] 1]
+  set moved {}
+  foreach pair $sorted {
+    lassign $pair net late
+    if {$late <= $limit} break
+    set gate [leaf_gate $net]
+    if {$gate eq "" || [dict exists $moved [$gate getName]]} continue
+    set driver [net_driver [[$gate findITerm CLK] getNet]]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set parent [[$driver findITerm A] getNet]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $parent
+    dict set moved [$gate getName] 1
+    incr lifted
+  }
+  puts [format "late gates round %d: latest %.1f ps, 3%% limit %.1f ps, %d gates up" $round \
+    [lindex $sorted 0 1] $limit [dict size $moved]]
+  if {![dict size $moved]} break
+  cut_slow_nets 1
+}
+puts "late gates: $lifted moves, clock slew: $::slew_count buffers"
+
 set leaf_delay_count 0
 dict for {clock roots} $leaf_roots {
   for {set round 0} {$round < 3} {incr round} {
