@@ -362,6 +362,10 @@ load, and its hold muxes go.
 * Yosys's ``clockgate`` pass finds the groups after generic synthesis. Each set of at least eight flops that share a
   clock and an enable gets one ICG with that enable on ENA. Flops whose synchronous reset overrides their enable
   keep their mux and the clock of their unit.
+* The DRAM FIFO's read-side words (output queue, delivered pointer and its Gray copy, queue count, valid) load on
+  a delivery, which the raw ``mem_rst_n`` stops at once (``dram_cmd_valid`` is forced low in reset). A gate there
+  would put an unsynchronized reset on its enable, so synthesis gives these 149 flops their hold muxes back
+  (``dffunmap -ce-only``) before it infers the gates.
 * The RTL is unchanged, so each enable is exactly the load condition that the RTL writes, whatever unit, register
   write or init sequence drives it. Sign-off's equivalence check proves the gated netlist against the RTL.
 * Synthesis names the gates ``register_gate_<n>`` and ties their test enable low. The scan swap puts it on
@@ -378,7 +382,7 @@ load, and its hold muxes go.
   again before they are used. A RELOC_COMMIT read can show such an entry's fields only with bit 31 clear, where the
   interface gives them no meaning.
 
-The release 1.3 synthesis has 181 register gates in front of 6,248 of the 8,412 flops. Most of them serve one
+The release 1.3 synthesis has 178 register gates in front of 6,110 of the 8,412 flops. Most of them serve one
 table entry or one buffered word, which loads a few times in a thousand cycles.
 
 ====================================================  =====  =============  =================
@@ -392,9 +396,8 @@ hold queue entries (address and tag, wait index)      16     8 to 46        pipe
 flash skid queue slots                                6      64             pipeline
 fill table entries                                    8      36             engine
 remap and directory read data and pending words       4      128 to 142     pipeline
-single registers (command, port and P2/P3 words)      16     16 to 64       pipeline, engine,
-                                                                            ungated, register,
-                                                                            FIFO read
+single registers (command, port and P2/P3 words)      13     16 to 64       pipeline, engine,
+                                                                            ungated, register
 ====================================================  =====  =============  =================
 
 Scan
@@ -524,9 +527,12 @@ checks the split before routing.
 
 A register gate stands in the tree where a leaf buffer would, so it takes no share of the budget of its own. Its
 clock pin sits on the net of the tree level above the leaves, and its delay takes the place of a leaf buffer's. The
-tree stage gives it an SLVT cell, ICGx3 up to 16 flops and ICGx5 above. Sign-off holds the clock slew at the
-registers to 60 ps at TT, which ICGx5 meets up to about 35 fF, so a group of more than 40 flops is cut by location
-into groups of at most 25 flops on BUFx16f buffers below its gate, and that gate moves one level higher.
+tree stage gives it an SLVT cell, ICGx3 up to 8 flops and ICGx5 above. Sign-off holds the clock slew at the
+registers to 60 ps at TT. In the first build of release 1.3, gates that drove 25 to 36 flops over 60 to 80 um read
+74 to 96 ps there, and groups of 25 flops over 80 to 125 um up to 136 ps, while every gate on at most 20 flops and
+every group under 60 um stayed at 60 ps or less. So a gate drives its flops directly only up to 20 flops within
+60 um (width plus height). A larger or wider group is cut by location into groups of at most 25 flops and 60 um on
+LVT BUFx16f buffers below its gate, and that gate moves one level higher.
 
 Clock tree
 ~~~~~~~~~~
@@ -543,13 +549,22 @@ waits at a leaf of another tree.
 * The tree builder hangs a clock gate on the root of its branch and builds a tree below it, so the registers behind
   the register gates move to their gate's clock net while the tree is built. Each gate then takes its registers
   back, at the centre of its group, and its clock pin goes on the input net of the leaf buffer that holds most of
-  them, or the nearest net of that level with fewer than twelve gates. A leaf buffer left without loads is removed.
+  them, or the nearest net of that level with fewer than eight gates. A leaf buffer left without loads is removed.
   The leaf balance treats the net below a register gate as a leaf and puts its delay cells ahead of the gate.
+* The tree stage's wire estimate (M6 values, chosen for arrival times) read the slew of spread clock nets at about
+  half of what the routed nets showed. Estimated with M4 values, nets up to 30 ps at TT stayed under 50 ps after
+  routing. So every leaf or gate net whose slew reads over 40 ps at SS with M4 values is cut by location into two
+  halves, each on a buffer at its centre. A net that drives buffers or gates is cut only from 80 ps, since its cut
+  adds a level to a whole subtree.
+* The registers of a few large gates then sit two buffer levels below their gate and come out up to 30 ps after
+  every other leaf. In three rounds the gate above each leaf among the latest 3% moves one level up, and the nets
+  that it joins are cut again where needed, so the leaf balance does not delay every other leaf to those gates.
 * A tree net whose buffer loads lie more than 60 um from its driver gets a BUFx16f at the centre of the far loads.
   Registers that the builder left on a non-leaf buffer, or more than 30 um from their leaf, move to the nearest leaf
   of their branch. The macros' clock pins leave the net during tree building and join the leaf of their nearest flop.
 * The branches of one domain are balanced by BUFx2 delay cells ahead of each early root gate, until the middle of
   every branch's arrival range lines up with the latest branch. Ahead of the gate a delay cell drives one pin.
+  Delay cells are LVT, which leaks a sixth of SLVT, and add about 19 ps each at SS.
 * In shift the mem registers run on ``scan_clk`` beside the core registers, and the mem tree is shorter. BUFx2 delay
   cells on the ``scan_clk`` leg of the mem clock controller, ahead of its test mux, bring the latest mem register in
   shift to the latest core register, so that the DRAM outputs meet their hold budget. The ``func`` and ``capture``
