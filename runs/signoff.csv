@@ -7,19 +7,19 @@ aveiro_tsu,bench_idle_end_ns,52858
 aveiro_tsu,bench_idle_start_ns,50858
 aveiro_tsu,bench_load_end_ns,50188
 aveiro_tsu,bench_load_start_ns,3683
-aveiro_tsu,cell_area_um2,6643.96
+aveiro_tsu,cell_area_um2,6839.42
 aveiro_tsu,core_area_um2,26728.3
 aveiro_tsu,die_area_um2,28187.7
-aveiro_tsu,excepted_endpoints,10021
+aveiro_tsu,excepted_endpoints,10018
 aveiro_tsu,exceptions,21
-aveiro_tsu,hold_slack_ns,0.00597
+aveiro_tsu,hold_slack_ns,0.006
 aveiro_tsu,max_delays_ns,33.89
 aveiro_tsu,period_ns,1.25
-aveiro_tsu,power_mw,50.456
-aveiro_tsu,setup_slack_ns,0.009876
-aveiro_tsu,synth_cells,36075
-aveiro_tsu,timed_endpoints,62246
-aveiro_tsu,wire_length_um,399243
+aveiro_tsu,power_mw,50.2197
+aveiro_tsu,setup_slack_ns,0.006457
+aveiro_tsu,synth_cells,36149
+aveiro_tsu,timed_endpoints,62234
+aveiro_tsu,wire_length_um,406355
 aveiro_tsu_eco1,bench_accepted_per_kcycle,991
 aveiro_tsu_eco1,bench_command_latency_cycles,4
 aveiro_tsu_eco1,bench_dram_latency_cycles,4

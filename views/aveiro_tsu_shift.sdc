@@ -21,618 +21,618 @@ create_clock -name scan_clk -period 10000.0000 [get_ports {scan_clk}]
 set_clock_uncertainty -setup 38.0000 scan_clk
 set_clock_uncertainty -hold 8.0000 scan_clk
 set_propagated_clock [get_clocks {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_ready}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_ready}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_ready}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_ready}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[0]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[10]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[11]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[12]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[13]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[14]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[15]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[16]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[17]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[18]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[19]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[1]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[20]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[21]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[22]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[23]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[24]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[25]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[26]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[27]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[28]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[29]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[2]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[30]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[31]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[3]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[4]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[5]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[6]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[7]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[8]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[9]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_valid}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_valid}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[0]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[10]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[11]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[12]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[13]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[14]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[15]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[16]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[17]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[18]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[19]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[1]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[20]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[21]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[22]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[23]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[24]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[25]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[26]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[27]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[28]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[29]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[2]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[30]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[3]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[4]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[5]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[6]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[7]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[8]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[9]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_addr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_opcode[0]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_opcode[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_opcode[1]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_opcode[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_opcode[2]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_opcode[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[0]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[10]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[11]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[12]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[13]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[1]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[2]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[3]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[4]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[5]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[6]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[7]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[8]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[9]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_tag[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_valid}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_valid}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[10]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[11]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[12]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[13]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[14]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[15]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[8]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[9]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_addr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_req}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_req}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_write}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_write}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_capture_mem}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_capture_mem}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[0]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[10]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[11]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[12]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[13]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[14]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[15]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[16]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[17]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[18]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[19]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[1]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[20]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[21]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[22]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[23]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[24]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[25]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[26]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[27]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[28]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[29]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[2]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[30]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[31]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[32]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[33]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[34]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[35]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[36]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[37]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[38]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[39]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[3]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[40]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[41]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[42]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[43]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[44]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[45]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[4]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[5]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[6]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[7]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[8]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[9]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_valid}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {dram_cmd_valid}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[0]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[10]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[11]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[12]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[13]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[14]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[15]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[16]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[17]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[18]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[19]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[1]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[20]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[21]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[22]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[23]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[24]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[25]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[26]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[27]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[28]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[29]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[2]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[30]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[31]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[32]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[33]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[34]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[35]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[36]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[37]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[38]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[39]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[3]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[40]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[41]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[42]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[43]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[44]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[45]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[46]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[47]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[48]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[49]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[4]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[50]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[51]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[52]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[53]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[54]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[55]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[56]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[57]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[58]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[59]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[5]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[60]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[61]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[62]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[63]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[6]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[7]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[8]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[9]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_valid}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cmd_valid}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_ready}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {flash_cpl_ready}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_ready}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {host_req_ready}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_ack}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_ack}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {fill_event_error$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_ready}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_ready}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_ready}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_ready}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[0]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[10]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[11]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[12]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[13]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[14]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[15]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[16]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[17]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[18]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[19]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[1]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[20]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[21]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[22]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[23]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[24]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[25]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[26]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[27]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[28]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[29]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[2]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[30]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[31]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[3]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[4]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[5]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[6]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[7]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[8]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[9]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_valid}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_valid}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[0]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[10]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[11]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[12]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[13]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[14]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[15]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[16]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[16]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[17]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[17]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[18]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[18]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[19]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[19]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[1]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[20]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[20]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[21]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[21]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[22]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[22]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[23]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[23]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[24]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[24]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[25]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[25]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[26]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[26]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[27]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[27]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[28]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[28]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[29]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[29]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[2]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[30]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[30]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[3]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[4]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[5]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[6]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[7]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[8]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[9]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_addr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_opcode[0]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_opcode[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_opcode[1]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_opcode[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_opcode[2]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_opcode[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[0]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[10]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[11]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[12]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[13]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[1]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[2]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[3]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[4]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[5]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[6]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[7]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[8]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[9]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_tag[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_valid}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_valid}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[10]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[11]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[12]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[13]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[14]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[15]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[8]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[9]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_addr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_req}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_req}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_write}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_write}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_capture_mem}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_capture_mem}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_in[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[0]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[10]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[11]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[12]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[13]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[14]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[15]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[16]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[17]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[18]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[19]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[1]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[20]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[21]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[22]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[23]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[24]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[25]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[26]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[27]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[28]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[29]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[2]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[30]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[31]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[32]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[33]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[34]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[35]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[36]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[37]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[38]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[39]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[3]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[40]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[41]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[42]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[43]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[44]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[45]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[4]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[5]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[6]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[7]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[8]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[9]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_valid}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {dram_cmd_valid}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[0]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[10]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[11]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[12]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[13]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[14]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[15]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[16]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[17]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[18]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[19]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[1]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[20]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[21]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[22]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[23]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[24]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[25]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[26]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[27]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[28]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[29]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[2]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[30]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[31]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[32]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[33]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[34]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[35]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[36]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[37]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[38]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[39]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[3]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[40]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[41]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[42]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[43]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[44]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[45]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[46]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[47]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[48]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[49]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[4]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[50]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[51]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[52]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[53]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[54]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[55]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[56]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[57]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[58]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[59]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[5]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[60]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[61]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[62]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[63]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[6]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[7]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[8]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[9]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_valid}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cmd_valid}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_ready}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {flash_cpl_ready}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_ready}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {host_req_ready}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_ack}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_ack}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.core_read_data[14]$_SDFFE_PN0P_/CLK}] [get_ports {scan_out[9]}]
 set_disable_timing -from {B1} -to {Y} [get_cells {u_core_occ.u_mode_mux.u_mux}]
 set_disable_timing -from {B1} -to {Y} [get_cells {u_core_occ.u_test_mux.u_mux}]
 set_disable_timing -from {B1} -to {Y} [get_cells {u_mem_occ.u_mode_mux.u_mux}]
@@ -656,21 +656,21 @@ set_max_delay -ignore_clock_latency\
     -from [list [get_ports {core_rst_n}]\
            [get_ports {mem_rst_n}]\
            [get_ports {reg_rst_n}]]\
-    -to [list [get_cells {_89983_}]\
-           [get_cells {_89984_}]\
-           [get_cells {_89985_}]\
-           [get_cells {_89986_}]\
-           [get_cells {_89987_}]\
-           [get_cells {_89988_}]\
-           [get_cells {_89989_}]\
-           [get_cells {_89990_}]\
-           [get_cells {_89991_}]\
-           [get_cells {_89992_}]\
-           [get_cells {_89993_}]\
-           [get_cells {_89994_}]\
-           [get_cells {_89995_}]\
-           [get_cells {_89996_}]\
-           [get_cells {_89997_}]\
+    -to [list [get_cells {_61693_}]\
+           [get_cells {_61694_}]\
+           [get_cells {_61695_}]\
+           [get_cells {_61696_}]\
+           [get_cells {_61697_}]\
+           [get_cells {_61698_}]\
+           [get_cells {_61699_}]\
+           [get_cells {_61700_}]\
+           [get_cells {_61701_}]\
+           [get_cells {_61702_}]\
+           [get_cells {_61703_}]\
+           [get_cells {_61704_}]\
+           [get_cells {_61705_}]\
+           [get_cells {_61706_}]\
+           [get_cells {_61707_}]\
            [get_cells {capture_valid$_SDFF_PN0_}]\
            [get_cells {completion_ready$_SDFF_PN0_}]\
            [get_cells {copy_event_index[0]$_DFF_P_}]\
@@ -701,52 +701,52 @@ set_max_delay -ignore_clock_latency\
            [get_cells {disturb_threshold[7]$_SDFFE_PN0P_}]\
            [get_cells {disturb_threshold[8]$_SDFFE_PN0P_}]\
            [get_cells {disturb_threshold[9]$_SDFFE_PN0P_}]\
-           [get_cells {dram_cmd_data[0]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[10]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[11]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[12]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[13]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[14]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[15]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[16]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[17]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[18]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[19]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[1]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[20]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[21]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[22]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[23]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[24]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[25]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[26]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[27]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[28]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[29]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[2]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[30]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[31]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[32]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[33]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[34]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[35]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[36]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[37]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[38]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[39]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[3]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[40]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[41]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[42]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[43]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[44]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[45]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[4]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[5]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[6]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[7]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[8]$_DFFE_PP_}]\
-           [get_cells {dram_cmd_data[9]$_DFFE_PP_}]\
+           [get_cells {dram_cmd_data[0]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[10]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[11]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[12]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[13]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[14]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[15]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[16]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[17]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[18]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[19]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[1]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[20]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[21]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[22]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[23]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[24]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[25]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[26]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[27]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[28]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[29]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[2]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[30]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[31]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[32]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[33]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[34]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[35]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[36]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[37]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[38]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[39]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[3]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[40]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[41]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[42]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[43]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[44]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[45]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[4]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[5]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[6]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[7]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[8]$_DFF_P_}]\
+           [get_cells {dram_cmd_data[9]$_DFF_P_}]\
            [get_cells {engine_enable$_SDFF_PN1_}]\
            [get_cells {erase_phys[0]$_DFF_P_}]\
            [get_cells {erase_phys[10]$_DFF_P_}]\
@@ -819,221 +819,221 @@ set_max_delay -ignore_clock_latency\
            [get_cells {fill_cancelled[5]$_SDFFE_PP0P_}]\
            [get_cells {fill_cancelled[6]$_SDFFE_PP0P_}]\
            [get_cells {fill_cancelled[7]$_SDFFE_PP0P_}]\
-           [get_cells {fill_command[0]$_DFFE_PN_}]\
-           [get_cells {fill_command[10]$_DFFE_PN_}]\
-           [get_cells {fill_command[11]$_DFFE_PN_}]\
-           [get_cells {fill_command[12]$_DFFE_PN_}]\
-           [get_cells {fill_command[13]$_DFFE_PN_}]\
-           [get_cells {fill_command[14]$_DFFE_PN_}]\
-           [get_cells {fill_command[15]$_DFFE_PN_}]\
-           [get_cells {fill_command[16]$_DFFE_PN_}]\
-           [get_cells {fill_command[17]$_DFFE_PN_}]\
-           [get_cells {fill_command[18]$_DFFE_PN_}]\
-           [get_cells {fill_command[19]$_DFFE_PN_}]\
-           [get_cells {fill_command[20]$_DFFE_PN_}]\
-           [get_cells {fill_command[21]$_DFFE_PN_}]\
-           [get_cells {fill_command[22]$_DFFE_PN_}]\
-           [get_cells {fill_command[23]$_DFFE_PN_}]\
-           [get_cells {fill_command[24]$_DFFE_PN_}]\
-           [get_cells {fill_command[25]$_DFFE_PN_}]\
-           [get_cells {fill_command[26]$_DFFE_PN_}]\
-           [get_cells {fill_command[27]$_DFFE_PN_}]\
-           [get_cells {fill_command[28]$_DFFE_PN_}]\
-           [get_cells {fill_command[29]$_DFFE_PN_}]\
-           [get_cells {fill_command[30]$_DFFE_PN_}]\
-           [get_cells {fill_command[31]$_DFFE_PN_}]\
-           [get_cells {fill_command[32]$_DFFE_PN_}]\
-           [get_cells {fill_command[33]$_DFFE_PN_}]\
-           [get_cells {fill_command[48]$_DFFE_PN_}]\
-           [get_cells {fill_command[49]$_DFFE_PN_}]\
-           [get_cells {fill_command[50]$_DFFE_PN_}]\
+           [get_cells {fill_command[0]$_DFF_P_}]\
+           [get_cells {fill_command[10]$_DFF_P_}]\
+           [get_cells {fill_command[11]$_DFF_P_}]\
+           [get_cells {fill_command[12]$_DFF_P_}]\
+           [get_cells {fill_command[13]$_DFF_P_}]\
+           [get_cells {fill_command[14]$_DFF_P_}]\
+           [get_cells {fill_command[15]$_DFF_P_}]\
+           [get_cells {fill_command[16]$_DFF_P_}]\
+           [get_cells {fill_command[17]$_DFF_P_}]\
+           [get_cells {fill_command[18]$_DFF_P_}]\
+           [get_cells {fill_command[19]$_DFF_P_}]\
+           [get_cells {fill_command[20]$_DFF_P_}]\
+           [get_cells {fill_command[21]$_DFF_P_}]\
+           [get_cells {fill_command[22]$_DFF_P_}]\
+           [get_cells {fill_command[23]$_DFF_P_}]\
+           [get_cells {fill_command[24]$_DFF_P_}]\
+           [get_cells {fill_command[25]$_DFF_P_}]\
+           [get_cells {fill_command[26]$_DFF_P_}]\
+           [get_cells {fill_command[27]$_DFF_P_}]\
+           [get_cells {fill_command[28]$_DFF_P_}]\
+           [get_cells {fill_command[29]$_DFF_P_}]\
+           [get_cells {fill_command[30]$_DFF_P_}]\
+           [get_cells {fill_command[31]$_DFF_P_}]\
+           [get_cells {fill_command[32]$_DFF_P_}]\
+           [get_cells {fill_command[33]$_DFF_P_}]\
+           [get_cells {fill_command[48]$_DFF_P_}]\
+           [get_cells {fill_command[49]$_DFF_P_}]\
+           [get_cells {fill_command[50]$_DFF_P_}]\
            [get_cells {fill_command_waiting$_SDFFE_PP0P_}]\
            [get_cells {fill_event_error$_DFF_P_}]\
            [get_cells {fill_event_valid$_SDFF_PN0_}]\
-           [get_cells {fill_page[0]$_DFFE_PP_}]\
-           [get_cells {fill_page[100]$_DFFE_PP_}]\
-           [get_cells {fill_page[101]$_DFFE_PP_}]\
-           [get_cells {fill_page[102]$_DFFE_PP_}]\
-           [get_cells {fill_page[103]$_DFFE_PP_}]\
-           [get_cells {fill_page[104]$_DFFE_PP_}]\
-           [get_cells {fill_page[105]$_DFFE_PP_}]\
-           [get_cells {fill_page[106]$_DFFE_PP_}]\
-           [get_cells {fill_page[107]$_DFFE_PP_}]\
-           [get_cells {fill_page[108]$_DFFE_PP_}]\
-           [get_cells {fill_page[109]$_DFFE_PP_}]\
-           [get_cells {fill_page[10]$_DFFE_PP_}]\
-           [get_cells {fill_page[110]$_DFFE_PP_}]\
-           [get_cells {fill_page[111]$_DFFE_PP_}]\
-           [get_cells {fill_page[112]$_DFFE_PP_}]\
-           [get_cells {fill_page[113]$_DFFE_PP_}]\
-           [get_cells {fill_page[114]$_DFFE_PP_}]\
-           [get_cells {fill_page[115]$_DFFE_PP_}]\
-           [get_cells {fill_page[116]$_DFFE_PP_}]\
-           [get_cells {fill_page[117]$_DFFE_PP_}]\
-           [get_cells {fill_page[118]$_DFFE_PP_}]\
-           [get_cells {fill_page[119]$_DFFE_PP_}]\
-           [get_cells {fill_page[11]$_DFFE_PP_}]\
-           [get_cells {fill_page[120]$_DFFE_PP_}]\
-           [get_cells {fill_page[121]$_DFFE_PP_}]\
-           [get_cells {fill_page[122]$_DFFE_PP_}]\
-           [get_cells {fill_page[123]$_DFFE_PP_}]\
-           [get_cells {fill_page[124]$_DFFE_PP_}]\
-           [get_cells {fill_page[125]$_DFFE_PP_}]\
-           [get_cells {fill_page[126]$_DFFE_PP_}]\
-           [get_cells {fill_page[127]$_DFFE_PP_}]\
-           [get_cells {fill_page[128]$_DFFE_PP_}]\
-           [get_cells {fill_page[129]$_DFFE_PP_}]\
-           [get_cells {fill_page[12]$_DFFE_PP_}]\
-           [get_cells {fill_page[130]$_DFFE_PP_}]\
-           [get_cells {fill_page[131]$_DFFE_PP_}]\
-           [get_cells {fill_page[132]$_DFFE_PP_}]\
-           [get_cells {fill_page[133]$_DFFE_PP_}]\
-           [get_cells {fill_page[134]$_DFFE_PP_}]\
-           [get_cells {fill_page[135]$_DFFE_PP_}]\
-           [get_cells {fill_page[136]$_DFFE_PP_}]\
-           [get_cells {fill_page[137]$_DFFE_PP_}]\
-           [get_cells {fill_page[138]$_DFFE_PP_}]\
-           [get_cells {fill_page[139]$_DFFE_PP_}]\
-           [get_cells {fill_page[13]$_DFFE_PP_}]\
-           [get_cells {fill_page[140]$_DFFE_PP_}]\
-           [get_cells {fill_page[141]$_DFFE_PP_}]\
-           [get_cells {fill_page[142]$_DFFE_PP_}]\
-           [get_cells {fill_page[143]$_DFFE_PP_}]\
-           [get_cells {fill_page[144]$_DFFE_PP_}]\
-           [get_cells {fill_page[145]$_DFFE_PP_}]\
-           [get_cells {fill_page[146]$_DFFE_PP_}]\
-           [get_cells {fill_page[147]$_DFFE_PP_}]\
-           [get_cells {fill_page[148]$_DFFE_PP_}]\
-           [get_cells {fill_page[149]$_DFFE_PP_}]\
-           [get_cells {fill_page[14]$_DFFE_PP_}]\
-           [get_cells {fill_page[150]$_DFFE_PP_}]\
-           [get_cells {fill_page[151]$_DFFE_PP_}]\
-           [get_cells {fill_page[152]$_DFFE_PP_}]\
-           [get_cells {fill_page[153]$_DFFE_PP_}]\
-           [get_cells {fill_page[154]$_DFFE_PP_}]\
-           [get_cells {fill_page[155]$_DFFE_PP_}]\
-           [get_cells {fill_page[156]$_DFFE_PP_}]\
-           [get_cells {fill_page[157]$_DFFE_PP_}]\
-           [get_cells {fill_page[158]$_DFFE_PP_}]\
-           [get_cells {fill_page[159]$_DFFE_PP_}]\
-           [get_cells {fill_page[15]$_DFFE_PP_}]\
-           [get_cells {fill_page[160]$_DFFE_PP_}]\
-           [get_cells {fill_page[161]$_DFFE_PP_}]\
-           [get_cells {fill_page[162]$_DFFE_PP_}]\
-           [get_cells {fill_page[163]$_DFFE_PP_}]\
-           [get_cells {fill_page[164]$_DFFE_PP_}]\
-           [get_cells {fill_page[165]$_DFFE_PP_}]\
-           [get_cells {fill_page[166]$_DFFE_PP_}]\
-           [get_cells {fill_page[167]$_DFFE_PP_}]\
-           [get_cells {fill_page[168]$_DFFE_PP_}]\
-           [get_cells {fill_page[169]$_DFFE_PP_}]\
-           [get_cells {fill_page[16]$_DFFE_PP_}]\
-           [get_cells {fill_page[170]$_DFFE_PP_}]\
-           [get_cells {fill_page[171]$_DFFE_PP_}]\
-           [get_cells {fill_page[172]$_DFFE_PP_}]\
-           [get_cells {fill_page[173]$_DFFE_PP_}]\
-           [get_cells {fill_page[174]$_DFFE_PP_}]\
-           [get_cells {fill_page[175]$_DFFE_PP_}]\
-           [get_cells {fill_page[176]$_DFFE_PP_}]\
-           [get_cells {fill_page[177]$_DFFE_PP_}]\
-           [get_cells {fill_page[178]$_DFFE_PP_}]\
-           [get_cells {fill_page[179]$_DFFE_PP_}]\
-           [get_cells {fill_page[17]$_DFFE_PP_}]\
-           [get_cells {fill_page[180]$_DFFE_PP_}]\
-           [get_cells {fill_page[181]$_DFFE_PP_}]\
-           [get_cells {fill_page[182]$_DFFE_PP_}]\
-           [get_cells {fill_page[183]$_DFFE_PP_}]\
-           [get_cells {fill_page[18]$_DFFE_PP_}]\
-           [get_cells {fill_page[19]$_DFFE_PP_}]\
-           [get_cells {fill_page[1]$_DFFE_PP_}]\
-           [get_cells {fill_page[20]$_DFFE_PP_}]\
-           [get_cells {fill_page[21]$_DFFE_PP_}]\
-           [get_cells {fill_page[22]$_DFFE_PP_}]\
-           [get_cells {fill_page[23]$_DFFE_PP_}]\
-           [get_cells {fill_page[24]$_DFFE_PP_}]\
-           [get_cells {fill_page[25]$_DFFE_PP_}]\
-           [get_cells {fill_page[26]$_DFFE_PP_}]\
-           [get_cells {fill_page[27]$_DFFE_PP_}]\
-           [get_cells {fill_page[28]$_DFFE_PP_}]\
-           [get_cells {fill_page[29]$_DFFE_PP_}]\
-           [get_cells {fill_page[2]$_DFFE_PP_}]\
-           [get_cells {fill_page[30]$_DFFE_PP_}]\
-           [get_cells {fill_page[31]$_DFFE_PP_}]\
-           [get_cells {fill_page[32]$_DFFE_PP_}]\
-           [get_cells {fill_page[33]$_DFFE_PP_}]\
-           [get_cells {fill_page[34]$_DFFE_PP_}]\
-           [get_cells {fill_page[35]$_DFFE_PP_}]\
-           [get_cells {fill_page[36]$_DFFE_PP_}]\
-           [get_cells {fill_page[37]$_DFFE_PP_}]\
-           [get_cells {fill_page[38]$_DFFE_PP_}]\
-           [get_cells {fill_page[39]$_DFFE_PP_}]\
-           [get_cells {fill_page[3]$_DFFE_PP_}]\
-           [get_cells {fill_page[40]$_DFFE_PP_}]\
-           [get_cells {fill_page[41]$_DFFE_PP_}]\
-           [get_cells {fill_page[42]$_DFFE_PP_}]\
-           [get_cells {fill_page[43]$_DFFE_PP_}]\
-           [get_cells {fill_page[44]$_DFFE_PP_}]\
-           [get_cells {fill_page[45]$_DFFE_PP_}]\
-           [get_cells {fill_page[46]$_DFFE_PP_}]\
-           [get_cells {fill_page[47]$_DFFE_PP_}]\
-           [get_cells {fill_page[48]$_DFFE_PP_}]\
-           [get_cells {fill_page[49]$_DFFE_PP_}]\
-           [get_cells {fill_page[4]$_DFFE_PP_}]\
-           [get_cells {fill_page[50]$_DFFE_PP_}]\
-           [get_cells {fill_page[51]$_DFFE_PP_}]\
-           [get_cells {fill_page[52]$_DFFE_PP_}]\
-           [get_cells {fill_page[53]$_DFFE_PP_}]\
-           [get_cells {fill_page[54]$_DFFE_PP_}]\
-           [get_cells {fill_page[55]$_DFFE_PP_}]\
-           [get_cells {fill_page[56]$_DFFE_PP_}]\
-           [get_cells {fill_page[57]$_DFFE_PP_}]\
-           [get_cells {fill_page[58]$_DFFE_PP_}]\
-           [get_cells {fill_page[59]$_DFFE_PP_}]\
-           [get_cells {fill_page[5]$_DFFE_PP_}]\
-           [get_cells {fill_page[60]$_DFFE_PP_}]\
-           [get_cells {fill_page[61]$_DFFE_PP_}]\
-           [get_cells {fill_page[62]$_DFFE_PP_}]\
-           [get_cells {fill_page[63]$_DFFE_PP_}]\
-           [get_cells {fill_page[64]$_DFFE_PP_}]\
-           [get_cells {fill_page[65]$_DFFE_PP_}]\
-           [get_cells {fill_page[66]$_DFFE_PP_}]\
-           [get_cells {fill_page[67]$_DFFE_PP_}]\
-           [get_cells {fill_page[68]$_DFFE_PP_}]\
-           [get_cells {fill_page[69]$_DFFE_PP_}]\
-           [get_cells {fill_page[6]$_DFFE_PP_}]\
-           [get_cells {fill_page[70]$_DFFE_PP_}]\
-           [get_cells {fill_page[71]$_DFFE_PP_}]\
-           [get_cells {fill_page[72]$_DFFE_PP_}]\
-           [get_cells {fill_page[73]$_DFFE_PP_}]\
-           [get_cells {fill_page[74]$_DFFE_PP_}]\
-           [get_cells {fill_page[75]$_DFFE_PP_}]\
-           [get_cells {fill_page[76]$_DFFE_PP_}]\
-           [get_cells {fill_page[77]$_DFFE_PP_}]\
-           [get_cells {fill_page[78]$_DFFE_PP_}]\
-           [get_cells {fill_page[79]$_DFFE_PP_}]\
-           [get_cells {fill_page[7]$_DFFE_PP_}]\
-           [get_cells {fill_page[80]$_DFFE_PP_}]\
-           [get_cells {fill_page[81]$_DFFE_PP_}]\
-           [get_cells {fill_page[82]$_DFFE_PP_}]\
-           [get_cells {fill_page[83]$_DFFE_PP_}]\
-           [get_cells {fill_page[84]$_DFFE_PP_}]\
-           [get_cells {fill_page[85]$_DFFE_PP_}]\
-           [get_cells {fill_page[86]$_DFFE_PP_}]\
-           [get_cells {fill_page[87]$_DFFE_PP_}]\
-           [get_cells {fill_page[88]$_DFFE_PP_}]\
-           [get_cells {fill_page[89]$_DFFE_PP_}]\
-           [get_cells {fill_page[8]$_DFFE_PP_}]\
-           [get_cells {fill_page[90]$_DFFE_PP_}]\
-           [get_cells {fill_page[91]$_DFFE_PP_}]\
-           [get_cells {fill_page[92]$_DFFE_PP_}]\
-           [get_cells {fill_page[93]$_DFFE_PP_}]\
-           [get_cells {fill_page[94]$_DFFE_PP_}]\
-           [get_cells {fill_page[95]$_DFFE_PP_}]\
-           [get_cells {fill_page[96]$_DFFE_PP_}]\
-           [get_cells {fill_page[97]$_DFFE_PP_}]\
-           [get_cells {fill_page[98]$_DFFE_PP_}]\
-           [get_cells {fill_page[99]$_DFFE_PP_}]\
-           [get_cells {fill_page[9]$_DFFE_PP_}]\
+           [get_cells {fill_page[0]$_DFF_P_}]\
+           [get_cells {fill_page[100]$_DFF_P_}]\
+           [get_cells {fill_page[101]$_DFF_P_}]\
+           [get_cells {fill_page[102]$_DFF_P_}]\
+           [get_cells {fill_page[103]$_DFF_P_}]\
+           [get_cells {fill_page[104]$_DFF_P_}]\
+           [get_cells {fill_page[105]$_DFF_P_}]\
+           [get_cells {fill_page[106]$_DFF_P_}]\
+           [get_cells {fill_page[107]$_DFF_P_}]\
+           [get_cells {fill_page[108]$_DFF_P_}]\
+           [get_cells {fill_page[109]$_DFF_P_}]\
+           [get_cells {fill_page[10]$_DFF_P_}]\
+           [get_cells {fill_page[110]$_DFF_P_}]\
+           [get_cells {fill_page[111]$_DFF_P_}]\
+           [get_cells {fill_page[112]$_DFF_P_}]\
+           [get_cells {fill_page[113]$_DFF_P_}]\
+           [get_cells {fill_page[114]$_DFF_P_}]\
+           [get_cells {fill_page[115]$_DFF_P_}]\
+           [get_cells {fill_page[116]$_DFF_P_}]\
+           [get_cells {fill_page[117]$_DFF_P_}]\
+           [get_cells {fill_page[118]$_DFF_P_}]\
+           [get_cells {fill_page[119]$_DFF_P_}]\
+           [get_cells {fill_page[11]$_DFF_P_}]\
+           [get_cells {fill_page[120]$_DFF_P_}]\
+           [get_cells {fill_page[121]$_DFF_P_}]\
+           [get_cells {fill_page[122]$_DFF_P_}]\
+           [get_cells {fill_page[123]$_DFF_P_}]\
+           [get_cells {fill_page[124]$_DFF_P_}]\
+           [get_cells {fill_page[125]$_DFF_P_}]\
+           [get_cells {fill_page[126]$_DFF_P_}]\
+           [get_cells {fill_page[127]$_DFF_P_}]\
+           [get_cells {fill_page[128]$_DFF_P_}]\
+           [get_cells {fill_page[129]$_DFF_P_}]\
+           [get_cells {fill_page[12]$_DFF_P_}]\
+           [get_cells {fill_page[130]$_DFF_P_}]\
+           [get_cells {fill_page[131]$_DFF_P_}]\
+           [get_cells {fill_page[132]$_DFF_P_}]\
+           [get_cells {fill_page[133]$_DFF_P_}]\
+           [get_cells {fill_page[134]$_DFF_P_}]\
+           [get_cells {fill_page[135]$_DFF_P_}]\
+           [get_cells {fill_page[136]$_DFF_P_}]\
+           [get_cells {fill_page[137]$_DFF_P_}]\
+           [get_cells {fill_page[138]$_DFF_P_}]\
+           [get_cells {fill_page[139]$_DFF_P_}]\
+           [get_cells {fill_page[13]$_DFF_P_}]\
+           [get_cells {fill_page[140]$_DFF_P_}]\
+           [get_cells {fill_page[141]$_DFF_P_}]\
+           [get_cells {fill_page[142]$_DFF_P_}]\
+           [get_cells {fill_page[143]$_DFF_P_}]\
+           [get_cells {fill_page[144]$_DFF_P_}]\
+           [get_cells {fill_page[145]$_DFF_P_}]\
+           [get_cells {fill_page[146]$_DFF_P_}]\
+           [get_cells {fill_page[147]$_DFF_P_}]\
+           [get_cells {fill_page[148]$_DFF_P_}]\
+           [get_cells {fill_page[149]$_DFF_P_}]\
+           [get_cells {fill_page[14]$_DFF_P_}]\
+           [get_cells {fill_page[150]$_DFF_P_}]\
+           [get_cells {fill_page[151]$_DFF_P_}]\
+           [get_cells {fill_page[152]$_DFF_P_}]\
+           [get_cells {fill_page[153]$_DFF_P_}]\
+           [get_cells {fill_page[154]$_DFF_P_}]\
+           [get_cells {fill_page[155]$_DFF_P_}]\
+           [get_cells {fill_page[156]$_DFF_P_}]\
+           [get_cells {fill_page[157]$_DFF_P_}]\
+           [get_cells {fill_page[158]$_DFF_P_}]\
+           [get_cells {fill_page[159]$_DFF_P_}]\
+           [get_cells {fill_page[15]$_DFF_P_}]\
+           [get_cells {fill_page[160]$_DFF_P_}]\
+           [get_cells {fill_page[161]$_DFF_P_}]\
+           [get_cells {fill_page[162]$_DFF_P_}]\
+           [get_cells {fill_page[163]$_DFF_P_}]\
+           [get_cells {fill_page[164]$_DFF_P_}]\
+           [get_cells {fill_page[165]$_DFF_P_}]\
+           [get_cells {fill_page[166]$_DFF_P_}]\
+           [get_cells {fill_page[167]$_DFF_P_}]\
+           [get_cells {fill_page[168]$_DFF_P_}]\
+           [get_cells {fill_page[169]$_DFF_P_}]\
+           [get_cells {fill_page[16]$_DFF_P_}]\
+           [get_cells {fill_page[170]$_DFF_P_}]\
+           [get_cells {fill_page[171]$_DFF_P_}]\
+           [get_cells {fill_page[172]$_DFF_P_}]\
+           [get_cells {fill_page[173]$_DFF_P_}]\
+           [get_cells {fill_page[174]$_DFF_P_}]\
+           [get_cells {fill_page[175]$_DFF_P_}]\
+           [get_cells {fill_page[176]$_DFF_P_}]\
+           [get_cells {fill_page[177]$_DFF_P_}]\
+           [get_cells {fill_page[178]$_DFF_P_}]\
+           [get_cells {fill_page[179]$_DFF_P_}]\
+           [get_cells {fill_page[17]$_DFF_P_}]\
+           [get_cells {fill_page[180]$_DFF_P_}]\
+           [get_cells {fill_page[181]$_DFF_P_}]\
+           [get_cells {fill_page[182]$_DFF_P_}]\
+           [get_cells {fill_page[183]$_DFF_P_}]\
+           [get_cells {fill_page[18]$_DFF_P_}]\
+           [get_cells {fill_page[19]$_DFF_P_}]\
+           [get_cells {fill_page[1]$_DFF_P_}]\
+           [get_cells {fill_page[20]$_DFF_P_}]\
+           [get_cells {fill_page[21]$_DFF_P_}]\
+           [get_cells {fill_page[22]$_DFF_P_}]\
+           [get_cells {fill_page[23]$_DFF_P_}]\
+           [get_cells {fill_page[24]$_DFF_P_}]\
+           [get_cells {fill_page[25]$_DFF_P_}]\
+           [get_cells {fill_page[26]$_DFF_P_}]\
+           [get_cells {fill_page[27]$_DFF_P_}]\
+           [get_cells {fill_page[28]$_DFF_P_}]\
+           [get_cells {fill_page[29]$_DFF_P_}]\
+           [get_cells {fill_page[2]$_DFF_P_}]\
+           [get_cells {fill_page[30]$_DFF_P_}]\
+           [get_cells {fill_page[31]$_DFF_P_}]\
+           [get_cells {fill_page[32]$_DFF_P_}]\
+           [get_cells {fill_page[33]$_DFF_P_}]\
+           [get_cells {fill_page[34]$_DFF_P_}]\
+           [get_cells {fill_page[35]$_DFF_P_}]\
+           [get_cells {fill_page[36]$_DFF_P_}]\
+           [get_cells {fill_page[37]$_DFF_P_}]\
+           [get_cells {fill_page[38]$_DFF_P_}]\
+           [get_cells {fill_page[39]$_DFF_P_}]\
+           [get_cells {fill_page[3]$_DFF_P_}]\
+           [get_cells {fill_page[40]$_DFF_P_}]\
+           [get_cells {fill_page[41]$_DFF_P_}]\
+           [get_cells {fill_page[42]$_DFF_P_}]\
+           [get_cells {fill_page[43]$_DFF_P_}]\
+           [get_cells {fill_page[44]$_DFF_P_}]\
+           [get_cells {fill_page[45]$_DFF_P_}]\
+           [get_cells {fill_page[46]$_DFF_P_}]\
+           [get_cells {fill_page[47]$_DFF_P_}]\
+           [get_cells {fill_page[48]$_DFF_P_}]\
+           [get_cells {fill_page[49]$_DFF_P_}]\
+           [get_cells {fill_page[4]$_DFF_P_}]\
+           [get_cells {fill_page[50]$_DFF_P_}]\
+           [get_cells {fill_page[51]$_DFF_P_}]\
+           [get_cells {fill_page[52]$_DFF_P_}]\
+           [get_cells {fill_page[53]$_DFF_P_}]\
+           [get_cells {fill_page[54]$_DFF_P_}]\
+           [get_cells {fill_page[55]$_DFF_P_}]\
+           [get_cells {fill_page[56]$_DFF_P_}]\
+           [get_cells {fill_page[57]$_DFF_P_}]\
+           [get_cells {fill_page[58]$_DFF_P_}]\
+           [get_cells {fill_page[59]$_DFF_P_}]\
+           [get_cells {fill_page[5]$_DFF_P_}]\
+           [get_cells {fill_page[60]$_DFF_P_}]\
+           [get_cells {fill_page[61]$_DFF_P_}]\
+           [get_cells {fill_page[62]$_DFF_P_}]\
+           [get_cells {fill_page[63]$_DFF_P_}]\
+           [get_cells {fill_page[64]$_DFF_P_}]\
+           [get_cells {fill_page[65]$_DFF_P_}]\
+           [get_cells {fill_page[66]$_DFF_P_}]\
+           [get_cells {fill_page[67]$_DFF_P_}]\
+           [get_cells {fill_page[68]$_DFF_P_}]\
+           [get_cells {fill_page[69]$_DFF_P_}]\
+           [get_cells {fill_page[6]$_DFF_P_}]\
+           [get_cells {fill_page[70]$_DFF_P_}]\
+           [get_cells {fill_page[71]$_DFF_P_}]\
+           [get_cells {fill_page[72]$_DFF_P_}]\
+           [get_cells {fill_page[73]$_DFF_P_}]\
+           [get_cells {fill_page[74]$_DFF_P_}]\
+           [get_cells {fill_page[75]$_DFF_P_}]\
+           [get_cells {fill_page[76]$_DFF_P_}]\
+           [get_cells {fill_page[77]$_DFF_P_}]\
+           [get_cells {fill_page[78]$_DFF_P_}]\
+           [get_cells {fill_page[79]$_DFF_P_}]\
+           [get_cells {fill_page[7]$_DFF_P_}]\
+           [get_cells {fill_page[80]$_DFF_P_}]\
+           [get_cells {fill_page[81]$_DFF_P_}]\
+           [get_cells {fill_page[82]$_DFF_P_}]\
+           [get_cells {fill_page[83]$_DFF_P_}]\
+           [get_cells {fill_page[84]$_DFF_P_}]\
+           [get_cells {fill_page[85]$_DFF_P_}]\
+           [get_cells {fill_page[86]$_DFF_P_}]\
+           [get_cells {fill_page[87]$_DFF_P_}]\
+           [get_cells {fill_page[88]$_DFF_P_}]\
+           [get_cells {fill_page[89]$_DFF_P_}]\
+           [get_cells {fill_page[8]$_DFF_P_}]\
+           [get_cells {fill_page[90]$_DFF_P_}]\
+           [get_cells {fill_page[91]$_DFF_P_}]\
+           [get_cells {fill_page[92]$_DFF_P_}]\
+           [get_cells {fill_page[93]$_DFF_P_}]\
+           [get_cells {fill_page[94]$_DFF_P_}]\
+           [get_cells {fill_page[95]$_DFF_P_}]\
+           [get_cells {fill_page[96]$_DFF_P_}]\
+           [get_cells {fill_page[97]$_DFF_P_}]\
+           [get_cells {fill_page[98]$_DFF_P_}]\
+           [get_cells {fill_page[99]$_DFF_P_}]\
+           [get_cells {fill_page[9]$_DFF_P_}]\
            [get_cells {fill_way[0]$_DFFE_PP_}]\
            [get_cells {fill_way[10]$_DFFE_PP_}]\
            [get_cells {fill_way[11]$_DFFE_PP_}]\
@@ -1058,70 +1058,70 @@ set_max_delay -ignore_clock_latency\
            [get_cells {fill_way[7]$_DFFE_PP_}]\
            [get_cells {fill_way[8]$_DFFE_PP_}]\
            [get_cells {fill_way[9]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[0]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[10]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[11]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[12]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[13]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[14]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[15]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[16]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[17]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[18]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[19]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[1]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[20]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[21]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[22]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[23]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[24]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[25]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[26]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[27]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[28]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[29]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[2]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[30]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[31]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[32]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[33]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[34]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[35]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[36]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[37]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[38]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[39]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[3]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[40]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[41]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[42]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[43]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[44]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[45]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[46]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[47]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[48]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[49]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[4]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[50]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[51]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[52]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[53]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[54]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[55]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[56]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[57]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[58]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[59]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[5]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[60]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[61]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[62]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[63]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[6]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[7]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[8]$_DFFE_PP_}]\
-           [get_cells {flash_cmd_data[9]$_DFFE_PP_}]\
+           [get_cells {flash_cmd_data[0]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[10]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[11]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[12]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[13]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[14]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[15]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[16]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[17]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[18]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[19]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[1]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[20]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[21]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[22]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[23]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[24]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[25]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[26]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[27]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[28]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[29]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[2]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[30]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[31]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[32]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[33]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[34]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[35]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[36]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[37]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[38]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[39]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[3]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[40]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[41]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[42]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[43]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[44]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[45]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[46]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[47]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[48]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[49]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[4]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[50]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[51]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[52]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[53]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[54]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[55]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[56]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[57]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[58]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[59]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[5]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[60]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[61]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[62]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[63]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[6]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[7]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[8]$_DFF_P_}]\
+           [get_cells {flash_cmd_data[9]$_DFF_P_}]\
            [get_cells {flash_error_set$_SDFF_PN0_}]\
            [get_cells {flash_out_valid$_SDFFE_PN0P_}]\
            [get_cells {hold_used[0]$_SDFF_PN0_}]\
@@ -1302,14 +1302,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {p2_op_value[7]$_DFF_P_}]\
            [get_cells {p2_op_value[8]$_DFF_P_}]\
            [get_cells {p2_op_value[9]$_DFF_P_}]\
-           [get_cells {p2_way_valid[0]$_DFFE_PP_}]\
-           [get_cells {p2_way_valid[1]$_DFFE_PP_}]\
-           [get_cells {p2_way_valid[2]$_DFFE_PP_}]\
-           [get_cells {p2_way_valid[3]$_DFFE_PP_}]\
-           [get_cells {p2_way_valid[4]$_DFFE_PP_}]\
-           [get_cells {p2_way_valid[5]$_DFFE_PP_}]\
-           [get_cells {p2_way_valid[6]$_DFFE_PP_}]\
-           [get_cells {p2_way_valid[7]$_DFFE_PP_}]\
+           [get_cells {p2_way_valid[0]$_DFF_P_}]\
+           [get_cells {p2_way_valid[1]$_DFF_P_}]\
+           [get_cells {p2_way_valid[2]$_DFF_P_}]\
+           [get_cells {p2_way_valid[3]$_DFF_P_}]\
+           [get_cells {p2_way_valid[4]$_DFF_P_}]\
+           [get_cells {p2_way_valid[5]$_DFF_P_}]\
+           [get_cells {p2_way_valid[6]$_DFF_P_}]\
+           [get_cells {p2_way_valid[7]$_DFF_P_}]\
            [get_cells {p2_word_match$_DFF_P_}]\
            [get_cells {p3_addr[0]$_DFF_P_}]\
            [get_cells {p3_addr[1]$_DFF_P_}]\
@@ -1361,38 +1361,38 @@ set_max_delay -ignore_clock_latency\
            [get_cells {promote_threshold[8]$_SDFFE_PN0P_}]\
            [get_cells {promote_threshold[9]$_SDFFE_PN0P_}]\
            [get_cells {ready_q$_SDFF_PN0_}]\
-           [get_cells {reg_rdata[0]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[10]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[11]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[12]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[13]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[14]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[15]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[16]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[17]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[18]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[19]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[1]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[20]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[21]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[22]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[23]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[24]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[25]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[26]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[27]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[28]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[29]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[2]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[30]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[31]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[3]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[4]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[5]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[6]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[7]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[8]$_DFFE_PP_}]\
-           [get_cells {reg_rdata[9]$_DFFE_PP_}]\
+           [get_cells {reg_rdata[0]$_DFF_P_}]\
+           [get_cells {reg_rdata[10]$_DFF_P_}]\
+           [get_cells {reg_rdata[11]$_DFF_P_}]\
+           [get_cells {reg_rdata[12]$_DFF_P_}]\
+           [get_cells {reg_rdata[13]$_DFF_P_}]\
+           [get_cells {reg_rdata[14]$_DFF_P_}]\
+           [get_cells {reg_rdata[15]$_DFF_P_}]\
+           [get_cells {reg_rdata[16]$_DFF_P_}]\
+           [get_cells {reg_rdata[17]$_DFF_P_}]\
+           [get_cells {reg_rdata[18]$_DFF_P_}]\
+           [get_cells {reg_rdata[19]$_DFF_P_}]\
+           [get_cells {reg_rdata[1]$_DFF_P_}]\
+           [get_cells {reg_rdata[20]$_DFF_P_}]\
+           [get_cells {reg_rdata[21]$_DFF_P_}]\
+           [get_cells {reg_rdata[22]$_DFF_P_}]\
+           [get_cells {reg_rdata[23]$_DFF_P_}]\
+           [get_cells {reg_rdata[24]$_DFF_P_}]\
+           [get_cells {reg_rdata[25]$_DFF_P_}]\
+           [get_cells {reg_rdata[26]$_DFF_P_}]\
+           [get_cells {reg_rdata[27]$_DFF_P_}]\
+           [get_cells {reg_rdata[28]$_DFF_P_}]\
+           [get_cells {reg_rdata[29]$_DFF_P_}]\
+           [get_cells {reg_rdata[2]$_DFF_P_}]\
+           [get_cells {reg_rdata[30]$_DFF_P_}]\
+           [get_cells {reg_rdata[31]$_DFF_P_}]\
+           [get_cells {reg_rdata[3]$_DFF_P_}]\
+           [get_cells {reg_rdata[4]$_DFF_P_}]\
+           [get_cells {reg_rdata[5]$_DFF_P_}]\
+           [get_cells {reg_rdata[6]$_DFF_P_}]\
+           [get_cells {reg_rdata[7]$_DFF_P_}]\
+           [get_cells {reg_rdata[8]$_DFF_P_}]\
+           [get_cells {reg_rdata[9]$_DFF_P_}]\
            [get_cells {reg_rst_sync_n$_DFF_PN0_}]\
            [get_cells {release_index[4]$_DFF_P_}]\
            [get_cells {release_index[5]$_DFF_P_}]\
@@ -1413,7 +1413,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {reloc_advanced[7]$_DFF_P_}]\
            [get_cells {reloc_advanced[8]$_DFF_P_}]\
            [get_cells {reloc_advanced[9]$_DFF_P_}]\
-           [get_cells {reloc_command[0]$_DFFE_PP_}]\
+           [get_cells {reloc_command[0]$_DFF_P_}]\
            [get_cells {reloc_command[10]$_SDFFE_PP0P_}]\
            [get_cells {reloc_command[11]$_SDFFE_PP0P_}]\
            [get_cells {reloc_command[12]$_SDFFE_PP0P_}]\
@@ -1425,19 +1425,19 @@ set_max_delay -ignore_clock_latency\
            [get_cells {reloc_command[18]$_SDFFE_PP0P_}]\
            [get_cells {reloc_command[19]$_SDFFE_PP0P_}]\
            [get_cells {reloc_command[20]$_SDFFE_PP0P_}]\
-           [get_cells {reloc_command[21]$_DFFE_PP_}]\
-           [get_cells {reloc_command[22]$_DFFE_PP_}]\
-           [get_cells {reloc_command[23]$_DFFE_PP_}]\
-           [get_cells {reloc_command[24]$_DFFE_PP_}]\
-           [get_cells {reloc_command[25]$_DFFE_PP_}]\
-           [get_cells {reloc_command[26]$_DFFE_PP_}]\
-           [get_cells {reloc_command[27]$_DFFE_PP_}]\
-           [get_cells {reloc_command[28]$_DFFE_PP_}]\
-           [get_cells {reloc_command[29]$_DFFE_PP_}]\
-           [get_cells {reloc_command[30]$_DFFE_PP_}]\
-           [get_cells {reloc_command[31]$_DFFE_PP_}]\
-           [get_cells {reloc_command[32]$_DFFE_PP_}]\
-           [get_cells {reloc_command[33]$_DFFE_PP_}]\
+           [get_cells {reloc_command[21]$_DFF_P_}]\
+           [get_cells {reloc_command[22]$_DFF_P_}]\
+           [get_cells {reloc_command[23]$_DFF_P_}]\
+           [get_cells {reloc_command[24]$_DFF_P_}]\
+           [get_cells {reloc_command[25]$_DFF_P_}]\
+           [get_cells {reloc_command[26]$_DFF_P_}]\
+           [get_cells {reloc_command[27]$_DFF_P_}]\
+           [get_cells {reloc_command[28]$_DFF_P_}]\
+           [get_cells {reloc_command[29]$_DFF_P_}]\
+           [get_cells {reloc_command[30]$_DFF_P_}]\
+           [get_cells {reloc_command[31]$_DFF_P_}]\
+           [get_cells {reloc_command[32]$_DFF_P_}]\
+           [get_cells {reloc_command[33]$_DFF_P_}]\
            [get_cells {reloc_command[34]$_SDFFE_PP0P_}]\
            [get_cells {reloc_command[35]$_SDFFE_PP0P_}]\
            [get_cells {reloc_command[36]$_SDFFE_PP0P_}]\
@@ -1451,10 +1451,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {reloc_command[44]$_SDFFE_PP0P_}]\
            [get_cells {reloc_command[45]$_SDFFE_PP0P_}]\
            [get_cells {reloc_command[46]$_SDFFE_PP0P_}]\
-           [get_cells {reloc_command[48]$_DFFE_PP_}]\
-           [get_cells {reloc_command[49]$_DFFE_PP_}]\
-           [get_cells {reloc_command[50]$_DFFE_PP_}]\
-           [get_cells {reloc_command[51]$_DFFE_PP_}]\
+           [get_cells {reloc_command[48]$_DFF_P_}]\
+           [get_cells {reloc_command[49]$_DFF_P_}]\
+           [get_cells {reloc_command[50]$_DFF_P_}]\
+           [get_cells {reloc_command[51]$_DFF_P_}]\
            [get_cells {reloc_command[61]$_SDFFE_PP0P_}]\
            [get_cells {reloc_command_valid$_SDFFE_PP0P_}]\
            [get_cells {reloc_event_valid$_SDFF_PN0_}]\
@@ -1474,810 +1474,810 @@ set_max_delay -ignore_clock_latency\
            [get_cells {reloc_expect_valid[7]$_SDFFE_PP0P_}]\
            [get_cells {reloc_expect_valid[8]$_SDFFE_PP0P_}]\
            [get_cells {reloc_expect_valid[9]$_SDFFE_PP0P_}]\
-           [get_cells {reloc_new[0]$_DFFE_PP_}]\
-           [get_cells {reloc_new[100]$_DFFE_PP_}]\
-           [get_cells {reloc_new[101]$_DFFE_PP_}]\
-           [get_cells {reloc_new[102]$_DFFE_PP_}]\
-           [get_cells {reloc_new[103]$_DFFE_PP_}]\
-           [get_cells {reloc_new[104]$_DFFE_PP_}]\
-           [get_cells {reloc_new[105]$_DFFE_PP_}]\
-           [get_cells {reloc_new[106]$_DFFE_PP_}]\
-           [get_cells {reloc_new[107]$_DFFE_PP_}]\
-           [get_cells {reloc_new[108]$_DFFE_PP_}]\
-           [get_cells {reloc_new[109]$_DFFE_PP_}]\
-           [get_cells {reloc_new[10]$_DFFE_PP_}]\
-           [get_cells {reloc_new[110]$_DFFE_PP_}]\
-           [get_cells {reloc_new[111]$_DFFE_PP_}]\
-           [get_cells {reloc_new[112]$_DFFE_PP_}]\
-           [get_cells {reloc_new[113]$_DFFE_PP_}]\
-           [get_cells {reloc_new[114]$_DFFE_PP_}]\
-           [get_cells {reloc_new[115]$_DFFE_PP_}]\
-           [get_cells {reloc_new[116]$_DFFE_PP_}]\
-           [get_cells {reloc_new[117]$_DFFE_PP_}]\
-           [get_cells {reloc_new[118]$_DFFE_PP_}]\
-           [get_cells {reloc_new[119]$_DFFE_PP_}]\
-           [get_cells {reloc_new[11]$_DFFE_PP_}]\
-           [get_cells {reloc_new[120]$_DFFE_PP_}]\
-           [get_cells {reloc_new[121]$_DFFE_PP_}]\
-           [get_cells {reloc_new[122]$_DFFE_PP_}]\
-           [get_cells {reloc_new[123]$_DFFE_PP_}]\
-           [get_cells {reloc_new[124]$_DFFE_PP_}]\
-           [get_cells {reloc_new[125]$_DFFE_PP_}]\
-           [get_cells {reloc_new[126]$_DFFE_PP_}]\
-           [get_cells {reloc_new[127]$_DFFE_PP_}]\
-           [get_cells {reloc_new[128]$_DFFE_PP_}]\
-           [get_cells {reloc_new[129]$_DFFE_PP_}]\
-           [get_cells {reloc_new[12]$_DFFE_PP_}]\
-           [get_cells {reloc_new[130]$_DFFE_PP_}]\
-           [get_cells {reloc_new[131]$_DFFE_PP_}]\
-           [get_cells {reloc_new[132]$_DFFE_PP_}]\
-           [get_cells {reloc_new[133]$_DFFE_PP_}]\
-           [get_cells {reloc_new[134]$_DFFE_PP_}]\
-           [get_cells {reloc_new[135]$_DFFE_PP_}]\
-           [get_cells {reloc_new[136]$_DFFE_PP_}]\
-           [get_cells {reloc_new[137]$_DFFE_PP_}]\
-           [get_cells {reloc_new[138]$_DFFE_PP_}]\
-           [get_cells {reloc_new[139]$_DFFE_PP_}]\
-           [get_cells {reloc_new[13]$_DFFE_PP_}]\
-           [get_cells {reloc_new[140]$_DFFE_PP_}]\
-           [get_cells {reloc_new[141]$_DFFE_PP_}]\
-           [get_cells {reloc_new[142]$_DFFE_PP_}]\
-           [get_cells {reloc_new[143]$_DFFE_PP_}]\
-           [get_cells {reloc_new[144]$_DFFE_PP_}]\
-           [get_cells {reloc_new[145]$_DFFE_PP_}]\
-           [get_cells {reloc_new[146]$_DFFE_PP_}]\
-           [get_cells {reloc_new[147]$_DFFE_PP_}]\
-           [get_cells {reloc_new[148]$_DFFE_PP_}]\
-           [get_cells {reloc_new[149]$_DFFE_PP_}]\
-           [get_cells {reloc_new[14]$_DFFE_PP_}]\
-           [get_cells {reloc_new[150]$_DFFE_PP_}]\
-           [get_cells {reloc_new[151]$_DFFE_PP_}]\
-           [get_cells {reloc_new[152]$_DFFE_PP_}]\
-           [get_cells {reloc_new[153]$_DFFE_PP_}]\
-           [get_cells {reloc_new[154]$_DFFE_PP_}]\
-           [get_cells {reloc_new[155]$_DFFE_PP_}]\
-           [get_cells {reloc_new[156]$_DFFE_PP_}]\
-           [get_cells {reloc_new[157]$_DFFE_PP_}]\
-           [get_cells {reloc_new[158]$_DFFE_PP_}]\
-           [get_cells {reloc_new[159]$_DFFE_PP_}]\
-           [get_cells {reloc_new[15]$_DFFE_PP_}]\
-           [get_cells {reloc_new[160]$_DFFE_PP_}]\
-           [get_cells {reloc_new[161]$_DFFE_PP_}]\
-           [get_cells {reloc_new[162]$_DFFE_PP_}]\
-           [get_cells {reloc_new[163]$_DFFE_PP_}]\
-           [get_cells {reloc_new[164]$_DFFE_PP_}]\
-           [get_cells {reloc_new[165]$_DFFE_PP_}]\
-           [get_cells {reloc_new[166]$_DFFE_PP_}]\
-           [get_cells {reloc_new[167]$_DFFE_PP_}]\
-           [get_cells {reloc_new[168]$_DFFE_PP_}]\
-           [get_cells {reloc_new[169]$_DFFE_PP_}]\
-           [get_cells {reloc_new[16]$_DFFE_PP_}]\
-           [get_cells {reloc_new[170]$_DFFE_PP_}]\
-           [get_cells {reloc_new[171]$_DFFE_PP_}]\
-           [get_cells {reloc_new[172]$_DFFE_PP_}]\
-           [get_cells {reloc_new[173]$_DFFE_PP_}]\
-           [get_cells {reloc_new[174]$_DFFE_PP_}]\
-           [get_cells {reloc_new[175]$_DFFE_PP_}]\
-           [get_cells {reloc_new[176]$_DFFE_PP_}]\
-           [get_cells {reloc_new[177]$_DFFE_PP_}]\
-           [get_cells {reloc_new[178]$_DFFE_PP_}]\
-           [get_cells {reloc_new[179]$_DFFE_PP_}]\
-           [get_cells {reloc_new[17]$_DFFE_PP_}]\
-           [get_cells {reloc_new[180]$_DFFE_PP_}]\
-           [get_cells {reloc_new[181]$_DFFE_PP_}]\
-           [get_cells {reloc_new[182]$_DFFE_PP_}]\
-           [get_cells {reloc_new[183]$_DFFE_PP_}]\
-           [get_cells {reloc_new[184]$_DFFE_PP_}]\
-           [get_cells {reloc_new[185]$_DFFE_PP_}]\
-           [get_cells {reloc_new[186]$_DFFE_PP_}]\
-           [get_cells {reloc_new[187]$_DFFE_PP_}]\
-           [get_cells {reloc_new[188]$_DFFE_PP_}]\
-           [get_cells {reloc_new[189]$_DFFE_PP_}]\
-           [get_cells {reloc_new[18]$_DFFE_PP_}]\
-           [get_cells {reloc_new[190]$_DFFE_PP_}]\
-           [get_cells {reloc_new[191]$_DFFE_PP_}]\
-           [get_cells {reloc_new[192]$_DFFE_PP_}]\
-           [get_cells {reloc_new[193]$_DFFE_PP_}]\
-           [get_cells {reloc_new[194]$_DFFE_PP_}]\
-           [get_cells {reloc_new[195]$_DFFE_PP_}]\
-           [get_cells {reloc_new[196]$_DFFE_PP_}]\
-           [get_cells {reloc_new[197]$_DFFE_PP_}]\
-           [get_cells {reloc_new[198]$_DFFE_PP_}]\
-           [get_cells {reloc_new[199]$_DFFE_PP_}]\
-           [get_cells {reloc_new[19]$_DFFE_PP_}]\
-           [get_cells {reloc_new[1]$_DFFE_PP_}]\
-           [get_cells {reloc_new[200]$_DFFE_PP_}]\
-           [get_cells {reloc_new[201]$_DFFE_PP_}]\
-           [get_cells {reloc_new[202]$_DFFE_PP_}]\
-           [get_cells {reloc_new[203]$_DFFE_PP_}]\
-           [get_cells {reloc_new[204]$_DFFE_PP_}]\
-           [get_cells {reloc_new[205]$_DFFE_PP_}]\
-           [get_cells {reloc_new[206]$_DFFE_PP_}]\
-           [get_cells {reloc_new[207]$_DFFE_PP_}]\
-           [get_cells {reloc_new[20]$_DFFE_PP_}]\
-           [get_cells {reloc_new[21]$_DFFE_PP_}]\
-           [get_cells {reloc_new[22]$_DFFE_PP_}]\
-           [get_cells {reloc_new[23]$_DFFE_PP_}]\
-           [get_cells {reloc_new[24]$_DFFE_PP_}]\
-           [get_cells {reloc_new[25]$_DFFE_PP_}]\
-           [get_cells {reloc_new[26]$_DFFE_PP_}]\
-           [get_cells {reloc_new[27]$_DFFE_PP_}]\
-           [get_cells {reloc_new[28]$_DFFE_PP_}]\
-           [get_cells {reloc_new[29]$_DFFE_PP_}]\
-           [get_cells {reloc_new[2]$_DFFE_PP_}]\
-           [get_cells {reloc_new[30]$_DFFE_PP_}]\
-           [get_cells {reloc_new[31]$_DFFE_PP_}]\
-           [get_cells {reloc_new[32]$_DFFE_PP_}]\
-           [get_cells {reloc_new[33]$_DFFE_PP_}]\
-           [get_cells {reloc_new[34]$_DFFE_PP_}]\
-           [get_cells {reloc_new[35]$_DFFE_PP_}]\
-           [get_cells {reloc_new[36]$_DFFE_PP_}]\
-           [get_cells {reloc_new[37]$_DFFE_PP_}]\
-           [get_cells {reloc_new[38]$_DFFE_PP_}]\
-           [get_cells {reloc_new[39]$_DFFE_PP_}]\
-           [get_cells {reloc_new[3]$_DFFE_PP_}]\
-           [get_cells {reloc_new[40]$_DFFE_PP_}]\
-           [get_cells {reloc_new[41]$_DFFE_PP_}]\
-           [get_cells {reloc_new[42]$_DFFE_PP_}]\
-           [get_cells {reloc_new[43]$_DFFE_PP_}]\
-           [get_cells {reloc_new[44]$_DFFE_PP_}]\
-           [get_cells {reloc_new[45]$_DFFE_PP_}]\
-           [get_cells {reloc_new[46]$_DFFE_PP_}]\
-           [get_cells {reloc_new[47]$_DFFE_PP_}]\
-           [get_cells {reloc_new[48]$_DFFE_PP_}]\
-           [get_cells {reloc_new[49]$_DFFE_PP_}]\
-           [get_cells {reloc_new[4]$_DFFE_PP_}]\
-           [get_cells {reloc_new[50]$_DFFE_PP_}]\
-           [get_cells {reloc_new[51]$_DFFE_PP_}]\
-           [get_cells {reloc_new[52]$_DFFE_PP_}]\
-           [get_cells {reloc_new[53]$_DFFE_PP_}]\
-           [get_cells {reloc_new[54]$_DFFE_PP_}]\
-           [get_cells {reloc_new[55]$_DFFE_PP_}]\
-           [get_cells {reloc_new[56]$_DFFE_PP_}]\
-           [get_cells {reloc_new[57]$_DFFE_PP_}]\
-           [get_cells {reloc_new[58]$_DFFE_PP_}]\
-           [get_cells {reloc_new[59]$_DFFE_PP_}]\
-           [get_cells {reloc_new[5]$_DFFE_PP_}]\
-           [get_cells {reloc_new[60]$_DFFE_PP_}]\
-           [get_cells {reloc_new[61]$_DFFE_PP_}]\
-           [get_cells {reloc_new[62]$_DFFE_PP_}]\
-           [get_cells {reloc_new[63]$_DFFE_PP_}]\
-           [get_cells {reloc_new[64]$_DFFE_PP_}]\
-           [get_cells {reloc_new[65]$_DFFE_PP_}]\
-           [get_cells {reloc_new[66]$_DFFE_PP_}]\
-           [get_cells {reloc_new[67]$_DFFE_PP_}]\
-           [get_cells {reloc_new[68]$_DFFE_PP_}]\
-           [get_cells {reloc_new[69]$_DFFE_PP_}]\
-           [get_cells {reloc_new[6]$_DFFE_PP_}]\
-           [get_cells {reloc_new[70]$_DFFE_PP_}]\
-           [get_cells {reloc_new[71]$_DFFE_PP_}]\
-           [get_cells {reloc_new[72]$_DFFE_PP_}]\
-           [get_cells {reloc_new[73]$_DFFE_PP_}]\
-           [get_cells {reloc_new[74]$_DFFE_PP_}]\
-           [get_cells {reloc_new[75]$_DFFE_PP_}]\
-           [get_cells {reloc_new[76]$_DFFE_PP_}]\
-           [get_cells {reloc_new[77]$_DFFE_PP_}]\
-           [get_cells {reloc_new[78]$_DFFE_PP_}]\
-           [get_cells {reloc_new[79]$_DFFE_PP_}]\
-           [get_cells {reloc_new[7]$_DFFE_PP_}]\
-           [get_cells {reloc_new[80]$_DFFE_PP_}]\
-           [get_cells {reloc_new[81]$_DFFE_PP_}]\
-           [get_cells {reloc_new[82]$_DFFE_PP_}]\
-           [get_cells {reloc_new[83]$_DFFE_PP_}]\
-           [get_cells {reloc_new[84]$_DFFE_PP_}]\
-           [get_cells {reloc_new[85]$_DFFE_PP_}]\
-           [get_cells {reloc_new[86]$_DFFE_PP_}]\
-           [get_cells {reloc_new[87]$_DFFE_PP_}]\
-           [get_cells {reloc_new[88]$_DFFE_PP_}]\
-           [get_cells {reloc_new[89]$_DFFE_PP_}]\
-           [get_cells {reloc_new[8]$_DFFE_PP_}]\
-           [get_cells {reloc_new[90]$_DFFE_PP_}]\
-           [get_cells {reloc_new[91]$_DFFE_PP_}]\
-           [get_cells {reloc_new[92]$_DFFE_PP_}]\
-           [get_cells {reloc_new[93]$_DFFE_PP_}]\
-           [get_cells {reloc_new[94]$_DFFE_PP_}]\
-           [get_cells {reloc_new[95]$_DFFE_PP_}]\
-           [get_cells {reloc_new[96]$_DFFE_PP_}]\
-           [get_cells {reloc_new[97]$_DFFE_PP_}]\
-           [get_cells {reloc_new[98]$_DFFE_PP_}]\
-           [get_cells {reloc_new[99]$_DFFE_PP_}]\
-           [get_cells {reloc_new[9]$_DFFE_PP_}]\
-           [get_cells {reloc_old[0]$_DFFE_PP_}]\
-           [get_cells {reloc_old[100]$_DFFE_PP_}]\
-           [get_cells {reloc_old[101]$_DFFE_PP_}]\
-           [get_cells {reloc_old[102]$_DFFE_PP_}]\
-           [get_cells {reloc_old[103]$_DFFE_PP_}]\
-           [get_cells {reloc_old[104]$_DFFE_PP_}]\
-           [get_cells {reloc_old[105]$_DFFE_PP_}]\
-           [get_cells {reloc_old[106]$_DFFE_PP_}]\
-           [get_cells {reloc_old[107]$_DFFE_PP_}]\
-           [get_cells {reloc_old[108]$_DFFE_PP_}]\
-           [get_cells {reloc_old[109]$_DFFE_PP_}]\
-           [get_cells {reloc_old[10]$_DFFE_PP_}]\
-           [get_cells {reloc_old[110]$_DFFE_PP_}]\
-           [get_cells {reloc_old[111]$_DFFE_PP_}]\
-           [get_cells {reloc_old[112]$_DFFE_PP_}]\
-           [get_cells {reloc_old[113]$_DFFE_PP_}]\
-           [get_cells {reloc_old[114]$_DFFE_PP_}]\
-           [get_cells {reloc_old[115]$_DFFE_PP_}]\
-           [get_cells {reloc_old[116]$_DFFE_PP_}]\
-           [get_cells {reloc_old[117]$_DFFE_PP_}]\
-           [get_cells {reloc_old[118]$_DFFE_PP_}]\
-           [get_cells {reloc_old[119]$_DFFE_PP_}]\
-           [get_cells {reloc_old[11]$_DFFE_PP_}]\
-           [get_cells {reloc_old[120]$_DFFE_PP_}]\
-           [get_cells {reloc_old[121]$_DFFE_PP_}]\
-           [get_cells {reloc_old[122]$_DFFE_PP_}]\
-           [get_cells {reloc_old[123]$_DFFE_PP_}]\
-           [get_cells {reloc_old[124]$_DFFE_PP_}]\
-           [get_cells {reloc_old[125]$_DFFE_PP_}]\
-           [get_cells {reloc_old[126]$_DFFE_PP_}]\
-           [get_cells {reloc_old[127]$_DFFE_PP_}]\
-           [get_cells {reloc_old[128]$_DFFE_PP_}]\
-           [get_cells {reloc_old[129]$_DFFE_PP_}]\
-           [get_cells {reloc_old[12]$_DFFE_PP_}]\
-           [get_cells {reloc_old[130]$_DFFE_PP_}]\
-           [get_cells {reloc_old[131]$_DFFE_PP_}]\
-           [get_cells {reloc_old[132]$_DFFE_PP_}]\
-           [get_cells {reloc_old[133]$_DFFE_PP_}]\
-           [get_cells {reloc_old[134]$_DFFE_PP_}]\
-           [get_cells {reloc_old[135]$_DFFE_PP_}]\
-           [get_cells {reloc_old[136]$_DFFE_PP_}]\
-           [get_cells {reloc_old[137]$_DFFE_PP_}]\
-           [get_cells {reloc_old[138]$_DFFE_PP_}]\
-           [get_cells {reloc_old[139]$_DFFE_PP_}]\
-           [get_cells {reloc_old[13]$_DFFE_PP_}]\
-           [get_cells {reloc_old[140]$_DFFE_PP_}]\
-           [get_cells {reloc_old[141]$_DFFE_PP_}]\
-           [get_cells {reloc_old[142]$_DFFE_PP_}]\
-           [get_cells {reloc_old[143]$_DFFE_PP_}]\
-           [get_cells {reloc_old[144]$_DFFE_PP_}]\
-           [get_cells {reloc_old[145]$_DFFE_PP_}]\
-           [get_cells {reloc_old[146]$_DFFE_PP_}]\
-           [get_cells {reloc_old[147]$_DFFE_PP_}]\
-           [get_cells {reloc_old[148]$_DFFE_PP_}]\
-           [get_cells {reloc_old[149]$_DFFE_PP_}]\
-           [get_cells {reloc_old[14]$_DFFE_PP_}]\
-           [get_cells {reloc_old[150]$_DFFE_PP_}]\
-           [get_cells {reloc_old[151]$_DFFE_PP_}]\
-           [get_cells {reloc_old[152]$_DFFE_PP_}]\
-           [get_cells {reloc_old[153]$_DFFE_PP_}]\
-           [get_cells {reloc_old[154]$_DFFE_PP_}]\
-           [get_cells {reloc_old[155]$_DFFE_PP_}]\
-           [get_cells {reloc_old[156]$_DFFE_PP_}]\
-           [get_cells {reloc_old[157]$_DFFE_PP_}]\
-           [get_cells {reloc_old[158]$_DFFE_PP_}]\
-           [get_cells {reloc_old[159]$_DFFE_PP_}]\
-           [get_cells {reloc_old[15]$_DFFE_PP_}]\
-           [get_cells {reloc_old[160]$_DFFE_PP_}]\
-           [get_cells {reloc_old[161]$_DFFE_PP_}]\
-           [get_cells {reloc_old[162]$_DFFE_PP_}]\
-           [get_cells {reloc_old[163]$_DFFE_PP_}]\
-           [get_cells {reloc_old[164]$_DFFE_PP_}]\
-           [get_cells {reloc_old[165]$_DFFE_PP_}]\
-           [get_cells {reloc_old[166]$_DFFE_PP_}]\
-           [get_cells {reloc_old[167]$_DFFE_PP_}]\
-           [get_cells {reloc_old[168]$_DFFE_PP_}]\
-           [get_cells {reloc_old[169]$_DFFE_PP_}]\
-           [get_cells {reloc_old[16]$_DFFE_PP_}]\
-           [get_cells {reloc_old[170]$_DFFE_PP_}]\
-           [get_cells {reloc_old[171]$_DFFE_PP_}]\
-           [get_cells {reloc_old[172]$_DFFE_PP_}]\
-           [get_cells {reloc_old[173]$_DFFE_PP_}]\
-           [get_cells {reloc_old[174]$_DFFE_PP_}]\
-           [get_cells {reloc_old[175]$_DFFE_PP_}]\
-           [get_cells {reloc_old[176]$_DFFE_PP_}]\
-           [get_cells {reloc_old[177]$_DFFE_PP_}]\
-           [get_cells {reloc_old[178]$_DFFE_PP_}]\
-           [get_cells {reloc_old[179]$_DFFE_PP_}]\
-           [get_cells {reloc_old[17]$_DFFE_PP_}]\
-           [get_cells {reloc_old[180]$_DFFE_PP_}]\
-           [get_cells {reloc_old[181]$_DFFE_PP_}]\
-           [get_cells {reloc_old[182]$_DFFE_PP_}]\
-           [get_cells {reloc_old[183]$_DFFE_PP_}]\
-           [get_cells {reloc_old[184]$_DFFE_PP_}]\
-           [get_cells {reloc_old[185]$_DFFE_PP_}]\
-           [get_cells {reloc_old[186]$_DFFE_PP_}]\
-           [get_cells {reloc_old[187]$_DFFE_PP_}]\
-           [get_cells {reloc_old[188]$_DFFE_PP_}]\
-           [get_cells {reloc_old[189]$_DFFE_PP_}]\
-           [get_cells {reloc_old[18]$_DFFE_PP_}]\
-           [get_cells {reloc_old[190]$_DFFE_PP_}]\
-           [get_cells {reloc_old[191]$_DFFE_PP_}]\
-           [get_cells {reloc_old[192]$_DFFE_PP_}]\
-           [get_cells {reloc_old[193]$_DFFE_PP_}]\
-           [get_cells {reloc_old[194]$_DFFE_PP_}]\
-           [get_cells {reloc_old[195]$_DFFE_PP_}]\
-           [get_cells {reloc_old[196]$_DFFE_PP_}]\
-           [get_cells {reloc_old[197]$_DFFE_PP_}]\
-           [get_cells {reloc_old[198]$_DFFE_PP_}]\
-           [get_cells {reloc_old[199]$_DFFE_PP_}]\
-           [get_cells {reloc_old[19]$_DFFE_PP_}]\
-           [get_cells {reloc_old[1]$_DFFE_PP_}]\
-           [get_cells {reloc_old[200]$_DFFE_PP_}]\
-           [get_cells {reloc_old[201]$_DFFE_PP_}]\
-           [get_cells {reloc_old[202]$_DFFE_PP_}]\
-           [get_cells {reloc_old[203]$_DFFE_PP_}]\
-           [get_cells {reloc_old[204]$_DFFE_PP_}]\
-           [get_cells {reloc_old[205]$_DFFE_PP_}]\
-           [get_cells {reloc_old[206]$_DFFE_PP_}]\
-           [get_cells {reloc_old[207]$_DFFE_PP_}]\
-           [get_cells {reloc_old[20]$_DFFE_PP_}]\
-           [get_cells {reloc_old[21]$_DFFE_PP_}]\
-           [get_cells {reloc_old[22]$_DFFE_PP_}]\
-           [get_cells {reloc_old[23]$_DFFE_PP_}]\
-           [get_cells {reloc_old[24]$_DFFE_PP_}]\
-           [get_cells {reloc_old[25]$_DFFE_PP_}]\
-           [get_cells {reloc_old[26]$_DFFE_PP_}]\
-           [get_cells {reloc_old[27]$_DFFE_PP_}]\
-           [get_cells {reloc_old[28]$_DFFE_PP_}]\
-           [get_cells {reloc_old[29]$_DFFE_PP_}]\
-           [get_cells {reloc_old[2]$_DFFE_PP_}]\
-           [get_cells {reloc_old[30]$_DFFE_PP_}]\
-           [get_cells {reloc_old[31]$_DFFE_PP_}]\
-           [get_cells {reloc_old[32]$_DFFE_PP_}]\
-           [get_cells {reloc_old[33]$_DFFE_PP_}]\
-           [get_cells {reloc_old[34]$_DFFE_PP_}]\
-           [get_cells {reloc_old[35]$_DFFE_PP_}]\
-           [get_cells {reloc_old[36]$_DFFE_PP_}]\
-           [get_cells {reloc_old[37]$_DFFE_PP_}]\
-           [get_cells {reloc_old[38]$_DFFE_PP_}]\
-           [get_cells {reloc_old[39]$_DFFE_PP_}]\
-           [get_cells {reloc_old[3]$_DFFE_PP_}]\
-           [get_cells {reloc_old[40]$_DFFE_PP_}]\
-           [get_cells {reloc_old[41]$_DFFE_PP_}]\
-           [get_cells {reloc_old[42]$_DFFE_PP_}]\
-           [get_cells {reloc_old[43]$_DFFE_PP_}]\
-           [get_cells {reloc_old[44]$_DFFE_PP_}]\
-           [get_cells {reloc_old[45]$_DFFE_PP_}]\
-           [get_cells {reloc_old[46]$_DFFE_PP_}]\
-           [get_cells {reloc_old[47]$_DFFE_PP_}]\
-           [get_cells {reloc_old[48]$_DFFE_PP_}]\
-           [get_cells {reloc_old[49]$_DFFE_PP_}]\
-           [get_cells {reloc_old[4]$_DFFE_PP_}]\
-           [get_cells {reloc_old[50]$_DFFE_PP_}]\
-           [get_cells {reloc_old[51]$_DFFE_PP_}]\
-           [get_cells {reloc_old[52]$_DFFE_PP_}]\
-           [get_cells {reloc_old[53]$_DFFE_PP_}]\
-           [get_cells {reloc_old[54]$_DFFE_PP_}]\
-           [get_cells {reloc_old[55]$_DFFE_PP_}]\
-           [get_cells {reloc_old[56]$_DFFE_PP_}]\
-           [get_cells {reloc_old[57]$_DFFE_PP_}]\
-           [get_cells {reloc_old[58]$_DFFE_PP_}]\
-           [get_cells {reloc_old[59]$_DFFE_PP_}]\
-           [get_cells {reloc_old[5]$_DFFE_PP_}]\
-           [get_cells {reloc_old[60]$_DFFE_PP_}]\
-           [get_cells {reloc_old[61]$_DFFE_PP_}]\
-           [get_cells {reloc_old[62]$_DFFE_PP_}]\
-           [get_cells {reloc_old[63]$_DFFE_PP_}]\
-           [get_cells {reloc_old[64]$_DFFE_PP_}]\
-           [get_cells {reloc_old[65]$_DFFE_PP_}]\
-           [get_cells {reloc_old[66]$_DFFE_PP_}]\
-           [get_cells {reloc_old[67]$_DFFE_PP_}]\
-           [get_cells {reloc_old[68]$_DFFE_PP_}]\
-           [get_cells {reloc_old[69]$_DFFE_PP_}]\
-           [get_cells {reloc_old[6]$_DFFE_PP_}]\
-           [get_cells {reloc_old[70]$_DFFE_PP_}]\
-           [get_cells {reloc_old[71]$_DFFE_PP_}]\
-           [get_cells {reloc_old[72]$_DFFE_PP_}]\
-           [get_cells {reloc_old[73]$_DFFE_PP_}]\
-           [get_cells {reloc_old[74]$_DFFE_PP_}]\
-           [get_cells {reloc_old[75]$_DFFE_PP_}]\
-           [get_cells {reloc_old[76]$_DFFE_PP_}]\
-           [get_cells {reloc_old[77]$_DFFE_PP_}]\
-           [get_cells {reloc_old[78]$_DFFE_PP_}]\
-           [get_cells {reloc_old[79]$_DFFE_PP_}]\
-           [get_cells {reloc_old[7]$_DFFE_PP_}]\
-           [get_cells {reloc_old[80]$_DFFE_PP_}]\
-           [get_cells {reloc_old[81]$_DFFE_PP_}]\
-           [get_cells {reloc_old[82]$_DFFE_PP_}]\
-           [get_cells {reloc_old[83]$_DFFE_PP_}]\
-           [get_cells {reloc_old[84]$_DFFE_PP_}]\
-           [get_cells {reloc_old[85]$_DFFE_PP_}]\
-           [get_cells {reloc_old[86]$_DFFE_PP_}]\
-           [get_cells {reloc_old[87]$_DFFE_PP_}]\
-           [get_cells {reloc_old[88]$_DFFE_PP_}]\
-           [get_cells {reloc_old[89]$_DFFE_PP_}]\
-           [get_cells {reloc_old[8]$_DFFE_PP_}]\
-           [get_cells {reloc_old[90]$_DFFE_PP_}]\
-           [get_cells {reloc_old[91]$_DFFE_PP_}]\
-           [get_cells {reloc_old[92]$_DFFE_PP_}]\
-           [get_cells {reloc_old[93]$_DFFE_PP_}]\
-           [get_cells {reloc_old[94]$_DFFE_PP_}]\
-           [get_cells {reloc_old[95]$_DFFE_PP_}]\
-           [get_cells {reloc_old[96]$_DFFE_PP_}]\
-           [get_cells {reloc_old[97]$_DFFE_PP_}]\
-           [get_cells {reloc_old[98]$_DFFE_PP_}]\
-           [get_cells {reloc_old[99]$_DFFE_PP_}]\
-           [get_cells {reloc_old[9]$_DFFE_PP_}]\
-           [get_cells {reloc_pointer[0]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[100]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[101]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[102]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[103]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[104]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[105]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[106]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[107]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[108]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[109]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[10]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[110]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[111]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[112]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[113]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[114]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[115]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[116]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[117]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[118]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[119]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[11]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[120]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[121]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[122]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[123]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[124]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[125]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[126]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[127]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[128]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[129]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[12]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[130]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[131]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[132]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[133]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[134]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[135]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[136]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[137]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[138]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[139]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[13]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[140]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[141]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[142]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[143]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[144]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[145]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[146]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[147]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[148]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[149]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[14]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[150]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[151]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[152]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[153]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[154]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[155]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[156]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[157]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[158]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[159]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[15]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[160]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[161]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[162]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[163]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[164]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[165]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[166]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[167]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[168]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[169]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[16]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[170]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[171]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[172]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[173]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[174]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[175]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[176]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[177]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[178]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[179]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[17]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[180]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[181]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[182]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[183]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[184]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[185]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[186]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[187]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[188]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[189]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[18]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[190]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[191]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[19]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[1]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[20]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[21]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[22]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[23]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[24]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[25]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[26]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[27]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[28]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[29]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[2]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[30]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[31]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[32]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[33]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[34]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[35]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[36]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[37]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[38]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[39]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[3]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[40]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[41]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[42]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[43]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[44]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[45]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[46]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[47]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[48]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[49]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[4]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[50]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[51]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[52]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[53]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[54]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[55]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[56]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[57]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[58]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[59]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[5]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[60]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[61]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[62]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[63]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[64]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[65]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[66]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[67]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[68]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[69]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[6]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[70]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[71]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[72]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[73]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[74]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[75]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[76]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[77]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[78]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[79]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[7]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[80]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[81]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[82]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[83]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[84]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[85]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[86]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[87]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[88]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[89]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[8]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[90]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[91]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[92]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[93]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[94]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[95]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[96]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[97]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[98]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[99]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_pointer[9]$_SDFFCE_PN0P_}]\
-           [get_cells {reloc_sb[0]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[100]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[101]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[102]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[103]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[104]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[105]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[106]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[107]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[108]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[109]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[10]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[110]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[111]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[112]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[113]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[114]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[115]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[116]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[117]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[118]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[119]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[11]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[120]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[121]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[122]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[123]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[124]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[125]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[126]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[127]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[128]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[129]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[12]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[130]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[131]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[132]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[133]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[134]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[135]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[136]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[137]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[138]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[139]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[13]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[140]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[141]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[142]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[143]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[144]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[145]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[146]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[147]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[148]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[149]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[14]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[150]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[151]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[152]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[153]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[154]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[155]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[156]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[157]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[158]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[159]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[15]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[160]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[161]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[162]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[163]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[164]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[165]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[166]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[167]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[168]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[169]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[16]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[170]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[171]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[172]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[173]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[174]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[175]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[176]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[177]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[178]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[179]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[17]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[180]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[181]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[182]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[183]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[184]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[185]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[186]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[187]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[188]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[189]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[18]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[190]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[191]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[19]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[1]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[20]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[21]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[22]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[23]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[24]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[25]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[26]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[27]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[28]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[29]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[2]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[30]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[31]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[32]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[33]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[34]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[35]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[36]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[37]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[38]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[39]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[3]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[40]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[41]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[42]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[43]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[44]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[45]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[46]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[47]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[48]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[49]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[4]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[50]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[51]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[52]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[53]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[54]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[55]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[56]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[57]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[58]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[59]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[5]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[60]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[61]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[62]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[63]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[64]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[65]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[66]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[67]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[68]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[69]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[6]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[70]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[71]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[72]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[73]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[74]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[75]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[76]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[77]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[78]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[79]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[7]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[80]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[81]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[82]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[83]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[84]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[85]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[86]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[87]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[88]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[89]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[8]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[90]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[91]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[92]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[93]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[94]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[95]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[96]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[97]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[98]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[99]$_DFFE_PP_}]\
-           [get_cells {reloc_sb[9]$_DFFE_PP_}]\
-           [get_cells {remap_done_index[0]$_DFFE_PP_}]\
-           [get_cells {remap_done_index[1]$_DFFE_PP_}]\
-           [get_cells {remap_done_index[2]$_DFFE_PP_}]\
-           [get_cells {remap_done_index[3]$_DFFE_PP_}]\
+           [get_cells {reloc_new[0]$_DFF_P_}]\
+           [get_cells {reloc_new[100]$_DFF_P_}]\
+           [get_cells {reloc_new[101]$_DFF_P_}]\
+           [get_cells {reloc_new[102]$_DFF_P_}]\
+           [get_cells {reloc_new[103]$_DFF_P_}]\
+           [get_cells {reloc_new[104]$_DFF_P_}]\
+           [get_cells {reloc_new[105]$_DFF_P_}]\
+           [get_cells {reloc_new[106]$_DFF_P_}]\
+           [get_cells {reloc_new[107]$_DFF_P_}]\
+           [get_cells {reloc_new[108]$_DFF_P_}]\
+           [get_cells {reloc_new[109]$_DFF_P_}]\
+           [get_cells {reloc_new[10]$_DFF_P_}]\
+           [get_cells {reloc_new[110]$_DFF_P_}]\
+           [get_cells {reloc_new[111]$_DFF_P_}]\
+           [get_cells {reloc_new[112]$_DFF_P_}]\
+           [get_cells {reloc_new[113]$_DFF_P_}]\
+           [get_cells {reloc_new[114]$_DFF_P_}]\
+           [get_cells {reloc_new[115]$_DFF_P_}]\
+           [get_cells {reloc_new[116]$_DFF_P_}]\
+           [get_cells {reloc_new[117]$_DFF_P_}]\
+           [get_cells {reloc_new[118]$_DFF_P_}]\
+           [get_cells {reloc_new[119]$_DFF_P_}]\
+           [get_cells {reloc_new[11]$_DFF_P_}]\
+           [get_cells {reloc_new[120]$_DFF_P_}]\
+           [get_cells {reloc_new[121]$_DFF_P_}]\
+           [get_cells {reloc_new[122]$_DFF_P_}]\
+           [get_cells {reloc_new[123]$_DFF_P_}]\
+           [get_cells {reloc_new[124]$_DFF_P_}]\
+           [get_cells {reloc_new[125]$_DFF_P_}]\
+           [get_cells {reloc_new[126]$_DFF_P_}]\
+           [get_cells {reloc_new[127]$_DFF_P_}]\
+           [get_cells {reloc_new[128]$_DFF_P_}]\
+           [get_cells {reloc_new[129]$_DFF_P_}]\
+           [get_cells {reloc_new[12]$_DFF_P_}]\
+           [get_cells {reloc_new[130]$_DFF_P_}]\
+           [get_cells {reloc_new[131]$_DFF_P_}]\
+           [get_cells {reloc_new[132]$_DFF_P_}]\
+           [get_cells {reloc_new[133]$_DFF_P_}]\
+           [get_cells {reloc_new[134]$_DFF_P_}]\
+           [get_cells {reloc_new[135]$_DFF_P_}]\
+           [get_cells {reloc_new[136]$_DFF_P_}]\
+           [get_cells {reloc_new[137]$_DFF_P_}]\
+           [get_cells {reloc_new[138]$_DFF_P_}]\
+           [get_cells {reloc_new[139]$_DFF_P_}]\
+           [get_cells {reloc_new[13]$_DFF_P_}]\
+           [get_cells {reloc_new[140]$_DFF_P_}]\
+           [get_cells {reloc_new[141]$_DFF_P_}]\
+           [get_cells {reloc_new[142]$_DFF_P_}]\
+           [get_cells {reloc_new[143]$_DFF_P_}]\
+           [get_cells {reloc_new[144]$_DFF_P_}]\
+           [get_cells {reloc_new[145]$_DFF_P_}]\
+           [get_cells {reloc_new[146]$_DFF_P_}]\
+           [get_cells {reloc_new[147]$_DFF_P_}]\
+           [get_cells {reloc_new[148]$_DFF_P_}]\
+           [get_cells {reloc_new[149]$_DFF_P_}]\
+           [get_cells {reloc_new[14]$_DFF_P_}]\
+           [get_cells {reloc_new[150]$_DFF_P_}]\
+           [get_cells {reloc_new[151]$_DFF_P_}]\
+           [get_cells {reloc_new[152]$_DFF_P_}]\
+           [get_cells {reloc_new[153]$_DFF_P_}]\
+           [get_cells {reloc_new[154]$_DFF_P_}]\
+           [get_cells {reloc_new[155]$_DFF_P_}]\
+           [get_cells {reloc_new[156]$_DFF_P_}]\
+           [get_cells {reloc_new[157]$_DFF_P_}]\
+           [get_cells {reloc_new[158]$_DFF_P_}]\
+           [get_cells {reloc_new[159]$_DFF_P_}]\
+           [get_cells {reloc_new[15]$_DFF_P_}]\
+           [get_cells {reloc_new[160]$_DFF_P_}]\
+           [get_cells {reloc_new[161]$_DFF_P_}]\
+           [get_cells {reloc_new[162]$_DFF_P_}]\
+           [get_cells {reloc_new[163]$_DFF_P_}]\
+           [get_cells {reloc_new[164]$_DFF_P_}]\
+           [get_cells {reloc_new[165]$_DFF_P_}]\
+           [get_cells {reloc_new[166]$_DFF_P_}]\
+           [get_cells {reloc_new[167]$_DFF_P_}]\
+           [get_cells {reloc_new[168]$_DFF_P_}]\
+           [get_cells {reloc_new[169]$_DFF_P_}]\
+           [get_cells {reloc_new[16]$_DFF_P_}]\
+           [get_cells {reloc_new[170]$_DFF_P_}]\
+           [get_cells {reloc_new[171]$_DFF_P_}]\
+           [get_cells {reloc_new[172]$_DFF_P_}]\
+           [get_cells {reloc_new[173]$_DFF_P_}]\
+           [get_cells {reloc_new[174]$_DFF_P_}]\
+           [get_cells {reloc_new[175]$_DFF_P_}]\
+           [get_cells {reloc_new[176]$_DFF_P_}]\
+           [get_cells {reloc_new[177]$_DFF_P_}]\
+           [get_cells {reloc_new[178]$_DFF_P_}]\
+           [get_cells {reloc_new[179]$_DFF_P_}]\
+           [get_cells {reloc_new[17]$_DFF_P_}]\
+           [get_cells {reloc_new[180]$_DFF_P_}]\
+           [get_cells {reloc_new[181]$_DFF_P_}]\
+           [get_cells {reloc_new[182]$_DFF_P_}]\
+           [get_cells {reloc_new[183]$_DFF_P_}]\
+           [get_cells {reloc_new[184]$_DFF_P_}]\
+           [get_cells {reloc_new[185]$_DFF_P_}]\
+           [get_cells {reloc_new[186]$_DFF_P_}]\
+           [get_cells {reloc_new[187]$_DFF_P_}]\
+           [get_cells {reloc_new[188]$_DFF_P_}]\
+           [get_cells {reloc_new[189]$_DFF_P_}]\
+           [get_cells {reloc_new[18]$_DFF_P_}]\
+           [get_cells {reloc_new[190]$_DFF_P_}]\
+           [get_cells {reloc_new[191]$_DFF_P_}]\
+           [get_cells {reloc_new[192]$_DFF_P_}]\
+           [get_cells {reloc_new[193]$_DFF_P_}]\
+           [get_cells {reloc_new[194]$_DFF_P_}]\
+           [get_cells {reloc_new[195]$_DFF_P_}]\
+           [get_cells {reloc_new[196]$_DFF_P_}]\
+           [get_cells {reloc_new[197]$_DFF_P_}]\
+           [get_cells {reloc_new[198]$_DFF_P_}]\
+           [get_cells {reloc_new[199]$_DFF_P_}]\
+           [get_cells {reloc_new[19]$_DFF_P_}]\
+           [get_cells {reloc_new[1]$_DFF_P_}]\
+           [get_cells {reloc_new[200]$_DFF_P_}]\
+           [get_cells {reloc_new[201]$_DFF_P_}]\
+           [get_cells {reloc_new[202]$_DFF_P_}]\
+           [get_cells {reloc_new[203]$_DFF_P_}]\
+           [get_cells {reloc_new[204]$_DFF_P_}]\
+           [get_cells {reloc_new[205]$_DFF_P_}]\
+           [get_cells {reloc_new[206]$_DFF_P_}]\
+           [get_cells {reloc_new[207]$_DFF_P_}]\
+           [get_cells {reloc_new[20]$_DFF_P_}]\
+           [get_cells {reloc_new[21]$_DFF_P_}]\
+           [get_cells {reloc_new[22]$_DFF_P_}]\
+           [get_cells {reloc_new[23]$_DFF_P_}]\
+           [get_cells {reloc_new[24]$_DFF_P_}]\
+           [get_cells {reloc_new[25]$_DFF_P_}]\
+           [get_cells {reloc_new[26]$_DFF_P_}]\
+           [get_cells {reloc_new[27]$_DFF_P_}]\
+           [get_cells {reloc_new[28]$_DFF_P_}]\
+           [get_cells {reloc_new[29]$_DFF_P_}]\
+           [get_cells {reloc_new[2]$_DFF_P_}]\
+           [get_cells {reloc_new[30]$_DFF_P_}]\
+           [get_cells {reloc_new[31]$_DFF_P_}]\
+           [get_cells {reloc_new[32]$_DFF_P_}]\
+           [get_cells {reloc_new[33]$_DFF_P_}]\
+           [get_cells {reloc_new[34]$_DFF_P_}]\
+           [get_cells {reloc_new[35]$_DFF_P_}]\
+           [get_cells {reloc_new[36]$_DFF_P_}]\
+           [get_cells {reloc_new[37]$_DFF_P_}]\
+           [get_cells {reloc_new[38]$_DFF_P_}]\
+           [get_cells {reloc_new[39]$_DFF_P_}]\
+           [get_cells {reloc_new[3]$_DFF_P_}]\
+           [get_cells {reloc_new[40]$_DFF_P_}]\
+           [get_cells {reloc_new[41]$_DFF_P_}]\
+           [get_cells {reloc_new[42]$_DFF_P_}]\
+           [get_cells {reloc_new[43]$_DFF_P_}]\
+           [get_cells {reloc_new[44]$_DFF_P_}]\
+           [get_cells {reloc_new[45]$_DFF_P_}]\
+           [get_cells {reloc_new[46]$_DFF_P_}]\
+           [get_cells {reloc_new[47]$_DFF_P_}]\
+           [get_cells {reloc_new[48]$_DFF_P_}]\
+           [get_cells {reloc_new[49]$_DFF_P_}]\
+           [get_cells {reloc_new[4]$_DFF_P_}]\
+           [get_cells {reloc_new[50]$_DFF_P_}]\
+           [get_cells {reloc_new[51]$_DFF_P_}]\
+           [get_cells {reloc_new[52]$_DFF_P_}]\
+           [get_cells {reloc_new[53]$_DFF_P_}]\
+           [get_cells {reloc_new[54]$_DFF_P_}]\
+           [get_cells {reloc_new[55]$_DFF_P_}]\
+           [get_cells {reloc_new[56]$_DFF_P_}]\
+           [get_cells {reloc_new[57]$_DFF_P_}]\
+           [get_cells {reloc_new[58]$_DFF_P_}]\
+           [get_cells {reloc_new[59]$_DFF_P_}]\
+           [get_cells {reloc_new[5]$_DFF_P_}]\
+           [get_cells {reloc_new[60]$_DFF_P_}]\
+           [get_cells {reloc_new[61]$_DFF_P_}]\
+           [get_cells {reloc_new[62]$_DFF_P_}]\
+           [get_cells {reloc_new[63]$_DFF_P_}]\
+           [get_cells {reloc_new[64]$_DFF_P_}]\
+           [get_cells {reloc_new[65]$_DFF_P_}]\
+           [get_cells {reloc_new[66]$_DFF_P_}]\
+           [get_cells {reloc_new[67]$_DFF_P_}]\
+           [get_cells {reloc_new[68]$_DFF_P_}]\
+           [get_cells {reloc_new[69]$_DFF_P_}]\
+           [get_cells {reloc_new[6]$_DFF_P_}]\
+           [get_cells {reloc_new[70]$_DFF_P_}]\
+           [get_cells {reloc_new[71]$_DFF_P_}]\
+           [get_cells {reloc_new[72]$_DFF_P_}]\
+           [get_cells {reloc_new[73]$_DFF_P_}]\
+           [get_cells {reloc_new[74]$_DFF_P_}]\
+           [get_cells {reloc_new[75]$_DFF_P_}]\
+           [get_cells {reloc_new[76]$_DFF_P_}]\
+           [get_cells {reloc_new[77]$_DFF_P_}]\
+           [get_cells {reloc_new[78]$_DFF_P_}]\
+           [get_cells {reloc_new[79]$_DFF_P_}]\
+           [get_cells {reloc_new[7]$_DFF_P_}]\
+           [get_cells {reloc_new[80]$_DFF_P_}]\
+           [get_cells {reloc_new[81]$_DFF_P_}]\
+           [get_cells {reloc_new[82]$_DFF_P_}]\
+           [get_cells {reloc_new[83]$_DFF_P_}]\
+           [get_cells {reloc_new[84]$_DFF_P_}]\
+           [get_cells {reloc_new[85]$_DFF_P_}]\
+           [get_cells {reloc_new[86]$_DFF_P_}]\
+           [get_cells {reloc_new[87]$_DFF_P_}]\
+           [get_cells {reloc_new[88]$_DFF_P_}]\
+           [get_cells {reloc_new[89]$_DFF_P_}]\
+           [get_cells {reloc_new[8]$_DFF_P_}]\
+           [get_cells {reloc_new[90]$_DFF_P_}]\
+           [get_cells {reloc_new[91]$_DFF_P_}]\
+           [get_cells {reloc_new[92]$_DFF_P_}]\
+           [get_cells {reloc_new[93]$_DFF_P_}]\
+           [get_cells {reloc_new[94]$_DFF_P_}]\
+           [get_cells {reloc_new[95]$_DFF_P_}]\
+           [get_cells {reloc_new[96]$_DFF_P_}]\
+           [get_cells {reloc_new[97]$_DFF_P_}]\
+           [get_cells {reloc_new[98]$_DFF_P_}]\
+           [get_cells {reloc_new[99]$_DFF_P_}]\
+           [get_cells {reloc_new[9]$_DFF_P_}]\
+           [get_cells {reloc_old[0]$_DFF_P_}]\
+           [get_cells {reloc_old[100]$_DFF_P_}]\
+           [get_cells {reloc_old[101]$_DFF_P_}]\
+           [get_cells {reloc_old[102]$_DFF_P_}]\
+           [get_cells {reloc_old[103]$_DFF_P_}]\
+           [get_cells {reloc_old[104]$_DFF_P_}]\
+           [get_cells {reloc_old[105]$_DFF_P_}]\
+           [get_cells {reloc_old[106]$_DFF_P_}]\
+           [get_cells {reloc_old[107]$_DFF_P_}]\
+           [get_cells {reloc_old[108]$_DFF_P_}]\
+           [get_cells {reloc_old[109]$_DFF_P_}]\
+           [get_cells {reloc_old[10]$_DFF_P_}]\
+           [get_cells {reloc_old[110]$_DFF_P_}]\
+           [get_cells {reloc_old[111]$_DFF_P_}]\
+           [get_cells {reloc_old[112]$_DFF_P_}]\
+           [get_cells {reloc_old[113]$_DFF_P_}]\
+           [get_cells {reloc_old[114]$_DFF_P_}]\
+           [get_cells {reloc_old[115]$_DFF_P_}]\
+           [get_cells {reloc_old[116]$_DFF_P_}]\
+           [get_cells {reloc_old[117]$_DFF_P_}]\
+           [get_cells {reloc_old[118]$_DFF_P_}]\
+           [get_cells {reloc_old[119]$_DFF_P_}]\
+           [get_cells {reloc_old[11]$_DFF_P_}]\
+           [get_cells {reloc_old[120]$_DFF_P_}]\
+           [get_cells {reloc_old[121]$_DFF_P_}]\
+           [get_cells {reloc_old[122]$_DFF_P_}]\
+           [get_cells {reloc_old[123]$_DFF_P_}]\
+           [get_cells {reloc_old[124]$_DFF_P_}]\
+           [get_cells {reloc_old[125]$_DFF_P_}]\
+           [get_cells {reloc_old[126]$_DFF_P_}]\
+           [get_cells {reloc_old[127]$_DFF_P_}]\
+           [get_cells {reloc_old[128]$_DFF_P_}]\
+           [get_cells {reloc_old[129]$_DFF_P_}]\
+           [get_cells {reloc_old[12]$_DFF_P_}]\
+           [get_cells {reloc_old[130]$_DFF_P_}]\
+           [get_cells {reloc_old[131]$_DFF_P_}]\
+           [get_cells {reloc_old[132]$_DFF_P_}]\
+           [get_cells {reloc_old[133]$_DFF_P_}]\
+           [get_cells {reloc_old[134]$_DFF_P_}]\
+           [get_cells {reloc_old[135]$_DFF_P_}]\
+           [get_cells {reloc_old[136]$_DFF_P_}]\
+           [get_cells {reloc_old[137]$_DFF_P_}]\
+           [get_cells {reloc_old[138]$_DFF_P_}]\
+           [get_cells {reloc_old[139]$_DFF_P_}]\
+           [get_cells {reloc_old[13]$_DFF_P_}]\
+           [get_cells {reloc_old[140]$_DFF_P_}]\
+           [get_cells {reloc_old[141]$_DFF_P_}]\
+           [get_cells {reloc_old[142]$_DFF_P_}]\
+           [get_cells {reloc_old[143]$_DFF_P_}]\
+           [get_cells {reloc_old[144]$_DFF_P_}]\
+           [get_cells {reloc_old[145]$_DFF_P_}]\
+           [get_cells {reloc_old[146]$_DFF_P_}]\
+           [get_cells {reloc_old[147]$_DFF_P_}]\
+           [get_cells {reloc_old[148]$_DFF_P_}]\
+           [get_cells {reloc_old[149]$_DFF_P_}]\
+           [get_cells {reloc_old[14]$_DFF_P_}]\
+           [get_cells {reloc_old[150]$_DFF_P_}]\
+           [get_cells {reloc_old[151]$_DFF_P_}]\
+           [get_cells {reloc_old[152]$_DFF_P_}]\
+           [get_cells {reloc_old[153]$_DFF_P_}]\
+           [get_cells {reloc_old[154]$_DFF_P_}]\
+           [get_cells {reloc_old[155]$_DFF_P_}]\
+           [get_cells {reloc_old[156]$_DFF_P_}]\
+           [get_cells {reloc_old[157]$_DFF_P_}]\
+           [get_cells {reloc_old[158]$_DFF_P_}]\
+           [get_cells {reloc_old[159]$_DFF_P_}]\
+           [get_cells {reloc_old[15]$_DFF_P_}]\
+           [get_cells {reloc_old[160]$_DFF_P_}]\
+           [get_cells {reloc_old[161]$_DFF_P_}]\
+           [get_cells {reloc_old[162]$_DFF_P_}]\
+           [get_cells {reloc_old[163]$_DFF_P_}]\
+           [get_cells {reloc_old[164]$_DFF_P_}]\
+           [get_cells {reloc_old[165]$_DFF_P_}]\
+           [get_cells {reloc_old[166]$_DFF_P_}]\
+           [get_cells {reloc_old[167]$_DFF_P_}]\
+           [get_cells {reloc_old[168]$_DFF_P_}]\
+           [get_cells {reloc_old[169]$_DFF_P_}]\
+           [get_cells {reloc_old[16]$_DFF_P_}]\
+           [get_cells {reloc_old[170]$_DFF_P_}]\
+           [get_cells {reloc_old[171]$_DFF_P_}]\
+           [get_cells {reloc_old[172]$_DFF_P_}]\
+           [get_cells {reloc_old[173]$_DFF_P_}]\
+           [get_cells {reloc_old[174]$_DFF_P_}]\
+           [get_cells {reloc_old[175]$_DFF_P_}]\
+           [get_cells {reloc_old[176]$_DFF_P_}]\
+           [get_cells {reloc_old[177]$_DFF_P_}]\
+           [get_cells {reloc_old[178]$_DFF_P_}]\
+           [get_cells {reloc_old[179]$_DFF_P_}]\
+           [get_cells {reloc_old[17]$_DFF_P_}]\
+           [get_cells {reloc_old[180]$_DFF_P_}]\
+           [get_cells {reloc_old[181]$_DFF_P_}]\
+           [get_cells {reloc_old[182]$_DFF_P_}]\
+           [get_cells {reloc_old[183]$_DFF_P_}]\
+           [get_cells {reloc_old[184]$_DFF_P_}]\
+           [get_cells {reloc_old[185]$_DFF_P_}]\
+           [get_cells {reloc_old[186]$_DFF_P_}]\
+           [get_cells {reloc_old[187]$_DFF_P_}]\
+           [get_cells {reloc_old[188]$_DFF_P_}]\
+           [get_cells {reloc_old[189]$_DFF_P_}]\
+           [get_cells {reloc_old[18]$_DFF_P_}]\
+           [get_cells {reloc_old[190]$_DFF_P_}]\
+           [get_cells {reloc_old[191]$_DFF_P_}]\
+           [get_cells {reloc_old[192]$_DFF_P_}]\
+           [get_cells {reloc_old[193]$_DFF_P_}]\
+           [get_cells {reloc_old[194]$_DFF_P_}]\
+           [get_cells {reloc_old[195]$_DFF_P_}]\
+           [get_cells {reloc_old[196]$_DFF_P_}]\
+           [get_cells {reloc_old[197]$_DFF_P_}]\
+           [get_cells {reloc_old[198]$_DFF_P_}]\
+           [get_cells {reloc_old[199]$_DFF_P_}]\
+           [get_cells {reloc_old[19]$_DFF_P_}]\
+           [get_cells {reloc_old[1]$_DFF_P_}]\
+           [get_cells {reloc_old[200]$_DFF_P_}]\
+           [get_cells {reloc_old[201]$_DFF_P_}]\
+           [get_cells {reloc_old[202]$_DFF_P_}]\
+           [get_cells {reloc_old[203]$_DFF_P_}]\
+           [get_cells {reloc_old[204]$_DFF_P_}]\
+           [get_cells {reloc_old[205]$_DFF_P_}]\
+           [get_cells {reloc_old[206]$_DFF_P_}]\
+           [get_cells {reloc_old[207]$_DFF_P_}]\
+           [get_cells {reloc_old[20]$_DFF_P_}]\
+           [get_cells {reloc_old[21]$_DFF_P_}]\
+           [get_cells {reloc_old[22]$_DFF_P_}]\
+           [get_cells {reloc_old[23]$_DFF_P_}]\
+           [get_cells {reloc_old[24]$_DFF_P_}]\
+           [get_cells {reloc_old[25]$_DFF_P_}]\
+           [get_cells {reloc_old[26]$_DFF_P_}]\
+           [get_cells {reloc_old[27]$_DFF_P_}]\
+           [get_cells {reloc_old[28]$_DFF_P_}]\
+           [get_cells {reloc_old[29]$_DFF_P_}]\
+           [get_cells {reloc_old[2]$_DFF_P_}]\
+           [get_cells {reloc_old[30]$_DFF_P_}]\
+           [get_cells {reloc_old[31]$_DFF_P_}]\
+           [get_cells {reloc_old[32]$_DFF_P_}]\
+           [get_cells {reloc_old[33]$_DFF_P_}]\
+           [get_cells {reloc_old[34]$_DFF_P_}]\
+           [get_cells {reloc_old[35]$_DFF_P_}]\
+           [get_cells {reloc_old[36]$_DFF_P_}]\
+           [get_cells {reloc_old[37]$_DFF_P_}]\
+           [get_cells {reloc_old[38]$_DFF_P_}]\
+           [get_cells {reloc_old[39]$_DFF_P_}]\
+           [get_cells {reloc_old[3]$_DFF_P_}]\
+           [get_cells {reloc_old[40]$_DFF_P_}]\
+           [get_cells {reloc_old[41]$_DFF_P_}]\
+           [get_cells {reloc_old[42]$_DFF_P_}]\
+           [get_cells {reloc_old[43]$_DFF_P_}]\
+           [get_cells {reloc_old[44]$_DFF_P_}]\
+           [get_cells {reloc_old[45]$_DFF_P_}]\
+           [get_cells {reloc_old[46]$_DFF_P_}]\
+           [get_cells {reloc_old[47]$_DFF_P_}]\
+           [get_cells {reloc_old[48]$_DFF_P_}]\
+           [get_cells {reloc_old[49]$_DFF_P_}]\
+           [get_cells {reloc_old[4]$_DFF_P_}]\
+           [get_cells {reloc_old[50]$_DFF_P_}]\
+           [get_cells {reloc_old[51]$_DFF_P_}]\
+           [get_cells {reloc_old[52]$_DFF_P_}]\
+           [get_cells {reloc_old[53]$_DFF_P_}]\
+           [get_cells {reloc_old[54]$_DFF_P_}]\
+           [get_cells {reloc_old[55]$_DFF_P_}]\
+           [get_cells {reloc_old[56]$_DFF_P_}]\
+           [get_cells {reloc_old[57]$_DFF_P_}]\
+           [get_cells {reloc_old[58]$_DFF_P_}]\
+           [get_cells {reloc_old[59]$_DFF_P_}]\
+           [get_cells {reloc_old[5]$_DFF_P_}]\
+           [get_cells {reloc_old[60]$_DFF_P_}]\
+           [get_cells {reloc_old[61]$_DFF_P_}]\
+           [get_cells {reloc_old[62]$_DFF_P_}]\
+           [get_cells {reloc_old[63]$_DFF_P_}]\
+           [get_cells {reloc_old[64]$_DFF_P_}]\
+           [get_cells {reloc_old[65]$_DFF_P_}]\
+           [get_cells {reloc_old[66]$_DFF_P_}]\
+           [get_cells {reloc_old[67]$_DFF_P_}]\
+           [get_cells {reloc_old[68]$_DFF_P_}]\
+           [get_cells {reloc_old[69]$_DFF_P_}]\
+           [get_cells {reloc_old[6]$_DFF_P_}]\
+           [get_cells {reloc_old[70]$_DFF_P_}]\
+           [get_cells {reloc_old[71]$_DFF_P_}]\
+           [get_cells {reloc_old[72]$_DFF_P_}]\
+           [get_cells {reloc_old[73]$_DFF_P_}]\
+           [get_cells {reloc_old[74]$_DFF_P_}]\
+           [get_cells {reloc_old[75]$_DFF_P_}]\
+           [get_cells {reloc_old[76]$_DFF_P_}]\
+           [get_cells {reloc_old[77]$_DFF_P_}]\
+           [get_cells {reloc_old[78]$_DFF_P_}]\
+           [get_cells {reloc_old[79]$_DFF_P_}]\
+           [get_cells {reloc_old[7]$_DFF_P_}]\
+           [get_cells {reloc_old[80]$_DFF_P_}]\
+           [get_cells {reloc_old[81]$_DFF_P_}]\
+           [get_cells {reloc_old[82]$_DFF_P_}]\
+           [get_cells {reloc_old[83]$_DFF_P_}]\
+           [get_cells {reloc_old[84]$_DFF_P_}]\
+           [get_cells {reloc_old[85]$_DFF_P_}]\
+           [get_cells {reloc_old[86]$_DFF_P_}]\
+           [get_cells {reloc_old[87]$_DFF_P_}]\
+           [get_cells {reloc_old[88]$_DFF_P_}]\
+           [get_cells {reloc_old[89]$_DFF_P_}]\
+           [get_cells {reloc_old[8]$_DFF_P_}]\
+           [get_cells {reloc_old[90]$_DFF_P_}]\
+           [get_cells {reloc_old[91]$_DFF_P_}]\
+           [get_cells {reloc_old[92]$_DFF_P_}]\
+           [get_cells {reloc_old[93]$_DFF_P_}]\
+           [get_cells {reloc_old[94]$_DFF_P_}]\
+           [get_cells {reloc_old[95]$_DFF_P_}]\
+           [get_cells {reloc_old[96]$_DFF_P_}]\
+           [get_cells {reloc_old[97]$_DFF_P_}]\
+           [get_cells {reloc_old[98]$_DFF_P_}]\
+           [get_cells {reloc_old[99]$_DFF_P_}]\
+           [get_cells {reloc_old[9]$_DFF_P_}]\
+           [get_cells {reloc_pointer[0]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[100]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[101]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[102]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[103]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[104]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[105]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[106]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[107]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[108]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[109]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[10]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[110]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[111]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[112]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[113]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[114]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[115]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[116]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[117]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[118]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[119]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[11]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[120]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[121]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[122]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[123]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[124]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[125]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[126]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[127]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[128]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[129]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[12]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[130]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[131]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[132]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[133]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[134]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[135]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[136]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[137]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[138]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[139]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[13]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[140]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[141]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[142]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[143]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[144]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[145]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[146]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[147]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[148]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[149]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[14]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[150]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[151]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[152]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[153]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[154]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[155]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[156]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[157]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[158]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[159]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[15]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[160]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[161]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[162]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[163]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[164]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[165]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[166]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[167]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[168]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[169]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[16]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[170]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[171]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[172]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[173]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[174]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[175]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[176]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[177]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[178]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[179]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[17]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[180]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[181]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[182]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[183]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[184]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[185]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[186]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[187]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[188]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[189]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[18]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[190]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[191]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[19]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[1]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[20]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[21]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[22]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[23]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[24]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[25]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[26]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[27]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[28]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[29]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[2]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[30]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[31]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[32]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[33]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[34]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[35]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[36]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[37]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[38]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[39]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[3]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[40]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[41]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[42]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[43]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[44]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[45]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[46]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[47]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[48]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[49]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[4]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[50]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[51]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[52]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[53]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[54]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[55]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[56]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[57]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[58]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[59]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[5]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[60]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[61]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[62]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[63]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[64]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[65]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[66]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[67]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[68]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[69]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[6]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[70]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[71]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[72]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[73]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[74]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[75]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[76]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[77]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[78]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[79]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[7]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[80]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[81]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[82]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[83]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[84]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[85]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[86]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[87]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[88]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[89]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[8]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[90]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[91]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[92]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[93]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[94]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[95]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[96]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[97]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[98]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[99]$_SDFF_PN0_}]\
+           [get_cells {reloc_pointer[9]$_SDFF_PN0_}]\
+           [get_cells {reloc_sb[0]$_DFF_P_}]\
+           [get_cells {reloc_sb[100]$_DFF_P_}]\
+           [get_cells {reloc_sb[101]$_DFF_P_}]\
+           [get_cells {reloc_sb[102]$_DFF_P_}]\
+           [get_cells {reloc_sb[103]$_DFF_P_}]\
+           [get_cells {reloc_sb[104]$_DFF_P_}]\
+           [get_cells {reloc_sb[105]$_DFF_P_}]\
+           [get_cells {reloc_sb[106]$_DFF_P_}]\
+           [get_cells {reloc_sb[107]$_DFF_P_}]\
+           [get_cells {reloc_sb[108]$_DFF_P_}]\
+           [get_cells {reloc_sb[109]$_DFF_P_}]\
+           [get_cells {reloc_sb[10]$_DFF_P_}]\
+           [get_cells {reloc_sb[110]$_DFF_P_}]\
+           [get_cells {reloc_sb[111]$_DFF_P_}]\
+           [get_cells {reloc_sb[112]$_DFF_P_}]\
+           [get_cells {reloc_sb[113]$_DFF_P_}]\
+           [get_cells {reloc_sb[114]$_DFF_P_}]\
+           [get_cells {reloc_sb[115]$_DFF_P_}]\
+           [get_cells {reloc_sb[116]$_DFF_P_}]\
+           [get_cells {reloc_sb[117]$_DFF_P_}]\
+           [get_cells {reloc_sb[118]$_DFF_P_}]\
+           [get_cells {reloc_sb[119]$_DFF_P_}]\
+           [get_cells {reloc_sb[11]$_DFF_P_}]\
+           [get_cells {reloc_sb[120]$_DFF_P_}]\
+           [get_cells {reloc_sb[121]$_DFF_P_}]\
+           [get_cells {reloc_sb[122]$_DFF_P_}]\
+           [get_cells {reloc_sb[123]$_DFF_P_}]\
+           [get_cells {reloc_sb[124]$_DFF_P_}]\
+           [get_cells {reloc_sb[125]$_DFF_P_}]\
+           [get_cells {reloc_sb[126]$_DFF_P_}]\
+           [get_cells {reloc_sb[127]$_DFF_P_}]\
+           [get_cells {reloc_sb[128]$_DFF_P_}]\
+           [get_cells {reloc_sb[129]$_DFF_P_}]\
+           [get_cells {reloc_sb[12]$_DFF_P_}]\
+           [get_cells {reloc_sb[130]$_DFF_P_}]\
+           [get_cells {reloc_sb[131]$_DFF_P_}]\
+           [get_cells {reloc_sb[132]$_DFF_P_}]\
+           [get_cells {reloc_sb[133]$_DFF_P_}]\
+           [get_cells {reloc_sb[134]$_DFF_P_}]\
+           [get_cells {reloc_sb[135]$_DFF_P_}]\
+           [get_cells {reloc_sb[136]$_DFF_P_}]\
+           [get_cells {reloc_sb[137]$_DFF_P_}]\
+           [get_cells {reloc_sb[138]$_DFF_P_}]\
+           [get_cells {reloc_sb[139]$_DFF_P_}]\
+           [get_cells {reloc_sb[13]$_DFF_P_}]\
+           [get_cells {reloc_sb[140]$_DFF_P_}]\
+           [get_cells {reloc_sb[141]$_DFF_P_}]\
+           [get_cells {reloc_sb[142]$_DFF_P_}]\
+           [get_cells {reloc_sb[143]$_DFF_P_}]\
+           [get_cells {reloc_sb[144]$_DFF_P_}]\
+           [get_cells {reloc_sb[145]$_DFF_P_}]\
+           [get_cells {reloc_sb[146]$_DFF_P_}]\
+           [get_cells {reloc_sb[147]$_DFF_P_}]\
+           [get_cells {reloc_sb[148]$_DFF_P_}]\
+           [get_cells {reloc_sb[149]$_DFF_P_}]\
+           [get_cells {reloc_sb[14]$_DFF_P_}]\
+           [get_cells {reloc_sb[150]$_DFF_P_}]\
+           [get_cells {reloc_sb[151]$_DFF_P_}]\
+           [get_cells {reloc_sb[152]$_DFF_P_}]\
+           [get_cells {reloc_sb[153]$_DFF_P_}]\
+           [get_cells {reloc_sb[154]$_DFF_P_}]\
+           [get_cells {reloc_sb[155]$_DFF_P_}]\
+           [get_cells {reloc_sb[156]$_DFF_P_}]\
+           [get_cells {reloc_sb[157]$_DFF_P_}]\
+           [get_cells {reloc_sb[158]$_DFF_P_}]\
+           [get_cells {reloc_sb[159]$_DFF_P_}]\
+           [get_cells {reloc_sb[15]$_DFF_P_}]\
+           [get_cells {reloc_sb[160]$_DFF_P_}]\
+           [get_cells {reloc_sb[161]$_DFF_P_}]\
+           [get_cells {reloc_sb[162]$_DFF_P_}]\
+           [get_cells {reloc_sb[163]$_DFF_P_}]\
+           [get_cells {reloc_sb[164]$_DFF_P_}]\
+           [get_cells {reloc_sb[165]$_DFF_P_}]\
+           [get_cells {reloc_sb[166]$_DFF_P_}]\
+           [get_cells {reloc_sb[167]$_DFF_P_}]\
+           [get_cells {reloc_sb[168]$_DFF_P_}]\
+           [get_cells {reloc_sb[169]$_DFF_P_}]\
+           [get_cells {reloc_sb[16]$_DFF_P_}]\
+           [get_cells {reloc_sb[170]$_DFF_P_}]\
+           [get_cells {reloc_sb[171]$_DFF_P_}]\
+           [get_cells {reloc_sb[172]$_DFF_P_}]\
+           [get_cells {reloc_sb[173]$_DFF_P_}]\
+           [get_cells {reloc_sb[174]$_DFF_P_}]\
+           [get_cells {reloc_sb[175]$_DFF_P_}]\
+           [get_cells {reloc_sb[176]$_DFF_P_}]\
+           [get_cells {reloc_sb[177]$_DFF_P_}]\
+           [get_cells {reloc_sb[178]$_DFF_P_}]\
+           [get_cells {reloc_sb[179]$_DFF_P_}]\
+           [get_cells {reloc_sb[17]$_DFF_P_}]\
+           [get_cells {reloc_sb[180]$_DFF_P_}]\
+           [get_cells {reloc_sb[181]$_DFF_P_}]\
+           [get_cells {reloc_sb[182]$_DFF_P_}]\
+           [get_cells {reloc_sb[183]$_DFF_P_}]\
+           [get_cells {reloc_sb[184]$_DFF_P_}]\
+           [get_cells {reloc_sb[185]$_DFF_P_}]\
+           [get_cells {reloc_sb[186]$_DFF_P_}]\
+           [get_cells {reloc_sb[187]$_DFF_P_}]\
+           [get_cells {reloc_sb[188]$_DFF_P_}]\
+           [get_cells {reloc_sb[189]$_DFF_P_}]\
+           [get_cells {reloc_sb[18]$_DFF_P_}]\
+           [get_cells {reloc_sb[190]$_DFF_P_}]\
+           [get_cells {reloc_sb[191]$_DFF_P_}]\
+           [get_cells {reloc_sb[19]$_DFF_P_}]\
+           [get_cells {reloc_sb[1]$_DFF_P_}]\
+           [get_cells {reloc_sb[20]$_DFF_P_}]\
+           [get_cells {reloc_sb[21]$_DFF_P_}]\
+           [get_cells {reloc_sb[22]$_DFF_P_}]\
+           [get_cells {reloc_sb[23]$_DFF_P_}]\
+           [get_cells {reloc_sb[24]$_DFF_P_}]\
+           [get_cells {reloc_sb[25]$_DFF_P_}]\
+           [get_cells {reloc_sb[26]$_DFF_P_}]\
+           [get_cells {reloc_sb[27]$_DFF_P_}]\
+           [get_cells {reloc_sb[28]$_DFF_P_}]\
+           [get_cells {reloc_sb[29]$_DFF_P_}]\
+           [get_cells {reloc_sb[2]$_DFF_P_}]\
+           [get_cells {reloc_sb[30]$_DFF_P_}]\
+           [get_cells {reloc_sb[31]$_DFF_P_}]\
+           [get_cells {reloc_sb[32]$_DFF_P_}]\
+           [get_cells {reloc_sb[33]$_DFF_P_}]\
+           [get_cells {reloc_sb[34]$_DFF_P_}]\
+           [get_cells {reloc_sb[35]$_DFF_P_}]\
+           [get_cells {reloc_sb[36]$_DFF_P_}]\
+           [get_cells {reloc_sb[37]$_DFF_P_}]\
+           [get_cells {reloc_sb[38]$_DFF_P_}]\
+           [get_cells {reloc_sb[39]$_DFF_P_}]\
+           [get_cells {reloc_sb[3]$_DFF_P_}]\
+           [get_cells {reloc_sb[40]$_DFF_P_}]\
+           [get_cells {reloc_sb[41]$_DFF_P_}]\
+           [get_cells {reloc_sb[42]$_DFF_P_}]\
+           [get_cells {reloc_sb[43]$_DFF_P_}]\
+           [get_cells {reloc_sb[44]$_DFF_P_}]\
+           [get_cells {reloc_sb[45]$_DFF_P_}]\
+           [get_cells {reloc_sb[46]$_DFF_P_}]\
+           [get_cells {reloc_sb[47]$_DFF_P_}]\
+           [get_cells {reloc_sb[48]$_DFF_P_}]\
+           [get_cells {reloc_sb[49]$_DFF_P_}]\
+           [get_cells {reloc_sb[4]$_DFF_P_}]\
+           [get_cells {reloc_sb[50]$_DFF_P_}]\
+           [get_cells {reloc_sb[51]$_DFF_P_}]\
+           [get_cells {reloc_sb[52]$_DFF_P_}]\
+           [get_cells {reloc_sb[53]$_DFF_P_}]\
+           [get_cells {reloc_sb[54]$_DFF_P_}]\
+           [get_cells {reloc_sb[55]$_DFF_P_}]\
+           [get_cells {reloc_sb[56]$_DFF_P_}]\
+           [get_cells {reloc_sb[57]$_DFF_P_}]\
+           [get_cells {reloc_sb[58]$_DFF_P_}]\
+           [get_cells {reloc_sb[59]$_DFF_P_}]\
+           [get_cells {reloc_sb[5]$_DFF_P_}]\
+           [get_cells {reloc_sb[60]$_DFF_P_}]\
+           [get_cells {reloc_sb[61]$_DFF_P_}]\
+           [get_cells {reloc_sb[62]$_DFF_P_}]\
+           [get_cells {reloc_sb[63]$_DFF_P_}]\
+           [get_cells {reloc_sb[64]$_DFF_P_}]\
+           [get_cells {reloc_sb[65]$_DFF_P_}]\
+           [get_cells {reloc_sb[66]$_DFF_P_}]\
+           [get_cells {reloc_sb[67]$_DFF_P_}]\
+           [get_cells {reloc_sb[68]$_DFF_P_}]\
+           [get_cells {reloc_sb[69]$_DFF_P_}]\
+           [get_cells {reloc_sb[6]$_DFF_P_}]\
+           [get_cells {reloc_sb[70]$_DFF_P_}]\
+           [get_cells {reloc_sb[71]$_DFF_P_}]\
+           [get_cells {reloc_sb[72]$_DFF_P_}]\
+           [get_cells {reloc_sb[73]$_DFF_P_}]\
+           [get_cells {reloc_sb[74]$_DFF_P_}]\
+           [get_cells {reloc_sb[75]$_DFF_P_}]\
+           [get_cells {reloc_sb[76]$_DFF_P_}]\
+           [get_cells {reloc_sb[77]$_DFF_P_}]\
+           [get_cells {reloc_sb[78]$_DFF_P_}]\
+           [get_cells {reloc_sb[79]$_DFF_P_}]\
+           [get_cells {reloc_sb[7]$_DFF_P_}]\
+           [get_cells {reloc_sb[80]$_DFF_P_}]\
+           [get_cells {reloc_sb[81]$_DFF_P_}]\
+           [get_cells {reloc_sb[82]$_DFF_P_}]\
+           [get_cells {reloc_sb[83]$_DFF_P_}]\
+           [get_cells {reloc_sb[84]$_DFF_P_}]\
+           [get_cells {reloc_sb[85]$_DFF_P_}]\
+           [get_cells {reloc_sb[86]$_DFF_P_}]\
+           [get_cells {reloc_sb[87]$_DFF_P_}]\
+           [get_cells {reloc_sb[88]$_DFF_P_}]\
+           [get_cells {reloc_sb[89]$_DFF_P_}]\
+           [get_cells {reloc_sb[8]$_DFF_P_}]\
+           [get_cells {reloc_sb[90]$_DFF_P_}]\
+           [get_cells {reloc_sb[91]$_DFF_P_}]\
+           [get_cells {reloc_sb[92]$_DFF_P_}]\
+           [get_cells {reloc_sb[93]$_DFF_P_}]\
+           [get_cells {reloc_sb[94]$_DFF_P_}]\
+           [get_cells {reloc_sb[95]$_DFF_P_}]\
+           [get_cells {reloc_sb[96]$_DFF_P_}]\
+           [get_cells {reloc_sb[97]$_DFF_P_}]\
+           [get_cells {reloc_sb[98]$_DFF_P_}]\
+           [get_cells {reloc_sb[99]$_DFF_P_}]\
+           [get_cells {reloc_sb[9]$_DFF_P_}]\
+           [get_cells {remap_done_index[0]$_DFF_P_}]\
+           [get_cells {remap_done_index[1]$_DFF_P_}]\
+           [get_cells {remap_done_index[2]$_DFF_P_}]\
+           [get_cells {remap_done_index[3]$_DFF_P_}]\
            [get_cells {remap_write_request$_SDFFE_PN0P_}]\
            [get_cells {request_dram_command[10]$_SDFFE_PP0P_}]\
            [get_cells {request_dram_command[19]$_DFF_P_}]\
@@ -2360,19 +2360,19 @@ set_max_delay -ignore_clock_latency\
            [get_cells {spare_count[2]$_SDFF_PN0_}]\
            [get_cells {spare_count[3]$_SDFF_PN0_}]\
            [get_cells {spare_count[4]$_SDFF_PN0_}]\
-           [get_cells {spare_push_phys[0]$_DFFE_PP_}]\
-           [get_cells {spare_push_phys[10]$_DFFE_PP_}]\
-           [get_cells {spare_push_phys[11]$_DFFE_PP_}]\
-           [get_cells {spare_push_phys[12]$_DFFE_PP_}]\
-           [get_cells {spare_push_phys[1]$_DFFE_PP_}]\
-           [get_cells {spare_push_phys[2]$_DFFE_PP_}]\
-           [get_cells {spare_push_phys[3]$_DFFE_PP_}]\
-           [get_cells {spare_push_phys[4]$_DFFE_PP_}]\
-           [get_cells {spare_push_phys[5]$_DFFE_PP_}]\
-           [get_cells {spare_push_phys[6]$_DFFE_PP_}]\
-           [get_cells {spare_push_phys[7]$_DFFE_PP_}]\
-           [get_cells {spare_push_phys[8]$_DFFE_PP_}]\
-           [get_cells {spare_push_phys[9]$_DFFE_PP_}]\
+           [get_cells {spare_push_phys[0]$_DFF_P_}]\
+           [get_cells {spare_push_phys[10]$_DFF_P_}]\
+           [get_cells {spare_push_phys[11]$_DFF_P_}]\
+           [get_cells {spare_push_phys[12]$_DFF_P_}]\
+           [get_cells {spare_push_phys[1]$_DFF_P_}]\
+           [get_cells {spare_push_phys[2]$_DFF_P_}]\
+           [get_cells {spare_push_phys[3]$_DFF_P_}]\
+           [get_cells {spare_push_phys[4]$_DFF_P_}]\
+           [get_cells {spare_push_phys[5]$_DFF_P_}]\
+           [get_cells {spare_push_phys[6]$_DFF_P_}]\
+           [get_cells {spare_push_phys[7]$_DFF_P_}]\
+           [get_cells {spare_push_phys[8]$_DFF_P_}]\
+           [get_cells {spare_push_phys[9]$_DFF_P_}]\
            [get_cells {stat_before_run$_SDFF_PN0_}]\
            [get_cells {stat_unknown$_SDFF_PN0_}]\
            [get_cells {sweep_word[0]$_SDFFE_PN0P_}]\
@@ -2391,903 +2391,903 @@ set_max_delay -ignore_clock_latency\
            [get_cells {tracker_free_count[4]$_SDFFE_PN0P_}]\
            [get_cells {tracker_free_count[5]$_SDFFE_PN1P_}]\
            [get_cells {tracker_free_count[6]$_SDFFE_PN0P_}]\
-           [get_cells {tracker_page[0]$_DFFE_PP_}]\
-           [get_cells {tracker_page[100]$_DFFE_PP_}]\
-           [get_cells {tracker_page[101]$_DFFE_PP_}]\
-           [get_cells {tracker_page[102]$_DFFE_PP_}]\
-           [get_cells {tracker_page[103]$_DFFE_PP_}]\
-           [get_cells {tracker_page[104]$_DFFE_PP_}]\
-           [get_cells {tracker_page[105]$_DFFE_PP_}]\
-           [get_cells {tracker_page[106]$_DFFE_PP_}]\
-           [get_cells {tracker_page[107]$_DFFE_PP_}]\
-           [get_cells {tracker_page[108]$_DFFE_PP_}]\
-           [get_cells {tracker_page[109]$_DFFE_PP_}]\
-           [get_cells {tracker_page[10]$_DFFE_PP_}]\
-           [get_cells {tracker_page[110]$_DFFE_PP_}]\
-           [get_cells {tracker_page[111]$_DFFE_PP_}]\
-           [get_cells {tracker_page[112]$_DFFE_PP_}]\
-           [get_cells {tracker_page[113]$_DFFE_PP_}]\
-           [get_cells {tracker_page[114]$_DFFE_PP_}]\
-           [get_cells {tracker_page[115]$_DFFE_PP_}]\
-           [get_cells {tracker_page[116]$_DFFE_PP_}]\
-           [get_cells {tracker_page[117]$_DFFE_PP_}]\
-           [get_cells {tracker_page[118]$_DFFE_PP_}]\
-           [get_cells {tracker_page[119]$_DFFE_PP_}]\
-           [get_cells {tracker_page[11]$_DFFE_PP_}]\
-           [get_cells {tracker_page[120]$_DFFE_PP_}]\
-           [get_cells {tracker_page[121]$_DFFE_PP_}]\
-           [get_cells {tracker_page[122]$_DFFE_PP_}]\
-           [get_cells {tracker_page[123]$_DFFE_PP_}]\
-           [get_cells {tracker_page[124]$_DFFE_PP_}]\
-           [get_cells {tracker_page[125]$_DFFE_PP_}]\
-           [get_cells {tracker_page[126]$_DFFE_PP_}]\
-           [get_cells {tracker_page[127]$_DFFE_PP_}]\
-           [get_cells {tracker_page[128]$_DFFE_PP_}]\
-           [get_cells {tracker_page[129]$_DFFE_PP_}]\
-           [get_cells {tracker_page[12]$_DFFE_PP_}]\
-           [get_cells {tracker_page[130]$_DFFE_PP_}]\
-           [get_cells {tracker_page[131]$_DFFE_PP_}]\
-           [get_cells {tracker_page[132]$_DFFE_PP_}]\
-           [get_cells {tracker_page[133]$_DFFE_PP_}]\
-           [get_cells {tracker_page[134]$_DFFE_PP_}]\
-           [get_cells {tracker_page[135]$_DFFE_PP_}]\
-           [get_cells {tracker_page[136]$_DFFE_PP_}]\
-           [get_cells {tracker_page[137]$_DFFE_PP_}]\
-           [get_cells {tracker_page[138]$_DFFE_PP_}]\
-           [get_cells {tracker_page[139]$_DFFE_PP_}]\
-           [get_cells {tracker_page[13]$_DFFE_PP_}]\
-           [get_cells {tracker_page[140]$_DFFE_PP_}]\
-           [get_cells {tracker_page[141]$_DFFE_PP_}]\
-           [get_cells {tracker_page[142]$_DFFE_PP_}]\
-           [get_cells {tracker_page[143]$_DFFE_PP_}]\
-           [get_cells {tracker_page[144]$_DFFE_PP_}]\
-           [get_cells {tracker_page[145]$_DFFE_PP_}]\
-           [get_cells {tracker_page[146]$_DFFE_PP_}]\
-           [get_cells {tracker_page[147]$_DFFE_PP_}]\
-           [get_cells {tracker_page[148]$_DFFE_PP_}]\
-           [get_cells {tracker_page[149]$_DFFE_PP_}]\
-           [get_cells {tracker_page[14]$_DFFE_PP_}]\
-           [get_cells {tracker_page[150]$_DFFE_PP_}]\
-           [get_cells {tracker_page[151]$_DFFE_PP_}]\
-           [get_cells {tracker_page[152]$_DFFE_PP_}]\
-           [get_cells {tracker_page[153]$_DFFE_PP_}]\
-           [get_cells {tracker_page[154]$_DFFE_PP_}]\
-           [get_cells {tracker_page[155]$_DFFE_PP_}]\
-           [get_cells {tracker_page[156]$_DFFE_PP_}]\
-           [get_cells {tracker_page[157]$_DFFE_PP_}]\
-           [get_cells {tracker_page[158]$_DFFE_PP_}]\
-           [get_cells {tracker_page[159]$_DFFE_PP_}]\
-           [get_cells {tracker_page[15]$_DFFE_PP_}]\
-           [get_cells {tracker_page[160]$_DFFE_PP_}]\
-           [get_cells {tracker_page[161]$_DFFE_PP_}]\
-           [get_cells {tracker_page[162]$_DFFE_PP_}]\
-           [get_cells {tracker_page[163]$_DFFE_PP_}]\
-           [get_cells {tracker_page[164]$_DFFE_PP_}]\
-           [get_cells {tracker_page[165]$_DFFE_PP_}]\
-           [get_cells {tracker_page[166]$_DFFE_PP_}]\
-           [get_cells {tracker_page[167]$_DFFE_PP_}]\
-           [get_cells {tracker_page[168]$_DFFE_PP_}]\
-           [get_cells {tracker_page[169]$_DFFE_PP_}]\
-           [get_cells {tracker_page[16]$_DFFE_PP_}]\
-           [get_cells {tracker_page[170]$_DFFE_PP_}]\
-           [get_cells {tracker_page[171]$_DFFE_PP_}]\
-           [get_cells {tracker_page[172]$_DFFE_PP_}]\
-           [get_cells {tracker_page[173]$_DFFE_PP_}]\
-           [get_cells {tracker_page[174]$_DFFE_PP_}]\
-           [get_cells {tracker_page[175]$_DFFE_PP_}]\
-           [get_cells {tracker_page[176]$_DFFE_PP_}]\
-           [get_cells {tracker_page[177]$_DFFE_PP_}]\
-           [get_cells {tracker_page[178]$_DFFE_PP_}]\
-           [get_cells {tracker_page[179]$_DFFE_PP_}]\
-           [get_cells {tracker_page[17]$_DFFE_PP_}]\
-           [get_cells {tracker_page[180]$_DFFE_PP_}]\
-           [get_cells {tracker_page[181]$_DFFE_PP_}]\
-           [get_cells {tracker_page[182]$_DFFE_PP_}]\
-           [get_cells {tracker_page[183]$_DFFE_PP_}]\
-           [get_cells {tracker_page[184]$_DFFE_PP_}]\
-           [get_cells {tracker_page[185]$_DFFE_PP_}]\
-           [get_cells {tracker_page[186]$_DFFE_PP_}]\
-           [get_cells {tracker_page[187]$_DFFE_PP_}]\
-           [get_cells {tracker_page[188]$_DFFE_PP_}]\
-           [get_cells {tracker_page[189]$_DFFE_PP_}]\
-           [get_cells {tracker_page[18]$_DFFE_PP_}]\
-           [get_cells {tracker_page[190]$_DFFE_PP_}]\
-           [get_cells {tracker_page[191]$_DFFE_PP_}]\
-           [get_cells {tracker_page[192]$_DFFE_PP_}]\
-           [get_cells {tracker_page[193]$_DFFE_PP_}]\
-           [get_cells {tracker_page[194]$_DFFE_PP_}]\
-           [get_cells {tracker_page[195]$_DFFE_PP_}]\
-           [get_cells {tracker_page[196]$_DFFE_PP_}]\
-           [get_cells {tracker_page[197]$_DFFE_PP_}]\
-           [get_cells {tracker_page[198]$_DFFE_PP_}]\
-           [get_cells {tracker_page[199]$_DFFE_PP_}]\
-           [get_cells {tracker_page[19]$_DFFE_PP_}]\
-           [get_cells {tracker_page[1]$_DFFE_PP_}]\
-           [get_cells {tracker_page[200]$_DFFE_PP_}]\
-           [get_cells {tracker_page[201]$_DFFE_PP_}]\
-           [get_cells {tracker_page[202]$_DFFE_PP_}]\
-           [get_cells {tracker_page[203]$_DFFE_PP_}]\
-           [get_cells {tracker_page[204]$_DFFE_PP_}]\
-           [get_cells {tracker_page[205]$_DFFE_PP_}]\
-           [get_cells {tracker_page[206]$_DFFE_PP_}]\
-           [get_cells {tracker_page[207]$_DFFE_PP_}]\
-           [get_cells {tracker_page[208]$_DFFE_PP_}]\
-           [get_cells {tracker_page[209]$_DFFE_PP_}]\
-           [get_cells {tracker_page[20]$_DFFE_PP_}]\
-           [get_cells {tracker_page[210]$_DFFE_PP_}]\
-           [get_cells {tracker_page[211]$_DFFE_PP_}]\
-           [get_cells {tracker_page[212]$_DFFE_PP_}]\
-           [get_cells {tracker_page[213]$_DFFE_PP_}]\
-           [get_cells {tracker_page[214]$_DFFE_PP_}]\
-           [get_cells {tracker_page[215]$_DFFE_PP_}]\
-           [get_cells {tracker_page[216]$_DFFE_PP_}]\
-           [get_cells {tracker_page[217]$_DFFE_PP_}]\
-           [get_cells {tracker_page[218]$_DFFE_PP_}]\
-           [get_cells {tracker_page[219]$_DFFE_PP_}]\
-           [get_cells {tracker_page[21]$_DFFE_PP_}]\
-           [get_cells {tracker_page[220]$_DFFE_PP_}]\
-           [get_cells {tracker_page[221]$_DFFE_PP_}]\
-           [get_cells {tracker_page[222]$_DFFE_PP_}]\
-           [get_cells {tracker_page[223]$_DFFE_PP_}]\
-           [get_cells {tracker_page[224]$_DFFE_PP_}]\
-           [get_cells {tracker_page[225]$_DFFE_PP_}]\
-           [get_cells {tracker_page[226]$_DFFE_PP_}]\
-           [get_cells {tracker_page[227]$_DFFE_PP_}]\
-           [get_cells {tracker_page[228]$_DFFE_PP_}]\
-           [get_cells {tracker_page[229]$_DFFE_PP_}]\
-           [get_cells {tracker_page[22]$_DFFE_PP_}]\
-           [get_cells {tracker_page[230]$_DFFE_PP_}]\
-           [get_cells {tracker_page[231]$_DFFE_PP_}]\
-           [get_cells {tracker_page[232]$_DFFE_PP_}]\
-           [get_cells {tracker_page[233]$_DFFE_PP_}]\
-           [get_cells {tracker_page[234]$_DFFE_PP_}]\
-           [get_cells {tracker_page[235]$_DFFE_PP_}]\
-           [get_cells {tracker_page[236]$_DFFE_PP_}]\
-           [get_cells {tracker_page[237]$_DFFE_PP_}]\
-           [get_cells {tracker_page[238]$_DFFE_PP_}]\
-           [get_cells {tracker_page[239]$_DFFE_PP_}]\
-           [get_cells {tracker_page[23]$_DFFE_PP_}]\
-           [get_cells {tracker_page[240]$_DFFE_PP_}]\
-           [get_cells {tracker_page[241]$_DFFE_PP_}]\
-           [get_cells {tracker_page[242]$_DFFE_PP_}]\
-           [get_cells {tracker_page[243]$_DFFE_PP_}]\
-           [get_cells {tracker_page[244]$_DFFE_PP_}]\
-           [get_cells {tracker_page[245]$_DFFE_PP_}]\
-           [get_cells {tracker_page[246]$_DFFE_PP_}]\
-           [get_cells {tracker_page[247]$_DFFE_PP_}]\
-           [get_cells {tracker_page[248]$_DFFE_PP_}]\
-           [get_cells {tracker_page[249]$_DFFE_PP_}]\
-           [get_cells {tracker_page[24]$_DFFE_PP_}]\
-           [get_cells {tracker_page[250]$_DFFE_PP_}]\
-           [get_cells {tracker_page[251]$_DFFE_PP_}]\
-           [get_cells {tracker_page[252]$_DFFE_PP_}]\
-           [get_cells {tracker_page[253]$_DFFE_PP_}]\
-           [get_cells {tracker_page[254]$_DFFE_PP_}]\
-           [get_cells {tracker_page[255]$_DFFE_PP_}]\
-           [get_cells {tracker_page[256]$_DFFE_PP_}]\
-           [get_cells {tracker_page[257]$_DFFE_PP_}]\
-           [get_cells {tracker_page[258]$_DFFE_PP_}]\
-           [get_cells {tracker_page[259]$_DFFE_PP_}]\
-           [get_cells {tracker_page[25]$_DFFE_PP_}]\
-           [get_cells {tracker_page[260]$_DFFE_PP_}]\
-           [get_cells {tracker_page[261]$_DFFE_PP_}]\
-           [get_cells {tracker_page[262]$_DFFE_PP_}]\
-           [get_cells {tracker_page[263]$_DFFE_PP_}]\
-           [get_cells {tracker_page[264]$_DFFE_PP_}]\
-           [get_cells {tracker_page[265]$_DFFE_PP_}]\
-           [get_cells {tracker_page[266]$_DFFE_PP_}]\
-           [get_cells {tracker_page[267]$_DFFE_PP_}]\
-           [get_cells {tracker_page[268]$_DFFE_PP_}]\
-           [get_cells {tracker_page[269]$_DFFE_PP_}]\
-           [get_cells {tracker_page[26]$_DFFE_PP_}]\
-           [get_cells {tracker_page[270]$_DFFE_PP_}]\
-           [get_cells {tracker_page[271]$_DFFE_PP_}]\
-           [get_cells {tracker_page[272]$_DFFE_PP_}]\
-           [get_cells {tracker_page[273]$_DFFE_PP_}]\
-           [get_cells {tracker_page[274]$_DFFE_PP_}]\
-           [get_cells {tracker_page[275]$_DFFE_PP_}]\
-           [get_cells {tracker_page[276]$_DFFE_PP_}]\
-           [get_cells {tracker_page[277]$_DFFE_PP_}]\
-           [get_cells {tracker_page[278]$_DFFE_PP_}]\
-           [get_cells {tracker_page[279]$_DFFE_PP_}]\
-           [get_cells {tracker_page[27]$_DFFE_PP_}]\
-           [get_cells {tracker_page[280]$_DFFE_PP_}]\
-           [get_cells {tracker_page[281]$_DFFE_PP_}]\
-           [get_cells {tracker_page[282]$_DFFE_PP_}]\
-           [get_cells {tracker_page[283]$_DFFE_PP_}]\
-           [get_cells {tracker_page[284]$_DFFE_PP_}]\
-           [get_cells {tracker_page[285]$_DFFE_PP_}]\
-           [get_cells {tracker_page[286]$_DFFE_PP_}]\
-           [get_cells {tracker_page[287]$_DFFE_PP_}]\
-           [get_cells {tracker_page[288]$_DFFE_PP_}]\
-           [get_cells {tracker_page[289]$_DFFE_PP_}]\
-           [get_cells {tracker_page[28]$_DFFE_PP_}]\
-           [get_cells {tracker_page[290]$_DFFE_PP_}]\
-           [get_cells {tracker_page[291]$_DFFE_PP_}]\
-           [get_cells {tracker_page[292]$_DFFE_PP_}]\
-           [get_cells {tracker_page[293]$_DFFE_PP_}]\
-           [get_cells {tracker_page[294]$_DFFE_PP_}]\
-           [get_cells {tracker_page[295]$_DFFE_PP_}]\
-           [get_cells {tracker_page[296]$_DFFE_PP_}]\
-           [get_cells {tracker_page[297]$_DFFE_PP_}]\
-           [get_cells {tracker_page[298]$_DFFE_PP_}]\
-           [get_cells {tracker_page[299]$_DFFE_PP_}]\
-           [get_cells {tracker_page[29]$_DFFE_PP_}]\
-           [get_cells {tracker_page[2]$_DFFE_PP_}]\
-           [get_cells {tracker_page[300]$_DFFE_PP_}]\
-           [get_cells {tracker_page[301]$_DFFE_PP_}]\
-           [get_cells {tracker_page[302]$_DFFE_PP_}]\
-           [get_cells {tracker_page[303]$_DFFE_PP_}]\
-           [get_cells {tracker_page[304]$_DFFE_PP_}]\
-           [get_cells {tracker_page[305]$_DFFE_PP_}]\
-           [get_cells {tracker_page[306]$_DFFE_PP_}]\
-           [get_cells {tracker_page[307]$_DFFE_PP_}]\
-           [get_cells {tracker_page[308]$_DFFE_PP_}]\
-           [get_cells {tracker_page[309]$_DFFE_PP_}]\
-           [get_cells {tracker_page[30]$_DFFE_PP_}]\
-           [get_cells {tracker_page[310]$_DFFE_PP_}]\
-           [get_cells {tracker_page[311]$_DFFE_PP_}]\
-           [get_cells {tracker_page[312]$_DFFE_PP_}]\
-           [get_cells {tracker_page[313]$_DFFE_PP_}]\
-           [get_cells {tracker_page[314]$_DFFE_PP_}]\
-           [get_cells {tracker_page[315]$_DFFE_PP_}]\
-           [get_cells {tracker_page[316]$_DFFE_PP_}]\
-           [get_cells {tracker_page[317]$_DFFE_PP_}]\
-           [get_cells {tracker_page[318]$_DFFE_PP_}]\
-           [get_cells {tracker_page[319]$_DFFE_PP_}]\
-           [get_cells {tracker_page[31]$_DFFE_PP_}]\
-           [get_cells {tracker_page[320]$_DFFE_PP_}]\
-           [get_cells {tracker_page[321]$_DFFE_PP_}]\
-           [get_cells {tracker_page[322]$_DFFE_PP_}]\
-           [get_cells {tracker_page[323]$_DFFE_PP_}]\
-           [get_cells {tracker_page[324]$_DFFE_PP_}]\
-           [get_cells {tracker_page[325]$_DFFE_PP_}]\
-           [get_cells {tracker_page[326]$_DFFE_PP_}]\
-           [get_cells {tracker_page[327]$_DFFE_PP_}]\
-           [get_cells {tracker_page[328]$_DFFE_PP_}]\
-           [get_cells {tracker_page[329]$_DFFE_PP_}]\
-           [get_cells {tracker_page[32]$_DFFE_PP_}]\
-           [get_cells {tracker_page[330]$_DFFE_PP_}]\
-           [get_cells {tracker_page[331]$_DFFE_PP_}]\
-           [get_cells {tracker_page[332]$_DFFE_PP_}]\
-           [get_cells {tracker_page[333]$_DFFE_PP_}]\
-           [get_cells {tracker_page[334]$_DFFE_PP_}]\
-           [get_cells {tracker_page[335]$_DFFE_PP_}]\
-           [get_cells {tracker_page[336]$_DFFE_PP_}]\
-           [get_cells {tracker_page[337]$_DFFE_PP_}]\
-           [get_cells {tracker_page[338]$_DFFE_PP_}]\
-           [get_cells {tracker_page[339]$_DFFE_PP_}]\
-           [get_cells {tracker_page[33]$_DFFE_PP_}]\
-           [get_cells {tracker_page[340]$_DFFE_PP_}]\
-           [get_cells {tracker_page[341]$_DFFE_PP_}]\
-           [get_cells {tracker_page[342]$_DFFE_PP_}]\
-           [get_cells {tracker_page[343]$_DFFE_PP_}]\
-           [get_cells {tracker_page[344]$_DFFE_PP_}]\
-           [get_cells {tracker_page[345]$_DFFE_PP_}]\
-           [get_cells {tracker_page[346]$_DFFE_PP_}]\
-           [get_cells {tracker_page[347]$_DFFE_PP_}]\
-           [get_cells {tracker_page[348]$_DFFE_PP_}]\
-           [get_cells {tracker_page[349]$_DFFE_PP_}]\
-           [get_cells {tracker_page[34]$_DFFE_PP_}]\
-           [get_cells {tracker_page[350]$_DFFE_PP_}]\
-           [get_cells {tracker_page[351]$_DFFE_PP_}]\
-           [get_cells {tracker_page[352]$_DFFE_PP_}]\
-           [get_cells {tracker_page[353]$_DFFE_PP_}]\
-           [get_cells {tracker_page[354]$_DFFE_PP_}]\
-           [get_cells {tracker_page[355]$_DFFE_PP_}]\
-           [get_cells {tracker_page[356]$_DFFE_PP_}]\
-           [get_cells {tracker_page[357]$_DFFE_PP_}]\
-           [get_cells {tracker_page[358]$_DFFE_PP_}]\
-           [get_cells {tracker_page[359]$_DFFE_PP_}]\
-           [get_cells {tracker_page[35]$_DFFE_PP_}]\
-           [get_cells {tracker_page[360]$_DFFE_PP_}]\
-           [get_cells {tracker_page[361]$_DFFE_PP_}]\
-           [get_cells {tracker_page[362]$_DFFE_PP_}]\
-           [get_cells {tracker_page[363]$_DFFE_PP_}]\
-           [get_cells {tracker_page[364]$_DFFE_PP_}]\
-           [get_cells {tracker_page[365]$_DFFE_PP_}]\
-           [get_cells {tracker_page[366]$_DFFE_PP_}]\
-           [get_cells {tracker_page[367]$_DFFE_PP_}]\
-           [get_cells {tracker_page[368]$_DFFE_PP_}]\
-           [get_cells {tracker_page[369]$_DFFE_PP_}]\
-           [get_cells {tracker_page[36]$_DFFE_PP_}]\
-           [get_cells {tracker_page[370]$_DFFE_PP_}]\
-           [get_cells {tracker_page[371]$_DFFE_PP_}]\
-           [get_cells {tracker_page[372]$_DFFE_PP_}]\
-           [get_cells {tracker_page[373]$_DFFE_PP_}]\
-           [get_cells {tracker_page[374]$_DFFE_PP_}]\
-           [get_cells {tracker_page[375]$_DFFE_PP_}]\
-           [get_cells {tracker_page[376]$_DFFE_PP_}]\
-           [get_cells {tracker_page[377]$_DFFE_PP_}]\
-           [get_cells {tracker_page[378]$_DFFE_PP_}]\
-           [get_cells {tracker_page[379]$_DFFE_PP_}]\
-           [get_cells {tracker_page[37]$_DFFE_PP_}]\
-           [get_cells {tracker_page[380]$_DFFE_PP_}]\
-           [get_cells {tracker_page[381]$_DFFE_PP_}]\
-           [get_cells {tracker_page[382]$_DFFE_PP_}]\
-           [get_cells {tracker_page[383]$_DFFE_PP_}]\
-           [get_cells {tracker_page[384]$_DFFE_PP_}]\
-           [get_cells {tracker_page[385]$_DFFE_PP_}]\
-           [get_cells {tracker_page[386]$_DFFE_PP_}]\
-           [get_cells {tracker_page[387]$_DFFE_PP_}]\
-           [get_cells {tracker_page[388]$_DFFE_PP_}]\
-           [get_cells {tracker_page[389]$_DFFE_PP_}]\
-           [get_cells {tracker_page[38]$_DFFE_PP_}]\
-           [get_cells {tracker_page[390]$_DFFE_PP_}]\
-           [get_cells {tracker_page[391]$_DFFE_PP_}]\
-           [get_cells {tracker_page[392]$_DFFE_PP_}]\
-           [get_cells {tracker_page[393]$_DFFE_PP_}]\
-           [get_cells {tracker_page[394]$_DFFE_PP_}]\
-           [get_cells {tracker_page[395]$_DFFE_PP_}]\
-           [get_cells {tracker_page[396]$_DFFE_PP_}]\
-           [get_cells {tracker_page[397]$_DFFE_PP_}]\
-           [get_cells {tracker_page[398]$_DFFE_PP_}]\
-           [get_cells {tracker_page[399]$_DFFE_PP_}]\
-           [get_cells {tracker_page[39]$_DFFE_PP_}]\
-           [get_cells {tracker_page[3]$_DFFE_PP_}]\
-           [get_cells {tracker_page[400]$_DFFE_PP_}]\
-           [get_cells {tracker_page[401]$_DFFE_PP_}]\
-           [get_cells {tracker_page[402]$_DFFE_PP_}]\
-           [get_cells {tracker_page[403]$_DFFE_PP_}]\
-           [get_cells {tracker_page[404]$_DFFE_PP_}]\
-           [get_cells {tracker_page[405]$_DFFE_PP_}]\
-           [get_cells {tracker_page[406]$_DFFE_PP_}]\
-           [get_cells {tracker_page[407]$_DFFE_PP_}]\
-           [get_cells {tracker_page[408]$_DFFE_PP_}]\
-           [get_cells {tracker_page[409]$_DFFE_PP_}]\
-           [get_cells {tracker_page[40]$_DFFE_PP_}]\
-           [get_cells {tracker_page[410]$_DFFE_PP_}]\
-           [get_cells {tracker_page[411]$_DFFE_PP_}]\
-           [get_cells {tracker_page[412]$_DFFE_PP_}]\
-           [get_cells {tracker_page[413]$_DFFE_PP_}]\
-           [get_cells {tracker_page[414]$_DFFE_PP_}]\
-           [get_cells {tracker_page[415]$_DFFE_PP_}]\
-           [get_cells {tracker_page[416]$_DFFE_PP_}]\
-           [get_cells {tracker_page[417]$_DFFE_PP_}]\
-           [get_cells {tracker_page[418]$_DFFE_PP_}]\
-           [get_cells {tracker_page[419]$_DFFE_PP_}]\
-           [get_cells {tracker_page[41]$_DFFE_PP_}]\
-           [get_cells {tracker_page[420]$_DFFE_PP_}]\
-           [get_cells {tracker_page[421]$_DFFE_PP_}]\
-           [get_cells {tracker_page[422]$_DFFE_PP_}]\
-           [get_cells {tracker_page[423]$_DFFE_PP_}]\
-           [get_cells {tracker_page[424]$_DFFE_PP_}]\
-           [get_cells {tracker_page[425]$_DFFE_PP_}]\
-           [get_cells {tracker_page[426]$_DFFE_PP_}]\
-           [get_cells {tracker_page[427]$_DFFE_PP_}]\
-           [get_cells {tracker_page[428]$_DFFE_PP_}]\
-           [get_cells {tracker_page[429]$_DFFE_PP_}]\
-           [get_cells {tracker_page[42]$_DFFE_PP_}]\
-           [get_cells {tracker_page[430]$_DFFE_PP_}]\
-           [get_cells {tracker_page[431]$_DFFE_PP_}]\
-           [get_cells {tracker_page[432]$_DFFE_PP_}]\
-           [get_cells {tracker_page[433]$_DFFE_PP_}]\
-           [get_cells {tracker_page[434]$_DFFE_PP_}]\
-           [get_cells {tracker_page[435]$_DFFE_PP_}]\
-           [get_cells {tracker_page[436]$_DFFE_PP_}]\
-           [get_cells {tracker_page[437]$_DFFE_PP_}]\
-           [get_cells {tracker_page[438]$_DFFE_PP_}]\
-           [get_cells {tracker_page[439]$_DFFE_PP_}]\
-           [get_cells {tracker_page[43]$_DFFE_PP_}]\
-           [get_cells {tracker_page[440]$_DFFE_PP_}]\
-           [get_cells {tracker_page[441]$_DFFE_PP_}]\
-           [get_cells {tracker_page[442]$_DFFE_PP_}]\
-           [get_cells {tracker_page[443]$_DFFE_PP_}]\
-           [get_cells {tracker_page[444]$_DFFE_PP_}]\
-           [get_cells {tracker_page[445]$_DFFE_PP_}]\
-           [get_cells {tracker_page[446]$_DFFE_PP_}]\
-           [get_cells {tracker_page[447]$_DFFE_PP_}]\
-           [get_cells {tracker_page[448]$_DFFE_PP_}]\
-           [get_cells {tracker_page[449]$_DFFE_PP_}]\
-           [get_cells {tracker_page[44]$_DFFE_PP_}]\
-           [get_cells {tracker_page[450]$_DFFE_PP_}]\
-           [get_cells {tracker_page[451]$_DFFE_PP_}]\
-           [get_cells {tracker_page[452]$_DFFE_PP_}]\
-           [get_cells {tracker_page[453]$_DFFE_PP_}]\
-           [get_cells {tracker_page[454]$_DFFE_PP_}]\
-           [get_cells {tracker_page[455]$_DFFE_PP_}]\
-           [get_cells {tracker_page[456]$_DFFE_PP_}]\
-           [get_cells {tracker_page[457]$_DFFE_PP_}]\
-           [get_cells {tracker_page[458]$_DFFE_PP_}]\
-           [get_cells {tracker_page[459]$_DFFE_PP_}]\
-           [get_cells {tracker_page[45]$_DFFE_PP_}]\
-           [get_cells {tracker_page[460]$_DFFE_PP_}]\
-           [get_cells {tracker_page[461]$_DFFE_PP_}]\
-           [get_cells {tracker_page[462]$_DFFE_PP_}]\
-           [get_cells {tracker_page[463]$_DFFE_PP_}]\
-           [get_cells {tracker_page[464]$_DFFE_PP_}]\
-           [get_cells {tracker_page[465]$_DFFE_PP_}]\
-           [get_cells {tracker_page[466]$_DFFE_PP_}]\
-           [get_cells {tracker_page[467]$_DFFE_PP_}]\
-           [get_cells {tracker_page[468]$_DFFE_PP_}]\
-           [get_cells {tracker_page[469]$_DFFE_PP_}]\
-           [get_cells {tracker_page[46]$_DFFE_PP_}]\
-           [get_cells {tracker_page[470]$_DFFE_PP_}]\
-           [get_cells {tracker_page[471]$_DFFE_PP_}]\
-           [get_cells {tracker_page[472]$_DFFE_PP_}]\
-           [get_cells {tracker_page[473]$_DFFE_PP_}]\
-           [get_cells {tracker_page[474]$_DFFE_PP_}]\
-           [get_cells {tracker_page[475]$_DFFE_PP_}]\
-           [get_cells {tracker_page[476]$_DFFE_PP_}]\
-           [get_cells {tracker_page[477]$_DFFE_PP_}]\
-           [get_cells {tracker_page[478]$_DFFE_PP_}]\
-           [get_cells {tracker_page[479]$_DFFE_PP_}]\
-           [get_cells {tracker_page[47]$_DFFE_PP_}]\
-           [get_cells {tracker_page[480]$_DFFE_PP_}]\
-           [get_cells {tracker_page[481]$_DFFE_PP_}]\
-           [get_cells {tracker_page[482]$_DFFE_PP_}]\
-           [get_cells {tracker_page[483]$_DFFE_PP_}]\
-           [get_cells {tracker_page[484]$_DFFE_PP_}]\
-           [get_cells {tracker_page[485]$_DFFE_PP_}]\
-           [get_cells {tracker_page[486]$_DFFE_PP_}]\
-           [get_cells {tracker_page[487]$_DFFE_PP_}]\
-           [get_cells {tracker_page[488]$_DFFE_PP_}]\
-           [get_cells {tracker_page[489]$_DFFE_PP_}]\
-           [get_cells {tracker_page[48]$_DFFE_PP_}]\
-           [get_cells {tracker_page[490]$_DFFE_PP_}]\
-           [get_cells {tracker_page[491]$_DFFE_PP_}]\
-           [get_cells {tracker_page[492]$_DFFE_PP_}]\
-           [get_cells {tracker_page[493]$_DFFE_PP_}]\
-           [get_cells {tracker_page[494]$_DFFE_PP_}]\
-           [get_cells {tracker_page[495]$_DFFE_PP_}]\
-           [get_cells {tracker_page[496]$_DFFE_PP_}]\
-           [get_cells {tracker_page[497]$_DFFE_PP_}]\
-           [get_cells {tracker_page[498]$_DFFE_PP_}]\
-           [get_cells {tracker_page[499]$_DFFE_PP_}]\
-           [get_cells {tracker_page[49]$_DFFE_PP_}]\
-           [get_cells {tracker_page[4]$_DFFE_PP_}]\
-           [get_cells {tracker_page[500]$_DFFE_PP_}]\
-           [get_cells {tracker_page[501]$_DFFE_PP_}]\
-           [get_cells {tracker_page[502]$_DFFE_PP_}]\
-           [get_cells {tracker_page[503]$_DFFE_PP_}]\
-           [get_cells {tracker_page[504]$_DFFE_PP_}]\
-           [get_cells {tracker_page[505]$_DFFE_PP_}]\
-           [get_cells {tracker_page[506]$_DFFE_PP_}]\
-           [get_cells {tracker_page[507]$_DFFE_PP_}]\
-           [get_cells {tracker_page[508]$_DFFE_PP_}]\
-           [get_cells {tracker_page[509]$_DFFE_PP_}]\
-           [get_cells {tracker_page[50]$_DFFE_PP_}]\
-           [get_cells {tracker_page[510]$_DFFE_PP_}]\
-           [get_cells {tracker_page[511]$_DFFE_PP_}]\
-           [get_cells {tracker_page[512]$_DFFE_PP_}]\
-           [get_cells {tracker_page[513]$_DFFE_PP_}]\
-           [get_cells {tracker_page[514]$_DFFE_PP_}]\
-           [get_cells {tracker_page[515]$_DFFE_PP_}]\
-           [get_cells {tracker_page[516]$_DFFE_PP_}]\
-           [get_cells {tracker_page[517]$_DFFE_PP_}]\
-           [get_cells {tracker_page[518]$_DFFE_PP_}]\
-           [get_cells {tracker_page[519]$_DFFE_PP_}]\
-           [get_cells {tracker_page[51]$_DFFE_PP_}]\
-           [get_cells {tracker_page[520]$_DFFE_PP_}]\
-           [get_cells {tracker_page[521]$_DFFE_PP_}]\
-           [get_cells {tracker_page[522]$_DFFE_PP_}]\
-           [get_cells {tracker_page[523]$_DFFE_PP_}]\
-           [get_cells {tracker_page[524]$_DFFE_PP_}]\
-           [get_cells {tracker_page[525]$_DFFE_PP_}]\
-           [get_cells {tracker_page[526]$_DFFE_PP_}]\
-           [get_cells {tracker_page[527]$_DFFE_PP_}]\
-           [get_cells {tracker_page[528]$_DFFE_PP_}]\
-           [get_cells {tracker_page[529]$_DFFE_PP_}]\
-           [get_cells {tracker_page[52]$_DFFE_PP_}]\
-           [get_cells {tracker_page[530]$_DFFE_PP_}]\
-           [get_cells {tracker_page[531]$_DFFE_PP_}]\
-           [get_cells {tracker_page[532]$_DFFE_PP_}]\
-           [get_cells {tracker_page[533]$_DFFE_PP_}]\
-           [get_cells {tracker_page[534]$_DFFE_PP_}]\
-           [get_cells {tracker_page[535]$_DFFE_PP_}]\
-           [get_cells {tracker_page[536]$_DFFE_PP_}]\
-           [get_cells {tracker_page[537]$_DFFE_PP_}]\
-           [get_cells {tracker_page[538]$_DFFE_PP_}]\
-           [get_cells {tracker_page[539]$_DFFE_PP_}]\
-           [get_cells {tracker_page[53]$_DFFE_PP_}]\
-           [get_cells {tracker_page[540]$_DFFE_PP_}]\
-           [get_cells {tracker_page[541]$_DFFE_PP_}]\
-           [get_cells {tracker_page[542]$_DFFE_PP_}]\
-           [get_cells {tracker_page[543]$_DFFE_PP_}]\
-           [get_cells {tracker_page[544]$_DFFE_PP_}]\
-           [get_cells {tracker_page[545]$_DFFE_PP_}]\
-           [get_cells {tracker_page[546]$_DFFE_PP_}]\
-           [get_cells {tracker_page[547]$_DFFE_PP_}]\
-           [get_cells {tracker_page[548]$_DFFE_PP_}]\
-           [get_cells {tracker_page[549]$_DFFE_PP_}]\
-           [get_cells {tracker_page[54]$_DFFE_PP_}]\
-           [get_cells {tracker_page[550]$_DFFE_PP_}]\
-           [get_cells {tracker_page[551]$_DFFE_PP_}]\
-           [get_cells {tracker_page[552]$_DFFE_PP_}]\
-           [get_cells {tracker_page[553]$_DFFE_PP_}]\
-           [get_cells {tracker_page[554]$_DFFE_PP_}]\
-           [get_cells {tracker_page[555]$_DFFE_PP_}]\
-           [get_cells {tracker_page[556]$_DFFE_PP_}]\
-           [get_cells {tracker_page[557]$_DFFE_PP_}]\
-           [get_cells {tracker_page[558]$_DFFE_PP_}]\
-           [get_cells {tracker_page[559]$_DFFE_PP_}]\
-           [get_cells {tracker_page[55]$_DFFE_PP_}]\
-           [get_cells {tracker_page[560]$_DFFE_PP_}]\
-           [get_cells {tracker_page[561]$_DFFE_PP_}]\
-           [get_cells {tracker_page[562]$_DFFE_PP_}]\
-           [get_cells {tracker_page[563]$_DFFE_PP_}]\
-           [get_cells {tracker_page[564]$_DFFE_PP_}]\
-           [get_cells {tracker_page[565]$_DFFE_PP_}]\
-           [get_cells {tracker_page[566]$_DFFE_PP_}]\
-           [get_cells {tracker_page[567]$_DFFE_PP_}]\
-           [get_cells {tracker_page[568]$_DFFE_PP_}]\
-           [get_cells {tracker_page[569]$_DFFE_PP_}]\
-           [get_cells {tracker_page[56]$_DFFE_PP_}]\
-           [get_cells {tracker_page[570]$_DFFE_PP_}]\
-           [get_cells {tracker_page[571]$_DFFE_PP_}]\
-           [get_cells {tracker_page[572]$_DFFE_PP_}]\
-           [get_cells {tracker_page[573]$_DFFE_PP_}]\
-           [get_cells {tracker_page[574]$_DFFE_PP_}]\
-           [get_cells {tracker_page[575]$_DFFE_PP_}]\
-           [get_cells {tracker_page[576]$_DFFE_PP_}]\
-           [get_cells {tracker_page[577]$_DFFE_PP_}]\
-           [get_cells {tracker_page[578]$_DFFE_PP_}]\
-           [get_cells {tracker_page[579]$_DFFE_PP_}]\
-           [get_cells {tracker_page[57]$_DFFE_PP_}]\
-           [get_cells {tracker_page[580]$_DFFE_PP_}]\
-           [get_cells {tracker_page[581]$_DFFE_PP_}]\
-           [get_cells {tracker_page[582]$_DFFE_PP_}]\
-           [get_cells {tracker_page[583]$_DFFE_PP_}]\
-           [get_cells {tracker_page[584]$_DFFE_PP_}]\
-           [get_cells {tracker_page[585]$_DFFE_PP_}]\
-           [get_cells {tracker_page[586]$_DFFE_PP_}]\
-           [get_cells {tracker_page[587]$_DFFE_PP_}]\
-           [get_cells {tracker_page[588]$_DFFE_PP_}]\
-           [get_cells {tracker_page[589]$_DFFE_PP_}]\
-           [get_cells {tracker_page[58]$_DFFE_PP_}]\
-           [get_cells {tracker_page[590]$_DFFE_PP_}]\
-           [get_cells {tracker_page[591]$_DFFE_PP_}]\
-           [get_cells {tracker_page[592]$_DFFE_PP_}]\
-           [get_cells {tracker_page[593]$_DFFE_PP_}]\
-           [get_cells {tracker_page[594]$_DFFE_PP_}]\
-           [get_cells {tracker_page[595]$_DFFE_PP_}]\
-           [get_cells {tracker_page[596]$_DFFE_PP_}]\
-           [get_cells {tracker_page[597]$_DFFE_PP_}]\
-           [get_cells {tracker_page[598]$_DFFE_PP_}]\
-           [get_cells {tracker_page[599]$_DFFE_PP_}]\
-           [get_cells {tracker_page[59]$_DFFE_PP_}]\
-           [get_cells {tracker_page[5]$_DFFE_PP_}]\
-           [get_cells {tracker_page[600]$_DFFE_PP_}]\
-           [get_cells {tracker_page[601]$_DFFE_PP_}]\
-           [get_cells {tracker_page[602]$_DFFE_PP_}]\
-           [get_cells {tracker_page[603]$_DFFE_PP_}]\
-           [get_cells {tracker_page[604]$_DFFE_PP_}]\
-           [get_cells {tracker_page[605]$_DFFE_PP_}]\
-           [get_cells {tracker_page[606]$_DFFE_PP_}]\
-           [get_cells {tracker_page[607]$_DFFE_PP_}]\
-           [get_cells {tracker_page[608]$_DFFE_PP_}]\
-           [get_cells {tracker_page[609]$_DFFE_PP_}]\
-           [get_cells {tracker_page[60]$_DFFE_PP_}]\
-           [get_cells {tracker_page[610]$_DFFE_PP_}]\
-           [get_cells {tracker_page[611]$_DFFE_PP_}]\
-           [get_cells {tracker_page[612]$_DFFE_PP_}]\
-           [get_cells {tracker_page[613]$_DFFE_PP_}]\
-           [get_cells {tracker_page[614]$_DFFE_PP_}]\
-           [get_cells {tracker_page[615]$_DFFE_PP_}]\
-           [get_cells {tracker_page[616]$_DFFE_PP_}]\
-           [get_cells {tracker_page[617]$_DFFE_PP_}]\
-           [get_cells {tracker_page[618]$_DFFE_PP_}]\
-           [get_cells {tracker_page[619]$_DFFE_PP_}]\
-           [get_cells {tracker_page[61]$_DFFE_PP_}]\
-           [get_cells {tracker_page[620]$_DFFE_PP_}]\
-           [get_cells {tracker_page[621]$_DFFE_PP_}]\
-           [get_cells {tracker_page[622]$_DFFE_PP_}]\
-           [get_cells {tracker_page[623]$_DFFE_PP_}]\
-           [get_cells {tracker_page[624]$_DFFE_PP_}]\
-           [get_cells {tracker_page[625]$_DFFE_PP_}]\
-           [get_cells {tracker_page[626]$_DFFE_PP_}]\
-           [get_cells {tracker_page[627]$_DFFE_PP_}]\
-           [get_cells {tracker_page[628]$_DFFE_PP_}]\
-           [get_cells {tracker_page[629]$_DFFE_PP_}]\
-           [get_cells {tracker_page[62]$_DFFE_PP_}]\
-           [get_cells {tracker_page[630]$_DFFE_PP_}]\
-           [get_cells {tracker_page[631]$_DFFE_PP_}]\
-           [get_cells {tracker_page[632]$_DFFE_PP_}]\
-           [get_cells {tracker_page[633]$_DFFE_PP_}]\
-           [get_cells {tracker_page[634]$_DFFE_PP_}]\
-           [get_cells {tracker_page[635]$_DFFE_PP_}]\
-           [get_cells {tracker_page[636]$_DFFE_PP_}]\
-           [get_cells {tracker_page[637]$_DFFE_PP_}]\
-           [get_cells {tracker_page[638]$_DFFE_PP_}]\
-           [get_cells {tracker_page[639]$_DFFE_PP_}]\
-           [get_cells {tracker_page[63]$_DFFE_PP_}]\
-           [get_cells {tracker_page[640]$_DFFE_PP_}]\
-           [get_cells {tracker_page[641]$_DFFE_PP_}]\
-           [get_cells {tracker_page[642]$_DFFE_PP_}]\
-           [get_cells {tracker_page[643]$_DFFE_PP_}]\
-           [get_cells {tracker_page[644]$_DFFE_PP_}]\
-           [get_cells {tracker_page[645]$_DFFE_PP_}]\
-           [get_cells {tracker_page[646]$_DFFE_PP_}]\
-           [get_cells {tracker_page[647]$_DFFE_PP_}]\
-           [get_cells {tracker_page[648]$_DFFE_PP_}]\
-           [get_cells {tracker_page[649]$_DFFE_PP_}]\
-           [get_cells {tracker_page[64]$_DFFE_PP_}]\
-           [get_cells {tracker_page[650]$_DFFE_PP_}]\
-           [get_cells {tracker_page[651]$_DFFE_PP_}]\
-           [get_cells {tracker_page[652]$_DFFE_PP_}]\
-           [get_cells {tracker_page[653]$_DFFE_PP_}]\
-           [get_cells {tracker_page[654]$_DFFE_PP_}]\
-           [get_cells {tracker_page[655]$_DFFE_PP_}]\
-           [get_cells {tracker_page[656]$_DFFE_PP_}]\
-           [get_cells {tracker_page[657]$_DFFE_PP_}]\
-           [get_cells {tracker_page[658]$_DFFE_PP_}]\
-           [get_cells {tracker_page[659]$_DFFE_PP_}]\
-           [get_cells {tracker_page[65]$_DFFE_PP_}]\
-           [get_cells {tracker_page[660]$_DFFE_PP_}]\
-           [get_cells {tracker_page[661]$_DFFE_PP_}]\
-           [get_cells {tracker_page[662]$_DFFE_PP_}]\
-           [get_cells {tracker_page[663]$_DFFE_PP_}]\
-           [get_cells {tracker_page[664]$_DFFE_PP_}]\
-           [get_cells {tracker_page[665]$_DFFE_PP_}]\
-           [get_cells {tracker_page[666]$_DFFE_PP_}]\
-           [get_cells {tracker_page[667]$_DFFE_PP_}]\
-           [get_cells {tracker_page[668]$_DFFE_PP_}]\
-           [get_cells {tracker_page[669]$_DFFE_PP_}]\
-           [get_cells {tracker_page[66]$_DFFE_PP_}]\
-           [get_cells {tracker_page[670]$_DFFE_PP_}]\
-           [get_cells {tracker_page[671]$_DFFE_PP_}]\
-           [get_cells {tracker_page[672]$_DFFE_PP_}]\
-           [get_cells {tracker_page[673]$_DFFE_PP_}]\
-           [get_cells {tracker_page[674]$_DFFE_PP_}]\
-           [get_cells {tracker_page[675]$_DFFE_PP_}]\
-           [get_cells {tracker_page[676]$_DFFE_PP_}]\
-           [get_cells {tracker_page[677]$_DFFE_PP_}]\
-           [get_cells {tracker_page[678]$_DFFE_PP_}]\
-           [get_cells {tracker_page[679]$_DFFE_PP_}]\
-           [get_cells {tracker_page[67]$_DFFE_PP_}]\
-           [get_cells {tracker_page[680]$_DFFE_PP_}]\
-           [get_cells {tracker_page[681]$_DFFE_PP_}]\
-           [get_cells {tracker_page[682]$_DFFE_PP_}]\
-           [get_cells {tracker_page[683]$_DFFE_PP_}]\
-           [get_cells {tracker_page[684]$_DFFE_PP_}]\
-           [get_cells {tracker_page[685]$_DFFE_PP_}]\
-           [get_cells {tracker_page[686]$_DFFE_PP_}]\
-           [get_cells {tracker_page[687]$_DFFE_PP_}]\
-           [get_cells {tracker_page[688]$_DFFE_PP_}]\
-           [get_cells {tracker_page[689]$_DFFE_PP_}]\
-           [get_cells {tracker_page[68]$_DFFE_PP_}]\
-           [get_cells {tracker_page[690]$_DFFE_PP_}]\
-           [get_cells {tracker_page[691]$_DFFE_PP_}]\
-           [get_cells {tracker_page[692]$_DFFE_PP_}]\
-           [get_cells {tracker_page[693]$_DFFE_PP_}]\
-           [get_cells {tracker_page[694]$_DFFE_PP_}]\
-           [get_cells {tracker_page[695]$_DFFE_PP_}]\
-           [get_cells {tracker_page[696]$_DFFE_PP_}]\
-           [get_cells {tracker_page[697]$_DFFE_PP_}]\
-           [get_cells {tracker_page[698]$_DFFE_PP_}]\
-           [get_cells {tracker_page[699]$_DFFE_PP_}]\
-           [get_cells {tracker_page[69]$_DFFE_PP_}]\
-           [get_cells {tracker_page[6]$_DFFE_PP_}]\
-           [get_cells {tracker_page[700]$_DFFE_PP_}]\
-           [get_cells {tracker_page[701]$_DFFE_PP_}]\
-           [get_cells {tracker_page[702]$_DFFE_PP_}]\
-           [get_cells {tracker_page[703]$_DFFE_PP_}]\
-           [get_cells {tracker_page[704]$_DFFE_PP_}]\
-           [get_cells {tracker_page[705]$_DFFE_PP_}]\
-           [get_cells {tracker_page[706]$_DFFE_PP_}]\
-           [get_cells {tracker_page[707]$_DFFE_PP_}]\
-           [get_cells {tracker_page[708]$_DFFE_PP_}]\
-           [get_cells {tracker_page[709]$_DFFE_PP_}]\
-           [get_cells {tracker_page[70]$_DFFE_PP_}]\
-           [get_cells {tracker_page[710]$_DFFE_PP_}]\
-           [get_cells {tracker_page[711]$_DFFE_PP_}]\
-           [get_cells {tracker_page[712]$_DFFE_PP_}]\
-           [get_cells {tracker_page[713]$_DFFE_PP_}]\
-           [get_cells {tracker_page[714]$_DFFE_PP_}]\
-           [get_cells {tracker_page[715]$_DFFE_PP_}]\
-           [get_cells {tracker_page[716]$_DFFE_PP_}]\
-           [get_cells {tracker_page[717]$_DFFE_PP_}]\
-           [get_cells {tracker_page[718]$_DFFE_PP_}]\
-           [get_cells {tracker_page[719]$_DFFE_PP_}]\
-           [get_cells {tracker_page[71]$_DFFE_PP_}]\
-           [get_cells {tracker_page[720]$_DFFE_PP_}]\
-           [get_cells {tracker_page[721]$_DFFE_PP_}]\
-           [get_cells {tracker_page[722]$_DFFE_PP_}]\
-           [get_cells {tracker_page[723]$_DFFE_PP_}]\
-           [get_cells {tracker_page[724]$_DFFE_PP_}]\
-           [get_cells {tracker_page[725]$_DFFE_PP_}]\
-           [get_cells {tracker_page[726]$_DFFE_PP_}]\
-           [get_cells {tracker_page[727]$_DFFE_PP_}]\
-           [get_cells {tracker_page[728]$_DFFE_PP_}]\
-           [get_cells {tracker_page[729]$_DFFE_PP_}]\
-           [get_cells {tracker_page[72]$_DFFE_PP_}]\
-           [get_cells {tracker_page[730]$_DFFE_PP_}]\
-           [get_cells {tracker_page[731]$_DFFE_PP_}]\
-           [get_cells {tracker_page[732]$_DFFE_PP_}]\
-           [get_cells {tracker_page[733]$_DFFE_PP_}]\
-           [get_cells {tracker_page[734]$_DFFE_PP_}]\
-           [get_cells {tracker_page[735]$_DFFE_PP_}]\
-           [get_cells {tracker_page[736]$_DFFE_PP_}]\
-           [get_cells {tracker_page[737]$_DFFE_PP_}]\
-           [get_cells {tracker_page[738]$_DFFE_PP_}]\
-           [get_cells {tracker_page[739]$_DFFE_PP_}]\
-           [get_cells {tracker_page[73]$_DFFE_PP_}]\
-           [get_cells {tracker_page[740]$_DFFE_PP_}]\
-           [get_cells {tracker_page[741]$_DFFE_PP_}]\
-           [get_cells {tracker_page[742]$_DFFE_PP_}]\
-           [get_cells {tracker_page[743]$_DFFE_PP_}]\
-           [get_cells {tracker_page[744]$_DFFE_PP_}]\
-           [get_cells {tracker_page[745]$_DFFE_PP_}]\
-           [get_cells {tracker_page[746]$_DFFE_PP_}]\
-           [get_cells {tracker_page[747]$_DFFE_PP_}]\
-           [get_cells {tracker_page[748]$_DFFE_PP_}]\
-           [get_cells {tracker_page[749]$_DFFE_PP_}]\
-           [get_cells {tracker_page[74]$_DFFE_PP_}]\
-           [get_cells {tracker_page[750]$_DFFE_PP_}]\
-           [get_cells {tracker_page[751]$_DFFE_PP_}]\
-           [get_cells {tracker_page[752]$_DFFE_PP_}]\
-           [get_cells {tracker_page[753]$_DFFE_PP_}]\
-           [get_cells {tracker_page[754]$_DFFE_PP_}]\
-           [get_cells {tracker_page[755]$_DFFE_PP_}]\
-           [get_cells {tracker_page[756]$_DFFE_PP_}]\
-           [get_cells {tracker_page[757]$_DFFE_PP_}]\
-           [get_cells {tracker_page[758]$_DFFE_PP_}]\
-           [get_cells {tracker_page[759]$_DFFE_PP_}]\
-           [get_cells {tracker_page[75]$_DFFE_PP_}]\
-           [get_cells {tracker_page[760]$_DFFE_PP_}]\
-           [get_cells {tracker_page[761]$_DFFE_PP_}]\
-           [get_cells {tracker_page[762]$_DFFE_PP_}]\
-           [get_cells {tracker_page[763]$_DFFE_PP_}]\
-           [get_cells {tracker_page[764]$_DFFE_PP_}]\
-           [get_cells {tracker_page[765]$_DFFE_PP_}]\
-           [get_cells {tracker_page[766]$_DFFE_PP_}]\
-           [get_cells {tracker_page[767]$_DFFE_PP_}]\
-           [get_cells {tracker_page[768]$_DFFE_PP_}]\
-           [get_cells {tracker_page[769]$_DFFE_PP_}]\
-           [get_cells {tracker_page[76]$_DFFE_PP_}]\
-           [get_cells {tracker_page[770]$_DFFE_PP_}]\
-           [get_cells {tracker_page[771]$_DFFE_PP_}]\
-           [get_cells {tracker_page[772]$_DFFE_PP_}]\
-           [get_cells {tracker_page[773]$_DFFE_PP_}]\
-           [get_cells {tracker_page[774]$_DFFE_PP_}]\
-           [get_cells {tracker_page[775]$_DFFE_PP_}]\
-           [get_cells {tracker_page[776]$_DFFE_PP_}]\
-           [get_cells {tracker_page[777]$_DFFE_PP_}]\
-           [get_cells {tracker_page[778]$_DFFE_PP_}]\
-           [get_cells {tracker_page[779]$_DFFE_PP_}]\
-           [get_cells {tracker_page[77]$_DFFE_PP_}]\
-           [get_cells {tracker_page[780]$_DFFE_PP_}]\
-           [get_cells {tracker_page[781]$_DFFE_PP_}]\
-           [get_cells {tracker_page[782]$_DFFE_PP_}]\
-           [get_cells {tracker_page[783]$_DFFE_PP_}]\
-           [get_cells {tracker_page[784]$_DFFE_PP_}]\
-           [get_cells {tracker_page[785]$_DFFE_PP_}]\
-           [get_cells {tracker_page[786]$_DFFE_PP_}]\
-           [get_cells {tracker_page[787]$_DFFE_PP_}]\
-           [get_cells {tracker_page[788]$_DFFE_PP_}]\
-           [get_cells {tracker_page[789]$_DFFE_PP_}]\
-           [get_cells {tracker_page[78]$_DFFE_PP_}]\
-           [get_cells {tracker_page[790]$_DFFE_PP_}]\
-           [get_cells {tracker_page[791]$_DFFE_PP_}]\
-           [get_cells {tracker_page[792]$_DFFE_PP_}]\
-           [get_cells {tracker_page[793]$_DFFE_PP_}]\
-           [get_cells {tracker_page[794]$_DFFE_PP_}]\
-           [get_cells {tracker_page[795]$_DFFE_PP_}]\
-           [get_cells {tracker_page[796]$_DFFE_PP_}]\
-           [get_cells {tracker_page[797]$_DFFE_PP_}]\
-           [get_cells {tracker_page[798]$_DFFE_PP_}]\
-           [get_cells {tracker_page[799]$_DFFE_PP_}]\
-           [get_cells {tracker_page[79]$_DFFE_PP_}]\
-           [get_cells {tracker_page[7]$_DFFE_PP_}]\
-           [get_cells {tracker_page[800]$_DFFE_PP_}]\
-           [get_cells {tracker_page[801]$_DFFE_PP_}]\
-           [get_cells {tracker_page[802]$_DFFE_PP_}]\
-           [get_cells {tracker_page[803]$_DFFE_PP_}]\
-           [get_cells {tracker_page[804]$_DFFE_PP_}]\
-           [get_cells {tracker_page[805]$_DFFE_PP_}]\
-           [get_cells {tracker_page[806]$_DFFE_PP_}]\
-           [get_cells {tracker_page[807]$_DFFE_PP_}]\
-           [get_cells {tracker_page[808]$_DFFE_PP_}]\
-           [get_cells {tracker_page[809]$_DFFE_PP_}]\
-           [get_cells {tracker_page[80]$_DFFE_PP_}]\
-           [get_cells {tracker_page[810]$_DFFE_PP_}]\
-           [get_cells {tracker_page[811]$_DFFE_PP_}]\
-           [get_cells {tracker_page[812]$_DFFE_PP_}]\
-           [get_cells {tracker_page[813]$_DFFE_PP_}]\
-           [get_cells {tracker_page[814]$_DFFE_PP_}]\
-           [get_cells {tracker_page[815]$_DFFE_PP_}]\
-           [get_cells {tracker_page[816]$_DFFE_PP_}]\
-           [get_cells {tracker_page[817]$_DFFE_PP_}]\
-           [get_cells {tracker_page[818]$_DFFE_PP_}]\
-           [get_cells {tracker_page[819]$_DFFE_PP_}]\
-           [get_cells {tracker_page[81]$_DFFE_PP_}]\
-           [get_cells {tracker_page[820]$_DFFE_PP_}]\
-           [get_cells {tracker_page[821]$_DFFE_PP_}]\
-           [get_cells {tracker_page[822]$_DFFE_PP_}]\
-           [get_cells {tracker_page[823]$_DFFE_PP_}]\
-           [get_cells {tracker_page[824]$_DFFE_PP_}]\
-           [get_cells {tracker_page[825]$_DFFE_PP_}]\
-           [get_cells {tracker_page[826]$_DFFE_PP_}]\
-           [get_cells {tracker_page[827]$_DFFE_PP_}]\
-           [get_cells {tracker_page[828]$_DFFE_PP_}]\
-           [get_cells {tracker_page[829]$_DFFE_PP_}]\
-           [get_cells {tracker_page[82]$_DFFE_PP_}]\
-           [get_cells {tracker_page[830]$_DFFE_PP_}]\
-           [get_cells {tracker_page[831]$_DFFE_PP_}]\
-           [get_cells {tracker_page[832]$_DFFE_PP_}]\
-           [get_cells {tracker_page[833]$_DFFE_PP_}]\
-           [get_cells {tracker_page[834]$_DFFE_PP_}]\
-           [get_cells {tracker_page[835]$_DFFE_PP_}]\
-           [get_cells {tracker_page[836]$_DFFE_PP_}]\
-           [get_cells {tracker_page[837]$_DFFE_PP_}]\
-           [get_cells {tracker_page[838]$_DFFE_PP_}]\
-           [get_cells {tracker_page[839]$_DFFE_PP_}]\
-           [get_cells {tracker_page[83]$_DFFE_PP_}]\
-           [get_cells {tracker_page[840]$_DFFE_PP_}]\
-           [get_cells {tracker_page[841]$_DFFE_PP_}]\
-           [get_cells {tracker_page[842]$_DFFE_PP_}]\
-           [get_cells {tracker_page[843]$_DFFE_PP_}]\
-           [get_cells {tracker_page[844]$_DFFE_PP_}]\
-           [get_cells {tracker_page[845]$_DFFE_PP_}]\
-           [get_cells {tracker_page[846]$_DFFE_PP_}]\
-           [get_cells {tracker_page[847]$_DFFE_PP_}]\
-           [get_cells {tracker_page[848]$_DFFE_PP_}]\
-           [get_cells {tracker_page[849]$_DFFE_PP_}]\
-           [get_cells {tracker_page[84]$_DFFE_PP_}]\
-           [get_cells {tracker_page[850]$_DFFE_PP_}]\
-           [get_cells {tracker_page[851]$_DFFE_PP_}]\
-           [get_cells {tracker_page[852]$_DFFE_PP_}]\
-           [get_cells {tracker_page[853]$_DFFE_PP_}]\
-           [get_cells {tracker_page[854]$_DFFE_PP_}]\
-           [get_cells {tracker_page[855]$_DFFE_PP_}]\
-           [get_cells {tracker_page[856]$_DFFE_PP_}]\
-           [get_cells {tracker_page[857]$_DFFE_PP_}]\
-           [get_cells {tracker_page[858]$_DFFE_PP_}]\
-           [get_cells {tracker_page[859]$_DFFE_PP_}]\
-           [get_cells {tracker_page[85]$_DFFE_PP_}]\
-           [get_cells {tracker_page[860]$_DFFE_PP_}]\
-           [get_cells {tracker_page[861]$_DFFE_PP_}]\
-           [get_cells {tracker_page[862]$_DFFE_PP_}]\
-           [get_cells {tracker_page[863]$_DFFE_PP_}]\
-           [get_cells {tracker_page[864]$_DFFE_PP_}]\
-           [get_cells {tracker_page[865]$_DFFE_PP_}]\
-           [get_cells {tracker_page[866]$_DFFE_PP_}]\
-           [get_cells {tracker_page[867]$_DFFE_PP_}]\
-           [get_cells {tracker_page[868]$_DFFE_PP_}]\
-           [get_cells {tracker_page[869]$_DFFE_PP_}]\
-           [get_cells {tracker_page[86]$_DFFE_PP_}]\
-           [get_cells {tracker_page[870]$_DFFE_PP_}]\
-           [get_cells {tracker_page[871]$_DFFE_PP_}]\
-           [get_cells {tracker_page[872]$_DFFE_PP_}]\
-           [get_cells {tracker_page[873]$_DFFE_PP_}]\
-           [get_cells {tracker_page[874]$_DFFE_PP_}]\
-           [get_cells {tracker_page[875]$_DFFE_PP_}]\
-           [get_cells {tracker_page[876]$_DFFE_PP_}]\
-           [get_cells {tracker_page[877]$_DFFE_PP_}]\
-           [get_cells {tracker_page[878]$_DFFE_PP_}]\
-           [get_cells {tracker_page[879]$_DFFE_PP_}]\
-           [get_cells {tracker_page[87]$_DFFE_PP_}]\
-           [get_cells {tracker_page[880]$_DFFE_PP_}]\
-           [get_cells {tracker_page[881]$_DFFE_PP_}]\
-           [get_cells {tracker_page[882]$_DFFE_PP_}]\
-           [get_cells {tracker_page[883]$_DFFE_PP_}]\
-           [get_cells {tracker_page[884]$_DFFE_PP_}]\
-           [get_cells {tracker_page[885]$_DFFE_PP_}]\
-           [get_cells {tracker_page[886]$_DFFE_PP_}]\
-           [get_cells {tracker_page[887]$_DFFE_PP_}]\
-           [get_cells {tracker_page[888]$_DFFE_PP_}]\
-           [get_cells {tracker_page[889]$_DFFE_PP_}]\
-           [get_cells {tracker_page[88]$_DFFE_PP_}]\
-           [get_cells {tracker_page[890]$_DFFE_PP_}]\
-           [get_cells {tracker_page[891]$_DFFE_PP_}]\
-           [get_cells {tracker_page[892]$_DFFE_PP_}]\
-           [get_cells {tracker_page[893]$_DFFE_PP_}]\
-           [get_cells {tracker_page[894]$_DFFE_PP_}]\
-           [get_cells {tracker_page[895]$_DFFE_PP_}]\
-           [get_cells {tracker_page[896]$_DFFE_PP_}]\
-           [get_cells {tracker_page[89]$_DFFE_PP_}]\
-           [get_cells {tracker_page[8]$_DFFE_PP_}]\
-           [get_cells {tracker_page[90]$_DFFE_PP_}]\
-           [get_cells {tracker_page[91]$_DFFE_PP_}]\
-           [get_cells {tracker_page[92]$_DFFE_PP_}]\
-           [get_cells {tracker_page[93]$_DFFE_PP_}]\
-           [get_cells {tracker_page[94]$_DFFE_PP_}]\
-           [get_cells {tracker_page[95]$_DFFE_PP_}]\
-           [get_cells {tracker_page[96]$_DFFE_PP_}]\
-           [get_cells {tracker_page[97]$_DFFE_PP_}]\
-           [get_cells {tracker_page[98]$_DFFE_PP_}]\
-           [get_cells {tracker_page[99]$_DFFE_PP_}]\
-           [get_cells {tracker_page[9]$_DFFE_PP_}]\
+           [get_cells {tracker_page[0]$_DFF_P_}]\
+           [get_cells {tracker_page[100]$_DFF_P_}]\
+           [get_cells {tracker_page[101]$_DFF_P_}]\
+           [get_cells {tracker_page[102]$_DFF_P_}]\
+           [get_cells {tracker_page[103]$_DFF_P_}]\
+           [get_cells {tracker_page[104]$_DFF_P_}]\
+           [get_cells {tracker_page[105]$_DFF_P_}]\
+           [get_cells {tracker_page[106]$_DFF_P_}]\
+           [get_cells {tracker_page[107]$_DFF_P_}]\
+           [get_cells {tracker_page[108]$_DFF_P_}]\
+           [get_cells {tracker_page[109]$_DFF_P_}]\
+           [get_cells {tracker_page[10]$_DFF_P_}]\
+           [get_cells {tracker_page[110]$_DFF_P_}]\
+           [get_cells {tracker_page[111]$_DFF_P_}]\
+           [get_cells {tracker_page[112]$_DFF_P_}]\
+           [get_cells {tracker_page[113]$_DFF_P_}]\
+           [get_cells {tracker_page[114]$_DFF_P_}]\
+           [get_cells {tracker_page[115]$_DFF_P_}]\
+           [get_cells {tracker_page[116]$_DFF_P_}]\
+           [get_cells {tracker_page[117]$_DFF_P_}]\
+           [get_cells {tracker_page[118]$_DFF_P_}]\
+           [get_cells {tracker_page[119]$_DFF_P_}]\
+           [get_cells {tracker_page[11]$_DFF_P_}]\
+           [get_cells {tracker_page[120]$_DFF_P_}]\
+           [get_cells {tracker_page[121]$_DFF_P_}]\
+           [get_cells {tracker_page[122]$_DFF_P_}]\
+           [get_cells {tracker_page[123]$_DFF_P_}]\
+           [get_cells {tracker_page[124]$_DFF_P_}]\
+           [get_cells {tracker_page[125]$_DFF_P_}]\
+           [get_cells {tracker_page[126]$_DFF_P_}]\
+           [get_cells {tracker_page[127]$_DFF_P_}]\
+           [get_cells {tracker_page[128]$_DFF_P_}]\
+           [get_cells {tracker_page[129]$_DFF_P_}]\
+           [get_cells {tracker_page[12]$_DFF_P_}]\
+           [get_cells {tracker_page[130]$_DFF_P_}]\
+           [get_cells {tracker_page[131]$_DFF_P_}]\
+           [get_cells {tracker_page[132]$_DFF_P_}]\
+           [get_cells {tracker_page[133]$_DFF_P_}]\
+           [get_cells {tracker_page[134]$_DFF_P_}]\
+           [get_cells {tracker_page[135]$_DFF_P_}]\
+           [get_cells {tracker_page[136]$_DFF_P_}]\
+           [get_cells {tracker_page[137]$_DFF_P_}]\
+           [get_cells {tracker_page[138]$_DFF_P_}]\
+           [get_cells {tracker_page[139]$_DFF_P_}]\
+           [get_cells {tracker_page[13]$_DFF_P_}]\
+           [get_cells {tracker_page[140]$_DFF_P_}]\
+           [get_cells {tracker_page[141]$_DFF_P_}]\
+           [get_cells {tracker_page[142]$_DFF_P_}]\
+           [get_cells {tracker_page[143]$_DFF_P_}]\
+           [get_cells {tracker_page[144]$_DFF_P_}]\
+           [get_cells {tracker_page[145]$_DFF_P_}]\
+           [get_cells {tracker_page[146]$_DFF_P_}]\
+           [get_cells {tracker_page[147]$_DFF_P_}]\
+           [get_cells {tracker_page[148]$_DFF_P_}]\
+           [get_cells {tracker_page[149]$_DFF_P_}]\
+           [get_cells {tracker_page[14]$_DFF_P_}]\
+           [get_cells {tracker_page[150]$_DFF_P_}]\
+           [get_cells {tracker_page[151]$_DFF_P_}]\
+           [get_cells {tracker_page[152]$_DFF_P_}]\
+           [get_cells {tracker_page[153]$_DFF_P_}]\
+           [get_cells {tracker_page[154]$_DFF_P_}]\
+           [get_cells {tracker_page[155]$_DFF_P_}]\
+           [get_cells {tracker_page[156]$_DFF_P_}]\
+           [get_cells {tracker_page[157]$_DFF_P_}]\
+           [get_cells {tracker_page[158]$_DFF_P_}]\
+           [get_cells {tracker_page[159]$_DFF_P_}]\
+           [get_cells {tracker_page[15]$_DFF_P_}]\
+           [get_cells {tracker_page[160]$_DFF_P_}]\
+           [get_cells {tracker_page[161]$_DFF_P_}]\
+           [get_cells {tracker_page[162]$_DFF_P_}]\
+           [get_cells {tracker_page[163]$_DFF_P_}]\
+           [get_cells {tracker_page[164]$_DFF_P_}]\
+           [get_cells {tracker_page[165]$_DFF_P_}]\
+           [get_cells {tracker_page[166]$_DFF_P_}]\
+           [get_cells {tracker_page[167]$_DFF_P_}]\
+           [get_cells {tracker_page[168]$_DFF_P_}]\
+           [get_cells {tracker_page[169]$_DFF_P_}]\
+           [get_cells {tracker_page[16]$_DFF_P_}]\
+           [get_cells {tracker_page[170]$_DFF_P_}]\
+           [get_cells {tracker_page[171]$_DFF_P_}]\
+           [get_cells {tracker_page[172]$_DFF_P_}]\
+           [get_cells {tracker_page[173]$_DFF_P_}]\
+           [get_cells {tracker_page[174]$_DFF_P_}]\
+           [get_cells {tracker_page[175]$_DFF_P_}]\
+           [get_cells {tracker_page[176]$_DFF_P_}]\
+           [get_cells {tracker_page[177]$_DFF_P_}]\
+           [get_cells {tracker_page[178]$_DFF_P_}]\
+           [get_cells {tracker_page[179]$_DFF_P_}]\
+           [get_cells {tracker_page[17]$_DFF_P_}]\
+           [get_cells {tracker_page[180]$_DFF_P_}]\
+           [get_cells {tracker_page[181]$_DFF_P_}]\
+           [get_cells {tracker_page[182]$_DFF_P_}]\
+           [get_cells {tracker_page[183]$_DFF_P_}]\
+           [get_cells {tracker_page[184]$_DFF_P_}]\
+           [get_cells {tracker_page[185]$_DFF_P_}]\
+           [get_cells {tracker_page[186]$_DFF_P_}]\
+           [get_cells {tracker_page[187]$_DFF_P_}]\
+           [get_cells {tracker_page[188]$_DFF_P_}]\
+           [get_cells {tracker_page[189]$_DFF_P_}]\
+           [get_cells {tracker_page[18]$_DFF_P_}]\
+           [get_cells {tracker_page[190]$_DFF_P_}]\
+           [get_cells {tracker_page[191]$_DFF_P_}]\
+           [get_cells {tracker_page[192]$_DFF_P_}]\
+           [get_cells {tracker_page[193]$_DFF_P_}]\
+           [get_cells {tracker_page[194]$_DFF_P_}]\
+           [get_cells {tracker_page[195]$_DFF_P_}]\
+           [get_cells {tracker_page[196]$_DFF_P_}]\
+           [get_cells {tracker_page[197]$_DFF_P_}]\
+           [get_cells {tracker_page[198]$_DFF_P_}]\
+           [get_cells {tracker_page[199]$_DFF_P_}]\
+           [get_cells {tracker_page[19]$_DFF_P_}]\
+           [get_cells {tracker_page[1]$_DFF_P_}]\
+           [get_cells {tracker_page[200]$_DFF_P_}]\
+           [get_cells {tracker_page[201]$_DFF_P_}]\
+           [get_cells {tracker_page[202]$_DFF_P_}]\
+           [get_cells {tracker_page[203]$_DFF_P_}]\
+           [get_cells {tracker_page[204]$_DFF_P_}]\
+           [get_cells {tracker_page[205]$_DFF_P_}]\
+           [get_cells {tracker_page[206]$_DFF_P_}]\
+           [get_cells {tracker_page[207]$_DFF_P_}]\
+           [get_cells {tracker_page[208]$_DFF_P_}]\
+           [get_cells {tracker_page[209]$_DFF_P_}]\
+           [get_cells {tracker_page[20]$_DFF_P_}]\
+           [get_cells {tracker_page[210]$_DFF_P_}]\
+           [get_cells {tracker_page[211]$_DFF_P_}]\
+           [get_cells {tracker_page[212]$_DFF_P_}]\
+           [get_cells {tracker_page[213]$_DFF_P_}]\
+           [get_cells {tracker_page[214]$_DFF_P_}]\
+           [get_cells {tracker_page[215]$_DFF_P_}]\
+           [get_cells {tracker_page[216]$_DFF_P_}]\
+           [get_cells {tracker_page[217]$_DFF_P_}]\
+           [get_cells {tracker_page[218]$_DFF_P_}]\
+           [get_cells {tracker_page[219]$_DFF_P_}]\
+           [get_cells {tracker_page[21]$_DFF_P_}]\
+           [get_cells {tracker_page[220]$_DFF_P_}]\
+           [get_cells {tracker_page[221]$_DFF_P_}]\
+           [get_cells {tracker_page[222]$_DFF_P_}]\
+           [get_cells {tracker_page[223]$_DFF_P_}]\
+           [get_cells {tracker_page[224]$_DFF_P_}]\
+           [get_cells {tracker_page[225]$_DFF_P_}]\
+           [get_cells {tracker_page[226]$_DFF_P_}]\
+           [get_cells {tracker_page[227]$_DFF_P_}]\
+           [get_cells {tracker_page[228]$_DFF_P_}]\
+           [get_cells {tracker_page[229]$_DFF_P_}]\
+           [get_cells {tracker_page[22]$_DFF_P_}]\
+           [get_cells {tracker_page[230]$_DFF_P_}]\
+           [get_cells {tracker_page[231]$_DFF_P_}]\
+           [get_cells {tracker_page[232]$_DFF_P_}]\
+           [get_cells {tracker_page[233]$_DFF_P_}]\
+           [get_cells {tracker_page[234]$_DFF_P_}]\
+           [get_cells {tracker_page[235]$_DFF_P_}]\
+           [get_cells {tracker_page[236]$_DFF_P_}]\
+           [get_cells {tracker_page[237]$_DFF_P_}]\
+           [get_cells {tracker_page[238]$_DFF_P_}]\
+           [get_cells {tracker_page[239]$_DFF_P_}]\
+           [get_cells {tracker_page[23]$_DFF_P_}]\
+           [get_cells {tracker_page[240]$_DFF_P_}]\
+           [get_cells {tracker_page[241]$_DFF_P_}]\
+           [get_cells {tracker_page[242]$_DFF_P_}]\
+           [get_cells {tracker_page[243]$_DFF_P_}]\
+           [get_cells {tracker_page[244]$_DFF_P_}]\
+           [get_cells {tracker_page[245]$_DFF_P_}]\
+           [get_cells {tracker_page[246]$_DFF_P_}]\
+           [get_cells {tracker_page[247]$_DFF_P_}]\
+           [get_cells {tracker_page[248]$_DFF_P_}]\
+           [get_cells {tracker_page[249]$_DFF_P_}]\
+           [get_cells {tracker_page[24]$_DFF_P_}]\
+           [get_cells {tracker_page[250]$_DFF_P_}]\
+           [get_cells {tracker_page[251]$_DFF_P_}]\
+           [get_cells {tracker_page[252]$_DFF_P_}]\
+           [get_cells {tracker_page[253]$_DFF_P_}]\
+           [get_cells {tracker_page[254]$_DFF_P_}]\
+           [get_cells {tracker_page[255]$_DFF_P_}]\
+           [get_cells {tracker_page[256]$_DFF_P_}]\
+           [get_cells {tracker_page[257]$_DFF_P_}]\
+           [get_cells {tracker_page[258]$_DFF_P_}]\
+           [get_cells {tracker_page[259]$_DFF_P_}]\
+           [get_cells {tracker_page[25]$_DFF_P_}]\
+           [get_cells {tracker_page[260]$_DFF_P_}]\
+           [get_cells {tracker_page[261]$_DFF_P_}]\
+           [get_cells {tracker_page[262]$_DFF_P_}]\
+           [get_cells {tracker_page[263]$_DFF_P_}]\
+           [get_cells {tracker_page[264]$_DFF_P_}]\
+           [get_cells {tracker_page[265]$_DFF_P_}]\
+           [get_cells {tracker_page[266]$_DFF_P_}]\
+           [get_cells {tracker_page[267]$_DFF_P_}]\
+           [get_cells {tracker_page[268]$_DFF_P_}]\
+           [get_cells {tracker_page[269]$_DFF_P_}]\
+           [get_cells {tracker_page[26]$_DFF_P_}]\
+           [get_cells {tracker_page[270]$_DFF_P_}]\
+           [get_cells {tracker_page[271]$_DFF_P_}]\
+           [get_cells {tracker_page[272]$_DFF_P_}]\
+           [get_cells {tracker_page[273]$_DFF_P_}]\
+           [get_cells {tracker_page[274]$_DFF_P_}]\
+           [get_cells {tracker_page[275]$_DFF_P_}]\
+           [get_cells {tracker_page[276]$_DFF_P_}]\
+           [get_cells {tracker_page[277]$_DFF_P_}]\
+           [get_cells {tracker_page[278]$_DFF_P_}]\
+           [get_cells {tracker_page[279]$_DFF_P_}]\
+           [get_cells {tracker_page[27]$_DFF_P_}]\
+           [get_cells {tracker_page[280]$_DFF_P_}]\
+           [get_cells {tracker_page[281]$_DFF_P_}]\
+           [get_cells {tracker_page[282]$_DFF_P_}]\
+           [get_cells {tracker_page[283]$_DFF_P_}]\
+           [get_cells {tracker_page[284]$_DFF_P_}]\
+           [get_cells {tracker_page[285]$_DFF_P_}]\
+           [get_cells {tracker_page[286]$_DFF_P_}]\
+           [get_cells {tracker_page[287]$_DFF_P_}]\
+           [get_cells {tracker_page[288]$_DFF_P_}]\
+           [get_cells {tracker_page[289]$_DFF_P_}]\
+           [get_cells {tracker_page[28]$_DFF_P_}]\
+           [get_cells {tracker_page[290]$_DFF_P_}]\
+           [get_cells {tracker_page[291]$_DFF_P_}]\
+           [get_cells {tracker_page[292]$_DFF_P_}]\
+           [get_cells {tracker_page[293]$_DFF_P_}]\
+           [get_cells {tracker_page[294]$_DFF_P_}]\
+           [get_cells {tracker_page[295]$_DFF_P_}]\
+           [get_cells {tracker_page[296]$_DFF_P_}]\
+           [get_cells {tracker_page[297]$_DFF_P_}]\
+           [get_cells {tracker_page[298]$_DFF_P_}]\
+           [get_cells {tracker_page[299]$_DFF_P_}]\
+           [get_cells {tracker_page[29]$_DFF_P_}]\
+           [get_cells {tracker_page[2]$_DFF_P_}]\
+           [get_cells {tracker_page[300]$_DFF_P_}]\
+           [get_cells {tracker_page[301]$_DFF_P_}]\
+           [get_cells {tracker_page[302]$_DFF_P_}]\
+           [get_cells {tracker_page[303]$_DFF_P_}]\
+           [get_cells {tracker_page[304]$_DFF_P_}]\
+           [get_cells {tracker_page[305]$_DFF_P_}]\
+           [get_cells {tracker_page[306]$_DFF_P_}]\
+           [get_cells {tracker_page[307]$_DFF_P_}]\
+           [get_cells {tracker_page[308]$_DFF_P_}]\
+           [get_cells {tracker_page[309]$_DFF_P_}]\
+           [get_cells {tracker_page[30]$_DFF_P_}]\
+           [get_cells {tracker_page[310]$_DFF_P_}]\
+           [get_cells {tracker_page[311]$_DFF_P_}]\
+           [get_cells {tracker_page[312]$_DFF_P_}]\
+           [get_cells {tracker_page[313]$_DFF_P_}]\
+           [get_cells {tracker_page[314]$_DFF_P_}]\
+           [get_cells {tracker_page[315]$_DFF_P_}]\
+           [get_cells {tracker_page[316]$_DFF_P_}]\
+           [get_cells {tracker_page[317]$_DFF_P_}]\
+           [get_cells {tracker_page[318]$_DFF_P_}]\
+           [get_cells {tracker_page[319]$_DFF_P_}]\
+           [get_cells {tracker_page[31]$_DFF_P_}]\
+           [get_cells {tracker_page[320]$_DFF_P_}]\
+           [get_cells {tracker_page[321]$_DFF_P_}]\
+           [get_cells {tracker_page[322]$_DFF_P_}]\
+           [get_cells {tracker_page[323]$_DFF_P_}]\
+           [get_cells {tracker_page[324]$_DFF_P_}]\
+           [get_cells {tracker_page[325]$_DFF_P_}]\
+           [get_cells {tracker_page[326]$_DFF_P_}]\
+           [get_cells {tracker_page[327]$_DFF_P_}]\
+           [get_cells {tracker_page[328]$_DFF_P_}]\
+           [get_cells {tracker_page[329]$_DFF_P_}]\
+           [get_cells {tracker_page[32]$_DFF_P_}]\
+           [get_cells {tracker_page[330]$_DFF_P_}]\
+           [get_cells {tracker_page[331]$_DFF_P_}]\
+           [get_cells {tracker_page[332]$_DFF_P_}]\
+           [get_cells {tracker_page[333]$_DFF_P_}]\
+           [get_cells {tracker_page[334]$_DFF_P_}]\
+           [get_cells {tracker_page[335]$_DFF_P_}]\
+           [get_cells {tracker_page[336]$_DFF_P_}]\
+           [get_cells {tracker_page[337]$_DFF_P_}]\
+           [get_cells {tracker_page[338]$_DFF_P_}]\
+           [get_cells {tracker_page[339]$_DFF_P_}]\
+           [get_cells {tracker_page[33]$_DFF_P_}]\
+           [get_cells {tracker_page[340]$_DFF_P_}]\
+           [get_cells {tracker_page[341]$_DFF_P_}]\
+           [get_cells {tracker_page[342]$_DFF_P_}]\
+           [get_cells {tracker_page[343]$_DFF_P_}]\
+           [get_cells {tracker_page[344]$_DFF_P_}]\
+           [get_cells {tracker_page[345]$_DFF_P_}]\
+           [get_cells {tracker_page[346]$_DFF_P_}]\
+           [get_cells {tracker_page[347]$_DFF_P_}]\
+           [get_cells {tracker_page[348]$_DFF_P_}]\
+           [get_cells {tracker_page[349]$_DFF_P_}]\
+           [get_cells {tracker_page[34]$_DFF_P_}]\
+           [get_cells {tracker_page[350]$_DFF_P_}]\
+           [get_cells {tracker_page[351]$_DFF_P_}]\
+           [get_cells {tracker_page[352]$_DFF_P_}]\
+           [get_cells {tracker_page[353]$_DFF_P_}]\
+           [get_cells {tracker_page[354]$_DFF_P_}]\
+           [get_cells {tracker_page[355]$_DFF_P_}]\
+           [get_cells {tracker_page[356]$_DFF_P_}]\
+           [get_cells {tracker_page[357]$_DFF_P_}]\
+           [get_cells {tracker_page[358]$_DFF_P_}]\
+           [get_cells {tracker_page[359]$_DFF_P_}]\
+           [get_cells {tracker_page[35]$_DFF_P_}]\
+           [get_cells {tracker_page[360]$_DFF_P_}]\
+           [get_cells {tracker_page[361]$_DFF_P_}]\
+           [get_cells {tracker_page[362]$_DFF_P_}]\
+           [get_cells {tracker_page[363]$_DFF_P_}]\
+           [get_cells {tracker_page[364]$_DFF_P_}]\
+           [get_cells {tracker_page[365]$_DFF_P_}]\
+           [get_cells {tracker_page[366]$_DFF_P_}]\
+           [get_cells {tracker_page[367]$_DFF_P_}]\
+           [get_cells {tracker_page[368]$_DFF_P_}]\
+           [get_cells {tracker_page[369]$_DFF_P_}]\
+           [get_cells {tracker_page[36]$_DFF_P_}]\
+           [get_cells {tracker_page[370]$_DFF_P_}]\
+           [get_cells {tracker_page[371]$_DFF_P_}]\
+           [get_cells {tracker_page[372]$_DFF_P_}]\
+           [get_cells {tracker_page[373]$_DFF_P_}]\
+           [get_cells {tracker_page[374]$_DFF_P_}]\
+           [get_cells {tracker_page[375]$_DFF_P_}]\
+           [get_cells {tracker_page[376]$_DFF_P_}]\
+           [get_cells {tracker_page[377]$_DFF_P_}]\
+           [get_cells {tracker_page[378]$_DFF_P_}]\
+           [get_cells {tracker_page[379]$_DFF_P_}]\
+           [get_cells {tracker_page[37]$_DFF_P_}]\
+           [get_cells {tracker_page[380]$_DFF_P_}]\
+           [get_cells {tracker_page[381]$_DFF_P_}]\
+           [get_cells {tracker_page[382]$_DFF_P_}]\
+           [get_cells {tracker_page[383]$_DFF_P_}]\
+           [get_cells {tracker_page[384]$_DFF_P_}]\
+           [get_cells {tracker_page[385]$_DFF_P_}]\
+           [get_cells {tracker_page[386]$_DFF_P_}]\
+           [get_cells {tracker_page[387]$_DFF_P_}]\
+           [get_cells {tracker_page[388]$_DFF_P_}]\
+           [get_cells {tracker_page[389]$_DFF_P_}]\
+           [get_cells {tracker_page[38]$_DFF_P_}]\
+           [get_cells {tracker_page[390]$_DFF_P_}]\
+           [get_cells {tracker_page[391]$_DFF_P_}]\
+           [get_cells {tracker_page[392]$_DFF_P_}]\
+           [get_cells {tracker_page[393]$_DFF_P_}]\
+           [get_cells {tracker_page[394]$_DFF_P_}]\
+           [get_cells {tracker_page[395]$_DFF_P_}]\
+           [get_cells {tracker_page[396]$_DFF_P_}]\
+           [get_cells {tracker_page[397]$_DFF_P_}]\
+           [get_cells {tracker_page[398]$_DFF_P_}]\
+           [get_cells {tracker_page[399]$_DFF_P_}]\
+           [get_cells {tracker_page[39]$_DFF_P_}]\
+           [get_cells {tracker_page[3]$_DFF_P_}]\
+           [get_cells {tracker_page[400]$_DFF_P_}]\
+           [get_cells {tracker_page[401]$_DFF_P_}]\
+           [get_cells {tracker_page[402]$_DFF_P_}]\
+           [get_cells {tracker_page[403]$_DFF_P_}]\
+           [get_cells {tracker_page[404]$_DFF_P_}]\
+           [get_cells {tracker_page[405]$_DFF_P_}]\
+           [get_cells {tracker_page[406]$_DFF_P_}]\
+           [get_cells {tracker_page[407]$_DFF_P_}]\
+           [get_cells {tracker_page[408]$_DFF_P_}]\
+           [get_cells {tracker_page[409]$_DFF_P_}]\
+           [get_cells {tracker_page[40]$_DFF_P_}]\
+           [get_cells {tracker_page[410]$_DFF_P_}]\
+           [get_cells {tracker_page[411]$_DFF_P_}]\
+           [get_cells {tracker_page[412]$_DFF_P_}]\
+           [get_cells {tracker_page[413]$_DFF_P_}]\
+           [get_cells {tracker_page[414]$_DFF_P_}]\
+           [get_cells {tracker_page[415]$_DFF_P_}]\
+           [get_cells {tracker_page[416]$_DFF_P_}]\
+           [get_cells {tracker_page[417]$_DFF_P_}]\
+           [get_cells {tracker_page[418]$_DFF_P_}]\
+           [get_cells {tracker_page[419]$_DFF_P_}]\
+           [get_cells {tracker_page[41]$_DFF_P_}]\
+           [get_cells {tracker_page[420]$_DFF_P_}]\
+           [get_cells {tracker_page[421]$_DFF_P_}]\
+           [get_cells {tracker_page[422]$_DFF_P_}]\
+           [get_cells {tracker_page[423]$_DFF_P_}]\
+           [get_cells {tracker_page[424]$_DFF_P_}]\
+           [get_cells {tracker_page[425]$_DFF_P_}]\
+           [get_cells {tracker_page[426]$_DFF_P_}]\
+           [get_cells {tracker_page[427]$_DFF_P_}]\
+           [get_cells {tracker_page[428]$_DFF_P_}]\
+           [get_cells {tracker_page[429]$_DFF_P_}]\
+           [get_cells {tracker_page[42]$_DFF_P_}]\
+           [get_cells {tracker_page[430]$_DFF_P_}]\
+           [get_cells {tracker_page[431]$_DFF_P_}]\
+           [get_cells {tracker_page[432]$_DFF_P_}]\
+           [get_cells {tracker_page[433]$_DFF_P_}]\
+           [get_cells {tracker_page[434]$_DFF_P_}]\
+           [get_cells {tracker_page[435]$_DFF_P_}]\
+           [get_cells {tracker_page[436]$_DFF_P_}]\
+           [get_cells {tracker_page[437]$_DFF_P_}]\
+           [get_cells {tracker_page[438]$_DFF_P_}]\
+           [get_cells {tracker_page[439]$_DFF_P_}]\
+           [get_cells {tracker_page[43]$_DFF_P_}]\
+           [get_cells {tracker_page[440]$_DFF_P_}]\
+           [get_cells {tracker_page[441]$_DFF_P_}]\
+           [get_cells {tracker_page[442]$_DFF_P_}]\
+           [get_cells {tracker_page[443]$_DFF_P_}]\
+           [get_cells {tracker_page[444]$_DFF_P_}]\
+           [get_cells {tracker_page[445]$_DFF_P_}]\
+           [get_cells {tracker_page[446]$_DFF_P_}]\
+           [get_cells {tracker_page[447]$_DFF_P_}]\
+           [get_cells {tracker_page[448]$_DFF_P_}]\
+           [get_cells {tracker_page[449]$_DFF_P_}]\
+           [get_cells {tracker_page[44]$_DFF_P_}]\
+           [get_cells {tracker_page[450]$_DFF_P_}]\
+           [get_cells {tracker_page[451]$_DFF_P_}]\
+           [get_cells {tracker_page[452]$_DFF_P_}]\
+           [get_cells {tracker_page[453]$_DFF_P_}]\
+           [get_cells {tracker_page[454]$_DFF_P_}]\
+           [get_cells {tracker_page[455]$_DFF_P_}]\
+           [get_cells {tracker_page[456]$_DFF_P_}]\
+           [get_cells {tracker_page[457]$_DFF_P_}]\
+           [get_cells {tracker_page[458]$_DFF_P_}]\
+           [get_cells {tracker_page[459]$_DFF_P_}]\
+           [get_cells {tracker_page[45]$_DFF_P_}]\
+           [get_cells {tracker_page[460]$_DFF_P_}]\
+           [get_cells {tracker_page[461]$_DFF_P_}]\
+           [get_cells {tracker_page[462]$_DFF_P_}]\
+           [get_cells {tracker_page[463]$_DFF_P_}]\
+           [get_cells {tracker_page[464]$_DFF_P_}]\
+           [get_cells {tracker_page[465]$_DFF_P_}]\
+           [get_cells {tracker_page[466]$_DFF_P_}]\
+           [get_cells {tracker_page[467]$_DFF_P_}]\
+           [get_cells {tracker_page[468]$_DFF_P_}]\
+           [get_cells {tracker_page[469]$_DFF_P_}]\
+           [get_cells {tracker_page[46]$_DFF_P_}]\
+           [get_cells {tracker_page[470]$_DFF_P_}]\
+           [get_cells {tracker_page[471]$_DFF_P_}]\
+           [get_cells {tracker_page[472]$_DFF_P_}]\
+           [get_cells {tracker_page[473]$_DFF_P_}]\
+           [get_cells {tracker_page[474]$_DFF_P_}]\
+           [get_cells {tracker_page[475]$_DFF_P_}]\
+           [get_cells {tracker_page[476]$_DFF_P_}]\
+           [get_cells {tracker_page[477]$_DFF_P_}]\
+           [get_cells {tracker_page[478]$_DFF_P_}]\
+           [get_cells {tracker_page[479]$_DFF_P_}]\
+           [get_cells {tracker_page[47]$_DFF_P_}]\
+           [get_cells {tracker_page[480]$_DFF_P_}]\
+           [get_cells {tracker_page[481]$_DFF_P_}]\
+           [get_cells {tracker_page[482]$_DFF_P_}]\
+           [get_cells {tracker_page[483]$_DFF_P_}]\
+           [get_cells {tracker_page[484]$_DFF_P_}]\
+           [get_cells {tracker_page[485]$_DFF_P_}]\
+           [get_cells {tracker_page[486]$_DFF_P_}]\
+           [get_cells {tracker_page[487]$_DFF_P_}]\
+           [get_cells {tracker_page[488]$_DFF_P_}]\
+           [get_cells {tracker_page[489]$_DFF_P_}]\
+           [get_cells {tracker_page[48]$_DFF_P_}]\
+           [get_cells {tracker_page[490]$_DFF_P_}]\
+           [get_cells {tracker_page[491]$_DFF_P_}]\
+           [get_cells {tracker_page[492]$_DFF_P_}]\
+           [get_cells {tracker_page[493]$_DFF_P_}]\
+           [get_cells {tracker_page[494]$_DFF_P_}]\
+           [get_cells {tracker_page[495]$_DFF_P_}]\
+           [get_cells {tracker_page[496]$_DFF_P_}]\
+           [get_cells {tracker_page[497]$_DFF_P_}]\
+           [get_cells {tracker_page[498]$_DFF_P_}]\
+           [get_cells {tracker_page[499]$_DFF_P_}]\
+           [get_cells {tracker_page[49]$_DFF_P_}]\
+           [get_cells {tracker_page[4]$_DFF_P_}]\
+           [get_cells {tracker_page[500]$_DFF_P_}]\
+           [get_cells {tracker_page[501]$_DFF_P_}]\
+           [get_cells {tracker_page[502]$_DFF_P_}]\
+           [get_cells {tracker_page[503]$_DFF_P_}]\
+           [get_cells {tracker_page[504]$_DFF_P_}]\
+           [get_cells {tracker_page[505]$_DFF_P_}]\
+           [get_cells {tracker_page[506]$_DFF_P_}]\
+           [get_cells {tracker_page[507]$_DFF_P_}]\
+           [get_cells {tracker_page[508]$_DFF_P_}]\
+           [get_cells {tracker_page[509]$_DFF_P_}]\
+           [get_cells {tracker_page[50]$_DFF_P_}]\
+           [get_cells {tracker_page[510]$_DFF_P_}]\
+           [get_cells {tracker_page[511]$_DFF_P_}]\
+           [get_cells {tracker_page[512]$_DFF_P_}]\
+           [get_cells {tracker_page[513]$_DFF_P_}]\
+           [get_cells {tracker_page[514]$_DFF_P_}]\
+           [get_cells {tracker_page[515]$_DFF_P_}]\
+           [get_cells {tracker_page[516]$_DFF_P_}]\
+           [get_cells {tracker_page[517]$_DFF_P_}]\
+           [get_cells {tracker_page[518]$_DFF_P_}]\
+           [get_cells {tracker_page[519]$_DFF_P_}]\
+           [get_cells {tracker_page[51]$_DFF_P_}]\
+           [get_cells {tracker_page[520]$_DFF_P_}]\
+           [get_cells {tracker_page[521]$_DFF_P_}]\
+           [get_cells {tracker_page[522]$_DFF_P_}]\
+           [get_cells {tracker_page[523]$_DFF_P_}]\
+           [get_cells {tracker_page[524]$_DFF_P_}]\
+           [get_cells {tracker_page[525]$_DFF_P_}]\
+           [get_cells {tracker_page[526]$_DFF_P_}]\
+           [get_cells {tracker_page[527]$_DFF_P_}]\
+           [get_cells {tracker_page[528]$_DFF_P_}]\
+           [get_cells {tracker_page[529]$_DFF_P_}]\
+           [get_cells {tracker_page[52]$_DFF_P_}]\
+           [get_cells {tracker_page[530]$_DFF_P_}]\
+           [get_cells {tracker_page[531]$_DFF_P_}]\
+           [get_cells {tracker_page[532]$_DFF_P_}]\
+           [get_cells {tracker_page[533]$_DFF_P_}]\
+           [get_cells {tracker_page[534]$_DFF_P_}]\
+           [get_cells {tracker_page[535]$_DFF_P_}]\
+           [get_cells {tracker_page[536]$_DFF_P_}]\
+           [get_cells {tracker_page[537]$_DFF_P_}]\
+           [get_cells {tracker_page[538]$_DFF_P_}]\
+           [get_cells {tracker_page[539]$_DFF_P_}]\
+           [get_cells {tracker_page[53]$_DFF_P_}]\
+           [get_cells {tracker_page[540]$_DFF_P_}]\
+           [get_cells {tracker_page[541]$_DFF_P_}]\
+           [get_cells {tracker_page[542]$_DFF_P_}]\
+           [get_cells {tracker_page[543]$_DFF_P_}]\
+           [get_cells {tracker_page[544]$_DFF_P_}]\
+           [get_cells {tracker_page[545]$_DFF_P_}]\
+           [get_cells {tracker_page[546]$_DFF_P_}]\
+           [get_cells {tracker_page[547]$_DFF_P_}]\
+           [get_cells {tracker_page[548]$_DFF_P_}]\
+           [get_cells {tracker_page[549]$_DFF_P_}]\
+           [get_cells {tracker_page[54]$_DFF_P_}]\
+           [get_cells {tracker_page[550]$_DFF_P_}]\
+           [get_cells {tracker_page[551]$_DFF_P_}]\
+           [get_cells {tracker_page[552]$_DFF_P_}]\
+           [get_cells {tracker_page[553]$_DFF_P_}]\
+           [get_cells {tracker_page[554]$_DFF_P_}]\
+           [get_cells {tracker_page[555]$_DFF_P_}]\
+           [get_cells {tracker_page[556]$_DFF_P_}]\
+           [get_cells {tracker_page[557]$_DFF_P_}]\
+           [get_cells {tracker_page[558]$_DFF_P_}]\
+           [get_cells {tracker_page[559]$_DFF_P_}]\
+           [get_cells {tracker_page[55]$_DFF_P_}]\
+           [get_cells {tracker_page[560]$_DFF_P_}]\
+           [get_cells {tracker_page[561]$_DFF_P_}]\
+           [get_cells {tracker_page[562]$_DFF_P_}]\
+           [get_cells {tracker_page[563]$_DFF_P_}]\
+           [get_cells {tracker_page[564]$_DFF_P_}]\
+           [get_cells {tracker_page[565]$_DFF_P_}]\
+           [get_cells {tracker_page[566]$_DFF_P_}]\
+           [get_cells {tracker_page[567]$_DFF_P_}]\
+           [get_cells {tracker_page[568]$_DFF_P_}]\
+           [get_cells {tracker_page[569]$_DFF_P_}]\
+           [get_cells {tracker_page[56]$_DFF_P_}]\
+           [get_cells {tracker_page[570]$_DFF_P_}]\
+           [get_cells {tracker_page[571]$_DFF_P_}]\
+           [get_cells {tracker_page[572]$_DFF_P_}]\
+           [get_cells {tracker_page[573]$_DFF_P_}]\
+           [get_cells {tracker_page[574]$_DFF_P_}]\
+           [get_cells {tracker_page[575]$_DFF_P_}]\
+           [get_cells {tracker_page[576]$_DFF_P_}]\
+           [get_cells {tracker_page[577]$_DFF_P_}]\
+           [get_cells {tracker_page[578]$_DFF_P_}]\
+           [get_cells {tracker_page[579]$_DFF_P_}]\
+           [get_cells {tracker_page[57]$_DFF_P_}]\
+           [get_cells {tracker_page[580]$_DFF_P_}]\
+           [get_cells {tracker_page[581]$_DFF_P_}]\
+           [get_cells {tracker_page[582]$_DFF_P_}]\
+           [get_cells {tracker_page[583]$_DFF_P_}]\
+           [get_cells {tracker_page[584]$_DFF_P_}]\
+           [get_cells {tracker_page[585]$_DFF_P_}]\
+           [get_cells {tracker_page[586]$_DFF_P_}]\
+           [get_cells {tracker_page[587]$_DFF_P_}]\
+           [get_cells {tracker_page[588]$_DFF_P_}]\
+           [get_cells {tracker_page[589]$_DFF_P_}]\
+           [get_cells {tracker_page[58]$_DFF_P_}]\
+           [get_cells {tracker_page[590]$_DFF_P_}]\
+           [get_cells {tracker_page[591]$_DFF_P_}]\
+           [get_cells {tracker_page[592]$_DFF_P_}]\
+           [get_cells {tracker_page[593]$_DFF_P_}]\
+           [get_cells {tracker_page[594]$_DFF_P_}]\
+           [get_cells {tracker_page[595]$_DFF_P_}]\
+           [get_cells {tracker_page[596]$_DFF_P_}]\
+           [get_cells {tracker_page[597]$_DFF_P_}]\
+           [get_cells {tracker_page[598]$_DFF_P_}]\
+           [get_cells {tracker_page[599]$_DFF_P_}]\
+           [get_cells {tracker_page[59]$_DFF_P_}]\
+           [get_cells {tracker_page[5]$_DFF_P_}]\
+           [get_cells {tracker_page[600]$_DFF_P_}]\
+           [get_cells {tracker_page[601]$_DFF_P_}]\
+           [get_cells {tracker_page[602]$_DFF_P_}]\
+           [get_cells {tracker_page[603]$_DFF_P_}]\
+           [get_cells {tracker_page[604]$_DFF_P_}]\
+           [get_cells {tracker_page[605]$_DFF_P_}]\
+           [get_cells {tracker_page[606]$_DFF_P_}]\
+           [get_cells {tracker_page[607]$_DFF_P_}]\
+           [get_cells {tracker_page[608]$_DFF_P_}]\
+           [get_cells {tracker_page[609]$_DFF_P_}]\
+           [get_cells {tracker_page[60]$_DFF_P_}]\
+           [get_cells {tracker_page[610]$_DFF_P_}]\
+           [get_cells {tracker_page[611]$_DFF_P_}]\
+           [get_cells {tracker_page[612]$_DFF_P_}]\
+           [get_cells {tracker_page[613]$_DFF_P_}]\
+           [get_cells {tracker_page[614]$_DFF_P_}]\
+           [get_cells {tracker_page[615]$_DFF_P_}]\
+           [get_cells {tracker_page[616]$_DFF_P_}]\
+           [get_cells {tracker_page[617]$_DFF_P_}]\
+           [get_cells {tracker_page[618]$_DFF_P_}]\
+           [get_cells {tracker_page[619]$_DFF_P_}]\
+           [get_cells {tracker_page[61]$_DFF_P_}]\
+           [get_cells {tracker_page[620]$_DFF_P_}]\
+           [get_cells {tracker_page[621]$_DFF_P_}]\
+           [get_cells {tracker_page[622]$_DFF_P_}]\
+           [get_cells {tracker_page[623]$_DFF_P_}]\
+           [get_cells {tracker_page[624]$_DFF_P_}]\
+           [get_cells {tracker_page[625]$_DFF_P_}]\
+           [get_cells {tracker_page[626]$_DFF_P_}]\
+           [get_cells {tracker_page[627]$_DFF_P_}]\
+           [get_cells {tracker_page[628]$_DFF_P_}]\
+           [get_cells {tracker_page[629]$_DFF_P_}]\
+           [get_cells {tracker_page[62]$_DFF_P_}]\
+           [get_cells {tracker_page[630]$_DFF_P_}]\
+           [get_cells {tracker_page[631]$_DFF_P_}]\
+           [get_cells {tracker_page[632]$_DFF_P_}]\
+           [get_cells {tracker_page[633]$_DFF_P_}]\
+           [get_cells {tracker_page[634]$_DFF_P_}]\
+           [get_cells {tracker_page[635]$_DFF_P_}]\
+           [get_cells {tracker_page[636]$_DFF_P_}]\
+           [get_cells {tracker_page[637]$_DFF_P_}]\
+           [get_cells {tracker_page[638]$_DFF_P_}]\
+           [get_cells {tracker_page[639]$_DFF_P_}]\
+           [get_cells {tracker_page[63]$_DFF_P_}]\
+           [get_cells {tracker_page[640]$_DFF_P_}]\
+           [get_cells {tracker_page[641]$_DFF_P_}]\
+           [get_cells {tracker_page[642]$_DFF_P_}]\
+           [get_cells {tracker_page[643]$_DFF_P_}]\
+           [get_cells {tracker_page[644]$_DFF_P_}]\
+           [get_cells {tracker_page[645]$_DFF_P_}]\
+           [get_cells {tracker_page[646]$_DFF_P_}]\
+           [get_cells {tracker_page[647]$_DFF_P_}]\
+           [get_cells {tracker_page[648]$_DFF_P_}]\
+           [get_cells {tracker_page[649]$_DFF_P_}]\
+           [get_cells {tracker_page[64]$_DFF_P_}]\
+           [get_cells {tracker_page[650]$_DFF_P_}]\
+           [get_cells {tracker_page[651]$_DFF_P_}]\
+           [get_cells {tracker_page[652]$_DFF_P_}]\
+           [get_cells {tracker_page[653]$_DFF_P_}]\
+           [get_cells {tracker_page[654]$_DFF_P_}]\
+           [get_cells {tracker_page[655]$_DFF_P_}]\
+           [get_cells {tracker_page[656]$_DFF_P_}]\
+           [get_cells {tracker_page[657]$_DFF_P_}]\
+           [get_cells {tracker_page[658]$_DFF_P_}]\
+           [get_cells {tracker_page[659]$_DFF_P_}]\
+           [get_cells {tracker_page[65]$_DFF_P_}]\
+           [get_cells {tracker_page[660]$_DFF_P_}]\
+           [get_cells {tracker_page[661]$_DFF_P_}]\
+           [get_cells {tracker_page[662]$_DFF_P_}]\
+           [get_cells {tracker_page[663]$_DFF_P_}]\
+           [get_cells {tracker_page[664]$_DFF_P_}]\
+           [get_cells {tracker_page[665]$_DFF_P_}]\
+           [get_cells {tracker_page[666]$_DFF_P_}]\
+           [get_cells {tracker_page[667]$_DFF_P_}]\
+           [get_cells {tracker_page[668]$_DFF_P_}]\
+           [get_cells {tracker_page[669]$_DFF_P_}]\
+           [get_cells {tracker_page[66]$_DFF_P_}]\
+           [get_cells {tracker_page[670]$_DFF_P_}]\
+           [get_cells {tracker_page[671]$_DFF_P_}]\
+           [get_cells {tracker_page[672]$_DFF_P_}]\
+           [get_cells {tracker_page[673]$_DFF_P_}]\
+           [get_cells {tracker_page[674]$_DFF_P_}]\
+           [get_cells {tracker_page[675]$_DFF_P_}]\
+           [get_cells {tracker_page[676]$_DFF_P_}]\
+           [get_cells {tracker_page[677]$_DFF_P_}]\
+           [get_cells {tracker_page[678]$_DFF_P_}]\
+           [get_cells {tracker_page[679]$_DFF_P_}]\
+           [get_cells {tracker_page[67]$_DFF_P_}]\
+           [get_cells {tracker_page[680]$_DFF_P_}]\
+           [get_cells {tracker_page[681]$_DFF_P_}]\
+           [get_cells {tracker_page[682]$_DFF_P_}]\
+           [get_cells {tracker_page[683]$_DFF_P_}]\
+           [get_cells {tracker_page[684]$_DFF_P_}]\
+           [get_cells {tracker_page[685]$_DFF_P_}]\
+           [get_cells {tracker_page[686]$_DFF_P_}]\
+           [get_cells {tracker_page[687]$_DFF_P_}]\
+           [get_cells {tracker_page[688]$_DFF_P_}]\
+           [get_cells {tracker_page[689]$_DFF_P_}]\
+           [get_cells {tracker_page[68]$_DFF_P_}]\
+           [get_cells {tracker_page[690]$_DFF_P_}]\
+           [get_cells {tracker_page[691]$_DFF_P_}]\
+           [get_cells {tracker_page[692]$_DFF_P_}]\
+           [get_cells {tracker_page[693]$_DFF_P_}]\
+           [get_cells {tracker_page[694]$_DFF_P_}]\
+           [get_cells {tracker_page[695]$_DFF_P_}]\
+           [get_cells {tracker_page[696]$_DFF_P_}]\
+           [get_cells {tracker_page[697]$_DFF_P_}]\
+           [get_cells {tracker_page[698]$_DFF_P_}]\
+           [get_cells {tracker_page[699]$_DFF_P_}]\
+           [get_cells {tracker_page[69]$_DFF_P_}]\
+           [get_cells {tracker_page[6]$_DFF_P_}]\
+           [get_cells {tracker_page[700]$_DFF_P_}]\
+           [get_cells {tracker_page[701]$_DFF_P_}]\
+           [get_cells {tracker_page[702]$_DFF_P_}]\
+           [get_cells {tracker_page[703]$_DFF_P_}]\
+           [get_cells {tracker_page[704]$_DFF_P_}]\
+           [get_cells {tracker_page[705]$_DFF_P_}]\
+           [get_cells {tracker_page[706]$_DFF_P_}]\
+           [get_cells {tracker_page[707]$_DFF_P_}]\
+           [get_cells {tracker_page[708]$_DFF_P_}]\
+           [get_cells {tracker_page[709]$_DFF_P_}]\
+           [get_cells {tracker_page[70]$_DFF_P_}]\
+           [get_cells {tracker_page[710]$_DFF_P_}]\
+           [get_cells {tracker_page[711]$_DFF_P_}]\
+           [get_cells {tracker_page[712]$_DFF_P_}]\
+           [get_cells {tracker_page[713]$_DFF_P_}]\
+           [get_cells {tracker_page[714]$_DFF_P_}]\
+           [get_cells {tracker_page[715]$_DFF_P_}]\
+           [get_cells {tracker_page[716]$_DFF_P_}]\
+           [get_cells {tracker_page[717]$_DFF_P_}]\
+           [get_cells {tracker_page[718]$_DFF_P_}]\
+           [get_cells {tracker_page[719]$_DFF_P_}]\
+           [get_cells {tracker_page[71]$_DFF_P_}]\
+           [get_cells {tracker_page[720]$_DFF_P_}]\
+           [get_cells {tracker_page[721]$_DFF_P_}]\
+           [get_cells {tracker_page[722]$_DFF_P_}]\
+           [get_cells {tracker_page[723]$_DFF_P_}]\
+           [get_cells {tracker_page[724]$_DFF_P_}]\
+           [get_cells {tracker_page[725]$_DFF_P_}]\
+           [get_cells {tracker_page[726]$_DFF_P_}]\
+           [get_cells {tracker_page[727]$_DFF_P_}]\
+           [get_cells {tracker_page[728]$_DFF_P_}]\
+           [get_cells {tracker_page[729]$_DFF_P_}]\
+           [get_cells {tracker_page[72]$_DFF_P_}]\
+           [get_cells {tracker_page[730]$_DFF_P_}]\
+           [get_cells {tracker_page[731]$_DFF_P_}]\
+           [get_cells {tracker_page[732]$_DFF_P_}]\
+           [get_cells {tracker_page[733]$_DFF_P_}]\
+           [get_cells {tracker_page[734]$_DFF_P_}]\
+           [get_cells {tracker_page[735]$_DFF_P_}]\
+           [get_cells {tracker_page[736]$_DFF_P_}]\
+           [get_cells {tracker_page[737]$_DFF_P_}]\
+           [get_cells {tracker_page[738]$_DFF_P_}]\
+           [get_cells {tracker_page[739]$_DFF_P_}]\
+           [get_cells {tracker_page[73]$_DFF_P_}]\
+           [get_cells {tracker_page[740]$_DFF_P_}]\
+           [get_cells {tracker_page[741]$_DFF_P_}]\
+           [get_cells {tracker_page[742]$_DFF_P_}]\
+           [get_cells {tracker_page[743]$_DFF_P_}]\
+           [get_cells {tracker_page[744]$_DFF_P_}]\
+           [get_cells {tracker_page[745]$_DFF_P_}]\
+           [get_cells {tracker_page[746]$_DFF_P_}]\
+           [get_cells {tracker_page[747]$_DFF_P_}]\
+           [get_cells {tracker_page[748]$_DFF_P_}]\
+           [get_cells {tracker_page[749]$_DFF_P_}]\
+           [get_cells {tracker_page[74]$_DFF_P_}]\
+           [get_cells {tracker_page[750]$_DFF_P_}]\
+           [get_cells {tracker_page[751]$_DFF_P_}]\
+           [get_cells {tracker_page[752]$_DFF_P_}]\
+           [get_cells {tracker_page[753]$_DFF_P_}]\
+           [get_cells {tracker_page[754]$_DFF_P_}]\
+           [get_cells {tracker_page[755]$_DFF_P_}]\
+           [get_cells {tracker_page[756]$_DFF_P_}]\
+           [get_cells {tracker_page[757]$_DFF_P_}]\
+           [get_cells {tracker_page[758]$_DFF_P_}]\
+           [get_cells {tracker_page[759]$_DFF_P_}]\
+           [get_cells {tracker_page[75]$_DFF_P_}]\
+           [get_cells {tracker_page[760]$_DFF_P_}]\
+           [get_cells {tracker_page[761]$_DFF_P_}]\
+           [get_cells {tracker_page[762]$_DFF_P_}]\
+           [get_cells {tracker_page[763]$_DFF_P_}]\
+           [get_cells {tracker_page[764]$_DFF_P_}]\
+           [get_cells {tracker_page[765]$_DFF_P_}]\
+           [get_cells {tracker_page[766]$_DFF_P_}]\
+           [get_cells {tracker_page[767]$_DFF_P_}]\
+           [get_cells {tracker_page[768]$_DFF_P_}]\
+           [get_cells {tracker_page[769]$_DFF_P_}]\
+           [get_cells {tracker_page[76]$_DFF_P_}]\
+           [get_cells {tracker_page[770]$_DFF_P_}]\
+           [get_cells {tracker_page[771]$_DFF_P_}]\
+           [get_cells {tracker_page[772]$_DFF_P_}]\
+           [get_cells {tracker_page[773]$_DFF_P_}]\
+           [get_cells {tracker_page[774]$_DFF_P_}]\
+           [get_cells {tracker_page[775]$_DFF_P_}]\
+           [get_cells {tracker_page[776]$_DFF_P_}]\
+           [get_cells {tracker_page[777]$_DFF_P_}]\
+           [get_cells {tracker_page[778]$_DFF_P_}]\
+           [get_cells {tracker_page[779]$_DFF_P_}]\
+           [get_cells {tracker_page[77]$_DFF_P_}]\
+           [get_cells {tracker_page[780]$_DFF_P_}]\
+           [get_cells {tracker_page[781]$_DFF_P_}]\
+           [get_cells {tracker_page[782]$_DFF_P_}]\
+           [get_cells {tracker_page[783]$_DFF_P_}]\
+           [get_cells {tracker_page[784]$_DFF_P_}]\
+           [get_cells {tracker_page[785]$_DFF_P_}]\
+           [get_cells {tracker_page[786]$_DFF_P_}]\
+           [get_cells {tracker_page[787]$_DFF_P_}]\
+           [get_cells {tracker_page[788]$_DFF_P_}]\
+           [get_cells {tracker_page[789]$_DFF_P_}]\
+           [get_cells {tracker_page[78]$_DFF_P_}]\
+           [get_cells {tracker_page[790]$_DFF_P_}]\
+           [get_cells {tracker_page[791]$_DFF_P_}]\
+           [get_cells {tracker_page[792]$_DFF_P_}]\
+           [get_cells {tracker_page[793]$_DFF_P_}]\
+           [get_cells {tracker_page[794]$_DFF_P_}]\
+           [get_cells {tracker_page[795]$_DFF_P_}]\
+           [get_cells {tracker_page[796]$_DFF_P_}]\
+           [get_cells {tracker_page[797]$_DFF_P_}]\
+           [get_cells {tracker_page[798]$_DFF_P_}]\
+           [get_cells {tracker_page[799]$_DFF_P_}]\
+           [get_cells {tracker_page[79]$_DFF_P_}]\
+           [get_cells {tracker_page[7]$_DFF_P_}]\
+           [get_cells {tracker_page[800]$_DFF_P_}]\
+           [get_cells {tracker_page[801]$_DFF_P_}]\
+           [get_cells {tracker_page[802]$_DFF_P_}]\
+           [get_cells {tracker_page[803]$_DFF_P_}]\
+           [get_cells {tracker_page[804]$_DFF_P_}]\
+           [get_cells {tracker_page[805]$_DFF_P_}]\
+           [get_cells {tracker_page[806]$_DFF_P_}]\
+           [get_cells {tracker_page[807]$_DFF_P_}]\
+           [get_cells {tracker_page[808]$_DFF_P_}]\
+           [get_cells {tracker_page[809]$_DFF_P_}]\
+           [get_cells {tracker_page[80]$_DFF_P_}]\
+           [get_cells {tracker_page[810]$_DFF_P_}]\
+           [get_cells {tracker_page[811]$_DFF_P_}]\
+           [get_cells {tracker_page[812]$_DFF_P_}]\
+           [get_cells {tracker_page[813]$_DFF_P_}]\
+           [get_cells {tracker_page[814]$_DFF_P_}]\
+           [get_cells {tracker_page[815]$_DFF_P_}]\
+           [get_cells {tracker_page[816]$_DFF_P_}]\
+           [get_cells {tracker_page[817]$_DFF_P_}]\
+           [get_cells {tracker_page[818]$_DFF_P_}]\
+           [get_cells {tracker_page[819]$_DFF_P_}]\
+           [get_cells {tracker_page[81]$_DFF_P_}]\
+           [get_cells {tracker_page[820]$_DFF_P_}]\
+           [get_cells {tracker_page[821]$_DFF_P_}]\
+           [get_cells {tracker_page[822]$_DFF_P_}]\
+           [get_cells {tracker_page[823]$_DFF_P_}]\
+           [get_cells {tracker_page[824]$_DFF_P_}]\
+           [get_cells {tracker_page[825]$_DFF_P_}]\
+           [get_cells {tracker_page[826]$_DFF_P_}]\
+           [get_cells {tracker_page[827]$_DFF_P_}]\
+           [get_cells {tracker_page[828]$_DFF_P_}]\
+           [get_cells {tracker_page[829]$_DFF_P_}]\
+           [get_cells {tracker_page[82]$_DFF_P_}]\
+           [get_cells {tracker_page[830]$_DFF_P_}]\
+           [get_cells {tracker_page[831]$_DFF_P_}]\
+           [get_cells {tracker_page[832]$_DFF_P_}]\
+           [get_cells {tracker_page[833]$_DFF_P_}]\
+           [get_cells {tracker_page[834]$_DFF_P_}]\
+           [get_cells {tracker_page[835]$_DFF_P_}]\
+           [get_cells {tracker_page[836]$_DFF_P_}]\
+           [get_cells {tracker_page[837]$_DFF_P_}]\
+           [get_cells {tracker_page[838]$_DFF_P_}]\
+           [get_cells {tracker_page[839]$_DFF_P_}]\
+           [get_cells {tracker_page[83]$_DFF_P_}]\
+           [get_cells {tracker_page[840]$_DFF_P_}]\
+           [get_cells {tracker_page[841]$_DFF_P_}]\
+           [get_cells {tracker_page[842]$_DFF_P_}]\
+           [get_cells {tracker_page[843]$_DFF_P_}]\
+           [get_cells {tracker_page[844]$_DFF_P_}]\
+           [get_cells {tracker_page[845]$_DFF_P_}]\
+           [get_cells {tracker_page[846]$_DFF_P_}]\
+           [get_cells {tracker_page[847]$_DFF_P_}]\
+           [get_cells {tracker_page[848]$_DFF_P_}]\
+           [get_cells {tracker_page[849]$_DFF_P_}]\
+           [get_cells {tracker_page[84]$_DFF_P_}]\
+           [get_cells {tracker_page[850]$_DFF_P_}]\
+           [get_cells {tracker_page[851]$_DFF_P_}]\
+           [get_cells {tracker_page[852]$_DFF_P_}]\
+           [get_cells {tracker_page[853]$_DFF_P_}]\
+           [get_cells {tracker_page[854]$_DFF_P_}]\
+           [get_cells {tracker_page[855]$_DFF_P_}]\
+           [get_cells {tracker_page[856]$_DFF_P_}]\
+           [get_cells {tracker_page[857]$_DFF_P_}]\
+           [get_cells {tracker_page[858]$_DFF_P_}]\
+           [get_cells {tracker_page[859]$_DFF_P_}]\
+           [get_cells {tracker_page[85]$_DFF_P_}]\
+           [get_cells {tracker_page[860]$_DFF_P_}]\
+           [get_cells {tracker_page[861]$_DFF_P_}]\
+           [get_cells {tracker_page[862]$_DFF_P_}]\
+           [get_cells {tracker_page[863]$_DFF_P_}]\
+           [get_cells {tracker_page[864]$_DFF_P_}]\
+           [get_cells {tracker_page[865]$_DFF_P_}]\
+           [get_cells {tracker_page[866]$_DFF_P_}]\
+           [get_cells {tracker_page[867]$_DFF_P_}]\
+           [get_cells {tracker_page[868]$_DFF_P_}]\
+           [get_cells {tracker_page[869]$_DFF_P_}]\
+           [get_cells {tracker_page[86]$_DFF_P_}]\
+           [get_cells {tracker_page[870]$_DFF_P_}]\
+           [get_cells {tracker_page[871]$_DFF_P_}]\
+           [get_cells {tracker_page[872]$_DFF_P_}]\
+           [get_cells {tracker_page[873]$_DFF_P_}]\
+           [get_cells {tracker_page[874]$_DFF_P_}]\
+           [get_cells {tracker_page[875]$_DFF_P_}]\
+           [get_cells {tracker_page[876]$_DFF_P_}]\
+           [get_cells {tracker_page[877]$_DFF_P_}]\
+           [get_cells {tracker_page[878]$_DFF_P_}]\
+           [get_cells {tracker_page[879]$_DFF_P_}]\
+           [get_cells {tracker_page[87]$_DFF_P_}]\
+           [get_cells {tracker_page[880]$_DFF_P_}]\
+           [get_cells {tracker_page[881]$_DFF_P_}]\
+           [get_cells {tracker_page[882]$_DFF_P_}]\
+           [get_cells {tracker_page[883]$_DFF_P_}]\
+           [get_cells {tracker_page[884]$_DFF_P_}]\
+           [get_cells {tracker_page[885]$_DFF_P_}]\
+           [get_cells {tracker_page[886]$_DFF_P_}]\
+           [get_cells {tracker_page[887]$_DFF_P_}]\
+           [get_cells {tracker_page[888]$_DFF_P_}]\
+           [get_cells {tracker_page[889]$_DFF_P_}]\
+           [get_cells {tracker_page[88]$_DFF_P_}]\
+           [get_cells {tracker_page[890]$_DFF_P_}]\
+           [get_cells {tracker_page[891]$_DFF_P_}]\
+           [get_cells {tracker_page[892]$_DFF_P_}]\
+           [get_cells {tracker_page[893]$_DFF_P_}]\
+           [get_cells {tracker_page[894]$_DFF_P_}]\
+           [get_cells {tracker_page[895]$_DFF_P_}]\
+           [get_cells {tracker_page[896]$_DFF_P_}]\
+           [get_cells {tracker_page[89]$_DFF_P_}]\
+           [get_cells {tracker_page[8]$_DFF_P_}]\
+           [get_cells {tracker_page[90]$_DFF_P_}]\
+           [get_cells {tracker_page[91]$_DFF_P_}]\
+           [get_cells {tracker_page[92]$_DFF_P_}]\
+           [get_cells {tracker_page[93]$_DFF_P_}]\
+           [get_cells {tracker_page[94]$_DFF_P_}]\
+           [get_cells {tracker_page[95]$_DFF_P_}]\
+           [get_cells {tracker_page[96]$_DFF_P_}]\
+           [get_cells {tracker_page[97]$_DFF_P_}]\
+           [get_cells {tracker_page[98]$_DFF_P_}]\
+           [get_cells {tracker_page[99]$_DFF_P_}]\
+           [get_cells {tracker_page[9]$_DFF_P_}]\
            [get_cells {tracker_release[0]$_SDFF_PN0_}]\
            [get_cells {tracker_release[10]$_SDFF_PN0_}]\
            [get_cells {tracker_release[11]$_SDFF_PN0_}]\
@@ -3327,552 +3327,552 @@ set_max_delay -ignore_clock_latency\
            [get_cells {tracker_release[7]$_SDFF_PN0_}]\
            [get_cells {tracker_release[8]$_SDFF_PN0_}]\
            [get_cells {tracker_release[9]$_SDFF_PN0_}]\
-           [get_cells {tracker_tag[0]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[100]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[101]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[102]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[103]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[104]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[105]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[106]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[107]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[108]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[109]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[10]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[110]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[111]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[112]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[113]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[114]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[115]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[116]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[117]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[118]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[119]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[11]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[120]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[121]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[122]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[123]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[124]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[125]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[126]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[127]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[128]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[129]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[12]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[130]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[131]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[132]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[133]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[134]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[135]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[136]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[137]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[138]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[139]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[13]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[140]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[141]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[142]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[143]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[144]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[145]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[146]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[147]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[148]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[149]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[14]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[150]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[151]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[152]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[153]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[154]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[155]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[156]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[157]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[158]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[159]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[15]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[160]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[161]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[162]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[163]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[164]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[165]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[166]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[167]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[168]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[169]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[16]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[170]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[171]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[172]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[173]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[174]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[175]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[176]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[177]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[178]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[179]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[17]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[180]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[181]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[182]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[183]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[184]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[185]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[186]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[187]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[188]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[189]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[18]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[190]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[191]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[192]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[193]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[194]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[195]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[196]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[197]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[198]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[199]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[19]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[1]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[200]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[201]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[202]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[203]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[204]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[205]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[206]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[207]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[208]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[209]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[20]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[210]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[211]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[212]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[213]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[214]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[215]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[216]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[217]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[218]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[219]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[21]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[220]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[221]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[222]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[223]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[224]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[225]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[226]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[227]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[228]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[229]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[22]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[230]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[231]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[232]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[233]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[234]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[235]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[236]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[237]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[238]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[239]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[23]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[240]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[241]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[242]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[243]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[244]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[245]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[246]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[247]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[248]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[249]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[24]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[250]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[251]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[252]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[253]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[254]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[255]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[256]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[257]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[258]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[259]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[25]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[260]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[261]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[262]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[263]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[264]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[265]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[266]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[267]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[268]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[269]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[26]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[270]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[271]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[272]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[273]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[274]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[275]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[276]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[277]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[278]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[279]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[27]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[280]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[281]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[282]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[283]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[284]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[285]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[286]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[287]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[288]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[289]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[28]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[290]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[291]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[292]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[293]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[294]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[295]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[296]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[297]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[298]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[299]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[29]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[2]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[300]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[301]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[302]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[303]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[304]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[305]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[306]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[307]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[308]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[309]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[30]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[310]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[311]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[312]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[313]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[314]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[315]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[316]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[317]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[318]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[319]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[31]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[320]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[321]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[322]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[323]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[324]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[325]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[326]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[327]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[328]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[329]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[32]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[330]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[331]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[332]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[333]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[334]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[335]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[336]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[337]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[338]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[339]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[33]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[340]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[341]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[342]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[343]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[344]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[345]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[346]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[347]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[348]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[349]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[34]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[350]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[351]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[352]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[353]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[354]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[355]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[356]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[357]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[358]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[359]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[35]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[360]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[361]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[362]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[363]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[364]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[365]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[366]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[367]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[368]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[369]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[36]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[370]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[371]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[372]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[373]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[374]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[375]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[376]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[377]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[378]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[379]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[37]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[380]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[381]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[382]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[383]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[384]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[385]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[386]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[387]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[388]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[389]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[38]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[390]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[391]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[392]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[393]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[394]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[395]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[396]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[397]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[398]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[399]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[39]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[3]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[400]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[401]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[402]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[403]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[404]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[405]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[406]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[407]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[408]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[409]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[40]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[410]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[411]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[412]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[413]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[414]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[415]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[416]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[417]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[418]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[419]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[41]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[420]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[421]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[422]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[423]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[424]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[425]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[426]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[427]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[428]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[429]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[42]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[430]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[431]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[432]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[433]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[434]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[435]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[436]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[437]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[438]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[439]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[43]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[440]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[441]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[442]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[443]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[444]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[445]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[446]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[447]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[448]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[449]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[44]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[450]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[451]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[452]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[453]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[454]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[455]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[456]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[457]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[458]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[459]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[45]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[460]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[461]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[462]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[463]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[464]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[465]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[466]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[467]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[468]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[469]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[46]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[470]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[471]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[472]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[473]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[474]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[475]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[476]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[477]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[478]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[479]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[47]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[480]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[481]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[482]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[483]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[484]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[485]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[486]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[487]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[488]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[489]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[48]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[490]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[491]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[492]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[493]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[494]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[495]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[496]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[497]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[498]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[499]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[49]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[4]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[500]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[501]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[502]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[503]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[504]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[505]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[506]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[507]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[508]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[509]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[50]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[510]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[511]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[512]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[513]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[514]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[515]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[516]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[517]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[518]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[519]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[51]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[520]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[521]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[522]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[523]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[524]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[525]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[526]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[527]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[528]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[529]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[52]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[530]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[531]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[532]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[533]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[534]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[535]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[536]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[537]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[538]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[539]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[53]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[540]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[541]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[542]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[543]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[544]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[545]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[54]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[55]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[56]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[57]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[58]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[59]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[5]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[60]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[61]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[62]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[63]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[64]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[65]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[66]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[67]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[68]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[69]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[6]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[70]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[71]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[72]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[73]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[74]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[75]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[76]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[77]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[78]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[79]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[7]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[80]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[81]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[82]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[83]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[84]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[85]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[86]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[87]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[88]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[89]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[8]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[90]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[91]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[92]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[93]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[94]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[95]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[96]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[97]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[98]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[99]$_DFFE_PP_}]\
-           [get_cells {tracker_tag[9]$_DFFE_PP_}]\
+           [get_cells {tracker_tag[0]$_DFF_P_}]\
+           [get_cells {tracker_tag[100]$_DFF_P_}]\
+           [get_cells {tracker_tag[101]$_DFF_P_}]\
+           [get_cells {tracker_tag[102]$_DFF_P_}]\
+           [get_cells {tracker_tag[103]$_DFF_P_}]\
+           [get_cells {tracker_tag[104]$_DFF_P_}]\
+           [get_cells {tracker_tag[105]$_DFF_P_}]\
+           [get_cells {tracker_tag[106]$_DFF_P_}]\
+           [get_cells {tracker_tag[107]$_DFF_P_}]\
+           [get_cells {tracker_tag[108]$_DFF_P_}]\
+           [get_cells {tracker_tag[109]$_DFF_P_}]\
+           [get_cells {tracker_tag[10]$_DFF_P_}]\
+           [get_cells {tracker_tag[110]$_DFF_P_}]\
+           [get_cells {tracker_tag[111]$_DFF_P_}]\
+           [get_cells {tracker_tag[112]$_DFF_P_}]\
+           [get_cells {tracker_tag[113]$_DFF_P_}]\
+           [get_cells {tracker_tag[114]$_DFF_P_}]\
+           [get_cells {tracker_tag[115]$_DFF_P_}]\
+           [get_cells {tracker_tag[116]$_DFF_P_}]\
+           [get_cells {tracker_tag[117]$_DFF_P_}]\
+           [get_cells {tracker_tag[118]$_DFF_P_}]\
+           [get_cells {tracker_tag[119]$_DFF_P_}]\
+           [get_cells {tracker_tag[11]$_DFF_P_}]\
+           [get_cells {tracker_tag[120]$_DFF_P_}]\
+           [get_cells {tracker_tag[121]$_DFF_P_}]\
+           [get_cells {tracker_tag[122]$_DFF_P_}]\
+           [get_cells {tracker_tag[123]$_DFF_P_}]\
+           [get_cells {tracker_tag[124]$_DFF_P_}]\
+           [get_cells {tracker_tag[125]$_DFF_P_}]\
+           [get_cells {tracker_tag[126]$_DFF_P_}]\
+           [get_cells {tracker_tag[127]$_DFF_P_}]\
+           [get_cells {tracker_tag[128]$_DFF_P_}]\
+           [get_cells {tracker_tag[129]$_DFF_P_}]\
+           [get_cells {tracker_tag[12]$_DFF_P_}]\
+           [get_cells {tracker_tag[130]$_DFF_P_}]\
+           [get_cells {tracker_tag[131]$_DFF_P_}]\
+           [get_cells {tracker_tag[132]$_DFF_P_}]\
+           [get_cells {tracker_tag[133]$_DFF_P_}]\
+           [get_cells {tracker_tag[134]$_DFF_P_}]\
+           [get_cells {tracker_tag[135]$_DFF_P_}]\
+           [get_cells {tracker_tag[136]$_DFF_P_}]\
+           [get_cells {tracker_tag[137]$_DFF_P_}]\
+           [get_cells {tracker_tag[138]$_DFF_P_}]\
+           [get_cells {tracker_tag[139]$_DFF_P_}]\
+           [get_cells {tracker_tag[13]$_DFF_P_}]\
+           [get_cells {tracker_tag[140]$_DFF_P_}]\
+           [get_cells {tracker_tag[141]$_DFF_P_}]\
+           [get_cells {tracker_tag[142]$_DFF_P_}]\
+           [get_cells {tracker_tag[143]$_DFF_P_}]\
+           [get_cells {tracker_tag[144]$_DFF_P_}]\
+           [get_cells {tracker_tag[145]$_DFF_P_}]\
+           [get_cells {tracker_tag[146]$_DFF_P_}]\
+           [get_cells {tracker_tag[147]$_DFF_P_}]\
+           [get_cells {tracker_tag[148]$_DFF_P_}]\
+           [get_cells {tracker_tag[149]$_DFF_P_}]\
+           [get_cells {tracker_tag[14]$_DFF_P_}]\
+           [get_cells {tracker_tag[150]$_DFF_P_}]\
+           [get_cells {tracker_tag[151]$_DFF_P_}]\
+           [get_cells {tracker_tag[152]$_DFF_P_}]\
+           [get_cells {tracker_tag[153]$_DFF_P_}]\
+           [get_cells {tracker_tag[154]$_DFF_P_}]\
+           [get_cells {tracker_tag[155]$_DFF_P_}]\
+           [get_cells {tracker_tag[156]$_DFF_P_}]\
+           [get_cells {tracker_tag[157]$_DFF_P_}]\
+           [get_cells {tracker_tag[158]$_DFF_P_}]\
+           [get_cells {tracker_tag[159]$_DFF_P_}]\
+           [get_cells {tracker_tag[15]$_DFF_P_}]\
+           [get_cells {tracker_tag[160]$_DFF_P_}]\
+           [get_cells {tracker_tag[161]$_DFF_P_}]\
+           [get_cells {tracker_tag[162]$_DFF_P_}]\
+           [get_cells {tracker_tag[163]$_DFF_P_}]\
+           [get_cells {tracker_tag[164]$_DFF_P_}]\
+           [get_cells {tracker_tag[165]$_DFF_P_}]\
+           [get_cells {tracker_tag[166]$_DFF_P_}]\
+           [get_cells {tracker_tag[167]$_DFF_P_}]\
+           [get_cells {tracker_tag[168]$_DFF_P_}]\
+           [get_cells {tracker_tag[169]$_DFF_P_}]\
+           [get_cells {tracker_tag[16]$_DFF_P_}]\
+           [get_cells {tracker_tag[170]$_DFF_P_}]\
+           [get_cells {tracker_tag[171]$_DFF_P_}]\
+           [get_cells {tracker_tag[172]$_DFF_P_}]\
+           [get_cells {tracker_tag[173]$_DFF_P_}]\
+           [get_cells {tracker_tag[174]$_DFF_P_}]\
+           [get_cells {tracker_tag[175]$_DFF_P_}]\
+           [get_cells {tracker_tag[176]$_DFF_P_}]\
+           [get_cells {tracker_tag[177]$_DFF_P_}]\
+           [get_cells {tracker_tag[178]$_DFF_P_}]\
+           [get_cells {tracker_tag[179]$_DFF_P_}]\
+           [get_cells {tracker_tag[17]$_DFF_P_}]\
+           [get_cells {tracker_tag[180]$_DFF_P_}]\
+           [get_cells {tracker_tag[181]$_DFF_P_}]\
+           [get_cells {tracker_tag[182]$_DFF_P_}]\
+           [get_cells {tracker_tag[183]$_DFF_P_}]\
+           [get_cells {tracker_tag[184]$_DFF_P_}]\
+           [get_cells {tracker_tag[185]$_DFF_P_}]\
+           [get_cells {tracker_tag[186]$_DFF_P_}]\
+           [get_cells {tracker_tag[187]$_DFF_P_}]\
+           [get_cells {tracker_tag[188]$_DFF_P_}]\
+           [get_cells {tracker_tag[189]$_DFF_P_}]\
+           [get_cells {tracker_tag[18]$_DFF_P_}]\
+           [get_cells {tracker_tag[190]$_DFF_P_}]\
+           [get_cells {tracker_tag[191]$_DFF_P_}]\
+           [get_cells {tracker_tag[192]$_DFF_P_}]\
+           [get_cells {tracker_tag[193]$_DFF_P_}]\
+           [get_cells {tracker_tag[194]$_DFF_P_}]\
+           [get_cells {tracker_tag[195]$_DFF_P_}]\
+           [get_cells {tracker_tag[196]$_DFF_P_}]\
+           [get_cells {tracker_tag[197]$_DFF_P_}]\
+           [get_cells {tracker_tag[198]$_DFF_P_}]\
+           [get_cells {tracker_tag[199]$_DFF_P_}]\
+           [get_cells {tracker_tag[19]$_DFF_P_}]\
+           [get_cells {tracker_tag[1]$_DFF_P_}]\
+           [get_cells {tracker_tag[200]$_DFF_P_}]\
+           [get_cells {tracker_tag[201]$_DFF_P_}]\
+           [get_cells {tracker_tag[202]$_DFF_P_}]\
+           [get_cells {tracker_tag[203]$_DFF_P_}]\
+           [get_cells {tracker_tag[204]$_DFF_P_}]\
+           [get_cells {tracker_tag[205]$_DFF_P_}]\
+           [get_cells {tracker_tag[206]$_DFF_P_}]\
+           [get_cells {tracker_tag[207]$_DFF_P_}]\
+           [get_cells {tracker_tag[208]$_DFF_P_}]\
+           [get_cells {tracker_tag[209]$_DFF_P_}]\
+           [get_cells {tracker_tag[20]$_DFF_P_}]\
+           [get_cells {tracker_tag[210]$_DFF_P_}]\
+           [get_cells {tracker_tag[211]$_DFF_P_}]\
+           [get_cells {tracker_tag[212]$_DFF_P_}]\
+           [get_cells {tracker_tag[213]$_DFF_P_}]\
+           [get_cells {tracker_tag[214]$_DFF_P_}]\
+           [get_cells {tracker_tag[215]$_DFF_P_}]\
+           [get_cells {tracker_tag[216]$_DFF_P_}]\
+           [get_cells {tracker_tag[217]$_DFF_P_}]\
+           [get_cells {tracker_tag[218]$_DFF_P_}]\
+           [get_cells {tracker_tag[219]$_DFF_P_}]\
+           [get_cells {tracker_tag[21]$_DFF_P_}]\
+           [get_cells {tracker_tag[220]$_DFF_P_}]\
+           [get_cells {tracker_tag[221]$_DFF_P_}]\
+           [get_cells {tracker_tag[222]$_DFF_P_}]\
+           [get_cells {tracker_tag[223]$_DFF_P_}]\
+           [get_cells {tracker_tag[224]$_DFF_P_}]\
+           [get_cells {tracker_tag[225]$_DFF_P_}]\
+           [get_cells {tracker_tag[226]$_DFF_P_}]\
+           [get_cells {tracker_tag[227]$_DFF_P_}]\
+           [get_cells {tracker_tag[228]$_DFF_P_}]\
+           [get_cells {tracker_tag[229]$_DFF_P_}]\
+           [get_cells {tracker_tag[22]$_DFF_P_}]\
+           [get_cells {tracker_tag[230]$_DFF_P_}]\
+           [get_cells {tracker_tag[231]$_DFF_P_}]\
+           [get_cells {tracker_tag[232]$_DFF_P_}]\
+           [get_cells {tracker_tag[233]$_DFF_P_}]\
+           [get_cells {tracker_tag[234]$_DFF_P_}]\
+           [get_cells {tracker_tag[235]$_DFF_P_}]\
+           [get_cells {tracker_tag[236]$_DFF_P_}]\
+           [get_cells {tracker_tag[237]$_DFF_P_}]\
+           [get_cells {tracker_tag[238]$_DFF_P_}]\
+           [get_cells {tracker_tag[239]$_DFF_P_}]\
+           [get_cells {tracker_tag[23]$_DFF_P_}]\
+           [get_cells {tracker_tag[240]$_DFF_P_}]\
+           [get_cells {tracker_tag[241]$_DFF_P_}]\
+           [get_cells {tracker_tag[242]$_DFF_P_}]\
+           [get_cells {tracker_tag[243]$_DFF_P_}]\
+           [get_cells {tracker_tag[244]$_DFF_P_}]\
+           [get_cells {tracker_tag[245]$_DFF_P_}]\
+           [get_cells {tracker_tag[246]$_DFF_P_}]\
+           [get_cells {tracker_tag[247]$_DFF_P_}]\
+           [get_cells {tracker_tag[248]$_DFF_P_}]\
+           [get_cells {tracker_tag[249]$_DFF_P_}]\
+           [get_cells {tracker_tag[24]$_DFF_P_}]\
+           [get_cells {tracker_tag[250]$_DFF_P_}]\
+           [get_cells {tracker_tag[251]$_DFF_P_}]\
+           [get_cells {tracker_tag[252]$_DFF_P_}]\
+           [get_cells {tracker_tag[253]$_DFF_P_}]\
+           [get_cells {tracker_tag[254]$_DFF_P_}]\
+           [get_cells {tracker_tag[255]$_DFF_P_}]\
+           [get_cells {tracker_tag[256]$_DFF_P_}]\
+           [get_cells {tracker_tag[257]$_DFF_P_}]\
+           [get_cells {tracker_tag[258]$_DFF_P_}]\
+           [get_cells {tracker_tag[259]$_DFF_P_}]\
+           [get_cells {tracker_tag[25]$_DFF_P_}]\
+           [get_cells {tracker_tag[260]$_DFF_P_}]\
+           [get_cells {tracker_tag[261]$_DFF_P_}]\
+           [get_cells {tracker_tag[262]$_DFF_P_}]\
+           [get_cells {tracker_tag[263]$_DFF_P_}]\
+           [get_cells {tracker_tag[264]$_DFF_P_}]\
+           [get_cells {tracker_tag[265]$_DFF_P_}]\
+           [get_cells {tracker_tag[266]$_DFF_P_}]\
+           [get_cells {tracker_tag[267]$_DFF_P_}]\
+           [get_cells {tracker_tag[268]$_DFF_P_}]\
+           [get_cells {tracker_tag[269]$_DFF_P_}]\
+           [get_cells {tracker_tag[26]$_DFF_P_}]\
+           [get_cells {tracker_tag[270]$_DFF_P_}]\
+           [get_cells {tracker_tag[271]$_DFF_P_}]\
+           [get_cells {tracker_tag[272]$_DFF_P_}]\
+           [get_cells {tracker_tag[273]$_DFF_P_}]\
+           [get_cells {tracker_tag[274]$_DFF_P_}]\
+           [get_cells {tracker_tag[275]$_DFF_P_}]\
+           [get_cells {tracker_tag[276]$_DFF_P_}]\
+           [get_cells {tracker_tag[277]$_DFF_P_}]\
+           [get_cells {tracker_tag[278]$_DFF_P_}]\
+           [get_cells {tracker_tag[279]$_DFF_P_}]\
+           [get_cells {tracker_tag[27]$_DFF_P_}]\
+           [get_cells {tracker_tag[280]$_DFF_P_}]\
+           [get_cells {tracker_tag[281]$_DFF_P_}]\
+           [get_cells {tracker_tag[282]$_DFF_P_}]\
+           [get_cells {tracker_tag[283]$_DFF_P_}]\
+           [get_cells {tracker_tag[284]$_DFF_P_}]\
+           [get_cells {tracker_tag[285]$_DFF_P_}]\
+           [get_cells {tracker_tag[286]$_DFF_P_}]\
+           [get_cells {tracker_tag[287]$_DFF_P_}]\
+           [get_cells {tracker_tag[288]$_DFF_P_}]\
+           [get_cells {tracker_tag[289]$_DFF_P_}]\
+           [get_cells {tracker_tag[28]$_DFF_P_}]\
+           [get_cells {tracker_tag[290]$_DFF_P_}]\
+           [get_cells {tracker_tag[291]$_DFF_P_}]\
+           [get_cells {tracker_tag[292]$_DFF_P_}]\
+           [get_cells {tracker_tag[293]$_DFF_P_}]\
+           [get_cells {tracker_tag[294]$_DFF_P_}]\
+           [get_cells {tracker_tag[295]$_DFF_P_}]\
+           [get_cells {tracker_tag[296]$_DFF_P_}]\
+           [get_cells {tracker_tag[297]$_DFF_P_}]\
+           [get_cells {tracker_tag[298]$_DFF_P_}]\
+           [get_cells {tracker_tag[299]$_DFF_P_}]\
+           [get_cells {tracker_tag[29]$_DFF_P_}]\
+           [get_cells {tracker_tag[2]$_DFF_P_}]\
+           [get_cells {tracker_tag[300]$_DFF_P_}]\
+           [get_cells {tracker_tag[301]$_DFF_P_}]\
+           [get_cells {tracker_tag[302]$_DFF_P_}]\
+           [get_cells {tracker_tag[303]$_DFF_P_}]\
+           [get_cells {tracker_tag[304]$_DFF_P_}]\
+           [get_cells {tracker_tag[305]$_DFF_P_}]\
+           [get_cells {tracker_tag[306]$_DFF_P_}]\
+           [get_cells {tracker_tag[307]$_DFF_P_}]\
+           [get_cells {tracker_tag[308]$_DFF_P_}]\
+           [get_cells {tracker_tag[309]$_DFF_P_}]\
+           [get_cells {tracker_tag[30]$_DFF_P_}]\
+           [get_cells {tracker_tag[310]$_DFF_P_}]\
+           [get_cells {tracker_tag[311]$_DFF_P_}]\
+           [get_cells {tracker_tag[312]$_DFF_P_}]\
+           [get_cells {tracker_tag[313]$_DFF_P_}]\
+           [get_cells {tracker_tag[314]$_DFF_P_}]\
+           [get_cells {tracker_tag[315]$_DFF_P_}]\
+           [get_cells {tracker_tag[316]$_DFF_P_}]\
+           [get_cells {tracker_tag[317]$_DFF_P_}]\
+           [get_cells {tracker_tag[318]$_DFF_P_}]\
+           [get_cells {tracker_tag[319]$_DFF_P_}]\
+           [get_cells {tracker_tag[31]$_DFF_P_}]\
+           [get_cells {tracker_tag[320]$_DFF_P_}]\
+           [get_cells {tracker_tag[321]$_DFF_P_}]\
+           [get_cells {tracker_tag[322]$_DFF_P_}]\
+           [get_cells {tracker_tag[323]$_DFF_P_}]\
+           [get_cells {tracker_tag[324]$_DFF_P_}]\
+           [get_cells {tracker_tag[325]$_DFF_P_}]\
+           [get_cells {tracker_tag[326]$_DFF_P_}]\
+           [get_cells {tracker_tag[327]$_DFF_P_}]\
+           [get_cells {tracker_tag[328]$_DFF_P_}]\
+           [get_cells {tracker_tag[329]$_DFF_P_}]\
+           [get_cells {tracker_tag[32]$_DFF_P_}]\
+           [get_cells {tracker_tag[330]$_DFF_P_}]\
+           [get_cells {tracker_tag[331]$_DFF_P_}]\
+           [get_cells {tracker_tag[332]$_DFF_P_}]\
+           [get_cells {tracker_tag[333]$_DFF_P_}]\
+           [get_cells {tracker_tag[334]$_DFF_P_}]\
+           [get_cells {tracker_tag[335]$_DFF_P_}]\
+           [get_cells {tracker_tag[336]$_DFF_P_}]\
+           [get_cells {tracker_tag[337]$_DFF_P_}]\
+           [get_cells {tracker_tag[338]$_DFF_P_}]\
+           [get_cells {tracker_tag[339]$_DFF_P_}]\
+           [get_cells {tracker_tag[33]$_DFF_P_}]\
+           [get_cells {tracker_tag[340]$_DFF_P_}]\
+           [get_cells {tracker_tag[341]$_DFF_P_}]\
+           [get_cells {tracker_tag[342]$_DFF_P_}]\
+           [get_cells {tracker_tag[343]$_DFF_P_}]\
+           [get_cells {tracker_tag[344]$_DFF_P_}]\
+           [get_cells {tracker_tag[345]$_DFF_P_}]\
+           [get_cells {tracker_tag[346]$_DFF_P_}]\
+           [get_cells {tracker_tag[347]$_DFF_P_}]\
+           [get_cells {tracker_tag[348]$_DFF_P_}]\
+           [get_cells {tracker_tag[349]$_DFF_P_}]\
+           [get_cells {tracker_tag[34]$_DFF_P_}]\
+           [get_cells {tracker_tag[350]$_DFF_P_}]\
+           [get_cells {tracker_tag[351]$_DFF_P_}]\
+           [get_cells {tracker_tag[352]$_DFF_P_}]\
+           [get_cells {tracker_tag[353]$_DFF_P_}]\
+           [get_cells {tracker_tag[354]$_DFF_P_}]\
+           [get_cells {tracker_tag[355]$_DFF_P_}]\
+           [get_cells {tracker_tag[356]$_DFF_P_}]\
+           [get_cells {tracker_tag[357]$_DFF_P_}]\
+           [get_cells {tracker_tag[358]$_DFF_P_}]\
+           [get_cells {tracker_tag[359]$_DFF_P_}]\
+           [get_cells {tracker_tag[35]$_DFF_P_}]\
+           [get_cells {tracker_tag[360]$_DFF_P_}]\
+           [get_cells {tracker_tag[361]$_DFF_P_}]\
+           [get_cells {tracker_tag[362]$_DFF_P_}]\
+           [get_cells {tracker_tag[363]$_DFF_P_}]\
+           [get_cells {tracker_tag[364]$_DFF_P_}]\
+           [get_cells {tracker_tag[365]$_DFF_P_}]\
+           [get_cells {tracker_tag[366]$_DFF_P_}]\
+           [get_cells {tracker_tag[367]$_DFF_P_}]\
+           [get_cells {tracker_tag[368]$_DFF_P_}]\
+           [get_cells {tracker_tag[369]$_DFF_P_}]\
+           [get_cells {tracker_tag[36]$_DFF_P_}]\
+           [get_cells {tracker_tag[370]$_DFF_P_}]\
+           [get_cells {tracker_tag[371]$_DFF_P_}]\
+           [get_cells {tracker_tag[372]$_DFF_P_}]\
+           [get_cells {tracker_tag[373]$_DFF_P_}]\
+           [get_cells {tracker_tag[374]$_DFF_P_}]\
+           [get_cells {tracker_tag[375]$_DFF_P_}]\
+           [get_cells {tracker_tag[376]$_DFF_P_}]\
+           [get_cells {tracker_tag[377]$_DFF_P_}]\
+           [get_cells {tracker_tag[378]$_DFF_P_}]\
+           [get_cells {tracker_tag[379]$_DFF_P_}]\
+           [get_cells {tracker_tag[37]$_DFF_P_}]\
+           [get_cells {tracker_tag[380]$_DFF_P_}]\
+           [get_cells {tracker_tag[381]$_DFF_P_}]\
+           [get_cells {tracker_tag[382]$_DFF_P_}]\
+           [get_cells {tracker_tag[383]$_DFF_P_}]\
+           [get_cells {tracker_tag[384]$_DFF_P_}]\
+           [get_cells {tracker_tag[385]$_DFF_P_}]\
+           [get_cells {tracker_tag[386]$_DFF_P_}]\
+           [get_cells {tracker_tag[387]$_DFF_P_}]\
+           [get_cells {tracker_tag[388]$_DFF_P_}]\
+           [get_cells {tracker_tag[389]$_DFF_P_}]\
+           [get_cells {tracker_tag[38]$_DFF_P_}]\
+           [get_cells {tracker_tag[390]$_DFF_P_}]\
+           [get_cells {tracker_tag[391]$_DFF_P_}]\
+           [get_cells {tracker_tag[392]$_DFF_P_}]\
+           [get_cells {tracker_tag[393]$_DFF_P_}]\
+           [get_cells {tracker_tag[394]$_DFF_P_}]\
+           [get_cells {tracker_tag[395]$_DFF_P_}]\
+           [get_cells {tracker_tag[396]$_DFF_P_}]\
+           [get_cells {tracker_tag[397]$_DFF_P_}]\
+           [get_cells {tracker_tag[398]$_DFF_P_}]\
+           [get_cells {tracker_tag[399]$_DFF_P_}]\
+           [get_cells {tracker_tag[39]$_DFF_P_}]\
+           [get_cells {tracker_tag[3]$_DFF_P_}]\
+           [get_cells {tracker_tag[400]$_DFF_P_}]\
+           [get_cells {tracker_tag[401]$_DFF_P_}]\
+           [get_cells {tracker_tag[402]$_DFF_P_}]\
+           [get_cells {tracker_tag[403]$_DFF_P_}]\
+           [get_cells {tracker_tag[404]$_DFF_P_}]\
+           [get_cells {tracker_tag[405]$_DFF_P_}]\
+           [get_cells {tracker_tag[406]$_DFF_P_}]\
+           [get_cells {tracker_tag[407]$_DFF_P_}]\
+           [get_cells {tracker_tag[408]$_DFF_P_}]\
+           [get_cells {tracker_tag[409]$_DFF_P_}]\
+           [get_cells {tracker_tag[40]$_DFF_P_}]\
+           [get_cells {tracker_tag[410]$_DFF_P_}]\
+           [get_cells {tracker_tag[411]$_DFF_P_}]\
+           [get_cells {tracker_tag[412]$_DFF_P_}]\
+           [get_cells {tracker_tag[413]$_DFF_P_}]\
+           [get_cells {tracker_tag[414]$_DFF_P_}]\
+           [get_cells {tracker_tag[415]$_DFF_P_}]\
+           [get_cells {tracker_tag[416]$_DFF_P_}]\
+           [get_cells {tracker_tag[417]$_DFF_P_}]\
+           [get_cells {tracker_tag[418]$_DFF_P_}]\
+           [get_cells {tracker_tag[419]$_DFF_P_}]\
+           [get_cells {tracker_tag[41]$_DFF_P_}]\
+           [get_cells {tracker_tag[420]$_DFF_P_}]\
+           [get_cells {tracker_tag[421]$_DFF_P_}]\
+           [get_cells {tracker_tag[422]$_DFF_P_}]\
+           [get_cells {tracker_tag[423]$_DFF_P_}]\
+           [get_cells {tracker_tag[424]$_DFF_P_}]\
+           [get_cells {tracker_tag[425]$_DFF_P_}]\
+           [get_cells {tracker_tag[426]$_DFF_P_}]\
+           [get_cells {tracker_tag[427]$_DFF_P_}]\
+           [get_cells {tracker_tag[428]$_DFF_P_}]\
+           [get_cells {tracker_tag[429]$_DFF_P_}]\
+           [get_cells {tracker_tag[42]$_DFF_P_}]\
+           [get_cells {tracker_tag[430]$_DFF_P_}]\
+           [get_cells {tracker_tag[431]$_DFF_P_}]\
+           [get_cells {tracker_tag[432]$_DFF_P_}]\
+           [get_cells {tracker_tag[433]$_DFF_P_}]\
+           [get_cells {tracker_tag[434]$_DFF_P_}]\
+           [get_cells {tracker_tag[435]$_DFF_P_}]\
+           [get_cells {tracker_tag[436]$_DFF_P_}]\
+           [get_cells {tracker_tag[437]$_DFF_P_}]\
+           [get_cells {tracker_tag[438]$_DFF_P_}]\
+           [get_cells {tracker_tag[439]$_DFF_P_}]\
+           [get_cells {tracker_tag[43]$_DFF_P_}]\
+           [get_cells {tracker_tag[440]$_DFF_P_}]\
+           [get_cells {tracker_tag[441]$_DFF_P_}]\
+           [get_cells {tracker_tag[442]$_DFF_P_}]\
+           [get_cells {tracker_tag[443]$_DFF_P_}]\
+           [get_cells {tracker_tag[444]$_DFF_P_}]\
+           [get_cells {tracker_tag[445]$_DFF_P_}]\
+           [get_cells {tracker_tag[446]$_DFF_P_}]\
+           [get_cells {tracker_tag[447]$_DFF_P_}]\
+           [get_cells {tracker_tag[448]$_DFF_P_}]\
+           [get_cells {tracker_tag[449]$_DFF_P_}]\
+           [get_cells {tracker_tag[44]$_DFF_P_}]\
+           [get_cells {tracker_tag[450]$_DFF_P_}]\
+           [get_cells {tracker_tag[451]$_DFF_P_}]\
+           [get_cells {tracker_tag[452]$_DFF_P_}]\
+           [get_cells {tracker_tag[453]$_DFF_P_}]\
+           [get_cells {tracker_tag[454]$_DFF_P_}]\
+           [get_cells {tracker_tag[455]$_DFF_P_}]\
+           [get_cells {tracker_tag[456]$_DFF_P_}]\
+           [get_cells {tracker_tag[457]$_DFF_P_}]\
+           [get_cells {tracker_tag[458]$_DFF_P_}]\
+           [get_cells {tracker_tag[459]$_DFF_P_}]\
+           [get_cells {tracker_tag[45]$_DFF_P_}]\
+           [get_cells {tracker_tag[460]$_DFF_P_}]\
+           [get_cells {tracker_tag[461]$_DFF_P_}]\
+           [get_cells {tracker_tag[462]$_DFF_P_}]\
+           [get_cells {tracker_tag[463]$_DFF_P_}]\
+           [get_cells {tracker_tag[464]$_DFF_P_}]\
+           [get_cells {tracker_tag[465]$_DFF_P_}]\
+           [get_cells {tracker_tag[466]$_DFF_P_}]\
+           [get_cells {tracker_tag[467]$_DFF_P_}]\
+           [get_cells {tracker_tag[468]$_DFF_P_}]\
+           [get_cells {tracker_tag[469]$_DFF_P_}]\
+           [get_cells {tracker_tag[46]$_DFF_P_}]\
+           [get_cells {tracker_tag[470]$_DFF_P_}]\
+           [get_cells {tracker_tag[471]$_DFF_P_}]\
+           [get_cells {tracker_tag[472]$_DFF_P_}]\
+           [get_cells {tracker_tag[473]$_DFF_P_}]\
+           [get_cells {tracker_tag[474]$_DFF_P_}]\
+           [get_cells {tracker_tag[475]$_DFF_P_}]\
+           [get_cells {tracker_tag[476]$_DFF_P_}]\
+           [get_cells {tracker_tag[477]$_DFF_P_}]\
+           [get_cells {tracker_tag[478]$_DFF_P_}]\
+           [get_cells {tracker_tag[479]$_DFF_P_}]\
+           [get_cells {tracker_tag[47]$_DFF_P_}]\
+           [get_cells {tracker_tag[480]$_DFF_P_}]\
+           [get_cells {tracker_tag[481]$_DFF_P_}]\
+           [get_cells {tracker_tag[482]$_DFF_P_}]\
+           [get_cells {tracker_tag[483]$_DFF_P_}]\
+           [get_cells {tracker_tag[484]$_DFF_P_}]\
+           [get_cells {tracker_tag[485]$_DFF_P_}]\
+           [get_cells {tracker_tag[486]$_DFF_P_}]\
+           [get_cells {tracker_tag[487]$_DFF_P_}]\
+           [get_cells {tracker_tag[488]$_DFF_P_}]\
+           [get_cells {tracker_tag[489]$_DFF_P_}]\
+           [get_cells {tracker_tag[48]$_DFF_P_}]\
+           [get_cells {tracker_tag[490]$_DFF_P_}]\
+           [get_cells {tracker_tag[491]$_DFF_P_}]\
+           [get_cells {tracker_tag[492]$_DFF_P_}]\
+           [get_cells {tracker_tag[493]$_DFF_P_}]\
+           [get_cells {tracker_tag[494]$_DFF_P_}]\
+           [get_cells {tracker_tag[495]$_DFF_P_}]\
+           [get_cells {tracker_tag[496]$_DFF_P_}]\
+           [get_cells {tracker_tag[497]$_DFF_P_}]\
+           [get_cells {tracker_tag[498]$_DFF_P_}]\
+           [get_cells {tracker_tag[499]$_DFF_P_}]\
+           [get_cells {tracker_tag[49]$_DFF_P_}]\
+           [get_cells {tracker_tag[4]$_DFF_P_}]\
+           [get_cells {tracker_tag[500]$_DFF_P_}]\
+           [get_cells {tracker_tag[501]$_DFF_P_}]\
+           [get_cells {tracker_tag[502]$_DFF_P_}]\
+           [get_cells {tracker_tag[503]$_DFF_P_}]\
+           [get_cells {tracker_tag[504]$_DFF_P_}]\
+           [get_cells {tracker_tag[505]$_DFF_P_}]\
+           [get_cells {tracker_tag[506]$_DFF_P_}]\
+           [get_cells {tracker_tag[507]$_DFF_P_}]\
+           [get_cells {tracker_tag[508]$_DFF_P_}]\
+           [get_cells {tracker_tag[509]$_DFF_P_}]\
+           [get_cells {tracker_tag[50]$_DFF_P_}]\
+           [get_cells {tracker_tag[510]$_DFF_P_}]\
+           [get_cells {tracker_tag[511]$_DFF_P_}]\
+           [get_cells {tracker_tag[512]$_DFF_P_}]\
+           [get_cells {tracker_tag[513]$_DFF_P_}]\
+           [get_cells {tracker_tag[514]$_DFF_P_}]\
+           [get_cells {tracker_tag[515]$_DFF_P_}]\
+           [get_cells {tracker_tag[516]$_DFF_P_}]\
+           [get_cells {tracker_tag[517]$_DFF_P_}]\
+           [get_cells {tracker_tag[518]$_DFF_P_}]\
+           [get_cells {tracker_tag[519]$_DFF_P_}]\
+           [get_cells {tracker_tag[51]$_DFF_P_}]\
+           [get_cells {tracker_tag[520]$_DFF_P_}]\
+           [get_cells {tracker_tag[521]$_DFF_P_}]\
+           [get_cells {tracker_tag[522]$_DFF_P_}]\
+           [get_cells {tracker_tag[523]$_DFF_P_}]\
+           [get_cells {tracker_tag[524]$_DFF_P_}]\
+           [get_cells {tracker_tag[525]$_DFF_P_}]\
+           [get_cells {tracker_tag[526]$_DFF_P_}]\
+           [get_cells {tracker_tag[527]$_DFF_P_}]\
+           [get_cells {tracker_tag[528]$_DFF_P_}]\
+           [get_cells {tracker_tag[529]$_DFF_P_}]\
+           [get_cells {tracker_tag[52]$_DFF_P_}]\
+           [get_cells {tracker_tag[530]$_DFF_P_}]\
+           [get_cells {tracker_tag[531]$_DFF_P_}]\
+           [get_cells {tracker_tag[532]$_DFF_P_}]\
+           [get_cells {tracker_tag[533]$_DFF_P_}]\
+           [get_cells {tracker_tag[534]$_DFF_P_}]\
+           [get_cells {tracker_tag[535]$_DFF_P_}]\
+           [get_cells {tracker_tag[536]$_DFF_P_}]\
+           [get_cells {tracker_tag[537]$_DFF_P_}]\
+           [get_cells {tracker_tag[538]$_DFF_P_}]\
+           [get_cells {tracker_tag[539]$_DFF_P_}]\
+           [get_cells {tracker_tag[53]$_DFF_P_}]\
+           [get_cells {tracker_tag[540]$_DFF_P_}]\
+           [get_cells {tracker_tag[541]$_DFF_P_}]\
+           [get_cells {tracker_tag[542]$_DFF_P_}]\
+           [get_cells {tracker_tag[543]$_DFF_P_}]\
+           [get_cells {tracker_tag[544]$_DFF_P_}]\
+           [get_cells {tracker_tag[545]$_DFF_P_}]\
+           [get_cells {tracker_tag[54]$_DFF_P_}]\
+           [get_cells {tracker_tag[55]$_DFF_P_}]\
+           [get_cells {tracker_tag[56]$_DFF_P_}]\
+           [get_cells {tracker_tag[57]$_DFF_P_}]\
+           [get_cells {tracker_tag[58]$_DFF_P_}]\
+           [get_cells {tracker_tag[59]$_DFF_P_}]\
+           [get_cells {tracker_tag[5]$_DFF_P_}]\
+           [get_cells {tracker_tag[60]$_DFF_P_}]\
+           [get_cells {tracker_tag[61]$_DFF_P_}]\
+           [get_cells {tracker_tag[62]$_DFF_P_}]\
+           [get_cells {tracker_tag[63]$_DFF_P_}]\
+           [get_cells {tracker_tag[64]$_DFF_P_}]\
+           [get_cells {tracker_tag[65]$_DFF_P_}]\
+           [get_cells {tracker_tag[66]$_DFF_P_}]\
+           [get_cells {tracker_tag[67]$_DFF_P_}]\
+           [get_cells {tracker_tag[68]$_DFF_P_}]\
+           [get_cells {tracker_tag[69]$_DFF_P_}]\
+           [get_cells {tracker_tag[6]$_DFF_P_}]\
+           [get_cells {tracker_tag[70]$_DFF_P_}]\
+           [get_cells {tracker_tag[71]$_DFF_P_}]\
+           [get_cells {tracker_tag[72]$_DFF_P_}]\
+           [get_cells {tracker_tag[73]$_DFF_P_}]\
+           [get_cells {tracker_tag[74]$_DFF_P_}]\
+           [get_cells {tracker_tag[75]$_DFF_P_}]\
+           [get_cells {tracker_tag[76]$_DFF_P_}]\
+           [get_cells {tracker_tag[77]$_DFF_P_}]\
+           [get_cells {tracker_tag[78]$_DFF_P_}]\
+           [get_cells {tracker_tag[79]$_DFF_P_}]\
+           [get_cells {tracker_tag[7]$_DFF_P_}]\
+           [get_cells {tracker_tag[80]$_DFF_P_}]\
+           [get_cells {tracker_tag[81]$_DFF_P_}]\
+           [get_cells {tracker_tag[82]$_DFF_P_}]\
+           [get_cells {tracker_tag[83]$_DFF_P_}]\
+           [get_cells {tracker_tag[84]$_DFF_P_}]\
+           [get_cells {tracker_tag[85]$_DFF_P_}]\
+           [get_cells {tracker_tag[86]$_DFF_P_}]\
+           [get_cells {tracker_tag[87]$_DFF_P_}]\
+           [get_cells {tracker_tag[88]$_DFF_P_}]\
+           [get_cells {tracker_tag[89]$_DFF_P_}]\
+           [get_cells {tracker_tag[8]$_DFF_P_}]\
+           [get_cells {tracker_tag[90]$_DFF_P_}]\
+           [get_cells {tracker_tag[91]$_DFF_P_}]\
+           [get_cells {tracker_tag[92]$_DFF_P_}]\
+           [get_cells {tracker_tag[93]$_DFF_P_}]\
+           [get_cells {tracker_tag[94]$_DFF_P_}]\
+           [get_cells {tracker_tag[95]$_DFF_P_}]\
+           [get_cells {tracker_tag[96]$_DFF_P_}]\
+           [get_cells {tracker_tag[97]$_DFF_P_}]\
+           [get_cells {tracker_tag[98]$_DFF_P_}]\
+           [get_cells {tracker_tag[99]$_DFF_P_}]\
+           [get_cells {tracker_tag[9]$_DFF_P_}]\
            [get_cells {tracker_valid[0]$_SDFFE_PN0P_}]\
            [get_cells {tracker_valid[10]$_SDFFE_PN0P_}]\
            [get_cells {tracker_valid[11]$_SDFFE_PN0P_}]\
@@ -3912,38 +3912,38 @@ set_max_delay -ignore_clock_latency\
            [get_cells {tracker_valid[7]$_SDFFE_PN0P_}]\
            [get_cells {tracker_valid[8]$_SDFFE_PN0P_}]\
            [get_cells {tracker_valid[9]$_SDFFE_PN0P_}]\
-           [get_cells {u_completion.capture_data[0]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[10]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[11]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[12]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[13]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[14]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[15]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[16]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[17]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[18]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[19]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[1]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[20]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[21]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[22]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[23]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[24]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[25]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[26]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[27]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[28]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[29]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[2]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[30]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[31]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[3]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[4]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[5]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[6]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[7]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[8]$_DFFE_PP_}]\
-           [get_cells {u_completion.capture_data[9]$_DFFE_PP_}]\
+           [get_cells {u_completion.capture_data[0]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[10]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[11]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[12]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[13]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[14]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[15]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[16]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[17]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[18]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[19]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[1]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[20]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[21]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[22]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[23]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[24]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[25]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[26]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[27]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[28]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[29]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[2]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[30]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[31]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[3]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[4]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[5]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[6]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[7]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[8]$_DFF_P_}]\
+           [get_cells {u_completion.capture_data[9]$_DFF_P_}]\
            [get_cells {u_completion.decode_class[0]$_DFF_P_}]\
            [get_cells {u_completion.decode_class[1]$_DFF_P_}]\
            [get_cells {u_completion.decode_error$_DFF_P_}]\
@@ -4021,270 +4021,270 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_core_reset_seen.release_stage$_DFF_PN0_}]\
            [get_cells {u_directory.g_macro[0].u_sram.u_macro}]\
            [get_cells {u_directory.g_macro[1].u_sram.u_macro}]\
-           [get_cells {u_directory.p2_data[0]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[100]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[101]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[102]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[103]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[104]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[105]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[106]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[107]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[108]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[109]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[10]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[110]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[112]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[113]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[114]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[115]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[116]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[117]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[118]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[119]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[11]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[120]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[121]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[122]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[123]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[124]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[125]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[126]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[12]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[13]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[14]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[16]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[17]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[18]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[19]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[1]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[20]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[21]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[22]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[23]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[24]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[25]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[26]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[27]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[28]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[29]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[2]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[30]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[32]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[33]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[34]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[35]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[36]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[37]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[38]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[39]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[3]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[40]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[41]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[42]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[43]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[44]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[45]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[46]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[48]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[49]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[4]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[50]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[51]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[52]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[53]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[54]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[55]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[56]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[57]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[58]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[59]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[5]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[60]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[61]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[62]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[64]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[65]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[66]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[67]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[68]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[69]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[6]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[70]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[71]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[72]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[73]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[74]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[75]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[76]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[77]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[78]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[7]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[80]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[81]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[82]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[83]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[84]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[85]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[86]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[87]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[88]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[89]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[8]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[90]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[91]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[92]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[93]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[94]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[96]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[97]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[98]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[99]$_DFFE_PP_}]\
-           [get_cells {u_directory.p2_data[9]$_DFFE_PP_}]\
+           [get_cells {u_directory.p2_data[0]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[100]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[101]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[102]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[103]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[104]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[105]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[106]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[107]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[108]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[109]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[10]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[110]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[112]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[113]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[114]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[115]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[116]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[117]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[118]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[119]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[11]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[120]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[121]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[122]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[123]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[124]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[125]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[126]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[12]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[13]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[14]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[16]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[17]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[18]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[19]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[1]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[20]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[21]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[22]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[23]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[24]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[25]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[26]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[27]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[28]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[29]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[2]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[30]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[32]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[33]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[34]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[35]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[36]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[37]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[38]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[39]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[3]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[40]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[41]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[42]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[43]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[44]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[45]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[46]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[48]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[49]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[4]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[50]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[51]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[52]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[53]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[54]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[55]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[56]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[57]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[58]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[59]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[5]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[60]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[61]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[62]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[64]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[65]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[66]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[67]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[68]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[69]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[6]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[70]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[71]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[72]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[73]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[74]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[75]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[76]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[77]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[78]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[7]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[80]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[81]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[82]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[83]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[84]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[85]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[86]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[87]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[88]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[89]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[8]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[90]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[91]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[92]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[93]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[94]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[96]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[97]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[98]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[99]$_DFF_P_}]\
+           [get_cells {u_directory.p2_data[9]$_DFF_P_}]\
            [get_cells {u_directory.p3_allocate$_SDFF_PN0_}]\
-           [get_cells {u_directory.pending_data[0]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[100]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[101]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[102]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[103]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[104]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[105]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[106]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[107]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[108]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[109]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[10]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[110]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[111]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[112]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[113]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[114]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[115]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[116]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[117]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[118]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[119]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[11]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[120]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[121]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[122]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[123]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[124]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[125]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[126]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[127]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[12]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[13]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[14]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[15]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[16]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[17]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[18]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[19]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[1]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[20]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[21]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[22]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[23]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[24]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[25]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[26]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[27]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[28]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[29]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[2]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[30]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[31]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[32]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[33]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[34]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[35]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[36]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[37]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[38]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[39]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[3]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[40]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[41]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[42]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[43]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[44]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[45]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[46]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[47]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[48]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[49]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[4]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[50]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[51]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[52]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[53]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[54]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[55]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[56]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[57]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[58]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[59]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[5]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[60]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[61]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[62]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[63]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[64]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[65]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[66]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[67]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[68]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[69]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[6]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[70]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[71]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[72]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[73]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[74]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[75]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[76]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[77]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[78]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[79]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[7]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[80]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[81]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[82]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[83]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[84]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[85]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[86]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[87]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[88]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[89]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[8]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[90]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[91]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[92]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[93]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[94]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[95]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[96]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[97]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[98]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[99]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_data[9]$_SDFFCE_PP0P_}]\
-           [get_cells {u_directory.pending_set[0]$_DFFE_PP_}]\
-           [get_cells {u_directory.pending_set[1]$_DFFE_PP_}]\
-           [get_cells {u_directory.pending_set[2]$_DFFE_PP_}]\
-           [get_cells {u_directory.pending_set[3]$_DFFE_PP_}]\
-           [get_cells {u_directory.pending_set[4]$_DFFE_PP_}]\
-           [get_cells {u_directory.pending_set[5]$_DFFE_PP_}]\
-           [get_cells {u_directory.pending_set[6]$_DFFE_PP_}]\
-           [get_cells {u_directory.pending_set[7]$_DFFE_PP_}]\
+           [get_cells {u_directory.pending_data[0]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[100]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[101]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[102]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[103]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[104]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[105]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[106]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[107]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[108]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[109]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[10]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[110]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[111]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[112]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[113]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[114]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[115]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[116]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[117]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[118]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[119]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[11]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[120]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[121]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[122]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[123]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[124]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[125]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[126]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[127]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[12]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[13]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[14]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[15]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[16]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[17]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[18]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[19]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[1]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[20]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[21]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[22]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[23]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[24]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[25]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[26]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[27]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[28]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[29]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[2]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[30]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[31]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[32]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[33]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[34]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[35]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[36]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[37]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[38]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[39]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[3]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[40]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[41]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[42]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[43]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[44]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[45]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[46]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[47]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[48]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[49]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[4]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[50]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[51]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[52]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[53]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[54]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[55]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[56]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[57]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[58]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[59]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[5]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[60]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[61]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[62]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[63]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[64]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[65]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[66]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[67]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[68]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[69]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[6]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[70]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[71]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[72]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[73]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[74]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[75]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[76]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[77]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[78]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[79]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[7]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[80]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[81]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[82]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[83]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[84]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[85]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[86]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[87]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[88]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[89]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[8]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[90]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[91]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[92]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[93]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[94]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[95]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[96]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[97]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[98]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[99]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_data[9]$_SDFF_PP0_}]\
+           [get_cells {u_directory.pending_set[0]$_DFF_P_}]\
+           [get_cells {u_directory.pending_set[1]$_DFF_P_}]\
+           [get_cells {u_directory.pending_set[2]$_DFF_P_}]\
+           [get_cells {u_directory.pending_set[3]$_DFF_P_}]\
+           [get_cells {u_directory.pending_set[4]$_DFF_P_}]\
+           [get_cells {u_directory.pending_set[5]$_DFF_P_}]\
+           [get_cells {u_directory.pending_set[6]$_DFF_P_}]\
+           [get_cells {u_directory.pending_set[7]$_DFF_P_}]\
            [get_cells {u_dram_fifo.await_write_reset$_SDFFE_PP0N_}]\
-           [get_cells {u_dram_fifo.deliver_ptr[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_dram_fifo.deliver_ptr[1]$_SDFFE_PP0P_}]\
-           [get_cells {u_dram_fifo.deliver_ptr[2]$_SDFFE_PP0P_}]\
-           [get_cells {u_dram_fifo.deliver_ptr[3]$_SDFFE_PP0P_}]\
-           [get_cells {u_dram_fifo.deliver_ptr[4]$_SDFFE_PP0P_}]\
-           [get_cells {u_dram_fifo.deliver_ptr[5]$_SDFFE_PP0P_}]\
+           [get_cells {u_dram_fifo.deliver_ptr[0]$_SDFF_PP0_}]\
+           [get_cells {u_dram_fifo.deliver_ptr[1]$_SDFF_PP0_}]\
+           [get_cells {u_dram_fifo.deliver_ptr[2]$_SDFF_PP0_}]\
+           [get_cells {u_dram_fifo.deliver_ptr[3]$_SDFF_PP0_}]\
+           [get_cells {u_dram_fifo.deliver_ptr[4]$_SDFF_PP0_}]\
+           [get_cells {u_dram_fifo.deliver_ptr[5]$_SDFF_PP0_}]\
            [get_cells {u_dram_fifo.dram_valid_q$_SDFF_PP0_}]\
            [get_cells {u_dram_fifo.fetch_ptr[0]$_SDFF_PP0_}]\
            [get_cells {u_dram_fifo.fetch_ptr[1]$_SDFF_PP0_}]\
@@ -4292,106 +4292,106 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_dram_fifo.fetch_ptr[3]$_SDFF_PP0_}]\
            [get_cells {u_dram_fifo.fetch_ptr[4]$_SDFF_PP0_}]\
            [get_cells {u_dram_fifo.fetch_ptr[5]$_SDFF_PP0_}]\
-           [get_cells {u_dram_fifo.queue[100]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[101]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[102]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[103]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[104]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[105]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[106]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[107]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[108]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[109]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[110]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[111]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[112]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[113]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[114]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[115]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[116]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[117]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[118]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[119]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[120]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[121]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[122]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[123]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[124]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[125]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[126]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[127]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[128]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[129]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[130]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[131]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[132]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[133]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[134]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[135]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[136]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[137]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[46]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[47]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[48]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[49]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[50]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[51]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[52]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[53]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[54]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[55]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[56]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[57]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[58]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[59]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[60]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[61]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[62]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[63]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[64]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[65]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[66]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[67]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[68]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[69]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[70]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[71]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[72]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[73]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[74]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[75]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[76]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[77]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[78]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[79]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[80]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[81]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[82]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[83]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[84]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[85]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[86]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[87]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[88]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[89]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[90]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[91]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[92]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[93]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[94]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[95]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[96]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[97]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[98]$_DFFE_PP_}]\
-           [get_cells {u_dram_fifo.queue[99]$_DFFE_PP_}]\
+           [get_cells {u_dram_fifo.queue[100]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[101]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[102]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[103]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[104]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[105]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[106]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[107]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[108]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[109]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[110]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[111]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[112]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[113]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[114]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[115]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[116]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[117]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[118]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[119]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[120]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[121]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[122]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[123]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[124]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[125]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[126]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[127]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[128]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[129]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[130]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[131]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[132]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[133]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[134]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[135]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[136]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[137]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[46]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[47]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[48]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[49]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[50]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[51]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[52]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[53]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[54]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[55]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[56]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[57]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[58]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[59]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[60]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[61]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[62]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[63]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[64]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[65]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[66]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[67]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[68]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[69]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[70]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[71]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[72]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[73]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[74]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[75]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[76]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[77]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[78]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[79]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[80]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[81]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[82]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[83]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[84]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[85]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[86]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[87]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[88]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[89]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[90]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[91]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[92]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[93]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[94]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[95]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[96]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[97]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[98]$_DFF_P_}]\
+           [get_cells {u_dram_fifo.queue[99]$_DFF_P_}]\
            [get_cells {u_dram_fifo.queue_count[0]$_SDFF_PP0_}]\
            [get_cells {u_dram_fifo.queue_count[1]$_SDFF_PP0_}]\
            [get_cells {u_dram_fifo.rd_gate_open$_DFF_P_}]\
-           [get_cells {u_dram_fifo.rd_gray[0]$_SDFFE_PP0P_}]\
-           [get_cells {u_dram_fifo.rd_gray[1]$_SDFFE_PP0P_}]\
-           [get_cells {u_dram_fifo.rd_gray[2]$_SDFFE_PP0P_}]\
-           [get_cells {u_dram_fifo.rd_gray[3]$_SDFFE_PP0P_}]\
-           [get_cells {u_dram_fifo.rd_gray[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_dram_fifo.rd_gray[0]$_SDFF_PP0_}]\
+           [get_cells {u_dram_fifo.rd_gray[1]$_SDFF_PP0_}]\
+           [get_cells {u_dram_fifo.rd_gray[2]$_SDFF_PP0_}]\
+           [get_cells {u_dram_fifo.rd_gray[3]$_SDFF_PP0_}]\
+           [get_cells {u_dram_fifo.rd_gray[4]$_SDFF_PP0_}]\
            [get_cells {u_dram_fifo.rd_gray_sync[0]$_DFF_P_}]\
            [get_cells {u_dram_fifo.rd_gray_sync[1]$_DFF_P_}]\
            [get_cells {u_dram_fifo.rd_gray_sync[2]$_DFF_P_}]\
@@ -4464,110 +4464,110 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_fill.p3_victim[0]$_DFF_P_}]\
            [get_cells {u_fill.p3_victim[1]$_DFF_P_}]\
            [get_cells {u_fill.p3_victim[2]$_DFF_P_}]\
-           [get_cells {u_fill.phys[0][0]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[0][10]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[0][11]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[0][12]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[0][1]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[0][2]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[0][3]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[0][4]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[0][5]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[0][6]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[0][7]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[0][8]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[0][9]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[1][0]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[1][10]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[1][11]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[1][12]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[1][1]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[1][2]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[1][3]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[1][4]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[1][5]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[1][6]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[1][7]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[1][8]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[1][9]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[2][0]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[2][10]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[2][11]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[2][12]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[2][1]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[2][2]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[2][3]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[2][4]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[2][5]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[2][6]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[2][7]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[2][8]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[2][9]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[3][0]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[3][10]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[3][11]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[3][12]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[3][1]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[3][2]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[3][3]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[3][4]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[3][5]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[3][6]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[3][7]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[3][8]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[3][9]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[4][0]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[4][10]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[4][11]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[4][12]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[4][1]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[4][2]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[4][3]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[4][4]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[4][5]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[4][6]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[4][7]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[4][8]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[4][9]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[5][0]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[5][10]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[5][11]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[5][12]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[5][1]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[5][2]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[5][3]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[5][4]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[5][5]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[5][6]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[5][7]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[5][8]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[5][9]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[6][0]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[6][10]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[6][11]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[6][12]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[6][1]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[6][2]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[6][3]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[6][4]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[6][5]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[6][6]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[6][7]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[6][8]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[6][9]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[7][0]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[7][10]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[7][11]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[7][12]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[7][1]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[7][2]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[7][3]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[7][4]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[7][5]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[7][6]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[7][7]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[7][8]$_DFFE_PP_}]\
-           [get_cells {u_fill.phys[7][9]$_DFFE_PP_}]\
+           [get_cells {u_fill.phys[0][0]$_DFF_P_}]\
+           [get_cells {u_fill.phys[0][10]$_DFF_P_}]\
+           [get_cells {u_fill.phys[0][11]$_DFF_P_}]\
+           [get_cells {u_fill.phys[0][12]$_DFF_P_}]\
+           [get_cells {u_fill.phys[0][1]$_DFF_P_}]\
+           [get_cells {u_fill.phys[0][2]$_DFF_P_}]\
+           [get_cells {u_fill.phys[0][3]$_DFF_P_}]\
+           [get_cells {u_fill.phys[0][4]$_DFF_P_}]\
+           [get_cells {u_fill.phys[0][5]$_DFF_P_}]\
+           [get_cells {u_fill.phys[0][6]$_DFF_P_}]\
+           [get_cells {u_fill.phys[0][7]$_DFF_P_}]\
+           [get_cells {u_fill.phys[0][8]$_DFF_P_}]\
+           [get_cells {u_fill.phys[0][9]$_DFF_P_}]\
+           [get_cells {u_fill.phys[1][0]$_DFF_P_}]\
+           [get_cells {u_fill.phys[1][10]$_DFF_P_}]\
+           [get_cells {u_fill.phys[1][11]$_DFF_P_}]\
+           [get_cells {u_fill.phys[1][12]$_DFF_P_}]\
+           [get_cells {u_fill.phys[1][1]$_DFF_P_}]\
+           [get_cells {u_fill.phys[1][2]$_DFF_P_}]\
+           [get_cells {u_fill.phys[1][3]$_DFF_P_}]\
+           [get_cells {u_fill.phys[1][4]$_DFF_P_}]\
+           [get_cells {u_fill.phys[1][5]$_DFF_P_}]\
+           [get_cells {u_fill.phys[1][6]$_DFF_P_}]\
+           [get_cells {u_fill.phys[1][7]$_DFF_P_}]\
+           [get_cells {u_fill.phys[1][8]$_DFF_P_}]\
+           [get_cells {u_fill.phys[1][9]$_DFF_P_}]\
+           [get_cells {u_fill.phys[2][0]$_DFF_P_}]\
+           [get_cells {u_fill.phys[2][10]$_DFF_P_}]\
+           [get_cells {u_fill.phys[2][11]$_DFF_P_}]\
+           [get_cells {u_fill.phys[2][12]$_DFF_P_}]\
+           [get_cells {u_fill.phys[2][1]$_DFF_P_}]\
+           [get_cells {u_fill.phys[2][2]$_DFF_P_}]\
+           [get_cells {u_fill.phys[2][3]$_DFF_P_}]\
+           [get_cells {u_fill.phys[2][4]$_DFF_P_}]\
+           [get_cells {u_fill.phys[2][5]$_DFF_P_}]\
+           [get_cells {u_fill.phys[2][6]$_DFF_P_}]\
+           [get_cells {u_fill.phys[2][7]$_DFF_P_}]\
+           [get_cells {u_fill.phys[2][8]$_DFF_P_}]\
+           [get_cells {u_fill.phys[2][9]$_DFF_P_}]\
+           [get_cells {u_fill.phys[3][0]$_DFF_P_}]\
+           [get_cells {u_fill.phys[3][10]$_DFF_P_}]\
+           [get_cells {u_fill.phys[3][11]$_DFF_P_}]\
+           [get_cells {u_fill.phys[3][12]$_DFF_P_}]\
+           [get_cells {u_fill.phys[3][1]$_DFF_P_}]\
+           [get_cells {u_fill.phys[3][2]$_DFF_P_}]\
+           [get_cells {u_fill.phys[3][3]$_DFF_P_}]\
+           [get_cells {u_fill.phys[3][4]$_DFF_P_}]\
+           [get_cells {u_fill.phys[3][5]$_DFF_P_}]\
+           [get_cells {u_fill.phys[3][6]$_DFF_P_}]\
+           [get_cells {u_fill.phys[3][7]$_DFF_P_}]\
+           [get_cells {u_fill.phys[3][8]$_DFF_P_}]\
+           [get_cells {u_fill.phys[3][9]$_DFF_P_}]\
+           [get_cells {u_fill.phys[4][0]$_DFF_P_}]\
+           [get_cells {u_fill.phys[4][10]$_DFF_P_}]\
+           [get_cells {u_fill.phys[4][11]$_DFF_P_}]\
+           [get_cells {u_fill.phys[4][12]$_DFF_P_}]\
+           [get_cells {u_fill.phys[4][1]$_DFF_P_}]\
+           [get_cells {u_fill.phys[4][2]$_DFF_P_}]\
+           [get_cells {u_fill.phys[4][3]$_DFF_P_}]\
+           [get_cells {u_fill.phys[4][4]$_DFF_P_}]\
+           [get_cells {u_fill.phys[4][5]$_DFF_P_}]\
+           [get_cells {u_fill.phys[4][6]$_DFF_P_}]\
+           [get_cells {u_fill.phys[4][7]$_DFF_P_}]\
+           [get_cells {u_fill.phys[4][8]$_DFF_P_}]\
+           [get_cells {u_fill.phys[4][9]$_DFF_P_}]\
+           [get_cells {u_fill.phys[5][0]$_DFF_P_}]\
+           [get_cells {u_fill.phys[5][10]$_DFF_P_}]\
+           [get_cells {u_fill.phys[5][11]$_DFF_P_}]\
+           [get_cells {u_fill.phys[5][12]$_DFF_P_}]\
+           [get_cells {u_fill.phys[5][1]$_DFF_P_}]\
+           [get_cells {u_fill.phys[5][2]$_DFF_P_}]\
+           [get_cells {u_fill.phys[5][3]$_DFF_P_}]\
+           [get_cells {u_fill.phys[5][4]$_DFF_P_}]\
+           [get_cells {u_fill.phys[5][5]$_DFF_P_}]\
+           [get_cells {u_fill.phys[5][6]$_DFF_P_}]\
+           [get_cells {u_fill.phys[5][7]$_DFF_P_}]\
+           [get_cells {u_fill.phys[5][8]$_DFF_P_}]\
+           [get_cells {u_fill.phys[5][9]$_DFF_P_}]\
+           [get_cells {u_fill.phys[6][0]$_DFF_P_}]\
+           [get_cells {u_fill.phys[6][10]$_DFF_P_}]\
+           [get_cells {u_fill.phys[6][11]$_DFF_P_}]\
+           [get_cells {u_fill.phys[6][12]$_DFF_P_}]\
+           [get_cells {u_fill.phys[6][1]$_DFF_P_}]\
+           [get_cells {u_fill.phys[6][2]$_DFF_P_}]\
+           [get_cells {u_fill.phys[6][3]$_DFF_P_}]\
+           [get_cells {u_fill.phys[6][4]$_DFF_P_}]\
+           [get_cells {u_fill.phys[6][5]$_DFF_P_}]\
+           [get_cells {u_fill.phys[6][6]$_DFF_P_}]\
+           [get_cells {u_fill.phys[6][7]$_DFF_P_}]\
+           [get_cells {u_fill.phys[6][8]$_DFF_P_}]\
+           [get_cells {u_fill.phys[6][9]$_DFF_P_}]\
+           [get_cells {u_fill.phys[7][0]$_DFF_P_}]\
+           [get_cells {u_fill.phys[7][10]$_DFF_P_}]\
+           [get_cells {u_fill.phys[7][11]$_DFF_P_}]\
+           [get_cells {u_fill.phys[7][12]$_DFF_P_}]\
+           [get_cells {u_fill.phys[7][1]$_DFF_P_}]\
+           [get_cells {u_fill.phys[7][2]$_DFF_P_}]\
+           [get_cells {u_fill.phys[7][3]$_DFF_P_}]\
+           [get_cells {u_fill.phys[7][4]$_DFF_P_}]\
+           [get_cells {u_fill.phys[7][5]$_DFF_P_}]\
+           [get_cells {u_fill.phys[7][6]$_DFF_P_}]\
+           [get_cells {u_fill.phys[7][7]$_DFF_P_}]\
+           [get_cells {u_fill.phys[7][8]$_DFF_P_}]\
+           [get_cells {u_fill.phys[7][9]$_DFF_P_}]\
            [get_cells {u_fill.reserved[0]$_DFF_P_}]\
            [get_cells {u_fill.reserved[1]$_DFF_P_}]\
            [get_cells {u_fill.reserved[2]$_DFF_P_}]\
@@ -4612,390 +4612,390 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_fill.write_pending[6]$_SDFFE_PP0P_}]\
            [get_cells {u_fill.write_pending[7]$_SDFFE_PP0P_}]\
            [get_cells {u_flash_out.prefer_fill$_SDFFE_PN0P_}]\
-           [get_cells {u_flash_out.queue[0][0]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][10]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][11]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][12]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][13]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][14]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][15]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][16]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][17]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][18]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][19]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][1]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][20]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][21]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][22]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][23]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][24]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][25]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][26]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][27]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][28]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][29]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][2]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][30]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][31]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][32]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][33]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][34]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][35]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][36]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][37]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][38]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][39]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][3]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][40]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][41]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][42]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][43]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][44]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][45]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][46]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][47]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][48]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][49]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][4]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][50]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][51]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][52]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][53]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][54]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][55]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][56]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][57]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][58]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][59]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][5]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][60]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][61]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][62]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][63]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][6]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][7]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][8]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[0][9]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][0]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][10]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][11]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][12]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][13]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][14]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][15]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][16]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][17]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][18]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][19]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][1]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][20]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][21]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][22]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][23]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][24]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][25]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][26]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][27]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][28]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][29]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][2]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][30]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][31]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][32]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][33]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][34]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][35]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][36]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][37]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][38]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][39]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][3]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][40]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][41]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][42]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][43]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][44]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][45]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][46]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][47]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][48]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][49]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][4]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][50]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][51]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][52]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][53]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][54]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][55]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][56]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][57]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][58]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][59]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][5]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][60]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][61]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][62]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][63]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][6]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][7]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][8]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[1][9]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][0]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][10]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][11]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][12]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][13]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][14]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][15]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][16]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][17]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][18]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][19]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][1]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][20]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][21]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][22]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][23]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][24]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][25]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][26]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][27]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][28]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][29]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][2]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][30]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][31]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][32]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][33]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][34]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][35]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][36]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][37]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][38]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][39]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][3]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][40]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][41]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][42]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][43]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][44]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][45]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][46]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][47]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][48]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][49]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][4]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][50]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][51]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][52]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][53]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][54]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][55]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][56]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][57]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][58]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][59]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][5]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][60]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][61]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][62]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][63]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][6]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][7]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][8]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[2][9]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][0]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][10]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][11]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][12]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][13]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][14]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][15]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][16]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][17]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][18]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][19]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][1]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][20]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][21]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][22]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][23]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][24]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][25]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][26]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][27]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][28]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][29]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][2]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][30]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][31]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][32]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][33]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][34]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][35]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][36]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][37]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][38]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][39]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][3]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][40]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][41]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][42]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][43]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][44]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][45]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][46]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][47]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][48]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][49]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][4]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][50]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][51]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][52]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][53]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][54]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][55]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][56]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][57]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][58]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][59]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][5]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][60]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][61]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][62]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][63]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][6]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][7]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][8]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[3][9]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][0]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][10]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][11]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][12]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][13]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][14]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][15]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][16]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][17]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][18]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][19]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][1]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][20]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][21]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][22]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][23]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][24]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][25]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][26]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][27]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][28]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][29]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][2]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][30]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][31]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][32]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][33]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][34]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][35]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][36]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][37]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][38]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][39]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][3]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][40]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][41]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][42]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][43]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][44]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][45]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][46]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][47]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][48]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][49]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][4]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][50]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][51]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][52]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][53]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][54]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][55]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][56]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][57]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][58]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][59]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][5]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][60]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][61]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][62]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][63]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][6]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][7]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][8]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[4][9]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][0]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][10]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][11]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][12]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][13]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][14]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][15]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][16]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][17]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][18]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][19]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][1]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][20]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][21]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][22]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][23]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][24]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][25]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][26]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][27]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][28]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][29]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][2]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][30]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][31]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][32]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][33]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][34]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][35]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][36]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][37]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][38]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][39]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][3]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][40]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][41]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][42]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][43]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][44]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][45]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][46]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][47]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][48]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][49]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][4]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][50]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][51]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][52]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][53]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][54]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][55]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][56]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][57]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][58]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][59]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][5]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][60]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][61]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][62]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][63]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][6]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][7]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][8]$_DFFE_PP_}]\
-           [get_cells {u_flash_out.queue[5][9]$_DFFE_PP_}]\
+           [get_cells {u_flash_out.queue[0][0]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][10]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][11]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][12]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][13]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][14]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][15]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][16]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][17]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][18]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][19]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][1]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][20]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][21]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][22]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][23]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][24]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][25]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][26]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][27]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][28]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][29]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][2]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][30]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][31]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][32]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][33]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][34]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][35]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][36]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][37]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][38]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][39]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][3]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][40]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][41]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][42]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][43]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][44]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][45]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][46]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][47]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][48]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][49]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][4]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][50]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][51]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][52]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][53]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][54]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][55]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][56]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][57]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][58]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][59]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][5]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][60]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][61]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][62]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][63]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][6]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][7]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][8]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[0][9]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][0]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][10]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][11]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][12]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][13]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][14]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][15]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][16]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][17]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][18]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][19]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][1]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][20]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][21]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][22]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][23]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][24]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][25]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][26]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][27]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][28]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][29]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][2]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][30]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][31]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][32]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][33]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][34]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][35]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][36]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][37]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][38]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][39]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][3]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][40]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][41]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][42]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][43]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][44]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][45]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][46]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][47]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][48]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][49]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][4]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][50]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][51]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][52]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][53]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][54]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][55]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][56]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][57]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][58]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][59]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][5]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][60]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][61]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][62]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][63]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][6]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][7]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][8]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[1][9]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][0]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][10]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][11]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][12]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][13]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][14]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][15]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][16]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][17]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][18]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][19]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][1]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][20]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][21]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][22]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][23]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][24]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][25]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][26]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][27]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][28]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][29]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][2]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][30]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][31]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][32]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][33]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][34]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][35]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][36]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][37]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][38]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][39]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][3]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][40]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][41]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][42]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][43]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][44]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][45]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][46]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][47]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][48]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][49]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][4]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][50]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][51]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][52]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][53]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][54]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][55]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][56]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][57]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][58]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][59]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][5]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][60]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][61]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][62]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][63]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][6]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][7]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][8]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[2][9]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][0]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][10]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][11]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][12]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][13]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][14]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][15]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][16]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][17]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][18]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][19]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][1]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][20]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][21]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][22]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][23]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][24]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][25]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][26]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][27]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][28]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][29]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][2]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][30]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][31]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][32]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][33]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][34]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][35]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][36]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][37]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][38]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][39]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][3]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][40]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][41]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][42]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][43]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][44]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][45]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][46]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][47]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][48]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][49]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][4]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][50]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][51]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][52]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][53]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][54]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][55]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][56]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][57]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][58]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][59]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][5]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][60]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][61]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][62]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][63]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][6]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][7]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][8]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[3][9]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][0]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][10]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][11]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][12]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][13]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][14]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][15]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][16]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][17]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][18]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][19]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][1]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][20]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][21]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][22]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][23]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][24]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][25]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][26]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][27]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][28]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][29]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][2]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][30]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][31]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][32]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][33]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][34]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][35]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][36]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][37]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][38]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][39]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][3]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][40]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][41]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][42]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][43]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][44]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][45]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][46]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][47]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][48]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][49]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][4]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][50]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][51]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][52]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][53]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][54]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][55]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][56]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][57]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][58]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][59]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][5]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][60]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][61]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][62]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][63]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][6]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][7]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][8]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[4][9]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][0]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][10]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][11]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][12]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][13]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][14]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][15]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][16]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][17]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][18]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][19]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][1]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][20]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][21]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][22]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][23]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][24]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][25]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][26]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][27]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][28]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][29]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][2]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][30]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][31]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][32]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][33]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][34]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][35]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][36]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][37]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][38]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][39]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][3]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][40]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][41]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][42]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][43]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][44]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][45]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][46]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][47]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][48]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][49]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][4]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][50]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][51]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][52]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][53]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][54]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][55]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][56]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][57]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][58]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][59]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][5]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][60]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][61]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][62]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][63]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][6]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][7]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][8]$_DFF_P_}]\
+           [get_cells {u_flash_out.queue[5][9]$_DFF_P_}]\
            [get_cells {u_flash_out.queue_count[0]$_SDFF_PN0_}]\
            [get_cells {u_flash_out.queue_count[1]$_SDFF_PN0_}]\
            [get_cells {u_flash_out.queue_count[2]$_SDFF_PN0_}]\
@@ -5285,254 +5285,254 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_hazard.p3_tracker_hit[8]$_DFF_P_}]\
            [get_cells {u_hazard.p3_tracker_hit[9]$_DFF_P_}]\
            [get_cells {u_hazard.p3_write$_DFF_P_}]\
-           [get_cells {u_hazard.queue_addr[0][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][10]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][11]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][12]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][13]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][14]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][15]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][16]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][17]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][18]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][19]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][20]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][21]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][22]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][23]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][24]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][25]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][26]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][27]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][28]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][29]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][30]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][8]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[0][9]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][10]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][11]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][12]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][13]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][14]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][15]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][16]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][17]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][18]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][19]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][20]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][21]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][22]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][23]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][24]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][25]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][26]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][27]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][28]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][29]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][30]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][8]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[1][9]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][10]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][11]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][12]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][13]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][14]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][15]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][16]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][17]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][18]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][19]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][20]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][21]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][22]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][23]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][24]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][25]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][26]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][27]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][28]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][29]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][30]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][8]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[2][9]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][10]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][11]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][12]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][13]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][14]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][15]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][16]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][17]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][18]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][19]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][20]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][21]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][22]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][23]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][24]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][25]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][26]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][27]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][28]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][29]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][30]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][8]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[3][9]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][10]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][11]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][12]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][13]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][14]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][15]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][16]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][17]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][18]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][19]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][20]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][21]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][22]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][23]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][24]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][25]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][26]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][27]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][28]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][29]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][30]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][8]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[4][9]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][10]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][11]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][12]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][13]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][14]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][15]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][16]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][17]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][18]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][19]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][20]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][21]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][22]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][23]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][24]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][25]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][26]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][27]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][28]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][29]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][30]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][8]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[5][9]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][10]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][11]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][12]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][13]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][14]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][15]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][16]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][17]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][18]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][19]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][20]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][21]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][22]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][23]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][24]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][25]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][26]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][27]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][28]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][29]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][30]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][8]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[6][9]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][10]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][11]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][12]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][13]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][14]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][15]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][16]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][17]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][18]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][19]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][20]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][21]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][22]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][23]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][24]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][25]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][26]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][27]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][28]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][29]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][30]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][8]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_addr[7][9]$_DFFE_PP_}]\
+           [get_cells {u_hazard.queue_addr[0][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][10]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][11]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][12]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][13]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][14]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][15]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][16]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][17]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][18]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][19]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][20]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][21]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][22]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][23]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][24]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][25]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][26]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][27]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][28]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][29]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][30]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][8]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[0][9]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][10]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][11]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][12]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][13]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][14]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][15]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][16]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][17]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][18]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][19]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][20]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][21]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][22]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][23]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][24]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][25]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][26]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][27]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][28]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][29]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][30]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][8]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[1][9]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][10]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][11]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][12]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][13]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][14]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][15]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][16]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][17]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][18]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][19]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][20]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][21]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][22]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][23]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][24]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][25]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][26]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][27]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][28]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][29]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][30]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][8]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[2][9]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][10]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][11]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][12]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][13]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][14]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][15]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][16]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][17]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][18]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][19]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][20]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][21]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][22]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][23]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][24]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][25]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][26]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][27]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][28]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][29]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][30]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][8]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[3][9]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][10]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][11]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][12]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][13]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][14]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][15]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][16]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][17]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][18]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][19]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][20]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][21]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][22]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][23]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][24]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][25]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][26]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][27]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][28]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][29]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][30]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][8]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[4][9]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][10]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][11]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][12]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][13]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][14]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][15]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][16]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][17]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][18]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][19]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][20]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][21]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][22]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][23]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][24]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][25]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][26]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][27]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][28]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][29]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][30]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][8]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[5][9]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][10]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][11]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][12]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][13]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][14]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][15]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][16]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][17]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][18]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][19]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][20]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][21]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][22]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][23]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][24]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][25]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][26]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][27]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][28]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][29]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][30]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][8]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[6][9]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][10]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][11]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][12]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][13]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][14]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][15]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][16]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][17]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][18]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][19]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][20]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][21]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][22]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][23]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][24]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][25]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][26]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][27]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][28]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][29]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][30]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][8]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_addr[7][9]$_DFF_P_}]\
            [get_cells {u_hazard.queue_blockers[0][0]$_DFF_P_}]\
            [get_cells {u_hazard.queue_blockers[0][10]$_DFF_P_}]\
            [get_cells {u_hazard.queue_blockers[0][11]$_DFF_P_}]\
@@ -5669,118 +5669,118 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_hazard.queue_ready[5]$_SDFFE_PN0P_}]\
            [get_cells {u_hazard.queue_ready[6]$_SDFFE_PN0P_}]\
            [get_cells {u_hazard.queue_ready[7]$_SDFFE_PN0P_}]\
-           [get_cells {u_hazard.queue_tag[0][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[0][10]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[0][11]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[0][12]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[0][13]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[0][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[0][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[0][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[0][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[0][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[0][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[0][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[0][8]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[0][9]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[1][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[1][10]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[1][11]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[1][12]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[1][13]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[1][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[1][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[1][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[1][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[1][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[1][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[1][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[1][8]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[1][9]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[2][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[2][10]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[2][11]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[2][12]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[2][13]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[2][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[2][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[2][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[2][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[2][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[2][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[2][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[2][8]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[2][9]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[3][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[3][10]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[3][11]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[3][12]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[3][13]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[3][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[3][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[3][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[3][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[3][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[3][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[3][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[3][8]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[3][9]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[4][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[4][10]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[4][11]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[4][12]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[4][13]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[4][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[4][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[4][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[4][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[4][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[4][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[4][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[4][8]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[4][9]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[5][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[5][10]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[5][11]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[5][12]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[5][13]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[5][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[5][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[5][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[5][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[5][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[5][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[5][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[5][8]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[5][9]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[6][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[6][10]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[6][11]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[6][12]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[6][13]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[6][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[6][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[6][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[6][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[6][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[6][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[6][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[6][8]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[6][9]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[7][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[7][10]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[7][11]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[7][12]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[7][13]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[7][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[7][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[7][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[7][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[7][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[7][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[7][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[7][8]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_tag[7][9]$_DFFE_PP_}]\
+           [get_cells {u_hazard.queue_tag[0][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[0][10]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[0][11]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[0][12]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[0][13]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[0][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[0][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[0][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[0][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[0][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[0][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[0][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[0][8]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[0][9]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[1][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[1][10]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[1][11]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[1][12]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[1][13]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[1][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[1][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[1][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[1][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[1][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[1][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[1][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[1][8]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[1][9]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[2][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[2][10]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[2][11]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[2][12]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[2][13]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[2][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[2][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[2][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[2][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[2][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[2][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[2][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[2][8]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[2][9]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[3][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[3][10]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[3][11]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[3][12]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[3][13]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[3][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[3][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[3][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[3][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[3][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[3][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[3][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[3][8]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[3][9]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[4][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[4][10]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[4][11]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[4][12]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[4][13]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[4][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[4][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[4][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[4][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[4][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[4][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[4][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[4][8]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[4][9]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[5][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[5][10]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[5][11]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[5][12]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[5][13]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[5][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[5][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[5][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[5][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[5][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[5][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[5][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[5][8]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[5][9]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[6][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[6][10]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[6][11]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[6][12]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[6][13]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[6][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[6][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[6][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[6][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[6][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[6][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[6][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[6][8]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[6][9]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[7][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[7][10]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[7][11]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[7][12]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[7][13]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[7][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[7][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[7][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[7][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[7][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[7][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[7][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[7][8]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_tag[7][9]$_DFF_P_}]\
            [get_cells {u_hazard.queue_valid[0]$_SDFFE_PN0P_}]\
            [get_cells {u_hazard.queue_valid[1]$_SDFFE_PN0P_}]\
            [get_cells {u_hazard.queue_valid[2]$_SDFFE_PN0P_}]\
@@ -5789,96 +5789,96 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_hazard.queue_valid[5]$_SDFFE_PN0P_}]\
            [get_cells {u_hazard.queue_valid[6]$_SDFFE_PN0P_}]\
            [get_cells {u_hazard.queue_valid[7]$_SDFFE_PN0P_}]\
-           [get_cells {u_hazard.queue_wait[0][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait[0][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait[0][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait[0][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait[0][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait[0][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait[0][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait[0][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait[1][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait[1][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait[1][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait[1][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait[1][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait[1][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait[1][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait[1][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][10]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][11]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][12]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][13]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][14]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][15]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][16]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][17]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][18]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][19]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][20]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][21]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][22]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][23]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][8]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[0][9]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][10]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][11]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][12]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][13]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][14]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][15]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][16]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][17]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][18]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][19]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][20]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][21]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][22]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][23]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][7]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][8]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_wait_index[1][9]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_write[0]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_write[1]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_write[2]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_write[3]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_write[4]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_write[5]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_write[6]$_DFFE_PP_}]\
-           [get_cells {u_hazard.queue_write[7]$_DFFE_PP_}]\
+           [get_cells {u_hazard.queue_wait[0][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait[0][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait[0][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait[0][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait[0][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait[0][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait[0][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait[0][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait[1][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait[1][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait[1][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait[1][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait[1][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait[1][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait[1][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait[1][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][10]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][11]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][12]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][13]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][14]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][15]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][16]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][17]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][18]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][19]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][20]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][21]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][22]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][23]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][8]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[0][9]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][10]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][11]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][12]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][13]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][14]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][15]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][16]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][17]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][18]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][19]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][20]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][21]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][22]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][23]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][7]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][8]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_wait_index[1][9]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_write[0]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_write[1]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_write[2]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_write[3]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_write[4]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_write[5]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_write[6]$_DFF_P_}]\
+           [get_cells {u_hazard.queue_write[7]$_DFF_P_}]\
            [get_cells {u_host_if.blackout_state[0]$_SDFFE_PN0P_}]\
            [get_cells {u_host_if.blackout_state[1]$_SDFFE_PN0P_}]\
-           [get_cells {u_host_if.channel_address[0]$_DFFE_PP_}]\
-           [get_cells {u_host_if.channel_address[10]$_DFFE_PP_}]\
-           [get_cells {u_host_if.channel_address[11]$_DFFE_PP_}]\
-           [get_cells {u_host_if.channel_address[12]$_DFFE_PP_}]\
-           [get_cells {u_host_if.channel_address[13]$_DFFE_PP_}]\
-           [get_cells {u_host_if.channel_address[14]$_DFFE_PP_}]\
-           [get_cells {u_host_if.channel_address[15]$_DFFE_PP_}]\
-           [get_cells {u_host_if.channel_address[1]$_DFFE_PP_}]\
-           [get_cells {u_host_if.channel_address[2]$_DFFE_PP_}]\
-           [get_cells {u_host_if.channel_address[3]$_DFFE_PP_}]\
-           [get_cells {u_host_if.channel_address[4]$_DFFE_PP_}]\
-           [get_cells {u_host_if.channel_address[5]$_DFFE_PP_}]\
-           [get_cells {u_host_if.channel_address[6]$_DFFE_PP_}]\
-           [get_cells {u_host_if.channel_address[7]$_DFFE_PP_}]\
-           [get_cells {u_host_if.channel_address[8]$_DFFE_PP_}]\
-           [get_cells {u_host_if.channel_address[9]$_DFFE_PP_}]\
+           [get_cells {u_host_if.channel_address[0]$_DFF_P_}]\
+           [get_cells {u_host_if.channel_address[10]$_DFF_P_}]\
+           [get_cells {u_host_if.channel_address[11]$_DFF_P_}]\
+           [get_cells {u_host_if.channel_address[12]$_DFF_P_}]\
+           [get_cells {u_host_if.channel_address[13]$_DFF_P_}]\
+           [get_cells {u_host_if.channel_address[14]$_DFF_P_}]\
+           [get_cells {u_host_if.channel_address[15]$_DFF_P_}]\
+           [get_cells {u_host_if.channel_address[1]$_DFF_P_}]\
+           [get_cells {u_host_if.channel_address[2]$_DFF_P_}]\
+           [get_cells {u_host_if.channel_address[3]$_DFF_P_}]\
+           [get_cells {u_host_if.channel_address[4]$_DFF_P_}]\
+           [get_cells {u_host_if.channel_address[5]$_DFF_P_}]\
+           [get_cells {u_host_if.channel_address[6]$_DFF_P_}]\
+           [get_cells {u_host_if.channel_address[7]$_DFF_P_}]\
+           [get_cells {u_host_if.channel_address[8]$_DFF_P_}]\
+           [get_cells {u_host_if.channel_address[9]$_DFF_P_}]\
            [get_cells {u_host_if.channel_read_data[0]$_SDFFE_PN0P_}]\
            [get_cells {u_host_if.channel_read_data[10]$_SDFFE_PN0P_}]\
            [get_cells {u_host_if.channel_read_data[11]$_SDFFE_PN0P_}]\
@@ -5912,7 +5912,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_host_if.channel_state[0]$_SDFFE_PN0P_}]\
            [get_cells {u_host_if.channel_state[1]$_SDFFE_PN0P_}]\
            [get_cells {u_host_if.channel_state[2]$_SDFFE_PN0P_}]\
-           [get_cells {u_host_if.channel_write$_DFFE_PP_}]\
+           [get_cells {u_host_if.channel_write$_DFF_P_}]\
            [get_cells {u_host_if.dir_busy$_SDFFE_PN0P_}]\
            [get_cells {u_host_if.dir_write_scheduled$_SDFFE_PN0P_}]\
            [get_cells {u_host_if.engine_wait[0]$_SDFF_PP0_}]\
@@ -6003,40 +6003,40 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_host_if.slot_value[8]$_SDFF_PP0_}]\
            [get_cells {u_host_if.slot_value[9]$_SDFF_PP0_}]\
            [get_cells {u_host_if.slot_write$_DFF_P_}]\
-           [get_cells {u_host_if.unit_address[0]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[10]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[11]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[12]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[13]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[14]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[15]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[1]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[2]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[3]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[4]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[5]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[6]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[7]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[8]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[9]$_DFFE_PP_}]\
+           [get_cells {u_host_if.unit_address[0]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[10]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[11]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[12]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[13]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[14]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[15]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[1]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[2]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[3]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[4]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[5]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[6]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[7]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[8]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[9]$_DFF_P_}]\
            [get_cells {u_host_if.unit_request$_SDFFE_PN0P_}]\
-           [get_cells {u_host_if.unit_write$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[0]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[10]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[11]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[12]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[13]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[14]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[15]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[1]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[2]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[3]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[4]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[5]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[6]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[7]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[8]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[9]$_DFFE_PP_}]\
+           [get_cells {u_host_if.unit_write$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[0]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[10]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[11]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[12]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[13]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[14]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[15]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[1]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[2]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[3]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[4]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[5]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[6]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[7]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[8]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[9]$_DFF_P_}]\
            [get_cells {u_mem_occ.capture_mem_sync$_DFF_P_}]\
            [get_cells {u_mem_occ.count[0]$_SDFFE_PP0N_}]\
            [get_cells {u_mem_occ.count[1]$_SDFFE_PP0N_}]\
@@ -6130,798 +6130,798 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_count.count_buffer[7]$_DFF_P_}]\
            [get_cells {u_read_count.count_buffer[8]$_DFF_P_}]\
            [get_cells {u_read_count.count_buffer[9]$_DFF_P_}]\
-           [get_cells {u_read_count.entry_bank[0][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[0][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[0][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[0][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[0][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[0][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[0][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[0][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[1][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[1][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[1][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[1][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[1][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[1][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[1][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[1][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[2][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[2][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[2][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[2][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[2][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[2][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[2][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_bank[2][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][10]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][11]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][12]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][13]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][14]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][15]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][16]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][17]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][18]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][19]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][20]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][21]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][22]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][23]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][24]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][25]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][26]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][27]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][28]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][29]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][30]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][31]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][32]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][33]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][34]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][35]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][36]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][37]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][38]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][39]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][40]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][41]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][42]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][43]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][44]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][45]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][46]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][47]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][48]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][49]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][50]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][51]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][52]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][53]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][54]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][55]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][56]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][57]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][58]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][59]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][60]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][61]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][62]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][63]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][8]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[0][9]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][10]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][11]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][12]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][13]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][14]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][15]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][16]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][17]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][18]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][19]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][20]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][21]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][22]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][23]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][24]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][25]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][26]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][27]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][28]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][29]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][30]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][31]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][32]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][33]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][34]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][35]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][36]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][37]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][38]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][39]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][40]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][41]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][42]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][43]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][44]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][45]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][46]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][47]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][48]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][49]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][50]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][51]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][52]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][53]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][54]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][55]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][56]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][57]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][58]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][59]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][60]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][61]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][62]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][63]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][8]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[10][9]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][10]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][11]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][12]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][13]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][14]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][15]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][16]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][17]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][18]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][19]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][20]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][21]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][22]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][23]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][24]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][25]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][26]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][27]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][28]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][29]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][30]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][31]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][32]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][33]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][34]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][35]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][36]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][37]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][38]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][39]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][40]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][41]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][42]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][43]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][44]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][45]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][46]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][47]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][48]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][49]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][50]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][51]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][52]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][53]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][54]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][55]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][56]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][57]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][58]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][59]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][60]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][61]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][62]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][63]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][8]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[11][9]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][10]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][11]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][12]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][13]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][14]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][15]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][16]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][17]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][18]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][19]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][20]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][21]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][22]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][23]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][24]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][25]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][26]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][27]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][28]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][29]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][30]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][31]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][32]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][33]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][34]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][35]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][36]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][37]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][38]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][39]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][40]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][41]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][42]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][43]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][44]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][45]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][46]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][47]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][48]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][49]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][50]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][51]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][52]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][53]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][54]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][55]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][56]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][57]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][58]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][59]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][60]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][61]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][62]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][63]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][8]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[1][9]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][10]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][11]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][12]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][13]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][14]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][15]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][16]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][17]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][18]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][19]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][20]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][21]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][22]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][23]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][24]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][25]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][26]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][27]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][28]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][29]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][30]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][31]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][32]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][33]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][34]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][35]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][36]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][37]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][38]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][39]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][40]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][41]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][42]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][43]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][44]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][45]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][46]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][47]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][48]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][49]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][50]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][51]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][52]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][53]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][54]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][55]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][56]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][57]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][58]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][59]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][60]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][61]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][62]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][63]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][8]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[2][9]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][10]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][11]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][12]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][13]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][14]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][15]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][16]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][17]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][18]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][19]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][20]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][21]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][22]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][23]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][24]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][25]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][26]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][27]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][28]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][29]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][30]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][31]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][32]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][33]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][34]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][35]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][36]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][37]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][38]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][39]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][40]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][41]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][42]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][43]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][44]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][45]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][46]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][47]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][48]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][49]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][50]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][51]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][52]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][53]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][54]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][55]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][56]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][57]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][58]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][59]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][60]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][61]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][62]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][63]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][8]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[3][9]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][10]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][11]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][12]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][13]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][14]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][15]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][16]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][17]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][18]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][19]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][20]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][21]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][22]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][23]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][24]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][25]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][26]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][27]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][28]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][29]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][30]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][31]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][32]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][33]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][34]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][35]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][36]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][37]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][38]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][39]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][40]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][41]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][42]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][43]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][44]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][45]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][46]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][47]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][48]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][49]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][50]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][51]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][52]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][53]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][54]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][55]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][56]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][57]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][58]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][59]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][60]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][61]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][62]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][63]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][8]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[4][9]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][10]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][11]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][12]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][13]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][14]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][15]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][16]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][17]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][18]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][19]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][20]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][21]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][22]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][23]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][24]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][25]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][26]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][27]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][28]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][29]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][30]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][31]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][32]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][33]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][34]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][35]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][36]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][37]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][38]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][39]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][40]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][41]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][42]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][43]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][44]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][45]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][46]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][47]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][48]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][49]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][50]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][51]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][52]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][53]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][54]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][55]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][56]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][57]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][58]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][59]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][60]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][61]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][62]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][63]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][8]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[5][9]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][10]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][11]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][12]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][13]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][14]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][15]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][16]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][17]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][18]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][19]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][20]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][21]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][22]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][23]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][24]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][25]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][26]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][27]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][28]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][29]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][30]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][31]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][32]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][33]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][34]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][35]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][36]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][37]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][38]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][39]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][40]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][41]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][42]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][43]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][44]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][45]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][46]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][47]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][48]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][49]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][50]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][51]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][52]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][53]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][54]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][55]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][56]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][57]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][58]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][59]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][60]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][61]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][62]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][63]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][8]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[6][9]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][10]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][11]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][12]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][13]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][14]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][15]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][16]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][17]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][18]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][19]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][20]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][21]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][22]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][23]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][24]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][25]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][26]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][27]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][28]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][29]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][30]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][31]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][32]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][33]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][34]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][35]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][36]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][37]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][38]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][39]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][40]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][41]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][42]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][43]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][44]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][45]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][46]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][47]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][48]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][49]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][50]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][51]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][52]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][53]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][54]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][55]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][56]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][57]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][58]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][59]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][60]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][61]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][62]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][63]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][8]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[7][9]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][10]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][11]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][12]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][13]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][14]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][15]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][16]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][17]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][18]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][19]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][20]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][21]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][22]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][23]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][24]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][25]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][26]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][27]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][28]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][29]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][30]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][31]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][32]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][33]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][34]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][35]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][36]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][37]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][38]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][39]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][40]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][41]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][42]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][43]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][44]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][45]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][46]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][47]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][48]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][49]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][50]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][51]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][52]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][53]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][54]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][55]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][56]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][57]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][58]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][59]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][60]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][61]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][62]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][63]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][8]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[8][9]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][10]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][11]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][12]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][13]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][14]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][15]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][16]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][17]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][18]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][19]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][20]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][21]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][22]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][23]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][24]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][25]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][26]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][27]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][28]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][29]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][30]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][31]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][32]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][33]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][34]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][35]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][36]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][37]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][38]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][39]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][40]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][41]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][42]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][43]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][44]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][45]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][46]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][47]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][48]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][49]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][50]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][51]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][52]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][53]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][54]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][55]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][56]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][57]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][58]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][59]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][60]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][61]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][62]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][63]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][8]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_data[9][9]$_DFFE_PP_}]\
+           [get_cells {u_read_count.entry_bank[0][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[0][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[0][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[0][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[0][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[0][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[0][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[0][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[1][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[1][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[1][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[1][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[1][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[1][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[1][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[1][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[2][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[2][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[2][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[2][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[2][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[2][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[2][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_bank[2][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][10]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][11]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][12]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][13]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][14]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][15]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][16]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][17]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][18]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][19]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][20]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][21]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][22]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][23]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][24]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][25]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][26]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][27]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][28]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][29]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][30]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][31]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][32]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][33]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][34]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][35]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][36]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][37]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][38]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][39]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][40]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][41]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][42]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][43]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][44]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][45]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][46]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][47]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][48]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][49]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][50]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][51]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][52]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][53]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][54]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][55]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][56]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][57]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][58]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][59]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][60]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][61]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][62]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][63]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][8]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[0][9]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][10]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][11]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][12]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][13]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][14]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][15]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][16]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][17]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][18]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][19]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][20]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][21]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][22]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][23]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][24]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][25]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][26]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][27]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][28]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][29]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][30]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][31]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][32]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][33]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][34]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][35]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][36]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][37]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][38]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][39]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][40]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][41]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][42]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][43]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][44]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][45]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][46]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][47]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][48]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][49]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][50]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][51]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][52]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][53]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][54]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][55]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][56]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][57]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][58]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][59]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][60]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][61]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][62]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][63]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][8]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[10][9]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][10]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][11]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][12]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][13]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][14]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][15]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][16]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][17]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][18]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][19]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][20]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][21]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][22]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][23]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][24]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][25]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][26]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][27]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][28]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][29]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][30]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][31]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][32]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][33]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][34]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][35]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][36]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][37]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][38]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][39]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][40]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][41]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][42]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][43]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][44]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][45]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][46]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][47]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][48]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][49]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][50]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][51]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][52]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][53]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][54]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][55]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][56]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][57]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][58]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][59]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][60]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][61]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][62]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][63]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][8]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[11][9]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][10]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][11]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][12]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][13]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][14]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][15]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][16]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][17]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][18]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][19]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][20]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][21]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][22]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][23]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][24]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][25]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][26]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][27]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][28]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][29]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][30]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][31]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][32]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][33]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][34]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][35]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][36]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][37]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][38]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][39]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][40]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][41]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][42]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][43]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][44]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][45]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][46]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][47]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][48]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][49]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][50]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][51]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][52]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][53]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][54]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][55]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][56]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][57]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][58]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][59]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][60]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][61]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][62]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][63]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][8]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[1][9]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][10]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][11]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][12]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][13]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][14]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][15]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][16]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][17]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][18]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][19]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][20]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][21]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][22]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][23]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][24]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][25]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][26]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][27]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][28]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][29]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][30]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][31]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][32]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][33]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][34]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][35]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][36]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][37]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][38]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][39]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][40]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][41]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][42]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][43]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][44]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][45]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][46]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][47]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][48]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][49]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][50]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][51]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][52]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][53]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][54]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][55]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][56]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][57]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][58]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][59]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][60]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][61]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][62]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][63]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][8]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[2][9]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][10]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][11]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][12]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][13]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][14]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][15]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][16]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][17]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][18]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][19]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][20]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][21]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][22]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][23]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][24]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][25]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][26]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][27]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][28]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][29]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][30]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][31]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][32]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][33]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][34]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][35]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][36]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][37]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][38]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][39]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][40]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][41]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][42]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][43]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][44]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][45]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][46]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][47]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][48]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][49]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][50]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][51]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][52]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][53]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][54]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][55]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][56]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][57]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][58]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][59]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][60]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][61]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][62]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][63]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][8]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[3][9]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][10]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][11]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][12]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][13]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][14]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][15]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][16]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][17]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][18]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][19]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][20]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][21]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][22]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][23]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][24]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][25]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][26]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][27]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][28]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][29]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][30]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][31]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][32]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][33]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][34]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][35]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][36]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][37]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][38]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][39]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][40]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][41]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][42]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][43]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][44]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][45]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][46]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][47]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][48]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][49]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][50]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][51]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][52]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][53]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][54]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][55]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][56]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][57]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][58]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][59]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][60]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][61]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][62]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][63]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][8]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[4][9]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][10]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][11]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][12]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][13]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][14]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][15]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][16]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][17]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][18]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][19]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][20]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][21]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][22]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][23]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][24]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][25]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][26]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][27]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][28]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][29]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][30]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][31]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][32]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][33]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][34]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][35]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][36]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][37]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][38]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][39]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][40]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][41]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][42]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][43]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][44]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][45]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][46]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][47]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][48]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][49]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][50]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][51]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][52]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][53]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][54]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][55]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][56]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][57]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][58]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][59]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][60]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][61]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][62]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][63]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][8]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[5][9]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][10]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][11]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][12]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][13]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][14]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][15]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][16]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][17]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][18]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][19]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][20]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][21]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][22]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][23]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][24]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][25]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][26]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][27]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][28]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][29]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][30]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][31]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][32]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][33]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][34]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][35]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][36]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][37]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][38]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][39]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][40]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][41]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][42]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][43]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][44]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][45]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][46]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][47]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][48]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][49]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][50]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][51]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][52]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][53]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][54]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][55]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][56]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][57]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][58]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][59]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][60]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][61]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][62]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][63]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][8]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[6][9]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][10]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][11]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][12]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][13]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][14]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][15]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][16]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][17]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][18]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][19]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][20]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][21]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][22]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][23]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][24]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][25]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][26]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][27]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][28]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][29]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][30]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][31]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][32]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][33]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][34]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][35]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][36]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][37]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][38]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][39]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][40]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][41]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][42]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][43]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][44]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][45]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][46]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][47]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][48]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][49]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][50]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][51]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][52]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][53]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][54]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][55]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][56]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][57]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][58]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][59]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][60]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][61]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][62]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][63]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][8]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[7][9]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][10]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][11]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][12]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][13]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][14]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][15]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][16]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][17]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][18]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][19]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][20]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][21]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][22]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][23]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][24]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][25]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][26]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][27]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][28]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][29]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][30]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][31]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][32]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][33]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][34]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][35]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][36]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][37]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][38]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][39]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][40]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][41]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][42]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][43]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][44]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][45]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][46]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][47]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][48]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][49]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][50]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][51]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][52]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][53]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][54]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][55]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][56]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][57]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][58]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][59]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][60]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][61]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][62]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][63]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][8]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[8][9]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][10]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][11]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][12]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][13]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][14]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][15]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][16]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][17]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][18]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][19]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][20]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][21]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][22]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][23]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][24]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][25]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][26]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][27]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][28]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][29]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][30]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][31]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][32]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][33]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][34]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][35]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][36]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][37]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][38]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][39]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][40]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][41]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][42]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][43]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][44]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][45]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][46]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][47]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][48]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][49]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][50]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][51]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][52]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][53]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][54]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][55]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][56]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][57]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][58]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][59]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][60]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][61]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][62]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][63]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][8]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_data[9][9]$_DFF_P_}]\
            [get_cells {u_read_count.entry_state[0][0]$_SDFFCE_PP0P_}]\
            [get_cells {u_read_count.entry_state[0][1]$_SDFFCE_PP0P_}]\
            [get_cells {u_read_count.entry_state[0][2]$_SDFFCE_PP0P_}]\
@@ -6946,102 +6946,102 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_count.entry_state[2][5]$_SDFFCE_PP0P_}]\
            [get_cells {u_read_count.entry_state[2][6]$_SDFFCE_PP0P_}]\
            [get_cells {u_read_count.entry_state[2][7]$_SDFFCE_PP0P_}]\
-           [get_cells {u_read_count.entry_word[0][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[0][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[0][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[0][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[0][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[0][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[0][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[0][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[10][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[10][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[10][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[10][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[10][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[10][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[10][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[10][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[11][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[11][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[11][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[11][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[11][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[11][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[11][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[11][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[1][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[1][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[1][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[1][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[1][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[1][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[1][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[1][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[2][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[2][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[2][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[2][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[2][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[2][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[2][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[2][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[3][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[3][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[3][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[3][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[3][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[3][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[3][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[3][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[4][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[4][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[4][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[4][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[4][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[4][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[4][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[4][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[5][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[5][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[5][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[5][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[5][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[5][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[5][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[5][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[6][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[6][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[6][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[6][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[6][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[6][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[6][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[6][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[7][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[7][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[7][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[7][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[7][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[7][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[7][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[7][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[8][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[8][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[8][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[8][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[8][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[8][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[8][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[8][7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[9][0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[9][1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[9][2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[9][3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[9][4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[9][5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[9][6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.entry_word[9][7]$_DFFE_PP_}]\
+           [get_cells {u_read_count.entry_word[0][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[0][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[0][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[0][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[0][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[0][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[0][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[0][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[10][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[10][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[10][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[10][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[10][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[10][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[10][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[10][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[11][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[11][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[11][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[11][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[11][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[11][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[11][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[11][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[1][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[1][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[1][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[1][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[1][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[1][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[1][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[1][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[2][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[2][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[2][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[2][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[2][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[2][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[2][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[2][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[3][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[3][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[3][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[3][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[3][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[3][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[3][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[3][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[4][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[4][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[4][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[4][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[4][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[4][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[4][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[4][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[5][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[5][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[5][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[5][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[5][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[5][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[5][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[5][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[6][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[6][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[6][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[6][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[6][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[6][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[6][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[6][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[7][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[7][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[7][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[7][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[7][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[7][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[7][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[7][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[8][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[8][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[8][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[8][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[8][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[8][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[8][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[8][7]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[9][0]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[9][1]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[9][2]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[9][3]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[9][4]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[9][5]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[9][6]$_DFF_P_}]\
+           [get_cells {u_read_count.entry_word[9][7]$_DFF_P_}]\
            [get_cells {u_read_count.g_bank[0].u_sram.u_macro}]\
            [get_cells {u_read_count.g_bank[1].u_sram.u_macro}]\
            [get_cells {u_read_count.g_bank[2].u_sram.u_macro}]\
@@ -7062,641 +7062,641 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_count.next_buffer[7]$_DFF_P_}]\
            [get_cells {u_read_count.next_buffer[8]$_DFF_P_}]\
            [get_cells {u_read_count.next_buffer[9]$_DFF_P_}]\
-           [get_cells {u_read_count.p2_word[0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[10]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[11]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[12]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[13]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[14]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[15]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[16]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[17]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[18]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[19]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[20]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[21]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[22]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[23]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[24]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[25]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[26]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[27]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[28]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[29]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[30]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[31]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[32]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[33]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[34]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[35]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[36]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[37]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[38]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[39]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[40]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[41]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[42]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[43]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[44]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[45]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[46]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[47]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[48]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[49]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[50]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[51]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[52]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[53]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[54]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[55]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[56]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[57]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[58]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[59]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[60]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[61]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[62]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[63]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[8]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p2_word[9]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[0]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[10]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[11]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[12]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[13]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[14]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[15]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[16]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[17]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[18]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[19]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[1]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[20]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[21]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[22]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[23]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[24]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[25]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[26]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[27]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[28]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[29]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[2]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[30]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[31]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[32]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[33]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[34]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[35]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[36]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[37]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[38]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[39]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[3]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[40]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[41]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[42]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[43]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[44]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[45]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[46]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[47]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[48]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[49]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[4]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[50]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[51]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[52]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[53]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[54]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[55]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[56]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[57]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[58]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[59]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[5]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[60]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[61]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[62]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[63]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[6]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[7]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[8]$_DFFE_PP_}]\
-           [get_cells {u_read_count.p3_new_word[9]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][0]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][100]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][101]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][102]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][103]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][10]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][11]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][12]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][13]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][14]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][15]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][16]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][17]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][18]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][19]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][1]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][20]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][21]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][22]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][23]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][24]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][25]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][26]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][27]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][28]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][29]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][2]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][30]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][31]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][32]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][33]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][34]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][35]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][36]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][37]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][38]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][39]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][3]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][40]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][41]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][42]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][43]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][44]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][45]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][46]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][47]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][48]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][49]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][4]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][50]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][51]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][52]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][53]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][54]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][55]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][56]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][57]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][58]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][59]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][5]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][60]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][61]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][62]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][63]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][64]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][65]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][66]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][67]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][68]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][69]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][6]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][70]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][71]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][72]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][73]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][74]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][75]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][76]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][77]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][78]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][79]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][7]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][80]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][81]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][82]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][83]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][84]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][85]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][86]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][87]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][88]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][89]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][8]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][90]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][91]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][92]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][93]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][94]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][95]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][96]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][97]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][98]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][99]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[0][9]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][0]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][100]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][101]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][102]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][103]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][10]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][11]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][12]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][13]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][14]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][15]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][16]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][17]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][18]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][19]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][1]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][20]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][21]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][22]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][23]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][24]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][25]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][26]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][27]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][28]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][29]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][2]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][30]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][31]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][32]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][33]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][34]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][35]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][36]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][37]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][38]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][39]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][3]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][40]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][41]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][42]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][43]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][44]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][45]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][46]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][47]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][48]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][49]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][4]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][50]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][51]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][52]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][53]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][54]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][55]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][56]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][57]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][58]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][59]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][5]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][60]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][61]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][62]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][63]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][64]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][65]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][66]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][67]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][68]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][69]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][6]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][70]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][71]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][72]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][73]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][74]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][75]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][76]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][77]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][78]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][79]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][7]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][80]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][81]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][82]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][83]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][84]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][85]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][86]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][87]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][88]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][89]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][8]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][90]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][91]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][92]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][93]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][94]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][95]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][96]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][97]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][98]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][99]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[1][9]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][0]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][100]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][101]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][102]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][103]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][10]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][11]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][12]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][13]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][14]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][15]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][16]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][17]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][18]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][19]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][1]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][20]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][21]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][22]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][23]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][24]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][25]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][26]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][27]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][28]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][29]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][2]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][30]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][31]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][32]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][33]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][34]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][35]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][36]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][37]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][38]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][39]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][3]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][40]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][41]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][42]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][43]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][44]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][45]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][46]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][47]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][48]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][49]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][4]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][50]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][51]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][52]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][53]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][54]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][55]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][56]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][57]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][58]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][59]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][5]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][60]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][61]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][62]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][63]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][64]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][65]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][66]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][67]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][68]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][69]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][6]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][70]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][71]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][72]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][73]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][74]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][75]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][76]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][77]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][78]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][79]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][7]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][80]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][81]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][82]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][83]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][84]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][85]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][86]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][87]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][88]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][89]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][8]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][90]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][91]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][92]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][93]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][94]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][95]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][96]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][97]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][98]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][99]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[2][9]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][0]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][100]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][101]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][102]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][103]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][10]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][11]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][12]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][13]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][14]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][15]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][16]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][17]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][18]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][19]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][1]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][20]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][21]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][22]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][23]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][24]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][25]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][26]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][27]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][28]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][29]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][2]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][30]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][31]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][32]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][33]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][34]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][35]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][36]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][37]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][38]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][39]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][3]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][40]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][41]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][42]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][43]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][44]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][45]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][46]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][47]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][48]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][49]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][4]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][50]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][51]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][52]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][53]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][54]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][55]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][56]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][57]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][58]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][59]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][5]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][60]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][61]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][62]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][63]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][64]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][65]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][66]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][67]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][68]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][69]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][6]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][70]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][71]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][72]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][73]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][74]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][75]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][76]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][77]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][78]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][79]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][7]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][80]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][81]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][82]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][83]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][84]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][85]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][86]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][87]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][88]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][89]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][8]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][90]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][91]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][92]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][93]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][94]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][95]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][96]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][97]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][98]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][99]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[3][9]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][0]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][10]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][11]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][12]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][13]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][14]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][15]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][16]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][17]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][18]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][19]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][1]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][20]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][21]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][22]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][23]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][24]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][25]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][26]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][27]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][28]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][29]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][2]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][30]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][31]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][32]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][33]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][34]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][35]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][36]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][37]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][38]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][39]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][3]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][40]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][41]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][42]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][43]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][44]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][45]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][46]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][47]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][48]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][49]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][4]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][50]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][51]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][52]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][53]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][54]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][55]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][56]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][57]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][58]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][59]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][5]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][60]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][61]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][62]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][63]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][64]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][65]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][66]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][67]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][68]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][69]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][6]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][70]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][71]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][72]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][73]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][74]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][75]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][76]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][77]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][78]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][79]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][7]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][80]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][81]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][82]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][83]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][84]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][85]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][86]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][87]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][88]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][89]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][8]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][90]$_DFFE_PP_}]\
-           [get_cells {u_read_tracker.entry_phys[4][9]$_DFFE_PP_}]\
+           [get_cells {u_read_count.p2_word[0]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[10]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[11]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[12]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[13]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[14]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[15]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[16]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[17]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[18]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[19]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[1]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[20]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[21]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[22]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[23]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[24]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[25]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[26]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[27]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[28]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[29]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[2]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[30]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[31]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[32]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[33]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[34]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[35]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[36]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[37]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[38]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[39]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[3]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[40]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[41]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[42]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[43]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[44]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[45]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[46]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[47]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[48]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[49]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[4]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[50]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[51]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[52]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[53]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[54]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[55]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[56]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[57]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[58]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[59]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[5]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[60]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[61]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[62]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[63]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[6]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[7]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[8]$_DFF_P_}]\
+           [get_cells {u_read_count.p2_word[9]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[0]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[10]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[11]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[12]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[13]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[14]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[15]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[16]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[17]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[18]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[19]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[1]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[20]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[21]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[22]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[23]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[24]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[25]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[26]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[27]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[28]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[29]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[2]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[30]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[31]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[32]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[33]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[34]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[35]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[36]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[37]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[38]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[39]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[3]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[40]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[41]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[42]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[43]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[44]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[45]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[46]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[47]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[48]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[49]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[4]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[50]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[51]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[52]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[53]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[54]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[55]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[56]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[57]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[58]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[59]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[5]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[60]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[61]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[62]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[63]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[6]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[7]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[8]$_DFF_P_}]\
+           [get_cells {u_read_count.p3_new_word[9]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][0]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][100]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][101]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][102]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][103]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][10]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][11]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][12]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][13]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][14]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][15]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][16]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][17]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][18]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][19]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][1]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][20]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][21]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][22]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][23]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][24]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][25]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][26]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][27]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][28]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][29]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][2]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][30]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][31]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][32]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][33]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][34]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][35]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][36]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][37]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][38]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][39]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][3]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][40]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][41]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][42]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][43]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][44]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][45]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][46]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][47]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][48]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][49]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][4]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][50]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][51]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][52]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][53]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][54]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][55]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][56]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][57]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][58]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][59]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][5]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][60]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][61]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][62]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][63]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][64]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][65]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][66]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][67]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][68]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][69]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][6]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][70]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][71]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][72]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][73]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][74]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][75]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][76]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][77]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][78]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][79]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][7]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][80]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][81]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][82]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][83]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][84]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][85]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][86]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][87]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][88]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][89]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][8]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][90]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][91]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][92]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][93]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][94]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][95]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][96]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][97]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][98]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][99]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[0][9]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][0]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][100]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][101]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][102]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][103]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][10]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][11]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][12]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][13]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][14]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][15]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][16]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][17]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][18]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][19]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][1]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][20]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][21]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][22]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][23]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][24]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][25]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][26]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][27]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][28]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][29]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][2]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][30]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][31]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][32]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][33]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][34]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][35]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][36]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][37]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][38]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][39]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][3]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][40]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][41]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][42]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][43]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][44]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][45]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][46]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][47]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][48]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][49]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][4]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][50]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][51]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][52]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][53]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][54]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][55]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][56]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][57]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][58]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][59]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][5]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][60]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][61]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][62]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][63]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][64]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][65]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][66]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][67]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][68]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][69]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][6]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][70]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][71]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][72]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][73]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][74]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][75]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][76]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][77]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][78]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][79]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][7]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][80]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][81]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][82]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][83]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][84]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][85]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][86]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][87]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][88]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][89]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][8]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][90]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][91]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][92]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][93]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][94]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][95]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][96]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][97]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][98]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][99]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[1][9]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][0]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][100]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][101]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][102]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][103]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][10]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][11]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][12]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][13]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][14]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][15]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][16]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][17]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][18]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][19]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][1]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][20]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][21]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][22]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][23]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][24]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][25]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][26]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][27]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][28]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][29]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][2]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][30]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][31]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][32]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][33]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][34]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][35]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][36]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][37]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][38]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][39]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][3]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][40]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][41]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][42]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][43]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][44]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][45]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][46]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][47]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][48]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][49]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][4]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][50]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][51]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][52]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][53]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][54]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][55]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][56]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][57]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][58]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][59]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][5]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][60]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][61]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][62]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][63]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][64]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][65]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][66]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][67]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][68]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][69]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][6]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][70]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][71]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][72]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][73]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][74]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][75]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][76]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][77]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][78]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][79]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][7]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][80]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][81]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][82]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][83]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][84]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][85]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][86]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][87]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][88]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][89]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][8]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][90]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][91]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][92]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][93]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][94]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][95]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][96]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][97]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][98]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][99]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[2][9]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][0]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][100]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][101]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][102]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][103]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][10]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][11]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][12]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][13]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][14]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][15]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][16]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][17]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][18]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][19]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][1]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][20]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][21]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][22]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][23]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][24]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][25]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][26]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][27]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][28]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][29]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][2]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][30]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][31]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][32]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][33]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][34]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][35]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][36]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][37]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][38]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][39]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][3]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][40]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][41]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][42]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][43]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][44]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][45]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][46]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][47]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][48]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][49]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][4]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][50]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][51]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][52]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][53]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][54]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][55]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][56]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][57]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][58]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][59]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][5]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][60]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][61]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][62]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][63]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][64]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][65]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][66]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][67]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][68]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][69]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][6]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][70]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][71]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][72]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][73]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][74]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][75]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][76]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][77]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][78]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][79]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][7]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][80]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][81]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][82]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][83]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][84]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][85]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][86]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][87]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][88]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][89]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][8]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][90]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][91]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][92]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][93]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][94]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][95]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][96]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][97]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][98]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][99]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[3][9]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][0]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][10]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][11]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][12]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][13]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][14]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][15]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][16]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][17]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][18]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][19]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][1]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][20]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][21]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][22]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][23]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][24]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][25]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][26]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][27]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][28]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][29]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][2]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][30]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][31]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][32]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][33]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][34]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][35]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][36]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][37]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][38]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][39]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][3]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][40]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][41]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][42]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][43]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][44]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][45]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][46]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][47]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][48]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][49]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][4]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][50]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][51]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][52]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][53]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][54]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][55]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][56]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][57]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][58]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][59]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][5]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][60]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][61]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][62]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][63]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][64]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][65]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][66]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][67]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][68]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][69]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][6]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][70]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][71]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][72]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][73]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][74]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][75]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][76]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][77]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][78]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][79]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][7]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][80]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][81]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][82]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][83]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][84]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][85]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][86]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][87]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][88]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][89]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][8]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][90]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_phys[4][9]$_DFF_P_}]\
            [get_cells {u_reg_reset.release_stage$_DFF_PN0_}]\
            [get_cells {u_regs.ack_q$_SDFFE_PN0P_}]\
            [get_cells {u_regs.busy_seen$_DFF_P_}]\
@@ -7736,6 +7736,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs.core_read_data[9]$_SDFFE_PN0P_}]\
            [get_cells {u_regs.core_state[0]$_SDFFE_PN1P_}]\
            [get_cells {u_regs.core_state[1]$_SDFFE_PN1P_}]\
+           [get_cells {u_regs.cpl_dropped$_SDFF_PN0_}]\
            [get_cells {u_regs.done_seen$_DFF_P_}]\
            [get_cells {u_regs.dram_lost$_SDFF_PN0_}]\
            [get_cells {u_regs.dropped_add_q[0]$_SDFF_PN0_}]\
@@ -7745,39 +7746,39 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs.dropped_add_q[4]$_SDFF_PN0_}]\
            [get_cells {u_regs.dropped_add_q[5]$_SDFF_PN0_}]\
            [get_cells {u_regs.flash_error$_SDFF_PN0_}]\
-           [get_cells {u_regs.held_address[0]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[10]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[11]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[12]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[13]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[14]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[15]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[1]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[2]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[3]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[4]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[5]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[6]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[7]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[8]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[9]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[0]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[10]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[11]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[12]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[13]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[14]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[15]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[1]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[2]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[3]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[4]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[5]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[6]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[7]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[8]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[9]$_DFFE_PP_}]\
+           [get_cells {u_regs.held_address[0]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[10]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[11]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[12]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[13]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[14]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[15]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[1]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[2]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[3]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[4]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[5]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[6]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[7]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[8]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[9]$_DFF_P_}]\
+           [get_cells {u_regs.held_write$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[0]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[10]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[11]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[12]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[13]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[14]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[15]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[1]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[2]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[3]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[4]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[5]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[6]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[7]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[8]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[9]$_DFF_P_}]\
            [get_cells {u_regs.increment_q[0]$_SDFF_PN0_}]\
            [get_cells {u_regs.increment_q[10]$_SDFF_PN0_}]\
            [get_cells {u_regs.increment_q[12]$_SDFF_PN0_}]\
@@ -8225,10 +8226,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_reloc.check_index[3]$_DFF_P_}]\
            [get_cells {u_reloc.check_valid$_SDFF_PN0_}]\
            [get_cells {u_reloc.command_erase$_SDFFE_PP1P_}]\
-           [get_cells {u_reloc.command_index[0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.command_index[1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.command_index[2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.command_index[3]$_DFFE_PP_}]\
+           [get_cells {u_reloc.command_index[0]$_DFF_P_}]\
+           [get_cells {u_reloc.command_index[1]$_DFF_P_}]\
+           [get_cells {u_reloc.command_index[2]$_DFF_P_}]\
+           [get_cells {u_reloc.command_index[3]$_DFF_P_}]\
            [get_cells {u_reloc.commit_count[0]$_SDFF_PN0_}]\
            [get_cells {u_reloc.commit_count[1]$_SDFF_PN0_}]\
            [get_cells {u_reloc.commit_count[2]$_SDFF_PN0_}]\
@@ -8364,230 +8365,230 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_reloc.retired_head[1]$_SDFFE_PN0P_}]\
            [get_cells {u_reloc.retired_head[2]$_SDFFE_PN0P_}]\
            [get_cells {u_reloc.retired_head[3]$_SDFFE_PN0P_}]\
-           [get_cells {u_reloc.retired_store[0][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[0][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[0][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[0][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[0][13]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[0][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[0][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[0][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[0][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[0][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[0][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[0][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[0][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[0][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[10][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[10][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[10][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[10][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[10][13]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[10][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[10][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[10][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[10][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[10][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[10][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[10][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[10][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[10][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[11][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[11][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[11][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[11][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[11][13]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[11][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[11][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[11][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[11][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[11][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[11][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[11][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[11][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[11][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[12][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[12][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[12][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[12][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[12][13]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[12][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[12][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[12][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[12][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[12][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[12][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[12][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[12][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[12][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[13][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[13][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[13][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[13][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[13][13]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[13][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[13][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[13][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[13][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[13][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[13][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[13][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[13][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[13][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[14][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[14][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[14][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[14][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[14][13]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[14][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[14][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[14][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[14][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[14][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[14][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[14][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[14][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[14][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[15][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[15][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[15][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[15][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[15][13]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[15][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[15][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[15][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[15][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[15][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[15][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[15][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[15][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[15][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[1][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[1][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[1][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[1][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[1][13]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[1][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[1][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[1][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[1][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[1][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[1][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[1][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[1][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[1][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[2][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[2][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[2][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[2][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[2][13]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[2][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[2][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[2][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[2][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[2][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[2][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[2][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[2][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[2][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[3][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[3][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[3][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[3][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[3][13]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[3][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[3][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[3][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[3][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[3][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[3][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[3][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[3][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[3][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[4][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[4][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[4][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[4][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[4][13]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[4][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[4][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[4][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[4][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[4][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[4][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[4][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[4][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[4][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[5][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[5][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[5][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[5][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[5][13]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[5][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[5][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[5][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[5][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[5][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[5][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[5][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[5][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[5][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[6][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[6][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[6][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[6][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[6][13]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[6][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[6][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[6][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[6][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[6][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[6][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[6][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[6][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[6][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[7][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[7][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[7][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[7][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[7][13]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[7][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[7][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[7][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[7][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[7][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[7][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[7][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[7][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[7][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[8][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[8][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[8][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[8][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[8][13]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[8][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[8][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[8][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[8][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[8][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[8][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[8][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[8][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[8][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[9][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[9][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[9][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[9][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[9][13]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[9][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[9][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[9][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[9][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[9][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[9][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[9][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[9][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.retired_store[9][9]$_DFFE_PP_}]\
+           [get_cells {u_reloc.retired_store[0][0]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[0][10]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[0][11]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[0][12]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[0][13]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[0][1]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[0][2]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[0][3]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[0][4]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[0][5]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[0][6]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[0][7]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[0][8]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[0][9]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[10][0]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[10][10]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[10][11]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[10][12]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[10][13]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[10][1]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[10][2]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[10][3]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[10][4]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[10][5]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[10][6]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[10][7]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[10][8]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[10][9]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[11][0]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[11][10]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[11][11]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[11][12]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[11][13]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[11][1]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[11][2]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[11][3]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[11][4]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[11][5]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[11][6]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[11][7]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[11][8]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[11][9]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[12][0]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[12][10]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[12][11]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[12][12]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[12][13]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[12][1]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[12][2]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[12][3]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[12][4]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[12][5]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[12][6]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[12][7]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[12][8]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[12][9]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[13][0]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[13][10]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[13][11]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[13][12]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[13][13]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[13][1]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[13][2]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[13][3]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[13][4]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[13][5]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[13][6]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[13][7]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[13][8]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[13][9]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[14][0]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[14][10]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[14][11]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[14][12]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[14][13]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[14][1]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[14][2]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[14][3]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[14][4]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[14][5]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[14][6]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[14][7]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[14][8]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[14][9]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[15][0]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[15][10]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[15][11]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[15][12]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[15][13]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[15][1]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[15][2]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[15][3]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[15][4]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[15][5]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[15][6]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[15][7]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[15][8]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[15][9]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[1][0]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[1][10]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[1][11]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[1][12]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[1][13]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[1][1]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[1][2]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[1][3]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[1][4]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[1][5]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[1][6]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[1][7]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[1][8]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[1][9]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[2][0]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[2][10]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[2][11]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[2][12]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[2][13]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[2][1]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[2][2]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[2][3]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[2][4]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[2][5]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[2][6]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[2][7]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[2][8]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[2][9]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[3][0]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[3][10]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[3][11]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[3][12]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[3][13]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[3][1]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[3][2]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[3][3]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[3][4]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[3][5]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[3][6]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[3][7]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[3][8]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[3][9]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[4][0]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[4][10]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[4][11]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[4][12]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[4][13]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[4][1]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[4][2]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[4][3]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[4][4]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[4][5]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[4][6]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[4][7]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[4][8]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[4][9]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[5][0]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[5][10]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[5][11]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[5][12]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[5][13]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[5][1]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[5][2]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[5][3]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[5][4]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[5][5]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[5][6]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[5][7]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[5][8]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[5][9]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[6][0]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[6][10]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[6][11]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[6][12]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[6][13]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[6][1]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[6][2]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[6][3]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[6][4]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[6][5]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[6][6]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[6][7]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[6][8]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[6][9]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[7][0]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[7][10]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[7][11]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[7][12]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[7][13]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[7][1]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[7][2]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[7][3]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[7][4]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[7][5]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[7][6]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[7][7]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[7][8]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[7][9]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[8][0]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[8][10]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[8][11]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[8][12]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[8][13]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[8][1]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[8][2]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[8][3]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[8][4]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[8][5]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[8][6]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[8][7]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[8][8]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[8][9]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[9][0]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[9][10]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[9][11]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[9][12]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[9][13]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[9][1]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[9][2]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[9][3]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[9][4]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[9][5]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[9][6]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[9][7]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[9][8]$_DFF_P_}]\
+           [get_cells {u_reloc.retired_store[9][9]$_DFF_P_}]\
            [get_cells {u_reloc.retired_tail[0]$_SDFFE_PN0P_}]\
            [get_cells {u_reloc.retired_tail[1]$_SDFFE_PN0P_}]\
            [get_cells {u_reloc.retired_tail[2]$_SDFFE_PN0P_}]\
@@ -8596,214 +8597,214 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_reloc.spare_head[1]$_SDFFE_PN0P_}]\
            [get_cells {u_reloc.spare_head[2]$_SDFFE_PN0P_}]\
            [get_cells {u_reloc.spare_head[3]$_SDFFE_PN0P_}]\
-           [get_cells {u_reloc.spare_store[0][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[0][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[0][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[0][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[0][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[0][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[0][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[0][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[0][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[0][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[0][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[0][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[0][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[10][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[10][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[10][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[10][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[10][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[10][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[10][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[10][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[10][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[10][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[10][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[10][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[10][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[11][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[11][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[11][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[11][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[11][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[11][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[11][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[11][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[11][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[11][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[11][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[11][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[11][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[12][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[12][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[12][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[12][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[12][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[12][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[12][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[12][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[12][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[12][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[12][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[12][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[12][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[13][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[13][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[13][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[13][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[13][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[13][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[13][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[13][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[13][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[13][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[13][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[13][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[13][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[14][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[14][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[14][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[14][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[14][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[14][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[14][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[14][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[14][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[14][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[14][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[14][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[14][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[15][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[15][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[15][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[15][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[15][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[15][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[15][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[15][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[15][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[15][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[15][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[15][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[15][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[1][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[1][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[1][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[1][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[1][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[1][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[1][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[1][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[1][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[1][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[1][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[1][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[1][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[2][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[2][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[2][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[2][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[2][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[2][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[2][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[2][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[2][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[2][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[2][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[2][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[2][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[3][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[3][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[3][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[3][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[3][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[3][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[3][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[3][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[3][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[3][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[3][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[3][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[3][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[4][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[4][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[4][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[4][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[4][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[4][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[4][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[4][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[4][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[4][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[4][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[4][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[4][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[5][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[5][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[5][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[5][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[5][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[5][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[5][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[5][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[5][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[5][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[5][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[5][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[5][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[6][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[6][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[6][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[6][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[6][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[6][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[6][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[6][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[6][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[6][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[6][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[6][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[6][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[7][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[7][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[7][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[7][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[7][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[7][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[7][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[7][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[7][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[7][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[7][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[7][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[7][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[8][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[8][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[8][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[8][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[8][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[8][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[8][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[8][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[8][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[8][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[8][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[8][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[8][9]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[9][0]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[9][10]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[9][11]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[9][12]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[9][1]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[9][2]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[9][3]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[9][4]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[9][5]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[9][6]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[9][7]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[9][8]$_DFFE_PP_}]\
-           [get_cells {u_reloc.spare_store[9][9]$_DFFE_PP_}]\
+           [get_cells {u_reloc.spare_store[0][0]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[0][10]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[0][11]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[0][12]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[0][1]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[0][2]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[0][3]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[0][4]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[0][5]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[0][6]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[0][7]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[0][8]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[0][9]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[10][0]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[10][10]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[10][11]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[10][12]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[10][1]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[10][2]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[10][3]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[10][4]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[10][5]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[10][6]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[10][7]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[10][8]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[10][9]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[11][0]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[11][10]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[11][11]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[11][12]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[11][1]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[11][2]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[11][3]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[11][4]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[11][5]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[11][6]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[11][7]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[11][8]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[11][9]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[12][0]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[12][10]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[12][11]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[12][12]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[12][1]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[12][2]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[12][3]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[12][4]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[12][5]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[12][6]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[12][7]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[12][8]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[12][9]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[13][0]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[13][10]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[13][11]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[13][12]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[13][1]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[13][2]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[13][3]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[13][4]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[13][5]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[13][6]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[13][7]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[13][8]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[13][9]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[14][0]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[14][10]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[14][11]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[14][12]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[14][1]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[14][2]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[14][3]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[14][4]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[14][5]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[14][6]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[14][7]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[14][8]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[14][9]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[15][0]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[15][10]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[15][11]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[15][12]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[15][1]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[15][2]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[15][3]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[15][4]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[15][5]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[15][6]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[15][7]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[15][8]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[15][9]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[1][0]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[1][10]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[1][11]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[1][12]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[1][1]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[1][2]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[1][3]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[1][4]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[1][5]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[1][6]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[1][7]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[1][8]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[1][9]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[2][0]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[2][10]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[2][11]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[2][12]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[2][1]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[2][2]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[2][3]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[2][4]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[2][5]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[2][6]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[2][7]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[2][8]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[2][9]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[3][0]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[3][10]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[3][11]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[3][12]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[3][1]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[3][2]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[3][3]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[3][4]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[3][5]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[3][6]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[3][7]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[3][8]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[3][9]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[4][0]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[4][10]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[4][11]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[4][12]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[4][1]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[4][2]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[4][3]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[4][4]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[4][5]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[4][6]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[4][7]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[4][8]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[4][9]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[5][0]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[5][10]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[5][11]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[5][12]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[5][1]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[5][2]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[5][3]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[5][4]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[5][5]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[5][6]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[5][7]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[5][8]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[5][9]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[6][0]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[6][10]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[6][11]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[6][12]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[6][1]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[6][2]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[6][3]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[6][4]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[6][5]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[6][6]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[6][7]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[6][8]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[6][9]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[7][0]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[7][10]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[7][11]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[7][12]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[7][1]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[7][2]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[7][3]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[7][4]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[7][5]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[7][6]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[7][7]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[7][8]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[7][9]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[8][0]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[8][10]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[8][11]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[8][12]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[8][1]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[8][2]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[8][3]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[8][4]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[8][5]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[8][6]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[8][7]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[8][8]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[8][9]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[9][0]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[9][10]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[9][11]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[9][12]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[9][1]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[9][2]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[9][3]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[9][4]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[9][5]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[9][6]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[9][7]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[9][8]$_DFF_P_}]\
+           [get_cells {u_reloc.spare_store[9][9]$_DFF_P_}]\
            [get_cells {u_reloc.spare_tail[0]$_SDFFE_PN0P_}]\
            [get_cells {u_reloc.spare_tail[1]$_SDFFE_PN0P_}]\
            [get_cells {u_reloc.spare_tail[2]$_SDFFE_PN0P_}]\
@@ -8858,272 +8859,272 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_reloc.state[9][2]$_SDFFCE_PP0P_}]\
            [get_cells {u_remap.g_macro[0].u_sram.u_macro}]\
            [get_cells {u_remap.g_macro[1].u_sram.u_macro}]\
-           [get_cells {u_remap.p2_data[0]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[100]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[101]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[102]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[103]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[104]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[105]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[106]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[107]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[108]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[109]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[10]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[110]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[111]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[112]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[113]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[114]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[115]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[116]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[117]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[118]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[119]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[11]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[120]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[121]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[122]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[123]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[124]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[125]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[126]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[127]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[12]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[13]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[14]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[15]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[16]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[17]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[18]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[19]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[1]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[20]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[21]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[22]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[23]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[24]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[25]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[26]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[27]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[28]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[29]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[2]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[30]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[31]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[32]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[33]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[34]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[35]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[36]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[37]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[38]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[39]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[3]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[40]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[41]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[42]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[43]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[44]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[45]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[46]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[47]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[48]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[49]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[4]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[50]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[51]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[52]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[53]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[54]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[55]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[56]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[57]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[58]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[59]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[5]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[60]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[61]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[62]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[63]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[64]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[65]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[66]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[67]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[68]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[69]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[6]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[70]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[71]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[72]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[73]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[74]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[75]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[76]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[77]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[78]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[79]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[7]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[80]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[81]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[82]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[83]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[84]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[85]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[86]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[87]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[88]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[89]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[8]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[90]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[91]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[92]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[93]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[94]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[95]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[96]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[97]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[98]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[99]$_DFFE_PP_}]\
-           [get_cells {u_remap.p2_data[9]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_commit$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[0]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[100]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[101]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[102]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[103]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[104]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[105]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[106]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[107]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[108]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[109]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[10]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[110]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[111]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[112]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[113]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[114]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[115]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[116]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[117]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[118]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[119]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[11]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[120]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[121]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[122]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[123]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[124]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[125]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[126]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[127]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[12]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[13]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[14]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[15]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[16]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[17]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[18]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[19]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[1]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[20]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[21]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[22]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[23]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[24]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[25]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[26]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[27]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[28]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[29]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[2]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[30]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[31]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[32]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[33]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[34]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[35]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[36]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[37]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[38]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[39]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[3]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[40]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[41]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[42]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[43]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[44]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[45]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[46]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[47]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[48]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[49]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[4]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[50]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[51]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[52]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[53]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[54]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[55]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[56]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[57]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[58]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[59]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[5]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[60]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[61]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[62]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[63]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[64]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[65]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[66]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[67]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[68]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[69]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[6]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[70]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[71]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[72]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[73]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[74]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[75]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[76]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[77]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[78]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[79]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[7]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[80]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[81]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[82]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[83]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[84]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[85]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[86]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[87]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[88]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[89]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[8]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[90]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[91]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[92]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[93]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[94]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[95]$_SDFFCE_PP0P_}]\
-           [get_cells {u_remap.pending_data[96]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[97]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[98]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[99]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_data[9]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_macro$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_word[0]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_word[1]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_word[2]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_word[3]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_word[4]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_word[5]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_word[6]$_DFFE_PP_}]\
-           [get_cells {u_remap.pending_word[7]$_DFFE_PP_}]] 1000.0000
+           [get_cells {u_remap.p2_data[0]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[100]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[101]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[102]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[103]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[104]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[105]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[106]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[107]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[108]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[109]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[10]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[110]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[111]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[112]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[113]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[114]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[115]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[116]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[117]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[118]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[119]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[11]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[120]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[121]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[122]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[123]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[124]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[125]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[126]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[127]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[12]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[13]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[14]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[15]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[16]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[17]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[18]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[19]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[1]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[20]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[21]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[22]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[23]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[24]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[25]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[26]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[27]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[28]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[29]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[2]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[30]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[31]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[32]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[33]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[34]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[35]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[36]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[37]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[38]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[39]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[3]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[40]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[41]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[42]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[43]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[44]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[45]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[46]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[47]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[48]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[49]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[4]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[50]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[51]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[52]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[53]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[54]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[55]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[56]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[57]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[58]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[59]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[5]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[60]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[61]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[62]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[63]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[64]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[65]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[66]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[67]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[68]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[69]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[6]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[70]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[71]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[72]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[73]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[74]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[75]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[76]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[77]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[78]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[79]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[7]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[80]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[81]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[82]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[83]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[84]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[85]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[86]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[87]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[88]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[89]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[8]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[90]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[91]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[92]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[93]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[94]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[95]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[96]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[97]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[98]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[99]$_DFF_P_}]\
+           [get_cells {u_remap.p2_data[9]$_DFF_P_}]\
+           [get_cells {u_remap.pending_commit$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[0]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[100]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[101]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[102]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[103]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[104]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[105]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[106]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[107]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[108]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[109]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[10]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[110]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[111]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[112]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[113]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[114]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[115]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[116]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[117]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[118]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[119]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[11]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[120]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[121]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[122]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[123]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[124]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[125]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[126]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[127]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[12]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[13]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[14]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[15]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[16]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[17]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[18]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[19]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[1]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[20]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[21]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[22]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[23]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[24]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[25]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[26]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[27]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[28]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[29]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[2]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[30]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[31]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[32]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[33]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[34]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[35]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[36]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[37]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[38]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[39]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[3]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[40]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[41]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[42]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[43]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[44]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[45]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[46]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[47]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[48]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[49]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[4]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[50]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[51]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[52]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[53]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[54]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[55]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[56]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[57]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[58]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[59]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[5]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[60]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[61]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[62]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[63]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[64]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[65]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[66]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[67]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[68]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[69]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[6]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[70]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[71]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[72]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[73]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[74]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[75]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[76]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[77]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[78]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[79]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[7]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[80]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[81]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[82]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[83]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[84]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[85]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[86]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[87]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[88]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[89]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[8]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[90]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[91]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[92]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[93]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[94]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[95]$_SDFF_PP0_}]\
+           [get_cells {u_remap.pending_data[96]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[97]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[98]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[99]$_DFF_P_}]\
+           [get_cells {u_remap.pending_data[9]$_DFF_P_}]\
+           [get_cells {u_remap.pending_macro$_DFF_P_}]\
+           [get_cells {u_remap.pending_word[0]$_DFF_P_}]\
+           [get_cells {u_remap.pending_word[1]$_DFF_P_}]\
+           [get_cells {u_remap.pending_word[2]$_DFF_P_}]\
+           [get_cells {u_remap.pending_word[3]$_DFF_P_}]\
+           [get_cells {u_remap.pending_word[4]$_DFF_P_}]\
+           [get_cells {u_remap.pending_word[5]$_DFF_P_}]\
+           [get_cells {u_remap.pending_word[6]$_DFF_P_}]\
+           [get_cells {u_remap.pending_word[7]$_DFF_P_}]] 1000.0000
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {core_rst_n}]\
            [get_ports {mem_rst_n}]\
@@ -9150,74 +9151,74 @@ set_max_delay -ignore_clock_latency\
            [get_ports {reg_rst_n}]]\
     -to [get_ports {reg_ack}] 6000.0000
 set_false_path -hold\
-    -from [list [get_cells {u_regs.held_address[0]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[10]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[11]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[12]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[13]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[14]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[15]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[1]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[2]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[3]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[4]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[5]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[6]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[7]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[8]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_address[9]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[0]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[10]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[11]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[12]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[13]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[14]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[15]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[1]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[2]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[3]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[4]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[5]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[6]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[7]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[8]$_DFFE_PP_}]\
-           [get_cells {u_regs.held_write_data[9]$_DFFE_PP_}]\
+    -from [list [get_cells {u_regs.held_address[0]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[10]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[11]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[12]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[13]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[14]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[15]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[1]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[2]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[3]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[4]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[5]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[6]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[7]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[8]$_DFF_P_}]\
+           [get_cells {u_regs.held_address[9]$_DFF_P_}]\
+           [get_cells {u_regs.held_write$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[0]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[10]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[11]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[12]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[13]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[14]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[15]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[1]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[2]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[3]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[4]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[5]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[6]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[7]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[8]$_DFF_P_}]\
+           [get_cells {u_regs.held_write_data[9]$_DFF_P_}]\
            [get_cells {u_regs.request_level$_SDFFE_PN0P_}]]\
-    -to [list [get_cells {u_host_if.unit_address[0]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[10]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[11]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[12]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[13]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[14]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[15]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[1]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[2]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[3]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[4]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[5]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[6]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[7]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[8]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_address[9]$_DFFE_PP_}]\
+    -to [list [get_cells {u_host_if.unit_address[0]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[10]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[11]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[12]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[13]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[14]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[15]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[1]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[2]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[3]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[4]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[5]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[6]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[7]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[8]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_address[9]$_DFF_P_}]\
            [get_cells {u_host_if.unit_request$_SDFFE_PN0P_}]\
-           [get_cells {u_host_if.unit_write$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[0]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[10]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[11]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[12]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[13]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[14]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[15]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[1]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[2]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[3]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[4]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[5]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[6]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[7]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[8]$_DFFE_PP_}]\
-           [get_cells {u_host_if.unit_write_data[9]$_DFFE_PP_}]]
+           [get_cells {u_host_if.unit_write$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[0]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[10]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[11]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[12]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[13]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[14]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[15]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[1]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[2]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[3]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[4]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[5]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[6]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[7]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[8]$_DFF_P_}]\
+           [get_cells {u_host_if.unit_write_data[9]$_DFF_P_}]]
 set_false_path -hold\
     -from [get_clocks {core_clk}]\
     -to [list [get_clocks {mem_clk}]\
