@@ -130,25 +130,26 @@ Power and IR drop
 -----------------
 
 Standard-cell power at SS comes from the gate-level workload on the routed netlist with extracted parasitics
-(``scripts/power_ratio``, run ``signoff_fifth``). The full-load window is the workload's sustained traffic, and
-the idle window follows it with traffic and relocation stopped and the clocks running.
+(``scripts/power_ratio``, run ``signoff_seventh``, release 1.3). The full-load window is the workload's sustained
+traffic, and the idle window follows it with traffic and relocation stopped and the clocks running. Leakage is
+weighed by state with each output following its inputs.
 
 =====================  ===========  ===========  =============  =============
 Window                 Cells        Leakage      Internal       Switching
 =====================  ===========  ===========  =============  =============
-full load              20.25 mW     0.63 mW      14.43 mW       5.19 mW
-idle                   2.49 mW      0.98 mW      1.16 mW        0.35 mW
+full load              13.95 mW     0.68 mW      9.45 mW        3.82 mW
+idle                   2.18 mW      0.73 mW      1.10 mW        0.35 mW
 =====================  ===========  ===========  =============  =============
 
-Idle power is 12.32% of full load (limit 15%). The clock gates and the trees below them (1,838 cells, with the
-nets they drive) take 0.55 mW of the idle figure, 22.2%, nearly all of it leakage, since the stopped trees no
-longer switch. The clock paths above the gates and the clock pins inside the registers are counted with the rest.
-Sign-off's own power figure, with the macro estimates below and the whole workload, is 55.7 mW.
+Idle power is 15.66% of full load, over the limit of 15% (signoff/pending). The 178 register gates stop most
+registers in the cycles in which they do not load, so full load fell from 20.25 mW in release 1.1, while the idle
+figure, which is mostly the clock network, fell less. The clock group takes 1.60 mW of the idle figure, 0.59 mW
+of it leakage. Sign-off's own power figure, with the macro estimates below and the whole workload, is 50.2 mW
+(55.7 mW in release 1.1).
 
-Static IR drop with ideal supplies on the 19 M7 straps of each rail is 0.80% on VDD (5.02 mV, at a clock load cell
-of the core tree) and 0.91% on VSS (5.73 mV, at a buffer of the ungated core tree), against 2.5% (run
-``signoff_fifth``, drop map runs/signoff_fifth_ir.png). The top level adds its own drop from the bumps to the
-straps.
+Static IR drop with ideal supplies on the 19 M7 straps of each rail is 0.97% on VDD (6.09 mV) and 0.77% on VSS
+(4.85 mV), both at a tracker tree buffer, against 2.5% (run ``signoff_seventh``). The top level adds its own drop
+from the bumps to the straps.
 
 The macros have no power data in their views, so sign-off charges each a fixed estimate at SS, which also sets
 their share of the IR drop:

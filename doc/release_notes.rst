@@ -10,29 +10,35 @@ Release 1.3 (in progress)
 
 Release 1.3 is a new all-layer build of ``aveiro_tsu`` with the function of release 1.2, which gives back the power
 and area that release 1.1 spent on its hold margin and on ungated registers. The outline, pins, macros, clocks and
-every target of the specification stay as they are. It is not released: the first build from a clean clone of
-commit ``d0b5a39`` (runs/signoff_sixth.rst) meets setup and hold in every mode and corner and the power, area and
-hold-buffer targets, but misses the clock insertion, skew and slew targets, the idle ratio, a reset crossing into
-three register gates and the capture simulation (signoff/pending). The hand-off views are still those of release
-1.1.
+every target of the specification stay as they are. It is not released, because two own checks miss their targets:
+core_clk insertion (402.5 ps against 350) and the idle ratio (15.66% against 15%), both in signoff/pending. The
+second build from a clean clone, of commit ``682e515`` (runs/signoff_seventh.rst), passes every sign-off check that
+its views allowed, with setup +6.5 ps and hold +6.0 ps, 50.22 mW, 6,839.4 um2 of cells and 773 hold buffers.
+Commit ``7984a5a`` carries its hand-off views. The first build, of commit ``d0b5a39`` (runs/signoff_sixth.rst),
+missed the clock slew limit and a reset crossing, and its capture simulation failed on a fault of the check.
 
 Changes
 ~~~~~~~
 
 * RTL: STATUS.cpl_dropped of release 1.2 is part of ``rtl/tsu_regs.sv`` (RF-2, doc/design_review.rst). Nothing
   else in the RTL changed, and the mutants reach 27 of 30 and 18 of 20 as before.
-* Register clock gates in synthesis: 181 gates in front of 6,248 flops take the place of their hold muxes, so the
-  synthesis has 36,075 cells against 49,913 (doc/plan.rst, Register gates). The clock tree is built over the
+* Register clock gates in synthesis: 178 gates in front of 6,110 flops take the place of their hold muxes, so the
+  synthesis has 36,149 cells against 49,913 (doc/plan.rst, Register gates). The DRAM FIFO's read-side words keep
+  their muxes, since the raw mem reset takes part in their load condition. The clock tree is built over the
   registers alone and each gate stands where a leaf buffer would (runs/gates_first.rst).
+* Clock slew: gate groups are cut by span as well as count, spread leaf and gate nets are cut into halves on
+  buffers where an M4 wire estimate reads over 40 ps at SS, and the gates above the latest 3% of leaves move one
+  level up. Delay cells and gate buffers are LVT (runs/clock_slew_trials.rst).
 * Hold: clock wires are estimated with the M6 values, which track extraction, the hold margin before routing is
   8 ps where it was 10 and 20, scan chains run from their latest clock group to their earliest, and hold repair may
-  use the kit's hold cells. 844 hold buffers are placed through routing, against 5,414.
+  use the kit's hold cells. 773 hold buffers are placed through routing, against 5,414.
 * Threshold recovery after routing (``flow/recover.tcl``): LVT and SLVT cells swap to the next slower flavour where
   setup keeps 10 ps and hold 5 ps. Sizes are not recovered.
 * Router faults: the clock roots' double-spacing rule covers the clock layers only, and the detailed router's gcell
   grid sits on M3 tracks and row edges, so that no wire end is left beside a pin's last access point.
 * Capture simulation: flops and clock gates are paired by register name, then by their connections and function,
-  so the mapping no longer depends on synthesis numbering.
+  so the mapping no longer depends on synthesis numbering. A gate's latch is copied into the reference only while
+  the gate's clock is high, and each gate's pulses are compared.
 * ``scripts/power_ratio`` weighs state-dependent leakage with outputs that follow their inputs, and
   ``scripts/hold_buffers.py`` counts hold buffers against the limit of 1,500.
 * The floorplan check accepts a netlist that fills the frozen outline less than the 54% it was sized at.
