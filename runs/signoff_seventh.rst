@@ -114,9 +114,30 @@ The final database drawn by ``make layout_image``: standard cells coloured by th
 DRC draws
 ---------
 
-Sign-off's default draw and ``--seed`` 1 to 5, each a run of its own with its own output folder on this database,
-passed, with 59 windows each. Together they covered 51.8% of the die by ``scripts/drc_windows.py`` (14,613 of
-28,188 um2). Further draws are listed in the README with the coverage that they reach.
+Sign-off's default draw and ``--seed`` 1 to 29, each a run of its own with its own output folder on this database
+(``signoff run signoff/aveiro_tsu.toml --only drc --seed N -j 1``), passed, with 59 windows each. Together they
+cover 65.7% of the die by ``scripts/drc_windows.py`` (18,532 of 28,188 um2; 51.8% after the first six draws and
+61.2% after eighteen). With ``--macros`` on sign-off's DEF, 82.9% of the area outside the nine macros is covered
+(17,460 of 21,063 um2), and 1,072 of the macros' 7,125 um2, which are black boxes with no layout. The 90% aimed at
+was not reached::
+
+    die 28188 um2, covered by at least one draw 18532 um2 (65.7%), by more than one 16832 um2
+    9 macros, 7125 um2; outside them 21063 um2, covered 17460 um2 (82.9%); inside them covered 1072 um2
+
+At the views commit
+-------------------
+
+``make signoff`` ran again at commit ``7984a5a``, which carries this build's views and the cleared pending list,
+in a clean clone whose build folder was a copy of this run's (every flow stage up to date by its content stamp)::
+
+    PASS  rebuilt      7 of 7 items passed
+    PASS  crossings    11 of 11 items passed
+    PASS  clocks       27 of 27 items passed
+    SIGNOFF PASS aveiro_tsu: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    failed: clock_tree power_ratio
+
+Its own checks gave the same results as the table above. ``signoff run --release`` was not run, because two own
+checks miss their targets.
 
 Not checked
 -----------

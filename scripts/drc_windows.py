@@ -10,13 +10,19 @@ import klayout.db as db
 WINDOW_UM = 10.0
 arguments = sys.argv[1:]
 wires_path = None
+macros_path = None
+if "--macros" in arguments:
+    # The placed DEF, whose SRAM and register file macros are black boxes with nothing for the deck to check.
+    position = arguments.index("--macros")
+    macros_path = arguments[position + 1]
+    del arguments[position:position + 2]
 if "--wires" in arguments:
     # The wires of an ECO's changed nets, one shape a line.
     position = arguments.index("--wires")
     wires_path = arguments[position + 1]
     del arguments[position:position + 2]
 if len(arguments) < 3:
-    sys.exit("usage: drc_windows.py DIE_WIDTH_UM DIE_HEIGHT_UM DRC_FOLDER... [--wires SHAPES]")
+    sys.exit("usage: drc_windows.py DIE_WIDTH_UM DIE_HEIGHT_UM DRC_FOLDER... [--wires SHAPES] [--macros DEF]")
 width, height = float(arguments[0]), float(arguments[1])
 
 
@@ -57,6 +63,41 @@ for folder in arguments[2:]:
 covered = (union & die).area() * 1e-6
 print(f"die {width * height:.0f} um2, covered by at least one draw {covered:.0f} um2 ({100.0 * covered / (width * height):.1f}%), "
       f"by more than one {overlap.merged().area() * 1e-6:.0f} um2")
+
+# MACROS
+if macros_path:
+    lef_folder = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+    units = None
+    macros = db.Region()
+    count = 0
+    for line in open(macros_path):
+        fields = line.split()
+        if fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+            units = float(fields[3])
+        if len(fields) < 10 or fields[0] != "-" or not fields[2].startswith(("fakeram", "fakeregfile")):
+            continue
+        if units is None:
+            sys.exit(f"{macros_path} gives no distance units before its components")
+        size = None
+        for lef_line in open(os.path.join(lef_folder, fields[2] + ".lef")):
+            lef_fields = lef_line.split()
+            if lef_fields[:1] == ["SIZE"]:
+                size = (float(lef_fields[1]), float(lef_fields[3]))
+        if size is None:
+            sys.exit(f"no SIZE for {fields[2]}")
+        x, y = float(fields[6]) / units, float(fields[7]) / units
+        if fields[9] in ("E", "W", "FE", "FW"):
+            size = (size[1], size[0])
+        macros.insert(db.Box(db.DBox(x, y, x + size[0], y + size[1]).to_itype(0.001)))
+        count += 1
+    if count == 0:
+        sys.exit(f"no macro in {macros_path}")
+    macros.merge()
+    outside = die - macros
+    outside_covered = (union & outside).area() * 1e-6
+    print(f"{count} macros, {macros.area() * 1e-6:.0f} um2; outside them {outside.area() * 1e-6:.0f} um2, covered "
+          f"{outside_covered:.0f} um2 ({100.0 * outside_covered / (outside.area() * 1e-6):.1f}%); inside them "
+          f"covered {(union & macros).area() * 1e-6:.0f} um2")
 
 # CHANGED WIRES
 if wires_path:

@@ -7,9 +7,9 @@ relocates disturbed superblocks, and fills hot 16 KB pages into DRAM. It is one 
 `core_clk` at 800 MHz, `mem_clk` at 1 GHz, a 50 MHz register clock and a 100 MHz scan clock, nine SRAM macros, and the
 modes `func`, `shift` and `capture`.
 
-![Routed layout](runs/signoff_sixth.png)
+![Routed layout](runs/signoff_seventh.png)
 
-The routed layout of run `signoff_sixth`, the first build of release 1.3, drawn from the final database by `make
+The routed layout of run `signoff_seventh`, the second build of release 1.3, drawn from the final database by `make
 layout_image`. Standard cells are coloured by the unit whose registers they feed, the nine macros carry their names,
 and the signal wiring (M2 to M7) is dimmed under them. Top-level registers are grouped by the first word of their
 names.
@@ -17,35 +17,53 @@ names.
 ## Status
 
 Main carries release 1.3, an all-layer build with the function of release 1.2 that gives back power and area
-(doc/release_notes.rst). It is **not signed off**. Its first build, run `signoff_sixth` (runs/signoff_sixth.rst), is
-one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit `d0b5a39` in an empty build
-folder. Sign-off gave SIGNOFF FAIL with 25 groups passing. Setup and hold pass in every mode and corner, and the
-power, area and hold-buffer targets are met, but sign-off fails on reset crossings into three register gates, on the clock slew at the gated registers and on the
-hand-off views, which are still those of release 1.1, and three own checks miss (clock insertion and skew, the idle
-ratio, the capture simulation). signoff/pending lists each miss. Releases 1.1 and 1.2 are rebuilt and signed off by
-`make signoff` at commit `9088bb4`, the last commit that carries the release 1.2 ECO.
+(doc/release_notes.rst). It is **not released**: two own checks miss their targets (core_clk insertion and the idle
+ratio, signoff/pending). Its second build, run `signoff_seventh` (runs/signoff_seventh.rst), is one uninterrupted
+`make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit `682e515` in an empty build folder. Every sign-off
+check passed there except `rebuilt`, whose committed views were still release 1.1's, and two pending rows that the
+run no longer needed. Commit `7984a5a` carries that build's views and the cleared pending list. `make signoff` at
+that commit, in a clone whose build folder was a copy of run signoff_seventh's (every flow stage up to date by its
+content stamp), gave **SIGNOFF PASS** with 29 groups passing (`rebuilt` 7 of 7). Its own checks pass except the
+two misses above, so `signoff run --release` was not run.
 
-| target | specification | release 1.1 | release 1.3, run signoff_sixth (`d0b5a39`) |
-|---|---|---|---|
-| sign-off `power_mw` (19 mW of it macro estimates) | at most 52.0 (goal) | 55.67 | 50.46 (standard cells 17.31 to 12.10 mW) |
-| sign-off `cell_area_um2` | at most 7,800 (goal) | 8,106.8 | 6,644.0 |
-| hold buffers (`scripts/hold_buffers.py`) | at most 1,500 | 5,414 | 876 |
-| idle over full-load cell power, SS | at most 15% | 12.29% (12.32% before the leakage fix) | **16.11%** (2.30 mW over 14.25 mW) |
-| setup and hold, every mode, SS, TT, FF | not negative | pass (+9.3 ps, +7.8 ps) | pass (sign-off `slack`, 63 of 63) |
-| core_clk insertion and skew, SS | at most 350 ps, 80 ps | 334.1 ps, 53.4 ps | **394.1 ps, 85.0 ps** |
-| mem_clk insertion and skew, SS | at most 350 ps, 80 ps | 203.2 ps, 20.8 ps | 210.0 ps, 28.0 ps |
-| clock slew at the registers, TT | at most 60 ps | 44.3 ps | **136.1 ps** (951 pins over) |
-| reset crossings | pass | pass | **fail** (raw mem reset into three gate enables) |
-| SLVT share | at most 35% | 3.6% | 5.98% |
-| cells | about 50,000 | 49,913 synthesized, 57,269 placed | 36,075 synthesized, 40,182 placed |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 (CI at `14e9283`) |
-| scan shift, scan report, idle probe, reset and clock-controller simulations | pass | pass | pass |
-| at-speed capture simulation | pass | pass | **fail**, 410 errors in gated registers from pattern 1 on |
-| router | no violation, no retry | 123 clock-rule items, DRT-1231 retry | 0 violations, no retry |
+Releases 1.1 and 1.2 are rebuilt and signed off by `make signoff` at commit `9088bb4`, the last commit that carries
+the release 1.2 ECO.
+
+| target | specification | release 1.1 | release 1.3, run signoff_sixth (`d0b5a39`) | release 1.3, run signoff_seventh (`682e515`) |
+|---|---|---|---|---|
+| sign-off `power_mw` (19 mW of it macro estimates) | at most 52.0 (goal) | 55.67 | 50.46 | 50.22 (standard cells 17.31 to 11.86 mW) |
+| sign-off `cell_area_um2` | at most 7,800 (goal) | 8,106.8 | 6,644.0 | 6,839.4 |
+| hold buffers (`scripts/hold_buffers.py`) | at most 1,500 | 5,414 | 876 | 773 |
+| idle over full-load cell power, SS | at most 15% | 12.29% (12.32% before the leakage fix) | 16.11% | **15.66%** (2.18 mW over 13.95 mW) |
+| setup and hold, every mode, SS, TT, FF | not negative | pass (+9.3 ps, +7.8 ps) | pass (+9.9 ps, +6.0 ps) | pass (+6.5 ps, +6.0 ps; `slack` 63 of 63) |
+| core_clk insertion and skew, SS | at most 350 ps, 80 ps | 334.1 ps, 53.4 ps | 394.1 ps, 85.0 ps | **402.5 ps**, 69.4 ps |
+| mem_clk insertion and skew, SS | at most 350 ps, 80 ps | 203.2 ps, 20.8 ps | 210.0 ps, 28.0 ps | 200.2 ps, 29.1 ps |
+| clock slew at the registers, TT | at most 60 ps | 44.3 ps | 136.1 ps (951 pins over) | 55.7 ps (none over) |
+| reset crossings | pass | pass | fail (raw mem reset into three gate enables) | pass |
+| SLVT share | at most 35% | 3.6% | 5.98% | 2.18% |
+| cells | about 50,000 | 49,913 synthesized, 57,269 placed | 36,075 synthesized, 40,182 placed | 36,149 synthesized, 40,554 placed |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
+| scan shift, scan report, idle probe, reset and clock-controller simulations | pass | pass | pass | pass |
+| at-speed capture simulation | pass | pass | fail (a fault of the check, since fixed) | pass, 3 patterns, 185 gates |
+| router | no violation, no retry | 123 clock-rule items, DRT-1231 retry | 0 violations, no retry | 0 violations, no retry |
+| DRC | no violation beyond a stock block's | 0 on 3 draws (43.7% of the die) | 0 on the default draw | 0 on 30 draws (default, seeds 1 to 29): **65.7% of the die**, 82.9% outside the macros |
+
+Release 1.3 misses and weaknesses, besides the two own checks in signoff/pending:
+
+* DRC ran on 30 draws of 59 windows on the database of run signoff_seventh, all passing. Together they cover 65.7%
+  of the die by `scripts/drc_windows.py`, short of the 90% aimed at: 82.9% of the area outside the nine macros and
+  1,072 of the macros' 7,125 um2, whose black boxes hold nothing for the deck. The last twelve draws added 4.5
+  points, so further seeds gain little. 3,603 um2 outside the macros were not checked.
+* With the capture simulation's default seed no register gate of the register domain opens, so their enabled path
+  is exercised only by seeds 2 and 3.
+* Upper clock tree nets that carry gates are cut only from 80 ps at SS by the M4 estimate; sign-off's slew check
+  covers the register pins that they feed (55.7 ps worst).
+* Recovery after routing swaps threshold voltage only; sizes are not recovered.
 
 The cell count falls far below the specification's about 50,000 because each register gate takes the place of the
 hold muxes of its group. The outline stays at 203.904 x 138.240 um, so the synthesized cells fill the core to 49.0%
-where the outline was sized at 54%.
+where the outline was sized at 54%. The clock tree reaches its slew limit by cutting spread nets and pays for it in
+insertion (runs/clock_slew_trials.rst).
 
 ### Releases 1.1 and 1.2
 
@@ -189,8 +207,8 @@ Liberty and SDC files are committed in `views/`, and sign-off's `rebuilt` check 
 runs `signoff run signoff/aveiro_tsu.toml` and then the project's own checks (scan shift, at-speed capture
 simulation, flops off the chains, reset four-state simulation, clock-controller simulation, clock insertion and
 skew, SLVT share, idle power ratio, floorplan and scan targets, and the clock-gate and FIFO-write probe), and
-fails if any of them fails. From an empty build folder the flow took about 90 minutes at 8 threads to the views
-and the sign-off and own checks about 50 more (runs/signoff_fifth.rst). `make clock_report` gives the clock
+fails if any of them fails. From an empty build folder the flow took about 95 minutes at 8 threads to the views,
+the sign-off 33 more and the own checks about 45 (runs/signoff_seventh.rst). `make clock_report` gives the clock
 insertion at SS, TT and FF, `make clock_branch` the latest register path of each fast clock, `make pin_map` the pin
 map, and `make spare_list` and `make spare_image` the spare cells.
 
