@@ -1,0 +1,136 @@
+# Release 1.2: STATUS.cpl_dropped as a metal-only ECO on the routed database of release 1.1 (eco/README.md).
+# The patched RTL and bench are the copy that `make eco_sources` writes; the database is the one `make eco` writes.
+include = ["signoff/aveiro_tsu.limits.toml", "signoff/coverage.toml"]
+design = "build/eco/design.json"
+patience = 4
+
+[files]
+synth = "build/eco/flow/1_synth.v"
+odb = "build/eco/flow/final.odb"
+gds = "build/eco/flow/final.gds"
+
+# The change is made on the routed database of release 1.1 with its spare cells alone, as after the base
+# layers are fixed: cells, their places, the fill, the ports, the pin shapes and the outline stay as they were,
+# and only metal and vias change.
+[frozen]
+start = "build/flow/final.odb"
+keep = ["base_layers", "ports", "pins", "outline"]
+reason = "release 1.2 is a metal-only change of release 1.1: the new logic uses spare cells placed in 1.1, so no cell may be added, removed or moved, and the ports, pin shapes and outline stay"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/aveiro_tsu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aveiro_tsu.sdc", "constraints/aveiro_tsu_test.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/aveiro_tsu.sdc", "constraints/aveiro_tsu_test.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after global placement, so the synthesized netlist has plain flops and scan_out as scan_mode AND scan_in"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register field is wider than 16 bits, and bits not listed ignore writes (doc/interface.rst, Registers)"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "mem_rst_n"]
+to = ["dram_cmd_data", "u_dram_fifo.deliver_ptr", "u_dram_fifo.dram_valid_q", "u_dram_fifo.queue", "u_dram_fifo.queue_count", "u_dram_fifo.rd_gray"]
+reason = "the raw reset forces dram_cmd_valid low at once, as no port may accept a transfer in reset, so the DRAM handshake stops; the read-side flops behind it take their reset values on the following mem_clk edges, which the reset's minimum length covers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "mem_rst_n", "reg_rst_n"]
+reason = "each reset asserts asynchronously into its domain's reset synchronizers and is released by them"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_dram_fifo.rd_in_reset", "u_dram_fifo.u_wr_reset_sync.d"]
+reason = "each side of the DRAM FIFO passes its reset state to the other side through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["scan_capture_mem"]
+to = ["u_core_occ.u_scan_sync.meta", "u_mem_occ.u_scan_sync.meta"]
+reason = "a tester input that is static during a capture window, synchronized by two flops in each clock controller"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dram_fifo.rd_gray", "u_dram_fifo.u_wr_ptr_sync.d", "u_dram_fifo.deliver_ptr[5]", "u_regs.core_busy", "u_regs.core_done", "u_regs.request_level"]
+reason = "Gray-coded FIFO pointers and the register port's request and acknowledge levels, each through a two-flop tsu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_write_data", "u_regs.held_write", "u_regs.held_address", "u_regs.core_read_data"]
+reason = "register address, data and direction are held stable from the request level's change until the acknowledge returns, and are taken only on the synchronized level"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out is strobed only in shift, when every chain runs on scan_clk; in capture the last flop of a chain runs on its functional clock and scan_out is not observed"
+
+[[retimed]]
+registers = ["fill_event_index*", "p0_op_index*", "p1_op_index*", "release_index*", "reloc_advanced*", "reloc_command*", "reloc_event_error", "request_dram_command*", "u_completion.release_index_last*", "u_completion.reloc_event_index_last*", "u_dram_fifo.rd_gray*", "u_dram_fifo.wr_ptr*", "u_fill.command_index*", "u_fill.drain_count*", "u_hazard.p1_hold_index*", "u_hazard.p2_hold_index*", "u_hazard.p3_hold_index*", "u_hazard.queue_blockers*", "u_hazard.queue_older*", "u_hazard.queue_wait*", "u_hazard.queue_wait_index*", "u_host_if.engine_wait*", "u_read_count.entry_bank*", "u_read_count.entry_state*", "u_read_tracker.entry_phys*", "u_reloc.quarantine*"]
+reason = "synthesis merges registers that always hold equal values and drops constant ones, so these RTL registers have no flop of their own in every bit"
+
+[[rebuilt]]
+committed = "views/eco1/aveiro_tsu.lef"
+built = "build/eco/flow/views/aveiro_tsu.lef"
+
+[[rebuilt]]
+committed = "views/eco1/aveiro_tsu_SS.lib"
+built = "build/eco/flow/views/aveiro_tsu_SS.lib"
+
+[[rebuilt]]
+committed = "views/eco1/aveiro_tsu_TT.lib"
+built = "build/eco/flow/views/aveiro_tsu_TT.lib"
+
+[[rebuilt]]
+committed = "views/eco1/aveiro_tsu_FF.lib"
+built = "build/eco/flow/views/aveiro_tsu_FF.lib"
+
+[[rebuilt]]
+committed = "views/eco1/aveiro_tsu_func.sdc"
+built = "build/eco/flow/views/aveiro_tsu_func.sdc"
+
+[[rebuilt]]
+committed = "views/eco1/aveiro_tsu_shift.sdc"
+built = "build/eco/flow/views/aveiro_tsu_shift.sdc"
+
+[[rebuilt]]
+committed = "views/eco1/aveiro_tsu_capture.sdc"
+built = "build/eco/flow/views/aveiro_tsu_capture.sdc"
