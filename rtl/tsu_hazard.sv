@@ -329,6 +329,8 @@ module tsu_hazard #(
   end
 
   // P2 REGISTER
+  // A relocation entry that frees in flight leaves the hit vector at the next stage. A read ahead can
+  // then allocate a new entry for the same superblock, and the hit must never hold both entries.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -348,7 +350,7 @@ module tsu_hazard #(
     p2_hold_index <= p1_hold_index;
     p2_op_index_q <= p1_op_index;
     p2_op_value_q <= p1_op_value;
-    p2_reloc_hit <= p1_reloc_hit | (p1_sb_d2 ? reloc_allocate_onehot : 16'd0);
+    p2_reloc_hit <= (p1_reloc_hit & reloc_compare_valid) | (p1_sb_d2 ? reloc_allocate_onehot : 16'd0);
     p2_tracker_hit <= (p1_tracker_hit & ~tracker_release) | (p1_page_d2 ? tracker_allocate_onehot : '0);
     p2_join <= p1_join | (p1_host & p1_page_d2 & p3_hold);
     p2_page_d1 <= p1_page_d1;
@@ -446,7 +448,7 @@ module tsu_hazard #(
     p3_replay <= p2_replay;
     p3_hold_index <= p2_hold_index;
     p3_op_index_q <= p2_op_index_q;
-    p3_reloc_hit <= p2_reloc_hit | (p2_sb_d1 ? reloc_allocate_onehot : 16'd0);
+    p3_reloc_hit <= (p2_reloc_hit & reloc_compare_valid) | (p2_sb_d1 ? reloc_allocate_onehot : 16'd0);
     p3_tracker_hit <= (p2_tracker_hit & ~tracker_release) | (p2_page_d1 ? tracker_allocate_onehot : '0);
     p3_join <= p2_join | (p2_host & p2_page_d1 & p3_hold);
     p3_hit <= p2_hit;

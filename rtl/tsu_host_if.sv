@@ -298,10 +298,10 @@ module tsu_host_if (
             channel_read_data <= {spare_full, 26'd0, spare_count};
           end
           if (address_retired && !channel_write) begin
-            channel_read_data <= {retired_valid, retired_error, 17'd0, retired_phys};
+            channel_read_data <= {retired_valid, retired_error & retired_valid, 17'd0, retired_phys & {13{retired_valid}}};
           end
           if (address_commit && !channel_write) begin
-            channel_read_data <= {commit_valid, 3'd0, commit_head_sb, 3'd0, commit_head_new};
+            channel_read_data <= {commit_valid, 3'd0, commit_head_sb & {12{commit_valid}}, 3'd0, commit_head_new & {13{commit_valid}}};
           end
           if (address_index) begin
             channel_read_data <= {20'd0, channel_write ? channel_data[11:0] : remap_index};
