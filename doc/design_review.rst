@@ -265,6 +265,21 @@ here with the crossing it touches.
      - The released 1.2 function goes into the RTL of the next all-layer build: ``tsu_regs`` sets the bit with
        every completion that UNKNOWN_CPL counts, and a W1C clears it, as the release 1.2 change did.
      - ``test=completions`` of the locked testbench (every kind of drop, W1C, set and clear at one edge, resets)
+   * - RF-3
+     - ``core_reset_seen_n`` and the synchronized register reset assert asynchronously, and the port took them as
+       data in several flops at one edge. A core reset just before a ``reg_clk`` edge can leave PORT_ACK with
+       ``ack_q`` low, so the port hangs, or raise the request level with the port still idle, so a write is
+       acknowledged and lost. A register reset seen by ``reset_last`` and not by ``stale_request`` lets a request
+       held through it be served again, and a SPARE_PUSH enters the spare FIFO twice.
+     - serious
+     - Decisions take both resets from two more ``reg_clk`` flops, and the first register reset cycle and the
+       request level in it come from registered copies. The port then sees a core reset two edges late. To keep
+       the retry rules, ``reg_ack`` is held low from the assertion by a stretched copy of the reset, an
+       acknowledge raised in those two edges is withdrawn and the access retried, and the core side takes no
+       request after a core reset until the port has seen the reset and its release.
+     - ``test=core_reset`` (port retry sweep), which fails if any of the three is left out. The race itself
+       shows neither in a zero-delay simulation nor in the crossing check, which does not judge reset-domain
+       crossings.
 
 Review of the register clock gates
 ----------------------------------

@@ -55,6 +55,8 @@ module tsu_regs #(
   port_state_t port_state;
   logic        request_level;       // held until reg_req falls after the acknowledge
   logic        ack_q;
+  logic        ack_rise;
+  logic [1:0]  ack_recent;          // ack_q rose one or two edges ago
   logic        held_write;
   logic [15:0] held_address;
   logic [31:0] held_write_data;
@@ -70,18 +72,48 @@ module tsu_regs #(
     .q   ({busy_seen, done_seen})
   );
 
-  // A request held high from the start of a reset is stale: it is served only after reg_req drops and rises again.
-  logic reset_last;
-  logic stale_request;
+  // CORE RESET IN REG_CLK
+  // core_reset_seen_n asserts asynchronously, so decisions take it from core_running, two edges later. The
+  // stretched copy only gates reg_ack, and it is released with core_running.
+  logic core_running;
+  logic core_reset_held_n;
+
+  tsu_sync #(.WIDTH(1)) u_core_reset_sync (
+    .clk (reg_clk),
+    .d   (core_reset_seen_n),
+    .q   (core_running)
+  );
+
+  tsu_reset_sync u_ack_reset (
+    .clk       (reg_clk),
+    .raw_rst_n (core_reset_seen_n),
+    .rst_n     (core_reset_held_n)
+  );
+
+  // STALE REQUEST
+  // A request held high from the start of a register reset is served only after reg_req drops and rises again.
+  // The first reset cycle is found on a synchronized copy of the reset, and reg_req is delayed to match, so the
+  // request counts as held only if it was high at every edge since the reset reached the port.
+  logic       reg_reset_seen_n;
+  logic       reset_last;
+  logic [1:0] request_history;
+  logic       stale_request;
+
+  tsu_sync #(.WIDTH(1)) u_reg_reset_sync (
+    .clk (reg_clk),
+    .d   (reg_rst_n),
+    .q   (reg_reset_seen_n)
+  );
 
   always_ff @(posedge reg_clk) begin
-    reset_last <= ~reg_rst_n;
+    reset_last <= ~reg_reset_seen_n;
+    request_history <= {request_history[0], reg_req};
   end
 
   always_ff @(posedge reg_clk) begin
     if (!reg_req) begin
       stale_request <= 1'b0;
-    end else if (!reg_rst_n && !reset_last) begin
+    end else if (!reg_reset_seen_n && !reset_last && (&request_history)) begin
       stale_request <= 1'b1;
     end
   end
@@ -89,24 +121,28 @@ module tsu_regs #(
   // A reset leaves the port waiting until the core side is idle, so a late answer to an old request
   // is never taken for a new one. A core reset before the acknowledge withdraws the request and raises it
   // again once the core side is out of reset and idle, because a done still on its way through the
-  // synchronizer belongs to an access that the reset has undone. A new request waits in idle until the
-  // release has reached this side, since the core side may already take it while the port still sees the
-  // reset, and the retry would then perform it twice.
+  // synchronizer belongs to an access that the reset has undone. The port sees the core reset two edges
+  // late, so an acknowledge raised in those edges is withdrawn in the same way. The host never sees it,
+  // because reg_ack is held low from the assertion.
+  assign ack_rise = (port_state == PORT_WAIT) && core_running && done_seen;
+
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       port_state <= PORT_RELEASE;
       request_level <= 1'b0;
       ack_q <= 1'b0;
+      ack_recent <= 2'b00;
     end else begin
+      ack_recent <= {ack_recent[0], ack_rise};
       case (port_state)
         PORT_IDLE: begin
-          if (reg_req && core_reset_seen_n) begin
+          if (reg_req && core_running && !busy_seen && !done_seen) begin
             request_level <= 1'b1;
             port_state <= PORT_WAIT;
           end
         end
         PORT_WAIT: begin
-          if (!core_reset_seen_n) begin
+          if (!core_running) begin
             request_level <= 1'b0;
             port_state <= PORT_RETRY;
           end else if (done_seen) begin
@@ -115,7 +151,7 @@ module tsu_regs #(
           end
         end
         PORT_RETRY: begin
-          if (core_reset_seen_n && !busy_seen && !done_seen) begin
+          if (core_running && !busy_seen && !done_seen) begin
             request_level <= 1'b1;
             port_state <= PORT_WAIT;
           end
@@ -125,6 +161,10 @@ module tsu_regs #(
             ack_q <= 1'b0;
             request_level <= 1'b0;
             port_state <= PORT_RELEASE;
+          end else if (!core_running && (|ack_recent)) begin
+            ack_q <= 1'b0;
+            request_level <= 1'b0;
+            port_state <= PORT_RETRY;
           end
         end
         default: begin
@@ -150,7 +190,8 @@ module tsu_regs #(
     end
   end
 
-  assign reg_ack = ack_q && reg_raw_rst_n;
+  // A core reset holds reg_ack low until the port has seen the release, also for an access acknowledged before it.
+  assign reg_ack = ack_q && reg_raw_rst_n && core_reset_held_n;
 
   // ACCESS (core_clk)
   typedef enum logic [1:0] {
@@ -177,6 +218,25 @@ module tsu_regs #(
     .d   (request_level),
     .q   (request_seen)
   );
+
+  // The port may raise a request in the two edges before it sees a core reset and withdraw it afterwards, so the
+  // core side takes no request after a core reset until the port has seen that reset and its release.
+  logic port_running;
+  logic port_saw_reset;
+
+  tsu_sync #(.WIDTH(1)) u_port_reset_sync (
+    .clk (core_clk),
+    .d   (core_running),
+    .q   (port_running)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      port_saw_reset <= 1'b0;
+    end else if (!port_running) begin
+      port_saw_reset <= 1'b1;
+    end
+  end
 
   always_comb begin
     case (access_address)
@@ -213,7 +273,7 @@ module tsu_regs #(
           end
         end
         default: begin
-          if (!request_seen) begin
+          if (!request_seen && port_saw_reset && port_running) begin
             core_state <= CORE_IDLE;
           end
         end

@@ -44,13 +44,20 @@ reason = "no writable register field is wider than 16 bits, and bits not listed 
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "mem_rst_n"]
+from = ["mem_rst_n"]
 to = ["dram_cmd_data", "u_dram_fifo.deliver_ptr", "u_dram_fifo.dram_valid_q", "u_dram_fifo.queue", "u_dram_fifo.queue_count", "u_dram_fifo.rd_gray"]
-reason = "the raw reset forces dram_cmd_valid low at once, as no port may accept a transfer in reset, so the DRAM handshake stops; the read-side flops behind it take their reset values on the following mem_clk edges, which the reset's minimum length covers"
+reason = "mem_rst_n is the DRAM controller's own reset, and the controller accepts no transfer in reset, so no delivery happens at the edge at which the raw reset forces dram_cmd_valid low; the read-side flops behind it take their reset values on the following mem_clk edges, which the reset's minimum length covers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["dram_cmd_data", "u_dram_fifo.deliver_ptr", "u_dram_fifo.dram_valid_q", "u_dram_fifo.queue", "u_dram_fifo.queue_count", "u_dram_fifo.rd_gray"]
+reason = "a core reset alone forces dram_cmd_valid low at any point of the mem_clk cycle while the DRAM controller keeps running, and the integration notes require the controller to treat a command whose valid falls without a transfer as never sent; the read-side flops may disagree on a delivery at that edge, but the core reset loses every command in the FIFO and counts none, and reading resumes only after both pointers have returned to zero and the queue is empty"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "mem_rst_n", "reg_rst_n"]
+to = ["u_core_reset.release_stage", "core_rst_sync_n", "u_mem_reset.release_stage", "mem_rst_sync_n", "u_mem_reset_seen.release_stage", "mem_reset_seen_n", "u_reg_reset.release_stage", "reg_rst_sync_n", "u_core_reset_seen.release_stage", "core_reset_seen_n"]
 reason = "each reset asserts asynchronously into its domain's reset synchronizers and is released by them"
 
 [[crossing]]
@@ -66,8 +73,8 @@ reason = "a tester input that is static during a capture window, synchronized by
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_dram_fifo.rd_gray", "u_dram_fifo.u_wr_ptr_sync.d", "u_dram_fifo.deliver_ptr[5]", "u_regs.core_busy", "u_regs.core_done", "u_regs.request_level"]
-reason = "Gray-coded FIFO pointers and the register port's request and acknowledge levels, each through a two-flop tsu_sync"
+from = ["u_dram_fifo.rd_gray", "u_dram_fifo.u_wr_ptr_sync.d", "u_dram_fifo.deliver_ptr[5]", "u_regs.core_busy", "u_regs.core_done", "u_regs.request_level", "u_regs.core_running"]
+reason = "Gray-coded FIFO pointers, the register port's request and acknowledge levels, and its view of the core reset, each through a two-flop tsu_sync"
 
 [[crossing]]
 scheme = "qualified"
