@@ -96,6 +96,7 @@ class TsuModel:
     spares: deque = field(default_factory=deque)
     retired: deque = field(default_factory=deque)
     commit_order: deque = field(default_factory=deque)
+    queued_order: deque = field(default_factory=deque)
     round_robin: int = 0
     sequence: int = 0
     statistics: dict = field(default_factory=lambda: {name: 0 for name in (
@@ -212,6 +213,7 @@ class TsuModel:
                 and len(self.relocations) < RELOC_ENTRIES):
             free = min(set(range(RELOC_ENTRIES)) - set(self.relocations))
             self.relocations[free] = Relocation(sb)
+            self.queued_order.append(free)
             entry = self.relocations[free]
         if (self.promote_threshold and self.counts[sb] >= self.promote_threshold and entry is None
                 and not any(fill.page_number == f["page_number"] for fill in self.fills.values())
@@ -237,11 +239,12 @@ class TsuModel:
     # ENGINE
     def engine(self):
         """Returns the next engine command, or None. Order: copies, erases, fill reads."""
+        while self.queued_order and self.spares:
+            entry = self.relocations[self.queued_order.popleft()]
+            entry.old = self.remap[entry.sb]
+            entry.new = self.spares.popleft()
+            entry.state = COPYING
         for index, entry in sorted(self.relocations.items()):
-            if entry.state == QUEUED and self.spares:
-                entry.old = self.remap[entry.sb]
-                entry.new = self.spares.popleft()
-                entry.state = COPYING
             if entry.state == COPYING and not entry.inflight:
                 entry.inflight = True
                 return flash_command(COPY, command_id(CLASS_RELOC, index), entry.new, entry.old, entry.ptr, 0)

@@ -209,6 +209,7 @@ module aveiro_tsu #(
   logic [DEPTH-1:0]     tracker_valid;
   logic [DEPTH*23-1:0]  tracker_page;
   logic [DEPTH*14-1:0]  tracker_tag;
+  logic [DEPTH-1:0]     tracker_outstanding;
   logic                 tracker_free_any;
   logic [DEPTH-1:0]     tracker_free_onehot;
   logic [5:0]           tracker_free_index;
@@ -285,11 +286,18 @@ module aveiro_tsu #(
   logic                 engine_granted;
   logic [2:0]           flash_used;
   logic                 flash_out_valid;
+  logic                 flash_sent_valid;
+  logic [7:0]           flash_sent_id;
+  logic                 tracker_sent;
+  logic                 reloc_sent;
+  logic                 fill_sent;
 
   logic [5:0]           fifo_free;
   logic                 fifo_side_ready;
   logic [5:0]           fifo_dropped;
   logic                 fifo_dropped_valid;
+  logic [5:0]           fifo_write_ptr;
+  logic [5:0]           fifo_read_ptr;
 
   logic                 init_active;
   logic [7:0]           init_word;
@@ -355,8 +363,10 @@ module aveiro_tsu #(
   assign engine_command_busy = reloc_command_valid | reloc_command_loading | fill_command_waiting | fill_command_loading;
 
   assign pipe_enable_next = front_busy | stage_busy | event_busy | engine_command_busy | commit_request | dir_op_request | hold_any | remap_write_request | dir_write_request | (flash_used != 3'd0) | (count_free != 4'd12) | (fifo_free != 6'd32);
-  assign tracker_enable_next = (p2_kind != 4'd0) | (p3_kind != 4'd0) | event_busy;
-  assign engine_enable_next = engine_busy | (p2_kind != 4'd0) | (p3_kind != 4'd0) | event_busy | unit_busy;
+  // A command in the flash output register can be transferred at the next edge, and its entry is marked sent
+  // one edge later.
+  assign tracker_enable_next = (p2_kind != 4'd0) | (p3_kind != 4'd0) | event_busy | flash_out_valid;
+  assign engine_enable_next = engine_busy | (p2_kind != 4'd0) | (p3_kind != 4'd0) | event_busy | unit_busy | flash_out_valid;
 
   always_ff @(posedge core_clock) begin
     if (!core_rst_sync_n) begin
@@ -668,9 +678,12 @@ module aveiro_tsu #(
     .allocate_phys (tracker_allocate_phys),
     .allocate_tag  (tracker_allocate_tag),
     .release_entry (tracker_release),
+    .sent_valid    (tracker_sent),
+    .sent_index    (flash_sent_id[5:0]),
     .entry_valid   (tracker_valid),
     .entry_page    (tracker_page),
     .entry_tag     (tracker_tag),
+    .outstanding   (tracker_outstanding),
     .free_any      (tracker_free_any),
     .free_onehot   (tracker_free_onehot),
     .free_index    (tracker_free_index),
@@ -708,6 +721,8 @@ module aveiro_tsu #(
     .command_loading      (reloc_command_loading),
     .command              (reloc_command),
     .command_granted      (reloc_granted),
+    .sent_valid           (reloc_sent),
+    .sent_index           (flash_sent_id[3:0]),
     .commit_request       (commit_request),
     .commit_index         (commit_index),
     .commit_sb            (commit_sb),
@@ -775,6 +790,10 @@ module aveiro_tsu #(
     .command_loading (fill_command_loading),
     .command         (fill_command),
     .command_granted (fill_granted),
+    .sent_valid      (fill_sent),
+    .sent_index      (flash_sent_id[2:0]),
+    .fifo_write_ptr  (fifo_write_ptr),
+    .fifo_read_ptr   (fifo_read_ptr),
     .erase_phys      (erase_phys),
     .erase_busy      (fill_erase_busy),
     .stat_installed  (stat_installed),
@@ -791,7 +810,7 @@ module aveiro_tsu #(
     .flash_cpl_valid    (flash_cpl_valid),
     .flash_cpl_ready    (completion_ready),
     .flash_cpl_data     (flash_cpl_data),
-    .tracker_valid      (tracker_valid),
+    .tracker_valid      (tracker_outstanding),
     .tracker_tag        (tracker_tag),
     .reloc_expect_valid (reloc_expect_valid),
     .reloc_expect_tag   (reloc_expect_tag),
@@ -834,8 +853,15 @@ module aveiro_tsu #(
     .flash_cmd_valid (flash_out_valid),
     .flash_cmd_ready (flash_cmd_ready),
     .flash_cmd_data  (flash_cmd_data),
-    .used            (flash_used)
+    .used            (flash_used),
+    .sent_valid      (flash_sent_valid),
+    .sent_id         (flash_sent_id)
   );
+
+  // Transfers are told to the table that owns the command ID.
+  assign tracker_sent = flash_sent_valid & (flash_sent_id[7:6] == 2'd0);
+  assign reloc_sent = flash_sent_valid & (flash_sent_id[7:6] == 2'd1);
+  assign fill_sent = flash_sent_valid & (flash_sent_id[7:6] == 2'd2);
 
   tsu_dram_fifo u_dram_fifo (
     .wr_clk           (pipe_clock),
@@ -846,6 +872,8 @@ module aveiro_tsu #(
     .wr_side_ready    (fifo_side_ready),
     .wr_dropped       (fifo_dropped),
     .wr_dropped_valid (fifo_dropped_valid),
+    .wr_write_ptr     (fifo_write_ptr),
+    .wr_read_ptr      (fifo_read_ptr),
     .rd_clk           (mem_clock),
     .rd_rst_n         (mem_rst_sync_n),
     .scan_en          (scan_en),

@@ -12,7 +12,7 @@ module tsu_completion #(
   input  logic [31:0]          flash_cpl_data,
 
   // outstanding commands
-  input  logic [DEPTH-1:0]     tracker_valid,
+  input  logic [DEPTH-1:0]     tracker_valid,       // READ transferred and not completed
   input  logic [DEPTH*14-1:0]  tracker_tag,
   input  logic [15:0]          reloc_expect_valid,
   input  logic [16*14-1:0]     reloc_expect_tag,
@@ -155,9 +155,22 @@ module tsu_completion #(
 
   // EVENTS
 
+  // Completions are dropped only until the run bit is first set after the core reset. Clearing run later
+  // stops acceptance of requests, not of completions.
+  logic run_seen;
+  logic started;
   logic accepted;
 
-  assign accepted = decode_valid & run & known;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_seen <= 1'b0;
+    end else if (run) begin
+      run_seen <= 1'b1;
+    end
+  end
+
+  assign started = run | run_seen;
+  assign accepted = decode_valid & started & known;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -177,9 +190,9 @@ module tsu_completion #(
       release_valid_last <= release_valid;
       reloc_event_valid_last <= reloc_event_valid;
       fill_event_valid_last <= fill_event_valid;
-      stat_unknown <= decode_valid & run & ~known;
+      stat_unknown <= decode_valid & started & ~known;
       stat_error <= accepted & decode_error;
-      stat_before_run <= decode_valid & ~run;
+      stat_before_run <= decode_valid & ~started;
     end
   end
 

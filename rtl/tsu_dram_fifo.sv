@@ -8,6 +8,8 @@ module tsu_dram_fifo (
   output logic        wr_side_ready,
   output logic [5:0]  wr_dropped,
   output logic        wr_dropped_valid,
+  output logic [5:0]  wr_write_ptr,
+  output logic [5:0]  wr_read_ptr,       // commands transferred on the DRAM port, as seen in wr_clk
   input  logic        rd_clk,
   input  logic        rd_rst_n,
   input  logic        scan_en,
@@ -69,6 +71,8 @@ module tsu_dram_fifo (
   assign wr_fire = wr_valid && wr_side_ready && (wr_free != 6'd0);
   assign wr_ptr_next = wr_ptr + {5'd0, wr_fire};
   assign wr_used = wr_ptr - rd_ptr_seen;
+  assign wr_write_ptr = wr_ptr;
+  assign wr_read_ptr = rd_ptr_seen;
 
   // The pointer is cleared three cycles into the hold, after the dropped count has been taken.
   always_ff @(posedge wr_clk) begin

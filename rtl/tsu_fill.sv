@@ -51,6 +51,12 @@ module tsu_fill (
   output logic             command_loading,
   output logic [63:0]      command,
   input  logic             command_granted,
+  input  logic             sent_valid,
+  input  logic [2:0]       sent_index,
+
+  // DRAM FIFO pointers, the read pointer counting transfers on the DRAM port
+  input  logic [5:0]       fifo_write_ptr,
+  input  logic [5:0]       fifo_read_ptr,
 
   // erase check
   input  logic [12:0]      erase_phys,
@@ -70,6 +76,7 @@ module tsu_fill (
   localparam logic [2:0] STATE_DONE = 3'd4;
   localparam logic [2:0] STATE_INSTALLED = 3'd5;
   localparam logic [2:0] STATE_DRAIN = 3'd6;
+  localparam logic [2:0] STATE_SENDING = 3'd7;
 
   logic [2:0]  state [8];
   logic [22:0] page [8];
@@ -79,6 +86,9 @@ module tsu_fill (
   logic [7:0]  op_in_flight;
   logic [7:0]  write_pending;
   logic [1:0]  drain_count [8];
+  logic [5:0]  fill_end [8];     // FIFO write pointer just after the FILL
+  logic [7:0]  fill_waiting;     // FILL written and not yet transferred
+  logic [7:0]  read_sent;
   logic [2:0]  round_robin;
   logic        command_valid_q;
   logic [2:0]  command_index;
@@ -92,22 +102,28 @@ module tsu_fill (
   logic [2:0] read_index;
   logic [2:0] retire_index;
   logic [7:0] reads_old;
+  logic [7:0] fill_left;
+  logic [7:0] fill_pending;
+  logic [5:0] fill_behind [8];
 
   always_comb begin
     used_count = '0;
     for (int e = 0; e < 8; e++) begin
-      busy[e] = (state[e] != STATE_FREE);
+      busy[e] = (state[e] != STATE_FREE) & (state[e] != STATE_SENDING);
       installed[e] = (state[e] == STATE_INSTALLED) | (state[e] == STATE_DRAIN);
       cancellable[e] = (state[e] == STATE_ALLOC) | (state[e] == STATE_READY) | (state[e] == STATE_READING) | (state[e] == STATE_DONE);
       cancelled[e] = cancel_flag[e];
-      expect_valid[e] = (state[e] == STATE_READING);
+      expect_valid[e] = (state[e] == STATE_READING) & read_sent[e];
       entry_page[e*23 +: 23] = page[e];
       entry_way[e*3 +: 3] = way[e];
       op_ready[e] = ((state[e] == STATE_ALLOC) | (state[e] == STATE_DONE)) & ~cancel_flag[e] & ~op_in_flight[e];
       read_ready[e] = (state[e] == STATE_READY) & ~cancel_flag[e];
       retire_ready[e] = cancel_flag[e] & ~op_in_flight[e] & ((state[e] == STATE_ALLOC) | (state[e] == STATE_READY) | (state[e] == STATE_DONE)) & ~(command_valid_q & (command_index == 3'(e)));
       reads_old[e] = ((state[e] == STATE_ALLOC) | (state[e] == STATE_READY) | (state[e] == STATE_READING)) & (phys[e] == erase_phys);
-      used_count = used_count + 4'(busy[e]);
+      fill_behind[e] = fifo_read_ptr - fill_end[e];
+      fill_left[e] = ~fill_behind[e][5];
+      fill_pending[e] = fill_waiting[e] & ~fill_left[e];
+      used_count = used_count + 4'(state[e] != STATE_FREE);
     end
   end
 
@@ -163,7 +179,7 @@ module tsu_fill (
       p1_reserved[e] = 1'b0;
     end
     for (int e = 0; e < 8; e++) begin
-      if (state[e] >= STATE_READY && page[e][7:0] == page[p1_op_index[2:0]][7:0]) begin
+      if (state[e] >= STATE_READY && state[e] != STATE_SENDING && page[e][7:0] == page[p1_op_index[2:0]][7:0]) begin
         p1_reserved[way[e]] = 1'b1;
       end
     end
@@ -250,14 +266,19 @@ module tsu_fill (
         cancel_flag[e] <= 1'b0;
         op_in_flight[e] <= 1'b0;
         write_pending[e] <= 1'b0;
+        read_sent[e] <= 1'b0;
+        fill_waiting[e] <= 1'b0;
       end else if (blackout) begin
         op_in_flight[e] <= 1'b0;
         write_pending[e] <= 1'b0;
         if (cancellable[e]) begin
           cancel_flag[e] <= 1'b1;
         end
-        if (installed[e]) begin
+        if (installed[e] || state[e] == STATE_SENDING) begin
           state[e] <= STATE_FREE;
+        end
+        if (sent_valid && sent_index == 3'(e)) begin
+          read_sent[e] <= 1'b1;
         end
         if (event_read && event_index == 3'(e)) begin
           state[e] <= STATE_DONE;
@@ -282,17 +303,25 @@ module tsu_fill (
         if (command_granted && command_index == 3'(e) && state[e] == STATE_READY) begin
           state[e] <= STATE_READING;
         end
+        if (sent_valid && sent_index == 3'(e)) begin
+          read_sent[e] <= 1'b1;
+        end
         if (event_read && event_index == 3'(e)) begin
           state[e] <= STATE_DONE;
           if (event_error) begin
             cancel_flag[e] <= 1'b1;
           end
         end
+        if (fill_left[e]) begin
+          fill_waiting[e] <= 1'b0;
+        end
         if ((install_commit || install_abort) && p3_op_index[2:0] == 3'(e)) begin
           op_in_flight[e] <= 1'b0;
           if (install_commit) begin
             state[e] <= STATE_INSTALLED;
             write_pending[e] <= 1'b1;
+            fill_end[e] <= fifo_write_ptr + 6'd1;
+            fill_waiting[e] <= 1'b1;
           end
         end
         if (dir_write_done && write_pending[e]) begin
@@ -303,8 +332,11 @@ module tsu_fill (
         if (state[e] == STATE_DRAIN) begin
           drain_count[e] <= drain_count[e] - 2'd1;
           if (drain_count[e] == 2'd0) begin
-            state[e] <= STATE_FREE;
+            state[e] <= fill_pending[e] ? STATE_SENDING : STATE_FREE;
           end
+        end
+        if (state[e] == STATE_SENDING && !fill_pending[e]) begin
+          state[e] <= STATE_FREE;
         end
         if (retire_ready[e] && retire_index == 3'(e)) begin
           state[e] <= STATE_FREE;

@@ -17,7 +17,11 @@ module tsu_flash_out (
   output logic        flash_cmd_valid,
   input  logic        flash_cmd_ready,
   output logic [63:0] flash_cmd_data,
-  output logic [2:0]  used
+  output logic [2:0]  used,
+
+  // transfer of a command that expects a completion
+  output logic        sent_valid,
+  output logic [7:0]  sent_id
 );
 
   // ENGINE SLOT
@@ -89,6 +93,23 @@ module tsu_flash_out (
     if (queue_push) begin
       queue[queue_tail] <= in_data;
     end
+  end
+
+  // TRANSFER NOTICE
+
+  // The ID of a transferred command is registered before the tables see it, so flash_cmd_ready reaches no
+  // flop beyond this register. A completion one cycle after the transfer still finds the entry outstanding
+  // when it is decoded.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= out_valid & flash_cmd_ready & out_data[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_id <= out_data[55:48];
   end
 
   assign flash_cmd_valid = out_valid;

@@ -10,10 +10,13 @@ module tsu_read_tracker #(
   input  logic [12:0]          allocate_phys,
   input  logic [13:0]          allocate_tag,
   input  logic [DEPTH-1:0]     release_entry,
+  input  logic                 sent_valid,
+  input  logic [5:0]           sent_index,
 
   output logic [DEPTH-1:0]     entry_valid,
   output logic [DEPTH*23-1:0]  entry_page,
   output logic [DEPTH*14-1:0]  entry_tag,
+  output logic [DEPTH-1:0]     outstanding,
   output logic                 free_any,
   output logic [DEPTH-1:0]     free_onehot,
   output logic [5:0]           free_index,
@@ -23,7 +26,8 @@ module tsu_read_tracker #(
   output logic                 erase_busy
 );
 
-  logic [12:0] entry_phys [DEPTH];
+  logic [12:0]      entry_phys [DEPTH];
+  logic [DEPTH-1:0] entry_sent;  // READ transferred on the flash port
 
   // FREE ENTRY
   // The lowest free entry is found as a one-hot vector from group and in-group prefixes, so that the
@@ -106,6 +110,20 @@ module tsu_read_tracker #(
       end
     end
   end
+
+  // A READ takes completions only once it has left the flash port, while the hazard check sees the entry
+  // from its allocation.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (allocate && free_onehot[e]) begin
+        entry_sent[e] <= 1'b0;
+      end else if (sent_valid && sent_index == 6'(e)) begin
+        entry_sent[e] <= 1'b1;
+      end
+    end
+  end
+
+  assign outstanding = entry_valid & entry_sent;
 
   // ERASE CHECK
 

@@ -36,6 +36,8 @@ module tsu_reloc (
   output logic              command_loading,
   output logic [63:0]       command,
   input  logic              command_granted,
+  input  logic              sent_valid,
+  input  logic [3:0]        sent_index,
 
   // commit slots
   output logic              commit_request,
@@ -80,6 +82,7 @@ module tsu_reloc (
   logic [12:0] new_phys [16];
   logic [11:0] pointer [16];
   logic [15:0] in_flight;
+  logic [15:0] sent;              // COPY or ERASE in flight has left the flash port
   logic [15:0] commit_scheduled;
   logic [1:0]  quarantine [16];
 
@@ -212,6 +215,37 @@ module tsu_reloc (
 
   assign stat_relocation = commit_written;
 
+  // QUEUED ORDER
+
+  // Every entry is allocated QUEUED and leaves that state only with a spare, so a queue of indices in
+  // allocation order gives the spares out oldest first.
+  logic [3:0]  queued_store [16];
+  logic [3:0]  queued_head;
+  logic [3:0]  queued_tail;
+  logic [3:0]  queued_oldest;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_head <= '0;
+      queued_tail <= '0;
+    end else begin
+      if (allocate) begin
+        queued_tail <= queued_tail + 4'd1;
+      end
+      if (spare_pop) begin
+        queued_head <= queued_head + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (allocate) begin
+      queued_store[queued_tail] <= free_index;
+    end
+  end
+
+  assign queued_oldest = queued_store[queued_head];
+
   // ENTRY SELECTION
 
   logic [15:0] queued;
@@ -235,7 +269,7 @@ module tsu_reloc (
       copy_ready[e] = copying[e] & ~in_flight[e] & ~pointer[e][11];
       commit_ready[e] = copying[e] & ~in_flight[e] & pointer[e][11] & ~commit_scheduled[e];
       retiring_idle[e] = (state[e] == STATE_RETIRING) & ~in_flight[e];
-      expect_valid[e] = in_flight[e];
+      expect_valid[e] = in_flight[e] & sent[e];
       expect_tag[e*14 +: 14] = copying[e] ? {1'b0, new_phys[e]} : 14'd0;
       entry_sb[e*12 +: 12] = sb[e];
       entry_old[e*13 +: 13] = old_phys[e];
@@ -262,7 +296,13 @@ module tsu_reloc (
   end
 
   assign free_pick = lowest_onehot(free_entries);
-  assign queued_pick = lowest_onehot(queued);
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      queued_pick[e] = (queued_oldest == 4'(e));
+    end
+  end
+
   assign copy_pick = lowest_onehot(copy_ready);
   assign commit_pick = lowest_onehot(commit_ready);
   assign free_index = onehot_index(free_pick);
@@ -374,6 +414,7 @@ module tsu_reloc (
       if (!rst_n) begin
         state[e] <= STATE_FREE;
         in_flight[e] <= 1'b0;
+        sent[e] <= 1'b0;
         commit_scheduled[e] <= 1'b0;
       end else if (allocate && free_pick[e]) begin
         state[e] <= STATE_QUEUED;
@@ -381,6 +422,7 @@ module tsu_reloc (
         old_phys[e] <= allocate_old;
         pointer[e] <= '0;
         in_flight[e] <= 1'b0;
+        sent[e] <= 1'b0;
         commit_scheduled[e] <= 1'b0;
       end else begin
         if (spare_pop && queued_pick[e]) begin
@@ -390,8 +432,12 @@ module tsu_reloc (
         if (command_granted && command_index == 4'(e)) begin
           in_flight[e] <= 1'b1;
         end
+        if (sent_valid && sent_index == 4'(e)) begin
+          sent[e] <= 1'b1;
+        end
         if (event_copy && event_index == 4'(e)) begin
           in_flight[e] <= 1'b0;
+          sent[e] <= 1'b0;
           if (!event_error) begin
             pointer[e] <= pointer[e] + 12'd1;
             advanced[e] <= 1'b1;
@@ -408,6 +454,7 @@ module tsu_reloc (
         end
         if (event_erase && event_index == 4'(e)) begin
           in_flight[e] <= 1'b0;
+          sent[e] <= 1'b0;
           state[e] <= STATE_DONE;
           quarantine[e] <= 2'd3;
         end
