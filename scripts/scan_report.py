@@ -6,7 +6,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-from scan_common import SEQUENTIAL, clocked_by_port, domain, driver, first_stage, spare_flop
+from scan_common import SEQUENTIAL, clocked_by_port, domain, driver, first_stage, loads, spare_flop
 
 SHIFT_MHZ = 100
 CHAIN_COUNT = 12
@@ -47,8 +47,8 @@ def read_chains(path):
 
 # REASONS
 # Every reason is read from the connections, so a flop that only carries a familiar name gets none.
-def cone_ports(net, depth=0):
-    """Ports in the combinational fan-in of a net; a flop or a tie cell in the cone gives a marker."""
+def cone_sources(net, depth=0):
+    """Ports and flops in the combinational fan-in of a net; a tie cell gives a marker."""
     if net is None or depth > 16:
         return {"?"}
     source = driver(net)
@@ -56,24 +56,48 @@ def cone_ports(net, depth=0):
         return {"?"}
     if isinstance(source, odb.dbBTerm):
         return {source.getName()}
-    master = source.getInst().getMaster().getName()
+    inst = source.getInst()
+    master = inst.getMaster().getName()
     if TIE.match(master):
         return {"tie"}
     if SEQUENTIAL.match(master):
-        return {"flop"}
+        return {inst}
     found = set()
-    for iterm in source.getInst().getITerms():
+    for iterm in inst.getITerms():
         if iterm.isInputSignal():
-            found |= cone_ports(iterm.getNet(), depth + 1)
+            found |= cone_sources(iterm.getNet(), depth + 1)
     return found
 
 
-def reset_synchronizer(inst):
-    """A flop whose asynchronous clear or preset comes from reset ports alone."""
-    cones = [cone_ports(inst.findITerm(pin).getNet()) for pin in ("RESETN", "SETN", "CLR", "SET", "PRE")
+# A reset synchronizer may also take its raw reset from another reset synchronizer, which stretches the reset.
+def reset_synchronizer(inst, depth=0):
+    """A flop whose asynchronous clear or preset comes from reset ports or reset synchronizers alone."""
+    if depth > 2:
+        return False
+    cones = [cone_sources(inst.findITerm(pin).getNet()) for pin in ("RESETN", "SETN", "CLR", "SET", "PRE")
              if inst.findITerm(pin) is not None and inst.findITerm(pin).getNet() is not None]
     driven = [cone for cone in cones if cone != {"tie"}]
-    return bool(driven) and all(cone and all(name.endswith("_rst_n") for name in cone) for cone in driven)
+
+    def reset_source(item):
+        if isinstance(item, str):
+            return item.endswith("_rst_n")
+        return item.getName() != inst.getName() and reset_synchronizer(item, depth + 1)
+
+    return bool(driven) and all(cone and all(reset_source(item) for item in cone) for cone in driven)
+
+
+# The output of a reset synchronizer asserts asynchronously, so the flop that first samples it as data in the same
+# clock is a synchronizer first stage too.
+def reset_first_stage(inst):
+    sources = cone_sources(inst.findITerm("D").getNet())
+    if len(sources) != 1:
+        return False
+    source = next(iter(sources))
+    if isinstance(source, str) or not reset_synchronizer(source):
+        return False
+    sinks = loads(inst.findITerm("QN").getNet())
+    return (len(sinks) == 1 and isinstance(sinks[0], odb.dbITerm) and sinks[0].getMTerm().getName() == "D"
+            and domain(sinks[0].getInst()) == domain(inst))
 
 
 def reason(inst):
@@ -87,7 +111,7 @@ def reason(inst):
         return None
     if reset_synchronizer(inst):
         return "reset synchronizer"
-    if first_stage(inst):
+    if first_stage(inst) or reset_first_stage(inst):
         return "synchronizer first stage"
     return None
 
