@@ -65,7 +65,8 @@ module idle_probe #(
     if (started)
       resets_after_start++;
 
-  // The write side clears its pointer during a reset, and a clear from 63 reads as an advance there.
+  // The write side clears its pointer during a reset, and a clear from 63 reads as an advance there. No register
+  // file write comes with a clear, so a step from 63 to 0 with a write is still an advance.
   int quiet_cycles = 0;
 
   always @(posedge core_clk)
@@ -179,7 +180,7 @@ module idle_probe #(
     logic [5:0] pointer_after;
     pointer_after = from_gray(write_gray);
     advanced = pointer_after == from_gray(pointer_before) + 6'd1;
-    if (pointer_after == 6'd0 && quiet_cycles < RESET_WINDOW)
+    if (pointer_after == 6'd0 && quiet_cycles < RESET_WINDOW && !write_now)
       advanced = 1'b0;
     entry = HANDSHAKE ? entry_now : advanced;
     if (started && write_edge) begin
