@@ -288,11 +288,13 @@ module aveiro_tsu_tb;
   int     read_count [4096];
   int     relocations_started = 0;
   int     relocations_retired = 0;
+  longint last_erase_completion_cycle = 0;
 
   // FIRMWARE
   int          firmware_map [int];
   int          spare_serial = 0;
   int          run_state = 0;           // 0 clear, 1 write in flight, 2 set
+  bit          run_seen = 1'b0;         // run set since the last core reset
   longint      run_write_cycle = 0;
   bit          service_enable = 1'b0;
   bit          service_busy = 1'b0;
@@ -826,7 +828,7 @@ module aveiro_tsu_tb;
       fail($sformatf("FILL_READ entry %0d left during the mem blackout", entry));
     if (fill_active.exists(fill_page[entry]) && fill_active[fill_page[entry]] == entry)
       fill_active.delete(fill_page[entry]);
-    fill_previous_valid[entry] = fill_state[entry] == 2 && fill_write_tag[entry] == -1;
+    fill_previous_valid[entry] = fill_state[entry] == 2 && fill_write_tag[entry] == -1 && !fill_mem_cancel[entry];
     fill_previous_page[entry] = fill_page[entry];
     fill_state[entry] = 1;
     fill_page[entry] = logical_page;
@@ -1050,10 +1052,11 @@ module aveiro_tsu_tb;
     int index = id & 63;
     if (trace)
       $display("trace %0d completion id %02h status %0d echo %0d%s", cycle, id, status, data[14:1], bad ? " bad" : "");
-    // while the run bit is being written, only completions of commands issued since then are decided
-    if (run_state == 1 && !(!bad && id_outstanding[id] && !id_stale[id] && id_issue_cycle[id] >= run_write_cycle))
+    // while the run bit is first being written, only completions of commands issued since then are decided
+    if (!run_seen && run_state == 1 &&
+        !(!bad && id_outstanding[id] && !id_stale[id] && id_issue_cycle[id] >= run_write_cycle))
       fail("bench sent a completion while the run bit was being written");
-    if (run_state == 0) begin
+    if (!run_seen && run_state == 0) begin
       stat_expect[STAT_CPL_BEFORE_RUN]++;
       if (!bad)
         id_outstanding[id] = 1'b0;
@@ -1098,6 +1101,7 @@ module aveiro_tsu_tb;
         end
       end
       FLASH_ERASE: begin
+        last_erase_completion_cycle = cycle;
         erase_outstanding[reloc_old[index]] = 1'b0;
         retired_expect.push_back((status != 0 ? 32'h4000_0000 : 0) | reloc_old[index]);
         reloc_state[index] = RELOC_FREE;
@@ -1150,10 +1154,16 @@ module aveiro_tsu_tb;
       logic [22:0] page = fill_page[entry];
       if (tag > 7 || line != 0)
         fail({text, " FILL with non-zero tag or line bits"});
+      // FILLs leave in FIFO order, so a FILL into the set of an earlier use of the entry belongs to that use. The
+      // DRAM controller takes whatever the buffer entry holds at the transfer, which is the later page once the
+      // later FILL_READ has run.
       if (fill_previous_valid[entry]) begin
         fill_previous_valid[entry] = 1'b0;
-        if (fill_state[entry] == 1 && flash_queue_has_fill(entry)) begin
+        if (slot[10:3] == fill_previous_page[entry][7:0]) begin
           page = fill_previous_page[entry];
+          if (!(fill_state[entry] == 1 && flash_queue_has_fill(entry)))
+            $display("note: FILL of entry %0d for sb %0d page %0d left after a later FILL_READ of the entry had run",
+                     entry, page[22:11], page[10:0]);
           for (int l = 0; l < 256; l++)
             dram_data[{11'(slot), 8'(l)}] = fill_buffer[entry][l];
           slot_page[slot] = page;
@@ -1411,12 +1421,17 @@ module aveiro_tsu_tb;
   endtask
 
   function automatic void core_reset_effects();
-    for (int t = 0; t < 16384; t++)
+    for (int t = 0; t < 16384; t++) begin
+      // a DRAM WRITE not yet seen may be lost with the request or in the DRAM FIFO
+      if (request_expect_dram_write[t] && request_dram[t] == 0 &&
+          (request_live[t] || request_command_cycle[t] >= cycle - 64))
+        request_expect_dram_write[t] = 1'b0;
       if (request_live[t]) begin
         if (request_opcode[t] == 1 && request_flash[t] == 0)
           line_unknown[request_addr[t]] = 1'b1;
         request_live[t] = 1'b0;
       end
+    end
     foreach (flash_queue[i])
       flash_queue[i].stale = 1'b1;
     for (int id = 0; id < 256; id++)
@@ -1439,6 +1454,7 @@ module aveiro_tsu_tb;
     cpl_dropped_expect = 1'b0;
     cpl_dropped_free = 1'b0;
     run_state = 0;
+    run_seen = 1'b0;
     flash_waiting = 1'b0;
     disturb_armed = 1'b0;
     promote_armed = 1'b0;
@@ -1600,6 +1616,8 @@ module aveiro_tsu_tb;
       end
       if (port_write && port_address == REG_CONTROL)
         run_state = port_done && port_data[0] ? 2 : (port_data[0] ? 1 : 0);
+      if (run_state == 2)
+        run_seen = 1'b1;
       // A drop transferred from a few cycles before reg_req until now may land on either side of the clear.
       if (port_write && port_address == REG_STATUS && port_data[4]) begin
         if (!port_done || last_drop_cycle >= cpl_clear_cycle - 4) begin
@@ -1730,6 +1748,8 @@ module aveiro_tsu_tb;
     if (!value[31] && commit_queue.size() > 0 && commit_cycle[commit_queue[0]] + 24 < read_start)
       fail($sformatf("RELOC_COMMIT reads %08h while superblock %0d has been committed since core cycle %0d", value,
                      reloc_sb[commit_queue[0]], commit_cycle[commit_queue[0]]));
+    if (!value[31] && value != 0)
+      fail($sformatf("RELOC_COMMIT reads %08h with bit 31 clear, expected 0", value));
     if (!value[31])
       return;
     if (commit_queue.size() == 0)
@@ -1752,6 +1772,8 @@ module aveiro_tsu_tb;
     int expected;
     forever begin
       reg_read_word(REG_RETIRED_POP, value);
+      if (!value[31] && value != 0)
+        fail($sformatf("RETIRED_POP reads %08h when empty, expected 0", value));
       if (!value[31])
         return;
       if (retired_expect.size() == 0)

@@ -285,6 +285,75 @@
     read_back_superblock(sb_second);
     relocation_retired_full();
     final_checks();
+    relocation_spare_order();
+  endtask
+
+  task automatic make_hot(int sb, int reads);
+    int tag;
+    for (int i = 0; i < reads; i++) begin
+      access(line_address(sb, 30 + i, 0), 0, tag);
+      wait_read_done(tag, 20000);
+    end
+  endtask
+
+  // Two superblocks queue for a spare while a third copies, which then frees its entry, and a fourth queues after
+  // that. Spares pushed one at a time go to the queued superblocks in the order they were queued.
+  task automatic relocation_spare_order();
+    int copying = 2500;
+    int queued [3] = '{2600, 2700, 2800};
+    int started;
+    watchdog_ns = $realtime + 100000.0;
+    flash_latency_min[FLASH_COPY] = 1;
+    flash_latency_max[FLASH_COPY] = 1;
+    completion_min = 0;
+    completion_max = 1;
+    reg_write_word(REG_PROMOTE, 32'h0);
+    push_spares(1);
+    reg_write_word(REG_DISTURB, 32'd4);
+    make_hot(copying, 4);
+    wait_relocation_state(copying, RELOC_COPYING, 20000);
+    for (int i = 0; i < 2; i++) begin
+      make_hot(queued[i], 4);
+      expected_queued_relocations++;
+    end
+
+    // the copying entry frees
+    wait_relocation_state(copying, RELOC_COMMITTED, 60000);
+    wait_cycles(40);
+    firmware_acknowledge();
+    while (reloc_entry_of(copying) >= 0)
+      wait_cycles(10);
+    firmware_pop_retired();
+    make_hot(queued[2], 4);
+    expected_queued_relocations++;
+    reg_write_word(REG_DISTURB, 32'h0);
+    wait_cycles(20);
+    expect_status_field("relocation entries with three queued", 8, 5, 3);
+
+    // one spare at a time
+    foreach (queued[i]) begin
+      started = relocations_started;
+      push_spares(1);
+      for (int waited = 0; relocations_started == started; waited++) begin
+        wait_cycles(10);
+        if (waited > 200)
+          fail($sformatf("relocation: no queued relocation took spare %0d", spare_queue[0]));
+      end
+      for (int j = i + 1; j < 3; j++)
+        if (reloc_entry_of(queued[j]) >= 0)
+          fail($sformatf("relocation: spare %0d went to superblock %0d, queued after superblock %0d",
+                         reloc_new[reloc_entry_of(queued[j])], queued[j], queued[i]));
+      if (reloc_entry_of(queued[i]) < 0)
+        fail($sformatf("relocation: superblock %0d got no spare", queued[i]));
+    end
+
+    // a core reset ends the three copies
+    core_reset(16);
+    boot_after_reset(0, 0, 0);
+    flash_latency_min[FLASH_COPY] = 2;
+    flash_latency_max[FLASH_COPY] = 6;
+    read_back_superblock(copying);
+    final_checks();
   endtask
 
   // Sixteen relocations fill the retired FIFO, which firmware leaves unread, and a seventeenth then waits in RETIRING
@@ -518,6 +587,142 @@
     hazard_count_saturation();
     hazard_count_rates();
     final_checks();
+    hazard_entry_frees();
+  endtask
+
+  // The ERASE of a relocation entry is held in the flash model, and its completion is injected at a chosen edge.
+  function automatic void complete_erase(int entry);
+    foreach (flash_queue[i])
+      if (flash_queue[i].command[63:61] == FLASH_ERASE && flash_queue[i].command[55:48] == 8'(8'h40 | entry)) begin
+        flash_epoch[int'(flash_queue[i].command[33:21])]++;
+        flash_queue.delete(i);
+        break;
+      end
+    inject_queue.push_back('{completion(8'h40 | entry, 0, 14'h0), 1'b0});
+  endfunction
+
+  task automatic next_core_edge();
+    @(posedge core_clk);
+    #(DRIVE / 2);
+  endtask
+
+  function automatic int accepted_tag(logic [30:0] addr, int opcode, longint after);
+    for (int t = 0; t < 16384; t++)
+      if (request_addr[t] == addr && request_opcode[t] == 3'(opcode) && request_accept[t] >= after)
+        return t;
+    return -1;
+  endfunction
+
+  task automatic wait_requests_done(longint after, int limit);
+    bit busy;
+    int waited = 0;
+    do begin
+      busy = 1'b0;
+      for (int t = 0; t < 16384; t++)
+        if (request_live[t] && request_accept[t] >= after)
+          busy = 1'b1;
+      wait_cycles(10);
+      waited += 10;
+      if (waited > limit)
+        fail("hazard: requests around an entry free not answered");
+    end while (busy);
+  endtask
+
+  // Relocations of several superblocks commit with the disturb threshold at 2. For each, after the acknowledgement
+  // one read counts 1, and a read that counts 2 is accepted at an offset from the edge that transfers the ERASE
+  // completion, with writes of the superblock right behind it. Spares are pushed, so a read that takes a new entry
+  // starts a relocation. The routing checks judge every command of the superblock.
+  task automatic hazard_entry_frees();
+    localparam int SWEEP_LOW = -2;
+    localparam int SWEEP_HIGH = 5;
+    localparam int MEMBERS = SWEEP_HIGH - SWEEP_LOW + 1;
+    int members [$];
+    int achieved;
+    string offsets = "";
+    watchdog_ns = $realtime + 100000.0;
+    core_reset(16);
+    boot_after_reset(MEMBERS, 0, 0);
+    flash_latency_min[FLASH_COPY] = 0;
+    flash_latency_max[FLASH_COPY] = 0;
+    flash_latency_min[FLASH_ERASE] = 1000000;
+    flash_latency_max[FLASH_ERASE] = 1000000;
+    completion_min = 0;
+    completion_max = 0;
+
+    // every member copies, then commits
+    reg_write_word(REG_DISTURB, 32'd2);
+    for (int i = 0; i < MEMBERS; i++) begin
+      members.push_back(2300 + 37 * i);
+      make_hot(members[i], 2);
+    end
+    for (int waited = 0; commit_queue.size() < MEMBERS; waited++) begin
+      wait_cycles(100);
+      if (waited > 1000)
+        fail("hazard: relocations before the entry frees did not commit");
+    end
+    push_spares(MEMBERS);
+    wait_cycles(40);
+
+    for (int offset = SWEEP_LOW; offset <= SWEEP_HIGH; offset++) begin
+      entry_frees_under_read(offset, achieved);
+      offsets = {offsets, $sformatf(" %0d", achieved)};
+    end
+    $display("note: reads counting to the disturb threshold accepted at these edges from the ERASE completion:%s",
+             offsets);
+
+    // a core reset ends the relocations that the reads started
+    reg_write_word(REG_DISTURB, 32'h0);
+    core_reset(16);
+    boot_after_reset(0, 0, 0);
+    flash_latency_min[FLASH_COPY] = 2;
+    flash_latency_max[FLASH_COPY] = 6;
+    flash_latency_min[FLASH_ERASE] = 10;
+    flash_latency_max[FLASH_ERASE] = 30;
+    completion_max = 4;
+    foreach (members[i])
+      read_back_superblock(members[i]);
+    final_checks();
+  endtask
+
+  // returns the edge of the read's acceptance counted from the completion transfer
+  task automatic entry_frees_under_read(int offset, output int achieved);
+    int entry = commit_queue[0];
+    int sb = reloc_sb[entry];
+    logic [30:0] crossing = line_address(sb, random_range(0, 2047), 200);
+    longint start = cycle;
+    int tag;
+    firmware_acknowledge();
+    for (int waited = 0; reloc_state[entry] != RELOC_ERASING; waited++) begin
+      wait_cycles(1);
+      if (waited > 2000)
+        fail($sformatf("hazard: no ERASE for the relocation of superblock %0d", sb));
+    end
+    access(line_address(sb, random_range(0, 2047), 100), 0, tag);
+    wait_read_done(tag, 2000);
+    wait_cycles(4);
+
+    next_core_edge();
+    if (offset >= 0) begin
+      complete_erase(entry);
+      repeat (offset)
+        next_core_edge();
+    end
+    send(crossing, 0);
+    for (int i = 0; i < 6; i++)
+      send(line_address(sb, random_range(16, 2047), random_range(0, 255)), 1);
+    if (offset < 0) begin
+      repeat (-offset)
+        next_core_edge();
+      complete_erase(entry);
+    end
+    wait_cycles(12);
+    for (int i = 0; i < 6; i++)
+      send(line_address(sb, random_range(16, 2047), random_range(0, 255)), i == 3 ? 0 : 1);
+    wait_sent();
+    wait_requests_done(start, 3000);
+    firmware_pop_retired();
+    tag = accepted_tag(crossing, 0, start);
+    achieved = int'(request_accept[tag] - last_erase_completion_cycle);
   endtask
 
   task automatic expect_holds(longint holds_before, int added, string where);
@@ -862,7 +1067,69 @@
     for (int j = 0; j < 24; j++)
       send(line_address(711 + j / 8, 33 + 256 * (j % 8), 3), 0);
     wait_sent();
+    wait_quiet(20000);
+    fill_behind_waiting_fill();
     final_checks();
+  endtask
+
+  task automatic wait_fill_completion(logic [22:0] page, longint after);
+    int waited = 0;
+    while (!(last_fill_completion_page == page && last_fill_completion_cycle > after)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 2000)
+        fail($sformatf("fill race: FILL_READ of sb %0d page %0d did not complete", page[22:11], page[10:0]));
+    end
+  endtask
+
+  // A page installs while dram_cmd_ready is low, so its FILL waits in the DRAM FIFO, and a second page fills behind
+  // it. Each FILL must write its own page, so the first page's hit returns the first page's line.
+  task automatic fill_behind_waiting_fill();
+    logic [30:0] first = line_address(100, 5, 1);
+    logic [30:0] second = line_address(200, 7, 1);
+    int tag, first_tag, second_tag;
+    longint start;
+    flash_latency_min[FLASH_READ] = 4;
+    flash_latency_max[FLASH_READ] = 4;
+    flash_latency_min[FLASH_FILL_READ] = 4;
+    flash_latency_max[FLASH_FILL_READ] = 4;
+    completion_min = 0;
+    completion_max = 0;
+    reg_write_word(REG_PROMOTE, 32'd1);
+    dram_ready_force = 0;
+
+    // first page installed, its FILL held in the FIFO
+    start = cycle;
+    access(first, 0, tag);
+    wait_fill_completion(first[30:8], start);
+    wait_cycles(200);
+
+    // second page fills while the first FILL still waits
+    start = cycle;
+    access(second, 0, tag);
+    wait_fill_completion(second[30:8], start);
+    wait_cycles(40);
+    dram_ready_force = -1;
+    wait_quiet(20000);
+
+    // both pages hit, and the DRAM model checks the data of each
+    send({first[30:8], 8'd2}, 0);
+    send({second[30:8], 8'd2}, 0);
+    wait_sent();
+    first_tag = last_accept_tag - 1;
+    second_tag = last_accept_tag;
+    wait_quiet(20000);
+    if (request_dram[first_tag] == 0 || request_dram[second_tag] == 0)
+      fail($sformatf("fill race: reads of pages filled behind a waiting FILL got %s and %s",
+                     request_dram[first_tag] != 0 ? "a DRAM READ" : "no DRAM READ",
+                     request_dram[second_tag] != 0 ? "a DRAM READ" : "no DRAM READ"));
+    reg_write_word(REG_PROMOTE, 32'h0);
+    flash_latency_min[FLASH_READ] = 10;
+    flash_latency_max[FLASH_READ] = 60;
+    flash_latency_min[FLASH_FILL_READ] = 64;
+    flash_latency_max[FLASH_FILL_READ] = 64;
+    completion_min = 1;
+    completion_max = 1;
   endtask
 
   // The first install of every fill entry since power-on, with a write and then a read of the page presented once the
@@ -1424,6 +1691,20 @@
   endtask
 
   // ALL RESETS, FROM A RANDOM START
+  // With nothing retired or committed, both registers read 0 whatever their storage held before, and the pop
+  // removes nothing.
+  task automatic expect_superblock_fifos_empty(string when);
+    logic [31:0] value;
+    for (int i = 0; i < 2; i++) begin
+      reg_read_word(REG_RETIRED_POP, value);
+      if (value != 32'h0)
+        fail($sformatf("RETIRED_POP reads %08h %s with nothing retired, expected 0", value, when));
+    end
+    reg_read_word(REG_RELOC_COMMIT, value);
+    if (value != 32'h0)
+      fail($sformatf("RELOC_COMMIT reads %08h %s with nothing committed, expected 0", value, when));
+  endtask
+
   task automatic test_all_resets();
     int tag;
     logic [31:0] value;
@@ -1446,6 +1727,7 @@
     wait_sent();
     if (stat_expect[STAT_CPL_BEFORE_RUN] != 1)
       fail("all resets: completion waiting at power-on not counted before run");
+    expect_superblock_fifos_empty("after power-on");
     service_enable = 1'b1;
 
     // all three together in mid-traffic
@@ -1497,6 +1779,8 @@
       repeat (j) @(posedge mem_clk);
       core_reset(16);
       boot_after_reset(2, 0, 2);
+      if (j == 0)
+        expect_superblock_fifos_empty("after a core reset");
     end
     final_checks();
     all_entries_copying();
@@ -1658,6 +1942,140 @@
     wait_quiet(20000);
   endtask
 
+  // A fill's FILL_READ waits behind a READ held in the flash output register, and completions arrive on every fill
+  // ID. None of them has a command outstanding, so all are dropped and the fill installs later as usual. The DRAM
+  // port is held too, so that a wrong install shows first in the counters.
+  task automatic cpl_fill_read_waiting(int sb);
+    logic [31:0] unknown_before;
+    int tag;
+    read_statistic(STAT_UNKNOWN_CPL, unknown_before);
+    reg_write_word(REG_PROMOTE, 32'd1);
+    flash_ready_force = 0;
+    dram_ready_force = 0;
+    access(line_address(sb, 100, 0), 0, tag);
+    wait_cycles(30);
+    expect_status_field("fill entries with the flash port stalled", 16, 4, 1);
+    for (int index = 0; index < FILL_ENTRIES; index++)
+      inject_queue.push_back('{completion(8'h80 | index, 0, 14'h0), 1'b1});
+    wait_injected();
+    expect_statistic(STAT_UNKNOWN_CPL, longint'(unknown_before) + FILL_ENTRIES);
+    expect_dropped("completions of a FILL_READ that has not left");
+    flash_ready_force = -1;
+    dram_ready_force = -1;
+    wait_quiet(20000);
+    reg_write_word(REG_PROMOTE, 32'h0);
+    access(line_address(sb, 100, 9), 0, tag);
+    wait_read_done(tag, 2000);
+    if (request_dram[tag] == 0)
+      fail($sformatf("completions: page %0d of sb %0d not installed after its FILL_READ was sent", 100, sb));
+  endtask
+
+  // Four READs wait, the first in the flash output register and three inside the block. Completions on every
+  // tracker ID with each of their tags are all dropped, and the READs complete once the port is free.
+  task automatic cpl_reads_waiting(int sb);
+    logic [31:0] unknown_before;
+    int tags [4];
+    read_statistic(STAT_UNKNOWN_CPL, unknown_before);
+    flash_ready_force = 0;
+    for (int i = 0; i < 4; i++)
+      send(line_address(sb, 20 + i, 0), 0);
+    wait_sent();
+    for (int i = 0; i < 4; i++)
+      tags[i] = last_accept_tag - 3 + i;
+    wait_cycles(20);
+    for (int id = 0; id < TRACKER_ENTRIES; id++)
+      foreach (tags[i])
+        inject_queue.push_back('{completion(id, 0, 14'(tags[i])), 1'b1});
+    wait_injected();
+    expect_statistic(STAT_UNKNOWN_CPL, longint'(unknown_before) + 4 * TRACKER_ENTRIES);
+    expect_dropped("completions of READs that have not left");
+    flash_ready_force = -1;
+    wait_quiet(20000);
+  endtask
+
+  // A COPY completes while a host READ holds the flash output register, so the next COPY waits behind it. A
+  // completion on the entry's ID is dropped, and the waiting COPY leaves as the only one in flight.
+  task automatic cpl_copy_waiting(int sb);
+    logic [31:0] unknown_before;
+    int entry = reloc_entry_of(sb);
+    int waited = 0;
+    read_statistic(STAT_UNKNOWN_CPL, unknown_before);
+    do begin
+      @(posedge core_clk);
+      #(DRIVE / 2);
+      waited++;
+      if (waited > 2000)
+        fail($sformatf("completions: no COPY of superblock %0d seen", sb));
+    end while (!(reloc_inflight[entry] && id_issue_cycle[8'h40 | entry] == cycle));
+    flash_ready_force = 0;
+    send(line_address(3000, 12, 0), 0);
+    while (reloc_inflight[entry])
+      @(posedge core_clk);
+    wait_cycles(20);
+    inject_queue.push_back('{completion(8'h40 | entry, 0, 14'(reloc_new[entry])), 1'b1});
+    wait_injected();
+    expect_statistic(STAT_UNKNOWN_CPL, longint'(unknown_before) + 1);
+    expect_dropped("a completion of a COPY that has not left");
+    flash_ready_force = -1;
+    wait_cycles(200);
+  endtask
+
+  // A READ completes while the run bit is clear. The completion is taken, so a write of the page set running again
+  // is not held.
+  task automatic run_cleared_read(int sb);
+    logic [31:0] before_run;
+    logic [30:0] addr = line_address(sb, 66, 3);
+    int read_tag, write_tag, id, waited;
+    read_statistic(STAT_CPL_BEFORE_RUN, before_run);
+    slow_latency[page_key(map_phys[sb], 66)] = 400;
+    access(addr, 0, read_tag);
+    wait_cycles(20);
+    id = -1;
+    for (int i = 0; i < TRACKER_ENTRIES; i++)
+      if (id_outstanding[i] && id_command[i][47:34] == 14'(read_tag))
+        id = i;
+    if (id < 0)
+      fail("completions: READ before the run bit is cleared not found");
+    reg_write_word(REG_CONTROL, 32'h0);
+    waited = 0;
+    while (id_outstanding[id]) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 2000)
+        fail("completions: READ did not complete while the run bit was clear");
+    end
+    wait_cycles(8);
+    expect_statistic(STAT_CPL_BEFORE_RUN, longint'(before_run));
+    reg_write_word(REG_CONTROL, 32'h1);
+    release_slow(map_phys[sb], 66);
+    access(addr, 1, write_tag);
+    wait_cycles(40);
+    if (request_live[write_tag])
+      fail("completions: write held after its page's READ completed while the run bit was clear");
+    if (request_command_cycle[write_tag] - 1 - request_accept[write_tag] != 4)
+      fail($sformatf("completions: PROGRAM loaded %0d cycles after the write was accepted, expected 4",
+                     request_command_cycle[write_tag] - 1 - request_accept[write_tag]));
+  endtask
+
+  // The run bit is cleared for 1,500 cycles while a relocation copies. Engine work carries on, so its COPYs and
+  // their completions go on, also once the run bit is set again.
+  task automatic run_cleared_copy(int sb);
+    int entry = reloc_entry_of(sb);
+    int pointer;
+    reg_write_word(REG_CONTROL, 32'h0);
+    pointer = reloc_ptr[entry];
+    wait_cycles(1500);
+    if (reloc_ptr[entry] < pointer + 50)
+      fail($sformatf("completions: relocation of superblock %0d copied pages %0d to %0d in 1500 cycles with the run bit clear",
+                     sb, pointer, reloc_ptr[entry]));
+    reg_write_word(REG_CONTROL, 32'h1);
+    pointer = reloc_ptr[entry];
+    wait_cycles(1000);
+    if (reloc_ptr[entry] < pointer + 50)
+      fail($sformatf("completions: relocation of superblock %0d copied pages %0d to %0d in 1000 cycles after the run bit was set again",
+                     sb, pointer, reloc_ptr[entry]));
+  endtask
+
   task automatic test_completions();
     int tag, read_tag, write_tag, id, phys, sb;
     int unknown_ids [7] = '{8'h05, 8'h32, 8'h43, 8'h54, 8'h82, 8'h89, 8'hC0};
@@ -1790,7 +2208,28 @@
     focus_sb = 40;
     read_back_superblock(1520);
 
-    // core reset clears cpl_dropped
+    // completions for commands that have not left the flash port
+    cpl_fill_read_waiting(1550);
+    cpl_reads_waiting(1560);
+
+    // the run bit cleared with a READ outstanding
+    run_cleared_read(1540);
+
+    // one relocation copies through a cleared run bit and a stalled flash port
+    watchdog_ns = $realtime + 60000.0;
+    error_permille[FLASH_COPY] = 0;
+    flash_latency_min[FLASH_COPY] = 2;
+    flash_latency_max[FLASH_COPY] = 2;
+    completion_min = 0;
+    completion_max = 0;
+    push_spares(1);
+    trigger_relocation(1530, 4);
+    wait_pointer(1530, 10, 2000);
+    run_cleared_copy(1530);
+    cpl_copy_waiting(1530);
+    completion_max = 6;
+
+    // core reset clears cpl_dropped, and ends the relocation
     inject_queue.push_back('{completion(8'hC0, 0, 14'h0), 1'b1});
     wait_cycles(8);
     expect_status_field("cpl_dropped before a core reset", 4, 1, 1);
