@@ -73,8 +73,8 @@ reason = "a tester input that is static during a capture window, synchronized by
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_dram_fifo.rd_gray", "u_dram_fifo.u_wr_ptr_sync.d", "u_dram_fifo.deliver_ptr[5]", "u_regs.core_busy", "u_regs.core_done", "u_regs.request_level", "u_regs.core_running"]
-reason = "Gray-coded FIFO pointers, the register port's request and acknowledge levels, and its view of the core reset, each through a two-flop tsu_sync"
+from = ["u_dram_fifo.rd_gray", "u_dram_fifo.u_wr_ptr_sync.d", "u_dram_fifo.deliver_ptr[5]", "fifo_write_ptr[5]", "u_regs.core_busy", "u_regs.core_done", "u_regs.request_level", "u_regs.core_running"]
+reason = "Gray-coded FIFO pointers, whose top bits synthesis keeps in the binary pointers' flops (deliver_ptr[5], fifo_write_ptr[5]), the register port's request and acknowledge levels, and its view of the core reset, each through a two-flop tsu_sync"
 
 [[crossing]]
 scheme = "qualified"
