@@ -17,9 +17,9 @@ reg_clk      north  board management link           20 ns     asynchronous, repl
 scan_clk     north  tester                          10 ns     may be held low in functional mode
 ===========  =====  ==============================  ========  ======================================================
 
-Insertion from the ``core_clk`` and ``mem_clk`` pins to any flop is at most 350 ps at SS, with skew of at most 80 ps
-inside the block. The budget splits into 50 ps for the clock controller, 50 ps for the root gate and 250 ps of tree.
-Both slices have the same budget, and the top level balances them against the measured insertion below. There
+Insertion from the ``core_clk`` and ``mem_clk`` pins to any flop is budgeted at 350 ps at SS, with skew of at most
+80 ps inside the block. The budget splits into 50 ps for the clock controller, 50 ps for the root gate and 250 ps of
+tree. Both slices have the same budget, and the top level balances them against the measured insertion below. There
 are no generated clocks, and every crossing inside the block is synchronized, so the clocks need no phase
 relation.
 
@@ -29,29 +29,35 @@ middle of the core tree. In shift all three domains then run on ``scan_clk`` wit
 the scan and register ports without padding. The func and capture mem tree does not pass the delay cells.
 
 Insertion is the late rising arrival from the block pin to every register and macro clock pin, on the routed
-block with extracted parasitics and the constraints' derates (``make clock_report``, run ``signoff_fifth``).
-The clock controller's own flops sit ahead of the tree at about 27 ps (SS) and are left out of the minimum and
-the skew, since they exchange data only with the controller.
+block with extracted parasitics and the constraints' derates (``make clock_report``). The clock controller's own
+flops sit ahead of the tree at about 27 ps (SS) and are left out of the minimum and the skew, since they exchange
+data only with the controller. The hand-off views come from run ``signoff_seventh``, whose records give the SS
+figures of ``core_clk`` and ``mem_clk``. The other rows and the sink counts are still those of release 1.1 (run
+``signoff_fifth``).
 
-========  ======  =====  ===============  ===============  ========
-Clock     Corner  Sinks  Insertion min    Insertion max    Skew
-========  ======  =====  ===============  ===============  ========
-core_clk  SS      8198   280.7 ps         334.1 ps         53.4 ps
-core_clk  TT      8198   218.4 ps         254.5 ps         36.1 ps
-core_clk  FF      8198   186.2 ps         215.0 ps         28.8 ps
-mem_clk   SS      189    182.4 ps         203.2 ps         20.8 ps
-mem_clk   TT      189    136.6 ps         152.0 ps         15.4 ps
-mem_clk   FF      189    111.5 ps         124.7 ps         13.1 ps
-reg_clk   SS      82     305.7 ps         308.5 ps         2.9 ps
-reg_clk   TT      82     228.0 ps         230.9 ps         2.8 ps
-reg_clk   FF      82     184.6 ps         187.6 ps         2.9 ps
-========  ======  =====  ===============  ===============  ========
+========  ======  =====  ===============  ===============  ========  ===================
+Clock     Corner  Sinks  Insertion min    Insertion max    Skew      Run
+========  ======  =====  ===============  ===============  ========  ===================
+core_clk  SS      8198   333.1 ps         402.5 ps         69.4 ps   ``signoff_seventh``
+core_clk  TT      8198   218.4 ps         254.5 ps         36.1 ps   ``signoff_fifth``
+core_clk  FF      8198   186.2 ps         215.0 ps         28.8 ps   ``signoff_fifth``
+mem_clk   SS      189    171.2 ps         200.2 ps         29.1 ps   ``signoff_seventh``
+mem_clk   TT      189    136.6 ps         152.0 ps         15.4 ps   ``signoff_fifth``
+mem_clk   FF      189    111.5 ps         124.7 ps         13.1 ps   ``signoff_fifth``
+reg_clk   SS      82     305.7 ps         308.5 ps         2.9 ps    ``signoff_fifth``
+reg_clk   TT      82     228.0 ps         230.9 ps         2.8 ps    ``signoff_fifth``
+reg_clk   FF      82     184.6 ps         187.6 ps         2.9 ps    ``signoff_fifth``
+========  ======  =====  ===============  ===============  ========  ===================
+
+``core_clk`` misses the insertion budget in this build. Its latest register, a tracker entry, is reached at 402.5 ps,
+and 6,478 sinks lie over 350 ps, so release 1.3 is not released (signoff/pending). The skew of 69.4 ps meets its
+limit, and ``mem_clk`` meets both.
 
 The core_clk sinks include the 48 spare flops on the ungated branch. ``scan_clk`` insertion in shift is not in the
 table. With ``scan_en`` held at 1 the clock gates' SE input is constant, and OpenSTA then passes no rising edge
-through them, so only the 673 ungated and register-domain sinks get a figure (412.4 to 457.1 ps at SS, 255.2 to
-291.8 ps at FF). Sign-off times the gated registers in shift and reports a mean ``scan_clk`` arrival at the port
-registers of 404 ps at SS and 265 ps at FF.
+through them, so in run ``signoff_fifth`` only the 673 ungated and register-domain sinks got a figure (412.4 to
+457.1 ps at SS, 255.2 to 291.8 ps at FF). Sign-off times the gated registers in shift and reported a mean
+``scan_clk`` arrival at the port registers of 404 ps at SS and 265 ps at FF in that run.
 
 Resets are counted in clock cycles, and a synchronous reset needs edges, so every clock must run while its reset is
 asserted.
@@ -235,12 +241,17 @@ DRAM controller
 
 The DRAM controller reads commands from the FIFO output in order. It executes commands to one slot in that order, and
 a FILL writes the whole 16 KB page of the slot, lines ``slot*256`` to ``slot*256 + 255``, from the fill buffer entry
-named in bits 32:30. READ and WRITE carry the host tag for the data path.
+named in bits 32:30. READ and WRITE carry the host tag for the data path. The block does not reuse a fill buffer
+entry until the FILL of that index has been transferred, so the controller must have taken the page of a FILL from
+its fill buffer entry by the FILL's transfer on the DRAM port.
 
 The sequence number rises by one per command, modulo 1024, and restarts at 0 after a mem reset and after a core reset
 of the block. The controller checks parity and the sequence. A number that does not follow the previous one means
 lost commands, and the controller reports it. A restart at 0 after a reset is expected. The block's ``mem_rst_n``
 comes from the DRAM controller's own reset, so the two lose their queues together, and the block counts what it drops.
+
+At a core reset of the block alone, ``dram_cmd_valid`` falls without a transfer, at any point of the ``mem_clk``
+cycle. The controller treats that command as never sent.
 
 Test mode
 ---------
@@ -291,13 +302,13 @@ with the netlist to pattern generation.
 Chains are stitched by location after global placement and ordered again by clock leaf once the tree is
 built, so that consecutive flops mostly share a leaf buffer and a scan link needs little hold padding. The core
 flops are split into ten chains of equal length, and the mem and register chains each take all flops of their
-domain. The figures come from ``make scan_report`` on the final database of run ``signoff_fifth``.
+domain. The figures are those of run ``signoff_seventh``, the build that the hand-off views come from
+(``make scan_report`` on its final database).
 
 =====  ===============  =====  ======================
 Chain  Domain           Flops  Output after L edges
 =====  ===============  =====  ======================
-0-8    ``core_clk``     812    true
-9      ``core_clk``     811    inverted
+0-9    ``core_clk``     812    true
 10     ``mem_clk``      169    inverted
 11     register domain  76     true
 =====  ===============  =====  ======================
@@ -314,7 +325,7 @@ its position in the list predicts after each of the last 16 edges.
 Flops off the chains
 ~~~~~~~~~~~~~~~~~~~~
 
-``make scan_report`` (run ``signoff_fifth``) counts the flops of the routed database against ``scan_chains.txt`` and gives every flop off
+``make scan_report`` counts the flops of the routed database against ``scan_chains.txt`` and gives every flop off
 the chains a class, read from its connections and not from its name. A flop in no class fails the report.
 
 * Clock controller: clocked straight from ``core_clk`` or ``mem_clk``, ahead of the controller, so ``scan_clk``
@@ -322,16 +333,19 @@ the chains a class, read from its connections and not from its name. A flop in n
 * Reset synchronizer: its asynchronous clear comes from the reset ports alone, and ASAP7 has no scan flop with one.
 * Synchronizer first stage: captures from another domain and feeds a single flop of its own.
 
-=============================  =====
-Flops of the routed build      Count
-=============================  =====
-on the chains                  8,364
-clock controllers              20
-reset synchronizers            10
-synchronizer first stages      17
-spare flops                    48
-all                            8,459
-=============================  =====
+================================  =====
+Flops of run ``signoff_seventh``  Count
+================================  =====
+on the chains                     8,365
+clock controllers                 20
+reset synchronizers               10
+synchronizer first stages         17
+spare flops                       48
+all                               8,460
+================================  =====
+
+The records of run ``signoff_seventh`` give 95 flops off the chains. Their split between clock controllers and
+synchronizer first stages, 37 together, is taken from release 1.1 (run ``signoff_fifth``).
 
 One load at 100 MHz takes 812 shift cycles (8.12 us), and the unload of the previous pattern shares them.
 

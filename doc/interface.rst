@@ -79,7 +79,9 @@ The register port uses a 4-phase handshake.
 ``core_rst_n`` and, for addresses 0x010 to 0x028, the setting of STATUS.init_done. An access that finds
 ``core_rst_n`` asserted waits and is performed after the release, against the reset state. This holds also for an
 access whose ``reg_ack`` had not yet risen when the reset was asserted, even if the core side had already performed
-it.
+it. ``reg_ack`` is low from the assertion of ``core_rst_n`` until the fourth ``reg_clk`` edge after its release,
+also for an access acknowledged before the reset. Such an access is not performed again, and if ``reg_req`` is still
+high, ``reg_ack`` rises again.
 
 Commands per request
 --------------------
@@ -98,11 +100,12 @@ write       miss       flash PROGRAM (or PROGRAM_BOTH)                 none     
 reserved    any        none                                            none           unchanged
 ==========  =========  ==============================================  =============  ================
 
-The two commands of a write hit leave at P4 in the same cycle. With ``flash_cmd_ready`` high and no hold, a request
-accepted at edge n loads ``flash_cmd_valid`` or writes the DRAM FIFO at edge n+4. A write to a page with a fill entry
-that has not installed cancels that fill. A flash read whose new count is at or above a threshold may queue a
-relocation or a fill, as the Aveiro-TSU specification states in section Read counts and thresholds. Reserved opcodes
-are accepted, produce no command and are counted in ACCEPTED and RESERVED_OPCODES only.
+The two commands of a write hit leave at P4 in the same cycle. With ``flash_cmd_ready`` low the DRAM WRITE still
+enters the FIFO at P4, and the PROGRAM follows the flash commands ahead of it. With ``flash_cmd_ready`` high and no
+hold, a request accepted at edge n loads ``flash_cmd_valid`` or writes the DRAM FIFO at edge n+4. A write to a page
+with a fill entry that has not installed cancels that fill. A flash read whose new count is at or above a threshold
+may queue a relocation or a fill, as the Aveiro-TSU specification states in section Read counts and thresholds.
+Reserved opcodes are accepted, produce no command and are counted in ACCEPTED and RESERVED_OPCODES only.
 
 Flash commands
 --------------
@@ -143,8 +146,8 @@ Bits   Field
 0      even parity over bits 31:1
 =====  ===========================================================
 
-Every completion is accepted while ``flash_cpl_ready`` is high. The checks below apply in order, and the first that
-matches decides.
+Every completion is accepted while ``flash_cpl_ready`` is high. A command is outstanding from its transfer on the
+flash port until its completion. The checks below apply in order, and the first that matches decides.
 
 ==============  ==============  ===================================================================================
 Effect          Counted in      Condition
@@ -223,14 +226,14 @@ Address    Name               Access  Reset      Bits and side effects
 0x014      RETIRED_POP        R       0          A read pops the oldest entry and returns bit 31 valid, bit 30 erase
                                                  error and bits 12:0 physical superblock. When empty it reads 0 and
                                                  pops nothing.
-0x018      RELOC_COMMIT       R/W     0          A read returns the first COMMITTED entry in commit order, with bit 31 valid, bits
-                                                 27:16 logical superblock and bits 12:0 ``new``. A write (any data)
-                                                 acknowledges that entry, which then retires. Ignored when none is
-                                                 committed.
+0x018      RELOC_COMMIT       R/W     0          A read returns the first COMMITTED entry in commit order, with bit
+                                                 31 valid, bits 27:16 logical superblock and bits 12:0 ``new``. A
+                                                 write (any data) acknowledges that entry, which then retires. When
+                                                 none is committed a read returns 0 and a write is ignored.
 0x020      REMAP_INDEX        RW      0          Bits 11:0, logical superblock for REMAP_DATA and COUNT_DATA.
 0x024      REMAP_DATA         RW      identity   Read returns bits 12:0 of the remap entry at REMAP_INDEX. Write sets
-                                                 it to ``wdata[12:0]``. Two bubbles each.
-0x028      COUNT_DATA         R       0          Read count of superblock REMAP_INDEX in bits 15:0. Two bubbles.
+                                                 it to ``wdata[12:0]``. A read takes one bubble and a write two.
+0x028      COUNT_DATA         R       0          Read count of superblock REMAP_INDEX in bits 15:0. One bubble.
 0x040      statistics         R       0          Thirteen 32-bit counters up to 0x070, which wrap. Listed below.
 =========  =================  ======  =========  ==========================================================================
 
@@ -252,6 +255,8 @@ Address  Statistic         Counts
 0x070    HOLDS             requests that entered the hold queue, once each
 =======  ================  ==============================================================================================
 
+FLASH_READS, FLASH_PROGRAMS and DRAM_HITS count at the request's P3 decision.
+
 Where requests meet
 -------------------
 
@@ -263,8 +268,9 @@ Two timing rules settle most meetings.
 
 * The P3 decision of a request uses the tracker, relocation and fill tables as they stand in its P3 cycle. A
   completion transferred at edge k is captured, decoded and applied to the tables at edge k+3, so a request whose P3
-  cycle starts after that edge sees it, and an earlier one does not. Whether a request near that boundary is held
-  or not is free, because both outcomes keep the order below.
+  cycle starts at that edge or later sees it, and one whose P3 cycle starts at edge k+1 or earlier does not.
+  Whether a request whose P3 cycle starts at edge k+2 is held or not is free, because both outcomes keep the order
+  below.
 * Work done in bubbles (fill allocation, install, commit, register access to a macro) is seen by every request
   accepted after its bubbles and by none accepted before them.
 
@@ -325,14 +331,16 @@ entry freed                              READ new      PROGRAM new
 Commit and acknowledgement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The commit follows the completion of the COPY of page 2047 and takes four bubbles. It writes ``remap[sb] = new``,
-zeroes the count of ``sb``, and counts in RELOCATIONS. Routing does not change at the commit, because every page is
-already below the pointer, and the very next request uses ``new``. Reads of ``sb`` accepted before the bubbles are
-counted into the old count and lost with it. Reads accepted after the bubbles count from 0.
+The commit follows the completion of the COPY of page 2047 and takes two bubbles, one for the count word and one for
+the remap write. It writes ``remap[sb] = new``, zeroes the count of ``sb``, and counts in RELOCATIONS. Routing does
+not change at the commit, because every page is already below the pointer, and the very next request uses ``new``.
+Reads of ``sb`` accepted before the bubbles are counted into the old count and lost with it. Reads accepted after the
+bubbles count from 0.
 
-The acknowledgement (a write to RELOC_COMMIT) moves the first COMMITTED entry in commit order, which is the one that a read shows, to RETIRING. A write to ``sb`` decided
-before that is a PROGRAM_BOTH, and one decided after it is a PROGRAM to ``new``. Between the rise of ``reg_req`` and
-the rise of ``reg_ack`` the order is free, and both outcomes are correct.
+The acknowledgement (a write to RELOC_COMMIT) moves the first COMMITTED entry in commit order, which is the one that a
+read shows, to RETIRING. A write to ``sb`` decided before that is a PROGRAM_BOTH, and one decided after it is a
+PROGRAM to ``new``. Between the rise of ``reg_req`` and the rise of ``reg_ack`` the order is free, and both outcomes
+are correct.
 
 Fill
 ~~~~
@@ -347,12 +355,12 @@ install (way written, FILL into the FIFO)      a write to the page cancels the f
 =============================================  =====================================  =====================================
 
 * A write to the page before the install cancels the fill. If the FILL_READ has not left, it is never sent and the
-  entry frees at once. If it is outstanding, the entry frees at its completion. No FILL is sent, the victim way stays
-  invalid, and the write goes to flash only.
+  entry frees at once. If it is outstanding, the entry frees at its completion. If it has completed, the entry frees
+  at the cancel. No FILL is sent, the victim way stays invalid, and the write goes to flash only.
 * A read of the page while the fill entry exists never queues a second fill.
 * Every fill ends exactly once, counted in FILLS_INSTALLED or in FILLS_CANCELLED.
-* A superblock with a relocation entry gets no new fill. A fill queued before the relocation reads ``old``, and the
-  erase waits for it.
+* A superblock with a relocation entry gets no new fill. A fill queued before the relocation, or by the read that
+  queues it, reads ``old``, and the erase waits for it.
 
 Read counts
 ~~~~~~~~~~~
@@ -362,15 +370,18 @@ together the reads come. That holds for back-to-back reads of one superblock and
 word (same ``sb[11:4]`` and ``sb[1:0]``), because the lookup takes the word through the bypass from the updates in
 flight and the write buffer. Each read compares its own new count with the thresholds, and reads that cross together
 queue one relocation for the superblock and at most one fill for each page. COUNT_DATA returns the count including
-every read accepted before its bubbles.
+every read accepted before its bubble.
 
 Completions against requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A completion transferred at edge k releases its tracker entry at edge k+3. A write to that page decided after the
 release is not held by it. A write decided before is held, and this completion releases it. That includes a write
-whose P3 decision falls in the cycle of the release and which enters the queue at the same edge. COPY completions release writes held at the pointer in the same way. An ID is reused only after its
-completion, so within a run no late completion can meet a new command.
+whose P3 decision falls in the cycle of the release and which enters the queue at the same edge. COPY completions
+release writes held at the pointer in the same way. An ERASE completion transferred at edge k frees its relocation
+entry at edge k+3, so that requests from then on route by the remap entry alone, and a read whose P3 cycle starts at
+edge k+7 or later can take that entry again. An ID is reused only after its completion, so within a run no late
+completion can meet a new command.
 
 Register access against traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,7 +390,7 @@ Register access against traffic
   and those accepted after use the new one. A REMAP_DATA read returns the entry as left by every earlier write and
   commit. For a superblock with a relocation entry the written value is used only once the entry has freed, and a
   commit overwrites it.
-* COUNT_DATA reads in its bubbles, as described under Read counts.
+* COUNT_DATA reads in its bubble, as described under Read counts.
 * CONTROL, the thresholds, SPARE_PUSH, RETIRED_POP, RELOC_COMMIT and the STATUS W1C bits take effect at one
   ``core_clk`` edge between the rise of ``reg_req`` and the rise of ``reg_ack``. The order against requests in that
   window is free.
@@ -472,6 +483,7 @@ The mem blackout starts when the core side sees the mem reset, two or three ``co
 falls, and ends at most 272 ``core_clk`` cycles after ``mem_rst_n`` rises. STATUS.mem_blackout is 1 meanwhile.
 
 * Every lookup counts as a miss, so reads go to flash and writes produce flash commands only.
-* No fill is allocated or installed. A FILL_READ that completes is cancelled.
+* No fill is allocated or installed. A fill in flight when the blackout starts is cancelled, even if its FILL_READ
+  completes after the blackout has ended.
 * ``host_req_ready`` stays high, and the latency rule holds.
 * When the blackout ends the whole directory is invalid, and hits return as new fills install.

@@ -119,9 +119,9 @@ request never waits for a resource. Work that needs a macro port or a flash slot
 the port instead, by dropping the registered ``host_req_ready`` one cycle ahead. ``host_req_ready`` is low:
 
 * while ``core_rst_n`` is asserted (forced low asynchronously), and until init is done and the run bit is set,
-* for one cycle per scheduled bubble: fill allocation and fill install (2 consecutive each), commit (4), register
-  access to a remap or count macro (2), a forced engine slot (1), a hold-queue release (1), and a count write buffer
-  at its high-water mark (1 per drained word),
+* for one cycle per scheduled bubble: fill allocation and fill install (2 consecutive each), commit (2, its count
+  word and its remap write), a REMAP_DATA write (2), a REMAP_DATA or COUNT_DATA read (1), a forced engine slot (1), a
+  hold-queue release (1), and a count write buffer at its high-water mark (1 per drained word),
 * while the free tracker entries, free hold-queue entries or free FIFO slots do not cover the requests in flight plus
   one,
 * while the flash output register is full and ``flash_cmd_ready`` is low.
@@ -143,9 +143,9 @@ drains through a bubble.
 The new count of each flash read is compared with ``DISTURB_THRESHOLD`` and ``PROMOTE_THRESHOLD``. At or above the
 disturb threshold the superblock gets a relocation entry, if it has none and one is free. A full table only delays the
 relocation, because the next read at or above the threshold tries again. At or above the promotion threshold, a read
-that missed the directory queues a fill of its page, if the superblock has no relocation entry, the page has no fill
-entry and a fill entry is free. A threshold of 0 disables its action, so nothing is queued until firmware programs the
-thresholds.
+that missed the directory queues a fill of its page, if the superblock had no relocation entry before this read (so
+one read that crosses both thresholds queues both), the page has no fill entry and a fill entry is free. A threshold
+of 0 disables its action, so nothing is queued until firmware programs the thresholds.
 
 Relocation
 ----------
@@ -161,7 +161,7 @@ COPYING    One COPY in flight per entry, page ``ptr`` from ``old`` to ``new``, i
            2047 in order. A successful completion advances ``ptr``, an error completion copies the same page again.
            A single COPY in flight keeps the pointer exact even though the flash controller may complete copies out
            of order.
-COMMITTED  Entered after page 2047. The commit writes ``remap[sb] = new`` and zeroes the count of ``sb`` in four
+COMMITTED  Entered after page 2047. The commit writes ``remap[sb] = new`` and zeroes the count of ``sb`` in two
            bubbles. The old superblock is kept, and writes go to both locations, until firmware has read
            RELOC_COMMIT, recorded the mapping and acknowledged it.
 RETIRING   Waits until no tracker entry and no fill entry reads ``old`` and the retired FIFO has room, then issues
@@ -182,8 +182,13 @@ state. At allocation the victim is an invalid way of the set that no other fill 
 way after a global round-robin pointer. The victim is invalidated at once (directory read-modify-write, two bubbles),
 and FILL_READ then issues in an engine slot. When it completes without error, and no write to the page has cancelled
 the fill, the install writes the way with the page's tag (two more bubbles), and the DRAM FILL command is written into
-the FIFO by the same slot. The entry stays until the install has passed P3, so a request in flight whose page matches
-it is treated as a hit on the installed way. No fill is queued for a superblock that has a relocation entry.
+the FIFO by the same slot. Allocations and installs take the directory one at a time, lowest fill entry first, so an
+install can wait while lower entries allocate and install. The entry keeps its page until the install has passed P3,
+so a request in flight whose page matches it is treated as a hit on the installed way. It then stays in use, with no
+page, until its FILL has been transferred on the DRAM port, because the DRAM controller copies the page from the fill
+buffer entry of that index. The entry notes the FIFO position of its FILL and frees once the read pointer, as
+synchronized back into ``core_clk``, has passed it. With ``dram_cmd_ready`` held low the eight entries can all wait
+this way, and no fill is queued meanwhile. A mem blackout frees them, since the FIFO loses their FILLs.
 
 Hold queue
 ----------
@@ -199,11 +204,11 @@ request is held if:
 
 Reserved opcodes are never held. Each entry records what it waits for: a tracker entry, a relocation entry's COPY, or
 the older entry of its page. When that event occurs the entry becomes ready, and ready entries are released oldest
-first, one at a time, through a bubble in which the request re-enters P0. It then goes through every lookup again, so
+first, each through a bubble in which the request re-enters P0. It then goes through every lookup again, so
 its directory and remap results are fresh. The entry stays valid, and visible to the page compares, until the request
 passes P3 without a hazard. If it meets a hazard again it stays held with the new cause recorded. An event in the cycle
-in which the entry is written still counts, so no release is missed. The next release is scheduled once the previous
-one has passed P3. Because ``host_req_ready`` drops while the free entries do not cover the requests in flight plus
+in which the entry is written still counts, so no release is missed. Entries of different pages can be released in
+consecutive cycles. Because ``host_req_ready`` drops while the free entries do not cover the requests in flight plus
 one, a request reaching P3 always finds room.
 
 Completions
@@ -225,7 +230,7 @@ Firmware reaches the block through a 4-phase request and acknowledge port on ``r
 * the disturb and promotion thresholds,
 * SPARE_PUSH and RETIRED_POP for the superblock FIFOs,
 * RELOC_COMMIT, which shows the oldest committed relocation and takes its acknowledgement,
-* REMAP_INDEX with REMAP_DATA and COUNT_DATA for indirect access to the remap and count macros (two bubbles each),
+* REMAP_INDEX with REMAP_DATA and COUNT_DATA for indirect access to the remap and count macros,
 * thirteen 32-bit statistics that wrap.
 
 Addresses, bits, reset values and side effects are in the Aveiro-TSU interface document, section Registers.
@@ -273,10 +278,17 @@ two-flop synchronizer, which needs at least three ``core_clk`` cycles (4 ``mem_c
 (12.8 ``core_clk`` cycles) leave a factor of three. For ``reg_rst_n`` the handshake flops need one edge and the
 acknowledge synchronizer two more, against four.
 
-The register port sees a core reset through its own reset synchronizer in ``reg_clk``. An access whose ``reg_ack``
-has not risen when the core reset starts is withdrawn from the core side and raised again once the core side is out
-of reset and idle, so it is performed against the reset state. A done that was still in the acknowledge synchronizer
-is ignored, because the reset has undone its access. An access acknowledged before the reset is not performed again.
+The register port sees a core reset through its own reset synchronizer in ``reg_clk``. That synchronizer asserts
+asynchronously, so the port's state machine takes the reset from a copy delayed by a two-flop synchronizer, and every
+flop of the port decides on the same edge. A second reset synchronizer on the same signal holds ``reg_ack`` low from
+the assertion until the delayed copy has released. An access whose ``reg_ack`` has not risen when the core reset
+starts is withdrawn from the core side and raised again once the core side is out of reset and idle, so it is
+performed against the reset state. This includes an acknowledge raised in the two edges before the port sees the
+reset, which the host never sees. A done that was still in the acknowledge synchronizer is ignored, because the reset
+has undone its access. An access acknowledged before the reset is not performed again. After a core reset the core
+side takes no request until the port has seen the reset and its release. In the same way the first cycle of a
+register reset is found on a synchronized copy of the reset, and a request counts as held through the reset only if
+it was high at every edge since the reset reached the port.
 
 Resets may come in any order and overlap. While ``core_rst_n`` is asserted the block behaves as under a core reset
 alone, and nothing is counted, because the statistics are cleared. When ``mem_rst_n`` outlasts the core reset, init
@@ -379,8 +391,7 @@ load, and its hold muxes go.
   only with its enable, so the gate passes the reset edge exactly when the RTL loads the register. On 56 engine
   gates the synchronized core reset, which asserts asynchronously, closes the enable, so the edge at which a reset
   starts can reach those registers as a short pulse. Their entries are invalid from that edge on and are loaded
-  again before they are used. A RELOC_COMMIT read can show such an entry's fields only with bit 31 clear, where the
-  interface gives them no meaning.
+  again before they are used.
 
 The release 1.3 synthesis has 178 register gates in front of 6,110 of the 8,412 flops. Most of them serve one
 table entry or one buffered word, which loads a few times in a thousand cycles.
@@ -608,12 +619,12 @@ The sustained workload must accept at least 980 requests per 1,000 cycles. We sh
 Cause                             Bubbles each  Events per 1,000 cycles                            Bubbles
 ================================  ============  =================================================  =======
 fill allocation and install       4             2                                                  8
-commit                            4             0.25 (a relocation needs 2,048 COPY round trips)   1
-register access to a macro        2             1                                                  2
+commit                            2             0.25 (a relocation needs 2,048 COPY round trips)   0.5
+register access to a macro        1 or 2        1                                                  2
 hold-queue release                1             4                                                  4
 count write buffer drain          1             2                                                  2
 forced engine slot                1             0 with a free slot every 64 cycles (at most 16)    0
-total                                                                                              17
+total                                                                                              16.5
 ================================  ============  =================================================  =======
 
 Power and IR drop

@@ -2,11 +2,40 @@ Aveiro-TSU release notes
 ========================
 
 Releases 1.1 and 1.2 are rebuilt and signed off by ``make signoff`` at commit ``9088bb4``, the last commit that
-carries the release 1.2 ECO (``eco/``, ``signoff/aveiro_tsu_eco1.toml``, ``views/eco1/``). Commit ``97bc7cc`` folds
-the ECO's RTL change into ``rtl/tsu_regs.sv`` and retires the ECO for the all-layer build of release 1.3.
+carries the release 1.2 ECO in the build (``eco/``, ``signoff/aveiro_tsu_eco1.toml``, ``views/eco1/``). Commit
+``97bc7cc`` folds the ECO's RTL change into ``rtl/tsu_regs.sv`` for the all-layer builds since release 1.3. The
+ECO's scripts and patches stay in ``eco/`` as a record, outside the build and CI, and run at ``9088bb4``.
 
-Release 1.3 (in progress)
+Release 1.4 (in progress)
 -------------------------
+
+Release 1.4 repairs seven functional faults and two reset crossings that release 1.3 shows at its ports, and is laid
+out again as one all-layer build. Ports, outline, macros, clocks, the flow and every target stay as they are.
+
+Changes
+~~~~~~~
+
+* Fill indices: a fill entry stays in use until its FILL has been transferred on the DRAM port, so a new fill can no
+  longer overwrite the fill buffer entry that a waiting FILL copies (doc/integration.rst, DRAM controller).
+* Run bit: completions are dropped into CPL_BEFORE_RUN only until the run bit is first set after a core reset.
+  Clearing run later no longer drops completions, so reads release their tracker entries and relocations go on.
+* Relocation hits: a request drops the relocation entry that frees while it is in P1 to P3, and never combines the
+  fields of two entries. A read that crossed the disturb threshold as its superblock's entry freed sent later writes
+  to unrelated superblocks (doc/interface.rst, Where requests meet).
+* Outstanding commands: a READ, COPY, ERASE or FILL_READ takes a completion only once it has been transferred on the
+  flash port. A completion for a command that still waits in the output register or behind it is dropped into
+  UNKNOWN_CPL.
+* Spare order: spares go to QUEUED relocation entries in the order they were queued, not by table index.
+* RETIRED_POP and RELOC_COMMIT read 0 when empty, also after power-up and after a core reset.
+* Register port: the port takes the core reset and the register reset from synchronized copies, so no decision
+  rests on a reset assertion that reaches several flops at once. ``reg_ack`` is low from a core reset's assertion
+  until the port has seen its release (doc/interface.rst, Handshakes, and RF-3 in doc/design_review.rst).
+* Sign-off configuration: the reset crossing waivers name exactly the flops that their reasons describe.
+* Testbench: one test for each functional fault, each seen failing on release 1.3 (tb/, listed in
+  runs/signoff_eighth.rst).
+
+Release 1.3 (not released)
+--------------------------
 
 Release 1.3 is a new all-layer build of ``aveiro_tsu`` with the function of release 1.2, which gives back the power
 and area that release 1.1 spent on its hold margin and on ungated registers. The outline, pins, macros, clocks and
