@@ -1,0 +1,66 @@
+Sign-off, eighth run: first build of release 1.4 (stopped in the ECO stage)
+==========================================================================
+
+A clean clone of commit ``8598740``, the repaired RTL of release 1.4, was built in an empty build folder by ``make
+views FLOW_THREADS=8``. The flow scripts, constraints and settings are those of run signoff_seventh. The run was
+stopped at the end of the working session in the routed ECO stage, during its shift pass, so no final database,
+GDS, views, sign-off or own check on the layout exists from it. The checks below that need a routed database took
+the recovered database in its place.
+
+Flow
+----
+
+=============  =========  ===========================================================================
+Stage          Time       Result
+=============  =========  ===========================================================================
+synthesis      79 s       37,094 cells, 8,630 flops (8,412 in release 1.3), 185 clock gates
+placement      589 s      check_floorplan PASS, ``signoff run --early`` 5 groups PASS
+tree           565 s      178 register gates, 392 buffers below gates, 198 slew cuts, 20 gate moves,
+                          2,303 leaf delay cells; latest register 412.2 ps at the tree stage's estimate
+tree repair    276 s      615 hold buffers, setup +17.1 ps SS, hold +3.7 ps FF
+test modes     232 s      10 hold buffers
+global route   341 s      89 hold buffers, 58 repair buffers, no overflow; setup +20.3 ps SS, hold +8.0 ps FF
+detailed       5,375 s    0 violations (58,342 after the first pass)
+recovery       622 s      2,775 swaps to a slower flavour kept, 10,575 given back; setup -1.1 ps SS,
+                          hold +2.3 ps FF
+ECO, func      about 40   5 hold buffers, 1 slew buffer, 2 cells resized, 116 nets routed again
+               min
+ECO, shift     stopped    101 hold buffers for -3.0 ps at FF; its detailed route did not finish
+=============  =========  ===========================================================================
+
+Detailed routing took 2.8 times as long as in run signoff_seventh (1,925 s), with 945 more synthesized cells and 218
+more flops on the same outline, and each routed ECO pass took about 40 minutes. The cause was not looked into.
+
+The tree stage reports the same core_clk insertion as release 1.3 (382 to 412 ps at its estimate against the 350 ps
+budget), and the leaf balance needed 2,303 delay cells against 1,281. That is the known miss of signoff/pending,
+which this run does not change.
+
+Checks on this build
+--------------------
+
+* Crossings: with the recovered database standing in for the final one, the check first failed on one unlisted
+  crossing, ``fifo_write_ptr[5]`` to ``u_dram_fifo.u_wr_ptr_sync.meta[5]``. The fill unit now reads the write
+  pointer, so synthesis keeps the Gray pointer's top bit in the binary pointer's flop. With that flop listed
+  (``db22d15``) the check passed 12 of 12. Structure 7 of 7 and equivalence 6 of 6 passed on the same pair.
+* ``scripts/scan_report.py`` on the placed database: PASS with 8,578 flops on 12 chains and 100 off them
+  (20 clock controller, 12 reset synchronizer, 48 spare, 20 synchronizer first stage) after the report learned the
+  register port's stretched reset synchronizer and the first stages that sample a reset synchronizer (``46a8b58``).
+  The previous script failed on four flops.
+* ``scripts/idle_probe`` on the synthesis: it first stopped on the missing Gray flop, then failed two checks in the
+  mem_reset run, where four FIFO writes took the pointer from 63 to 0 within 32 cycles of a reset. After the fix of
+  ``bc66d36``: PASS, 26 checks. Mutant 20 still fails it.
+* Function (``signoff run --only design,bench,coverage,mutants``): bench 18 of 18 items, coverage 3 of 3, mutants
+  27 of 30 and 18 of 20. The survivors are 5 (a new one: in ``tsu_fill``, the index compare of the transfer notice
+  during a mem blackout stuck at 1), 11 and 20, and 95 and 105 among the control mutants.
+* ``scripts/reset_xcheck``, ``scripts/occ_sim`` and the reference model's tests pass.
+
+Not run
+-------
+
+The capture ECO pass, the final stage, GDS, views, sign-off, the own checks on the layout and the DRC draws. The
+hand-off views stay those of run signoff_seventh (release 1.3).
+
+The picture shows the routed database after recovery (``flow/layout_dump.py`` and ``flow/layout_render.py`` on
+``11_recover.odb``), coloured by unit as in run signoff_seventh.
+
+.. image:: signoff_eighth.png

@@ -16,18 +16,60 @@ names.
 
 ## Status
 
-Main carries release 1.3, an all-layer build with the function of release 1.2 that gives back power and area
-(doc/release_notes.rst). It is **not released**: two own checks miss their targets (core_clk insertion and the idle
-ratio, signoff/pending). Its second build, run `signoff_seventh` (runs/signoff_seventh.rst), is one uninterrupted
-`make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit `682e515` in an empty build folder. Every sign-off
-check passed there except `rebuilt`, whose committed views were still release 1.1's, and two pending rows that the
-run no longer needed. Commit `7984a5a` carries that build's views and the cleared pending list. `make signoff` at
-that commit, in a clone whose build folder was a copy of run signoff_seventh's (every flow stage up to date by its
-content stamp), gave **SIGNOFF PASS** with 29 groups passing (`rebuilt` 7 of 7). Its own checks pass except the
-two misses above, so `signoff run --release` was not run.
+Main carries release 1.4, the RTL of release 1.3 with seven functional faults and two reset crossings of the
+register port repaired (doc/release_notes.rst). It is **not laid out yet**: its first build, run `signoff_eighth`
+(runs/signoff_eighth.rst) from a clean clone of commit `8598740`, routed with no violation and stopped in its routed
+ECO stage, so neither sign-off nor the own checks on the layout have run for it. What was measured on the repaired
+RTL and that build:
 
-Releases 1.1 and 1.2 are rebuilt and signed off by `make signoff` at commit `9088bb4`, the last commit that carries
-the release 1.2 ECO.
+| check | release 1.4 | run or commit |
+|---|---|---|
+| bench, 12 runs with one new test per repaired fault | 18 of 18 items; each new test fails on release 1.3 | `signoff run --only design,bench` at `5d1ff8f` |
+| coverage, mutants | 3 of 3; 27 of 30 and 18 of 20 (survivors 5, 11, 20; 95, 105) | `signoff run --only coverage` and `--only mutants` at `5d1ff8f` |
+| crossings, structure, equivalence | 12 of 12, 7 of 7, 6 of 6, with the recovered database in place of the final one | signoff_eighth, waivers of `db22d15` |
+| early sign-off, floorplan check, scan report | pass on the placed database (8,578 flops on 12 chains) | signoff_eighth |
+| idle probe, reset simulation, clock-controller simulation, reference model | pass | `bc66d36` |
+| cells | 37,094 synthesized, 8,630 flops | signoff_eighth |
+| routing | global route without overflow, detailed route 0 violations | signoff_eighth |
+
+Release 1.4 open items and weaknesses:
+
+* The layout of release 1.4 is not finished: the routed ECO, GDS, views, sign-off, own checks on the layout and DRC
+  draws remain. Detailed routing took 5,375 s against 1,925 s in run signoff_seventh, for a cause not yet found.
+* The register port's reset race (an asynchronous reset assertion taken as data by several flops) has no check that
+  fails on release 1.3. A zero-delay simulation cannot show it, and sign-off's crossing check does not judge
+  reset-domain crossings, so it passes on release 1.3 with the narrowed waivers as well. The repair is held by the
+  port retry sweep of `test=core_reset`, which fails if any part of it is left out. A reset asserted within a
+  flop's setup and clock-to-output time of the edge at which `reg_ack` rises can still let the acknowledge gate and
+  the port's synchronized decision disagree.
+* Mutant 5 (the fill unit's transfer notice taken for every entry during a mem blackout) survives and needs a
+  better test.
+* The test of the relocation entry freed under a read fails on release 1.3 only when the read is accepted at the
+  edge of the ERASE completion; the other offsets of its sweep pass on both. A randomized version of that case
+  found nothing on release 1.3 and was not kept. The RETIRED_POP read after the FIFO has been emptied by pops is
+  checked only by the firmware helpers, and was not seen failing on its own.
+* The testbench model trusts that a DRAM WRITE whose PROGRAM left more than 64 cycles before a core reset has left
+  the FIFO, and the run-bit test of a relocation ends at a core reset before the commit.
+* The bench runs take 66 s together under load, over the 40 s that sign-off advises for its gate-level and mutant
+  repeats.
+* The idle probe counts a FIFO write that takes the pointer from 63 to 0 as an advance even within 32 cycles of a
+  reset, so a stray write at the very edge of a reset's pointer clear would not be seen.
+
+The hand-off views in views/ are still those of release 1.3, from run `signoff_seventh`, and release 1.3 is not
+released: besides its two own-check misses it has the faults that release 1.4 repairs. The rest of this section
+describes release 1.3.
+
+Release 1.3 is an all-layer build with the function of release 1.2 that gives back power and area. Two own checks
+miss their targets (core_clk insertion and the idle ratio, signoff/pending). Its second build, run `signoff_seventh`
+(runs/signoff_seventh.rst), is one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
+`682e515` in an empty build folder. Every sign-off check passed there except `rebuilt`, whose committed views were
+still release 1.1's, and two pending rows that the run no longer needed. Commit `7984a5a` carries that build's views
+and the cleared pending list. `make signoff` at that commit, in a clone whose build folder was a copy of run
+signoff_seventh's (every flow stage up to date by its content stamp), gave **SIGNOFF PASS** with 29 groups passing
+(`rebuilt` 7 of 7). Its own checks pass except the two misses above, so `signoff run --release` was not run.
+
+Releases 1.1 and 1.2 are rebuilt and signed off by `make signoff` at commit `9088bb4`, the last commit that builds
+the release 1.2 ECO. The ECO's scripts and patches stay in eco/ as a record, outside the build and CI.
 
 | target | specification | release 1.1 | release 1.3, run signoff_sixth (`d0b5a39`) | release 1.3, run signoff_seventh (`682e515`) |
 |---|---|---|---|---|
@@ -68,7 +110,7 @@ insertion (runs/clock_slew_trials.rst).
 ### Releases 1.1 and 1.2
 
 STATUS bit 4, cpl_dropped, which release 1.2 added as a metal-only ECO, is now part of `rtl/tsu_regs.sv`, and the
-ECO's scripts and configuration are retired. The figures below are those of releases 1.1 and 1.2, from the runs
+ECO's scripts and configuration are kept in eco/ (eco/README.md), where they run at commit `9088bb4`. The figures below are those of releases 1.1 and 1.2, from the runs
 named in each row.
 
 | design | release | configuration | verdict | run and commit |
