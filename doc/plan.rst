@@ -196,8 +196,8 @@ Hold queue
 Ordering hazards divert a request at P3 into an 8-entry hold queue, so one held page never stalls other traffic. A
 request is held if:
 
-* it is a write, and a tracker entry holds an outstanding READ of the same page at a physical superblock that the
-  write programs (either of the two for PROGRAM_BOTH),
+* it is a write, and a tracker entry holds a READ of the same page that has not completed, at a physical superblock
+  that the write programs (either of the two for PROGRAM_BOTH),
 * it is a write to the copy pointer's page while that COPY is in flight,
 * its page number matches a hold-queue entry, so it joins behind and one page keeps its order,
 * it matches a request ahead of it in P1 to P3 that is going to the hold queue.
@@ -216,8 +216,9 @@ Completions
 
 Every READ, COPY, ERASE and FILL_READ carries an 8-bit command ID ``{class[1:0], index[5:0]}``: class 0 for a tracker
 entry, 1 for a relocation entry, 2 for a fill entry. The completion returns the ID and an echo of the command's tag
-field, and both are checked before the completion acts. Completions that arrive after a core reset and before the run
-bit is set are dropped, because their IDs may already belong to new entries. The formats and the rules per class are
+field, and both are checked before the completion acts. An entry takes a completion only once its command has been
+transferred on the flash port. Completions that arrive after a core reset and before the run bit is first set are
+dropped, because their IDs may already belong to new entries. The formats and the rules per class are
 in the Aveiro-TSU interface document, sections Flash commands and Flash completions.
 
 Registers
