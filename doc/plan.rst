@@ -394,7 +394,7 @@ load, and its hold muxes go.
   starts can reach those registers as a short pulse. Their entries are invalid from that edge on and are loaded
   again before they are used.
 
-The release 1.3 synthesis has 178 register gates in front of 6,110 of the 8,412 flops. Most of them serve one
+The release 1.4 synthesis has 178 register gates in front of 6,110 of the 8,630 flops. Most of them serve one
 table entry or one buffered word, which loads a few times in a thousand cycles.
 
 ====================================================  =====  =============  =================
@@ -420,10 +420,10 @@ chains are stitched by location. There are twelve chains: ten in ``core_clk``, o
 register domain. No chain mixes core and mem flops. No chain ends on a synchronizer's first stage, so the chain output
 never samples a flop that may have gone metastable in capture. The clock controllers' state stays off the chains.
 ``scan_out[i]`` is ANDed with ``scan_mode``, so it is 0 in ``func``. At ``OUTSTANDING_DEPTH`` 39 the scan swap
-of release 1.3 turns 8,365 of the 8,412 flops into scan flops. The 37 clock-controller and synchronizer first-stage flops stay off
-the chains, and so do the ten reset synchronizer flops, which have an asynchronous clear and no scan twin. The ten
-core chains hold 812 flops each, the ``mem_clk`` chain 169 and the register chain 76 (doc/integration.rst
-gives the order and inversion rules).
+of release 1.4 turns 8,578 of the 8,630 flops into scan flops. The 40 clock-controller and synchronizer
+first-stage flops stay off the chains, and so do the twelve reset synchronizer flops, which have an asynchronous
+clear and no scan twin. The ten core chains hold 832 or 833 flops, the ``mem_clk`` chain 169 and the register chain
+82 (doc/integration.rst gives the order and inversion rules).
 
 Sizes and margins
 -----------------
