@@ -28,8 +28,10 @@ ECO, func      about 40   5 hold buffers, 1 slew buffer, 2 cells resized, 116 ne
 ECO, shift     stopped    101 hold buffers for -3.0 ps at FF; its detailed route did not finish
 =============  =========  ===========================================================================
 
-Detailed routing took 2.8 times as long as in run signoff_seventh (1,925 s), with 945 more synthesized cells and 218
-more flops on the same outline, and each routed ECO pass took about 40 minutes. The cause was not looked into.
+Detailed routing took 2.8 times as long as in run signoff_seventh (1,925 s), and so did every other stage that both
+runs timed: the tree 565 s against 198, its repair 276 against 90, global route 341 against 123. The design grew by
+945 synthesized cells and 218 flops only, so the machine (a 2.0 GHz Xeon, shared with simulations of the same
+session) is the likely cause rather than the layout. Each routed ECO pass took about 40 minutes.
 
 The tree stage reports the same core_clk insertion as release 1.3 (382 to 412 ps at its estimate against the 350 ps
 budget), and the leaf balance needed 2,303 delay cells against 1,281. That is the known miss of signoff/pending,

@@ -35,7 +35,8 @@ RTL and that build:
 Release 1.4 open items and weaknesses:
 
 * The layout of release 1.4 is not finished: the routed ECO, GDS, views, sign-off, own checks on the layout and DRC
-  draws remain. Detailed routing took 5,375 s against 1,925 s in run signoff_seventh, for a cause not yet found.
+  draws remain. Every stage of run signoff_eighth took about 2.8 times as long as in run signoff_seventh
+  (detailed routing 5,375 s against 1,925 s), most likely because of the machine, since the design grew little.
 * The register port's reset race (an asynchronous reset assertion taken as data by several flops) has no check that
   fails on release 1.3. A zero-delay simulation cannot show it, and sign-off's crossing check does not judge
   reset-domain crossings, so it passes on release 1.3 with the narrowed waivers as well. The repair is held by the
