@@ -24,8 +24,8 @@ RTL and that build:
 
 | check | release 1.4 | run or commit |
 |---|---|---|
-| bench, 12 runs with one new test per repaired fault | 18 of 18 items; each new test fails on release 1.3 | `signoff run --only design,bench` at `5d1ff8f` |
-| coverage, mutants | 3 of 3; 27 of 30 and 18 of 20 (survivors 5, 11, 20; 95, 105) | `signoff run --only coverage` and `--only mutants` at `5d1ff8f` |
+| bench, 12 runs with one new test per repaired fault | 18 of 18 items; each new test fails on release 1.3 | `.ci/run` on a fresh clone of `4869208` |
+| coverage, mutants | 3 of 3 (lines 100%, branches 99.4%); 27 of 30 and 18 of 20 (survivors 5, 11, 20; 95, 105) | `.ci/run` on a fresh clone of `4869208`: 7 steps passed, 0 failed |
 | crossings, structure, equivalence | 12 of 12, 7 of 7, 6 of 6, with the recovered database in place of the final one | signoff_eighth, waivers of `db22d15` |
 | early sign-off, floorplan check, scan report | pass on the placed database (8,578 flops on 12 chains) | signoff_eighth |
 | idle probe, reset simulation, clock-controller simulation, reference model | pass | `bc66d36` |
