@@ -19,4 +19,4 @@ signoff_fifth,2026-12-25,81dda35 (ECO stage b8f0af3),GDS with the routed ECO and
 eco1_first,2026-12-25,3aa29ca,metal-only ECO of release 1.1 to GDS and full sign-off of aveiro_tsu_eco1 with --record,9.4,89.1,0.0,7.8,0,0,8106.8,57269,9 spare cells in 3 groups; 21 nets reconnected plus 5 for pin access; detailed route 18.4 min (first unstitched try 36.1 min with one DRT-1231 retry); 0 cells added/removed/moved; 83 nets rerouted (frozen); SIGNOFF PASS (30 groups); WNS mem from the flow final report (88.6 in 1.1 there); runs/eco1_first.rst
 signoff_sixth,2026-12-25,d0b5a39,GDS and full sign-off with --record,9.9,,0.0,6.0,0,0,6644.0,40182,first build of release 1.3 with register gates; clock slew 136.1 ps at TT (951 pins over) and a reset crossing into three gate enables failed; capture simulation failed on a fault of the check; 876 hold buffers; runs/signoff_sixth.rst
 signoff_seventh,2026-12-25,682e515,GDS and full sign-off with --record,6.5,,0.0,6.0,0,0,6839.4,40554,second build of release 1.3; every sign-off group passed but rebuilt (1.1 views) and two stale pending rows; own checks clock_tree (402.5 ps) and power_ratio (15.66%) miss; 773 hold buffers; runs/signoff_seventh.rst
-signoff_eighth,2026-12-26,8598740,routed ECO (stopped in its shift pass),-1.1,17.2,-2.0,2.3,0,,,,first build of release 1.4; figures after threshold recovery (SS setup and FF hold); global route no overflow; detailed route 0 violations in 5375 s; ECO func 5 hold buffers and 116 nets; no final database; runs/signoff_eighth.rst
+signoff_eighth,2026-12-26,8598740,routed ECO (failed in its capture pass on RSZ-0074),-1.1,17.2,-2.0,2.3,0,,,,first build of release 1.4; figures after threshold recovery (SS setup and FF hold); global route no overflow; detailed route 0 violations in 5375 s; ECO func 5 hold buffers and 116 nets; ECO shift 124 hold buffers and 674 nets; capture SS setup -10.6 ps and repair stopped on RSZ-0074; no final database; runs/signoff_eighth.rst

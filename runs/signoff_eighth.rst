@@ -2,10 +2,9 @@ Sign-off, eighth run: first build of release 1.4 (stopped in the ECO stage)
 ==========================================================================
 
 A clean clone of commit ``8598740``, the repaired RTL of release 1.4, was built in an empty build folder by ``make
-views FLOW_THREADS=8``. The flow scripts, constraints and settings are those of run signoff_seventh. The run was
-stopped at the end of the working session in the routed ECO stage, during its shift pass, so no final database,
-GDS, views, sign-off or own check on the layout exists from it. The checks below that need a routed database took
-the recovered database in its place.
+views FLOW_THREADS=8``. The flow scripts, constraints and settings are those of run signoff_seventh. The routed ECO
+stage failed in its capture pass, so no final database, GDS, views, sign-off or own check on the layout exists from
+this run. The checks below that need a routed database took the recovered database in its place.
 
 Flow
 ----
@@ -23,10 +22,26 @@ global route   341 s      89 hold buffers, 58 repair buffers, no overflow; setup
 detailed       5,375 s    0 violations (58,342 after the first pass)
 recovery       622 s      2,775 swaps to a slower flavour kept, 10,575 given back; setup -1.1 ps SS,
                           hold +2.3 ps FF
-ECO, func      about 40   5 hold buffers, 1 slew buffer, 2 cells resized, 116 nets routed again
-               min
-ECO, shift     stopped    101 hold buffers for -3.0 ps at FF; its detailed route did not finish
+ECO, func      37.0 min   5 hold buffers, 1 slew buffer, 2 cells resized, 116 nets routed again
+               (route)
+ECO, shift     39.9 min   124 hold buffers for -58.6 ps at FF, 674 nets routed again
+               (route)
+ECO, capture   failed     setup -10.6 ps SS at ``register_gate_4/ENA``; repair stopped on RSZ-0074
 =============  =========  ===========================================================================
+
+The capture pass found six setup misses at SS after the shift pass had placed its hold buffers, and its
+``repair_timing`` stopped at once:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_43872_/Y' and net '_19132_' at
+   grid (178695, 62985): found route to 1 pins, expected 17
+   Error: eco.tcl, 74 RSZ-0074
+
+The repair estimates wires from the global routes, and the message says that after the two routed passes the
+global route of this net reaches one of its 17 pins. The cause was not traced further. It was not seen in the
+earlier builds and is not mended yet. The ECO stage has to be
+made robust to it (for example by routing the stale nets globally again before the repair) and run again.
 
 Detailed routing took 2.8 times as long as in run signoff_seventh (1,925 s), and so did every other stage that both
 runs timed: the tree 565 s against 198, its repair 276 against 90, global route 341 against 123. The design grew by
@@ -59,8 +74,8 @@ Checks on this build
 Not run
 -------
 
-The capture ECO pass, the final stage, GDS, views, sign-off, the own checks on the layout and the DRC draws. The
-hand-off views stay those of run signoff_seventh (release 1.3).
+The repaired capture ECO pass, the final stage, GDS, views, sign-off, the own checks on the layout and the DRC
+draws. The hand-off views stay those of run signoff_seventh (release 1.3).
 
 The picture shows the routed database after recovery (``flow/layout_dump.py`` and ``flow/layout_render.py`` on
 ``11_recover.odb``), coloured by unit as in run signoff_seventh.
