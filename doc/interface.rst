@@ -354,9 +354,10 @@ install (way written, FILL into the FIFO)      a write to the page cancels the f
                                                a read misses and reads flash          follows the FILL in the FIFO
 =============================================  =====================================  =====================================
 
-* A write to the page before the install cancels the fill. If the FILL_READ has not left, it is never sent and the
-  entry frees at once. If it is outstanding, the entry frees at its completion. If it has completed, the entry frees
-  at the cancel. No FILL is sent, the victim way stays invalid, and the write goes to flash only.
+* A write to the page before the install cancels the fill. If the FILL_READ has not been issued to the flash output
+  queue, it is never sent and the entry frees at once. Once issued it is sent, and the entry frees at its
+  completion. If it has completed, the entry frees at the cancel. No FILL is sent, the victim way stays invalid, and
+  the write goes to flash only.
 * A read of the page while the fill entry exists never queues a second fill.
 * Every fill ends exactly once, counted in FILLS_INSTALLED or in FILLS_CANCELLED.
 * A superblock with a relocation entry gets no new fill. A fill queued before the relocation, or by the read that
@@ -484,6 +485,7 @@ falls, and ends at most 272 ``core_clk`` cycles after ``mem_rst_n`` rises. STATU
 
 * Every lookup counts as a miss, so reads go to flash and writes produce flash commands only.
 * No fill is allocated or installed. A fill in flight when the blackout starts is cancelled, even if its FILL_READ
-  completes after the blackout has ended.
+  completes after the blackout has ended. A FILL_READ already issued to the flash output queue still leaves, also
+  during the blackout.
 * ``host_req_ready`` stays high, and the latency rule holds.
 * When the blackout ends the whole directory is invalid, and hits return as new fills install.
