@@ -1972,6 +1972,85 @@
 
   // Four READs wait, the first in the flash output register and three inside the block. Completions on every
   // tracker ID with each of their tags are all dropped, and the READs complete once the port is free.
+  // Two FILL_READs wait behind a held flash port when a mem blackout starts. The first leaves in the blackout,
+  // and completions on every other fill ID must still be dropped, the waiting one's included.
+  task automatic cpl_fill_read_blackout(int sb);
+    logic [31:0] unknown_before;
+    int tag;
+    int reads_before;
+    int sent_fill;
+    int fill_latency_min;
+    int fill_latency_max;
+    fill_latency_min = flash_latency_min[FLASH_FILL_READ];
+    fill_latency_max = flash_latency_max[FLASH_FILL_READ];
+    flash_latency_min[FLASH_FILL_READ] = 600;
+    flash_latency_max[FLASH_FILL_READ] = 600;
+    reg_write_word(REG_PROMOTE, 32'd1);
+    reads_before = 0;
+    foreach (flash_queue[i])
+      if (flash_queue[i].command[63:61] == FLASH_READ)
+        reads_before++;
+
+    // both READs leave, then the port is held before either FILL_READ
+    send(line_address(sb, 300, 0), 0);
+    send(line_address(sb, 301, 0), 0);
+    for (int waited = 0; ; waited++) begin
+      int reads;
+      next_core_edge();
+      reads = 0;
+      foreach (flash_queue[i])
+        if (flash_queue[i].command[63:61] == FLASH_READ)
+          reads++;
+      if (reads >= reads_before + 2)
+        break;
+      if (waited > 200)
+        fail("completions: two READs of a blackout fill pair did not leave");
+    end
+    flash_ready_force = 0;
+    foreach (flash_queue[i])
+      if (flash_queue[i].command[63:61] == FLASH_FILL_READ)
+        fail("completions: a FILL_READ left before the port was held");
+    wait_cycles(40);
+    expect_status_field("fill entries before the blackout", 16, 4, 2);
+
+    // one FILL_READ leaves at the start of the blackout, the other waits until the blackout has ended
+    fork
+      mem_reset(16);
+    join_none
+    while (mem_rst_n)
+      next_core_edge();
+    repeat (3)
+      next_core_edge();
+    flash_ready_force = 1;
+    next_core_edge();
+    flash_ready_force = 0;
+    wait_cycles(4);
+    sent_fill = -1;
+    foreach (flash_queue[i])
+      if (flash_queue[i].command[63:61] == FLASH_FILL_READ) begin
+        if (sent_fill >= 0)
+          fail("completions: both FILL_READs left at the start of the blackout");
+        sent_fill = int'(flash_queue[i].command[50:48]);
+      end
+    if (sent_fill < 0)
+      fail("completions: no FILL_READ left at the start of the blackout");
+    read_statistic(STAT_UNKNOWN_CPL, unknown_before);
+    for (int index = 0; index < FILL_ENTRIES; index++)
+      if (index != sent_fill)
+        inject_queue.push_back('{completion(8'h80 | index, 0, 14'h0), 1'b1});
+    wait_injected();
+    expect_statistic(STAT_UNKNOWN_CPL, longint'(unknown_before) + FILL_ENTRIES - 1);
+    expect_dropped("completions of a FILL_READ that waits in a blackout");
+    while (!mem_rst_n)
+      next_core_edge();
+    wait_cycles(400);
+    flash_ready_force = -1;
+    flash_latency_min[FLASH_FILL_READ] = fill_latency_min;
+    flash_latency_max[FLASH_FILL_READ] = fill_latency_max;
+    wait_quiet(20000);
+    reg_write_word(REG_PROMOTE, 32'h0);
+  endtask
+
   task automatic cpl_reads_waiting(int sb);
     logic [31:0] unknown_before;
     int tags [4];
@@ -2210,6 +2289,7 @@
 
     // completions for commands that have not left the flash port
     cpl_fill_read_waiting(1550);
+    cpl_fill_read_blackout(1570);
     cpl_reads_waiting(1560);
 
     // the run bit cleared with a READ outstanding

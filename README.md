@@ -44,8 +44,13 @@ Release 1.4 open items and weaknesses:
   port retry sweep of `test=core_reset`, which fails if any part of it is left out. A reset asserted within a
   flop's setup and clock-to-output time of the edge at which `reg_ack` rises can still let the acknowledge gate and
   the port's synchronized decision disagree.
-* Mutant 5 (the fill unit's transfer notice taken for every entry during a mem blackout) survives and needs a
-  better test.
+* Mutant 5 survives: during a mem blackout, the transfer notice of any FILL_READ marks fill entry 6 as sent. The
+  test `cpl_fill_read_blackout` (completions run) lets one of two waiting FILL_READs leave at the start of a
+  blackout and checks that completions on every other fill ID are dropped. It fails when the compare is stuck for
+  every entry, but its waiting fill takes a low entry, so the drawn mutant on entry 6 is not reached.
+* The testbench model fails any FILL_READ that leaves more than five cycles into a mem blackout, which is stricter
+  than the interface (an issued FILL_READ still leaves). No run has met it, and the new test keeps the port held
+  until the blackout has ended.
 * The test of the relocation entry freed under a read fails on release 1.3 only when the read is accepted at the
   edge of the ERASE completion; the other offsets of its sweep pass on both. A randomized version of that case
   found nothing on release 1.3 and was not kept. The RETIRED_POP read after the FIFO has been emptied by pops is
