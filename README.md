@@ -20,8 +20,7 @@ Main carries release 1.4, the RTL of release 1.3 with seven functional faults an
 register port repaired (doc/release_notes.rst). It is **not laid out yet**: its first build, run `signoff_eighth`
 (runs/signoff_eighth.rst) from a clean clone of commit `8598740`, routed with no violation, and its routed ECO stage
 failed in the capture pass (RSZ-0074 in the timing repair, with setup -10.6 ps at SS), so neither sign-off nor the
-own checks on the layout have run for it. What was measured on the repaired
-RTL and that build:
+own checks on the layout have run for it. What was measured on the repaired RTL and that build:
 
 | check | release 1.4 | run or commit |
 |---|---|---|
@@ -36,8 +35,9 @@ RTL and that build:
 Release 1.4 open items and weaknesses:
 
 * The layout of release 1.4 is not finished: the ECO stage must be mended for RSZ-0074 and run again, and GDS,
-  views, sign-off, own checks on the layout and DRC draws remain. Every stage of run signoff_eighth took about 2.8 times as long as in run signoff_seventh
-  (detailed routing 5,375 s against 1,925 s), most likely because of the machine, since the design grew little.
+  views, sign-off, own checks on the layout and DRC draws remain. Every stage of run signoff_eighth took about 2.8
+  times as long as in run signoff_seventh (detailed routing 5,375 s against 1,925 s), most likely because of the
+  machine, since the design grew little.
 * The register port's reset race (an asynchronous reset assertion taken as data by several flops) has no check that
   fails on release 1.3. A zero-delay simulation cannot show it, and sign-off's crossing check does not judge
   reset-domain crossings, so it passes on release 1.3 with the narrowed waivers as well. The repair is held by the
