@@ -1973,19 +1973,51 @@
   // Four READs wait, the first in the flash output register and three inside the block. Completions on every
   // tracker ID with each of their tags are all dropped, and the READs complete once the port is free.
   // Two FILL_READs wait behind a held flash port when a mem blackout starts. The first leaves in the blackout,
-  // and completions on every other fill ID must still be dropped, the waiting one's included.
-  task automatic cpl_fill_read_blackout(int sb);
+  // and completions on every other fill ID must still be dropped, the waiting one's included. With busy above 0,
+  // that many fills have sent their FILL_READs first and stay outstanding, so the pair takes the fill entries
+  // busy and busy + 1; completions are then sent only on the fill IDs that have no FILL_READ out.
+  task automatic cpl_fill_read_blackout(int sb, int busy);
     logic [31:0] unknown_before;
     int tag;
     int reads_before;
     int sent_fill;
     int fill_latency_min;
     int fill_latency_max;
+    bit out_before [FILL_ENTRIES];
+    int dropped;
     fill_latency_min = flash_latency_min[FLASH_FILL_READ];
     fill_latency_max = flash_latency_max[FLASH_FILL_READ];
-    flash_latency_min[FLASH_FILL_READ] = 600;
-    flash_latency_max[FLASH_FILL_READ] = 600;
+    flash_latency_min[FLASH_FILL_READ] = busy > 0 ? 1500 : 600;
+    flash_latency_max[FLASH_FILL_READ] = busy > 0 ? 1500 : 600;
     reg_write_word(REG_PROMOTE, 32'd1);
+
+    // the busy fills send their FILL_READs and wait for completions
+    if (busy > 0) begin
+      int out_first;
+      out_first = 0;
+      foreach (flash_queue[i])
+        if (flash_queue[i].command[63:61] == FLASH_FILL_READ)
+          out_first++;
+      for (int i = 0; i < busy; i++)
+        send(line_address(sb, 310 + i, 0), 0);
+      for (int waited = 0; ; waited++) begin
+        int fill_reads;
+        next_core_edge();
+        fill_reads = 0;
+        foreach (flash_queue[i])
+          if (flash_queue[i].command[63:61] == FLASH_FILL_READ)
+            fill_reads++;
+        if (fill_reads >= out_first + busy)
+          break;
+        if (waited > 400)
+          fail($sformatf("completions: the FILL_READs of %0d busy fills did not leave", busy));
+      end
+    end
+    foreach (out_before[i])
+      out_before[i] = 0;
+    foreach (flash_queue[i])
+      if (flash_queue[i].command[63:61] == FLASH_FILL_READ)
+        out_before[int'(flash_queue[i].command[50:48])] = 1;
     reads_before = 0;
     foreach (flash_queue[i])
       if (flash_queue[i].command[63:61] == FLASH_READ)
@@ -2008,10 +2040,10 @@
     end
     flash_ready_force = 0;
     foreach (flash_queue[i])
-      if (flash_queue[i].command[63:61] == FLASH_FILL_READ)
+      if (flash_queue[i].command[63:61] == FLASH_FILL_READ && !out_before[int'(flash_queue[i].command[50:48])])
         fail("completions: a FILL_READ left before the port was held");
     wait_cycles(40);
-    expect_status_field("fill entries before the blackout", 16, 4, 2);
+    expect_status_field("fill entries before the blackout", 16, 4, busy + 2);
 
     // one FILL_READ leaves at the start of the blackout, the other waits until the blackout has ended
     fork
@@ -2027,19 +2059,24 @@
     wait_cycles(4);
     sent_fill = -1;
     foreach (flash_queue[i])
-      if (flash_queue[i].command[63:61] == FLASH_FILL_READ) begin
+      if (flash_queue[i].command[63:61] == FLASH_FILL_READ && !out_before[int'(flash_queue[i].command[50:48])]) begin
         if (sent_fill >= 0)
           fail("completions: both FILL_READs left at the start of the blackout");
         sent_fill = int'(flash_queue[i].command[50:48]);
       end
     if (sent_fill < 0)
       fail("completions: no FILL_READ left at the start of the blackout");
+    if (busy > 0 && sent_fill != busy)
+      fail($sformatf("completions: fill entry %0d left first, where entry %0d was allocated first", sent_fill, busy));
     read_statistic(STAT_UNKNOWN_CPL, unknown_before);
+    dropped = 0;
     for (int index = 0; index < FILL_ENTRIES; index++)
-      if (index != sent_fill)
+      if (index != sent_fill && !out_before[index]) begin
         inject_queue.push_back('{completion(8'h80 | index, 0, 14'h0), 1'b1});
+        dropped++;
+      end
     wait_injected();
-    expect_statistic(STAT_UNKNOWN_CPL, longint'(unknown_before) + FILL_ENTRIES - 1);
+    expect_statistic(STAT_UNKNOWN_CPL, longint'(unknown_before) + dropped);
     expect_dropped("completions of a FILL_READ that waits in a blackout");
     while (!mem_rst_n)
       next_core_edge();
@@ -2289,7 +2326,9 @@
 
     // completions for commands that have not left the flash port
     cpl_fill_read_waiting(1550);
-    cpl_fill_read_blackout(1570);
+    cpl_fill_read_blackout(1570, 0);
+    // the waiting FILL_READ on fill entry 6
+    cpl_fill_read_blackout(1580, 5);
     cpl_reads_waiting(1560);
 
     // the run bit cleared with a READ outstanding
