@@ -12,10 +12,13 @@ remove_fillers
 # parasitics. Global routes rebuilt from the guides in the database miss some pins, so the resizer cannot
 # estimate from them (RSZ-0074).
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $build/$input.spef
+proc load_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner $::corners {
+    read_spef -corner $corner $::build/$::input.spef
+  }
 }
+load_parasitics
 
 # CONSTRAINTS
 # The port budgets take their reference register from the clock arrivals when the SDC is read, so the
@@ -41,7 +44,14 @@ if {$mode eq "shift"} {
 set_dont_use $dont_use_cells
 puts "eco $mode before: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
-# Every pin of a net with the master and place of its cell, to find the nets that the repair changed.
+# The threshold flavours of a cell share one footprint and pin layout, so a master is compared without its flavour.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master_name {} base
+  return $base
+}
+
+# Every pin of a net with the footprint and place of its cell, to find the nets that the repair changed. A threshold
+# swap changes no net.
 proc net_pins {block} {
   set pins {}
   foreach net [$block getNets] {
@@ -51,12 +61,96 @@ proc net_pins {block} {
     set terms {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [footprint [[$inst getMaster] getName]] \
         [$inst getLocation] [$inst getOrient]]
     }
     dict set pins [$net getName] [lsort $terms]
   }
   return $pins
+}
+
+# THRESHOLD SWAPS FOR SETUP
+# Cells on the paths below the setup margin move to the next faster flavour (R to L, L to SL), which keeps every
+# footprint, place and wire. A round whose swaps take hold below its floor gives back the swaps that lie on the
+# failing hold paths. The resizer's own setup moves need routes for the nets that they change, and in the capture
+# pass of run signoff_eighth its estimate from the incremental global route stopped on a net whose route reached one
+# of its 17 pins (RSZ-0074), so the resizer only repairs what these swaps leave. Clock cells, clock gates, hold
+# buffers, spare, tie and physical cells keep their flavour.
+proc swap_candidate {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base flavour]} {
+    return 0
+  }
+  if {[$inst isDoNotTouch] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  if {[regexp {^(ICG|TIE|FILLER|DECAP|TAP|HB)} $base] || [string match spare_cell_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc swap_for_setup {block setup_margin hold_floor} {
+  set faster {R L L SL}
+  set swapped 0
+  set given_back 0
+  set kept {}
+  for {set round 1} {$round <= 30} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $setup_margin]
+    if {[llength $ends] == 0} break
+    set batch {}
+    foreach path_end $ends {
+      foreach pin [[$path_end path] pins] {
+        regsub {/[^/]+$} [get_full_name $pin] {} name
+        if {[dict exists $batch $name] || [dict exists $kept $name]} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![swap_candidate $inst]} continue
+        set master [[$inst getMaster] getName]
+        regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base flavour
+        set target [[ord::get_db] findMaster ${base}_ASAP7_75t_[dict get $faster $flavour]]
+        if {$target eq "NULL"} continue
+        dict set batch $name [list $inst $master]
+        $inst swapMaster $target
+      }
+    }
+    if {[dict size $batch] == 0} break
+    # Swaps on hold paths below the floor go back, and their cells keep their flavour from then on.
+    set back 0
+    for {set pass 0} {$pass < 20 && [worst_slack -min] < $hold_floor} {incr pass} {
+      set count 0
+      foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+          -slack_max $hold_floor] {
+        foreach pin [[$path_end path] pins] {
+          regsub {/[^/]+$} [get_full_name $pin] {} name
+          if {[dict exists $batch $name]} {
+            lassign [dict get $batch $name] inst master
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            dict unset batch $name
+            dict set kept $name 1
+            incr count
+          }
+        }
+      }
+      incr back $count
+      if {$count == 0} break
+    }
+    dict for {name entry} $batch {
+      dict set kept $name 1
+    }
+    incr swapped [dict size $batch]
+    incr given_back $back
+    puts [format "eco swap round %d: %d swapped, %d given back, setup %.1f ps, hold %.1f ps" $round \
+      [dict size $batch] $back [worst_slack -max] [worst_slack -min]]
+    if {[dict size $batch] == 0} break
+  }
+  return [list $swapped $given_back]
 }
 
 # REPAIR
@@ -65,6 +159,17 @@ set pins_before [net_pins $block]
 set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set hold_floor [expr {min([worst_slack -min], 5.0)}]
+lassign [swap_for_setup $block 5.0 $hold_floor] swaps swaps_back
+puts [format "eco $mode swaps: %d kept, %d given back, setup %.1f ps, hold %.1f ps" $swaps $swaps_back \
+  [worst_slack -max] [worst_slack -min]]
+# A swap made outside the resizer leaves the estimator's state behind the netlist, and the resizer then stops
+# (EST-0104). The swaps change no wire, so the extracted parasitics are read again.
+if {$swaps > 0} {
+  load_parasitics
+  puts [format "eco $mode after swaps, parasitics read again: setup %.1f ps, hold %.1f ps" [worst_slack -max] \
+    [worst_slack -min]]
 }
 global_route -start_incremental
 
@@ -76,12 +181,12 @@ source flow/hold_cells.tcl
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
 # LEGALIZATION
-# Only new and resized cells move.
+# Only new and resized cells move; a cell that changed only its flavour keeps its place.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      && [footprint [dict get $masters_before $name]] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -93,7 +198,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # CHANGED NETS
-# A net is changed when it gained or lost a pin, or a cell on it was resized or moved. Only these nets lose
+# A net is changed when it gained or lost a pin, or a cell on it changed its footprint or moved. Only these nets lose
 # their wires, and the router keeps every other wire as it is.
 set changed_nets {}
 dict for {name terms} [net_pins $block] {
@@ -113,7 +218,8 @@ if {[llength $changed_nets] > 0} {
   set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters_before $name]
+        || [footprint [dict get $masters_before $name]] ne [footprint [[$inst getMaster] getName]]} {
       lappend moved [$inst getBBox]
     }
   }
