@@ -24,8 +24,8 @@ own checks on the layout have run for it. What was measured on the repaired RTL 
 
 | check | release 1.4 | run or commit |
 |---|---|---|
-| bench, 12 runs with one new test per repaired fault | 18 of 18 items; each new test fails on release 1.3 | `.ci/run` on a fresh clone of `4869208` |
-| coverage, mutants | 3 of 3 (lines 100%, branches 99.4%); 27 of 30 and 18 of 20 (survivors 5, 11, 20; 95, 105) | `.ci/run` on a fresh clone of `4869208`: 7 steps passed, 0 failed |
+| bench, 12 runs with one new test per repaired fault | 18 of 18 items; each new test fails on release 1.3 | `.ci/run` on a fresh clone of `326bf07` |
+| coverage, mutants | 3 of 3 (lines 100%, branches 99.4%); 28 of 30 and 18 of 20 (survivors 11, 20; 95, 105) | `.ci/run` on a fresh clone of `326bf07`: 7 steps passed, 0 failed |
 | crossings, structure, equivalence | 12 of 12, 7 of 7, 6 of 6, with the recovered database in place of the final one | signoff_eighth, waivers of `db22d15` |
 | early sign-off, floorplan check, scan report | pass on the placed database (8,578 flops on 12 chains) | signoff_eighth |
 | idle probe, reset simulation, clock-controller simulation, reference model | pass | `bc66d36` |
@@ -44,10 +44,10 @@ Release 1.4 open items and weaknesses:
   port retry sweep of `test=core_reset`, which fails if any part of it is left out. A reset asserted within a
   flop's setup and clock-to-output time of the edge at which `reg_ack` rises can still let the acknowledge gate and
   the port's synchronized decision disagree.
-* Mutant 5 survives: during a mem blackout, the transfer notice of any FILL_READ marks fill entry 6 as sent. The
-  test `cpl_fill_read_blackout` (completions run) lets one of two waiting FILL_READs leave at the start of a
-  blackout and checks that completions on every other fill ID are dropped. It fails when the compare is stuck for
-  every entry, but its waiting fill takes a low entry, so the drawn mutant on entry 6 is not reached.
+* Mutant 5 (during a mem blackout, the transfer notice of any FILL_READ marks fill entry 6 as sent) survived the
+  first blackout test of the completions run, whose waiting FILL_READ took a low fill entry. A second case
+  (`e868b59`) keeps five FILL_READs outstanding first, so the waiting one sits on entry 6; the mutant now fails the
+  completions run (UNKNOWN_CPL 37, expected 38).
 * The testbench model fails any FILL_READ that leaves more than five cycles into a mem blackout, which is stricter
   than the interface (an issued FILL_READ still leaves). No run has met it, and the new test keeps the port held
   until the blackout has ended.
