@@ -21,618 +21,618 @@ create_clock -name scan_clk -period 10000.0000 [get_ports {scan_clk}]
 set_clock_uncertainty -setup 38.0000 scan_clk
 set_clock_uncertainty -hold 8.0000 scan_clk
 set_propagated_clock [get_clocks {scan_clk}]
-set_input_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_ready}]
-set_input_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_ready}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_ready}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_ready}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[0]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[10]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[11]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[12]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[13]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[14]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[15]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[16]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[17]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[18]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[19]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[1]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[20]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[21]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[22]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[23]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[24]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[24]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[25]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[25]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[26]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[26]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[27]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[27]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[28]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[28]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[29]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[29]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[2]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[30]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[30]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[31]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[31]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[3]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[4]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[5]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[6]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[7]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[8]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[9]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_valid}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_valid}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[0]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[10]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[11]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[12]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[12]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[13]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[13]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[14]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[14]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[15]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[15]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[16]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[16]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[17]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[17]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[18]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[18]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[19]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[19]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[1]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[20]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[20]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[21]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[21]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[22]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[22]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[23]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[23]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[24]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[24]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[25]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[25]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[26]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[26]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[27]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[27]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[28]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[28]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[29]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[29]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[2]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[30]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[30]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[3]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[4]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[5]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[6]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[7]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[8]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[9]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_addr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_opcode[0]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_opcode[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_opcode[1]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_opcode[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_opcode[2]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_opcode[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[0]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[0]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[10]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[10]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[11]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[11]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[12]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[12]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[13]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[13]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[1]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[1]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[2]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[2]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[3]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[3]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[4]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[4]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[5]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[5]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[6]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[6]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[7]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[7]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[8]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[8]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[9]}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_tag[9]}]
-set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_valid}]
-set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_valid}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[10]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[11]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[12]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[13]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[14]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[15]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[8]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[9]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_addr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_req}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_req}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_wdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_write}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_write}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_capture_mem}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_capture_mem}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[0]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[10]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[11]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[12]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[13]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[14]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[15]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[16]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[17]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[18]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[19]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[1]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[20]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[21]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[22]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[23]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[24]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[25]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[26]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[27]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[28]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[29]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[2]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[30]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[31]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[32]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[33]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[34]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[35]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[36]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[37]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[38]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[39]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[3]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[40]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[41]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[42]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[43]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[44]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[45]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[4]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[5]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[6]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[7]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[8]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[9]}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_valid}]
-set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[15]$_DFF_P_/CLK}] [get_ports {dram_cmd_valid}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[0]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[10]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[10]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[11]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[11]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[12]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[12]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[13]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[13]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[14]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[14]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[15]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[15]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[16]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[16]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[17]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[17]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[18]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[18]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[19]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[19]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[1]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[20]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[20]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[21]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[21]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[22]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[22]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[23]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[23]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[24]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[24]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[25]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[25]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[26]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[26]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[27]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[27]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[28]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[28]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[29]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[29]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[2]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[30]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[30]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[31]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[31]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[32]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[32]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[33]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[33]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[34]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[34]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[35]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[35]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[36]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[36]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[37]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[37]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[38]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[38]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[39]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[39]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[3]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[40]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[40]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[41]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[41]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[42]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[42]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[43]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[43]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[44]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[44]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[45]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[45]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[46]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[46]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[47]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[47]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[48]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[48]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[49]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[49]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[4]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[50]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[50]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[51]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[51]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[52]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[52]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[53]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[53]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[54]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[54]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[55]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[55]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[56]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[56]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[57]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[57]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[58]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[58]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[59]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[59]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[5]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[60]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[60]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[61]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[61]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[62]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[62]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[63]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[63]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[6]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[7]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[8]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[8]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[9]}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_data[9]}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_valid}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cmd_valid}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_ready}]
-set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {flash_cpl_ready}]
-set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_ready}]
-set_output_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p1_kind[0]$_SDFF_PN0_/CLK}] [get_ports {host_req_ready}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_ack}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_ack}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {reg_rdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
-set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.held_write$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_input_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_ready}]
+set_input_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_ready}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_ready}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_ready}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[0]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[10]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[11]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[12]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[13]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[14]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[15]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[16]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[17]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[18]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[19]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[1]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[20]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[21]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[22]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[23]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[24]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[24]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[25]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[25]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[26]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[26]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[27]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[27]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[28]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[28]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[29]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[29]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[2]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[30]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[30]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[31]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[31]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[3]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[4]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[5]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[6]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[7]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[8]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[9]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_valid}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_valid}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[0]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[10]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[11]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[12]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[12]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[13]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[13]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[14]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[14]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[15]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[15]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[16]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[16]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[17]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[17]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[18]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[18]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[19]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[19]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[1]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[20]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[20]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[21]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[21]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[22]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[22]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[23]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[23]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[24]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[24]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[25]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[25]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[26]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[26]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[27]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[27]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[28]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[28]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[29]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[29]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[2]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[30]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[30]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[3]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[4]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[5]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[6]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[7]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[8]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[9]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_addr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_opcode[0]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_opcode[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_opcode[1]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_opcode[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_opcode[2]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_opcode[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[0]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[0]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[10]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[10]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[11]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[11]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[12]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[12]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[13]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[13]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[1]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[1]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[2]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[2]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[3]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[3]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[4]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[4]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[5]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[5]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[6]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[6]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[7]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[7]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[8]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[8]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[9]}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_tag[9]}]
+set_input_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_valid}]
+set_input_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_valid}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[10]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[11]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[12]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[13]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[14]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[15]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[8]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[9]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_addr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_req}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_req}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_wdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_write}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_write}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_capture_mem}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_capture_mem}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[10]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[11]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_input_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_in[9]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[0]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[10]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[11]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[12]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[13]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[14]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[15]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[16]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[17]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[18]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[19]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[1]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[20]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[21]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[22]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[23]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[24]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[25]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[26]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[27]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[28]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[29]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[2]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[30]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[31]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[32]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[33]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[34]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[35]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[36]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[37]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[38]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[39]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[3]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[40]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[41]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[42]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[43]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[44]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[45]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[4]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[5]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[6]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[7]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[8]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[9]}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {mem_clk}] -min -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_valid}]
+set_output_delay 400.0000 -clock [get_clocks {mem_clk}] -max -add_delay -reference_pin [get_pins {dram_cmd_data[37]$_DFF_P_/CLK}] [get_ports {dram_cmd_valid}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[0]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[10]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[10]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[11]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[11]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[12]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[12]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[13]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[13]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[14]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[14]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[15]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[15]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[16]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[16]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[17]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[17]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[18]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[18]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[19]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[19]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[1]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[20]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[20]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[21]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[21]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[22]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[22]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[23]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[23]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[24]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[24]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[25]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[25]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[26]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[26]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[27]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[27]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[28]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[28]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[29]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[29]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[2]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[30]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[30]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[31]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[31]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[32]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[32]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[33]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[33]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[34]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[34]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[35]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[35]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[36]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[36]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[37]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[37]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[38]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[38]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[39]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[39]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[3]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[40]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[40]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[41]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[41]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[42]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[42]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[43]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[43]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[44]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[44]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[45]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[45]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[46]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[46]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[47]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[47]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[48]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[48]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[49]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[49]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[4]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[50]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[50]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[51]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[51]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[52]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[52]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[53]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[53]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[54]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[54]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[55]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[55]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[56]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[56]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[57]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[57]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[58]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[58]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[59]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[59]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[5]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[60]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[60]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[61]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[61]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[62]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[62]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[63]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[63]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[6]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[7]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[8]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[8]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[9]}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_data[9]}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_valid}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cmd_valid}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_ready}]
+set_output_delay 680.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {flash_cpl_ready}]
+set_output_delay 0.0000 -clock [get_clocks {core_clk}] -min -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_ready}]
+set_output_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {p0_addr[0]$_DFF_P_/CLK}] [get_ports {host_req_ready}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_ack}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_ack}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {reg_rdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[10]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[11]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {scan_clk}] -min -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
+set_output_delay 5000.0000 -clock [get_clocks {scan_clk}] -max -add_delay -reference_pin [get_pins {u_regs.u_status_sync.meta[0]$_DFF_P_/CLK}] [get_ports {scan_out[9]}]
 set_disable_timing -from {B1} -to {Y} [get_cells {u_core_occ.u_mode_mux.u_mux}]
 set_disable_timing -from {A1} -to {Y} [get_cells {u_core_occ.u_test_mux.u_mux}]
 set_disable_timing -from {B1} -to {Y} [get_cells {u_mem_occ.u_mode_mux.u_mux}]
@@ -654,21 +654,25 @@ set_max_delay -ignore_clock_latency\
     -from [list [get_ports {core_rst_n}]\
            [get_ports {mem_rst_n}]\
            [get_ports {reg_rst_n}]]\
-    -to [list [get_cells {_61693_}]\
-           [get_cells {_61694_}]\
-           [get_cells {_61695_}]\
-           [get_cells {_61696_}]\
-           [get_cells {_61697_}]\
-           [get_cells {_61698_}]\
-           [get_cells {_61699_}]\
-           [get_cells {_61700_}]\
-           [get_cells {_61701_}]\
-           [get_cells {_61702_}]\
-           [get_cells {_61703_}]\
-           [get_cells {_61704_}]\
-           [get_cells {_61705_}]\
-           [get_cells {_61706_}]\
-           [get_cells {_61707_}]\
+    -to [list [get_cells {_63339_}]\
+           [get_cells {_63340_}]\
+           [get_cells {_63341_}]\
+           [get_cells {_63342_}]\
+           [get_cells {_63343_}]\
+           [get_cells {_63344_}]\
+           [get_cells {_63345_}]\
+           [get_cells {_63346_}]\
+           [get_cells {_63347_}]\
+           [get_cells {_63348_}]\
+           [get_cells {_63349_}]\
+           [get_cells {_63350_}]\
+           [get_cells {_63351_}]\
+           [get_cells {_63352_}]\
+           [get_cells {_63353_}]\
+           [get_cells {_63354_}]\
+           [get_cells {_63355_}]\
+           [get_cells {_63356_}]\
+           [get_cells {_63357_}]\
            [get_cells {capture_valid$_SDFF_PN0_}]\
            [get_cells {completion_ready$_SDFF_PN0_}]\
            [get_cells {copy_event_index[0]$_DFF_P_}]\
@@ -772,7 +776,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {fifo_free[3]$_SDFF_PP0_}]\
            [get_cells {fifo_free[4]$_SDFF_PP0_}]\
            [get_cells {fifo_free[5]$_SDFF_PP0_}]\
+           [get_cells {fifo_read_ptr[5]$_DFF_P_}]\
            [get_cells {fifo_side_ready$_DFF_P_}]\
+           [get_cells {fifo_write_ptr[0]$_SDFF_PP0_}]\
+           [get_cells {fifo_write_ptr[1]$_SDFF_PP0_}]\
+           [get_cells {fifo_write_ptr[2]$_SDFF_PP0_}]\
+           [get_cells {fifo_write_ptr[3]$_SDFF_PP0_}]\
+           [get_cells {fifo_write_ptr[4]$_SDFF_PP0_}]\
+           [get_cells {fifo_write_ptr[5]$_SDFF_PP0_}]\
            [get_cells {fill_allocate_page[0]$_DFF_P_}]\
            [get_cells {fill_allocate_page[10]$_DFF_P_}]\
            [get_cells {fill_allocate_page[11]$_DFF_P_}]\
@@ -1122,6 +1133,15 @@ set_max_delay -ignore_clock_latency\
            [get_cells {flash_cmd_data[9]$_DFF_P_}]\
            [get_cells {flash_error_set$_SDFF_PN0_}]\
            [get_cells {flash_out_valid$_SDFFE_PN0P_}]\
+           [get_cells {flash_sent_id[0]$_DFF_P_}]\
+           [get_cells {flash_sent_id[1]$_DFF_P_}]\
+           [get_cells {flash_sent_id[2]$_DFF_P_}]\
+           [get_cells {flash_sent_id[3]$_DFF_P_}]\
+           [get_cells {flash_sent_id[4]$_DFF_P_}]\
+           [get_cells {flash_sent_id[5]$_DFF_P_}]\
+           [get_cells {flash_sent_id[6]$_DFF_P_}]\
+           [get_cells {flash_sent_id[7]$_DFF_P_}]\
+           [get_cells {flash_sent_valid$_SDFF_PN0_}]\
            [get_cells {hold_used[0]$_SDFF_PN0_}]\
            [get_cells {hold_used[1]$_SDFF_PN0_}]\
            [get_cells {hold_used[2]$_SDFF_PN0_}]\
@@ -1456,22 +1476,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {reloc_command[61]$_SDFFE_PP0P_}]\
            [get_cells {reloc_command_valid$_SDFFE_PP0P_}]\
            [get_cells {reloc_event_valid$_SDFF_PN0_}]\
-           [get_cells {reloc_expect_valid[0]$_SDFFE_PP0P_}]\
-           [get_cells {reloc_expect_valid[10]$_SDFFE_PP0P_}]\
-           [get_cells {reloc_expect_valid[11]$_SDFFE_PP0P_}]\
-           [get_cells {reloc_expect_valid[12]$_SDFFE_PP0P_}]\
-           [get_cells {reloc_expect_valid[13]$_SDFFE_PP0P_}]\
-           [get_cells {reloc_expect_valid[14]$_SDFFE_PP0P_}]\
-           [get_cells {reloc_expect_valid[15]$_SDFFE_PP0P_}]\
-           [get_cells {reloc_expect_valid[1]$_SDFFE_PP0P_}]\
-           [get_cells {reloc_expect_valid[2]$_SDFFE_PP0P_}]\
-           [get_cells {reloc_expect_valid[3]$_SDFFE_PP0P_}]\
-           [get_cells {reloc_expect_valid[4]$_SDFFE_PP0P_}]\
-           [get_cells {reloc_expect_valid[5]$_SDFFE_PP0P_}]\
-           [get_cells {reloc_expect_valid[6]$_SDFFE_PP0P_}]\
-           [get_cells {reloc_expect_valid[7]$_SDFFE_PP0P_}]\
-           [get_cells {reloc_expect_valid[8]$_SDFFE_PP0P_}]\
-           [get_cells {reloc_expect_valid[9]$_SDFFE_PP0P_}]\
            [get_cells {reloc_new[0]$_DFF_P_}]\
            [get_cells {reloc_new[100]$_DFF_P_}]\
            [get_cells {reloc_new[101]$_DFF_P_}]\
@@ -3990,6 +3994,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_completion.reloc_expect[7]$_DFF_P_}]\
            [get_cells {u_completion.reloc_expect[8]$_DFF_P_}]\
            [get_cells {u_completion.reloc_expect[9]$_DFF_P_}]\
+           [get_cells {u_completion.run_seen$_SDFFE_PN0P_}]\
            [get_cells {u_completion.tracker_entry_valid$_DFF_P_}]\
            [get_cells {u_completion.tracker_expect[0]$_DFF_P_}]\
            [get_cells {u_completion.tracker_expect[10]$_DFF_P_}]\
@@ -4395,7 +4400,6 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_dram_fifo.rd_gray_sync[2]$_DFF_P_}]\
            [get_cells {u_dram_fifo.rd_gray_sync[3]$_DFF_P_}]\
            [get_cells {u_dram_fifo.rd_gray_sync[4]$_DFF_P_}]\
-           [get_cells {u_dram_fifo.rd_gray_sync[5]$_DFF_P_}]\
            [get_cells {u_dram_fifo.rd_in_reset$_DFF_P_}]\
            [get_cells {u_dram_fifo.rd_reset_seen$_DFF_P_}]\
            [get_cells {u_dram_fifo.read_pending$_SDFF_PP0_}]\
@@ -4407,17 +4411,11 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_dram_fifo.u_rd_ptr_sync.meta[5]$_DFF_P_}]\
            [get_cells {u_dram_fifo.u_rd_reset_sync.meta$_DFF_P_}]\
            [get_cells {u_dram_fifo.u_storage.u_macro}]\
-           [get_cells {u_dram_fifo.u_storage.write_address[0]$_SDFF_PP0_}]\
-           [get_cells {u_dram_fifo.u_storage.write_address[1]$_SDFF_PP0_}]\
-           [get_cells {u_dram_fifo.u_storage.write_address[2]$_SDFF_PP0_}]\
-           [get_cells {u_dram_fifo.u_storage.write_address[3]$_SDFF_PP0_}]\
-           [get_cells {u_dram_fifo.u_storage.write_address[4]$_SDFF_PP0_}]\
            [get_cells {u_dram_fifo.u_wr_ptr_sync.d[0]$_SDFF_PP0_}]\
            [get_cells {u_dram_fifo.u_wr_ptr_sync.d[1]$_SDFF_PP0_}]\
            [get_cells {u_dram_fifo.u_wr_ptr_sync.d[2]$_SDFF_PP0_}]\
            [get_cells {u_dram_fifo.u_wr_ptr_sync.d[3]$_SDFF_PP0_}]\
            [get_cells {u_dram_fifo.u_wr_ptr_sync.d[4]$_SDFF_PP0_}]\
-           [get_cells {u_dram_fifo.u_wr_ptr_sync.d[5]$_SDFF_PP0_}]\
            [get_cells {u_dram_fifo.u_wr_ptr_sync.meta[0]$_DFF_P_}]\
            [get_cells {u_dram_fifo.u_wr_ptr_sync.meta[1]$_DFF_P_}]\
            [get_cells {u_dram_fifo.u_wr_ptr_sync.meta[2]$_DFF_P_}]\
@@ -4439,18 +4437,74 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_fill.drain_count[0][1]$_SDFFCE_PN1P_}]\
            [get_cells {u_fill.drain_count[0][2]$_SDFFCE_PN0P_}]\
            [get_cells {u_fill.drain_count[0][3]$_SDFFCE_PN1P_}]\
-           [get_cells {u_fill.drain_count[0][4]$_SDFFCE_PN0P_}]\
-           [get_cells {u_fill.drain_count[0][5]$_SDFFCE_PN1P_}]\
-           [get_cells {u_fill.drain_count[0][6]$_SDFFCE_PN0P_}]\
-           [get_cells {u_fill.drain_count[0][7]$_SDFFCE_PN1P_}]\
            [get_cells {u_fill.drain_count[1][0]$_SDFFCE_PN0P_}]\
            [get_cells {u_fill.drain_count[1][1]$_SDFFCE_PN1P_}]\
            [get_cells {u_fill.drain_count[1][2]$_SDFFCE_PN0P_}]\
            [get_cells {u_fill.drain_count[1][3]$_SDFFCE_PN1P_}]\
-           [get_cells {u_fill.drain_count[1][4]$_SDFFCE_PN0P_}]\
-           [get_cells {u_fill.drain_count[1][5]$_SDFFCE_PN1P_}]\
-           [get_cells {u_fill.drain_count[1][6]$_SDFFCE_PN0P_}]\
-           [get_cells {u_fill.drain_count[1][7]$_SDFFCE_PN1P_}]\
+           [get_cells {u_fill.drain_count[2][0]$_SDFFCE_PN0P_}]\
+           [get_cells {u_fill.drain_count[2][1]$_SDFFCE_PN1P_}]\
+           [get_cells {u_fill.drain_count[2][2]$_SDFFCE_PN0P_}]\
+           [get_cells {u_fill.drain_count[2][3]$_SDFFCE_PN1P_}]\
+           [get_cells {u_fill.drain_count[3][0]$_SDFFCE_PN0P_}]\
+           [get_cells {u_fill.drain_count[3][1]$_SDFFCE_PN1P_}]\
+           [get_cells {u_fill.drain_count[3][2]$_SDFFCE_PN0P_}]\
+           [get_cells {u_fill.drain_count[3][3]$_SDFFCE_PN1P_}]\
+           [get_cells {u_fill.fill_end[0][0]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][10]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][11]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][12]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][13]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][14]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][15]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][16]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][17]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][18]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][19]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][1]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][20]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][21]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][22]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][23]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][2]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][3]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][4]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][5]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][6]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][7]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][8]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[0][9]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][0]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][10]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][11]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][12]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][13]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][14]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][15]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][16]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][17]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][18]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][19]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][1]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][20]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][21]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][22]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][23]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][2]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][3]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][4]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][5]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][6]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][7]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][8]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_end[1][9]$_DFFE_PP_}]\
+           [get_cells {u_fill.fill_waiting[0]$_SDFFCE_PP0P_}]\
+           [get_cells {u_fill.fill_waiting[1]$_SDFFCE_PP0P_}]\
+           [get_cells {u_fill.fill_waiting[2]$_SDFFCE_PP0P_}]\
+           [get_cells {u_fill.fill_waiting[3]$_SDFFCE_PP0P_}]\
+           [get_cells {u_fill.fill_waiting[4]$_SDFFCE_PP0P_}]\
+           [get_cells {u_fill.fill_waiting[5]$_SDFFCE_PP0P_}]\
+           [get_cells {u_fill.fill_waiting[6]$_SDFFCE_PP0P_}]\
+           [get_cells {u_fill.fill_waiting[7]$_SDFFCE_PP0P_}]\
            [get_cells {u_fill.op_in_flight[0]$_SDFFE_PP0P_}]\
            [get_cells {u_fill.op_in_flight[1]$_SDFFE_PP0P_}]\
            [get_cells {u_fill.op_in_flight[2]$_SDFFE_PP0P_}]\
@@ -4566,6 +4620,14 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_fill.phys[7][7]$_DFF_P_}]\
            [get_cells {u_fill.phys[7][8]$_DFF_P_}]\
            [get_cells {u_fill.phys[7][9]$_DFF_P_}]\
+           [get_cells {u_fill.read_sent[0]$_SDFFCE_PP0P_}]\
+           [get_cells {u_fill.read_sent[1]$_SDFFCE_PP0P_}]\
+           [get_cells {u_fill.read_sent[2]$_SDFFCE_PP0P_}]\
+           [get_cells {u_fill.read_sent[3]$_SDFFCE_PP0P_}]\
+           [get_cells {u_fill.read_sent[4]$_SDFFCE_PP0P_}]\
+           [get_cells {u_fill.read_sent[5]$_SDFFCE_PP0P_}]\
+           [get_cells {u_fill.read_sent[6]$_SDFFCE_PP0P_}]\
+           [get_cells {u_fill.read_sent[7]$_SDFFCE_PP0P_}]\
            [get_cells {u_fill.reserved[0]$_DFF_P_}]\
            [get_cells {u_fill.reserved[1]$_DFF_P_}]\
            [get_cells {u_fill.reserved[2]$_DFF_P_}]\
@@ -7695,8 +7757,49 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_read_tracker.entry_phys[4][8]$_DFF_P_}]\
            [get_cells {u_read_tracker.entry_phys[4][90]$_DFF_P_}]\
            [get_cells {u_read_tracker.entry_phys[4][9]$_DFF_P_}]\
+           [get_cells {u_read_tracker.entry_sent[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[10]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[11]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[12]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[13]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[14]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[15]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[16]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[17]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[18]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[19]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[20]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[21]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[22]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[23]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[24]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[25]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[26]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[27]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[28]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[29]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[30]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[31]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[32]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[33]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[34]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[35]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[36]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[37]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[38]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[5]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[6]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[7]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[8]$_SDFFE_PP0P_}]\
+           [get_cells {u_read_tracker.entry_sent[9]$_SDFFE_PP0P_}]\
            [get_cells {u_reg_reset.release_stage$_DFF_PN0_}]\
            [get_cells {u_regs.ack_q$_SDFFE_PN0P_}]\
+           [get_cells {u_regs.ack_recent[0]$_SDFF_PN0_}]\
+           [get_cells {u_regs.ack_recent[1]$_SDFF_PN0_}]\
            [get_cells {u_regs.busy_seen$_DFF_P_}]\
            [get_cells {u_regs.core_busy$_SDFF_PN0_}]\
            [get_cells {u_regs.core_done$_SDFF_PN0_}]\
@@ -7732,6 +7835,8 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs.core_read_data[7]$_SDFFE_PN0P_}]\
            [get_cells {u_regs.core_read_data[8]$_SDFFE_PN0P_}]\
            [get_cells {u_regs.core_read_data[9]$_SDFFE_PN0P_}]\
+           [get_cells {u_regs.core_reset_held_n$_DFF_PN0_}]\
+           [get_cells {u_regs.core_running$_DFF_P_}]\
            [get_cells {u_regs.core_state[0]$_SDFFE_PN1P_}]\
            [get_cells {u_regs.core_state[1]$_SDFFE_PN1P_}]\
            [get_cells {u_regs.cpl_dropped$_SDFF_PN0_}]\
@@ -7789,11 +7894,16 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs.increment_q[7]$_SDFF_PN0_}]\
            [get_cells {u_regs.increment_q[8]$_SDFF_PN0_}]\
            [get_cells {u_regs.increment_q[9]$_SDFF_PN0_}]\
+           [get_cells {u_regs.port_running$_DFF_P_}]\
+           [get_cells {u_regs.port_saw_reset$_SDFFE_PN0N_}]\
            [get_cells {u_regs.port_state[0]$_DFF_P_}]\
            [get_cells {u_regs.port_state[1]$_DFF_P_}]\
            [get_cells {u_regs.port_state[2]$_DFF_P_}]\
            [get_cells {u_regs.port_state[3]$_DFF_P_}]\
            [get_cells {u_regs.port_state[4]$_DFF_P_}]\
+           [get_cells {u_regs.reg_reset_seen_n$_DFF_P_}]\
+           [get_cells {u_regs.request_history[0]$_DFF_P_}]\
+           [get_cells {u_regs.request_history[1]$_DFF_P_}]\
            [get_cells {u_regs.request_level$_SDFFE_PN0P_}]\
            [get_cells {u_regs.request_seen$_DFF_P_}]\
            [get_cells {u_regs.reset_last$_DFF_P_}]\
@@ -8215,6 +8325,10 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_regs.stat[99]$_SDFF_PN0_}]\
            [get_cells {u_regs.stat[9]$_SDFF_PN0_}]\
            [get_cells {u_regs.stat_gate_open$_DFF_P_}]\
+           [get_cells {u_regs.u_ack_reset.release_stage$_DFF_PN0_}]\
+           [get_cells {u_regs.u_core_reset_sync.meta$_DFF_P_}]\
+           [get_cells {u_regs.u_port_reset_sync.meta$_DFF_P_}]\
+           [get_cells {u_regs.u_reg_reset_sync.meta$_DFF_P_}]\
            [get_cells {u_regs.u_request_sync.meta$_DFF_P_}]\
            [get_cells {u_regs.u_status_sync.meta[0]$_DFF_P_}]\
            [get_cells {u_regs.u_status_sync.meta[1]$_DFF_P_}]\
@@ -8321,6 +8435,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_reloc.commit_tail[1]$_SDFFE_PN0P_}]\
            [get_cells {u_reloc.commit_tail[2]$_SDFFE_PN0P_}]\
            [get_cells {u_reloc.commit_tail[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_reloc.in_flight[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.in_flight[10]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.in_flight[11]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.in_flight[12]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.in_flight[13]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.in_flight[14]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.in_flight[15]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.in_flight[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.in_flight[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.in_flight[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.in_flight[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.in_flight[5]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.in_flight[6]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.in_flight[7]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.in_flight[8]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.in_flight[9]$_SDFFE_PP0P_}]\
            [get_cells {u_reloc.prefer_erase$_SDFFE_PN0P_}]\
            [get_cells {u_reloc.quarantine[0][0]$_SDFFCE_PN1P_}]\
            [get_cells {u_reloc.quarantine[0][10]$_SDFFCE_PN1P_}]\
@@ -8354,6 +8484,78 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_reloc.quarantine[1][7]$_SDFFCE_PN1P_}]\
            [get_cells {u_reloc.quarantine[1][8]$_SDFFCE_PN1P_}]\
            [get_cells {u_reloc.quarantine[1][9]$_SDFFCE_PN1P_}]\
+           [get_cells {u_reloc.queued_head[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_reloc.queued_head[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_reloc.queued_head[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_reloc.queued_head[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_reloc.queued_store[0][0]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[0][1]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[0][2]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[0][3]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[10][0]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[10][1]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[10][2]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[10][3]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[11][0]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[11][1]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[11][2]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[11][3]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[12][0]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[12][1]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[12][2]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[12][3]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[13][0]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[13][1]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[13][2]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[13][3]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[14][0]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[14][1]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[14][2]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[14][3]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[15][0]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[15][1]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[15][2]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[15][3]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[1][0]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[1][1]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[1][2]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[1][3]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[2][0]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[2][1]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[2][2]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[2][3]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[3][0]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[3][1]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[3][2]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[3][3]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[4][0]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[4][1]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[4][2]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[4][3]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[5][0]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[5][1]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[5][2]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[5][3]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[6][0]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[6][1]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[6][2]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[6][3]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[7][0]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[7][1]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[7][2]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[7][3]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[8][0]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[8][1]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[8][2]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[8][3]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[9][0]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[9][1]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[9][2]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_store[9][3]$_DFFE_PP_}]\
+           [get_cells {u_reloc.queued_tail[0]$_SDFFE_PN0P_}]\
+           [get_cells {u_reloc.queued_tail[1]$_SDFFE_PN0P_}]\
+           [get_cells {u_reloc.queued_tail[2]$_SDFFE_PN0P_}]\
+           [get_cells {u_reloc.queued_tail[3]$_SDFFE_PN0P_}]\
            [get_cells {u_reloc.retired_count[0]$_SDFF_PN0_}]\
            [get_cells {u_reloc.retired_count[1]$_SDFF_PN0_}]\
            [get_cells {u_reloc.retired_count[2]$_SDFF_PN0_}]\
@@ -8591,6 +8793,22 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_reloc.retired_tail[1]$_SDFFE_PN0P_}]\
            [get_cells {u_reloc.retired_tail[2]$_SDFFE_PN0P_}]\
            [get_cells {u_reloc.retired_tail[3]$_SDFFE_PN0P_}]\
+           [get_cells {u_reloc.sent[0]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.sent[10]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.sent[11]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.sent[12]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.sent[13]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.sent[14]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.sent[15]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.sent[1]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.sent[2]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.sent[3]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.sent[4]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.sent[5]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.sent[6]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.sent[7]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.sent[8]$_SDFFE_PP0P_}]\
+           [get_cells {u_reloc.sent[9]$_SDFFE_PP0P_}]\
            [get_cells {u_reloc.spare_head[0]$_SDFFE_PN0P_}]\
            [get_cells {u_reloc.spare_head[1]$_SDFFE_PN0P_}]\
            [get_cells {u_reloc.spare_head[2]$_SDFFE_PN0P_}]\
