@@ -33,7 +33,7 @@ define stage
 	fi
 endef
 
-.PHONY: clock_report clock_branch timing_eco spare_list spare_image pin_map synth scan floorplan pdn gpl stitch spares resize place cts scan_order cts_repair hold groute droute recover final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function idle_probe
+.PHONY: clock_report clock_branch timing_eco clock_eco spare_list spare_image pin_map synth scan floorplan pdn gpl stitch spares resize place cts scan_order cts_repair hold groute droute recover final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function idle_probe
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script var:depth=$(OUTSTANDING_DEPTH) var:gates=$(REGISTER_GATES),yosys -c flow/synth.tcl)
@@ -108,8 +108,12 @@ ECO_STEPS = $(call eco_pass,func,11_recover,SS FF) && \
 timing_eco: recover
 	$(call stage,12_eco,12_eco.odb,$(FLOW_BUILD)/11_recover.stamp flow/eco.tcl flow/hold_cells.tcl flow/route_grid.tcl flow/eco_parasitics.tcl flow/checks.tcl $(SDC) $(TEST_SDC),( $(ECO_STEPS) ))
 
-final: timing_eco
-	$(call stage,13_final,final.odb,$(FLOW_BUILD)/12_eco.stamp flow/final.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/final.tcl)
+# Far clusters of register gate groups get a clock buffer of their own (flow/clock_eco.tcl), judged at TT and FF.
+clock_eco: timing_eco
+	$(call stage,12_clock_eco,12_clock_eco.odb,$(FLOW_BUILD)/12_eco.stamp flow/clock_eco.tcl flow/route_grid.tcl flow/supply.tcl flow/checks.tcl $(SDC),FLOW_CORNERS="TT FF" $(OPENROAD) flow/clock_eco.tcl)
+
+final: clock_eco
+	$(call stage,13_final,final.odb,$(FLOW_BUILD)/12_clock_eco.stamp flow/final.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/final.tcl)
 
 gds: final
 	$(call stage,14_gds,final.gds,$(FLOW_BUILD)/13_final.stamp flow/gds.py,python3 flow/gds.py)
