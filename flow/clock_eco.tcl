@@ -65,6 +65,7 @@ dict for {net_name over} $nets {
   }
   lassign [[$driver getInst] getLocation] driver_x driver_y
   set far {}
+  set far_iterms {}
   set far_names {}
   set x_sum 0.0
   set y_sum 0.0
@@ -73,6 +74,7 @@ dict for {net_name over} $nets {
     if {abs($x - $driver_x) + abs($y - $driver_y) > $far_um * $dbu} {
       set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       lappend far [get_pins $name]
+      lappend far_iterms $iterm
       # The database escapes the brackets of bus names, and the timer's full names do not.
       lappend far_names [string map {\\ ""} $name]
       set x_sum [expr {$x_sum + $x}]
@@ -89,9 +91,20 @@ dict for {net_name over} $nets {
   set y [expr {$y_sum / [llength $far] / $dbu}]
   insert_buffer -net $net_name -load_pins $far -buffer_cell BUFx16f_ASAP7_75t_L -location [list $x $y] \
     -buffer_name clkfar_$count -net_name clkfar_net_$count
-  [$block findNet clkfar_net_$count] setSigType CLOCK
-  lappend inserted clkfar_$count
-  puts [format "clock eco: %s drives %d of %d loads of %s at (%.2f, %.2f), worst %.1f ps" clkfar_$count \
+  # insert_buffer appends a number to the names that it is given, so the new net and buffer are found from a load.
+  set new_net [[lindex $far_iterms 0] getNet]
+  $new_net setSigType CLOCK
+  set buffer ""
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [[$iterm getInst] getName]
+    }
+  }
+  if {$buffer eq "" || ![string match clkfar_* $buffer]} {
+    error "clock eco: no new buffer drives [$new_net getName]"
+  }
+  lappend inserted $buffer
+  puts [format "clock eco: %s drives %d of %d loads of %s at (%.2f, %.2f), worst %.1f ps" $buffer \
     [llength $far] [llength $loads] $net_name $x $y [lindex [lsort -real -decreasing -index 1 $over] 0 1]]
   incr count
 }
