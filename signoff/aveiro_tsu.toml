@@ -92,6 +92,10 @@ reason = "scan_out is strobed only in shift, when every chain runs on scan_clk; 
 registers = ["fill_event_index*", "p0_op_index*", "p1_op_index*", "release_index*", "reloc_advanced*", "reloc_command*", "reloc_event_error", "request_dram_command*", "u_completion.release_index_last*", "u_completion.reloc_event_index_last*", "u_dram_fifo.rd_gray*", "u_dram_fifo.wr_ptr*", "u_fill.command_index*", "u_fill.drain_count*", "u_hazard.p1_hold_index*", "u_hazard.p2_hold_index*", "u_hazard.p3_hold_index*", "u_hazard.queue_blockers*", "u_hazard.queue_older*", "u_hazard.queue_wait*", "u_hazard.queue_wait_index*", "u_host_if.engine_wait*", "u_read_count.entry_bank*", "u_read_count.entry_state*", "u_read_tracker.entry_phys*", "u_reloc.quarantine*"]
 reason = "synthesis merges registers that always hold equal values and drops constant ones, so these RTL registers have no flop of their own in every bit"
 
+[[retimed]]
+registers = ["u_fill.fill_end*"]
+reason = "synthesis maps the fill unit's eight 6-bit fill_end words as a memory of two 24-bit rows, so its flops are named by row (u_fill.fill_end[0][6] holds bit 0 of word 1) and the RTL names of words 1 to 7 meet other flops of the array or none"
+
 [[rebuilt]]
 committed = "views/aveiro_tsu.lef"
 built = "build/flow/views/aveiro_tsu.lef"
