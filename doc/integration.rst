@@ -31,27 +31,27 @@ the scan and register ports without padding. The func and capture mem tree does 
 Insertion is the late rising arrival from the block pin to every register and macro clock pin, on the routed
 block with extracted parasitics and the constraints' derates (``make clock_report``). The clock controller's own
 flops sit ahead of the tree at about 27 ps (SS) and are left out of the minimum and the skew, since they exchange
-data only with the controller. The hand-off views come from run ``signoff_seventh``, whose records give the SS
-figures of ``core_clk`` and ``mem_clk``. The other rows and the sink counts are still those of release 1.1 (run
-``signoff_fifth``).
+data only with the controller. The figures are those of run ``signoff_ninth``, the build of release 1.4 that the
+hand-off views come from (``make clock_report`` on its final database).
 
-========  ======  =====  ===============  ===============  ========  ===================
-Clock     Corner  Sinks  Insertion min    Insertion max    Skew      Run
-========  ======  =====  ===============  ===============  ========  ===================
-core_clk  SS      8198   333.1 ps         402.5 ps         69.4 ps   ``signoff_seventh``
-core_clk  TT      8198   218.4 ps         254.5 ps         36.1 ps   ``signoff_fifth``
-core_clk  FF      8198   186.2 ps         215.0 ps         28.8 ps   ``signoff_fifth``
-mem_clk   SS      189    171.2 ps         200.2 ps         29.1 ps   ``signoff_seventh``
-mem_clk   TT      189    136.6 ps         152.0 ps         15.4 ps   ``signoff_fifth``
-mem_clk   FF      189    111.5 ps         124.7 ps         13.1 ps   ``signoff_fifth``
-reg_clk   SS      82     305.7 ps         308.5 ps         2.9 ps    ``signoff_fifth``
-reg_clk   TT      82     228.0 ps         230.9 ps         2.8 ps    ``signoff_fifth``
-reg_clk   FF      82     184.6 ps         187.6 ps         2.9 ps    ``signoff_fifth``
-========  ======  =====  ===============  ===============  ========  ===================
+========  ======  =====  ===============  ===============  ========
+Clock     Corner  Sinks  Insertion min    Insertion max    Skew
+========  ======  =====  ===============  ===============  ========
+core_clk  SS      8407   312.9 ps         520.6 ps         207.7 ps
+core_clk  TT      8407   238.2 ps         389.3 ps         151.0 ps
+core_clk  FF      8407   198.5 ps         317.8 ps         119.3 ps
+mem_clk   SS      189    167.9 ps         197.2 ps         29.3 ps
+mem_clk   TT      189    127.6 ps         147.0 ps         19.5 ps
+mem_clk   FF      189    104.7 ps         120.7 ps         16.0 ps
+reg_clk   SS      92     353.7 ps         360.9 ps         7.2 ps
+reg_clk   TT      92     254.8 ps         261.5 ps         6.7 ps
+reg_clk   FF      92     197.9 ps         204.2 ps         6.3 ps
+========  ======  =====  ===============  ===============  ========
 
-``core_clk`` misses the insertion budget in this build. Its latest register, a tracker entry, is reached at 402.5 ps,
-and 6,478 sinks lie over 350 ps, so release 1.3 is not released (signoff/pending). The skew of 69.4 ps meets its
-limit, and ``mem_clk`` meets both.
+``core_clk`` misses both budgets in this build. Its latest register, a read-count word behind ``u_pipe_gate`` and a
+register gate, is reached at 520.6 ps, 8,394 sinks lie over 350 ps, and the skew is 207.7 ps, so release 1.4 is not
+released (signoff/pending). A top level must allow for this latency; setup and hold inside the block pass at every
+corner. ``mem_clk`` meets both budgets.
 
 The core_clk sinks include the 48 spare flops on the ungated branch. ``scan_clk`` insertion in shift is not in the
 table. With ``scan_en`` held at 1 the clock gates' SE input is constant, and OpenSTA then passes no rising edge
@@ -136,25 +136,24 @@ Power and IR drop
 -----------------
 
 Standard-cell power at SS comes from the gate-level workload on the routed netlist with extracted parasitics
-(``scripts/power_ratio``, run ``signoff_seventh``, release 1.3). The full-load window is the workload's sustained
+(``scripts/power_ratio``, run ``signoff_ninth``, release 1.4). The full-load window is the workload's sustained
 traffic, and the idle window follows it with traffic and relocation stopped and the clocks running. Leakage is
 weighed by state with each output following its inputs.
 
 =====================  ===========  ===========  =============  =============
 Window                 Cells        Leakage      Internal       Switching
 =====================  ===========  ===========  =============  =============
-full load              13.95 mW     0.68 mW      9.45 mW        3.82 mW
-idle                   2.18 mW      0.73 mW      1.10 mW        0.35 mW
+full load              15.73 mW     0.93 mW      10.66 mW       4.14 mW
+idle                   2.56 mW      0.98 mW      1.20 mW        0.38 mW
 =====================  ===========  ===========  =============  =============
 
-Idle power is 15.66% of full load, over the limit of 15% (signoff/pending). The 178 register gates stop most
-registers in the cycles in which they do not load, so full load fell from 20.25 mW in release 1.1, while the idle
-figure, which is mostly the clock network, fell less. The clock group takes 1.60 mW of the idle figure, 0.59 mW
-of it leakage. Sign-off's own power figure, with the macro estimates below and the whole workload, is 50.2 mW
-(55.7 mW in release 1.1).
+Idle power is 16.26% of full load, over the limit of 15% (signoff/pending; 15.66% in release 1.3). The 178 register
+gates stop most registers in the cycles in which they do not load, while the idle figure is mostly the clock
+network: the clock group takes 1.80 mW of the idle figure, 0.67 mW of it leakage. Sign-off's own power figure, with
+the macro estimates below and the whole workload, is 51.7 mW (50.2 mW in release 1.3, 55.7 mW in release 1.1).
 
-Static IR drop with ideal supplies on the 19 M7 straps of each rail is 0.97% on VDD (6.09 mV) and 0.77% on VSS
-(4.85 mV), both at a tracker tree buffer, against 2.5% (run ``signoff_seventh``). The top level adds its own drop
+Static IR drop with ideal supplies on the 19 M7 straps of each rail is 0.97% (6.10 mV) on the worse rail and 0.76%
+(4.79 mV) on the other, against 2.5% (run ``signoff_ninth``). The top level adds its own drop
 from the bumps to the straps.
 
 The macros have no power data in their views, so sign-off charges each a fixed estimate at SS, which also sets
@@ -302,18 +301,19 @@ with the netlist to pattern generation.
 Chains are stitched by location after global placement and ordered again by clock leaf once the tree is
 built, so that consecutive flops mostly share a leaf buffer and a scan link needs little hold padding. The core
 flops are split into ten chains of equal length, and the mem and register chains each take all flops of their
-domain. The figures are those of run ``signoff_seventh``, the build that the hand-off views come from
-(``make scan_report`` on its final database).
+domain. The figures are those of run ``signoff_ninth``, the build of release 1.4 that the hand-off views come from
+(``make scan_report`` and ``scan_chains.txt`` of its final database).
 
 =====  ===============  =====  ======================
 Chain  Domain           Flops  Output after L edges
 =====  ===============  =====  ======================
-0-9    ``core_clk``     812    true
+0-6    ``core_clk``     833    inverted
+7-9    ``core_clk``     832    true
 10     ``mem_clk``      169    inverted
-11     register domain  76     true
+11     register domain  82     true
 =====  ===============  =====  ======================
 
-Loading or unloading a pattern takes 812 shift edges, set by the longest chain.
+Loading or unloading a pattern takes 833 shift edges, set by the longest chain.
 
 ``scripts/scan_shift`` checks the chains on a gate-level netlist in Icarus with the kit's cell models and the
 project's macro models. It holds ``scan_mode`` and ``scan_en`` at 1, runs ``core_clk`` and ``mem_clk`` at their
@@ -330,24 +330,22 @@ the chains a class, read from its connections and not from its name. A flop in n
 
 * Clock controller: clocked straight from ``core_clk`` or ``mem_clk``, ahead of the controller, so ``scan_clk``
   never reaches it.
-* Reset synchronizer: its asynchronous clear comes from the reset ports alone, and ASAP7 has no scan flop with one.
+* Reset synchronizer: its asynchronous clear comes from the reset ports or from another reset synchronizer, and
+  ASAP7 has no scan flop with one.
 * Synchronizer first stage: captures from another domain and feeds a single flop of its own.
 
-================================  =====
-Flops of run ``signoff_seventh``  Count
-================================  =====
-on the chains                     8,365
-clock controllers                 20
-reset synchronizers               10
-synchronizer first stages         17
-spare flops                       48
-all                               8,460
-================================  =====
+===============================  =====
+Flops of run ``signoff_ninth``   Count
+===============================  =====
+on the chains                    8,578
+clock controllers                20
+reset synchronizers              12
+synchronizer first stages        20
+spare flops                      48
+all                              8,678
+===============================  =====
 
-The records of run ``signoff_seventh`` give 95 flops off the chains. Their split between clock controllers and
-synchronizer first stages, 37 together, is taken from release 1.1 (run ``signoff_fifth``).
-
-One load at 100 MHz takes 812 shift cycles (8.12 us), and the unload of the previous pattern shares them.
+One load at 100 MHz takes 833 shift cycles (8.33 us), and the unload of the previous pattern shares them.
 
 Spare flops are a class of their own: D, SI and SE are on a tie cell and QN drives nothing (doc/plan.rst, Spare
 cells). The scan report lists them apart, the floorplan check leaves them out of the chain count, and the capture

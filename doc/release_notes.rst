@@ -6,11 +6,13 @@ carries the release 1.2 ECO in the build (``eco/``, ``signoff/aveiro_tsu_eco1.to
 ``97bc7cc`` folds the ECO's RTL change into ``rtl/tsu_regs.sv`` for the all-layer builds since release 1.3. The
 ECO's scripts and patches stay in ``eco/`` as a record, outside the build and CI, and run at ``9088bb4``.
 
-Release 1.4 (in progress)
--------------------------
+Release 1.4
+-----------
 
 Release 1.4 repairs seven functional faults and two reset crossings that release 1.3 shows at its ports, and is laid
-out again as one all-layer build. Ports, outline, macros, clocks, the flow and every target stay as they are.
+out again as one all-layer build. Ports, outline, macros, clocks and every target stay as they are. Its build, run
+signoff_ninth (runs/signoff_ninth.rst), ends in views that commit ``80648e5`` carries. It is not released: the two
+own checks that release 1.3 missed, core_clk insertion and the idle ratio, miss by more (signoff/pending).
 
 Changes
 ~~~~~~~
@@ -32,7 +34,12 @@ Changes
   until the port has seen its release (doc/interface.rst, Handshakes, and RF-3 in doc/design_review.rst).
 * Sign-off configuration: the reset crossing waivers name exactly the flops that their reasons describe.
 * Testbench: one test for each functional fault, each seen failing on release 1.3 (tb/, listed in
-  runs/signoff_eighth.rst).
+  runs/signoff_eighth.rst), and a second blackout case in the completions run that catches mutant 5.
+* Routed ECO: setup misses are mended by threshold swaps ahead of the resizer, whose own moves stopped the capture
+  pass on RSZ-0074, and a swap no longer routes its nets again (``flow/eco.tcl``).
+* Clock slew ECO: a new stage after the routed ECO gives the far cluster of a gate group that spans a macro a clock
+  buffer of its own (``flow/clock_eco.tcl``), for 13 registers whose clock slew read 89.6 ps at TT.
+* Sign-off configuration: ``u_fill.fill_end`` is listed as retimed, since synthesis names its flops by memory row.
 
 Release 1.3 (not released)
 --------------------------

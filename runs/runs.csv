@@ -20,3 +20,4 @@ eco1_first,2026-12-25,3aa29ca,metal-only ECO of release 1.1 to GDS and full sign
 signoff_sixth,2026-12-25,d0b5a39,GDS and full sign-off with --record,9.9,,0.0,6.0,0,0,6644.0,40182,first build of release 1.3 with register gates; clock slew 136.1 ps at TT (951 pins over) and a reset crossing into three gate enables failed; capture simulation failed on a fault of the check; 876 hold buffers; runs/signoff_sixth.rst
 signoff_seventh,2026-12-25,682e515,GDS and full sign-off with --record,6.5,,0.0,6.0,0,0,6839.4,40554,second build of release 1.3; every sign-off group passed but rebuilt (1.1 views) and two stale pending rows; own checks clock_tree (402.5 ps) and power_ratio (15.66%) miss; 773 hold buffers; runs/signoff_seventh.rst
 signoff_eighth,2026-12-26,8598740,routed ECO (failed in its capture pass on RSZ-0074),-1.1,17.2,-2.0,2.3,0,,,,first build of release 1.4; figures after threshold recovery (SS setup and FF hold); global route no overflow; detailed route 0 violations in 5375 s; ECO func 5 hold buffers and 116 nets; ECO shift 124 hold buffers and 674 nets; capture SS setup -10.6 ps and repair stopped on RSZ-0074; no final database; runs/signoff_eighth.rst
+signoff_ninth,2026-12-26,80648e5,GDS and full sign-off with --record (SIGNOFF PASS),11.6,11.9,0.0,4.8,0,0,7066.6,42466,release 1.4; continues the build folder of signoff_eighth from the routed ECO (threshold swaps ahead of the resizer; capture pass without routing) and a new clock slew ECO (3 buffers; 89.6 to 45.0 ps at TT); first sign-off at 687167d failed clocks and rtl (fill_end named by memory row; listed as retimed at 973a3ed); own checks clock_tree (520.6 ps; skew 207.7 ps) and power_ratio (16.26%) miss; 843 hold buffers; runs/signoff_ninth.rst

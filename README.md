@@ -7,37 +7,60 @@ relocates disturbed superblocks, and fills hot 16 KB pages into DRAM. It is one 
 `core_clk` at 800 MHz, `mem_clk` at 1 GHz, a 50 MHz register clock and a 100 MHz scan clock, nine SRAM macros, and the
 modes `func`, `shift` and `capture`.
 
-![Routed layout](runs/signoff_seventh.png)
+![Routed layout](runs/signoff_ninth.png)
 
-The routed layout of run `signoff_seventh`, the second build of release 1.3, drawn from the final database by `make
+The routed layout of run `signoff_ninth`, the build of release 1.4, drawn from the final database by `make
 layout_image`. Standard cells are coloured by the unit whose registers they feed, the nine macros carry their names,
 and the signal wiring (M2 to M7) is dimmed under them. Top-level registers are grouped by the first word of their
 names.
 
 ## Status
 
-Main carries release 1.4, the RTL of release 1.3 with seven functional faults and two reset crossings of the
-register port repaired (doc/release_notes.rst). It is **not laid out yet**: its first build, run `signoff_eighth`
-(runs/signoff_eighth.rst) from a clean clone of commit `8598740`, routed with no violation, and its routed ECO stage
-failed in the capture pass (RSZ-0074 in the timing repair, with setup -10.6 ps at SS), so neither sign-off nor the
-own checks on the layout have run for it. What was measured on the repaired RTL and that build:
+Main carries release 1.4, the RTL of release 1.3 with seven functional faults and two reset crossings of the register
+port repaired (doc/release_notes.rst), laid out in run `signoff_ninth` (runs/signoff_ninth.rst). That run continued
+the build folder of run `signoff_eighth` (a clean clone of `8598740`): every stage to threshold recovery was up to
+date by its content stamp, and the routed ECO (mended at `326bf07`), the new clock slew ECO (`c44f662`), the final
+stage, GDS and views ran again at 8 threads. Commit `80648e5` carries its views. `signoff run signoff/aveiro_tsu.toml
+-j 8 --record` at `80648e5` from that clone gave **SIGNOFF PASS** with 28 groups passing (`lock` not applicable
+there, since the clone has no lock beside it; `signoff run --only lock` in this checkout passed 3 of 3). Two own
+checks miss, as in release 1.3 but by more (signoff/pending), so release 1.4 is not released and `signoff run
+--release` was not run.
 
-| check | release 1.4 | run or commit |
+| target | specification | release 1.4, run signoff_ninth (`80648e5`) |
 |---|---|---|
-| bench, 12 runs with one new test per repaired fault | 18 of 18 items; each new test fails on release 1.3 | `.ci/run` on a fresh clone of `326bf07` |
-| coverage, mutants | 3 of 3 (lines 100%, branches 99.4%); 28 of 30 and 18 of 20 (survivors 11, 20; 95, 105) | `.ci/run` on a fresh clone of `326bf07`: 7 steps passed, 0 failed |
-| crossings, structure, equivalence | 12 of 12, 7 of 7, 6 of 6, with the recovered database in place of the final one | signoff_eighth, waivers of `db22d15` |
-| early sign-off, floorplan check, scan report | pass on the placed database (8,578 flops on 12 chains) | signoff_eighth |
-| idle probe, reset simulation, clock-controller simulation, reference model | pass | `bc66d36` |
-| cells | 37,094 synthesized, 8,630 flops | signoff_eighth |
-| routing | global route without overflow, detailed route 0 violations | signoff_eighth |
+| sign-off groups | all pass | SIGNOFF PASS, 28 groups (the first run at `687167d`, before the clock slew ECO and the rtl listing, failed `clocks` and `rtl`) |
+| bench, 12 runs with one new test per repaired fault | all pass | 18 of 18 items; each new test fails on release 1.3; gate level 24 of 24 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 3 of 3 (lines 100%, branches 99.4%); 28 of 30 and 18 of 20 (survivors 11, 20; 95, 105) |
+| setup and hold, every mode, SS, TT, FF | not negative | pass (setup +11.5 ps SS, hold +4.8 ps FF; `slack` 72 of 72) |
+| sign-off `power_mw` (38.4 mW of it macro estimates) | at most 52.0 (goal) | 51.71 |
+| sign-off `cell_area_um2` | at most 7,800 (goal) | 7,066.6 |
+| core_clk insertion and skew, SS | at most 350 ps, 80 ps | **312.9 to 520.6 ps**, **207.7 ps** |
+| mem_clk insertion and skew, SS | at most 350 ps, 80 ps | 167.9 to 197.2 ps, 29.3 ps |
+| clock slew at the registers, TT | at most 60 ps | 45.0 ps (before the clock slew ECO: 89.6 ps, 13 pins over) |
+| idle over full-load cell power, SS | at most 15% | **16.26%** (2.558 mW over 15.727 mW) |
+| hold buffers (`scripts/hold_buffers.py`) | at most 1,500 | 843 |
+| SLVT share | at most 35% | 2.89% of logic cells |
+| cells | about 50,000 | 37,085 synthesized (sign-off's count), 42,463 placed |
+| scan shift, capture simulation, scan report, shift exceptions, idle probe, reset and clock-controller simulations, floorplan | pass | pass (8,578 flops on 12 chains, longest 833) |
+| router | no violation | 0 violations after the timing and the clock slew ECO |
+| DRC | no violation beyond a stock block's | 0 on sign-off's default draw of 59 windows; no further draws on this database |
+| static 0.97% drop | at most 2.5% | 0.97% |
 
 Release 1.4 open items and weaknesses:
 
-* The layout of release 1.4 is not finished: the ECO stage must be mended for RSZ-0074 and run again, and GDS,
-  views, sign-off, own checks on the layout and DRC draws remain. Every stage of run signoff_eighth took about 2.8
-  times as long as in run signoff_seventh (detailed routing 5,375 s against 1,925 s), most likely because of the
-  machine, since the design grew little.
+* core_clk insertion and skew miss by far more than in release 1.3 (402.5 ps, 69.4 ps). The check already reads
+  478.2 ps and 154.8 ps skew on the tree stage's database with placement estimates, where the tree stage's own
+  leaf balance reported its latest registers between 382.1 and 412.2 ps with 2,303 delay cells (1,281 in release
+  1.3). The tree stage's measure and the check's disagree; the cause was not traced (runs/signoff_ninth.rst).
+* The idle ratio is 16.26% against 15% (15.66% in release 1.3).
+* The clock slew ECO is a repair after routing for gate groups that span a macro; the tree stage's span limit does
+  not see a macro between the two halves of a group, so the next tree build will make such groups again.
+* The routed ECO's own setup repair (the resizer's moves) stopped on RSZ-0074 in the capture pass of run
+  signoff_eighth; the threshold swaps that now come first left it nothing to do, so that error is avoided, not
+  explained.
+* The rtl check passes with `u_fill.fill_end` listed as retimed: synthesis names that array's flops by memory row,
+  and the check then paired the wrong flops. What the array feeds rests on random cycles (14 of 27,083 compare
+  points). Keeping the array out of memory inference in synthesis would let the check prove it.
 * The register port's reset race (an asynchronous reset assertion taken as data by several flops) has no check that
   fails on release 1.3. A zero-delay simulation cannot show it, and sign-off's crossing check does not judge
   reset-domain crossings, so it passes on release 1.3 with the narrowed waivers as well. The repair is held by the
@@ -53,21 +76,24 @@ Release 1.4 open items and weaknesses:
   until the blackout has ended.
 * The test of the relocation entry freed under a read fails on release 1.3 only when the read is accepted at the
   edge of the ERASE completion; the other offsets of its sweep pass on both. A randomized version of that case
-  found nothing on release 1.3 and was not kept. The RETIRED_POP read after the FIFO has been emptied by pops is
+  found nothing on release 1.3 and was not kept. The RET0.97%ED_POP read after the FIFO has been emptied by pops is
   checked only by the firmware helpers, and was not seen failing on its own.
 * The testbench model trusts that a DRAM WRITE whose PROGRAM left more than 64 cycles before a core reset has left
   the FIFO, and the run-bit test of a relocation ends at a core reset before the commit.
-* The bench runs take 66 s together under load, over the 40 s that sign-off advises for its gate-level and mutant
+* The bench runs take 54 to 70 s together, over the 40 s that sign-off advises for its gate-level and mutant
   repeats.
 * The idle probe counts a FIFO write that takes the pointer from 63 to 0 as an advance even within 32 cycles of a
   reset, so a stray write at the very edge of a reset's pointer clear would not be seen.
+* Every stage of runs signoff_eighth and signoff_ninth took about 2.8 times as long as in run signoff_seventh
+  (detailed routing 5,375 s against 1,925 s), most likely the machine; each routed ECO pass took 32 to 36 minutes.
 
-The hand-off views in views/ are still those of release 1.3, from run `signoff_seventh`, and release 1.3 is not
-released: besides its two own-check misses it has the faults that release 1.4 repairs. The rest of this section
-describes release 1.3.
+### Release 1.3
+
+Release 1.3 is not released: besides its two own-check misses it has the faults that release 1.4 repairs. Its
+views are in the history at commit `bdce14e`.
 
 Release 1.3 is an all-layer build with the function of release 1.2 that gives back power and area. Two own checks
-miss their targets (core_clk insertion and the idle ratio, signoff/pending). Its second build, run `signoff_seventh`
+miss their targets (core_clk insertion 402.5 ps and the idle ratio 15.66%). Its second build, run `signoff_seventh`
 (runs/signoff_seventh.rst), is one uninterrupted `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
 `682e515` in an empty build folder. Every sign-off check passed there except `rebuilt`, whose committed views were
 still release 1.1's, and two pending rows that the run no longer needed. Commit `7984a5a` carries that build's views
@@ -213,7 +239,7 @@ flow/floorplan.toml, derived in doc/plan.rst at 54% on the frozen RTL (53.5% on 
 | clock insertion, pin to every register and macro pin, SS | at most 350 ps | 280.7 to 334.1 ps core_clk, 182.4 to 203.2 ps mem_clk | `make clock_report`, signoff_fifth |
 | clock skew per fast domain, SS | at most 80 ps | 53.4 ps core_clk, 20.8 ps mem_clk | same |
 | clock slew at TT, port register skew | 60 ps, 5% or 30 ps | 44.3 ps; 16.5 ps worst in a fast domain (core_clk, func, SS), 25.4 ps on scan_clk in shift (FF) | signoff_fifth |
-| static IR drop | at most 2.5% per rail | 0.80% VDD, 0.91% VSS | signoff_fifth |
+| static 0.97% drop | at most 2.5% per rail | 0.80% VDD, 0.91% VSS | signoff_fifth |
 | slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | pass, worst slew 274 ps at SS | signoff_fifth |
 | clock controllers | two pulses per capture, no glitch | pass | `make occ_sim`, signoff_fifth |
 | no unknown control output after reset | none | pass | `make reset_xcheck`, signoff_fifth |
@@ -250,18 +276,19 @@ nothing, an illegal macro or an unconnected supply), `make check_floorplan`, `ma
 
 `make gds` builds the block from the RTL to `build/flow/final.gds` (synthesis with register clock gates, scan swap,
 floorplan, power grid, placement with the clock roots fixed at their pins, scan stitching, repair, clock tree, global
-and detailed route, threshold recovery, the routed timing ECO, fill, final views). A stage reruns only when the content of its inputs changes. `make views` also writes the
+and detailed route, threshold recovery, the routed timing ECO, the clock slew ECO, fill, final views). A stage reruns only when the content of its inputs changes. `make views` also writes the
 hand-off views (LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC) to `build/flow/views/`; the LEF,
 Liberty and SDC files are committed in `views/`, and sign-off's `rebuilt` check compares them with the rebuilt ones. `make signoff`
 runs `signoff run signoff/aveiro_tsu.toml` and then the project's own checks (scan shift, at-speed capture
 simulation, flops off the chains, reset four-state simulation, clock-controller simulation, clock insertion and
 skew, SLVT share, idle power ratio, floorplan and scan targets, and the clock-gate and FIFO-write probe), and
 fails if any of them fails. From an empty build folder the flow took about 95 minutes at 8 threads to the views,
-the sign-off 33 more and the own checks about 45 (runs/signoff_seventh.rst). `make clock_report` gives the clock
+the sign-off 33 more and the own checks about 45 (runs/signoff_seventh.rst); on the machine of runs signoff_eighth
+and signoff_ninth every stage took about 2.8 times as long. `make clock_report` gives the clock
 insertion at SS, TT and FF, `make clock_branch` the latest register path of each fast clock, `make pin_map` the pin
 map, and `make spare_list` and `make spare_image` the spare cells.
 
-The routed timing repair is the target `timing_eco`.
+The routed timing repair is the target `timing_eco`, and the clock slew repair after it `clock_eco`.
 
 ## Layout of the repository
 
