@@ -11,11 +11,14 @@ was added after the first sign-off.
 Routed ECO
 ----------
 
-The capture pass of run signoff_eighth stopped in ``repair_timing`` on RSZ-0074. Four probes on that pass's input
-(``12_eco_shift.odb``) showed: telling the estimator to use placement after the incremental global route had
-started did not help; a full global route before the repair gave the same error on the same net; without the
-incremental route the resizer crashed in the global router's callback (``GlobalRouter::addDirtyNet``); and estimating
-every net from the incremental route, also after swapping the driver of the failing net, raised nothing. The error
+The capture pass of run signoff_eighth stopped in ``repair_timing`` on RSZ-0074. Probes on that pass's input
+(``12_eco_shift.odb``), each a session of its own that stopped before routing, showed: telling the estimator to use
+placement (``est::set_parasitics_src``) after the incremental global route had started did not help; a full global
+route before the repair gave the same error on the same net, and so did resetting the gcell grid that
+``flow/route_grid.tcl`` sets for the detailed router; without the incremental route the resizer crashed in the
+global router's callback (``GlobalRouter::addDirtyNet``), with or without the placement setting; and estimating
+every net from the incremental route, also after swapping the driver of the failing net or a cell of the failing
+path, raised nothing. The error
 comes from the resizer's own estimate of a net that one of its moves changed. The cause inside the tool was not
 found.
 
