@@ -40,7 +40,7 @@ checks miss, as in release 1.3 but by more (signoff/pending), so release 1.4 is 
 | idle over full-load cell power, SS | at most 15% | **16.26%** (2.558 mW over 15.727 mW) |
 | hold buffers (`scripts/hold_buffers.py`) | at most 1,500 | 843 |
 | SLVT share | at most 35% | 2.89% of logic cells |
-| cells | about 50,000 | 37,085 synthesized (sign-off's count), 42,463 placed |
+| cells | about 50,000 | 37,085 synthesized (sign-off's count), 42,466 placed |
 | scan shift, capture simulation, scan report, shift exceptions, idle probe, reset and clock-controller simulations, floorplan | pass | pass (8,578 flops on 12 chains, longest 833) |
 | router | no violation | 0 violations after the timing and the clock slew ECO |
 | DRC | no violation beyond a stock block's | 0 on sign-off's default draw of 59 windows; no further draws on this database |
