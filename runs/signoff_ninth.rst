@@ -149,7 +149,7 @@ signoff/aveiro_tsu.toml -j 8 --record`` from the clone at that commit, with the 
 checkout passed 3 of 3. The figures: setup +11.5 ps (capture, SS) and +11.6 ps (func, SS), hold +4.8 ps (func, FF),
 +5.3 ps (shift and capture, FF); clock slew at the registers 45.0 ps at TT; ``power_mw`` 51.71 (38.35 of it the
 macros' estimates); ``cell_area_um2`` 7,066.6; 42,466 placed cells, 37,085 synthesized; IR drop 0.97%; DRC 0
-violations on the default draw of 59 windows (no further draw was run on this database); bench 18 of 18 (the runs
+violations on the default draw of 59 windows; bench 18 of 18 (the runs
 took 52 s), gate-level bench 24 of 24, coverage 3 of 3 (lines 100%, branches 99.4%), mutants 28 of 30 and 18 of 20.
 ``--record`` wrote 21 figures to runs/signoff.csv.
 
@@ -157,6 +157,20 @@ The own checks, run again from the clone on this database, gave the results of t
 tree, which reads core_clk 312.9 to 520.6 ps and 207.7 ps of skew, and the idle ratio, 16.26% (2.558 mW over
 15.727 mW). ``make clock_report`` gives the rows of the clock table above again with core_clk's maximum 0.1 ps
 later at SS and TT. Both misses stay in signoff/pending, so ``signoff run --release`` was not run.
+
+DRC draws
+---------
+
+``--seed`` 1 and 2, each a run of its own with its own output folder on this database (``signoff run
+signoff/aveiro_tsu.toml --only drc --seed N -j 3``, 1,376 s and 1,313 s), passed with 59 windows each. With the
+default draw they cover 43.6% of the die by ``scripts/drc_windows.py`` (12,286 of 28,188 um2), 57.2% of the area
+outside the nine macros (12,049 of 21,063 um2) and 237 um2 of the macros' black boxes. The rest of the die was not
+checked on this database; release 1.3's 30 draws covered 65.7% of its layout.
+
+::
+
+    die 28188 um2, covered by at least one draw 12286 um2 (43.6%), by more than one 4249 um2
+    9 macros, 7125 um2; outside them 21063 um2, covered 12049 um2 (57.2%); inside them covered 237 um2
 
 .. image:: signoff_ninth.png
 

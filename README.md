@@ -43,7 +43,7 @@ checks miss, as in release 1.3 but by more (signoff/pending), so release 1.4 is 
 | cells | about 50,000 | 37,085 synthesized (sign-off's count), 42,466 placed |
 | scan shift, capture simulation, scan report, shift exceptions, idle probe, reset and clock-controller simulations, floorplan | pass | pass (8,578 flops on 12 chains, longest 833) |
 | router | no violation | 0 violations after the timing and the clock slew ECO |
-| DRC | no violation beyond a stock block's | 0 on sign-off's default draw of 59 windows; no further draws on this database |
+| DRC | no violation beyond a stock block's | 0 on 3 draws of 59 windows (default, seeds 1 and 2): 43.6% of the die, 57.2% outside the macros |
 | static 0.97% drop | at most 2.5% | 0.97% |
 
 Release 1.4 open items and weaknesses:
@@ -53,6 +53,8 @@ Release 1.4 open items and weaknesses:
   leaf balance reported its latest registers between 382.1 and 412.2 ps with 2,303 delay cells (1,281 in release
   1.3). The tree stage's measure and the check's disagree; the cause was not traced (runs/signoff_ninth.rst).
 * The idle ratio is 16.26% against 15% (15.66% in release 1.3).
+* DRC ran on three draws of 59 windows (43.6% of the die, 57.2% outside the macros); the rest of this layout was
+  not checked.
 * The clock slew ECO is a repair after routing for gate groups that span a macro; the tree stage's span limit does
   not see a macro between the two halves of a group, so the next tree build will make such groups again.
 * The routed ECO's own setup repair (the resizer's moves) stopped on RSZ-0074 in the capture pass of run
