@@ -24,7 +24,8 @@ stage, GDS and views ran again at 8 threads. Commit `80648e5` carries its views.
 -j 8 --record` at `80648e5` from that clone gave **SIGNOFF PASS** with 28 groups passing (`lock` not applicable
 there, since the clone has no lock beside it; `signoff run --only lock` in this checkout passed 3 of 3). Two own
 checks miss, as in release 1.3 but by more (signoff/pending), so release 1.4 is not released and `signoff run
---release` was not run.
+--release` was not run. `.ci/run` on fresh clones of `326bf07` and `80648e5` with an empty HOME: 7 steps passed, 0
+failed.
 
 | target | specification | release 1.4, run signoff_ninth (`80648e5`) |
 |---|---|---|
