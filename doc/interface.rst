@@ -355,9 +355,11 @@ install (way written, FILL into the FIFO)      a write to the page cancels the f
 =============================================  =====================================  =====================================
 
 * A write to the page before the install cancels the fill. If the FILL_READ has not been issued to the flash output
-  queue, it is never sent and the entry frees at once. Once issued it is sent, and the entry frees at its
-  completion. If it has completed, the entry frees at the cancel. No FILL is sent, the victim way stays invalid, and
-  the write goes to flash only.
+  queue, it is never sent, and the entry frees once a directory operation of the entry that is under way has passed
+  P3. Cancelled entries free one per cycle, the lowest index first. With no other cancelled entry to free, the entry
+  is free at the latest from the fifth cycle after the write's P3 cycle, so a read whose P3 cycle comes five cycles
+  after the write's can take it. Once issued it is sent, and the entry frees at its completion. If it has completed,
+  the entry frees at the cancel. No FILL is sent, the victim way stays invalid, and the write goes to flash only.
 * A read of the page while the fill entry exists never queues a second fill.
 * Every fill ends exactly once, counted in FILLS_INSTALLED or in FILLS_CANCELLED.
 * A superblock with a relocation entry gets no new fill. A fill queued before the relocation, or by the read that

@@ -45,7 +45,7 @@ failed.
 | scan shift, capture simulation, scan report, shift exceptions, idle probe, reset and clock-controller simulations, floorplan | pass | pass (8,578 flops on 12 chains, longest 833) |
 | router | no violation | 0 violations after the timing and the clock slew ECO |
 | DRC | no violation beyond a stock block's | 0 on 3 draws of 59 windows (default, seeds 1 and 2): 43.6% of the die, 57.2% outside the macros |
-| static 0.97% drop | at most 2.5% | 0.97% |
+| static IR drop | at most 2.5% | 0.97% |
 
 Release 1.4 open items and weaknesses:
 
@@ -79,7 +79,7 @@ Release 1.4 open items and weaknesses:
   until the blackout has ended.
 * The test of the relocation entry freed under a read fails on release 1.3 only when the read is accepted at the
   edge of the ERASE completion; the other offsets of its sweep pass on both. A randomized version of that case
-  found nothing on release 1.3 and was not kept. The RET0.97%ED_POP read after the FIFO has been emptied by pops is
+  found nothing on release 1.3 and was not kept. The RETIRED_POP read after the FIFO has been emptied by pops is
   checked only by the firmware helpers, and was not seen failing on its own.
 * The testbench model trusts that a DRAM WRITE whose PROGRAM left more than 64 cycles before a core reset has left
   the FIFO, and the run-bit test of a relocation ends at a core reset before the commit.
@@ -242,7 +242,7 @@ flow/floorplan.toml, derived in doc/plan.rst at 54% on the frozen RTL (53.5% on 
 | clock insertion, pin to every register and macro pin, SS | at most 350 ps | 280.7 to 334.1 ps core_clk, 182.4 to 203.2 ps mem_clk | `make clock_report`, signoff_fifth |
 | clock skew per fast domain, SS | at most 80 ps | 53.4 ps core_clk, 20.8 ps mem_clk | same |
 | clock slew at TT, port register skew | 60 ps, 5% or 30 ps | 44.3 ps; 16.5 ps worst in a fast domain (core_clk, func, SS), 25.4 ps on scan_clk in shift (FF) | signoff_fifth |
-| static 0.97% drop | at most 2.5% per rail | 0.80% VDD, 0.91% VSS | signoff_fifth |
+| static IR drop | at most 2.5% per rail | 0.80% VDD, 0.91% VSS | signoff_fifth |
 | slew, capacitance, port buffers | Liberty and SDC limits, a buffer at each port | pass, worst slew 274 ps at SS | signoff_fifth |
 | clock controllers | two pulses per capture, no glitch | pass | `make occ_sim`, signoff_fifth |
 | no unknown control output after reset | none | pass | `make reset_xcheck`, signoff_fifth |
