@@ -87,14 +87,37 @@ proc net_span {iterms} {
   return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc crosses_macro {iterms} {
+  lassign [net_span $iterms] x_min y_min x_max y_max
+  foreach box $::macro_boxes {
+    lassign $box box_x_min box_y_min box_x_max box_y_max
+    if {$x_min < $box_x_max && $x_max > $box_x_min && $y_min < $box_y_max && $y_max > $box_y_min} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # One buffer for all far loads drove up to 79 fF and added 53 ps, so the far loads are cut by location into
 # groups of a few, each with its own buffer. A group of more than six is also cut while its span (width plus
 # height) is over the limit, since the leaf wire, not the pin count, sets the clock slew of a spread group.
-proc split_groups {iterms size {span 0}} {
+# Register gate groups are also cut, whatever their size, while their box overlaps a macro: in release 1.4's
+# build three such groups had registers on both sides of a read-count macro and read 89.6 ps of clock slew at TT
+# after routing, which only a repair after routing brought back.
+proc split_groups {iterms size {span 0} {macros 0}} {
   lassign [net_span $iterms] x_min y_min x_max y_max
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set wide [expr {$span > 0 && ($x_max - $x_min + $y_max - $y_min) > $span * $dbu}]
-  if {[llength $iterms] <= 1 || ([llength $iterms] <= $size && (!$wide || [llength $iterms] <= 6))} {
+  set across [expr {$macros && [llength $iterms] > 1 && [crosses_macro $iterms]}]
+  if {[llength $iterms] <= 1 || ([llength $iterms] <= $size && (!$wide || [llength $iterms] <= 6) && !$across)} {
     return [list $iterms]
   }
   set axis [expr {$x_max - $x_min >= $y_max - $y_min ? 0 : 1}]
@@ -107,7 +130,8 @@ proc split_groups {iterms size {span 0}} {
     lappend sorted [lindex $pair 1]
   }
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_groups [lrange $sorted 0 $half-1] $size $span] [split_groups [lrange $sorted $half end] $size $span]]
+  return [concat [split_groups [lrange $sorted 0 $half-1] $size $span $macros] \
+    [split_groups [lrange $sorted $half end] $size $span $macros]]
 }
 
 # REGISTER GATES
@@ -157,7 +181,8 @@ foreach gate $register_gates {
   # first build ICGx5 gates on 25 to 36 registers over 60 to 80 um read 74 to 96 ps of clock slew at TT after
   # routing, and every gate on at most 20 read 60 ps or less.
   set direct [expr {[llength $loads] <= $::gate_direct_pins && ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= $::gate_direct_span * $dbu}]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= $::gate_direct_span * $dbu
+    && ![crosses_macro $loads]}]
   dict set gate_direct [$gate getName] $direct
   set master [expr {$direct && [llength $loads] <= 8 ? "ICGx3_ASAP7_75t_SL" : "ICGx5_ASAP7_75t_SL"}]
   $gate swapMaster [[ord::get_db] findMaster $master]
@@ -392,9 +417,7 @@ foreach net $branch_nets {
 }
 puts "leaf repair: $moved_sinks registers moved to a nearer leaf"
 
-# BRANCH BALANCE
-# The branches of one domain differ in size, so the earlier ones get delay buffers at their root until the
-# middle of every branch's arrival range lines up with the latest one.
+# CLOCK ENDPOINTS
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
@@ -497,7 +520,7 @@ foreach gate $register_gates {
   }
   set height 1
   if {![dict get $gate_direct [$gate getName]]} {
-    foreach group [split_groups $loads $::gate_group_pins $::gate_group_span] {
+    foreach group [split_groups $loads $::gate_group_pins $::gate_group_span 1] {
       lassign [net_span $group] x_min y_min x_max y_max
       set pins {}
       foreach iterm $group {
@@ -627,53 +650,7 @@ proc cut_slow_nets {rounds} {
 
 cut_slow_nets 2
 
-
-# The delay buffers go ahead of the root gate or the ungated buffer, where they drive one pin, not the trunk.
-# Delay cells and the buffers below gates are LVT, which leaks a sixth of SLVT. The 1,404 SLVT delay cells and
-# 212 gate buffers of release 1.3's first build held half of the clock network's leakage. An LVT BUFx2 adds
-# about 19 ps at SS on the input of a buffer or gate. RVT (25 ps) gave 73 ps behind a slow gate output and
-# overshot the leaf balance.
-set delay_cell BUFx2_ASAP7_75t_L
-set delay_step 19.0
-set delay_count 0
-foreach {clock gates} $root_gates {
-  set roots [list [$block findInst clkroot_${clock}_ungated]]
-  foreach gate $gates {
-    lappend roots [$block findInst $gate]
-  }
-  for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
-    set middles {}
-    foreach root $roots {
-      set output [expr {[$root findITerm GCLK] ne "NULL" ? [$root findITerm GCLK] : [$root findITerm Y]}]
-      lassign [branch_arrivals [$output getNet]] early late
-      dict set middles [$root getName] [expr {($early + $late) / 2}]
-      puts [format "balance %s round %d: %-28s %6.1f to %6.1f ps" $clock $round [$root getName] $early $late]
-    }
-    set target [tcl::mathfunc::max {*}[dict values $middles]]
-    set inserted 0
-    foreach root $roots {
-      set count [expr {int(floor(($target - [dict get $middles [$root getName]]) / $delay_step))}]
-      set clock_pin [expr {[$root findITerm CLK] ne "NULL" ? "CLK" : "A"}]
-      lassign [$root getLocation] x y
-      for {set index 0} {$index < $count} {incr index} {
-        set input_net [[$root findITerm $clock_pin] getNet]
-        insert_buffer -net [$input_net getName] -load_pins [get_pins [$root getName]/$clock_pin] \
-          -buffer_cell $delay_cell -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name clkdelay_${delay_count} -net_name clkdelay_net_${delay_count}
-        incr delay_count
-        incr inserted
-      }
-    }
-    if {$inserted == 0} break
-  }
-}
-puts "branch balance: $delay_count delay buffers"
-
-# REGISTER DOMAIN
-# In shift the register domain runs on scan_clk beside the core registers, and its tree is about 200 ps shorter,
-# which fails output hold at the register port. Delay buffers at the output of its clock mux bring the middle of
-# its arrivals to the core clock's latest branch middle.
+# CLOCK ARRIVALS
 proc net_late {net} {
   set late ""
   foreach iterm [$net getITerms] {
@@ -693,40 +670,7 @@ set core_roots [list [[[$block findInst clkroot_core_clk_ungated] findITerm Y] g
 foreach gate [dict get $root_gates core_clk] {
   lappend core_roots [[[$block findInst $gate] findITerm GCLK] getNet]
 }
-set register_mux [$block findInst u_reg_clock_mux.u_mux]
-lassign [$register_mux getLocation] mux_x mux_y
-set register_count 0
-for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
-  set target 0
-  foreach net $core_roots {
-    lassign [branch_arrivals $net] early late
-    set target [expr {max($target, ($early + $late) / 2)}]
-  }
-  set register_net [[$register_mux findITerm Y] getNet]
-  lassign [branch_arrivals $register_net] early late
-  puts [format "register domain round %d: %6.1f to %6.1f ps, core target %6.1f ps" $round $early $late $target]
-  set count [expr {int(floor(($target - ($early + $late) / 2) / $delay_step))}]
-  if {$count <= 0} break
-  for {set index 0} {$index < $count} {incr index} {
-    set register_net [[$register_mux findITerm Y] getNet]
-    set loads {}
-    foreach iterm [$register_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-    insert_buffer -net [$register_net getName] -load_pins $loads -buffer_cell $delay_cell \
-      -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
-      -buffer_name clkdelay_reg_${register_count} -net_name clkdelay_reg_net_${register_count}
-    incr register_count
-  }
-}
-puts "register domain: $register_count delay buffers"
 
-# LEAF BALANCE
-# Leaves of one branch still differ by up to 70 ps with wire length, so every leaf whose latest register is more
-# than one delay step ahead of its domain's latest gets delay buffers ahead of its leaf buffer.
 proc domain_leaves {roots} {
   set leaves {}
   set nets $roots
@@ -768,11 +712,13 @@ foreach gate [dict get $root_gates mem_clk] {
   lappend mem_roots [[[$block findInst $gate] findITerm GCLK] getNet]
 }
 dict set leaf_roots mem_clk $mem_roots
+
 # LATE GATES
 # The registers of a few large gates, with two buffer levels below the gate, come out up to 30 ps after all others,
 # and the leaf balance would delay every other leaf to them. So the gate above each leaf among the latest 3% goes
 # one level up the tree, and the nets that it joins are cut again where their slew needs it. In a trial this took
-# the latest register from 403 to 370 ps and the leaf balance from 2,321 delay cells to 1,211.
+# the latest register from 403 to 370 ps and the leaf balance from 2,321 delay cells to 1,211. Ahead of the branch
+# balance the third round still moved seven gates (398 to 385 ps), so up to five rounds run.
 proc leaf_gate {net} {
   for {set depth 0} {$depth < 6} {incr depth} {
     set driver [net_driver $net]
@@ -792,7 +738,7 @@ proc leaf_gate {net} {
 }
 
 set lifted 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
   set lates {}
   foreach net [domain_leaves $core_roots] {
@@ -824,9 +770,231 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "late gates: $lifted moves, clock slew: $::slew_count buffers"
 
+# BRANCH BALANCE
+# The branches of one domain differ in size, so the earlier ones get delay buffers at their root until the
+# middle of every branch's arrival range lines up with the latest one. A branch takes no more than keeps its
+# latest register at the domain's latest. The late gates go up first, because in release 1.4's build the tracker
+# branch took two delay buffers for its middle and then held the domain's latest registers, 415.7 ps against
+# 401 ps in the pipe branch. The ungated branch keeps running when the root gates close, so it takes all its
+# room at its root, where one chain serves every leaf, and the leaf balance only evens out its spread.
+# The delay buffers go ahead of the root gate or the ungated buffer, where they drive one pin, not the trunk.
+# Delay cells and the buffers below gates are LVT, which leaks a sixth of SLVT. The 1,404 SLVT delay cells and
+# 212 gate buffers of release 1.3's first build held half of the clock network's leakage. An LVT BUFx2 adds
+# about 19 ps at SS on the input of a buffer or gate. RVT (25 ps) gave 73 ps behind a slow gate output and
+# overshot the leaf balance.
+set delay_cell BUFx2_ASAP7_75t_L
+set delay_step 19.0
+set delay_count 0
+foreach {clock gates} $root_gates {
+  set roots [list [$block findInst clkroot_${clock}_ungated]]
+  foreach gate $gates {
+    lappend roots [$block findInst $gate]
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set middles {}
+    set branch_lates {}
+    foreach root $roots {
+      set output [expr {[$root findITerm GCLK] ne "NULL" ? [$root findITerm GCLK] : [$root findITerm Y]}]
+      lassign [branch_arrivals [$output getNet]] early late
+      dict set middles [$root getName] [expr {($early + $late) / 2}]
+      dict set branch_lates [$root getName] $late
+      puts [format "balance %s round %d: %-28s %6.1f to %6.1f ps" $clock $round [$root getName] $early $late]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $middles]]
+    set domain_late [tcl::mathfunc::max {*}[dict values $branch_lates]]
+    set inserted 0
+    foreach root $roots {
+      set count [expr {int(floor(($target - [dict get $middles [$root getName]]) / $delay_step))}]
+      set room [expr {int(floor(($domain_late - [dict get $branch_lates [$root getName]]) / $delay_step))}]
+      set count [expr {[string match clkroot_* [$root getName]] ? $room : min($count, $room)}]
+      set clock_pin [expr {[$root findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+      lassign [$root getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set input_net [[$root findITerm $clock_pin] getNet]
+        insert_buffer -net [$input_net getName] -load_pins [get_pins [$root getName]/$clock_pin] \
+          -buffer_cell $delay_cell -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name clkdelay_${delay_count} -net_name clkdelay_net_${delay_count}
+        incr delay_count
+        incr inserted
+      }
+    }
+    if {$inserted == 0} break
+  }
+}
+puts "branch balance: $delay_count delay buffers"
+
+# REGISTER DOMAIN
+# In shift the register domain runs on scan_clk beside the core registers, and its tree is about 200 ps shorter,
+# which fails output hold at the register port. Delay buffers at the output of its clock mux bring the middle of
+# its arrivals to the core clock's latest branch middle.
+set register_mux [$block findInst u_reg_clock_mux.u_mux]
+lassign [$register_mux getLocation] mux_x mux_y
+set register_count 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set target 0
+  foreach net $core_roots {
+    lassign [branch_arrivals $net] early late
+    set target [expr {max($target, ($early + $late) / 2)}]
+  }
+  set register_net [[$register_mux findITerm Y] getNet]
+  lassign [branch_arrivals $register_net] early late
+  puts [format "register domain round %d: %6.1f to %6.1f ps, core target %6.1f ps" $round $early $late $target]
+  set count [expr {int(floor(($target - ($early + $late) / 2) / $delay_step))}]
+  if {$count <= 0} break
+  for {set index 0} {$index < $count} {incr index} {
+    set register_net [[$register_mux findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$register_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    insert_buffer -net [$register_net getName] -load_pins $loads -buffer_cell $delay_cell \
+      -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+      -buffer_name clkdelay_reg_${register_count} -net_name clkdelay_reg_net_${register_count}
+    incr register_count
+  }
+}
+puts "register domain: $register_count delay buffers"
+
+# LEAF SPLIT
+# Registers on a net that also clocks gates or buffers stay out of the leaf balance, since delay ahead of the net
+# would delay the subtree below it too. In release 1.4's build four such registers stood 85 ps ahead of the
+# domain's latest. Each such group that is more than a buffer stage early moves to an LVT buffer of its own at
+# its centre, which makes it a leaf.
+proc domain_nets {roots} {
+  set found {}
+  set nets $roots
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    set has_sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {![string match INV* $master]} {
+        set has_sinks 1
+      }
+    }
+    if {$has_sinks} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+set leaf_split_count 0
+dict for {clock roots} $leaf_roots {
+  estimate_parasitics -placement
+  set leaves [domain_leaves $roots]
+  set nets [domain_nets $roots]
+  set domain_late [tcl::mathfunc::max {*}[lmap net $nets {set late [net_late $net]; expr {$late eq "" ? 0 : $late}}]]
+  foreach net $nets {
+    if {$net in $leaves} continue
+    set late [net_late $net]
+    if {$late eq "" || $late > $domain_late - 2 * $delay_step} continue
+    set pins {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master] || [string match INV* $master]} continue
+      lappend registers $iterm
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    lassign [net_span $registers] x_min y_min x_max y_max
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell BUFx16f_ASAP7_75t_L \
+      -location [list [expr {($x_min + $x_max) / 2.0 / $dbu}] [expr {($y_min + $y_max) / 2.0 / $dbu}]] \
+      -buffer_name clkleafsplit_${leaf_split_count} -net_name clkleafsplit_net_${leaf_split_count}
+    [[lindex $registers 0] getNet] setSigType CLOCK
+    incr leaf_split_count
+  }
+}
+puts "leaf split: $leaf_split_count register groups on buffers of their own"
+
+# THRESHOLD BALANCE
+# Most leaves end well ahead of their domain's latest register, and the leaf balance pads them with delay cells.
+# The SLVT tree buffers and register gates above such leaves take the LVT cell of the same size instead, which is
+# about 5 ps slower at SS and leaks a sixth as much. A cell is swapped only where every register below it keeps
+# 8 ps per swapped cell on its path ahead of the domain's latest register.
+proc clock_input {inst} {
+  foreach pin {CLK A} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set vt_step 8.0
+set vt_swaps 0
+dict for {clock roots} $leaf_roots {
+  estimate_parasitics -placement
+  set root_names [lmap net $roots {$net getName}]
+  set cell_late {}
+  set cell_depth {}
+  set domain_late 0
+  foreach net [domain_nets $roots] {
+    set late [net_late $net]
+    if {$late eq ""} continue
+    set domain_late [expr {max($domain_late, $late)}]
+    set chain {}
+    while {[$net getName] ni $root_names} {
+      set driver [net_driver $net]
+      if {$driver eq ""} break
+      lappend chain $driver
+      set input [clock_input $driver]
+      if {$input eq ""} break
+      set net [$input getNet]
+    }
+    set depth [llength $chain]
+    foreach driver $chain {
+      set name [$driver getName]
+      if {![dict exists $cell_late $name] || [dict get $cell_late $name] < $late} {
+        dict set cell_late $name $late
+      }
+      dict set cell_depth $name $depth
+      incr depth -1
+    }
+  }
+  set order [lsort -integer -stride 2 -index 1 $cell_depth]
+  set used {}
+  foreach {name depth} $order {
+    set inst [$block findInst $name]
+    set above [net_driver [[clock_input $inst] getNet]]
+    set spent [expr {$above ne "" && [dict exists $used [$above getName]] ? [dict get $used [$above getName]] : 0.0}]
+    set master [[$inst getMaster] getName]
+    set swap [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
+    if {$swap ne $master && ([string match BUFx* $master] || [string match ICGx* $master])
+        && [dict get $cell_late $name] + $spent + $vt_step <= $domain_late} {
+      $inst swapMaster [[ord::get_db] findMaster $swap]
+      set spent [expr {$spent + $vt_step}]
+      incr vt_swaps
+    }
+    dict set used $name $spent
+  }
+}
+puts "threshold balance: $vt_swaps tree buffers and gates to LVT"
+
+# LEAF BALANCE
+# Leaves of one branch still differ by up to 70 ps with wire length, so every leaf whose latest register is more
+# than one delay step ahead of its domain's latest gets delay buffers ahead of its leaf buffer.
+# The delay buffers of a leaf are inserted at its buffer and legalization then spreads them, in release 1.4's build
+# by up to 21 um to both sides of a macro edge, which made each about 37 ps where 19 ps was counted. The stage read
+# its latest register at 412 ps and sign-off's clock tree check 478 ps on the same database, with 8,394 registers
+# over 350 ps and 154.8 ps of skew. So every round is legalized before the next one is measured, the first round
+# inserts half of each leaf's count, and the target stays the latest register of the first round.
 set leaf_delay_count 0
 dict for {clock roots} $leaf_roots {
-  for {set round 0} {$round < 3} {incr round} {
+  for {set round 0} {$round < 5} {incr round} {
     estimate_parasitics -placement
     set lates {}
     foreach net [domain_leaves $roots] {
@@ -835,13 +1003,20 @@ dict for {clock roots} $leaf_roots {
         lappend lates [list $net $late]
       }
     }
-    set latest [tcl::mathfunc::max {*}[lmap pair $lates {lindex $pair 1}]]
+    if {$round == 0} {
+      set latest [tcl::mathfunc::max {*}[lmap pair $lates {lindex $pair 1}]]
+    }
     set earliest [tcl::mathfunc::min {*}[lmap pair $lates {lindex $pair 1}]]
-    puts [format "leaf balance %s round %d: %d leaves, latest register %6.1f to %6.1f ps" $clock $round [llength $lates] $earliest $latest]
+    set now_latest [tcl::mathfunc::max {*}[lmap pair $lates {lindex $pair 1}]]
+    puts [format "leaf balance %s round %d: %d leaves, latest register %6.1f to %6.1f ps, target %6.1f ps" $clock \
+      $round [llength $lates] $earliest $now_latest $latest]
     set inserted 0
     foreach pair $lates {
       lassign $pair net late
       set count [expr {int(floor(($latest - $delay_step / 2 - $late) / $delay_step))}]
+      if {$round == 0} {
+        set count [expr {$count / 2}]
+      }
       set driver [net_driver $net]
       set driver_pin [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
       lassign [$driver getLocation] x y
@@ -855,6 +1030,7 @@ dict for {clock roots} $leaf_roots {
       }
     }
     if {$inserted == 0} break
+    detailed_placement
   }
 }
 puts "leaf balance: $leaf_delay_count delay buffers"
