@@ -273,13 +273,26 @@ here with the crossing it touches.
        held through it be served again, and a SPARE_PUSH enters the spare FIFO twice.
      - serious
      - Decisions take both resets from two more ``reg_clk`` flops, and the first register reset cycle and the
-       request level in it come from registered copies. The port then sees a core reset two edges late. To keep
-       the retry rules, ``reg_ack`` is held low from the assertion by a stretched copy of the reset, an
-       acknowledge raised in those two edges is withdrawn and the access retried, and the core side takes no
-       request after a core reset until the port has seen the reset and its release.
-     - ``test=core_reset`` (port retry sweep), which fails if any of the three is left out. The race itself
-       shows neither in a zero-delay simulation nor in the crossing check, which does not judge reset-domain
-       crossings.
+       request level in it come from registered copies. The port then sees a core reset two edges late, and the
+       core side takes no request after a core reset until the port has seen the reset and its release (RF-4
+       for the acknowledge in those two edges).
+     - ``test=core_reset`` (port retry sweep). The race itself shows neither in a zero-delay simulation nor in
+       the crossing check, which does not judge reset-domain crossings.
+   * - RF-4
+     - The first repair of RF-3 held ``reg_ack`` low from the assertion of a core reset by a stretched copy of
+       the reset and withdrew an acknowledge raised in the two edges before the port saw the reset. A reset
+       asserted 5 ns after the host had sampled ``reg_ack`` dropped it with ``reg_req`` still high, against the
+       4-phase handshake. A reset asserted 2 to 18 ns after the edge that raised ``reg_ack`` made a pulse that
+       the host never sampled, and the access, which the core side had performed and the reset undone, was not
+       performed again (SPARE_PUSH read 0 where the retried push should read 1).
+     - serious
+     - The port decides at the edge at which it sees the core reset. An acknowledge raised before that edge
+       stands until ``reg_req`` falls, and an access not acknowledged by then is retried after the release. A
+       core reset no longer gates ``reg_ack``, and the core side's read data register has no reset, so a read
+       acknowledged in those edges returns the word it read.
+     - ``test=core_reset``: a core reset within one ``reg_clk`` cycle after ``reg_ack`` rises and one after the
+       host has sampled it, with ``reg_req`` still high, and a bench check that ``reg_ack`` never falls while
+       ``reg_req`` is high outside a register reset.
 
 Review of the register clock gates
 ----------------------------------

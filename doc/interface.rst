@@ -76,12 +76,14 @@ The register port uses a 4-phase handshake.
    low.
 
 ``reg_ack`` rises at most 64 ``reg_clk`` cycles after the latest of the rise of ``reg_req``, the release of
-``core_rst_n`` and, for addresses 0x010 to 0x028, the setting of STATUS.init_done. An access that finds
-``core_rst_n`` asserted waits and is performed after the release, against the reset state. This holds also for an
-access whose ``reg_ack`` had not yet risen when the reset was asserted, even if the core side had already performed
-it. ``reg_ack`` is low from the assertion of ``core_rst_n`` until the fourth ``reg_clk`` edge after its release,
-also for an access acknowledged before the reset. Such an access is not performed again, and if ``reg_req`` is still
-high, ``reg_ack`` rises again.
+``core_rst_n`` and, for addresses 0x010 to 0x028, the setting of STATUS.init_done.
+
+A core reset never lowers ``reg_ack``. The port decides at the third ``reg_clk`` edge after the assertion of
+``core_rst_n`` (the fourth, if the assertion falls within a flop's setup time before the first edge). An access whose
+``reg_ack`` rose before that edge was performed before the reset. Its ``reg_ack`` stays high until ``reg_req`` falls,
+and it is not performed again. Every other access that meets a core reset, including one that finds ``core_rst_n``
+asserted, waits and is performed after the release, against the reset state, even if the core side had already
+performed it. Its ``reg_ack`` rises no earlier than the fourth ``reg_clk`` edge after the release.
 
 Commands per request
 --------------------
@@ -450,9 +452,10 @@ Core reset:
 * From the assertion ``host_req_ready``, ``flash_cmd_valid``, ``flash_cpl_ready`` and ``dram_cmd_valid`` are low, so
   no transfer happens at any edge at which the reset is asserted. A flash command that was valid and not taken is
   withdrawn.
-* In the first cycle after the release every handshake output is low. ``flash_cpl_ready`` rises when init is done,
-  and completions then count in CPL_BEFORE_RUN until the run bit is set. ``host_req_ready`` rises once init is done
-  and run is set. The first DRAM command carries sequence number 0.
+* In the first cycle after the release ``host_req_ready``, ``flash_cmd_valid``, ``flash_cpl_ready`` and
+  ``dram_cmd_valid`` are low. ``flash_cpl_ready`` rises when init is done, and completions then count in
+  CPL_BEFORE_RUN until the run bit is set. ``host_req_ready`` rises once init is done and run is set. The first DRAM
+  command carries sequence number 0.
 * ``flash_cmd_data`` may take a new value at the first ``core_clk`` edge after the assertion, because the command
   next in line can still be loaded there and is then lost. It does not change at the assertion itself, and from the
   second edge it holds through the reset and after the release until ``flash_cmd_valid`` rises.

@@ -281,15 +281,15 @@ acknowledge synchronizer two more, against four.
 
 The register port sees a core reset through its own reset synchronizer in ``reg_clk``. That synchronizer asserts
 asynchronously, so the port's state machine takes the reset from a copy delayed by a two-flop synchronizer, and every
-flop of the port decides on the same edge. A second reset synchronizer on the same signal holds ``reg_ack`` low from
-the assertion until the delayed copy has released. An access whose ``reg_ack`` has not risen when the core reset
-starts is withdrawn from the core side and raised again once the core side is out of reset and idle, so it is
-performed against the reset state. This includes an acknowledge raised in the two edges before the port sees the
-reset, which the host never sees. A done that was still in the acknowledge synchronizer is ignored, because the reset
-has undone its access. An access acknowledged before the reset is not performed again. After a core reset the core
-side takes no request until the port has seen the reset and its release. In the same way the first cycle of a
-register reset is found on a synchronized copy of the reset, and a request counts as held through the reset only if
-it was high at every edge since the reset reached the port.
+flop of the port decides on the same edge, the third after the assertion. An acknowledge raised before that edge
+stands until ``reg_req`` falls, because its access was performed before the reset, and that access is not performed
+again. The core side's read data register has no reset, so a read acknowledged in those edges still returns the word
+that it read. An access not acknowledged by that edge is withdrawn from the core side and raised again once the core
+side is out of reset and idle, so it is performed against the reset state. A done that was still in the acknowledge
+synchronizer is then ignored, because the reset has undone its access. A core reset never lowers ``reg_ack``. After a
+core reset the core side takes no request until the port has seen the reset and its release. In the same way the
+first cycle of a register reset is found on a synchronized copy of the reset, and a request counts as held through
+the reset only if it was high at every edge since the reset reached the port.
 
 Resets may come in any order and overlap. While ``core_rst_n`` is asserted the block behaves as under a core reset
 alone, and nothing is counted, because the statistics are cleared. When ``mem_rst_n`` outlasts the core reset, init

@@ -55,8 +55,6 @@ module tsu_regs #(
   port_state_t port_state;
   logic        request_level;       // held until reg_req falls after the acknowledge
   logic        ack_q;
-  logic        ack_rise;
-  logic [1:0]  ack_recent;          // ack_q rose one or two edges ago
   logic        held_write;
   logic [15:0] held_address;
   logic [31:0] held_write_data;
@@ -73,21 +71,13 @@ module tsu_regs #(
   );
 
   // CORE RESET IN REG_CLK
-  // core_reset_seen_n asserts asynchronously, so decisions take it from core_running, two edges later. The
-  // stretched copy only gates reg_ack, and it is released with core_running.
+  // core_reset_seen_n asserts asynchronously, so every decision takes it from core_running, two edges later.
   logic core_running;
-  logic core_reset_held_n;
 
   tsu_sync #(.WIDTH(1)) u_core_reset_sync (
     .clk (reg_clk),
     .d   (core_reset_seen_n),
     .q   (core_running)
-  );
-
-  tsu_reset_sync u_ack_reset (
-    .clk       (reg_clk),
-    .raw_rst_n (core_reset_seen_n),
-    .rst_n     (core_reset_held_n)
   );
 
   // STALE REQUEST
@@ -119,21 +109,16 @@ module tsu_regs #(
   end
 
   // A reset leaves the port waiting until the core side is idle, so a late answer to an old request
-  // is never taken for a new one. A core reset before the acknowledge withdraws the request and raises it
-  // again once the core side is out of reset and idle, because a done still on its way through the
-  // synchronizer belongs to an access that the reset has undone. The port sees the core reset two edges
-  // late, so an acknowledge raised in those edges is withdrawn in the same way. The host never sees it,
-  // because reg_ack is held low from the assertion.
-  assign ack_rise = (port_state == PORT_WAIT) && core_running && done_seen;
-
+  // is never taken for a new one. A core reset that the port sees before the acknowledge withdraws the request
+  // and raises it again once the core side is out of reset and idle, because a done still on its way through
+  // the synchronizer belongs to an access that the reset has undone. An acknowledge raised before the port sees
+  // the reset stands until reg_req falls: its access was performed before the reset.
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       port_state <= PORT_RELEASE;
       request_level <= 1'b0;
       ack_q <= 1'b0;
-      ack_recent <= 2'b00;
     end else begin
-      ack_recent <= {ack_recent[0], ack_rise};
       case (port_state)
         PORT_IDLE: begin
           if (reg_req && core_running && !busy_seen && !done_seen) begin
@@ -161,10 +146,6 @@ module tsu_regs #(
             ack_q <= 1'b0;
             request_level <= 1'b0;
             port_state <= PORT_RELEASE;
-          end else if (!core_running && (|ack_recent)) begin
-            ack_q <= 1'b0;
-            request_level <= 1'b0;
-            port_state <= PORT_RETRY;
           end
         end
         default: begin
@@ -190,8 +171,7 @@ module tsu_regs #(
     end
   end
 
-  // A core reset holds reg_ack low until the port has seen the release, also for an access acknowledged before it.
-  assign reg_ack = ack_q && reg_raw_rst_n && core_reset_held_n;
+  assign reg_ack = ack_q && reg_raw_rst_n;
 
   // ACCESS (core_clk)
   typedef enum logic [1:0] {
@@ -294,10 +274,9 @@ module tsu_regs #(
   assign unit_address = access_address;
   assign unit_write_data = access_write_data;
 
+  // No reset: a read acknowledged in the edges before the port sees a core reset still takes this word.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      core_read_data <= '0;
-    end else if (core_state == CORE_DECODE && !unit_range) begin
+    if (core_state == CORE_DECODE && !unit_range) begin
       core_read_data <= local_read_data;
     end else if (core_state == CORE_UNIT && unit_done) begin
       core_read_data <= unit_read_data;

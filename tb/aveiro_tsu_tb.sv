@@ -55,6 +55,7 @@ module aveiro_tsu_tb;
   real       core_period = 1.25;
   localparam real DRIVE = 0.1;          // inputs change this long after the edge of their clock
   localparam real REG_DRIVE = 2.0;
+  localparam real REG_PERIOD = 20.0;
   string     test_name = "workload";
   int        seed = 1;
   bit        failed = 1'b0;
@@ -107,9 +108,9 @@ module aveiro_tsu_tb;
     #3.3;
     forever begin
       reg_clk = 1'b1;
-      #10.0;
+      #(REG_PERIOD / 2.0);
       reg_clk = 1'b0;
-      #10.0;
+      #(REG_PERIOD / 2.0);
     end
   end
 
@@ -335,6 +336,9 @@ module aveiro_tsu_tb;
   bit     reg_release_pending = 1'b0;
   bit     previous_core_rst_n = 1'b0;
   bit     previous_mem_ok = 1'b0;
+  real    core_assert_time = -1.0;
+  real    core_assert_edge = -1.0;      // last reg_clk edge at or before the assertion of core_rst_n
+  real    core_release_edge = -1.0;     // the same for its release
 
   // FLASH STORAGE
   function automatic logic [31:0] line_key(int phys, int page, int line);
@@ -1344,7 +1348,10 @@ module aveiro_tsu_tb;
   endtask
 
   // REGISTER DOMAIN MONITOR
+  real reg_edge_time = 0.0;             // last rising edge of reg_clk
+
   always @(posedge reg_clk) begin
+    reg_edge_time = $realtime;
     if (!test_session) begin
       if (!reg_rst_n && reg_ack !== 1'b0)
         fail("reg_ack is not low during register reset");
@@ -1355,6 +1362,11 @@ module aveiro_tsu_tb;
       end
     end
   end
+
+  // A core reset never lowers reg_ack, so it falls with reg_req high only in a register reset.
+  always @(negedge reg_ack)
+    if (!test_session && reg_req === 1'b1 && reg_rst_n === 1'b1)
+      fail($sformatf("reg_ack fell while reg_req is high%s", core_rst_n ? "" : " in a core reset"));
 
   // DATA OUTPUTS WHILE VALID IS LOW
   // Each edge and each reset assertion is a sample point. A change since the last sample is allowed when valid is now
@@ -1484,6 +1496,10 @@ module aveiro_tsu_tb;
   task automatic assert_core_reset();
     flash_data_sample(1'b0, core_rst_n);
     dram_data_sample(1'b0, core_rst_n && mem_rst_n);
+    if (core_rst_n) begin
+      core_assert_time = $realtime;
+      core_assert_edge = reg_edge_time;
+    end
     core_rst_n = 1'b0;
     core_reset_effects();
     check_forced_low();
@@ -1499,7 +1515,23 @@ module aveiro_tsu_tb;
   task automatic release_core_reset();
     core_rst_n = 1'b1;
     core_release_pending = 1'b1;
+    core_release_edge = reg_edge_time;
   endtask
+
+  // CORE RESET AT THE REGISTER PORT
+  // The port decides on a core reset at the third reg_clk edge after the assertion, or at the fourth after an
+  // assertion within a setup time of the first. Callers keep the assertion this far from every reg_clk edge, so the
+  // edge is known.
+  localparam real REG_EDGE_MARGIN = 0.1;
+
+  function automatic bit ack_before_core_reset(real ack_time);
+    real since_edge = core_assert_time - core_assert_edge;
+    real decision = core_assert_edge + 3.0 * REG_PERIOD;
+    if (since_edge < REG_EDGE_MARGIN || REG_PERIOD - since_edge < REG_EDGE_MARGIN)
+      fail($sformatf("stimulus: core reset asserted at %0.3f ns, within %0.2f ns of a reg_clk edge", core_assert_time,
+                     REG_EDGE_MARGIN));
+    return ack_time >= 0.0 && ack_time < decision - REG_PERIOD / 2.0;
+  endfunction
 
   task automatic release_mem_reset();
     mem_rst_n = 1'b1;

@@ -1640,12 +1640,13 @@
     final_checks();
   endtask
 
-  // A threshold write whose reg_ack has not risen when a core reset is asserted must be performed after the release,
-  // and one acknowledged before the reset is cleared by it. The reset is swept across the whole access.
-  bit reg_ack_risen = 1'b0;
+  // A threshold write whose reg_ack has not risen when the port decides on a core reset must be performed after the
+  // release, and one acknowledged before that edge is cleared by the reset. The reset is swept across the whole access.
+  real reg_ack_rise_time = -1.0;
 
   always @(posedge reg_ack)
-    reg_ack_risen = 1'b1;
+    if (reg_ack_rise_time < 0.0)
+      reg_ack_rise_time = $realtime;
 
   task automatic test_reg_write_core_reset();
     watchdog_ns = 190000.0;
@@ -1661,7 +1662,7 @@
     watchdog_ns = $realtime + 190000.0;
     for (int delay = 0; delay < 90; delay += 3) begin
       written = 32'(100 + delay);
-      reg_ack_risen = 1'b0;
+      reg_ack_rise_time = -1.0;
       fork
         reg_access(1'b1, REG_DISTURB, written, value, done);
         begin
@@ -1669,18 +1670,18 @@
           wait_cycles(delay);
           @(posedge core_clk);
           #(0.3);
-          acknowledged = reg_ack_risen;
           assert_core_reset();
           repeat (16) @(posedge core_clk);
           #(DRIVE);
           release_core_reset();
         end
       join
+      acknowledged = ack_before_core_reset(reg_ack_rise_time);
       if (!done)
         fail($sformatf("register write across a core reset %0d cycles into it was not acknowledged", delay));
       reg_read_word(REG_DISTURB, value);
       if (value != (acknowledged ? 32'd0 : written)) begin
-        $display("note: core reset %0d core cycles after reg_req, reg_ack %s before it: DISTURB_THRESHOLD reads %0d",
+        $display("note: core reset %0d core cycles after reg_req, reg_ack %s before the port decided: DISTURB_THRESHOLD reads %0d",
                  delay, acknowledged ? "risen" : "not risen", value);
         misses++;
       end
@@ -2744,6 +2745,7 @@
       "scan": test_scan();
       "blackout_race": test_blackout_race();
       "port_retry": test_port_retry();
+      "held_ack": test_held_ack();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
