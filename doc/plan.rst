@@ -544,7 +544,9 @@ registers to 60 ps at TT. In the first build of release 1.3, gates that drove 25
 74 to 96 ps there, and groups of 25 flops over 80 to 125 um up to 136 ps, while every gate on at most 20 flops and
 every group under 60 um stayed at 60 ps or less. So a gate drives its flops directly only up to 20 flops within
 60 um (width plus height). A larger or wider group is cut by location into groups of at most 25 flops and 60 um on
-LVT BUFx16f buffers below its gate, and that gate moves one level higher.
+LVT BUFx16f buffers below its gate, and that gate moves one level higher. A group whose box overlaps a macro is cut
+too, whatever its size, since its wire must run round the macro. In release 1.4's build three such groups read
+89.6 ps at TT.
 
 Clock tree
 ~~~~~~~~~~
@@ -569,14 +571,28 @@ waits at a leaf of another tree.
   halves, each on a buffer at its centre. A net that drives buffers or gates is cut only from 80 ps, since its cut
   adds a level to a whole subtree.
 * The registers of a few large gates then sit two buffer levels below their gate and come out up to 30 ps after
-  every other leaf. In three rounds the gate above each leaf among the latest 3% moves one level up, and the nets
-  that it joins are cut again where needed, so the leaf balance does not delay every other leaf to those gates.
+  every other leaf. In up to five rounds the gate above each leaf among the latest 3% moves one level up, and the
+  nets that it joins are cut again where needed, so the leaf balance does not delay every other leaf to those gates.
+  This comes ahead of the branch balance, which would otherwise delay a branch for its middle and leave it the
+  latest once the other branches' late gates have moved.
 * A tree net whose buffer loads lie more than 60 um from its driver gets a BUFx16f at the centre of the far loads.
   Registers that the builder left on a non-leaf buffer, or more than 30 um from their leaf, move to the nearest leaf
   of their branch. The macros' clock pins leave the net during tree building and join the leaf of their nearest flop.
 * The branches of one domain are balanced by BUFx2 delay cells ahead of each early root gate, until the middle of
-  every branch's arrival range lines up with the latest branch. Ahead of the gate a delay cell drives one pin.
-  Delay cells are LVT, which leaks a sixth of SLVT, and add about 19 ps each at SS.
+  every branch's arrival range lines up with the latest branch, and no further than keeps the branch's latest
+  register at the domain's latest. The ungated branch runs while the root gates are closed, so it takes all its
+  room at its root, where one chain serves every leaf. Ahead of the gate a delay cell drives one pin. Delay cells
+  are LVT, which leaks a sixth of SLVT, and add about 19 ps each at SS.
+* Registers on a net that also clocks gates or buffers get a leaf buffer of their own when they are more than two
+  delay steps early, so the leaf balance can reach them.
+* Every SLVT tree buffer and register gate takes its LVT cell where each register below it keeps 8 ps per swapped
+  cell on its path ahead of the domain's latest register (threshold balance). An LVT BUFx16f is about 5 ps slower at
+  SS and leaks a sixth as much, and most leaves would otherwise take delay cells for that time.
+* Each leaf whose latest register is more than half a delay step ahead of the domain's latest gets BUFx2 delay cells
+  ahead of its leaf buffer (leaf balance). The cells are inserted at the leaf buffer, and legalization spreads a
+  chain, in release 1.4's build by up to 21 um across a macro edge, which made each cell about 37 ps. So every round
+  is legalized before the next one is measured, the first round inserts half of each count, and the target stays the
+  latest register of the first round.
 * In shift the mem registers run on ``scan_clk`` beside the core registers, and the mem tree is shorter. BUFx2 delay
   cells on the ``scan_clk`` leg of the mem clock controller, ahead of its test mux, bring the latest mem register in
   shift to the latest core register, so that the DRAM outputs meet their hold budget. The ``func`` and ``capture``
