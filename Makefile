@@ -33,7 +33,7 @@ define stage
 	fi
 endef
 
-.PHONY: clock_report clock_branch timing_eco clock_eco spare_list spare_image pin_map synth scan floorplan pdn gpl stitch spares resize place cts scan_order cts_repair hold groute droute recover final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function idle_probe
+.PHONY: clock_report clock_branch timing_eco clock_eco clock_balance spare_list spare_image pin_map synth scan floorplan pdn gpl stitch spares resize place cts scan_order cts_repair hold groute droute recover final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function idle_probe
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script var:depth=$(OUTSTANDING_DEPTH) var:gates=$(REGISTER_GATES),yosys -c flow/synth.tcl)
@@ -112,8 +112,20 @@ timing_eco: recover
 clock_eco: timing_eco
 	$(call stage,12_clock_eco,12_clock_eco.odb,$(FLOW_BUILD)/12_eco.stamp flow/clock_eco.tcl flow/route_grid.tcl flow/supply.tcl flow/checks.tcl $(SDC),FLOW_CORNERS="TT FF" $(OPENROAD) flow/clock_eco.tcl)
 
-final: clock_eco
-	$(call stage,13_final,final.odb,$(FLOW_BUILD)/12_clock_eco.stamp flow/final.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/final.tcl)
+# Threshold swaps of clock tree cells even out the extracted clock arrivals (flow/clock_balance.tcl). The first session
+# swaps in func, each test mode gives back the swaps on its failing paths, and func and shift are timed again with
+# nothing left to give back.
+CLOCK_BALANCE_STEPS := SIGNOFF_MODE=func BALANCE_STEP=swap $(OPENROAD_TWO_CORNERS) flow/clock_balance.tcl \
+  && SIGNOFF_MODE=shift BALANCE_STEP=check $(OPENROAD_TWO_CORNERS) flow/clock_balance.tcl \
+  && SIGNOFF_MODE=capture BALANCE_STEP=check $(OPENROAD_TWO_CORNERS) flow/clock_balance.tcl \
+  && SIGNOFF_MODE=func BALANCE_STEP=final $(OPENROAD_TWO_CORNERS) flow/clock_balance.tcl \
+  && SIGNOFF_MODE=shift BALANCE_STEP=final $(OPENROAD_TWO_CORNERS) flow/clock_balance.tcl
+
+clock_balance: clock_eco
+	$(call stage,12_clock_balance,12_clock_balance.odb,$(FLOW_BUILD)/12_clock_eco.stamp flow/clock_balance.tcl flow/checks.tcl $(SDC) $(TEST_SDC),( $(CLOCK_BALANCE_STEPS) ))
+
+final: clock_balance
+	$(call stage,13_final,final.odb,$(FLOW_BUILD)/12_clock_balance.stamp flow/final.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/final.tcl)
 
 gds: final
 	$(call stage,14_gds,final.gds,$(FLOW_BUILD)/13_final.stamp flow/gds.py,python3 flow/gds.py)

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 set build $::env(FLOW_BUILD)
-read_db $build/12_clock_eco.odb
+read_db $build/12_clock_balance.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_constraints
