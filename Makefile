@@ -109,6 +109,7 @@ timing_eco: recover
 	$(call stage,12_eco,12_eco.odb,$(FLOW_BUILD)/11_recover.stamp flow/eco.tcl flow/hold_cells.tcl flow/route_grid.tcl flow/eco_parasitics.tcl flow/checks.tcl $(SDC) $(TEST_SDC),( $(ECO_STEPS) ))
 
 # Far clusters of register gate groups get a clock buffer of their own (flow/clock_eco.tcl), judged at TT and FF.
+# Not part of the build since the tree stage cuts gate groups that overlap a macro; it stays as a target.
 clock_eco: timing_eco
 	$(call stage,12_clock_eco,12_clock_eco.odb,$(FLOW_BUILD)/12_eco.stamp flow/clock_eco.tcl flow/route_grid.tcl flow/supply.tcl flow/checks.tcl $(SDC),FLOW_CORNERS="TT FF" $(OPENROAD) flow/clock_eco.tcl)
 
@@ -121,8 +122,8 @@ CLOCK_BALANCE_STEPS := SIGNOFF_MODE=func BALANCE_STEP=swap $(OPENROAD_TWO_CORNER
   && SIGNOFF_MODE=func BALANCE_STEP=final $(OPENROAD_TWO_CORNERS) flow/clock_balance.tcl \
   && SIGNOFF_MODE=shift BALANCE_STEP=final $(OPENROAD_TWO_CORNERS) flow/clock_balance.tcl
 
-clock_balance: clock_eco
-	$(call stage,12_clock_balance,12_clock_balance.odb,$(FLOW_BUILD)/12_clock_eco.stamp flow/clock_balance.tcl flow/checks.tcl $(SDC) $(TEST_SDC),( $(CLOCK_BALANCE_STEPS) ))
+clock_balance: timing_eco
+	$(call stage,12_clock_balance,12_clock_balance.odb,$(FLOW_BUILD)/12_eco.stamp flow/clock_balance.tcl flow/checks.tcl $(SDC) $(TEST_SDC),( $(CLOCK_BALANCE_STEPS) ))
 
 final: clock_balance
 	$(call stage,13_final,final.odb,$(FLOW_BUILD)/12_clock_balance.stamp flow/final.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/final.tcl)

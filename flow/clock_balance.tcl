@@ -9,7 +9,7 @@ set swap_file $build/${block_name}_swaps.txt
 # PARASITICS
 # A flavour swap keeps footprint, place and wire, so the extraction of the routed database serves every session.
 if {$step eq "swap"} {
-  read_db $build/12_clock_eco.odb
+  read_db $build/12_eco.odb
   source $platform/setRC.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
