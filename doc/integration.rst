@@ -31,27 +31,26 @@ the scan and register ports without padding. The func and capture mem tree does 
 Insertion is the late rising arrival from the block pin to every register and macro clock pin, on the routed
 block with extracted parasitics and the constraints' derates (``make clock_report``). The clock controller's own
 flops sit ahead of the tree at about 27 ps (SS) and are left out of the minimum and the skew, since they exchange
-data only with the controller. The figures are those of run ``signoff_ninth``, the build of release 1.4 that the
+data only with the controller. The figures are those of run ``signoff_tenth``, the build of release 1.5 that the
 hand-off views come from (``make clock_report`` on its final database).
 
 ========  ======  =====  ===============  ===============  ========
 Clock     Corner  Sinks  Insertion min    Insertion max    Skew
 ========  ======  =====  ===============  ===============  ========
-core_clk  SS      8407   312.9 ps         520.6 ps         207.7 ps
-core_clk  TT      8407   238.2 ps         389.3 ps         151.0 ps
-core_clk  FF      8407   198.5 ps         317.8 ps         119.3 ps
-mem_clk   SS      189    167.9 ps         197.2 ps         29.3 ps
-mem_clk   TT      189    127.6 ps         147.0 ps         19.5 ps
-mem_clk   FF      189    104.7 ps         120.7 ps         16.0 ps
-reg_clk   SS      92     353.7 ps         360.9 ps         7.2 ps
-reg_clk   TT      92     254.8 ps         261.5 ps         6.7 ps
-reg_clk   FF      92     197.9 ps         204.2 ps         6.3 ps
+core_clk  SS      8407   330.5 ps         389.7 ps         59.3 ps
+core_clk  TT      8407   244.8 ps         300.8 ps         56.1 ps
+core_clk  FF      8407   195.9 ps         256.4 ps         60.5 ps
+mem_clk   SS      189    171.7 ps         199.3 ps         27.6 ps
+mem_clk   TT      189    129.4 ps         148.7 ps         19.3 ps
+mem_clk   FF      189    107.1 ps         121.6 ps         14.5 ps
+reg_clk   SS      88     332.3 ps         337.5 ps         5.2 ps
+reg_clk   TT      88     239.2 ps         244.3 ps         5.0 ps
+reg_clk   FF      88     185.8 ps         190.6 ps         4.8 ps
 ========  ======  =====  ===============  ===============  ========
 
-``core_clk`` misses both budgets in this build. Its latest register, a read-count word behind ``u_pipe_gate`` and a
-register gate, is reached at 520.6 ps, 8,394 sinks lie over 350 ps, and the skew is 207.7 ps, so release 1.4 is not
-released (signoff/pending). A top level must allow for this latency; setup and hold inside the block pass at every
-corner. ``mem_clk`` meets both budgets.
+``core_clk`` meets the skew budget and misses the insertion budget in this build. Its latest register, a
+``tracker_page`` flop behind ``u_tracker_gate`` and a register gate, is reached at 389.7 ps and 5,947 sinks lie over
+350 ps (signoff/pending). A top level must allow for this latency. ``mem_clk`` meets both budgets.
 
 The core_clk sinks include the 48 spare flops on the ungated branch. ``scan_clk`` insertion in shift is not in the
 table. With ``scan_en`` held at 1 the clock gates' SE input is constant, and OpenSTA then passes no rising edge
@@ -301,7 +300,7 @@ with the netlist to pattern generation.
 Chains are stitched by location after global placement and ordered again by clock leaf once the tree is
 built, so that consecutive flops mostly share a leaf buffer and a scan link needs little hold padding. The core
 flops are split into ten chains of equal length, and the mem and register chains each take all flops of their
-domain. The figures are those of run ``signoff_ninth``, the build of release 1.4 that the hand-off views come from
+domain. The figures are those of run ``signoff_tenth``, the build of release 1.5 that the hand-off views come from
 (``make scan_report`` and ``scan_chains.txt`` of its final database).
 
 =====  ===============  =====  ======================
@@ -310,7 +309,7 @@ Chain  Domain           Flops  Output after L edges
 0-6    ``core_clk``     833    inverted
 7-9    ``core_clk``     832    true
 10     ``mem_clk``      169    inverted
-11     register domain  82     true
+11     register domain  80     true
 =====  ===============  =====  ======================
 
 Loading or unloading a pattern takes 833 shift edges, set by the longest chain.
@@ -335,14 +334,14 @@ the chains a class, read from its connections and not from its name. A flop in n
 * Synchronizer first stage: captures from another domain and feeds a single flop of its own.
 
 ===============================  =====
-Flops of run ``signoff_ninth``   Count
+Flops of run ``signoff_tenth``   Count
 ===============================  =====
-on the chains                    8,578
+on the chains                    8,576
 clock controllers                20
-reset synchronizers              12
+reset synchronizers              10
 synchronizer first stages        20
 spare flops                      48
-all                              8,678
+all                              8,674
 ===============================  =====
 
 One load at 100 MHz takes 833 shift cycles (8.33 us), and the unload of the previous pattern shares them.

@@ -420,10 +420,10 @@ chains are stitched by location. There are twelve chains: ten in ``core_clk``, o
 register domain. No chain mixes core and mem flops. No chain ends on a synchronizer's first stage, so the chain output
 never samples a flop that may have gone metastable in capture. The clock controllers' state stays off the chains.
 ``scan_out[i]`` is ANDed with ``scan_mode``, so it is 0 in ``func``. At ``OUTSTANDING_DEPTH`` 39 the scan swap
-of release 1.4 turns 8,578 of the 8,630 flops into scan flops. The 40 clock-controller and synchronizer
-first-stage flops stay off the chains, and so do the twelve reset synchronizer flops, which have an asynchronous
+of release 1.5 turns 8,576 of the 8,626 flops into scan flops. The 40 clock-controller and synchronizer
+first-stage flops stay off the chains, and so do the ten reset synchronizer flops, which have an asynchronous
 clear and no scan twin. The ten core chains hold 832 or 833 flops, the ``mem_clk`` chain 169 and the register chain
-82 (doc/integration.rst gives the order and inversion rules).
+80 (doc/integration.rst gives the order and inversion rules).
 
 Sizes and margins
 -----------------
@@ -597,6 +597,13 @@ waits at a leaf of another tree.
   cells on the ``scan_clk`` leg of the mem clock controller, ahead of its test mux, bring the latest mem register in
   shift to the latest core register, so that the DRAM outputs meet their hold budget. The ``func`` and ``capture``
   mem tree does not pass them.
+
+After routing, extraction reads the arrivals differently from the tree stage's estimate, by up to 21 ps either way
+in release 1.5's build, which doubled the skew. The clock balance stage, after the routed ECO, therefore moves tree
+cells below the root gates one threshold flavour on the extracted database: toward SLVT where their latest register
+comes after 390 ps and toward RVT where their earliest comes before 330 ps, as long as every register below them
+stays in that window. A flavour swap keeps footprint, place and wire, so nothing is routed again. Each test mode
+gives back the swaps on the clock paths of any path that it fails, and the stage fails on any negative slack.
 
 ``runs/cts_second.rst`` records how each step was found. ``scripts/clock_tree_check`` measures insertion from the
 pin and global skew over every register and macro clock pin below the controller. The controller's own flops run

@@ -6,6 +6,35 @@ carries the release 1.2 ECO in the build (``eco/``, ``signoff/aveiro_tsu_eco1.to
 ``97bc7cc`` folds the ECO's RTL change into ``rtl/tsu_regs.sv`` for the all-layer builds since release 1.3. The
 ECO's scripts and patches stay in ``eco/`` as a record, outside the build and CI, and run at ``9088bb4``.
 
+Release 1.5
+-----------
+
+Release 1.5 repairs the register port's handshake under a core reset and rebuilds the clock tree stage, laid out
+as one all-layer build. Ports, outline, macros, clocks and every target stay as they are. Its build is run
+signoff_tenth (runs/signoff_tenth.rst), whose views commit ``a68588a`` carries. It is not signed off: sign-off's
+``slack`` group fails on the register port's output hold in shift at FF and its ``drc`` group on four via and
+spacing rules, and core_clk insertion stays over 350 ps (signoff/pending).
+
+Changes
+~~~~~~~
+
+* Register port: a core reset never lowers ``reg_ack``. The port decides at the third ``reg_clk`` edge after the
+  assertion of ``core_rst_n``: an access acknowledged before that edge was performed before the reset and keeps
+  ``reg_ack`` high until ``reg_req`` falls, and any other access is performed after the release against the reset
+  state (doc/interface.rst, Handshakes, and RF-4 in doc/design_review.rst).
+* Testbench: a monitor fails when ``reg_ack`` falls while ``reg_req`` is high outside a register reset, and the
+  core_reset run holds an acknowledged SPARE_PUSH through a core reset asserted at six points around the host's
+  sample of ``reg_ack``.
+* Tree stage: the leaf balance legalizes each round before measuring the next, the late gates move up ahead of the
+  branch balance, a branch's delay is capped at the domain's latest register, the ungated branch takes its delay at
+  its root, tree buffers and register gates with room take LVT cells, and register gate groups that overlap a macro
+  are cut (doc/plan.rst, Clock tree, and runs/clock_balance_trials.rst).
+* Clock balance: a new stage after the routed ECO swaps clock tree cells one threshold flavour on the extracted
+  database to even out the routed arrivals, and each mode gives back swaps on its failing paths
+  (``flow/clock_balance.tcl``). The clock slew ECO is no longer part of the build.
+* Interface: a fill entry cancelled before its FILL_READ is issued frees once a directory operation of the entry
+  that is under way has passed P3 (doc/interface.rst, Fill).
+
 Release 1.4
 -----------
 

@@ -7,88 +7,86 @@ relocates disturbed superblocks, and fills hot 16 KB pages into DRAM. It is one 
 `core_clk` at 800 MHz, `mem_clk` at 1 GHz, a 50 MHz register clock and a 100 MHz scan clock, nine SRAM macros, and the
 modes `func`, `shift` and `capture`.
 
-![Routed layout](runs/signoff_ninth.png)
+![Routed layout](runs/signoff_tenth.png)
 
-The routed layout of run `signoff_ninth`, the build of release 1.4, drawn from the final database by `make
+The routed layout of run `signoff_tenth`, the build of release 1.5, drawn from the final database by `make
 layout_image`. Standard cells are coloured by the unit whose registers they feed, the nine macros carry their names,
 and the signal wiring (M2 to M7) is dimmed under them. Top-level registers are grouped by the first word of their
 names.
 
 ## Status
 
-Main carries release 1.4, the RTL of release 1.3 with seven functional faults and two reset crossings of the register
-port repaired (doc/release_notes.rst), laid out in run `signoff_ninth` (runs/signoff_ninth.rst). That run continued
-the build folder of run `signoff_eighth` (a clean clone of `8598740`): every stage to threshold recovery was up to
-date by its content stamp, and the routed ECO (mended at `326bf07`), the new clock slew ECO (`c44f662`), the final
-stage, GDS and views ran again at 8 threads. Commit `80648e5` carries its views. `signoff run signoff/aveiro_tsu.toml
--j 8 --record` at `80648e5` from that clone gave **SIGNOFF PASS** with 28 groups passing (`lock` not applicable
-there, since the clone has no lock beside it; `signoff run --only lock` in this checkout passed 3 of 3). Two own
-checks miss, as in release 1.3 but by more (signoff/pending), so release 1.4 is not released and `signoff run
---release` was not run. `.ci/run` on fresh clones of `326bf07` and `80648e5` with an empty HOME: 7 steps passed, 0
-failed.
+Main carries release 1.5: release 1.4 with the register port's handshake under a core reset repaired and the clock
+tree stage rebuilt (doc/release_notes.rst), laid out in run `signoff_tenth` (runs/signoff_tenth.rst) from an empty
+build folder in this checkout with `make views FLOW_THREADS=8`. Commit `a68588a` carries its views. `signoff run
+signoff/aveiro_tsu.toml -j 8 --record` at `a68588a` gave **SIGNOFF FAIL** on `slack` (output hold of the register port in shift at FF) and `drc`, with 21 other groups passing when this commit was made and `rtl`, `clocks`, `routing`, `mutants`, `goals` and `record` still running (runs/signoff_tenth.rst). Release 1.5 is not signed off and not released,
+and `signoff run --release` was not run. `.ci/run` on a fresh clone of `0f00cf4` with an empty HOME: 7 steps passed,
+0 failed.
 
-| target | specification | release 1.4, run signoff_ninth (`80648e5`) |
-|---|---|---|
-| sign-off groups | all pass | SIGNOFF PASS, 28 groups (the first run at `687167d`, before the clock slew ECO and the rtl listing, failed `clocks` and `rtl`) |
-| bench, 12 runs with one new test per repaired fault | all pass | 18 of 18 items; each new test fails on release 1.3; gate level 24 of 24 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 3 of 3 (lines 100%, branches 99.4%); 28 of 30 and 18 of 20 (survivors 11, 20; 95, 105) |
-| setup and hold, every mode, SS, TT, FF | not negative | pass (setup +11.5 ps SS, hold +4.8 ps FF; `slack` 72 of 72) |
-| sign-off `power_mw` (38.4 mW of it macro estimates) | at most 52.0 (goal) | 51.71 |
-| sign-off `cell_area_um2` | at most 7,800 (goal) | 7,066.6 |
-| core_clk insertion and skew, SS | at most 350 ps, 80 ps | **312.9 to 520.6 ps**, **207.7 ps** |
-| mem_clk insertion and skew, SS | at most 350 ps, 80 ps | 167.9 to 197.2 ps, 29.3 ps |
-| clock slew at the registers, TT | at most 60 ps | 45.0 ps (before the clock slew ECO: 89.6 ps, 13 pins over) |
-| idle over full-load cell power, SS | at most 15% | **16.26%** (2.558 mW over 15.727 mW) |
-| hold buffers (`scripts/hold_buffers.py`) | at most 1,500 | 843 |
-| SLVT share | at most 35% | 2.89% of logic cells |
-| cells | about 50,000 | 37,085 synthesized (sign-off's count), 42,466 placed |
-| scan shift, capture simulation, scan report, shift exceptions, idle probe, reset and clock-controller simulations, floorplan | pass | pass (8,578 flops on 12 chains, longest 833) |
-| router | no violation | 0 violations after the timing and the clock slew ECO |
-| DRC | no violation beyond a stock block's | 0 on 3 draws of 59 windows (default, seeds 1 and 2): 43.6% of the die, 57.2% outside the macros |
-| static IR drop | at most 2.5% | 0.97% |
+| target | specification | release 1.5, run signoff_tenth (`a68588a`) | release 1.4, run signoff_ninth (`80648e5`) |
+|---|---|---|---|
+| sign-off groups | all pass | **fail**: `slack` (62 of 63) and `drc`; 21 groups pass; `rtl`, `clocks`, `routing`, `mutants`, `goals`, `record` not finished at this commit | SIGNOFF PASS, 28 groups |
+| bench, 12 runs, and the register port test under a core reset | all pass | 18 of 18 items; gate level 24 of 24; the new test fails on release 1.4 | 18 of 18; gate level 24 of 24 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 3 of 3 (sign-off `coverage`); 28 of 30 and 18 of 20 on this RTL and testbench (survivors 11, 20; 95, 105), in a run of its own | 3 of 3; 28 of 30 and 18 of 20 |
+| setup and hold, every mode, SS, TT, FF | not negative | setup +11.5 ps SS; hold +6.9 ps FF; **output hold in shift at FF -5.8 ps** on 8 `reg_rdata` ports | pass (+11.5 ps, +4.8 ps) |
+| core_clk insertion and skew, SS | at most 350 ps, 80 ps | **330.5 to 389.7 ps**, 59.3 ps | 312.9 to 520.6 ps, 207.7 ps |
+| mem_clk insertion and skew, SS | at most 350 ps, 80 ps | 171.7 to 199.3 ps, 27.6 ps | 167.9 to 197.2 ps, 29.3 ps |
+| idle over full-load cell power, SS | at most 15% | not measured on the final database at this commit; 14.78% on the tree stage's database with placement estimates (trial c) | 16.26% |
+| hold buffers (`scripts/hold_buffers.py`) | at most 1,500 | 830 | 843 |
+| SLVT share | at most 35% | 0.89% of 41,251 logic cells | 2.89% |
+| cells | about 50,000 | 37,161 synthesized, 41,251 placed logic cells | 37,085 synthesized, 42,466 placed |
+| scan shift, capture simulation, scan report, shift exceptions, idle probe, reset and clock-controller simulations, floorplan | pass | pass (8,576 flops on 12 chains, longest 833) | pass |
+| router | no violation | 0 violations after detailed routing and after each routed ECO pass | 0 violations |
+| DRC | no violation beyond a stock block's | **fail** on the default draw: 10,591 V1.M2.EN.2, 1,243 M3.S.6, 222 M2.S.6, 7 V1.S.3 | 0 on 3 draws (43.6% of the die) |
+| static IR drop, power, LVS, equivalence, crossings | pass | pass (sign-off `ir`, `power`, `lvs`, `equiv`, `crossings`) | pass (0.97%, 51.71 mW) |
 
-Release 1.4 open items and weaknesses:
+Release 1.5 open items and weaknesses:
 
-* core_clk insertion and skew miss by far more than in release 1.3 (402.5 ps, 69.4 ps). The check already reads
-  478.2 ps and 154.8 ps skew on the tree stage's database with placement estimates, where the tree stage's own
-  leaf balance reported its latest registers between 382.1 and 412.2 ps with 2,303 delay cells (1,281 in release
-  1.3). The tree stage's measure and the check's disagree; the cause was not traced (runs/signoff_ninth.rst).
-* The idle ratio is 16.26% against 15% (15.66% in release 1.3).
-* DRC ran on three draws of 59 windows (43.6% of the die, 57.2% outside the macros); the rest of this layout was
-  not checked.
-* The clock slew ECO is a repair after routing for gate groups that span a macro; the tree stage's span limit does
-  not see a macro between the two halves of a group, so the next tree build will make such groups again.
+* Output hold of the register port in shift at FF misses by up to 5.8 ps on 8 of the 159 port endpoints
+  (`reg_rdata`). Its budget refers to the register at the mean `scan_clk` arrival, which the new tree moved later
+  (341.8 ps at FF), while the register domain launches at 240.3 ps; the tree stage aligns the register domain in
+  func only (signoff/pending).
+* core_clk insertion is 389.7 ps against 350 ps (402.5 ps in release 1.3); the skew, 59.3 ps, meets its limit.
+  About 94 ps pass before the tree, and the tree is balanced to the gated leaves (signoff/pending).
+* The idle ratio of the final database was not measured before this commit; the tree stage's database of trial c read 14.78% with placement estimates, against 16.66% for release 1.4's tree stage database measured the same way.
+* The clock balance stage evens out the routed tree by threshold swaps alone, inside a window fixed from a trial
+  on this build's recovered database (330 to 390 ps); it was not tried on another layout.
+* DRC fails on the default draw of 59 windows: 10,591 V1.M2.EN.2, 1,243 M3.S.6, 222 M2.S.6 and 7 V1.S.3 markers
+  spread over the die, rules that stock blocks do not break and that release 1.4's three draws did not show. The
+  cause was not traced (signoff/pending).
 * The routed ECO's own setup repair (the resizer's moves) stopped on RSZ-0074 in the capture pass of run
   signoff_eighth; the threshold swaps that now come first left it nothing to do, so that error is avoided, not
   explained.
 * The rtl check passes with `u_fill.fill_end` listed as retimed: synthesis names that array's flops by memory row,
-  and the check then paired the wrong flops. What the array feeds rests on random cycles (14 of 27,083 compare
-  points). Keeping the array out of memory inference in synthesis would let the check prove it.
-* The register port's reset race (an asynchronous reset assertion taken as data by several flops) has no check that
-  fails on release 1.3. A zero-delay simulation cannot show it, and sign-off's crossing check does not judge
-  reset-domain crossings, so it passes on release 1.3 with the narrowed waivers as well. The repair is held by the
-  port retry sweep of `test=core_reset`, which fails if any part of it is left out. A reset asserted within a
-  flop's setup and clock-to-output time of the edge at which `reg_ack` rises can still let the acknowledge gate and
-  the port's synchronized decision disagree.
-* Mutant 5 (during a mem blackout, the transfer notice of any FILL_READ marks fill entry 6 as sent) survived the
-  first blackout test of the completions run, whose waiting FILL_READ took a low fill entry. A second case
-  (`e868b59`) keeps five FILL_READs outstanding first, so the waiting one sits on entry 6; the mutant now fails the
-  completions run (UNKNOWN_CPL 37, expected 38).
+  and the check then paired the wrong flops. What the array feeds rests on random cycles. Keeping the array out of
+  memory inference in synthesis would let the check prove it.
+* The register port's reset race of release 1.3 (an asynchronous reset assertion taken as data by several flops)
+  has no check that fails on release 1.3. A zero-delay simulation cannot show it, and sign-off's crossing check does
+  not judge reset-domain crossings. The port now decides every case on synchronized copies at one edge, which the
+  core_reset run's sweeps hold at the ports.
+* The new bench cases keep every core reset assertion 0.19 ns or more from a `reg_clk` edge, so the case in which
+  the assertion falls within a flop's setup time of an edge, where the interface allows either outcome, is not
+  simulated.
 * The testbench model fails any FILL_READ that leaves more than five cycles into a mem blackout, which is stricter
-  than the interface (an issued FILL_READ still leaves). No run has met it, and the new test keeps the port held
-  until the blackout has ended.
+  than the interface (an issued FILL_READ still leaves). No run has met it.
 * The test of the relocation entry freed under a read fails on release 1.3 only when the read is accepted at the
-  edge of the ERASE completion; the other offsets of its sweep pass on both. A randomized version of that case
-  found nothing on release 1.3 and was not kept. The RETIRED_POP read after the FIFO has been emptied by pops is
-  checked only by the firmware helpers, and was not seen failing on its own.
+  edge of the ERASE completion; the other offsets of its sweep pass on both. The RETIRED_POP read after the FIFO has
+  been emptied by pops is checked only by the firmware helpers, and was not seen failing on its own.
 * The testbench model trusts that a DRAM WRITE whose PROGRAM left more than 64 cycles before a core reset has left
   the FIFO, and the run-bit test of a relocation ends at a core reset before the commit.
-* The bench runs take 54 to 70 s together, over the 40 s that sign-off advises for its gate-level and mutant
+* The bench runs take about 64 s together, over the 40 s that sign-off advises for its gate-level and mutant
   repeats.
 * The idle probe counts a FIFO write that takes the pointer from 63 to 0 as an advance even within 32 cycles of a
   reset, so a stray write at the very edge of a reset's pointer clear would not be seen.
-* Every stage of runs signoff_eighth and signoff_ninth took about 2.8 times as long as in run signoff_seventh
-  (detailed routing 5,375 s against 1,925 s), most likely the machine; each routed ECO pass took 32 to 36 minutes.
+* The clock slew ECO (`flow/clock_eco.tcl`, `make clock_eco`) is no longer part of the build: on this tree it
+  found no net over 55 ps. It was part of the build up to commit `5f40a09`.
+
+### Release 1.4
+
+Release 1.4 is not released: its core_clk tree missed insertion and skew (520.6 ps, 207.7 ps) and its idle ratio
+(16.26%), and its register port dropped `reg_ack` at a core reset, which release 1.5 repairs. Its views are in the
+history at commit `d18e992`, and run signoff_ninth (runs/signoff_ninth.rst) gave **SIGNOFF PASS** with 28 groups at
+`80648e5`.
 
 ### Release 1.3
 
@@ -279,19 +277,20 @@ nothing, an illegal macro or an unconnected supply), `make check_floorplan`, `ma
 
 `make gds` builds the block from the RTL to `build/flow/final.gds` (synthesis with register clock gates, scan swap,
 floorplan, power grid, placement with the clock roots fixed at their pins, scan stitching, repair, clock tree, global
-and detailed route, threshold recovery, the routed timing ECO, the clock slew ECO, fill, final views). A stage reruns only when the content of its inputs changes. `make views` also writes the
+and detailed route, threshold recovery, the routed timing ECO, the clock balance, fill, final views). A stage reruns only when the content of its inputs changes. `make views` also writes the
 hand-off views (LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC) to `build/flow/views/`; the LEF,
 Liberty and SDC files are committed in `views/`, and sign-off's `rebuilt` check compares them with the rebuilt ones. `make signoff`
 runs `signoff run signoff/aveiro_tsu.toml` and then the project's own checks (scan shift, at-speed capture
 simulation, flops off the chains, reset four-state simulation, clock-controller simulation, clock insertion and
 skew, SLVT share, idle power ratio, floorplan and scan targets, and the clock-gate and FIFO-write probe), and
-fails if any of them fails. From an empty build folder the flow took about 95 minutes at 8 threads to the views,
-the sign-off 33 more and the own checks about 45 (runs/signoff_seventh.rst); on the machine of runs signoff_eighth
-and signoff_ninth every stage took about 2.8 times as long. `make clock_report` gives the clock
+fails if any of them fails. From an empty build folder the stages of run signoff_tenth took 4.3 hours together at
+8 threads to the views (detailed routing 70 minutes, the routed ECO 128), and the sign-off and the own checks about
+an hour beside each other (runs/signoff_tenth.rst). `make clock_report` gives the clock
 insertion at SS, TT and FF, `make clock_branch` the latest register path of each fast clock, `make pin_map` the pin
 map, and `make spare_list` and `make spare_image` the spare cells.
 
-The routed timing repair is the target `timing_eco`, and the clock slew repair after it `clock_eco`.
+The routed timing repair is the target `timing_eco`, and the clock balance after it `clock_balance`. The clock slew
+repair `clock_eco` stays as a target outside the build.
 
 ## Layout of the repository
 
