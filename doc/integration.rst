@@ -135,21 +135,20 @@ Power and IR drop
 -----------------
 
 Standard-cell power at SS comes from the gate-level workload on the routed netlist with extracted parasitics
-(``scripts/power_ratio``, run ``signoff_ninth``, release 1.4). The full-load window is the workload's sustained
+(``scripts/power_ratio``, run ``signoff_tenth``, release 1.5). The full-load window is the workload's sustained
 traffic, and the idle window follows it with traffic and relocation stopped and the clocks running. Leakage is
 weighed by state with each output following its inputs.
 
 =====================  ===========  ===========  =============  =============
 Window                 Cells        Leakage      Internal       Switching
 =====================  ===========  ===========  =============  =============
-full load              15.73 mW     0.93 mW      10.66 mW       4.14 mW
-idle                   2.56 mW      0.98 mW      1.20 mW        0.38 mW
+full load              12.65 mW     0.44 mW      8.34 mW        3.87 mW
+idle                   1.68 mW      0.46 mW      0.89 mW        0.33 mW
 =====================  ===========  ===========  =============  =============
 
-Idle power is 16.26% of full load, over the limit of 15% (signoff/pending; 15.66% in release 1.3). The 178 register
-gates stop most registers in the cycles in which they do not load, while the idle figure is mostly the clock
-network: the clock group takes 1.80 mW of the idle figure, 0.67 mW of it leakage. Sign-off's own power figure, with
-the macro estimates below and the whole workload, is 51.7 mW (50.2 mW in release 1.3, 55.7 mW in release 1.1).
+Idle power is 13.25% of full load, within the limit of 15% (16.26% in release 1.4, 15.66% in release 1.3). The 179
+register gates stop most registers in the cycles in which they do not load, while the idle figure is mostly the
+clock network: the clock group takes 1.13 mW of the idle figure, 0.33 mW of it leakage.
 
 Static IR drop with ideal supplies on the 19 M7 straps of each rail is 0.97% (6.10 mV) on the worse rail and 0.76%
 (4.79 mV) on the other, against 2.5% (run ``signoff_ninth``). The top level adds its own drop

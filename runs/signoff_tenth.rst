@@ -61,7 +61,7 @@ committed). When the records were written, these groups had finished::
 
     PASS  lock, rebuilt (7 of 7), placement, size, structure, grid, design, equiv, lvs, crossings (12 of 12),
           parasitics, electrical, corners, power, bench (18 of 18), macros, ir, coverage (3 of 3),
-          gatesim (24 of 24)
+          gatesim (24 of 24), constrained, clocks (27 of 27), exceptions, sdc, mutants (28 of 30, 18 of 20)
     FAIL  slack        62 of 63 items passed, 645 s
             fail output_hold/shift/FF: -0.005763 ns (at least 0), reg_rdata[3]$_DFF_P_/QN to reg_rdata[3];
             8 of 159 endpoints miss, by 0.02579 ns in all
@@ -69,7 +69,7 @@ committed). When the records were written, these groups had finished::
             fail rule/M2.S.6: 222 ... fail rule/M3.S.6: 1243 ... fail rule/V1.M2.EN.2: 10591 ...
             fail rule/V1.S.3: 7 ...; stock blocks have none
 
-``rtl``, ``clocks``, ``routing``, ``mutants``, ``goals`` and ``record`` had not finished, so their results are not
+``rtl``, ``routing``, ``goals`` and ``record`` had not finished, so their results are not
 part of this record.
 
 * Output hold: the register port's output budget in shift refers to the register at the mean ``scan_clk``
@@ -99,7 +99,7 @@ occ_sim             pass    347 core and 371 mem edges
 idle_probe          pass    26 checks
 clock_tree          FAIL    core_clk 330.5 to 389.7 ps at SS against 350 (5,947 sinks over), skew 59.3 ps
 slvt_share          pass    0.89% of 41,251 logic cells
-power_ratio         open    the gate-level workload was still compiling when this record was written
+power_ratio         pass    idle 1.676 mW over full load 12.649 mW = 13.25% (limit 15%)
 floorplan           pass    utilization 49.6% at the floorplan
 hold_buffers        pass    830 (at most 1,500)
 ==================  ======  ================================================================================
@@ -126,6 +126,7 @@ core_clk skew                207.7 ps                     59.3 ps
 leaf delay cells             2,303                        554
 hold buffers                 843                          830
 SLVT share                   2.89%                        0.89%
+idle over full-load power    16.26%                       13.25%
 ===========================  ===========================  ==========================
 
 .. image:: signoff_tenth.png

@@ -19,19 +19,19 @@ names.
 Main carries release 1.5: release 1.4 with the register port's handshake under a core reset repaired and the clock
 tree stage rebuilt (doc/release_notes.rst), laid out in run `signoff_tenth` (runs/signoff_tenth.rst) from an empty
 build folder in this checkout with `make views FLOW_THREADS=8`. Commit `a68588a` carries its views. `signoff run
-signoff/aveiro_tsu.toml -j 8 --record` at `a68588a` gave **SIGNOFF FAIL** on `slack` (output hold of the register port in shift at FF) and `drc`, with 21 other groups passing when this commit was made and `rtl`, `clocks`, `routing`, `mutants`, `goals` and `record` still running (runs/signoff_tenth.rst). Release 1.5 is not signed off and not released,
+signoff/aveiro_tsu.toml -j 8 --record` at `a68588a` gave **SIGNOFF FAIL** on `slack` (output hold of the register port in shift at FF) and `drc`, with 26 other groups passing when this commit was made and `rtl`, `routing`, `goals` and `record` still running (runs/signoff_tenth.rst). Release 1.5 is not signed off and not released,
 and `signoff run --release` was not run. `.ci/run` on a fresh clone of `0f00cf4` with an empty HOME: 7 steps passed,
 0 failed.
 
 | target | specification | release 1.5, run signoff_tenth (`a68588a`) | release 1.4, run signoff_ninth (`80648e5`) |
 |---|---|---|---|
-| sign-off groups | all pass | **fail**: `slack` (62 of 63) and `drc`; 21 groups pass; `rtl`, `clocks`, `routing`, `mutants`, `goals`, `record` not finished at this commit | SIGNOFF PASS, 28 groups |
+| sign-off groups | all pass | **fail**: `slack` (62 of 63) and `drc`; 26 groups pass, `clocks` (27 of 27) and `mutants` among them; `rtl`, `routing`, `goals`, `record` not finished at this commit | SIGNOFF PASS, 28 groups |
 | bench, 12 runs, and the register port test under a core reset | all pass | 18 of 18 items; gate level 24 of 24; the new test fails on release 1.4 | 18 of 18; gate level 24 of 24 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 3 of 3 (sign-off `coverage`); 28 of 30 and 18 of 20 on this RTL and testbench (survivors 11, 20; 95, 105), in a run of its own | 3 of 3; 28 of 30 and 18 of 20 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 3 of 3; 28 of 30 and 18 of 20 (survivors 11, 20; 95, 105) | 3 of 3; 28 of 30 and 18 of 20 |
 | setup and hold, every mode, SS, TT, FF | not negative | setup +11.5 ps SS; hold +6.9 ps FF; **output hold in shift at FF -5.8 ps** on 8 `reg_rdata` ports | pass (+11.5 ps, +4.8 ps) |
 | core_clk insertion and skew, SS | at most 350 ps, 80 ps | **330.5 to 389.7 ps**, 59.3 ps | 312.9 to 520.6 ps, 207.7 ps |
 | mem_clk insertion and skew, SS | at most 350 ps, 80 ps | 171.7 to 199.3 ps, 27.6 ps | 167.9 to 197.2 ps, 29.3 ps |
-| idle over full-load cell power, SS | at most 15% | not measured on the final database at this commit; 14.78% on the tree stage's database with placement estimates (trial c) | 16.26% |
+| idle over full-load cell power, SS | at most 15% | 13.25% (1.676 mW over 12.649 mW) | 16.26% |
 | hold buffers (`scripts/hold_buffers.py`) | at most 1,500 | 830 | 843 |
 | SLVT share | at most 35% | 0.89% of 41,251 logic cells | 2.89% |
 | cells | about 50,000 | 37,161 synthesized, 41,251 placed logic cells | 37,085 synthesized, 42,466 placed |
@@ -48,7 +48,6 @@ Release 1.5 open items and weaknesses:
   func only (signoff/pending).
 * core_clk insertion is 389.7 ps against 350 ps (402.5 ps in release 1.3); the skew, 59.3 ps, meets its limit.
   About 94 ps pass before the tree, and the tree is balanced to the gated leaves (signoff/pending).
-* The idle ratio of the final database was not measured before this commit; the tree stage's database of trial c read 14.78% with placement estimates, against 16.66% for release 1.4's tree stage database measured the same way.
 * The clock balance stage evens out the routed tree by threshold swaps alone, inside a window fixed from a trial
   on this build's recovered database (330 to 390 ps); it was not tried on another layout.
 * DRC fails on the default draw of 59 windows: 10,591 V1.M2.EN.2, 1,243 M3.S.6, 222 M2.S.6 and 7 V1.S.3 markers
