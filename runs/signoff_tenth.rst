@@ -57,26 +57,31 @@ Sign-off
 --------
 
 ``signoff run signoff/aveiro_tsu.toml -j 8 --record`` in the main checkout at ``a68588a`` (views of this build
-committed). When the records were written, these groups had finished::
+committed), 2,843 s for its longest group (rtl)::
 
-    PASS  lock, rebuilt (7 of 7), placement, size, structure, grid, design, equiv, lvs, crossings (12 of 12),
-          parasitics, electrical, corners, power, bench (18 of 18), macros, ir, coverage (3 of 3),
-          gatesim (24 of 24), constrained, clocks (27 of 27), exceptions, sdc, mutants (28 of 30, 18 of 20)
+    SIGNOFF FAIL aveiro_tsu (not signed off): 26 passed; failed: routing, drc, slack; not applicable: frozen, antenna,
+    levels, faults, record
     FAIL  slack        62 of 63 items passed, 645 s
             fail output_hold/shift/FF: -0.005763 ns (at least 0), reg_rdata[3]$_DFF_P_/QN to reg_rdata[3];
             8 of 159 endpoints miss, by 0.02579 ns in all
     FAIL  drc          3 of 7 items passed, 2014 s
             fail rule/M2.S.6: 222 ... fail rule/M3.S.6: 1243 ... fail rule/V1.M2.EN.2: 10591 ...
             fail rule/V1.S.3: 7 ...; stock blocks have none
+    FAIL  routing      4 of 18 items passed, 2420 s
+            fail rules/Corner_Spacing/M2: 617 ... M3: 4292 ... M4: 1301 ... M5: 166 ... M6: 32 ... M7: 3
 
-``rtl``, ``routing``, ``goals`` and ``record`` had not finished, so their results are not
-part of this record.
+Every other group passed: rebuilt 7 of 7, bench 18 of 18, gatesim 24 of 24, coverage 3 of 3, mutants 28 of 30 and
+18 of 20, rtl 7 of 7, clocks 27 of 27, crossings 12 of 12, equiv, lvs, power, ir, goals. ``--record`` wrote 21
+figures to runs/signoff.csv: ``power_mw`` 49.132, ``cell_area_um2`` 7,022.3, ``synth_cells`` 37,152, setup
++11.5 ps, hold -5.8 ps.
 
 * Output hold: the register port's output budget in shift refers to the register at the mean ``scan_clk``
   arrival, here ``u_host_if.unit_write_data[6]`` at 341.8 ps (FF) on the ungated branch, which now takes its delay
   at its root. ``reg_rdata[3]`` launches from the register domain at 240.3 ps through the register clock mux and its
   12 delay cells, which the tree stage sizes in func. The fix belongs to the register domain's alignment in shift.
-* DRC: the markers lie in every window of the draw (the densest 5 um squares hold about 100), next to ordinary
+* Routing and DRC: the router ended detailed routing and every ECO pass with 0 violations, and release 1.4's
+  routing passed, so the corner spacing items come from a difference that this build brings and that was not
+  found in this run. The DRC markers lie in every window of the draw (the densest 5 um squares hold about 100), next to ordinary
   logic cells and clock buffers alike. Release 1.4's default draw and seeds 1 and 2 had none of these rules. The
   cause was not traced.
 

@@ -19,13 +19,14 @@ names.
 Main carries release 1.5: release 1.4 with the register port's handshake under a core reset repaired and the clock
 tree stage rebuilt (doc/release_notes.rst), laid out in run `signoff_tenth` (runs/signoff_tenth.rst) from an empty
 build folder in this checkout with `make views FLOW_THREADS=8`. Commit `a68588a` carries its views. `signoff run
-signoff/aveiro_tsu.toml -j 8 --record` at `a68588a` gave **SIGNOFF FAIL** on `slack` (output hold of the register port in shift at FF) and `drc`, with 26 other groups passing when this commit was made and `rtl`, `routing`, `goals` and `record` still running (runs/signoff_tenth.rst). Release 1.5 is not signed off and not released,
-and `signoff run --release` was not run. `.ci/run` on a fresh clone of `0f00cf4` with an empty HOME: 7 steps passed,
-0 failed.
+signoff/aveiro_tsu.toml -j 8 --record` at `a68588a` gave **SIGNOFF FAIL**: 26 groups passed, and `slack` (output hold
+of the register port in shift at FF), `routing` (corner spacing on M2 to M7) and `drc` failed (runs/signoff_tenth.rst,
+signoff/pending). Release 1.5 is not signed off and not released, and `signoff run --release` was not run. `.ci/run`
+on a fresh clone of `0f00cf4` with an empty HOME: 7 steps passed, 0 failed.
 
 | target | specification | release 1.5, run signoff_tenth (`a68588a`) | release 1.4, run signoff_ninth (`80648e5`) |
 |---|---|---|---|
-| sign-off groups | all pass | **fail**: `slack` (62 of 63) and `drc`; 26 groups pass, `clocks` (27 of 27) and `mutants` among them; `rtl`, `routing`, `goals`, `record` not finished at this commit | SIGNOFF PASS, 28 groups |
+| sign-off groups | all pass | **SIGNOFF FAIL**: 26 pass; `slack` (62 of 63), `routing` (4 of 18) and `drc` fail | SIGNOFF PASS, 28 groups |
 | bench, 12 runs, and the register port test under a core reset | all pass | 18 of 18 items; gate level 24 of 24; the new test fails on release 1.4 | 18 of 18; gate level 24 of 24 |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 3 of 3; 28 of 30 and 18 of 20 (survivors 11, 20; 95, 105) | 3 of 3; 28 of 30 and 18 of 20 |
 | setup and hold, every mode, SS, TT, FF | not negative | setup +11.5 ps SS; hold +6.9 ps FF; **output hold in shift at FF -5.8 ps** on 8 `reg_rdata` ports | pass (+11.5 ps, +4.8 ps) |
@@ -34,11 +35,12 @@ and `signoff run --release` was not run. `.ci/run` on a fresh clone of `0f00cf4`
 | idle over full-load cell power, SS | at most 15% | 13.25% (1.676 mW over 12.649 mW) | 16.26% |
 | hold buffers (`scripts/hold_buffers.py`) | at most 1,500 | 830 | 843 |
 | SLVT share | at most 35% | 0.89% of 41,251 logic cells | 2.89% |
-| cells | about 50,000 | 37,161 synthesized, 41,251 placed logic cells | 37,085 synthesized, 42,466 placed |
+| cells | about 50,000 | 37,152 synthesized (sign-off's count), 41,251 placed logic cells | 37,085 synthesized, 42,466 placed |
 | scan shift, capture simulation, scan report, shift exceptions, idle probe, reset and clock-controller simulations, floorplan | pass | pass (8,576 flops on 12 chains, longest 833) | pass |
-| router | no violation | 0 violations after detailed routing and after each routed ECO pass | 0 violations |
+| router, sign-off `routing` | no violation | the router ends every pass with 0 violations, but **`routing` fails**: corner spacing on M2 to M7 (617, 4,292, 1,301, 166, 32, 3) | 0 violations, pass |
 | DRC | no violation beyond a stock block's | **fail** on the default draw: 10,591 V1.M2.EN.2, 1,243 M3.S.6, 222 M2.S.6, 7 V1.S.3 | 0 on 3 draws (43.6% of the die) |
-| static IR drop, power, LVS, equivalence, crossings | pass | pass (sign-off `ir`, `power`, `lvs`, `equiv`, `crossings`) | pass (0.97%, 51.71 mW) |
+| static IR drop, LVS, equivalence, RTL comparison, crossings | pass | pass | pass (0.97%) |
+| sign-off `power_mw`, `cell_area_um2` | at most 52.0, 7,800 (goals) | 49.13, 7,022.3 | 51.71, 7,066.6 |
 
 Release 1.5 open items and weaknesses:
 
@@ -50,6 +52,8 @@ Release 1.5 open items and weaknesses:
   About 94 ps pass before the tree, and the tree is balanced to the gated leaves (signoff/pending).
 * The clock balance stage evens out the routed tree by threshold swaps alone, inside a window fixed from a trial
   on this build's recovered database (330 to 390 ps); it was not tried on another layout.
+* Sign-off's `routing` group fails on corner spacing on M2 to M7 (6,411 items in all), although the router ended
+  every pass with 0 violations and release 1.4's routing passed. The cause was not traced (signoff/pending).
 * DRC fails on the default draw of 59 windows: 10,591 V1.M2.EN.2, 1,243 M3.S.6, 222 M2.S.6 and 7 V1.S.3 markers
   spread over the die, rules that stock blocks do not break and that release 1.4's three draws did not show. The
   cause was not traced (signoff/pending).
