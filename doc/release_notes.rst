@@ -12,8 +12,8 @@ Release 1.5
 Release 1.5 repairs the register port's handshake under a core reset and rebuilds the clock tree stage, laid out
 as one all-layer build. Ports, outline, macros, clocks and every target stay as they are. Its build is run
 signoff_tenth (runs/signoff_tenth.rst), whose views commit ``a68588a`` carries. It is not signed off: sign-off's
-``slack`` group fails on the register port's output hold in shift at FF and its ``drc`` group on four via and
-spacing rules, and core_clk insertion stays over 350 ps (signoff/pending).
+``slack`` group fails on the register port's output hold in shift at FF, its ``routing`` group on corner spacing
+and its ``drc`` group on four via and spacing rules, and core_clk insertion stays over 350 ps (signoff/pending).
 
 Changes
 ~~~~~~~
