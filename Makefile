@@ -89,7 +89,7 @@ RECOVER_STEPS = SIGNOFF_MODE=func ECO_INPUT=11_droute FLOW_CORNERS="SS FF" $(OPE
   $(OPENROAD_TWO_CORNERS) flow/recover.tcl
 
 recover: droute
-	$(call stage,11_recover,11_recover.odb,$(FLOW_BUILD)/11_droute.stamp flow/recover.tcl flow/eco_parasitics.tcl flow/checks.tcl $(SDC),( $(RECOVER_STEPS) ))
+	$(call stage,11_recover,11_recover.odb,$(FLOW_BUILD)/11_droute.stamp flow/recover.tcl flow/eco_parasitics.tcl flow/mode_constraints.tcl flow/checks.tcl $(SDC),( $(RECOVER_STEPS) ))
 
 # Each mode is repaired in a session of its own, since a session cannot drop an SDC, after a session that
 # extracts its parasitics. Shift is repaired at FF alone: a port budget takes the register nearest the mean
@@ -106,24 +106,28 @@ ECO_STEPS = $(call eco_pass,func,11_recover,SS FF) && \
   $(foreach mode,func shift capture,$(foreach corner,SS FF,$(call eco_report,$(mode),$(corner)) &&)) true
 
 timing_eco: recover
-	$(call stage,12_eco,12_eco.odb,$(FLOW_BUILD)/11_recover.stamp flow/eco.tcl flow/hold_cells.tcl flow/route_grid.tcl flow/eco_parasitics.tcl flow/checks.tcl $(SDC) $(TEST_SDC),( $(ECO_STEPS) ))
+	$(call stage,12_eco,12_eco.odb,$(FLOW_BUILD)/11_recover.stamp flow/eco.tcl flow/hold_cells.tcl flow/route_grid.tcl flow/eco_parasitics.tcl flow/mode_constraints.tcl flow/checks.tcl $(SDC) $(TEST_SDC),( $(ECO_STEPS) ))
 
 # Far clusters of register gate groups get a clock buffer of their own (flow/clock_eco.tcl), judged at TT and FF.
 # Not part of the build since the tree stage cuts gate groups that overlap a macro; it stays as a target.
 clock_eco: timing_eco
 	$(call stage,12_clock_eco,12_clock_eco.odb,$(FLOW_BUILD)/12_eco.stamp flow/clock_eco.tcl flow/route_grid.tcl flow/supply.tcl flow/checks.tcl $(SDC),FLOW_CORNERS="TT FF" $(OPENROAD) flow/clock_eco.tcl)
 
-# Threshold swaps of clock tree cells even out the extracted clock arrivals (flow/clock_balance.tcl). The first session
-# swaps in func, each test mode gives back the swaps on its failing paths, and func and shift are timed again with
-# nothing left to give back.
-CLOCK_BALANCE_STEPS := SIGNOFF_MODE=func BALANCE_STEP=swap $(OPENROAD_TWO_CORNERS) flow/clock_balance.tcl \
-  && SIGNOFF_MODE=shift BALANCE_STEP=check $(OPENROAD_TWO_CORNERS) flow/clock_balance.tcl \
+# Threshold swaps of clock tree cells even out the extracted clock arrivals (flow/clock_balance.tcl). No session of
+# the stage extracts, since extraction drops the router's patches from the database that a session writes: the
+# extraction session of the routed ECO writes 12_eco.spef (again here only if it is older than 12_eco.odb), and every
+# session reads it. The first session swaps in func, each test mode gives back the swaps on its failing paths, and
+# func and shift are timed again with nothing left to give back. Shift is judged at FF alone, as the ECO repairs it,
+# since a port budget's reference register depends on the corners loaded.
+CLOCK_BALANCE_STEPS := SIGNOFF_MODE=func ECO_INPUT=12_eco FLOW_CORNERS="SS FF" $(OPENROAD) flow/eco_parasitics.tcl \
+  && SIGNOFF_MODE=func BALANCE_STEP=swap $(OPENROAD_TWO_CORNERS) flow/clock_balance.tcl \
+  && SIGNOFF_MODE=shift BALANCE_STEP=check FLOW_CORNERS=FF $(OPENROAD) flow/clock_balance.tcl \
   && SIGNOFF_MODE=capture BALANCE_STEP=check $(OPENROAD_TWO_CORNERS) flow/clock_balance.tcl \
   && SIGNOFF_MODE=func BALANCE_STEP=final $(OPENROAD_TWO_CORNERS) flow/clock_balance.tcl \
-  && SIGNOFF_MODE=shift BALANCE_STEP=final $(OPENROAD_TWO_CORNERS) flow/clock_balance.tcl
+  && SIGNOFF_MODE=shift BALANCE_STEP=final FLOW_CORNERS=FF $(OPENROAD) flow/clock_balance.tcl
 
 clock_balance: timing_eco
-	$(call stage,12_clock_balance,12_clock_balance.odb,$(FLOW_BUILD)/12_eco.stamp flow/clock_balance.tcl flow/checks.tcl $(SDC) $(TEST_SDC),( $(CLOCK_BALANCE_STEPS) ))
+	$(call stage,12_clock_balance,12_clock_balance.odb,$(FLOW_BUILD)/12_eco.stamp flow/clock_balance.tcl flow/eco_parasitics.tcl flow/mode_constraints.tcl flow/checks.tcl $(SDC) $(TEST_SDC),( $(CLOCK_BALANCE_STEPS) ))
 
 final: clock_balance
 	$(call stage,13_final,final.odb,$(FLOW_BUILD)/12_clock_balance.stamp flow/final.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/final.tcl)

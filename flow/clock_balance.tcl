@@ -7,31 +7,22 @@ set block_name 12_clock_balance
 set swap_file $build/${block_name}_swaps.txt
 
 # PARASITICS
-# A flavour swap keeps footprint, place and wire, so the extraction of the routed database serves every session.
+# Extraction rewrites every wire of the database and drops the router's patches, so no session here extracts: every
+# session reads the parasitics that the extraction session of the routed ECO wrote (flow/eco_parasitics.tcl). A
+# flavour swap keeps footprint, place and wire, so they serve the swapped database too.
 if {$step eq "swap"} {
   read_db $build/12_eco.odb
-  source $platform/setRC.tcl
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/$block_name.spef
 } else {
   read_db $build/$block_name.odb
-  source $platform/setRC.tcl
 }
+source $platform/setRC.tcl
 foreach corner $corners {
-  read_spef -corner $corner $build/$block_name.spef
+  read_spef -corner $corner $build/12_eco.spef
 }
 
 # CONSTRAINTS
-set ::clock_tree_built 1
-read_constraints
-if {$mode ne "func"} {
-  with_output_to_variable messages { read_sdc constraints/aveiro_tsu_test.sdc }
-  puts -nonewline $messages
-  if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\][^\n]*} $messages found]} {
-    error "test constraints: $found"
-  }
-}
+source flow/mode_constraints.tcl
+read_mode_constraints $mode
 set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 set block [ord::get_db_block]

@@ -22,25 +22,13 @@ load_parasitics
 
 # CONSTRAINTS
 # The port budgets take their reference register from the clock arrivals when the SDC is read, so the
-# parasitics come first, as in sign-off.
-set ::clock_tree_built 1
-read_constraints
-if {$mode ne "func"} {
-  with_output_to_variable messages { read_sdc constraints/aveiro_tsu_test.sdc }
-  puts -nonewline $messages
-  if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\][^\n]*} $messages found]} {
-    error "test constraints: $found"
-  }
-}
+# parasitics come first, as in sign-off. In shift scan_en stays free (flow/mode_constraints.tcl), which times the
+# scan and the functional paths of the registers behind every clock gate.
+source flow/mode_constraints.tcl
+read_mode_constraints $mode
 set_propagated_clock [all_clocks]
 # Sign-off times on-chip variation, which puts the early derate on the launching clock path too.
 sta::set_analysis_type_cmd on_chip_variation
-# An ICG whose SE is held at 1 passes no clock edge in OpenSTA, so with scan_en held the registers behind every
-# clock gate go untimed in shift. The repair session leaves scan_en free, which times the scan and the
-# functional paths of those registers alike.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 set_dont_use $dont_use_cells
 puts "eco $mode before: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
@@ -172,6 +160,90 @@ if {$swaps > 0} {
     [worst_slack -min]]
 }
 global_route -start_incremental
+
+# REGISTER DOMAIN IN SHIFT
+# In shift and capture the register domain takes scan_clk through the scan leg (A1) of its clock mux. The tree stage
+# aligns the domain with core_clk in func, but scan_clk reaches the core registers through a chain of slew buffers
+# and the clock controllers' muxes. In release 1.5's layout the domain was clocked about 100 ps ahead of the
+# register at the mean at FF (240.3 against 341.8 ps on the early paths of sign-off's worst output hold), and the
+# register port's outputs, budgeted against that register, held by a few picoseconds of hold buffers. Delay buffers on the scan leg alone bring the middle of the domain's
+# arrivals up to the mean at this session's corner (FF), and leave func as the tree stage set it.
+proc register_domain {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set pin [[$iterm getMTerm] getName]
+        set gate [expr {[string match ICG* [$master getName]] && $pin eq "CLK"}]
+        if {!$gate && [$master isSequential] && $pin eq "CLK"} {
+          dict set found [$inst getName] 1
+        } elseif {$gate || ([regexp {^(BUF|INV)} [$master getName]] && $pin eq "A")} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# The middle of the domain's arrivals and the mean of every scan_clk register, in ps, as the port budgets
+# measure them (flow/mode_constraints.tcl names sign-off's file that defines them).
+proc register_offset {domain} {
+  lassign [::clock_arrival::measure scan_clk] clock pins means
+  if {[dict size $means] != 1} {
+    error "the register domain is aligned at one corner, not at [dict keys $means]"
+  }
+  set times {}
+  dict for {pin corners} $pins {
+    if {[dict exists $domain [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+      lappend times [lindex [dict values $corners] 0]
+    }
+  }
+  if {[llength $times] != [dict size $domain]} {
+    error "[llength $times] of the register domain's [dict size $domain] registers have a scan_clk arrival"
+  }
+  set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+  return [list [expr {$middle * 1e12}] [expr {[lindex [dict values $means] 0] * 1e12}]]
+}
+
+set align_count 0
+if {$mode eq "shift"} {
+  set mux [$block findInst u_reg_clock_mux.u_mux]
+  set domain [register_domain [[$mux findITerm Y] getNet]]
+  lassign [$mux getLocation] mux_x mux_y
+  set dbu [$block getDbUnitsPerMicron]
+  set align_cell BUFx2_ASAP7_75t_L
+  # An LVT BUFx2 driving one mux input adds about 9.5 ps at FF; each round measures it again.
+  set align_step 9.5
+  for {set round 0} {$round < 4} {incr round} {
+    lassign [register_offset $domain] middle mean
+    set count [expr {int(floor(($mean - $middle) / $align_step))}]
+    puts [format "register domain round %d: %d registers, middle %.1f ps, scan_clk mean %.1f ps, %d delay buffers" \
+      $round [dict size $domain] $middle $mean [expr {max($count, 0)}]]
+    if {$count <= 0} break
+    for {set index 0} {$index < $count} {incr index} {
+      set leg [[$mux findITerm A1] getNet]
+      insert_buffer -load_pins [get_pins u_reg_clock_mux.u_mux/A1] -buffer_cell $align_cell \
+        -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+        -buffer_name clkalign_reg_$align_count -net_name clkalign_reg_net_$align_count
+      [[$mux findITerm A1] getNet] setSigType [$leg getSigType]
+      incr align_count
+    }
+    lassign [register_offset $domain] moved
+    set align_step [expr {($moved - $middle) / $count}]
+  }
+  puts "register domain: $align_count delay buffers on the scan leg"
+}
 
 # Sign-off's extraction read up to 6% more slew than this session's, hence the margin. At 20% the pass buffered
 # six nets that no check counts as a miss, and rerouting them stopped on a pin access error.

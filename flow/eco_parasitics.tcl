@@ -22,16 +22,9 @@ foreach corner $corners {
 
 # CONSTRAINTS
 # The port budgets take their reference register from the clock arrivals when the SDC is read, so the
-# parasitics come first, as in sign-off.
-set ::clock_tree_built 1
-read_constraints
-if {$mode ne "func"} {
-  with_output_to_variable messages { read_sdc constraints/aveiro_tsu_test.sdc }
-  puts -nonewline $messages
-  if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\][^\n]*} $messages found]} {
-    error "test constraints: $found"
-  }
-}
+# parasitics come first, as in sign-off. In shift scan_en stays free (flow/mode_constraints.tcl).
+source flow/mode_constraints.tcl
+read_mode_constraints $mode
 set_propagated_clock [all_clocks]
 # Sign-off times on-chip variation, which puts the early derate on the launching clock path too.
 sta::set_analysis_type_cmd on_chip_variation
