@@ -33,7 +33,7 @@ define stage
 	fi
 endef
 
-.PHONY: clock_report clock_branch timing_eco clock_eco clock_balance spare_list spare_image pin_map synth scan floorplan pdn gpl stitch spares resize place cts scan_order cts_repair hold groute droute recover final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function idle_probe
+.PHONY: clock_report clock_branch timing_eco timing_eco_slow clock_eco clock_balance spare_list spare_image pin_map synth scan floorplan pdn gpl stitch spares resize place cts scan_order cts_repair hold groute droute recover final gds views signoff check_floorplan early image layout_image ir_map clean_flow model reset_xcheck occ_sim capture_sim scan_report shift_exceptions bench signoff_function idle_probe
 
 synth:
 	$(call stage,1_synth,1_synth.v,$(RTL_FILES) flow/synth.tcl flow/abc_delay.script var:depth=$(OUTSTANDING_DEPTH) var:gates=$(REGISTER_GATES),yosys -c flow/synth.tcl)
@@ -108,6 +108,19 @@ ECO_STEPS = $(call eco_pass,func,11_recover,SS FF) && \
 timing_eco: recover
 	$(call stage,12_eco,12_eco.odb,$(FLOW_BUILD)/11_recover.stamp flow/eco.tcl flow/hold_cells.tcl flow/route_grid.tcl flow/eco_parasitics.tcl flow/mode_constraints.tcl flow/checks.tcl $(SDC) $(TEST_SDC),( $(ECO_STEPS) ))
 
+# The shift pass aligns the register domain at FF, where the port budgets bind, but its delay buffers on the scan leg
+# slow down more from FF to SS than the core registers' scan_clk path: in release 1.5's build the domain's middle met
+# the scan_clk mean at FF (366.9 against 369.8 ps) and came 84 ps after it at SS (656.6 against 572.1 ps), where
+# paths from early core registers into the domain missed hold by up to 50.5 ps. A second shift pass repairs hold at
+# SS alone, in a folder of its own since flow/eco.tcl names its output by mode; its shift reports follow.
+ECO_SLOW_STEPS = mkdir -p $(FLOW_BUILD)/slow && ln -sf ../12_eco.odb ../12_eco.spef $(FLOW_BUILD)/slow/ && \
+  FLOW_BUILD=$(FLOW_BUILD)/slow SIGNOFF_MODE=shift ECO_INPUT=12_eco FLOW_CORNERS=SS $(OPENROAD) flow/eco.tcl && \
+  cp $(FLOW_BUILD)/slow/12_eco_shift.odb $(FLOW_BUILD)/12_eco_slow.odb && \
+  $(foreach corner,SS FF,SIGNOFF_MODE=shift ECO_INPUT=12_eco_slow FLOW_CORNERS=$(corner) $(OPENROAD) flow/eco_parasitics.tcl &&) true
+
+timing_eco_slow: timing_eco
+	$(call stage,12_eco_slow,12_eco_slow.odb,$(FLOW_BUILD)/12_eco.stamp flow/eco.tcl flow/hold_cells.tcl flow/route_grid.tcl flow/eco_parasitics.tcl flow/mode_constraints.tcl flow/checks.tcl $(SDC) $(TEST_SDC),( $(ECO_SLOW_STEPS) ))
+
 # Far clusters of register gate groups get a clock buffer of their own (flow/clock_eco.tcl), judged at TT and FF.
 # Not part of the build since the tree stage cuts gate groups that overlap a macro; it stays as a target.
 clock_eco: timing_eco
@@ -115,19 +128,19 @@ clock_eco: timing_eco
 
 # Threshold swaps of clock tree cells even out the extracted clock arrivals (flow/clock_balance.tcl). No session of
 # the stage extracts, since extraction drops the router's patches from the database that a session writes: the
-# extraction session of the routed ECO writes 12_eco.spef (again here only if it is older than 12_eco.odb), and every
+# extraction session of the routed ECO writes 12_eco_slow.spef (again here only if it is older than 12_eco_slow.odb), and every
 # session reads it. The first session swaps in func, each test mode gives back the swaps on its failing paths, and
 # func and shift are timed again with nothing left to give back. Shift is judged at FF alone, as the ECO repairs it,
 # since a port budget's reference register depends on the corners loaded.
-CLOCK_BALANCE_STEPS := SIGNOFF_MODE=func ECO_INPUT=12_eco FLOW_CORNERS="SS FF" $(OPENROAD) flow/eco_parasitics.tcl \
+CLOCK_BALANCE_STEPS := SIGNOFF_MODE=func ECO_INPUT=12_eco_slow FLOW_CORNERS="SS FF" $(OPENROAD) flow/eco_parasitics.tcl \
   && SIGNOFF_MODE=func BALANCE_STEP=swap $(OPENROAD_TWO_CORNERS) flow/clock_balance.tcl \
   && SIGNOFF_MODE=shift BALANCE_STEP=check FLOW_CORNERS=FF $(OPENROAD) flow/clock_balance.tcl \
   && SIGNOFF_MODE=capture BALANCE_STEP=check $(OPENROAD_TWO_CORNERS) flow/clock_balance.tcl \
   && SIGNOFF_MODE=func BALANCE_STEP=final $(OPENROAD_TWO_CORNERS) flow/clock_balance.tcl \
   && SIGNOFF_MODE=shift BALANCE_STEP=final FLOW_CORNERS=FF $(OPENROAD) flow/clock_balance.tcl
 
-clock_balance: timing_eco
-	$(call stage,12_clock_balance,12_clock_balance.odb,$(FLOW_BUILD)/12_eco.stamp flow/clock_balance.tcl flow/eco_parasitics.tcl flow/mode_constraints.tcl flow/checks.tcl $(SDC) $(TEST_SDC),( $(CLOCK_BALANCE_STEPS) ))
+clock_balance: timing_eco_slow
+	$(call stage,12_clock_balance,12_clock_balance.odb,$(FLOW_BUILD)/12_eco_slow.stamp flow/clock_balance.tcl flow/eco_parasitics.tcl flow/mode_constraints.tcl flow/checks.tcl $(SDC) $(TEST_SDC),( $(CLOCK_BALANCE_STEPS) ))
 
 final: clock_balance
 	$(call stage,13_final,final.odb,$(FLOW_BUILD)/12_clock_balance.stamp flow/final.tcl $(SDC),$(OPENROAD_TWO_CORNERS) flow/final.tcl)

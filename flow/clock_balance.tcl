@@ -11,13 +11,13 @@ set swap_file $build/${block_name}_swaps.txt
 # session reads the parasitics that the extraction session of the routed ECO wrote (flow/eco_parasitics.tcl). A
 # flavour swap keeps footprint, place and wire, so they serve the swapped database too.
 if {$step eq "swap"} {
-  read_db $build/12_eco.odb
+  read_db $build/12_eco_slow.odb
 } else {
   read_db $build/$block_name.odb
 }
 source $platform/setRC.tcl
 foreach corner $corners {
-  read_spef -corner $corner $build/12_eco.spef
+  read_spef -corner $corner $build/12_eco_slow.spef
 }
 
 # CONSTRAINTS
