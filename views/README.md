@@ -3,8 +3,8 @@
 Generated files. `make views` writes them from the final database with `flow/views.tcl` (LEF abstract, and one
 Liberty timing model per corner, each in a session with that corner alone) and `flow/views_sdc.tcl` (the SDC of
 each mode), and sign-off's `rebuilt` check compares the committed copies with the rebuilt ones. The files here are
-those of release 1.5, written from the database of run `signoff_tenth`, whose flow inputs are those of commit
-`44810bf` (runs/signoff_tenth.rst). Release 1.4's views are in the history at commit `d18e992`, release 1.3's at
+those of release 1.5, written from the database of run `signoff_eleventh`, whose flow inputs are those of commit
+`40d3659` (runs/signoff_eleventh.rst). Release 1.4's views are in the history at commit `d18e992`, release 1.3's at
 commit `bdce14e`, and release 1.1's and 1.2's at commit `9088bb4`. Copy them here again after a rebuild that
 changes them.
 
