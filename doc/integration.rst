@@ -24,9 +24,11 @@ are no generated clocks, and every crossing inside the block is synchronized, so
 relation.
 
 In shift the mem registers take ``scan_clk`` through delay cells ahead of the mem clock controller's test mux, until
-the latest mem register meets the latest core register, and the register domain's tree is delayed likewise to the
-middle of the core tree. In shift all three domains then run on ``scan_clk`` with close arrivals, which keeps hold at
-the scan and register ports without padding. The func and capture mem tree does not pass the delay cells.
+the latest mem register meets the latest core register. The register domain takes ``scan_clk`` through delay cells
+on the scan leg of its clock mux, until the middle of its arrivals meets the mean ``scan_clk`` arrival at FF; at SS
+it comes about 84 ps after the mean. In shift all three domains then run on ``scan_clk`` with close arrivals, which
+keeps hold at the scan and register ports without padding. The func and capture mem tree and the func register
+tree do not pass these delay cells.
 
 Insertion is the late rising arrival from the block pin to every register and macro clock pin, on the routed
 block with extracted parasitics and the constraints' derates (``make clock_report``). The clock controller's own

@@ -597,13 +597,27 @@ waits at a leaf of another tree.
   cells on the ``scan_clk`` leg of the mem clock controller, ahead of its test mux, bring the latest mem register in
   shift to the latest core register, so that the DRAM outputs meet their hold budget. The ``func`` and ``capture``
   mem tree does not pass them.
+* The register domain takes ``scan_clk`` through the scan leg of its clock mux in shift and capture, about 100 ps
+  ahead of the core registers at FF, since ``scan_clk`` reaches those through a chain of slew buffers and the clock
+  controllers' muxes. The routed ECO's shift pass puts LVT BUFx2 cells on that leg until the middle of the domain's
+  arrivals meets the mean ``scan_clk`` arrival at FF, where the register port's output budgets bind (11 cells in
+  release 1.5's build: 366.9 against 369.8 ps). Those cells slow down more toward SS than the core registers' path,
+  so at SS the domain comes 84 ps after the mean, and a second shift pass repairs hold at SS alone. ``func`` keeps
+  the tree stage's alignment of the domain.
 
 After routing, extraction reads the arrivals differently from the tree stage's estimate, by up to 21 ps either way
 in release 1.5's build, which doubled the skew. The clock balance stage, after the routed ECO, therefore moves tree
 cells below the root gates one threshold flavour on the extracted database: toward SLVT where their latest register
 comes after 390 ps and toward RVT where their earliest comes before 330 ps, as long as every register below them
-stays in that window. A flavour swap keeps footprint, place and wire, so nothing is routed again. Each test mode
+stays in that window. A flavour swap keeps footprint, place and wire, so nothing is routed again, and no session
+of the stage extracts: extraction rewrites every wire of the database that a session would write and drops the
+router's patches, so every session reads the parasitics that the ECO's extraction session wrote. Each test mode
 gives back the swaps on the clock paths of any path that it fails, and the stage fails on any negative slack.
+
+The sessions on the routed database read the shift constraints with ``scan_en`` free (``flow/mode_constraints.tcl``).
+With ``scan_en`` held at 1 an ICG passes no clock edge in OpenSTA, so the gated registers would go untimed and out
+of the mean clock arrival, and the port budgets would take another reference register than sign-off. Left free,
+the sessions time the same paths as sign-off's shift mode, and the scan flops' functional paths as well.
 
 ``runs/cts_second.rst`` records how each step was found. ``scripts/clock_tree_check`` measures insertion from the
 pin and global skew over every register and macro clock pin below the controller. The controller's own flops run
