@@ -33,25 +33,25 @@ tree do not pass these delay cells.
 Insertion is the late rising arrival from the block pin to every register and macro clock pin, on the routed
 block with extracted parasitics and the constraints' derates (``make clock_report``). The clock controller's own
 flops sit ahead of the tree at about 27 ps (SS) and are left out of the minimum and the skew, since they exchange
-data only with the controller. The figures are those of run ``signoff_tenth``, the build of release 1.5 that the
-hand-off views come from (``make clock_report`` on its final database).
+data only with the controller. The figures are those of run ``signoff_eleventh``, the layout of release 1.5 that
+the hand-off views come from (``make clock_report`` on its final database).
 
 ========  ======  =====  ===============  ===============  ========
 Clock     Corner  Sinks  Insertion min    Insertion max    Skew
 ========  ======  =====  ===============  ===============  ========
-core_clk  SS      8407   330.5 ps         389.7 ps         59.3 ps
+core_clk  SS      8407   330.4 ps         389.7 ps         59.3 ps
 core_clk  TT      8407   244.8 ps         300.8 ps         56.1 ps
-core_clk  FF      8407   195.9 ps         256.4 ps         60.5 ps
+core_clk  FF      8407   195.8 ps         256.4 ps         60.6 ps
 mem_clk   SS      189    171.7 ps         199.3 ps         27.6 ps
 mem_clk   TT      189    129.4 ps         148.7 ps         19.3 ps
 mem_clk   FF      189    107.1 ps         121.6 ps         14.5 ps
-reg_clk   SS      88     332.3 ps         337.5 ps         5.2 ps
-reg_clk   TT      88     239.2 ps         244.3 ps         5.0 ps
-reg_clk   FF      88     185.8 ps         190.6 ps         4.8 ps
+reg_clk   SS      88     333.3 ps         338.4 ps         5.1 ps
+reg_clk   TT      88     239.9 ps         244.9 ps         5.0 ps
+reg_clk   FF      88     186.2 ps         191.0 ps         4.8 ps
 ========  ======  =====  ===============  ===============  ========
 
 ``core_clk`` meets the skew budget and misses the insertion budget in this build. Its latest register, a
-``tracker_page`` flop behind ``u_tracker_gate`` and a register gate, is reached at 389.7 ps and 5,947 sinks lie over
+``tracker_page`` flop behind ``u_tracker_gate`` and a register gate, is reached at 389.7 ps and 5,942 sinks lie over
 350 ps (signoff/pending). A top level must allow for this latency. ``mem_clk`` meets both budgets.
 
 The core_clk sinks include the 48 spare flops on the ungated branch. ``scan_clk`` insertion in shift is not in the
@@ -137,7 +137,7 @@ Power and IR drop
 -----------------
 
 Standard-cell power at SS comes from the gate-level workload on the routed netlist with extracted parasitics
-(``scripts/power_ratio``, run ``signoff_tenth``, release 1.5). The full-load window is the workload's sustained
+(``scripts/power_ratio``, run ``signoff_eleventh``, release 1.5). The full-load window is the workload's sustained
 traffic, and the idle window follows it with traffic and relocation stopped and the clocks running. Leakage is
 weighed by state with each output following its inputs.
 
@@ -301,8 +301,8 @@ with the netlist to pattern generation.
 Chains are stitched by location after global placement and ordered again by clock leaf once the tree is
 built, so that consecutive flops mostly share a leaf buffer and a scan link needs little hold padding. The core
 flops are split into ten chains of equal length, and the mem and register chains each take all flops of their
-domain. The figures are those of run ``signoff_tenth``, the build of release 1.5 that the hand-off views come from
-(``make scan_report`` and ``scan_chains.txt`` of its final database).
+domain. The figures are those of run ``signoff_eleventh``, the layout of release 1.5 that the hand-off views come
+from (``make scan_report`` and ``scan_chains.txt`` of its final database).
 
 =====  ===============  =====  ======================
 Chain  Domain           Flops  Output after L edges
@@ -334,16 +334,16 @@ the chains a class, read from its connections and not from its name. A flop in n
   ASAP7 has no scan flop with one.
 * Synchronizer first stage: captures from another domain and feeds a single flop of its own.
 
-===============================  =====
-Flops of run ``signoff_tenth``   Count
-===============================  =====
-on the chains                    8,576
-clock controllers                20
-reset synchronizers              10
-synchronizer first stages        20
-spare flops                      48
-all                              8,674
-===============================  =====
+=================================  =====
+Flops of run ``signoff_eleventh``  Count
+=================================  =====
+on the chains                      8,576
+clock controllers                  20
+reset synchronizers                10
+synchronizer first stages          20
+spare flops                        48
+all                                8,674
+=================================  =====
 
 One load at 100 MHz takes 833 shift cycles (8.33 us), and the unload of the previous pattern shares them.
 

@@ -10,10 +10,10 @@ Release 1.5
 -----------
 
 Release 1.5 repairs the register port's handshake under a core reset and rebuilds the clock tree stage, laid out
-as one all-layer build. Ports, outline, macros, clocks and every target stay as they are. Its build is run
-signoff_tenth (runs/signoff_tenth.rst), whose views commit ``a68588a`` carries. It is not signed off: sign-off's
-``slack`` group fails on the register port's output hold in shift at FF, its ``routing`` group on corner spacing
-and its ``drc`` group on four via and spacing rules, and core_clk insertion stays over 350 ps (signoff/pending).
+as one all-layer build. Ports, outline, macros, clocks and every target stay as they are. Its layout is run
+signoff_eleventh (runs/signoff_eleventh.rst), which continued the build folder of run signoff_tenth from threshold
+recovery with the repaired flow; commit ``5fde8dc`` carries its views. Sign-off passes at every mode
+and corner (SIGNOFF PASS, 29 groups). It is not released: core_clk insertion stays over 350 ps (signoff/pending).
 
 Changes
 ~~~~~~~
@@ -29,9 +29,15 @@ Changes
   branch balance, a branch's delay is capped at the domain's latest register, the ungated branch takes its delay at
   its root, tree buffers and register gates with room take LVT cells, and register gate groups that overlap a macro
   are cut (doc/plan.rst, Clock tree, and runs/clock_balance_trials.rst).
-* Clock balance: a new stage after the routed ECO swaps clock tree cells one threshold flavour on the extracted
-  database to even out the routed arrivals, and each mode gives back swaps on its failing paths
-  (``flow/clock_balance.tcl``). The clock slew ECO is no longer part of the build.
+* Clock balance: a new stage after the routed ECO swaps clock tree cells one threshold flavour to even out the
+  extracted arrivals, and each mode gives back swaps on its failing paths (``flow/clock_balance.tcl``). No session
+  of the stage extracts; every one reads the parasitics of the ECO's extraction session, so the database that it
+  writes keeps the router's wires. The clock slew ECO is no longer part of the build.
+* Register domain in shift: the routed ECO's shift pass puts delay cells on the scan leg of the register clock mux
+  until the domain meets the mean ``scan_clk`` arrival at FF, and a second shift pass repairs hold at SS
+  (``make timing_eco_slow``). The routed sessions read the shift constraints with ``scan_en`` free
+  (``flow/mode_constraints.tcl``), which gives the port budgets sign-off's reference register.
+* Limits: the planned size is the specification's 50,000 cells (``cells`` in the locked limits).
 * Interface: a fill entry cancelled before its FILL_READ is issued frees once a directory operation of the entry
   that is under way has passed P3 (doc/interface.rst, Fill).
 

@@ -7,19 +7,19 @@ aveiro_tsu,bench_idle_end_ns,52858
 aveiro_tsu,bench_idle_start_ns,50858
 aveiro_tsu,bench_load_end_ns,50195
 aveiro_tsu,bench_load_start_ns,3703
-aveiro_tsu,cell_area_um2,7022.25
+aveiro_tsu,cell_area_um2,7022.75
 aveiro_tsu,core_area_um2,26728.3
 aveiro_tsu,die_area_um2,28187.7
 aveiro_tsu,excepted_endpoints,10237
 aveiro_tsu,exceptions,21
-aveiro_tsu,hold_slack_ns,-0.005763
+aveiro_tsu,hold_slack_ns,0.006359
 aveiro_tsu,max_delays_ns,33.89
 aveiro_tsu,period_ns,1.25
-aveiro_tsu,power_mw,49.1318
+aveiro_tsu,power_mw,49.1334
 aveiro_tsu,setup_slack_ns,0.011524
 aveiro_tsu,synth_cells,37152
 aveiro_tsu,timed_endpoints,63724
-aveiro_tsu,wire_length_um,428324
+aveiro_tsu,wire_length_um,428387
 aveiro_tsu_eco1,bench_accepted_per_kcycle,991
 aveiro_tsu_eco1,bench_command_latency_cycles,4
 aveiro_tsu_eco1,bench_dram_latency_cycles,4

@@ -83,7 +83,8 @@ figures to runs/signoff.csv: ``power_mw`` 49.132, ``cell_area_um2`` 7,022.3, ``s
   routing passed, so the corner spacing items come from a difference that this build brings and that was not
   found in this run. The DRC markers lie in every window of the draw (the densest 5 um squares hold about 100), next to ordinary
   logic cells and clock buffers alike. Release 1.4's default draw and seeds 1 and 2 had none of these rules. The
-  cause was not traced.
+  cause was not traced in this run. Run signoff_eleventh (runs/signoff_eleventh.rst) found it: the clock balance's
+  first session extracted the routed ECO's database and then wrote it, and extraction drops the router's patches.
 
 Own checks
 ----------

@@ -7,9 +7,9 @@ relocates disturbed superblocks, and fills hot 16 KB pages into DRAM. It is one 
 `core_clk` at 800 MHz, `mem_clk` at 1 GHz, a 50 MHz register clock and a 100 MHz scan clock, nine SRAM macros, and the
 modes `func`, `shift` and `capture`.
 
-![Routed layout](runs/signoff_tenth.png)
+![Routed layout](runs/signoff_eleventh.png)
 
-The routed layout of run `signoff_tenth`, the build of release 1.5, drawn from the final database by `make
+The routed layout of run `signoff_eleventh`, the layout of release 1.5, drawn from the final database by `make
 layout_image`. Standard cells are coloured by the unit whose registers they feed, the nine macros carry their names,
 and the signal wiring (M2 to M7) is dimmed under them. Top-level registers are grouped by the first word of their
 names.
@@ -17,46 +17,48 @@ names.
 ## Status
 
 Main carries release 1.5: release 1.4 with the register port's handshake under a core reset repaired and the clock
-tree stage rebuilt (doc/release_notes.rst), laid out in run `signoff_tenth` (runs/signoff_tenth.rst) from an empty
-build folder in this checkout with `make views FLOW_THREADS=8`. Commit `a68588a` carries its views. `signoff run
-signoff/aveiro_tsu.toml -j 8 --record` at `a68588a` gave **SIGNOFF FAIL**: 26 groups passed, and `slack` (output hold
-of the register port in shift at FF), `routing` (corner spacing on M2 to M7) and `drc` failed (runs/signoff_tenth.rst,
-signoff/pending). Release 1.5 is not signed off and not released, and `signoff run --release` was not run. `.ci/run`
-on a fresh clone of `0f00cf4` with an empty HOME: 7 steps passed, 0 failed.
+tree stage rebuilt (doc/release_notes.rst), laid out in run `signoff_eleventh` (runs/signoff_eleventh.rst). That run
+continued the build folder of run `signoff_tenth` (an all-layer build from an empty folder) with `make views
+FLOW_THREADS=8` at the flow inputs of `40d3659`: every stage through detailed routing was up to date by its content
+stamp, and threshold recovery, the routed ECO, the new SS shift pass, the clock balance, final, GDS and views ran
+again. Commit `5fde8dc` carries its views. `signoff run signoff/aveiro_tsu.toml -j 8 --record` at `5fde8dc` gave
+**SIGNOFF PASS** with 29 groups passing (frozen, antenna, levels, faults and record not applicable), at every
+mode and corner; runs/signoff.csv holds its figures. The own checks pass except `clock_tree` (core_clk insertion,
+signoff/pending), so release 1.5 is signed off but not released, and `signoff run --release` was not run. `.ci/run` on a fresh clone of `b8e2e1f` with an empty HOME: 7 steps passed, 0 failed.
 
-| target | specification | release 1.5, run signoff_tenth (`a68588a`) | release 1.4, run signoff_ninth (`80648e5`) |
+| target | specification | release 1.5, run signoff_eleventh (`5fde8dc`) | release 1.4, run signoff_ninth (`80648e5`) |
 |---|---|---|---|
-| sign-off groups | all pass | **SIGNOFF FAIL**: 26 pass; `slack` (62 of 63), `routing` (4 of 18) and `drc` fail | SIGNOFF PASS, 28 groups |
+| sign-off groups | all pass | **SIGNOFF PASS**, 29 groups | SIGNOFF PASS, 28 groups |
 | bench, 12 runs, and the register port test under a core reset | all pass | 18 of 18 items; gate level 24 of 24; the new test fails on release 1.4 | 18 of 18; gate level 24 of 24 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 3 of 3; 28 of 30 and 18 of 20 (survivors 11, 20; 95, 105) | 3 of 3; 28 of 30 and 18 of 20 |
-| setup and hold, every mode, SS, TT, FF | not negative | setup +11.5 ps SS; hold +6.9 ps FF; **output hold in shift at FF -5.8 ps** on 8 `reg_rdata` ports | pass (+11.5 ps, +4.8 ps) |
-| core_clk insertion and skew, SS | at most 350 ps, 80 ps | **330.5 to 389.7 ps**, 59.3 ps | 312.9 to 520.6 ps, 207.7 ps |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 3 of 3 (100% lines, 99.4% branches); 28 of 30 and 18 of 20 (survivors 11, 20; 95, 105) | 3 of 3; 28 of 30 and 18 of 20 |
+| setup and hold, every mode, SS, TT, FF | not negative | pass: setup +11.5 ps SS (func, capture); hold +6.9 ps FF (func, capture); shift hold +7.5 ps SS, +15.8 ps TT, +6.4 ps FF; output hold in shift +46.8 ps FF | pass (+11.5 ps, +4.8 ps) |
+| core_clk insertion and skew, SS | at most 350 ps, 80 ps | **330.4 to 389.7 ps**, 59.3 ps | 312.9 to 520.6 ps, 207.7 ps |
 | mem_clk insertion and skew, SS | at most 350 ps, 80 ps | 171.7 to 199.3 ps, 27.6 ps | 167.9 to 197.2 ps, 29.3 ps |
-| idle over full-load cell power, SS | at most 15% | 13.25% (1.676 mW over 12.649 mW) | 16.26% |
-| hold buffers (`scripts/hold_buffers.py`) | at most 1,500 | 830 | 843 |
-| SLVT share | at most 35% | 0.89% of 41,251 logic cells | 2.89% |
-| cells | about 50,000 | 37,152 synthesized (sign-off's count), 41,251 placed logic cells | 37,085 synthesized, 42,466 placed |
+| idle over full-load cell power, SS | at most 15% | 13.26% (1.677 mW over 12.651 mW) | 16.26% |
+| hold buffers (`scripts/hold_buffers.py`) | at most 1,500 | 827 | 843 |
+| SLVT share | at most 35% | 0.89% of 41,259 logic cells | 2.89% |
+| cells | about 50,000 | 37,152 synthesized (sign-off's count, against 50,000 planned), 41,259 placed logic cells | 37,085 synthesized, 42,466 placed |
 | scan shift, capture simulation, scan report, shift exceptions, idle probe, reset and clock-controller simulations, floorplan | pass | pass (8,576 flops on 12 chains, longest 833) | pass |
-| router, sign-off `routing` | no violation | the router ends every pass with 0 violations, but **`routing` fails**: corner spacing on M2 to M7 (617, 4,292, 1,301, 166, 32, 3) | 0 violations, pass |
-| DRC | no violation beyond a stock block's | **fail** on the default draw: 10,591 V1.M2.EN.2, 1,243 M3.S.6, 222 M2.S.6, 7 V1.S.3 | 0 on 3 draws (43.6% of the die) |
-| static IR drop, LVS, equivalence, RTL comparison, crossings | pass | pass | pass (0.97%) |
-| sign-off `power_mw`, `cell_area_um2` | at most 52.0, 7,800 (goals) | 49.13, 7,022.3 | 51.71, 7,066.6 |
+| router, sign-off `routing` | no violation | 0 violations in every pass; `routing` passes | 0 violations, pass |
+| DRC | no violation beyond a stock block's | 0 on the default draw of 59 windows; seeds 1 and 2 also 0 (3 draws, 43.2% of the die) | 0 on 3 draws (43.6% of the die) |
+| static IR drop, LVS, equivalence, RTL comparison, crossings | pass | pass (0.76% VDD, 0.71% VSS) | pass (0.97%) |
+| sign-off `power_mw`, `cell_area_um2` | at most 52.0, 7,800 (goals) | 49.13, 7,022.7 | 51.71, 7,066.6 |
 
 Release 1.5 open items and weaknesses:
 
-* Output hold of the register port in shift at FF misses by up to 5.8 ps on 8 of the 159 port endpoints
-  (`reg_rdata`). Its budget refers to the register at the mean `scan_clk` arrival, which the new tree moved later
-  (341.8 ps at FF), while the register domain launches at 240.3 ps; the tree stage aligns the register domain in
-  func only (signoff/pending).
 * core_clk insertion is 389.7 ps against 350 ps (402.5 ps in release 1.3); the skew, 59.3 ps, meets its limit.
-  About 94 ps pass before the tree, and the tree is balanced to the gated leaves (signoff/pending).
+  About 94 ps pass before the tree, and the tree is balanced to the gated leaves (signoff/pending, the only row
+  there).
+* The register domain is aligned with the mean `scan_clk` arrival in shift at FF, where the register port's output
+  budgets bind. Its delay cells on the scan leg slow down more toward SS than the core registers' path, so at SS
+  the domain comes 84 ps after the mean, and a second shift pass at SS places 20 hold buffers on the paths into it.
+  A delay cell that scales like the core path was not tried.
+* The flow's shift sessions on the routed database read the SDC with `scan_en` free, so that the clock gates pass
+  their edges in OpenSTA. The pre-route hold stage (`flow/hold_modes.tcl`) still reads shift with `scan_en` held,
+  where the gated registers go untimed; the routed ECO repairs what that leaves.
 * The clock balance stage evens out the routed tree by threshold swaps alone, inside a window fixed from a trial
-  on this build's recovered database (330 to 390 ps); it was not tried on another layout.
-* Sign-off's `routing` group fails on corner spacing on M2 to M7 (6,411 items in all), although the router ended
-  every pass with 0 violations and release 1.4's routing passed. The cause was not traced (signoff/pending).
-* DRC fails on the default draw of 59 windows: 10,591 V1.M2.EN.2, 1,243 M3.S.6, 222 M2.S.6 and 7 V1.S.3 markers
-  spread over the die, rules that stock blocks do not break and that release 1.4's three draws did not show. The
-  cause was not traced (signoff/pending).
+  on release 1.5's recovered database (330 to 390 ps); it has run only on that tree (41 swaps, in runs signoff_tenth
+  and signoff_eleventh).
 * The routed ECO's own setup repair (the resizer's moves) stopped on RSZ-0074 in the capture pass of run
   signoff_eighth; the threshold swaps that now come first left it nothing to do, so that error is avoided, not
   explained.
@@ -280,7 +282,8 @@ nothing, an illegal macro or an unconnected supply), `make check_floorplan`, `ma
 
 `make gds` builds the block from the RTL to `build/flow/final.gds` (synthesis with register clock gates, scan swap,
 floorplan, power grid, placement with the clock roots fixed at their pins, scan stitching, repair, clock tree, global
-and detailed route, threshold recovery, the routed timing ECO, the clock balance, fill, final views). A stage reruns only when the content of its inputs changes. `make views` also writes the
+and detailed route, threshold recovery, the routed timing ECO, a second shift pass at SS, the clock balance, fill,
+final views). A stage reruns only when the content of its inputs changes. `make views` also writes the
 hand-off views (LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC) to `build/flow/views/`; the LEF,
 Liberty and SDC files are committed in `views/`, and sign-off's `rebuilt` check compares them with the rebuilt ones. `make signoff`
 runs `signoff run signoff/aveiro_tsu.toml` and then the project's own checks (scan shift, at-speed capture
@@ -288,11 +291,13 @@ simulation, flops off the chains, reset four-state simulation, clock-controller 
 skew, SLVT share, idle power ratio, floorplan and scan targets, and the clock-gate and FIFO-write probe), and
 fails if any of them fails. From an empty build folder the stages of run signoff_tenth took 4.3 hours together at
 8 threads to the views (detailed routing 70 minutes, the routed ECO 128), and the sign-off and the own checks about
-an hour beside each other (runs/signoff_tenth.rst). `make clock_report` gives the clock
+an hour beside each other (runs/signoff_tenth.rst). The SS shift pass, new since, took 38 minutes in run
+signoff_eleventh (runs/signoff_eleventh.rst). `make clock_report` gives the clock
 insertion at SS, TT and FF, `make clock_branch` the latest register path of each fast clock, `make pin_map` the pin
 map, and `make spare_list` and `make spare_image` the spare cells.
 
-The routed timing repair is the target `timing_eco`, and the clock balance after it `clock_balance`. The clock slew
+The routed timing repair is the target `timing_eco`, its shift pass at SS `timing_eco_slow`, and the clock balance
+after it `clock_balance`. The clock slew
 repair `clock_eco` stays as a target outside the build.
 
 ## Layout of the repository
