@@ -22,4 +22,4 @@ signoff_seventh,2026-12-25,682e515,GDS and full sign-off with --record,6.5,,0.0,
 signoff_eighth,2026-12-26,8598740,routed ECO (failed in its capture pass on RSZ-0074),-1.1,17.2,-2.0,2.3,0,,,,first build of release 1.4; figures after threshold recovery (SS setup and FF hold); global route no overflow; detailed route 0 violations in 5375 s; ECO func 5 hold buffers and 116 nets; ECO shift 124 hold buffers and 674 nets; capture SS setup -10.6 ps and repair stopped on RSZ-0074; no final database; runs/signoff_eighth.rst
 signoff_ninth,2026-12-26,80648e5,GDS and full sign-off with --record (SIGNOFF PASS),11.6,11.9,0.0,4.8,0,0,7066.6,42466,release 1.4; continues the build folder of signoff_eighth from the routed ECO (threshold swaps ahead of the resizer; capture pass without routing) and a new clock slew ECO (3 buffers; 89.6 to 45.0 ps at TT); first sign-off at 687167d failed clocks and rtl (fill_end named by memory row; listed as retimed at 973a3ed); own checks clock_tree (520.6 ps; skew 207.7 ps) and power_ratio (16.26%) miss; 843 hold buffers; runs/signoff_ninth.rst
 signoff_tenth,2026-12-26,a68588a,GDS and sign-off with --record (unfinished at the record),11.5,39.9,0.0,6.9,0,12063 judged markers in four rules on the default draw (34318 with the rules that stock blocks break too),,41251,release 1.5 from an empty build folder; tree stage legalizes each leaf balance round (554 leaf delay cells); clock balance stage 41 threshold swaps; core_clk 330.5 to 389.7 ps and 59.3 ps skew; slack fails output hold in shift at FF (-5.8 ps; reg_rdata); drc fails (V1.M2.EN.2 10591 and three other rules); 830 hold buffers; runs/signoff_tenth.rst
-signoff_eleventh,2026-12-27,5fde8dc,GDS and full sign-off with --record (SIGNOFF PASS),11.5,39.9,0.0,6.4,0,0,7022.7,41259,"release 1.5 relaid from threshold recovery in the build folder of signoff_tenth; clock balance reads the ECO's parasitics (no extraction before write_db); shift sessions read the SDC with scan_en free; register domain 11 delay buffers on the scan leg at FF; SS shift pass 20 hold buffers; 41 swaps, core_clk 330.4 to 389.7 ps and 59.3 ps skew; own check clock_tree misses insertion; 827 hold buffers; runs/signoff_eleventh.rst"
+signoff_eleventh,2026-12-27,3b857ce,GDS and full sign-off with --record (SIGNOFF PASS),11.5,39.9,0.0,6.4,0,0,7022.7,41259,"release 1.5 relaid from threshold recovery in the build folder of signoff_tenth; clock balance reads the ECO's parasitics (no extraction before write_db); shift sessions read the SDC with scan_en free; register domain 11 delay buffers on the scan leg at FF; SS shift pass 20 hold buffers; 41 swaps, core_clk 330.4 to 389.7 ps and 59.3 ps skew; own check clock_tree misses insertion; 827 hold buffers; runs/signoff_eleventh.rst"

@@ -58,8 +58,8 @@ output hold at every corner. The SS shift pass (``40d3659``) repaired them.
 Sign-off
 --------
 
-``signoff run signoff/aveiro_tsu.toml -j 8 --record`` in the main checkout at ``5fde8dc`` (views of this run
-committed), 3,063 s for its longest group (rtl)::
+``signoff run signoff/aveiro_tsu.toml -j 8 --record`` in the main checkout at ``3b857ce`` (``5fde8dc``, which
+carries the views of this run, with the plan and integration text of this layout), 3,063 s for its longest group (rtl)::
 
     SIGNOFF PASS aveiro_tsu: 29 passed; not applicable: frozen, antenna, levels, faults, record
 

@@ -21,12 +21,13 @@ tree stage rebuilt (doc/release_notes.rst), laid out in run `signoff_eleventh` (
 continued the build folder of run `signoff_tenth` (an all-layer build from an empty folder) with `make views
 FLOW_THREADS=8` at the flow inputs of `40d3659`: every stage through detailed routing was up to date by its content
 stamp, and threshold recovery, the routed ECO, the new SS shift pass, the clock balance, final, GDS and views ran
-again. Commit `5fde8dc` carries its views. `signoff run signoff/aveiro_tsu.toml -j 8 --record` at `5fde8dc` gave
+again. Commit `5fde8dc` carries its views. `signoff run signoff/aveiro_tsu.toml -j 8 --record` at `3b857ce`
+(`5fde8dc` with the plan and integration text of this layout) gave
 **SIGNOFF PASS** with 29 groups passing (frozen, antenna, levels, faults and record not applicable), at every
 mode and corner; runs/signoff.csv holds its figures. The own checks pass except `clock_tree` (core_clk insertion,
 signoff/pending), so release 1.5 is signed off but not released, and `signoff run --release` was not run. `.ci/run` on a fresh clone of `b8e2e1f` with an empty HOME: 7 steps passed, 0 failed.
 
-| target | specification | release 1.5, run signoff_eleventh (`5fde8dc`) | release 1.4, run signoff_ninth (`80648e5`) |
+| target | specification | release 1.5, run signoff_eleventh (`3b857ce`) | release 1.4, run signoff_ninth (`80648e5`) |
 |---|---|---|---|
 | sign-off groups | all pass | **SIGNOFF PASS**, 29 groups | SIGNOFF PASS, 28 groups |
 | bench, 12 runs, and the register port test under a core reset | all pass | 18 of 18 items; gate level 24 of 24; the new test fails on release 1.4 | 18 of 18; gate level 24 of 24 |
