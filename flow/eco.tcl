@@ -197,7 +197,7 @@ proc register_domain {net} {
 }
 
 # The middle of the domain's arrivals and the mean of every scan_clk register, in ps, as the port budgets
-# measure them (flow/mode_constraints.tcl names sign-off's file that defines them).
+# measure them (::clock_arrival::measure, from sign-off's sdc.tcl, which the SDC sources).
 proc register_offset {domain} {
   lassign [::clock_arrival::measure scan_clk] clock pins means
   if {[dict size $means] != 1} {
