@@ -8,7 +8,8 @@ extraction session now reads the shift constraints through ``flow/mode_constrain
 shift pass, the clock balance, final, GDS and views ran. The ECO and the stages after it started at ``b8e2e1f``;
 the clock balance started once after the ECO, at ``b8e2e1f``, and was stopped in its first sessions once the ECO's
 shift reports showed the misses at SS below. The SS shift pass and the clock balance then ran at ``40d3659``, and
-final, GDS and views after them. Commit ``5fde8dc`` carries the views.
+final, GDS and views after them. Commit ``5fde8dc`` carries the views. ``f16dad1`` changes only a comment in
+``flow/eco.tcl``.
 
 Causes found
 ------------

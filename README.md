@@ -21,7 +21,8 @@ tree stage rebuilt (doc/release_notes.rst), laid out in run `signoff_eleventh` (
 continued the build folder of run `signoff_tenth` (an all-layer build from an empty folder) with `make views
 FLOW_THREADS=8` at the flow inputs of `40d3659`: every stage through detailed routing was up to date by its content
 stamp, and threshold recovery, the routed ECO, the new SS shift pass, the clock balance, final, GDS and views ran
-again. Commit `5fde8dc` carries its views. `signoff run signoff/aveiro_tsu.toml -j 8 --record` at `3b857ce`
+again. Commit `5fde8dc` carries its views. Commit `f16dad1` changes only a comment in `flow/eco.tcl`, so by its
+content stamp that build folder would run the routed ECO and the stages after it again. `signoff run signoff/aveiro_tsu.toml -j 8 --record` at `3b857ce`
 (`5fde8dc` with the plan and integration text of this layout) gave
 **SIGNOFF PASS** with 29 groups passing (frozen, antenna, levels, faults and record not applicable), at every
 mode and corner; runs/signoff.csv holds its figures. The own checks pass except `clock_tree` (core_clk insertion,
