@@ -26,7 +26,8 @@ content stamp that build folder would run the routed ECO and the stages after it
 (`5fde8dc` with the plan and integration text of this layout) gave
 **SIGNOFF PASS** with 29 groups passing (frozen, antenna, levels, faults and record not applicable), at every
 mode and corner; runs/signoff.csv holds its figures. The own checks pass except `clock_tree` (core_clk insertion,
-signoff/pending), so release 1.5 is signed off but not released, and `signoff run --release` was not run. `.ci/run` on a fresh clone of `b8e2e1f` with an empty HOME: 7 steps passed, 0 failed.
+signoff/pending), so release 1.5 is signed off but not released, and `signoff run --release` was not run. `.ci/run` on a fresh clone of `1992b09` with an empty HOME: 7 steps passed, 0 failed; later commits change
+documents and one comment.
 
 | target | specification | release 1.5, run signoff_eleventh (`3b857ce`) | release 1.4, run signoff_ninth (`80648e5`) |
 |---|---|---|---|
