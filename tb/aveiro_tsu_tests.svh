@@ -2390,6 +2390,45 @@
     stop_service();
     final_checks();
     $display("note: %0d relocations, %0d fills installed", relocations_retired, stat_expect[STAT_FILLS_INSTALLED]);
+    flash_backpressure();
+  endtask
+
+  // FLASH PORT BACKPRESSURE
+  // Continues a running block. One relocation is started, then the flash controller holds flash_cmd_ready low for
+  // stretches of 8 to 70 cycles with one to four transfers between them, while reads, writes, fills and the
+  // relocation's COPYs all want the flash port, so the output queue (seven commands with the port register) runs
+  // full with the relocation and fill engines waiting for a slot. A command lost or doubled in the queue shows as a
+  // read or write without its command, an ID reused while outstanding, or a request that produced no command.
+  task automatic flash_backpressure();
+    int stretches = 0;
+    longint relocations_before = relocations_started;
+    longint fills_before = fill_reads_issued;
+    int saved_ready_pct = flash_ready_pct;
+    watchdog_ns = $realtime + 150000.0;
+    push_spares(2);
+    trigger_relocation(disturb_sb, 4);
+    reg_write_word(REG_PROMOTE, 32'd2);
+    service_enable = 1'b1;
+    generator = GEN_RANDOM;
+    while (stretches < 400) begin
+      flash_ready_force = 0;
+      wait_cycles(random_range(8, 70));
+      flash_ready_force = 1;
+      wait_cycles(random_range(1, 4));
+      stretches++;
+    end
+    flash_ready_force = -1;
+    flash_ready_pct = 100;
+    stop_traffic();
+    wait_relocations_done(150000);
+    stop_service();
+    final_checks();
+    flash_ready_pct = saved_ready_pct;
+    $display("note: flash backpressure: %0d stretches of flash_cmd_ready low, %0d relocations started, %0d FILL_READs",
+             stretches, relocations_started - relocations_before, fill_reads_issued - fills_before);
+    if (relocations_started == relocations_before || fill_reads_issued == fills_before)
+      fail($sformatf("flash backpressure: %0d relocations and %0d FILL_READs, both engines must run",
+                     relocations_started - relocations_before, fill_reads_issued - fills_before));
   endtask
 
   // TEST MODE
