@@ -6,6 +6,14 @@ carries the release 1.2 ECO in the build (``eco/``, ``signoff/aveiro_tsu_eco1.to
 ``97bc7cc`` folds the ECO's RTL change into ``rtl/tsu_regs.sv`` for the all-layer builds since release 1.3. The
 ECO's scripts and patches stay in ``eco/`` as a record, outside the build and CI, and run at ``9088bb4``.
 
+After release 1.5
+-----------------
+
+* Testbench: the random runs end with a flash backpressure phase. ``flash_cmd_ready`` is held low in 400 stretches
+  of 8 to 70 cycles with one to four transfers between them, while traffic, fills and one relocation's COPYs compete
+  for the flash port, so the output queue runs full with the engines waiting for a slot. The RTL and the layout are
+  release 1.5's.
+
 Release 1.5
 -----------
 

@@ -29,6 +29,18 @@ mode and corner; runs/signoff.csv holds its figures. The own checks pass except 
 signoff/pending), so release 1.5 is signed off but not released, and `signoff run --release` was not run. `.ci/run` on a fresh clone of `1992b09` with an empty HOME: 7 steps passed, 0 failed; later commits change
 documents and one comment.
 
+Commit `82cd7b4` changes the testbench only: the two random runs end with a flash backpressure phase
+(`flash_backpressure` in tb/aveiro_tsu_tests.svh), which holds `flash_cmd_ready` low in 400 stretches of 8 to 70
+cycles while traffic, fills and a relocation's COPYs compete for the port, so the flash output queue runs full with
+the engines waiting for a slot. It is a phase of existing runs because sign-off allows at most 12 bench runs. On a
+copy of the RTL whose engine slot space test subtracts the request entering P0 instead of adding it
+(`rtl/tsu_host_if.sv`, `engine_space`), which passed every run before, `signoff run --only lock,design,bench`
+fails both random runs (an ID reused while outstanding at seed 10, a second fill of one page at seed 11).
+`signoff run --only lock,design,bench,coverage,mutants,gatesim -j 8` at `82cd7b4`: bench 18 of 18 items (12 runs),
+coverage 100% lines and 99.39% branches, mutants 28 of 30 and 18 of 20 (the same survivors), gate level on the
+synthesized netlist 12 of 12 runs; the gate-level repeats on the final netlist did not run, since that build folder
+held no layout (error `final/build`). The layout and its sign-off figures below are release 1.5's, at `3b857ce`.
+
 | target | specification | release 1.5, run signoff_eleventh (`3b857ce`) | release 1.4, run signoff_ninth (`80648e5`) |
 |---|---|---|---|
 | sign-off groups | all pass | **SIGNOFF PASS**, 29 groups | SIGNOFF PASS, 28 groups |
@@ -84,6 +96,16 @@ Release 1.5 open items and weaknesses:
   the FIFO, and the run-bit test of a relocation ends at a core reset before the commit.
 * The bench runs take about 64 s together, over the 40 s that sign-off advises for its gate-level and mutant
   repeats.
+* The SPARE_PUSH check of the bench's firmware (`push_spares`) compares the count read from the block with the
+  bench's count at the end of the read, and the bench takes a spare off its list only when the relocation's first
+  COPY leaves on the flash port. A relocation that takes its spare while the read is under way fails the check
+  without a fault: a probe of the backpressure phase with the disturb threshold at 30, which starts five relocations
+  under the stalls, fails so at random seed 21 (the read spanned core cycles 56,819 to 56,979, the block returned 1, the bench's count fell from 1
+  to 0 at the COPY of cycle 56,942). The committed phase starts its one relocation before the stalls, and seeds 10,
+  11 and 21 to 26 pass; the check itself is unchanged.
+* The engine slot fault that the backpressure phase catches was applied and run by hand on a copy of the RTL; no
+  committed script repeats that run.
+* The random runs now simulate 136 us each (67 us before the backpressure phase), 3.3 s of wall time each.
 * The idle probe counts a FIFO write that takes the pointer from 63 to 0 as an advance even within 32 cycles of a
   reset, so a stray write at the very edge of a reset's pointer clear would not be seen.
 * The clock slew ECO (`flow/clock_eco.tcl`, `make clock_eco`) is no longer part of the build: on this tree it
