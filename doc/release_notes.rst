@@ -20,8 +20,9 @@ Release 1.5
 Release 1.5 repairs the register port's handshake under a core reset and rebuilds the clock tree stage, laid out
 as one all-layer build. Ports, outline, macros, clocks and every target stay as they are. Its layout is run
 signoff_eleventh (runs/signoff_eleventh.rst), which continued the build folder of run signoff_tenth from threshold
-recovery with the repaired flow; commit ``5fde8dc`` carries its views. Sign-off passes at every mode
-and corner (SIGNOFF PASS, 29 groups). It is not released: core_clk insertion stays over 350 ps (signoff/pending).
+recovery with the repaired flow; commit ``5fde8dc`` carries its views. The sign-off command passes at every mode
+and corner (SIGNOFF PASS, 29 groups). It is not signed off and not released: core_clk insertion stays over 350 ps
+(signoff/pending).
 
 Changes
 ~~~~~~~

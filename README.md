@@ -26,7 +26,7 @@ content stamp that build folder would run the routed ECO and the stages after it
 (`5fde8dc` with the plan and integration text of this layout) gave
 **SIGNOFF PASS** with 29 groups passing (frozen, antenna, levels, faults and record not applicable), at every
 mode and corner; runs/signoff.csv holds its figures. The own checks pass except `clock_tree` (core_clk insertion,
-signoff/pending), so release 1.5 is signed off but not released, and `signoff run --release` was not run. `.ci/run` on a fresh clone of `07b7115` (the testbench change below) with an empty HOME: 7 steps passed, 0 failed,
+signoff/pending), so release 1.5 is not signed off and not released, and `signoff run --release` was not run. `.ci/run` on a fresh clone of `07b7115` (the testbench change below) with an empty HOME: 7 steps passed, 0 failed,
 in 15.8 minutes.
 
 Commit `82cd7b4` changes the testbench only: the two random runs end with a flash backpressure phase
